@@ -1,0 +1,152 @@
+Hornby-CDR design review
+========================
+
+The architecture plan was reviewed against the requirements before design work began, by reviewers who had
+no part in the plan. Each finding below is a case worked through the plan that fails, and each was fixed
+in the plan before the specification was written. The findings and fixes are given in full in the Design
+review of the architecture plan. The coverage column names the testbench run or the physical flow stage
+whose check shows the fix.
+
+.. list-table:: Findings of the design review
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Coverage
+   * - DR-1
+     - serious
+     - A lane at 266 Mbaud with k = 0 saturates its main bin in about 2.5 ms, its neighbours follow, and a
+       later rescan sees flat tops at 65,535 with no usable peaks.
+     - A lane stops counting when any bin reaches 65,535, until its next scan, which keeps the ratios
+       between bins. ``hist_sat`` reports it.
+     - bench run ``saturate``
+   * - DR-2
+     - serious
+     - Below 133 Mbaud a word can hold no bit boundary. Without a candidate at zero periods the phase grows
+       each word until it wraps, and no bits come out.
+     - The candidates run from zero to four periods, and a centre past the end of the word is carried with
+       16 subtracted.
+     - bench run ``lanes``, bit-exact from 4 to 100 samples a bit
+   * - DR-3
+     - serious
+     - A disabled lane has its clock stopped, so a write of enable = 1 or a read of its registers never
+       completes, the command stream stalls, and a rescan including it never ends.
+     - Lane registers, the ``cfg_`` response and the ``hs_`` path run on the ungated clock, and the engine
+       skips disabled lanes.
+     - bench run ``disable``
+   * - DR-4
+     - serious
+     - A reset of one domain alone in the middle of a packet leaves the parser out of step, so the next
+       header is taken as data, or held data as a header.
+     - Either reset clears the parser, executor and status packer. Headers carry a marker, other words are
+       dropped until a valid header, and a ``RESET`` packet follows each reset.
+     - bench runs ``reset_core`` and ``reset_ctrl``
+   * - DR-5
+     - serious
+     - A rescan of an empty histogram writes a period of zero or a stale one, and a unit interval too long
+       for the period's format wraps to a fast rate.
+     - The engine seeds only with a peak above ``SEARCH_MIN_COUNT`` and a unit interval within the period's
+       range, and otherwise reports no estimate.
+     - bench run ``idle``
+   * - DR-6
+     - serious
+     - At 533 Mbaud some words hold five bit boundaries but ``rec_bits`` has four, and a proportional step can
+       shorten a period below 4.0 samples.
+     - The top rate is 532.5 Mbaud (P = 4.0). P is held at 4.0 or more, and the correction is clamped to
+       half a period and counted in ``LIMITS``.
+     - bench run ``lanes``, at 4.0 samples a bit with jitter and at 3.996 with ``PERIOD`` written below 4.0
+   * - DR-7
+     - serious
+     - Followpins inside a reserved Metal5 band cannot reach TopMetal1, so those rows lose supply or are
+       dropped and utilization rises from 52% to between 59% and 73%.
+     - One band per partition pitch lies over the SRAM row. Rows still under a band are fed by Metal2
+       stitches, and their drop counts in each level's 1.5%.
+     - sign-off run (power grid and IR drop), band check on the routed design and the GDS
+   * - DR-8
+     - minor
+     - With k = 6 or 7 unit intervals reach 32,640 samples, beyond a period with 12 integer bits.
+     - Phase and period have 15 integer and 12 fraction bits.
+     - bench run ``idle``, k = 7 at 4,300 samples a bit
+   * - DR-9
+     - minor
+     - Dividing every centroid by every candidate on one divider costs about 490 cycles a lane, 8,100 for a
+       rescan, over the limit of 8,000.
+     - The other centroids are divided once by the shortest, and candidates are tested on the multiplier,
+       about 236 cycles a lane.
+     - bench run ``workload`` (``rescan_cycles``)
+   * - DR-10
+     - minor
+     - The partition's reset pipeline is on the scan chains, so a 0 shifted through it resets the partition
+       in mid-shift.
+     - ``test_mode`` bypasses the partition's reset pipeline.
+     - scan shift simulation of every chain, and bench run ``test_mode`` for the raw resets
+   * - DR-11
+     - minor
+     - A clear in the cycle of a read puts both ports on one address, and forwarding can carry a count from
+       before a freeze into a cleared bin.
+     - Each bin is cleared two cycles after its read, and a freeze flushes the forwarding.
+     - bench run ``freeze``
+   * - DR-12
+     - minor
+     - A partition pitch of 342 um is not a whole number of rows or Metal5 tracks, so each instance sits at
+       another track phase.
+     - The pitch is a multiple of 15.12 um and instance origins lie on the row and track grids.
+     - floorplan check in CI, at the floorplan stage
+   * - DR-13
+     - minor
+     - The phase correction reaches the NCO with no cycle to spare, and no figure would show a stage added
+       ahead of it.
+     - One latency convention, no stage ahead of the NCO, and a model with the same loop delay.
+     - bench run ``lanes``, bit-exact under jitter
+   * - DR-14
+     - minor
+     - With 5% derate and the scan flop's setup the SRAM read path leaves about 1.6 ns, not 2.2 ns.
+     - The specification uses 1.6 ns and places the capture flops within 50 um of the read data pins.
+     - timing at global placement and at sign-off
+
+A second review of the plan worked further cases through the lane algorithm and the control interface.
+Every case was fixed in the specification.
+
+.. list-table:: Cases of the second review
+   :header-rows: 1
+   :widths: 8 47 27 18
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Coverage
+   * - R2-1
+     - A correction that moves the next bit centre back across the start of a word, or a centre exactly at
+       the end of a word, can lose a bit or sample one twice.
+     - Fixed. C is the next centre not yet sampled and is clamped at 0, and a centre at 16.0 or later
+       belongs to the next word.
+     - bench run ``lanes``
+   * - R2-2
+     - After the channel changes rate, a rescan still sees the old signal's counts and estimates from a
+       mixture.
+     - Fixed. ``CTRL.clear`` and every ``BIN_SHIFT`` write clear the histogram, and a rescan follows a clear
+       and a wait for new counts.
+     - bench run ``saturate``
+   * - R2-3
+     - The assertion of one domain's reset is not seen in the other domain, so the other side of a FIFO keeps
+       stale words, or an asynchronous clear cuts a ``cfg_`` write in half.
+     - Fixed. Each assertion is brought into the other domain as a synchronous clear, and the ``cfg_`` and
+       ``hs_`` drivers stop at a request boundary.
+     - bench runs ``reset_core`` and ``reset_ctrl``
+   * - R2-4
+     - A channel at the top rate gives estimates just below 4.0 samples, which the range check rejects, so the
+       fastest lanes are never seeded.
+     - Fixed. Estimates from 3.92 up to 4.0 seed 4.0.
+     - bench run ``idle``
+   * - R2-5
+     - A disabled lane's outputs keep its last bits, count and lock, so a dead lane looks locked.
+     - Fixed. The partition output register forces 0 while a lane is disabled, and a rising enable clears the
+       lane's state.
+     - bench run ``disable``
+   * - R2-6
+     - After the signal is lost no edges arrive, the lock window never fills, and lock stays 1.
+     - Fixed. Lock is decided on a 64-edge window, and it drops after ``LOCK_TIMEOUT`` bits without an edge.
+     - bench run ``lock``

@@ -1,0 +1,966 @@
+Hornby-CDR specification
+========================
+
+Hornby-CDR estimates the baud rate of 16 digital channels without a training pattern and recovers their
+bits. It is part of the acquisition ASIC of a 16-channel mixed-signal oscilloscope. Each channel delivers a
+16-sample word per cycle of ``clk_core`` (133 MHz, 2.13 GS/s per channel) from the front-end deserializer.
+A lane finds the edges in its channel's words, counts edge-to-edge intervals into a histogram held in its
+own SRAM, and tracks rate and phase with a digital loop that emits up to four recovered bits per word and a
+lock flag. A rate search engine at the top reads one lane's histogram at a time, takes the unit interval
+from the peaks it finds, and seeds that lane's loop. Configuration and status travel as packets on two
+32-bit valid/ready streams on ``clk_ctrl``.
+
+The block is built on IHP SG13G2 as four identical lane partitions (``cdr_quad``) of four lanes each, under
+a top level (``hornby_cdr``) that holds the search engine and the control interface. Partition q holds
+lanes 4q to 4q+3. Ports, packets, registers and the partition protocols are specified in the Hornby-CDR
+interface specification. This document specifies the function, the clocking, the floorplan and the
+physical rules.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``hornby_cdr``
+   * - Partition
+     - ``cdr_quad``, instances ``u_quad0`` to ``u_quad3``
+   * - Lane
+     - ``cdr_lane``
+   * - Core clock
+     - ``clk_core``, 133 MHz (7.518 ns in the sign-off limits, 7.5 ns design target)
+   * - Control clock
+     - ``clk_ctrl``, 100 MHz, asynchronous to ``clk_core``
+   * - Resets
+     - ``rst_core_n`` and ``rst_ctrl_n``, active low
+   * - Modes
+     - ``func``, and ``shift`` for scan shift at 25 MHz
+   * - Edge slots
+     - ``EDGE_SLOTS`` = 4 (2 to 4 allowed)
+
+Lane
+----
+
+A lane is a pipeline without stalls. Sample bit 0 of a word is the earliest in time. Word w is at the top's
+``smp_data`` port in cycle w. Each row of the table below is a register loaded at the end of the cycle
+shown, and "stage n" means the logic that loads the register of cycle n.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Unit
+     - Register contents
+   * - 0
+     - input register
+     - sample word, placed in the lane's own region of the partition
+   * - 1
+     - ``edge_detect``, ``edge_slots``
+     - edge mask, positions of the first ``EDGE_SLOTS`` edges, edge count, position of the last edge
+   * - 2
+     - ``interval_count``, ``phase_detect``, ``bit_sample``
+     - interval and histogram bin, phase error of each slot, sampled bits and their count
+   * - 3
+     - ``loop_filter``, ``lock_detect``, bit packer
+     - phase correction and period change with their limit flag, packed bits, lock state
+   * - 4
+     - ``nco``, lane output register
+     - NCO state (C, P), bits, count and lock
+   * - 5
+     - partition output register
+     - the ``rec_*`` outputs at the partition's east edge, on the ungated clock
+
+The recovered bits of word w are at the ``rec_*`` ports in cycle w+6. A correction derived from word w is
+in the NCO register in cycle w+5 and first acts on word w+3, which is in stage 2 in that cycle. Every lane
+has the same depth, so decoded bits stay aligned with the waveform display on every channel. The reference
+model has the same loop delay, so a bit-exact comparison under jitter shows any change to it.
+
+All values below are fixed point with 12 fraction bits (1.0 = 4096). Shifts of signed values are
+arithmetic and round toward minus infinity. A format uXX.12 is unsigned with XX integer bits.
+
+Edges
+~~~~~
+
+The edge mask of a word is ``e[i] = s[i] ^ s[i-1]`` for i = 0 to 15, where ``s[-1]`` is bit 15 of the
+previous word seen by the lane (``prev``). Reset and a rising enable set ``prev`` to 0. An edge at index i
+has the time ``t = i - 0.5`` samples, or ``(i << 12) - 2048``. The slots are the first ``EDGE_SLOTS`` set
+bits of the mask in increasing i, each with a valid flag and its index. The edge count (0 to 16) and the
+index of the last edge are registered with them.
+
+Intervals and bins
+~~~~~~~~~~~~~~~~~~
+
+``gap`` (u16, saturating at 65,535) counts the samples from the last edge to the start of the current word.
+Its flag ``gap_valid`` is cleared by reset, by a rising enable and by a histogram clear, and set by the
+first edge after that. In a word with at least one edge, ``interval = gap + first_i`` (saturating at
+65,535), and it is a histogram update only if ``gap_valid`` is set. ``gap`` then becomes ``16 - last_i``
+and ``gap_valid`` is set. In a word without an edge, ``gap`` becomes ``min(gap + 16, 65535)``.
+
+The bin of an interval is ``min(interval >> k, 255)``, where k is the lane's ``BIN_SHIFT`` (0 to 7). A word
+gives at most one update, from the first interval that ends in it. An interval of zero cannot occur. Bin
+255 collects the long intervals and the search ignores it.
+
+NCO state
+~~~~~~~~~
+
+The NCO holds two registers.
+
+.. list-table:: NCO state
+   :header-rows: 1
+   :widths: 10 15 45 30
+
+   * - Name
+     - Format
+     - Meaning
+     - Reset
+   * - P
+     - u15.12
+     - period (unit interval) in samples, range 4.0 to 32,767.999755859375 (16,384 to 2^27-1)
+     - 16.0
+   * - C
+     - u16.12
+     - next bit centre not yet sampled, relative to the start of the word in stage 2
+     - 0
+
+C can reach 1.5 P, so it has one integer bit more than P. Reset also sets ``align`` to 1.
+
+Bit sampling
+~~~~~~~~~~~~
+
+Stage 2 forms the candidates ``c_j = C + j*P`` for j = 0 to 4 from the NCO state of its cycle. n is the
+number of j in 0 to 3 with ``c_j < 16.0``. Because P is at least 4.0 and C is not negative, ``c_4`` is never
+below 16.0, so n is at most 4. Bit j (j < n) is sample ``s[floor(c_j)]``. Recovered bit j is bit j of
+``rec_bits`` (bit 0 earliest), unused bits are 0, and ``rec_count`` is n. While ``align`` is 1, and in the
+word in which alignment happens, n is forced to 0.
+
+Phase error
+~~~~~~~~~~~
+
+For each valid slot with edge time t, k* is the smallest j in 0 to 4 with ``c_j >= t``. Such a j always
+exists. The error is ``err = t + (P >> 1) - c_k*``, signed with 29 bits. A positive error means that the
+edge came later than the expected bit boundary. Invalid slots give 0. A word is loop-valid when ``align``
+was 0 in its stage-2 cycle. The errors of other words are used neither by the loop filter nor by the lock
+detector.
+
+Loop filter and NCO update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proportional and integral gains KP and KI (0 to 15) come from ``LOOP_GAIN``. ``esum`` is the signed sum
+of a word's slot errors. With ``P_now`` the value of P in the stage-3 cycle:
+
+.. code-block:: text
+
+   praw = esum >>> KP
+   corr = clamp(praw, -(P_now >> 1), +(P_now >> 1))
+   dper = esum >>> KI
+
+A word that is not loop-valid gives ``corr = 0`` and ``dper = 0``.
+
+The NCO is updated in every cycle from its own state (which belongs to the word in stage 2) and from the
+stage-3 register (which belongs to the word now in stage 4). m is the smallest j in 0 to 4 with
+``c_j >= 16.0``, and ``base = c_m - 16.0``. A centre already past the end of the word gives m = 0, so a word
+may contain no bit boundary, which every rate below 133 Mbaud needs.
+
+.. code-block:: text
+
+   Cn = clamp(base + corr, 0, 2^28-1)
+   Pn = clamp(P + dper, 16384, 2^27-1)
+
+A write of ``PERIOD`` overrides Pn in the cycle in which it takes effect, and alignment overrides Cn.
+
+Limit counter
+~~~~~~~~~~~~~
+
+A word counts once in ``LIMITS`` (u16, saturating) when its ``corr`` was clamped, when its Cn was clamped at
+0, or when its Pn was clamped. C is never negative and P never below 4.0, so no word holds more than four
+bit centres, and the clamp of ``corr`` to half a period keeps a single correction from skipping a bit or
+sampling one twice. The top rate is 532.5 Mbaud, a period of exactly 4.0 samples. With fewer than four
+edge slots the highest rate the loop can track is 2.13 GS/s times ``EDGE_SLOTS`` over 16.
+
+Alignment
+~~~~~~~~~
+
+``align`` is set by reset, by a rising enable and by every write of ``PERIOD``. While it is 1, the NCO runs
+with ``corr = dper = 0`` and n is forced to 0. Alignment happens in the stage-2 cycle of the first word that
+has a valid slot while ``align`` is 1. With t0 the time of slot 0, ``c'_j = t0 + (P >> 1) + j*P`` and m the
+smallest j in 0 to 4 with ``c'_j >= 16.0``, the NCO loads ``Cn = c'_m - 16.0``, keeps P and clears
+``align``. That word emits no bits, and words after it are loop-valid. Alignment also clears the lock
+detector (lock 0, window empty, timeout counter 0).
+
+In the cycle in which a ``PERIOD`` write takes effect, P is loaded with the written value and C is updated
+normally. ``align`` is 1 from the next cycle, so corrections still in flight are dropped.
+
+The command stream crosses clock domains, so the word in which an enable or a ``PERIOD`` write takes
+effect is known only to within a few cycles. From the alignment edge on, the output is a function of the
+samples alone. A testbench that compares bits exactly therefore issues such a write while the channel is
+idle and starts the transitions afterwards.
+
+Lock detector
+~~~~~~~~~~~~~
+
+For each loop-valid word, ``asum`` is the sum of the magnitudes of the valid slots' errors and ``ecount``
+the number of valid slots. They are added to a window of ``wsum`` (u32, saturating) and ``wcount``
+(0 to 127). When ``wcount`` is 64 or more after the addition, ``mean = wsum >> 6``, lock becomes
+``mean < LOCK_THRESHOLD``, and the window is cleared.
+
+``quiet`` (u16, saturating) counts the recovered bits since the last word with an edge. A loop-valid word
+without a valid slot adds its n, and a word with a valid slot sets it to 0. When ``quiet`` exceeds
+``LOCK_TIMEOUT``, lock becomes 0 and the window is cleared. Words that are not loop-valid leave all lock
+state unchanged, apart from the clear at alignment. ``rec_lock`` of word w is the lock value after the
+stage-3 update of word w.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+Every lane has one clock gate (``clock_gate``) on its datapath, enabled by its enable bit. The edge, interval,
+phase, sampling, loop filter, NCO and lock units run on the gated clock. The lane registers, the ``cfg_``
+response, the ``hs_`` access to the SRAM with its clear and write path, and the partition output register
+run on the ungated clock, so a disabled lane can be read, written, scanned and enabled again.
+
+While a lane is disabled, its partition output register holds ``rec_bits``, ``rec_count`` and ``rec_lock``
+at 0, and its C and P keep their values. A rising enable clears the lock state, ``gap_valid`` and ``prev``
+and sets ``align``. Words that were in the pipeline when the lane was disabled are discarded, so after the
+enable rises ``rec_count`` and ``rec_lock`` stay 0 until the first word that entered stage 2 after it
+reaches the output.
+
+Histogram
+---------
+
+Each lane owns one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` behind the wrapper ``hist_ram``. Port B reads and
+port A writes, and the macro resolves no conflict between them. Its read data arrives 5.1 ns after the
+clock edge at the slow corner, which leaves about 1.6 ns of the 7.5 ns period after 5% derate, the setup
+uncertainty and the capturing scan flop's setup. The read data is therefore registered by flops within about
+50 um of the read data pins, before any logic. The BIST pins are held inactive, ``A_DLY`` and ``B_DLY`` are
+tied to 1, and the byte mask is all ones on writes.
+
+Update
+~~~~~~
+
+An update of bin b from stage 2 runs in three cycles.
+
+.. list-table:: Histogram update
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Action
+   * - c
+     - bin b read on port B
+   * - c+1
+     - read data registered next to the SRAM
+   * - c+2
+     - ``new = min(old + 1, 65535)`` written on port A
+
+The read in cycle c misses the writes of the two previous updates, so ``old`` is forwarded. If update u-1
+(written in cycle c+1) has bin b, its new value is used. Otherwise, if update u-2 (written in cycle c) has
+bin b, its new value is used. Otherwise the registered read data is used. Counting is allowed while the lane
+is enabled, not frozen, not saturated and not clearing.
+
+Saturation
+~~~~~~~~~~
+
+When a written value reaches 65,535, ``hist_sat`` is set and the lane issues no further updates until its
+``hs_freeze`` falls at the end of a scan, which clears ``hist_sat``. The ratios between bins are therefore
+kept, and the search still finds the right peaks.
+
+Freeze and read
+~~~~~~~~~~~~~~~
+
+A rising ``hs_freeze`` stops new updates at once. Updates already issued complete, and the forwarding state
+is flushed, so no update issued after the freeze ends uses a value from before it. The search engine then
+reads each bin once through the partition's ``hs_`` port. The lane writes 0 to the bin on port A two cycles
+after its read on port B, never in the cycle of the read. The waiting times around a freeze are specified
+with the ``hs_`` protocol in the interface specification.
+
+Clear
+~~~~~
+
+After reset, on a write of 1 to ``CTRL.clear`` and on every write of ``BIN_SHIFT``, the lane writes 0 to
+bins 0 to 255 on port A, one per cycle (256 cycles, ``clearing`` = 1), clears ``gap_valid`` and then counts.
+A clear requested during a clear restarts it. A clear also flushes the forwarding state and clears
+``hist_sat``. An ``hs_`` read of a lane that is clearing returns 0 and neither reads nor writes the SRAM,
+so the clear is never delayed and a scan never sees the SRAM's contents from before the first clear after
+power-up.
+
+A histogram holds whatever the channel carried since its last clear or scan. After a change of signal, the
+histogram is cleared, enough time is given for the new counts, and only then is a rescan requested.
+
+Rate search engine
+------------------
+
+The engine (``rate_search``) is started by a ``RESCAN`` command with a lane mask. It visits the lanes of the
+mask in increasing order, reads each histogram once, finds up to eight peaks while the bins stream in, and
+computes the unit interval from their centroids. The arithmetic of one lane overlaps the read of the next.
+The reference model implements the same arithmetic, and the engine matches it bit for bit.
+
+The settings ``SEARCH_THRESHOLD``, ``SEARCH_MIN_COUNT`` and ``SEARCH_TOLERANCE`` are captured when a rescan
+starts and hold until it ends. The top keeps shadow copies of each lane's enable and k, updated on every
+granted write of ``CTRL`` or ``BIN_SHIFT`` by either master. A lane whose enable shadow is 0 when the engine
+comes to it is skipped and reported neither as seeded nor as without estimate. The lane's k is captured
+from its shadow when its read starts.
+
+Sequence
+~~~~~~~~
+
+For each enabled lane the engine:
+
+1. raises the lane's ``hs_freeze``,
+2. issues the first ``hs_read`` no earlier than ``FREEZE_DRAIN`` cycles later,
+3. reads bins 0 to 255 in 256 consecutive cycles, each read clearing its bin,
+4. takes the read data on ``hs_valid``, whatever the latency,
+5. computes the estimate, then requests a ``PERIOD`` write on its seed port or decides not to seed,
+6. lowers ``hs_freeze`` two cycles after the seed write is granted, or two cycles after the decision not to
+   seed.
+
+The estimate needs all 256 bins, so ``hs_freeze`` always falls after the last read's data has returned. The
+next lane is frozen as soon as the last read of the current lane has been issued, so two lanes can be
+frozen at once, the one being read and the one whose estimate is still being computed or waiting for its
+seed to be granted. A rescan ends with a one-cycle ``done``, and its result (lanes seeded, lanes without
+estimate) holds until the next start.
+
+Peaks
+~~~~~
+
+Bin 255 and bins outside 0 to 255 are taken as 0. With h(b) the count of bin b, a bin b in 0 to 254 starts
+a peak when ``h(b) > SEARCH_THRESHOLD``, ``h(b) > h(b-1)`` and ``h(b) >= h(b+1)``. A flat top of equal bins
+therefore starts its peak at its first bin. Peaks are taken in increasing bin order, and only the first
+eight are kept. For a kept peak at bin b, with the window ``w(j) = h(b-2+j)`` for j = 0 to 4:
+
+.. list-table:: Peak arithmetic
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Quantity
+     - Definition
+     - Width
+   * - total
+     - ``w(0) + w(1) + w(2) + w(3) + w(4)``
+     - 19 bits
+   * - moment
+     - ``w(1) + 2 w(2) + 3 w(3) + 4 w(4)``
+     - 20 bits
+   * - offset
+     - ``floor(moment * 4096 / total)``, 0 to 4.0
+     - 15 bits
+   * - centroid in bins
+     - ``b * 4096 + offset - 8192``, never negative
+     - u8.12
+   * - centroid in samples
+     - ``((centroid in bins + 2048) << k) - 2048``
+     - u15.12
+
+The centroid in samples applies the mean interval of a bin, ``(b + 0.5) * 2^k - 0.5``, to the fractional
+bin. Its largest value is 32,575.5 samples, so it fits the period's format.
+
+Unit interval
+~~~~~~~~~~~~~
+
+The shortest centroid is the reference, the first in peak order if two are equal. The ratio of every
+centroid to it is computed once, as ``floor(centroid * 4096 / shortest)`` with 10 integer and 12 fraction
+bits, and is exactly 4096 for the reference. The shortest centroid is at least 2.0 samples for a valid
+estimate, so every ratio is below 582.
+
+The candidates are ``shortest / d`` for d = 1 to 4, tried in that order, and the first that passes is taken,
+which is the largest unit interval. Candidate d passes when every kept peak has ``f = (d * ratio) mod 4096``
+with ``min(f, 4096 - f) <= SEARCH_TOLERANCE``. The multiple of each peak is
+``m = floor((d * ratio + 2048) / 4096)``, so an exact half rounds up, and every m is at least 1. The
+least-squares unit interval is
+
+.. code-block:: text
+
+   UI = floor(sum(m * centroid) / sum(m * m))
+
+in u15.12, with sums of 43 and 27 bits over the kept peaks. UI cannot exceed the largest centroid divided by
+its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
+
+Seeding
+~~~~~~~
+
+A lane gets no estimate, and no ``PERIOD`` write, when no peak was kept, when no kept peak has a total of
+at least ``SEARCH_MIN_COUNT``, when the shortest centroid is below 2.0 samples, when no candidate passes, or
+when UI is below 3.92 samples. Noise in the centroids of a channel at the top rate gives estimates just
+below 4.0, so the lower limit is 4.0 less 2%.
+
+.. list-table:: Seed value
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - UI (u15.12 code)
+     - Samples
+     - Result
+   * - below 16,057
+     - below 3.92
+     - no estimate
+   * - 16,057 to 16,383
+     - 3.92 up to 4.0
+     - seeded with 16,384 (4.0)
+   * - 16,384 and above
+     - 4.0 and above
+     - seeded with UI
+
+A seed is a ``cfg_`` write of ``PERIOD`` through ``cfg_arbiter``, so the lane aligns its phase to its next
+edge. The results of a rescan are sent in a ``RESCAN_DONE`` status packet and kept in ``RESCAN_RESULT``.
+
+Structure
+~~~~~~~~~
+
+.. list-table:: Units of the engine
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Work
+   * - ``search_sequencer``
+     - lane order, freeze, drain count, read addresses, release of each lane, result flags
+   * - ``peak_finder``
+     - five-bin window on the read data, peak test, total and moment
+   * - ``centroid_unit``
+     - queue of up to eight peaks, centroid divider (15 quotient bits, one a cycle), conversion to samples
+   * - ``peak_buffer``
+     - two banks of eight centroids and ratios, one filled while the other is used
+   * - ``estimate_unit``
+     - shortest centroid, ratios and multiple test, least-squares sums, range and seed
+   * - ``serial_divider``
+     - shared restoring divider, one quotient bit a cycle (22 bits for a ratio, 27 for the unit interval)
+   * - ``serial_multiplier``
+     - shift and add over the bits of m, accumulating ``m * centroid`` and ``m * m``
+
+The centroid divisions run while the lane is still being read, so the shared divider carries only the
+seven ratios and the final division of each lane.
+
+Rescan time
+~~~~~~~~~~~
+
+The read sets the pace as long as the arithmetic of a lane is shorter than the read of the next.
+
+.. list-table:: Engine timing
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - first ``hs_read`` after ``hs_freeze`` rises
+     - 6
+   * - read of one lane
+     - 256
+   * - centroid of one peak
+     - 16
+   * - ratio of one peak
+     - 24
+   * - least-squares sums of one peak
+     - 2 plus the bit length of m
+   * - final division
+     - 29
+   * - arithmetic of a lane with eight peaks and multiples up to 8
+     - about 250
+   * - rescan of 16 lanes with eight peaks each
+     - 4,544
+   * - rescan of 16 lanes with eight peaks at multiples up to 122
+     - 5,483
+
+A rescan of all 16 lanes therefore takes about 4,500 cycles for the workload, and 5,483 in the worst case
+of eight peaks with large multiples, against the limit of 8,000 (a margin of 31%). Fewer peaks or skipped
+lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
+
+Control interface
+-----------------
+
+The command and status streams are 32-bit valid/ready interfaces on ``clk_ctrl``. Each crosses to
+``clk_core`` through an asynchronous FIFO of eight words with Gray-coded pointers (``async_fifo``, with
+``sync_2ff`` synchronizers). Packets are parsed and executed in the core domain, in order of arrival. The
+packet parser (``cmd_parser``) drops every word that is not a valid header where a header is expected and
+counts it in ``DROPPED``. The executor (``cmd_exec``) issues lane register accesses on the partitions'
+``cfg_`` buses, top register accesses and rescans. The status packer (``sts_packer``) builds the status
+packets. The executor and the search engine share each partition's ``cfg_`` bus through ``cfg_arbiter``,
+with priority for the engine. The packet formats, the register maps and the outcome of every conflict are
+given in the interface specification.
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+All logic runs on ``clk_core`` except the stream side of the two FIFOs, the command and status ports and
+the control-domain reset synchronizer. The two clocks are asynchronous, and every crossing goes through
+``async_fifo`` or ``sync_2ff``. The partitions receive ``clk_core`` on their east edge. Clock nets above the
+last buffer level run on Metal4 and Metal5 in the partitions and on Metal5 and TopMetal1 at the top. A
+partition is 2.36 mm long, so its tree is balanced for the port registers at both ends, the input registers
+at the west of each lane and the output and ``cfg_``/``hs_`` registers at the east edge.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low. Each is synchronized in its own domain by
+``reset_sync`` (two flops, asynchronous assertion, synchronous release). A handshake between the domains
+(``reset_handshake``) makes sure that each side sees every reset of the other:
+
+* The assertion of ``rst_core_n`` is first brought into the control domain through a synchronizer, which
+  closes the command and status ports. Only then is the core domain reset, so the core is never reset
+  while a port could still take a word. While ``rst_ctrl_n`` is low the ports are already closed, and a
+  core reset acts at once.
+* The control domain's run flag is brought into the core domain and clears, synchronously, the core side
+  of both FIFOs, the packet parser, the executor and the status packer, and it stops the executor's grants
+  on the ``cfg_`` bus.
+* The control side reopens the ports only after it has seen the core side cleared and running again, so a
+  reset of either domain, however short, leaves both sides of both FIFOs empty.
+
+The partitions receive the synchronized core reset on ``rst_n`` and pass it through a local pipeline of two
+flops before it reaches the lanes.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Logic reset or cleared
+     - Logic kept
+   * - ``rst_core_n``
+     - every lane (registers to reset values, enable 0, NCO at P = 16.0, histogram cleared after the
+       release), the search engine with a rescan in progress, the shadows, the top registers, and both
+       FIFOs, the parser, the executor and the packer
+     - the control domain's synchronizers, which reopen the ports after the release
+   * - ``rst_ctrl_n``
+     - the control side of both FIFOs, and through the run flag the core side of both FIFOs, the parser,
+       the executor and the packer
+     - the lanes, their registers and histograms, the search engine with a rescan in progress and its
+       seed writes, the top registers, and a ``RESCAN_DONE`` still to be sent
+
+A reset of ``rst_ctrl_n`` alone can cut a packet. Every ``cfg_`` request is a single cycle, and the
+executor stops before its next one, so a multi-word write has written some of its registers and not the
+rest, but never part of one register. The logic that drives the ``cfg_`` and ``hs_`` buses is never cleared
+by an asynchronous assertion in the middle of a request. A core reset reaches it only through the top's
+synchronizer, together with the partitions, and a control reset only as a synchronous clear.
+
+No port accepts a transfer while the logic behind it is in reset. The command and status ports close
+before a core reset acts and stay closed until both domains run again, and then one ``RESET`` status packet
+is sent. The partitions accept no ``cfg_`` or ``hs_`` request while their local reset is asserted, and the
+top issues none until their pipeline has released, because the handshake takes longer. The behaviour at the ports, the shortest reset pulse and the
+first cycle in which a transfer is accepted are given in the interface specification.
+
+Scan and test
+-------------
+
+Scan is full scan with mux-D flops (``sg13g2_sdfrbpq_1``), inserted by the flow. Each partition has eight
+chains on ``clk_core``. The top has four, chains 32 to 34 on ``clk_core`` and chain 35 on ``clk_ctrl``. No
+chain crosses a clock domain, so no lockup latch is needed. The SRAMs are not on the chains, and the flops
+that capture their read data are.
+
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 7.5 ns, ``clk_ctrl`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns, scan ports timed at half the period each way
+
+``test_mode`` bypasses every reset synchronizer and the partitions' reset pipeline, so the raw reset pin
+drives the flops' resets and a value shifted through those flops cannot reset logic in mid-shift. The clock
+gate of every lane has ``scan_en`` on its test enable, so every lane shifts whatever its enable bit holds.
+The flow balances the chains of a clock domain. The top's chain on ``clk_ctrl`` holds only the control
+domain's flops (the command FIFO's storage and the stream side of both FIFOs), so it is shorter than the
+other three.
+
+Latency budget
+--------------
+
+A latency counts from cycle 0, in which the word is at ``smp_data``, to the first cycle in which its result
+is seen.
+
+.. list-table:: Latencies
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Cycles
+     - Limit
+     - Margin
+   * - sample word to phase correction in the NCO
+     - 5
+     - 5
+     - 0
+   * - sample word to recovered bits at ``rec_*``
+     - 6
+     - 8
+     - 2
+
+The phase correction has no cycle to spare, so no stage may be added ahead of the NCO. The recovered bits
+have two cycles of margin, which may be spent on pipelining the long sample and output wires of a
+partition, on every lane equally. The output latency is printed by the testbench as
+``FIGURE output_latency_cycles``.
+
+Floorplan
+---------
+
+Data flows west to east in every lane, so each partition is a strip whose west edge lies on the core's west
+edge. Samples enter a partition next to their ports and never cross a channel. The four strips are stacked
+with ``u_quad0`` at the south. The top's own logic fills a column east of the strips over the full height,
+with the search engine at mid-height and the control interface at the south end under the stream ports.
+The recovered bits cross the column to the east ports. The process monitor's keep-out takes the column's
+north-east corner, so the east ports of lanes 12 to 15 sit just below it.
+
+.. code-block:: text
+
+   +------------------------------------------------------+-------+
+   | u_quad3  lanes 12-15                                 | keep- |
+   +------------------------------------------------------+ out   |
+   | u_quad2  lanes 8-11                                  |       |
+   +------------------------------------------------------+ top   |
+   | u_quad1  lanes 4-7                                   | search|
+   +------------------------------------------------------+       |
+   | u_quad0  lanes 0-3                                   | ctrl  |
+   +------------------------------------------------------+-------+
+   west: smp_data        south: streams, clocks, scan      east: rec_*
+
+Inside a partition the four SRAMs stand in a row along the north edge in R0, with their signal pins on
+their south edge facing the lane logic below. Lane 0 is at the west end and each lane takes a quarter of the
+width, under its own SRAM. The input register of a lane lies in its own region, so the samples of lane 3
+and the recovered bits of lane 0 cross up to 1.8 mm inside the partition. The ``cfg_``, ``hs_``, clock,
+reset and scan pins are on the east edge, facing the column.
+
+Cell area
+~~~~~~~~~
+
+Utilization is standard-cell area over the core area left after SRAMs, partitions, keep-outs and their
+halos. The cell areas below are estimates from the planned cell counts, to be replaced by the first
+synthesis. A scan flop is 16.80 x 3.78 um. One site of padding on each side adds 0.96 x 3.78 um to every
+scan flop and to every cell with five or more signal pins, taken as a tenth of the other cells.
+
+.. list-table:: Cell area estimate
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item
+     - Partition cells
+     - Partition um2
+     - Top cells
+     - Top um2
+   * - scan flops with padding (67.1 um2)
+     - 2,000
+     - 134,200
+     - 1,900
+     - 127,500
+   * - other cells (mean 2.20 x 3.78 um)
+     - 14,000
+     - 116,500
+     - 10,100
+     - 84,000
+   * - padding of other rule cells (3.63 um2)
+     - 1,400
+     - 5,100
+     - 1,010
+     - 3,700
+   * - total
+     - 16,000
+     - 255,800
+     - 12,000
+     - 215,200
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The sites are 0.48 x 3.78 um and the Metal5 pitch is 0.42 um, so 15.12 um holds exactly four rows and 36
+Metal5 tracks. The partition pitch (height plus one channel) is a multiple of 15.12 um, and every instance
+origin lies on the row and track grids, so all four instances see the top's tracks and bands at the same
+phase and share one abstract. Four pitches must fit in the die height of 1,370 um with a margin for the
+pins, so the pitch is 22 x 15.12 = 332.64 um (88 rows, 792 tracks). The next multiple, 347.76 um, would
+need 1,371 um.
+
+.. list-table:: Partition outline (derived from estimates)
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Item
+     - Value
+     - Derivation
+   * - pitch
+     - 332.64 um
+     - 22 x 15.12 um
+   * - channel between partitions
+     - 20.00 um
+     - within the 30 um limit
+   * - height H
+     - 312.64 um
+     - pitch less channel
+   * - SRAM with halo
+     - 429.95 x 141.97 um
+     - 5 um halo on the west, east and south sides
+   * - area for cells
+     - 492,500 um2
+     - 255,800 um2 / 0.52
+   * - width W
+     - 2,356.32 um
+     - (492,500 + 4 x 61,040) / H, rounded to 4,909 sites
+   * - utilization
+     - 52.0%
+     - 255,800 / (W x H - 244,160)
+
+Die and top column
+~~~~~~~~~~~~~~~~~~
+
+The die is 2,740 x 1,370 um, twice as wide as tall. The stack of four strips is 4H + 3 x 20 = 1,310.56 um
+tall, which leaves a margin of about 29.7 um at the south and north for pins. The core origin is at
+(29.76, 29.82) um, 62 sites and 71 Metal5 pitches from the die origin, and partition q has its origin at
+(29.76, 29.82 + 332.64 q) um.
+
+.. list-table:: Die and column
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Item
+     - Value
+     - Derivation
+   * - core area
+     - (29.76, 29.82) to (2,710.24, 1,340.38) um
+     - 4H + 60 um tall
+   * - channel between strips and column
+     - 20.16 um
+     - 42 sites
+   * - column
+     - x 2,406.24 to 2,710.24 um, 304.00 um wide
+     - core width less W and the channel
+   * - keep-out
+     - x 2,580 to 2,740 um, y 1,210 to 1,370 um
+     - 160 x 160 um at the die's north-east corner
+   * - keep-out inside the core
+     - 16,980 um2
+     - 130.24 x 130.38 um
+   * - column area for cells
+     - 381,430 um2
+     - 304.00 x 1,310.56 less the keep-out
+   * - top utilization
+     - 56.4%
+     - 215,200 / 381,430
+
+The channels hold no cells. They lie within the partitions' halos and carry supply straps and the top's
+routing. The column width leaves the recovered bits of ``u_quad3`` room to pass south of the keep-out.
+
+The flow computes each width from the synthesized cell area at the target utilization, so these figures
+are corrected by the first synthesis of the complete RTL, and the outline is fixed at RTL freeze. If the
+cell area exceeds the estimate, the pitch and the die grow together to keep the die twice as wide as tall.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on Metal3, which the bands do not restrict. The samples of partition q
+enter at the die's west edge at the same height as the partition's own sample pins, so each sample wire is a
+straight 29.76 um run across the margin. Pins on the south edge are on Metal2.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Edge and level
+     - Pins
+     - Pitch
+     - Span
+   * - partition west (``smp_data``)
+     - 64
+     - 3.36 um (8 tracks)
+     - 215 um of the 312.64 um height
+   * - partition east (``rec_*``, ``cfg_``, ``hs_``, clock, reset, scan)
+     - 157
+     - 1.68 um (4 tracks)
+     - 264 um of the 312.64 um height
+   * - top west (``smp_data``)
+     - 256
+     - 3.36 um
+     - 64 pins opposite each partition
+   * - top east (``rec_*``)
+     - 128
+     - 3.36 um
+     - 32 pins level with each partition, those of ``u_quad3`` below y = 1,210 um
+   * - top south (streams, clocks, resets, test)
+     - 146
+     - 1.92 um (4 tracks)
+     - 280 um under the column
+
+The top's east pins of ``u_quad3`` have the 182 um between the partition's south edge (y = 1,027.74 um)
+and the keep-out, enough for 32 pins at 3.36 um.
+
+Power grid and IR drop
+----------------------
+
+The static IR drop limit of 3% per rail is shared out between the levels, since their drops add. The
+partition and the top get 1.5% each, 16.2 mV at the slow corner's 1.08 V. Current density stays within the
+kit's DC electromigration limits.
+
+A partition has Metal1 followpins, vertical TopMetal1 straps that are its supply pins, and horizontal Metal5
+straps that cross the SRAMs' Metal4 supply pins above the band. The top
+joins the partitions through horizontal TopMetal2 straps over their TopMetal1 straps and feeds its own
+cells through TopMetal1 straps in the column. The top's TopMetal2 straps are its supply pins and are fed at
+the west and east edges of the die.
+
+The currents below are estimates. The SRAMs dominate, at about 19 pJ a port access in the kit's typical
+Liberty, with a read and a write in every cycle of a lane with edges. The logic is estimated from the flop
+count and a switching activity of 0.1.
+
+.. list-table:: Supply current estimate (1.2 V, 133 MHz)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Power
+     - Current
+     - Remark
+   * - four SRAMs of a partition
+     - 21 mW
+     - 17 mA
+     - estimate, typical Liberty only
+   * - partition logic and clock tree
+     - 9 mW
+     - 8 mA
+     - estimate
+   * - top logic and clock tree
+     - 12 mW
+     - 10 mA
+     - estimate
+   * - die
+     - 132 mW
+     - 110 mA
+     - estimate
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Layer
+     - Straps
+     - Use
+   * - partition
+     - Metal1
+     - 0.44 um followpins
+     - rows
+   * - partition
+     - Metal2
+     - 0.6 um at 30 um
+     - stitches to the rows under a band, beside and between the SRAMs
+   * - partition
+     - Metal5
+     - 4.0 um at 12 um
+     - across the SRAMs' Metal4 supply pins, above the band
+   * - partition
+     - TopMetal1
+     - 2.2 um at 75.6 um
+     - vertical straps, the partition's supply pins
+   * - top
+     - TopMetal1
+     - as in the partition
+     - the column's own rows
+   * - top
+     - Metal2
+     - 0.6 um at 30 um
+     - stitches to the column's rows under a band
+   * - top
+     - TopMetal2
+     - 3.6 um at 60 um
+     - horizontal straps across the die, the top's supply pins, fed at the west and east edges
+
+At the top the 110 mA of each supply are shared by 22 TopMetal2 straps, about 5 mA each, fed from both
+ends along the 2,740 um die width. A strap has 0.0145 x 2,740 / 3.6 = 11.0 ohm, so the drop at its middle
+is 5 mA x 11.0 ohm / 8 = 6.9 mV, or 0.64% of 1.08 V, and its current density is 1.4 mA/um against the
+kit's 16 mA/um. In a partition the 31 TopMetal1 straps of each supply carry about 0.8 mA each over at
+most 30 um from a TopMetal2 crossing, which drops about 0.1 mV.
+The rows under a Metal5 band have followpins that cannot reach TopMetal1, because the stack passes through
+Metal5, Via4 and TopVia1. They are fed by the Metal2 stitches from the followpins below the band. A stitch
+of 83 um serves about 2,500 um2 of cells, and with the partition's whole current spread over its cell area
+it drops about 0.9 mV. These figures use the kit's room-temperature sheet resistance and estimated
+currents, so the sign-off run's IR check decides.
+
+Manufacturability rules
+-----------------------
+
+The rules come from the product's yield program. They address layout-dependent opens and bridges, and they
+are made by script from the installed kit, tightening it only.
+
+.. list-table:: Manufacturability rules
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Rule
+     - Implementation
+     - Check
+   * - Clock nets above the last buffer level on Metal4 and Metal5 in a partition, on Metal5 and TopMetal1 at
+       the top
+     - Clock routing layers set for those nets before clock routing. Clock trunks on Metal5 keep out of
+       the bands and cross them on the vertical layer.
+     - every clock net segment above the last buffer level in the routed design
+   * - One site of padding on each side of scan flops and of cells with five or more signal pins
+     - Padding set on the masters found by query of their pins, before every legalization, including after
+       scan insertion, resizing and ECO placement
+     - every such instance in the final placement
+   * - A quarter of the Metal5 tracks reserved in horizontal bands
+     - Routing blockages on Metal5 for signals, clocks and supply straps, and no Via4 or TopVia1 in a band.
+       The Metal5 straps of the SRAMs lie outside the bands.
+     - no Metal5 shape, Via4 or TopVia1 in a band, in the GDS
+   * - Keep-out of 160 x 160 um at the north-east corner, no cells and no Metal1 to Metal4
+     - Placement blockage, rows cut, routing blockages on Metal1 to Metal4, pins kept below it
+     - placement and GDS
+
+There is one band per partition pitch, a quarter of the pitch tall (83.16 um, 198 of 792 tracks), at
+the same place in every partition. It lies over the lower part of the SRAM row, from the SRAMs' south edge
+rounded up to the track grid (175.98 um above the partition's origin) to 259.14 um. Between the SRAMs and
+beside them the rows continue under the band. The SRAMs' Metal5 straps run in the 53.5 um above the band,
+where the macro's ``VDD!``, ``VSS!`` and ``VDDARRAY!`` pins all reach, because ``VDDARRAY!`` does not extend
+into the macro's lower 53.41 um. The bands run across the whole die width, so they also cover the column.
+The four bands cover 792 of the die's 3,261 tracks, so the top adds one band of 24 tracks (10.08 um) in the
+north margin to reach 816 tracks, 25.0%.
+
+Port budgets
+------------
+
+The top's port budgets apply at the die edge. The partition's budgets are derived from them, so that a path
+that meets both levels' budgets also meets the top's when the levels are joined. All delays are at the slow
+corner with the 5% late derate, on the 7.5 ns design period, with 0.2 ns of setup uncertainty. Each level
+counts its budgets from the mean clock arrival at its own registers. The top's clock tree therefore delivers
+``clk_core`` to each partition's pin early by the partition's own insertion delay, taken from its timing
+views. A residual of about 0.1 ns between the levels is covered by the allowances below.
+
+Static timing on the kit's slow Liberty gives 0.36 ns for a scan flop's clock to Q and 0.35 ns for its
+setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.
+
+.. list-table:: Derivation of the partition's budgets
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Partition port
+     - Budget
+     - Derivation
+   * - ``smp_data``, input
+     - 3.1 ns
+     - the top's 2.8 ns, plus 0.3 ns for the top's port buffer, the short wire to the partition's west pin
+       and the alignment between levels
+   * - ``rec_*``, output
+     - 4.5 ns
+     - the top's 3.4 ns, plus 1.1 ns for up to 0.6 mm of buffered wire across the column, the top's port
+       buffer and the alignment between levels
+   * - ``cfg_``, ``hs_``, input and output
+     - 5.0 ns
+     - of the 7.3 ns between two registers, 2.3 ns for the partition's pin register within 50 um and 5.0 ns
+       for the top's register and up to 1 mm of wire in the column
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` in ``func``
+     - 5.0 ns
+     - the top's 2.8 ns in and 3.4 ns out plus the 1.1 ns crossing give 3.9 ns and 4.5 ns, within 5.0 ns
+   * - ``rst_n``
+     - 7.5 ns
+     - a maximum delay from the pin, without hold check, in both modes
+
+Every minimum input and output delay is 0, the top's own minimum, since a wire can only add to it. The
+partition keeps 7.5 - 3.1 - 0.2 - 0.35 = 3.85 ns from its west pins to a lane's input register, which
+includes up to 1.8 mm of buffered wire to lane 3. It keeps 7.5 - 4.5 - 0.2 = 2.8 ns for the output
+register's clock to Q and its short wire to the east pin. In ``shift`` both levels give every port half of
+the 40 ns period each way. At the top the ``cmd_`` and ``sts_`` ports and scan chain 35 are timed on
+``clk_ctrl`` and all other ports on ``clk_core``. The asynchronous resets and the crossings between the two
+clocks are bounded by a maximum delay of 7.5 ns.
