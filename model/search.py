@@ -1,0 +1,164 @@
+import sys
+from dataclasses import dataclass, field
+
+ONE = 4096
+HALF = 2048
+BINS = 256
+PEAKS_KEPT = 8
+WINDOW = 5
+CENTROID_BITS = 15
+RATIO_BITS = 22
+PERIOD_BITS = 27
+CENTROID_MIN = 2 * ONE
+PERIOD_MIN = 4 * ONE
+PERIOD_LOW = 16057
+PERIOD_MAX = (1 << PERIOD_BITS) - 1
+THRESHOLD_RESET = 16
+MIN_COUNT_RESET = 64
+TOLERANCE_RESET = 0x200
+
+
+@dataclass
+class Peak:
+    bin: int
+    total: int
+    moment: int
+    quotient: int = 0
+    centroid: int = 0
+    ratio: int = 0
+    multiple: int = 0
+
+
+@dataclass
+class Estimate:
+    seeded: bool = False
+    period: int = 0
+    reason: str = ""
+    peaks: list = field(default_factory=list)
+    shortest: int = -1
+    divisor: int = 0
+    sum_products: int = 0
+    sum_squares: int = 0
+    interval: int = 0
+
+
+def divide(dividend, divisor, quotient_bits):
+    # restoring division as the hardware runs it; the quotient must fit
+    assert divisor > 0
+    quotient = dividend // divisor
+    assert quotient < (1 << quotient_bits)
+    return quotient
+
+
+def multiple_distance(ratio, divisor):
+    fraction = (divisor * ratio) & (ONE - 1)
+    return min(fraction, ONE - fraction)
+
+
+def find_peaks(bins, threshold):
+    counts = [bins[b] & 0xFFFF for b in range(BINS - 1)] + [0]
+
+    def count(b):
+        return counts[b] if 0 <= b < BINS else 0
+
+    peaks = []
+    for b in range(BINS - 1):
+        if len(peaks) == PEAKS_KEPT:
+            break
+        centre = count(b)
+        if centre > threshold and centre > count(b - 1) and centre >= count(b + 1):
+            window = [count(b - 2 + j) for j in range(WINDOW)]
+            total = sum(window)
+            moment = sum(j * window[j] for j in range(WINDOW))
+            peaks.append(Peak(bin=b, total=total, moment=moment))
+    return peaks
+
+
+def centroid_samples(peak, shift):
+    peak.quotient = divide(peak.moment << 12, peak.total, CENTROID_BITS)
+    bins_fixed = (peak.bin << 12) + peak.quotient - 2 * ONE
+    assert bins_fixed >= 0
+    peak.centroid = ((bins_fixed + HALF) << shift) - HALF
+    assert peak.centroid < (1 << PERIOD_BITS)
+    return peak.centroid
+
+
+def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESET,
+                tolerance=TOLERANCE_RESET):
+    result = Estimate()
+    peaks = find_peaks(bins, threshold)
+    result.peaks = peaks
+    for peak in peaks:
+        centroid_samples(peak, shift)
+
+    if not peaks:
+        result.reason = "no peak"
+        return result
+    if not any(peak.total >= min_count for peak in peaks):
+        result.reason = "min count"
+        return result
+
+    # the first of equal shortest centroids is the reference
+    shortest = 0
+    for index, peak in enumerate(peaks):
+        if peak.centroid < peaks[shortest].centroid:
+            shortest = index
+    result.shortest = shortest
+    reference = peaks[shortest].centroid
+    if reference < CENTROID_MIN:
+        result.reason = "short centroid"
+        return result
+
+    for index, peak in enumerate(peaks):
+        if index == shortest:
+            peak.ratio = ONE
+        else:
+            peak.ratio = divide(peak.centroid << 12, reference, RATIO_BITS)
+
+    chosen = 0
+    for divisor in range(1, 5):
+        if all(multiple_distance(peak.ratio, divisor) <= tolerance for peak in peaks):
+            chosen = divisor
+            break
+    result.divisor = chosen
+    if chosen == 0:
+        result.reason = "no multiple"
+        return result
+
+    for peak in peaks:
+        peak.multiple = (chosen * peak.ratio + HALF) >> 12
+        result.sum_products += peak.multiple * peak.centroid
+        result.sum_squares += peak.multiple * peak.multiple
+    result.interval = divide(result.sum_products, result.sum_squares, PERIOD_BITS)
+
+    if result.interval < PERIOD_LOW:
+        result.reason = "below range"
+        return result
+    result.seeded = True
+    result.period = max(result.interval, PERIOD_MIN)
+    return result
+
+
+def main(arguments):
+    if len(arguments) < 2:
+        print("usage: search.py BINS_FILE SHIFT [THRESHOLD MIN_COUNT TOLERANCE]")
+        return 2
+    with open(arguments[0]) as handle:
+        bins = [int(word, 0) for word in handle.read().split()]
+    if len(bins) != BINS:
+        print(f"expected {BINS} bin counts, read {len(bins)}")
+        return 2
+    settings = [int(word, 0) for word in arguments[1:]]
+    result = search_lane(bins, *settings)
+    for peak in result.peaks:
+        print(f"peak bin {peak.bin} total {peak.total} moment {peak.moment} "
+              f"centroid {peak.centroid / ONE:.6f} ratio {peak.ratio / ONE:.6f} multiple {peak.multiple}")
+    if result.seeded:
+        print(f"seeded period {result.period} ({result.period / ONE:.6f} samples)")
+    else:
+        print(f"no estimate ({result.reason})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
