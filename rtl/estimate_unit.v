@@ -1,0 +1,308 @@
+module estimate_unit (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        start,
+    input  wire [3:0]  start_lane,
+    input  wire        start_count_ok,
+    input  wire [11:0] tolerance,
+    output wire        idle,
+    input  wire        head_valid,
+    input  wire [26:0] head_centroid,
+    input  wire [21:0] head_ratio,
+    output reg         rotate,
+    output reg         ratio_write,
+    output reg  [21:0] ratio_value,
+    output reg         divide_start,
+    output reg  [26:0] divide_remainder,
+    output reg  [26:0] divide_bits,
+    output reg  [4:0]  divide_steps,
+    output reg  [26:0] divide_divisor,
+    input  wire        divide_done,
+    input  wire [26:0] quotient,
+    output reg         multiply_clear,
+    output reg         multiply_start,
+    output wire [12:0] multiple,
+    input  wire        multiply_busy,
+    input  wire [42:0] sum_products,
+    input  wire [26:0] sum_squares,
+    output reg         seed_valid,
+    output reg  [3:0]  seed_lane,
+    output reg  [26:0] seed_period,
+    input  wire        seed_ready,
+    output reg         release_valid,
+    output reg  [3:0]  release_lane,
+    output reg         release_seeded
+);
+
+    localparam IDLE = 4'd0;
+    localparam SCAN = 4'd1;
+    localparam CHECK = 4'd2;
+    localparam RATIO = 4'd3;
+    localparam RATIO_WAIT = 4'd4;
+    localparam DECIDE = 4'd5;
+    localparam MULTIPLY = 4'd6;
+    localparam MULTIPLY_WAIT = 4'd7;
+    localparam DIVIDE = 4'd8;
+    localparam DIVIDE_WAIT = 4'd9;
+    localparam RANGE = 4'd10;
+    localparam SEED = 4'd11;
+    localparam REFUSE = 4'd12;
+
+    // shortest centroid taken as a reference (2.0), lowest unit interval seeded (3.92), lowest period (4.0)
+    localparam [26:0] CENTROID_MIN = 27'd8192;
+    localparam [26:0] PERIOD_LOW = 27'd16057;
+    localparam [26:0] PERIOD_MIN = 27'd16384;
+    localparam [21:0] RATIO_ONE = 22'd4096;
+
+    reg  [3:0]  state;
+    reg  [3:0]  lane;
+    reg         count_ok;
+    reg  [2:0]  position;
+    reg         found;
+    reg  [26:0] shortest;
+    reg  [2:0]  shortest_position;
+    reg  [3:0]  pass;
+    reg  [2:0]  divisor;
+    reg  [26:0] interval;
+    wire        last;
+    wire [11:0] fraction1;
+    wire [11:0] fraction2;
+    wire [11:0] fraction3;
+    wire [11:0] fraction4;
+    wire [3:0]  test_pass;
+    wire [23:0] scaled_ratio;
+    wire [24:0] rounded;
+
+    function [11:0] distance;
+        input [11:0] fraction;
+        begin
+            distance = fraction[11] ? (~fraction + 12'd1) : fraction;
+        end
+    endfunction
+
+    assign idle = (state == IDLE);
+    assign last = (position == 3'd7);
+
+    // multiple test of a new ratio for the divisors 1 to 4
+    assign fraction1 = quotient[11:0];
+    assign fraction2 = {quotient[10:0], 1'b0};
+    assign fraction3 = quotient[11:0] + {quotient[10:0], 1'b0};
+    assign fraction4 = {quotient[9:0], 2'b00};
+    assign test_pass[0] = distance(fraction1) <= tolerance;
+    assign test_pass[1] = distance(fraction2) <= tolerance;
+    assign test_pass[2] = distance(fraction3) <= tolerance;
+    assign test_pass[3] = distance(fraction4) <= tolerance;
+
+    // nearest multiple, round(divisor * ratio)
+    assign scaled_ratio = (divisor[0] ? {2'b00, head_ratio} : 24'd0)
+                        + (divisor[1] ? {1'b0, head_ratio, 1'b0} : 24'd0)
+                        + (divisor[2] ? {head_ratio, 2'b00} : 24'd0);
+    assign rounded = {1'b0, scaled_ratio} + 25'd2048;
+    assign multiple = rounded[24:12];
+
+    // requests to the buffer, divider and multiplier
+    always @(*) begin
+        rotate = 1'b0;
+        ratio_write = 1'b0;
+        ratio_value = quotient[21:0];
+        divide_start = 1'b0;
+        divide_remainder = {10'd0, head_centroid[26:10]};
+        divide_bits = {head_centroid[9:0], 17'd0};
+        divide_steps = 5'd22;
+        divide_divisor = shortest;
+        multiply_clear = 1'b0;
+        multiply_start = 1'b0;
+        case (state)
+            SCAN: begin
+                rotate = 1'b1;
+            end
+            RATIO: begin
+                if (!head_valid) begin
+                    rotate = 1'b1;
+                end else if (position == shortest_position) begin
+                    rotate = 1'b1;
+                    ratio_write = 1'b1;
+                    ratio_value = RATIO_ONE;
+                end else begin
+                    divide_start = 1'b1;
+                end
+            end
+            RATIO_WAIT: begin
+                rotate = divide_done;
+                ratio_write = divide_done;
+            end
+            DECIDE: begin
+                multiply_clear = 1'b1;
+            end
+            MULTIPLY: begin
+                rotate = !head_valid;
+                multiply_start = head_valid;
+            end
+            MULTIPLY_WAIT: begin
+                rotate = !multiply_busy;
+            end
+            DIVIDE: begin
+                divide_start = 1'b1;
+                divide_remainder = {11'd0, sum_products[42:27]};
+                divide_bits = sum_products[26:0];
+                divide_steps = 5'd27;
+                divide_divisor = sum_squares;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            lane <= 4'd0;
+            count_ok <= 1'b0;
+            position <= 3'd0;
+            found <= 1'b0;
+            shortest <= 27'd0;
+            shortest_position <= 3'd0;
+            pass <= 4'd0;
+            divisor <= 3'd0;
+            interval <= 27'd0;
+            seed_valid <= 1'b0;
+            seed_lane <= 4'd0;
+            seed_period <= 27'd0;
+            release_valid <= 1'b0;
+            release_lane <= 4'd0;
+            release_seeded <= 1'b0;
+        end else begin
+            release_valid <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        lane <= start_lane;
+                        count_ok <= start_count_ok;
+                        position <= 3'd0;
+                        found <= 1'b0;
+                        state <= SCAN;
+                    end
+                end
+
+                // shortest centroid, the first one wins a tie
+                SCAN: begin
+                    if (head_valid && (!found || head_centroid < shortest)) begin
+                        found <= 1'b1;
+                        shortest <= head_centroid;
+                        shortest_position <= position;
+                    end
+                    position <= position + 3'd1;
+                    if (last) begin
+                        state <= CHECK;
+                    end
+                end
+
+                CHECK: begin
+                    pass <= 4'b1111;
+                    if (!found || !count_ok || shortest < CENTROID_MIN) begin
+                        state <= REFUSE;
+                    end else begin
+                        state <= RATIO;
+                    end
+                end
+
+                // ratio of every centroid to the shortest
+                RATIO: begin
+                    if (!head_valid || position == shortest_position) begin
+                        position <= position + 3'd1;
+                        if (last) begin
+                            state <= DECIDE;
+                        end
+                    end else begin
+                        state <= RATIO_WAIT;
+                    end
+                end
+
+                RATIO_WAIT: begin
+                    if (divide_done) begin
+                        pass <= pass & test_pass;
+                        position <= position + 3'd1;
+                        state <= last ? DECIDE : RATIO;
+                    end
+                end
+
+                // largest candidate, shortest centroid divided by 1 to 4
+                DECIDE: begin
+                    if (pass[0]) begin
+                        divisor <= 3'd1;
+                    end else if (pass[1]) begin
+                        divisor <= 3'd2;
+                    end else if (pass[2]) begin
+                        divisor <= 3'd3;
+                    end else begin
+                        divisor <= 3'd4;
+                    end
+                    state <= (pass == 4'd0) ? REFUSE : MULTIPLY;
+                end
+
+                // least-squares sums over the multiples
+                MULTIPLY: begin
+                    if (!head_valid) begin
+                        position <= position + 3'd1;
+                        if (last) begin
+                            state <= DIVIDE;
+                        end
+                    end else begin
+                        state <= MULTIPLY_WAIT;
+                    end
+                end
+
+                MULTIPLY_WAIT: begin
+                    if (!multiply_busy) begin
+                        position <= position + 3'd1;
+                        state <= last ? DIVIDE : MULTIPLY;
+                    end
+                end
+
+                DIVIDE: begin
+                    state <= DIVIDE_WAIT;
+                end
+
+                DIVIDE_WAIT: begin
+                    if (divide_done) begin
+                        interval <= quotient;
+                        state <= RANGE;
+                    end
+                end
+
+                RANGE: begin
+                    if (interval < PERIOD_LOW) begin
+                        state <= REFUSE;
+                    end else begin
+                        seed_valid <= 1'b1;
+                        seed_lane <= lane;
+                        seed_period <= (interval < PERIOD_MIN) ? PERIOD_MIN : interval;
+                        state <= SEED;
+                    end
+                end
+
+                SEED: begin
+                    if (seed_ready) begin
+                        seed_valid <= 1'b0;
+                        release_valid <= 1'b1;
+                        release_lane <= lane;
+                        release_seeded <= 1'b1;
+                        state <= IDLE;
+                    end
+                end
+
+                REFUSE: begin
+                    release_valid <= 1'b1;
+                    release_lane <= lane;
+                    release_seeded <= 1'b0;
+                    state <= IDLE;
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
