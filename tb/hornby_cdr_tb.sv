@@ -1,0 +1,1645 @@
+`timescale 1ns/1ps
+
+module hornby_cdr_tb;
+
+  localparam int LANE_WORDS = 5520;
+
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_RESCAN = 3;
+  localparam int OP_STATUS = 4;
+  localparam int OP_GWRITE = 5;
+  localparam int OP_GREAD = 6;
+
+  localparam int PKT_READ_DATA = 1;
+  localparam int PKT_RESCAN_DONE = 2;
+  localparam int PKT_STATUS = 3;
+  localparam int PKT_RESET = 4;
+
+  localparam int REG_CTRL = 0;
+  localparam int REG_BIN_SHIFT = 1;
+  localparam int REG_LOOP_GAIN = 2;
+  localparam int REG_PERIOD = 3;
+  localparam int REG_PHASE = 4;
+  localparam int REG_LOCK_THRESHOLD = 5;
+  localparam int REG_LOCK_TIMEOUT = 6;
+  localparam int REG_STATUS = 7;
+  localparam int REG_LIMITS = 8;
+
+  localparam int TOP_SEARCH_THRESHOLD = 0;
+  localparam int TOP_SEARCH_MIN_COUNT = 1;
+  localparam int TOP_SEARCH_TOLERANCE = 2;
+  localparam int TOP_RESCAN_RESULT = 3;
+  localparam int TOP_DROPPED = 5;
+
+  localparam logic [31:0] PERIOD_RESET = 32'h0001_0000;
+  localparam logic [31:0] LOOP_GAIN_RESET = 32'h0000_0a03;
+  localparam logic [31:0] PERIOD_MIN = 32'h0000_4000;
+
+  // clocks
+  real core_period;
+  real ctrl_period;
+  logic clk_core;
+  logic clk_ctrl;
+
+  initial begin
+    core_period = 7.518;
+    ctrl_period = 10.0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.518;
+    clk_core = 1'b0;
+    clk_ctrl = 1'b0;
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #3.3;
+        forever #(ctrl_period / 2.0) clk_ctrl = ~clk_ctrl;
+      end
+    join_none
+  end
+
+  // design under test
+  logic rst_core_n;
+  logic rst_ctrl_n;
+  logic [255:0] smp_data;
+  wire [63:0] rec_bits;
+  wire [47:0] rec_count;
+  wire [15:0] rec_lock;
+  logic [31:0] cmd_data;
+  logic cmd_valid;
+  wire cmd_ready;
+  wire [31:0] sts_data;
+  wire sts_valid;
+  logic sts_ready;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  hornby_cdr dut (
+    .clk_core(clk_core),
+    .clk_ctrl(clk_ctrl),
+    .rst_core_n(rst_core_n),
+    .rst_ctrl_n(rst_ctrl_n),
+    .smp_data(smp_data),
+    .rec_bits(rec_bits),
+    .rec_count(rec_count),
+    .rec_lock(rec_lock),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .sts_data(sts_data),
+    .sts_valid(sts_valid),
+    .sts_ready(sts_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // result
+  bit finished = 1'b0;
+  bit powered = 1'b0;
+  // clk_core edges into rst_core_n after which rec_* must read 0: the core reset acts once the
+  // stream ports have closed, four clk_ctrl cycles (40 ns, under six clk_core edges) after the pin falls
+  int reset_output_edges = 6;
+  string test_name;
+
+  function automatic void fail(string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("%0.1f ns, test %s: %s", $realtime, test_name, reason);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished)
+      $display("%s", text);
+  endfunction
+
+  function automatic void pass();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endfunction
+
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // sample generators, one per lane
+  real gen_period [16];
+  real gen_jitter [16];
+  real gen_ideal [16];
+  real gen_next [16];
+  logic gen_level [16];
+  int gen_mode [16];
+  bit gen_alternate [16];
+  logic [31:0] gen_random [16];
+
+  localparam int GEN_IDLE = 0;
+  localparam int GEN_RUN = 1;
+  localparam int GEN_HIGH = 2;
+
+  function automatic logic [31:0] lane_random(int lane);
+    logic [31:0] x;
+    x = gen_random[lane];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    gen_random[lane] = x;
+    return x;
+  endfunction
+
+  function automatic real lane_uniform(int lane);
+    logic [31:0] x;
+    x = lane_random(lane);
+    return real'(x[31:8]) / 8388608.0 - 1.0;
+  endfunction
+
+  function automatic logic [15:0] gen_word(int lane);
+    logic [15:0] word;
+    logic [31:0] x;
+    for (int i = 0; i < 16; i++) begin
+      while (gen_next[lane] <= real'(i)) begin
+        if (gen_alternate[lane]) begin
+          gen_level[lane] = ~gen_level[lane];
+        end else begin
+          x = lane_random(lane);
+          gen_level[lane] = x[7];
+        end
+        gen_ideal[lane] = gen_ideal[lane] + gen_period[lane];
+        gen_next[lane] = gen_ideal[lane] + gen_jitter[lane] * lane_uniform(lane);
+      end
+      word[i] = gen_level[lane];
+    end
+    gen_ideal[lane] = gen_ideal[lane] - 16.0;
+    gen_next[lane] = gen_next[lane] - 16.0;
+    return word;
+  endfunction
+
+  // the jitter is uniform within +-jitter samples, the first boundary is at phase
+  task automatic gen_set(int lane, real period, real jitter, bit alternate, real phase);
+    gen_period[lane] = period;
+    gen_jitter[lane] = jitter;
+    gen_alternate[lane] = alternate;
+    gen_ideal[lane] = phase;
+    gen_next[lane] = phase;
+    gen_level[lane] = 1'b0;
+    gen_random[lane] = 32'h9e37_79b9 ^ (32'(lane) * 32'h0101_0101) ^ random32();
+    if (gen_random[lane] == 0)
+      gen_random[lane] = 1;
+  endtask
+
+  // lane vectors
+  logic [255:0] lanes_stim [0:LANE_WORDS-1];
+  logic [131:0] lanes_expect [0:LANE_WORDS-1];
+  logic [31:0] lanes_setup [0:255];
+  bit stream_on = 1'b0;
+  bit stream_done = 1'b0;
+  int stream_index = 0;
+  int stream_mismatches = 0;
+
+  // output checks and sample driver on clk_core
+  longint core_cycle = 0;
+  int core_reset_edges = 0;
+  bit must_zero [16];
+  bit must_unlock [16];
+  bit must_lock [16];
+  longint last_edge_cycle [16];
+  logic prev_sample [16];
+  bit latency_on = 1'b0;
+  int latency_lane = 0;
+  logic [15:0] latency_history [0:15];
+  int latency_hits [0:15];
+  int latency_misses [0:15];
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  function automatic void check_outputs(longint cycle);
+    logic [3:0] bits;
+    logic [2:0] count;
+    logic lock;
+    logic [15:0] word;
+    bit match;
+    for (int lane = 0; lane < 16; lane++) begin
+      bits = rec_bits[4*lane +: 4];
+      count = rec_count[3*lane +: 3];
+      lock = rec_lock[lane];
+      if (count > 4)
+        fail($sformatf("lane %0d rec_count %0d in cycle %0d", lane, count, cycle));
+      if ((bits >> count) != 0)
+        fail($sformatf("lane %0d rec_bits %b has bits beyond rec_count %0d in cycle %0d", lane, bits, count, cycle));
+      if (must_zero[lane] && (bits != 0 || count != 0 || lock))
+        fail($sformatf("lane %0d outputs bits %b count %0d lock %0d, expected all 0 in cycle %0d", lane, bits, count, lock, cycle));
+      if (must_unlock[lane] && lock)
+        fail($sformatf("lane %0d rec_lock 1, expected 0 in cycle %0d", lane, cycle));
+      if (must_lock[lane] && !lock)
+        fail($sformatf("lane %0d rec_lock 0, expected 1 in cycle %0d", lane, cycle));
+    end
+    if (core_reset_edges >= reset_output_edges && (rec_bits != 0 || rec_count != 0 || rec_lock != 0))
+      fail($sformatf("rec_bits %h rec_count %h rec_lock %h in clk_core edge %0d of rst_core_n", rec_bits, rec_count,
+                     rec_lock, core_reset_edges));
+
+    // output latency: bits of a word with a 4-sample unit interval equal the middle samples of its groups
+    if (latency_on && rec_count[3*latency_lane +: 3] == 4) begin
+      for (int delay = 1; delay < 13; delay++) begin
+        word = latency_history[(cycle - delay) & 15];
+        match = 1'b1;
+        for (int j = 0; j < 4; j++)
+          if (rec_bits[4*latency_lane + j] != word[4*j + 1] || word[4*j + 1] != word[4*j + 2])
+            match = 1'b0;
+        if (match)
+          latency_hits[delay]++;
+        else
+          latency_misses[delay]++;
+      end
+    end
+  endfunction
+
+  function automatic void check_stream();
+    int word;
+    logic [131:0] expected;
+    logic [127:0] actual;
+    word = stream_index - 7;
+    actual = {rec_lock, rec_count, rec_bits};
+    if (word < 0 && stream_index > 0 && actual != 0)
+      fail($sformatf("outputs not 0 before the first vector word reached them (%0d cycles after start)", stream_index - 1));
+    if (word >= 0 && word < LANE_WORDS) begin
+      expected = lanes_expect[word];
+      if (expected[128] && actual != expected[127:0]) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          if (actual[lane + 112] != expected[lane + 112] || actual[3*lane + 64 +: 3] != expected[3*lane + 64 +: 3]
+              || actual[4*lane +: 4] != expected[4*lane +: 4]) begin
+            if (stream_mismatches < 8)
+              note($sformatf("mismatch word %0d lane %0d: bits %b count %0d lock %0d, model bits %b count %0d lock %0d",
+                       word, lane, actual[4*lane +: 4], actual[3*lane + 64 +: 3], actual[lane + 112],
+                       expected[4*lane +: 4], expected[3*lane + 64 +: 3], expected[lane + 112]));
+            stream_mismatches++;
+          end
+        end
+      end
+      if (word == LANE_WORDS - 1)
+        stream_done = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [255:0] next;
+    logic [15:0] word;
+    longint cycle;
+    cycle = core_cycle;
+    if (!rst_core_n)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+
+    if (powered)
+      check_outputs(cycle);
+    if (stream_on)
+      check_stream();
+
+    next = '0;
+    if (stream_on) begin
+      if (stream_index < LANE_WORDS)
+        next = lanes_stim[stream_index];
+      stream_index++;
+    end else begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (gen_mode[lane] == GEN_RUN)
+          next[16*lane +: 16] = gen_word(lane);
+        else if (gen_mode[lane] == GEN_HIGH)
+          next[16*lane +: 16] = 16'hffff;
+      end
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      word = next[16*lane +: 16];
+      if ((word ^ {word[14:0], prev_sample[lane]}) != 0)
+        last_edge_cycle[lane] = cycle + 1;
+      prev_sample[lane] = word[15];
+    end
+    latency_history[(cycle + 1) & 15] = next[16*latency_lane +: 16];
+    smp_data <= next;
+  end
+
+  // command stream driver
+  logic [31:0] cmd_queue [$];
+  int cmd_pushed = 0;
+  int cmd_taken = 0;
+  int cmd_mark_index = -1;
+  real cmd_mark_time = 0.0;
+  int cmd_stalls = 0;
+  int cmd_gap_percent = 0;
+
+  // a held word stays until taken, idle cycles carry junk on cmd_data
+  always @(posedge clk_ctrl) begin
+    if (cmd_valid && cmd_ready) begin
+      if (cmd_queue.size() == 0 || cmd_queue[0] != cmd_data)
+        fail("command driver lost its word");
+      else
+        void'(cmd_queue.pop_front());
+      if (cmd_taken == cmd_mark_index)
+        cmd_mark_time = $realtime;
+      cmd_taken++;
+    end else if (cmd_valid) begin
+      cmd_stalls++;
+    end
+    if (cmd_queue.size() == 0 || (!(cmd_valid && !cmd_ready) && random_below(100) < cmd_gap_percent)) begin
+      cmd_valid <= 1'b0;
+      cmd_data <= random32();
+    end else begin
+      cmd_valid <= 1'b1;
+      cmd_data <= cmd_queue[0];
+    end
+  end
+
+  // status stream monitor
+  class packet;
+    int kind;
+    int lane;
+    int address;
+    int count;
+    int number;
+    real stamp;
+    logic [31:0] data [$];
+  endclass
+
+  packet received [$];
+  packet current;
+  int sts_ready_percent = 100;
+  int sequence_expect = 0;
+  int data_words_left = 0;
+  bit in_packet = 1'b0;
+  bit reset_seen = 1'b0;
+  bit need_reset_packet = 1'b0;
+  int epochs = 0;
+  int reset_packets = 0;
+  int core_low_edges = 0;
+  int ready_wait = -1;
+  bit held = 1'b0;
+  logic [31:0] held_data;
+  int packets_total = 0;
+
+  function automatic string packet_name(int kind);
+    case (kind)
+      PKT_READ_DATA: return "READ_DATA";
+      PKT_RESCAN_DONE: return "RESCAN_DONE";
+      PKT_STATUS: return "STATUS";
+      PKT_RESET: return "RESET";
+      default: return $sformatf("type %0d", kind);
+    endcase
+  endfunction
+
+  function automatic void packet_done();
+    packets_total++;
+    if (current.kind != PKT_RESET)
+      received.push_back(current);
+    in_packet = 1'b0;
+  endfunction
+
+  always @(posedge clk_ctrl) begin
+    logic reset_now;
+    reset_now = !rst_ctrl_n || !rst_core_n;
+
+    if (!rst_core_n)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
+
+    // no transfer while in reset, the ports close within four clk_ctrl cycles of a core reset
+    if (powered && !rst_ctrl_n && (cmd_ready || sts_valid))
+      fail($sformatf("cmd_ready %0d sts_valid %0d while rst_ctrl_n is asserted", cmd_ready, sts_valid));
+    if (powered && core_low_edges > 4 && (cmd_ready || sts_valid))
+      fail($sformatf("cmd_ready %0d sts_valid %0d while rst_core_n is asserted", cmd_ready, sts_valid));
+
+    if (reset_now) begin
+      reset_seen = 1'b1;
+      held = 1'b0;
+    end else if (reset_seen) begin
+      reset_seen = 1'b0;
+      in_packet = 1'b0;
+      sequence_expect = 0;
+      need_reset_packet = 1'b1;
+      received.delete();
+      epochs++;
+      ready_wait = 0;
+    end
+
+    // cmd_ready rises within 16 clk_ctrl cycles of the last release
+    if (ready_wait >= 0 && !reset_now) begin
+      if (cmd_ready)
+        ready_wait = -1;
+      else if (++ready_wait > 16)
+        fail("cmd_ready still 0 16 clk_ctrl cycles after reset");
+    end
+
+    // a held status word stays until taken
+    if (held && !reset_now && (!sts_valid || sts_data != held_data))
+      fail($sformatf("status word %h withdrawn or changed while sts_ready was 0", held_data));
+    held = sts_valid && !sts_ready && !reset_now;
+    held_data = sts_data;
+
+    if (sts_valid && sts_ready && !reset_now) begin
+      if (!in_packet) begin
+        current = new;
+        current.kind = int'(sts_data[23:20]);
+        current.lane = int'(sts_data[19:16]);
+        current.address = int'(sts_data[15:12]);
+        current.count = int'(sts_data[11:8]) + 1;
+        current.number = int'(sts_data[7:0]);
+        current.stamp = $realtime;
+        if (sts_data[31:24] != 8'h5a)
+          fail($sformatf("status header %h without marker 0x5A", sts_data));
+        if (current.number != sequence_expect)
+          fail($sformatf("status header %h has sequence %0d, expected %0d", sts_data, current.number, sequence_expect));
+        sequence_expect = (sequence_expect + 1) & 255;
+        if (need_reset_packet && current.kind != PKT_RESET)
+          fail($sformatf("first status packet after reset is %s, expected RESET", packet_name(current.kind)));
+        case (current.kind)
+          PKT_READ_DATA: data_words_left = current.count;
+          PKT_RESCAN_DONE, PKT_STATUS: begin
+            data_words_left = 1;
+            if (current.count != 1)
+              fail($sformatf("%s header %h has a count other than one word", packet_name(current.kind), sts_data));
+          end
+          PKT_RESET: begin
+            data_words_left = 0;
+            if (!need_reset_packet)
+              fail($sformatf("RESET packet %h without a reset", sts_data));
+            need_reset_packet = 1'b0;
+            reset_packets++;
+          end
+          default: fail($sformatf("status header %h has unknown type", sts_data));
+        endcase
+        in_packet = 1'b1;
+        if (data_words_left == 0)
+          packet_done();
+      end else begin
+        current.data.push_back(sts_data);
+        data_words_left--;
+        if (data_words_left == 0)
+          packet_done();
+      end
+    end
+  end
+
+  always @(posedge clk_ctrl)
+    sts_ready <= random_below(100) < sts_ready_percent;
+
+  // packet helpers
+  function automatic logic [31:0] header(int opcode, int lane, int address, int count);
+    logic [3:0] size;
+    size = 4'(count - 1);
+    return {8'ha5, 4'(opcode), 4'(lane), 4'(address), size, 8'h00};
+  endfunction
+
+  task automatic push(logic [31:0] word);
+    cmd_queue.push_back(word);
+    cmd_pushed++;
+  endtask
+
+  task automatic lane_write(int lane, int address, logic [31:0] value);
+    push(header(OP_WRITE, lane, address, 1));
+    push(value);
+  endtask
+
+  task automatic lane_write_pair(int lane, int address, logic [31:0] first, logic [31:0] second);
+    push(header(OP_WRITE, lane, address, 2));
+    push(first);
+    push(second);
+  endtask
+
+  task automatic top_write(int address, logic [31:0] value);
+    push(header(OP_GWRITE, 0, address, 1));
+    push(value);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ctrl(int cycles);
+    repeat (cycles) @(posedge clk_ctrl);
+  endtask
+
+  task automatic wait_sent();
+    int waited = 0;
+    while (cmd_taken < cmd_pushed) begin
+      @(posedge clk_ctrl);
+      waited++;
+      if (waited > 100000)
+        fail("command stream stalled");
+    end
+  endtask
+
+  task automatic get_packet(int kind, int limit, output packet found);
+    int waited = 0;
+    found = null;
+    while (found == null) begin
+      for (int i = 0; i < received.size(); i++) begin
+        if (received[i].kind == kind) begin
+          found = received[i];
+          received.delete(i);
+          break;
+        end
+      end
+      if (found == null) begin
+        @(posedge clk_ctrl);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("no %s packet within %0d clk_ctrl cycles", packet_name(kind), limit));
+      end
+    end
+  endtask
+
+  logic [31:0] read_data [0:15];
+
+  task automatic collect_read(int lane, int address, int count, bit global, int limit);
+    packet p;
+    get_packet(PKT_READ_DATA, limit, p);
+    if ((!global && p.lane != lane) || p.address != address || p.count != count)
+      fail($sformatf("READ_DATA lane %0d reg %0d count %0d, expected lane %0d reg %0d count %0d",
+                     p.lane, p.address, p.count, lane, address, count));
+    for (int i = 0; i < count; i++)
+      read_data[i] = p.data[i];
+  endtask
+
+  task automatic lane_read(int lane, int address, int count);
+    push(header(OP_READ, lane, address, count));
+    collect_read(lane, address, count, 1'b0, 20000);
+  endtask
+
+  task automatic top_read(int address, int count);
+    push(header(OP_GREAD, 0, address, count));
+    collect_read(0, address, count, 1'b1, 20000);
+  endtask
+
+  task automatic expect_lane_register(int lane, int address, logic [31:0] value);
+    lane_read(lane, address, 1);
+    if (read_data[0] != value)
+      fail($sformatf("lane %0d reg %0d reads %h, expected %h", lane, address, read_data[0], value));
+  endtask
+
+  task automatic expect_top_register(int address, logic [31:0] value);
+    top_read(address, 1);
+    if (read_data[0] != value)
+      fail($sformatf("top reg %0d reads %h, expected %h", address, read_data[0], value));
+  endtask
+
+  logic [31:0] status_word;
+  int status_sequence;
+
+  task automatic status();
+    packet p;
+    push(header(OP_STATUS, 0, 0, 1));
+    get_packet(PKT_STATUS, 20000, p);
+    status_word = p.data[0];
+    status_sequence = p.number;
+  endtask
+
+  task automatic rescan_send(logic [15:0] mask);
+    push(header(OP_RESCAN, 0, 0, 1));
+    push({16'h0, mask});
+    cmd_mark_index = cmd_pushed - 1;
+  endtask
+
+  logic [15:0] rescan_seeded;
+  logic [15:0] rescan_missing;
+  real rescan_stamp;
+  int rescan_sequence;
+
+  task automatic rescan_wait();
+    packet p;
+    get_packet(PKT_RESCAN_DONE, 40000, p);
+    rescan_seeded = p.data[0][15:0];
+    rescan_missing = p.data[0][31:16];
+    rescan_stamp = p.stamp;
+    rescan_sequence = p.number;
+  endtask
+
+  task automatic expect_rescan(logic [15:0] seeded, logic [15:0] missing);
+    rescan_wait();
+    if (rescan_seeded != seeded || rescan_missing != missing)
+      fail($sformatf("RESCAN_DONE seeded %h no estimate %h, expected %h and %h",
+                     rescan_seeded, rescan_missing, seeded, missing));
+  endtask
+
+  task automatic wait_reset_packet();
+    int waited = 0;
+    while (epochs == 0 || reset_packets < epochs) begin
+      @(posedge clk_ctrl);
+      waited++;
+      if (waited > 2000)
+        fail("no RESET packet after reset");
+    end
+  endtask
+
+  // period in samples, u15.12
+  function automatic logic [31:0] period_code(real samples);
+    return 32'(longint'(samples * 4096.0));
+  endfunction
+
+  task automatic expect_period_near(int lane, real samples, real percent);
+    real seen;
+    lane_read(lane, REG_PERIOD, 1);
+    seen = real'(read_data[0]) / 4096.0;
+    note($sformatf("lane %0d period %0.4f samples, true unit interval %0.4f", lane, seen, samples));
+    if (seen < samples * (1.0 - percent / 100.0) || seen > samples * (1.0 + percent / 100.0))
+      fail($sformatf("lane %0d period %0.4f samples, not within %0.1f%% of %0.4f", lane, seen, percent, samples));
+  endtask
+
+  task automatic setup_lane(int lane, int shift, logic [31:0] gain, logic [31:0] period,
+                            logic [31:0] threshold, logic [31:0] timeout);
+    lane_write_pair(lane, REG_BIN_SHIFT, shift, gain);
+    lane_write_pair(lane, REG_LOCK_THRESHOLD, threshold, timeout);
+    if (period != 0)
+      lane_write(lane, REG_PERIOD, period);
+    lane_write(lane, REG_CTRL, 1);
+  endtask
+
+  task automatic wait_lock(logic [15:0] lanes, int limit);
+    int waited = 0;
+    while ((rec_lock & lanes) != lanes) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("lanes %h not all locked after %0d cycles (rec_lock %h)", lanes, limit, rec_lock));
+    end
+  endtask
+
+  task automatic finish_checks();
+    wait_sent();
+    wait_ctrl(200);
+    if (need_reset_packet)
+      fail("RESET packet missing");
+    if (received.size() != 0)
+      fail($sformatf("unexpected %s packet, sequence %0d", packet_name(received[0].kind), received[0].number));
+    if (stream_mismatches != 0)
+      fail($sformatf("%0d lane outputs differ from the model", stream_mismatches));
+  endtask
+
+  task automatic report_latency();
+    int found = -1;
+    int candidates = 0;
+    for (int delay = 1; delay < 13; delay++) begin
+      if (latency_misses[delay] == 0 && latency_hits[delay] >= 64) begin
+        found = delay;
+        candidates++;
+      end
+    end
+    if (candidates != 1)
+      fail($sformatf("output latency not measured (%0d candidates)", candidates));
+    note($sformatf("FIGURE output_latency_cycles %0d", found));
+    if (found != 6)
+      fail($sformatf("output latency %0d cycles, specified 6", found));
+  endtask
+
+  // no output is judged before the reset has acted
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    wait_ctrl(3);
+    wait_core(8);
+    powered = 1'b1;
+    wait_ctrl(4);
+    #2.1;
+    rst_ctrl_n = 1'b1;
+    wait_core(3);
+    #1.7;
+    rst_core_n = 1'b1;
+    wait_reset_packet();
+  endtask
+
+  // watchdog
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    wait (test_name != "");
+    #1;
+    while (core_cycle < watchdog_cycles)
+      @(posedge clk_core);
+    fail($sformatf("watchdog after %0d clk_core cycles", watchdog_cycles));
+  end
+
+  // runs
+  initial begin
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    smp_data = '0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    sts_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      gen_mode[lane] = GEN_IDLE;
+      gen_set(lane, 8.0, 0.0, 1'b0, 0.0);
+      must_zero[lane] = 1'b0;
+      must_unlock[lane] = 1'b0;
+      must_lock[lane] = 1'b0;
+      last_edge_cycle[lane] = 0;
+      prev_sample[lane] = 1'b0;
+    end
+    for (int delay = 0; delay < 16; delay++) begin
+      latency_hits[delay] = 0;
+      latency_misses[delay] = 0;
+      latency_history[delay] = '0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload": watchdog_cycles = 40000;
+      "lanes": watchdog_cycles = 16000;
+      "reset_core": watchdog_cycles = 12000;
+      "reset_ctrl": watchdog_cycles = 8000;
+      "backpressure": watchdog_cycles = 70000;
+      "saturate": watchdog_cycles = 110000;
+      "disable": watchdog_cycles = 16000;
+      "idle": watchdog_cycles = 50000;
+      "freeze": watchdog_cycles = 26000;
+      "lock": watchdog_cycles = 8000;
+      "test_mode": watchdog_cycles = 6000;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
+
+    case (test_name)
+      "backpressure": cmd_gap_percent = 30;
+      "lanes", "idle": cmd_gap_percent = 20;
+      "workload", "disable", "saturate", "freeze": cmd_gap_percent = 10;
+      default: cmd_gap_percent = 0;
+    endcase
+
+    // raw reset pins drive every flop in test mode, so outputs must clear at the first edge
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      reset_output_edges = 1;
+    end
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "lanes": run_lanes();
+      "reset_core": run_reset_core();
+      "reset_ctrl": run_reset_ctrl();
+      "backpressure": run_backpressure();
+      "saturate": run_saturate();
+      "disable": run_disable();
+      "idle": run_idle();
+      "freeze": run_freeze();
+      "lock": run_lock();
+      "test_mode": run_test_mode();
+      default: ;
+    endcase
+    finish_checks();
+    note($sformatf("test %s done in %0d clk_core cycles", test_name, core_cycle));
+    pass();
+  end
+
+  // sixteen rates from 4 to 100 samples a bit, counted, rescanned and tracked
+  real workload_period [16] = '{4.0, 4.0, 4.7, 5.3, 6.7, 8.3, 10.3, 13.1, 16.7, 21.3, 27.3, 33.3, 45.3, 60.7, 80.3, 100.0};
+  real workload_jitter [16] = '{0.0, 0.2, 0.25, 0.25, 0.3, 0.4, 0.6, 0.8, 1.0, 1.2, 1.5, 2.0, 4.0, 4.0, 8.0, 8.0};
+  int workload_shift [16] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 4, 4};
+
+  function automatic logic [31:0] gain_for(real period);
+    if (period < 10.0)
+      return 32'h0000_0904;
+    if (period < 40.0)
+      return 32'h0000_0803;
+    return 32'h0000_0702;
+  endfunction
+
+  function automatic logic [31:0] threshold_for(real period, real jitter);
+    return period_code(0.5 + jitter + period / 64.0);
+  endfunction
+
+  task automatic run_workload();
+    real cycles;
+    // lane 0 has its boundaries on sample 0 mod 4 for the latency measurement
+    for (int lane = 0; lane < 16; lane++) begin
+      gen_set(lane, workload_period[lane], workload_jitter[lane], 1'b0, lane == 0 ? 0.0 : 0.5);
+      setup_lane(lane, workload_shift[lane], gain_for(workload_period[lane]), 0,
+                 threshold_for(workload_period[lane], workload_jitter[lane]), 64);
+    end
+    wait_sent();
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_RUN;
+
+    // counting
+    wait_core(12000);
+
+    // signals stop so that the periods read back are the seeds
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_IDLE;
+    wait_core(20);
+    rescan_send(16'hffff);
+    status();
+    if (!status_word[16])
+      fail($sformatf("STATUS %h during a rescan without the busy bit", status_word));
+
+    // register traffic shares the cfg bus with the seeding writes
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_write(lane, REG_LOCK_THRESHOLD, threshold_for(workload_period[lane], workload_jitter[lane]));
+      push(header(OP_READ, lane, REG_LOOP_GAIN, 1));
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      collect_read(lane, REG_LOOP_GAIN, 1, 1'b0, 20000);
+      if (read_data[0] != gain_for(workload_period[lane]))
+        fail($sformatf("lane %0d LOOP_GAIN %h during the rescan", lane, read_data[0]));
+    end
+    expect_rescan(16'hffff, 16'h0000);
+    cycles = (rescan_stamp - cmd_mark_time) / core_period;
+    note($sformatf("FIGURE rescan_cycles %0d", longint'(cycles + 0.5)));
+    if (cycles > 8000.0)
+      fail($sformatf("rescan took %0.0f clk_core cycles, the limit is 8000", cycles));
+    status();
+    if (status_word[16])
+      fail($sformatf("STATUS %h after RESCAN_DONE still busy", status_word));
+    expect_top_register(TOP_RESCAN_RESULT, 32'h0000_ffff);
+    for (int lane = 0; lane < 16; lane++)
+      expect_period_near(lane, workload_period[lane], 1.0);
+
+    // tracking after the seeds
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_lock(16'hffff, 12000);
+    status();
+    if (status_word[15:0] != 16'hffff)
+      fail($sformatf("STATUS lock bits %h after all lanes showed rec_lock", status_word[15:0]));
+    latency_lane = 0;
+    latency_on = 1'b1;
+    wait_core(300);
+    latency_on = 1'b0;
+    report_latency();
+  endtask
+
+  // bit-exact comparison with the model
+  task automatic run_lanes();
+    logic [31:0] period;
+    $readmemh("tests/cases/lanes_setup.hex", lanes_setup);
+    $readmemh("tests/cases/lanes_stim.hex", lanes_stim);
+    $readmemh("tests/cases/lanes_expect.hex", lanes_expect);
+    if (lanes_setup[128] != LANE_WORDS)
+      fail($sformatf("vector files hold %0d words, the bench expects %0d", lanes_setup[128], LANE_WORDS));
+
+    // every histogram is cleared for 256 cycles after the core reset
+    lane_read(15, REG_CTRL, 1);
+    if (read_data[0] != 2)
+      fail($sformatf("lane 15 CTRL %h right after reset, expected clearing", read_data[0]));
+    lane_read(0, REG_STATUS, 1);
+    if (read_data[0] != 32'hc)
+      fail($sformatf("lane 0 STATUS %h right after reset, expected align and clearing", read_data[0]));
+
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_write_pair(lane, REG_BIN_SHIFT, lanes_setup[8*lane + 1], lanes_setup[8*lane + 2]);
+      lane_write_pair(lane, REG_LOCK_THRESHOLD, lanes_setup[8*lane + 4], lanes_setup[8*lane + 5]);
+      lane_write(lane, REG_CTRL, lanes_setup[8*lane]);
+      lane_write(lane, REG_PERIOD, lanes_setup[8*lane + 3]);
+    end
+    wait_sent();
+    wait_core(400);
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_read(lane, REG_CTRL, 9);
+      period = lanes_setup[8*lane + 3] < PERIOD_MIN ? PERIOD_MIN : lanes_setup[8*lane + 3];
+      if (read_data[REG_CTRL] != lanes_setup[8*lane] || read_data[REG_BIN_SHIFT] != lanes_setup[8*lane + 1]
+          || read_data[REG_LOOP_GAIN] != lanes_setup[8*lane + 2] || read_data[REG_PERIOD] != period
+          || read_data[REG_LOCK_THRESHOLD] != lanes_setup[8*lane + 4]
+          || read_data[REG_LOCK_TIMEOUT] != lanes_setup[8*lane + 5]
+          || read_data[REG_STATUS] != {27'h0, lanes_setup[8*lane][0], 4'b1000} || read_data[REG_LIMITS] != 0)
+        fail($sformatf("lane %0d registers %h %h %h %h . %h %h %h %h after setup", lane, read_data[0], read_data[1],
+                       read_data[2], read_data[3], read_data[5], read_data[6], read_data[7], read_data[8]));
+    end
+
+    latency_lane = int'(lanes_setup[129]);
+    latency_on = 1'b1;
+    @(posedge clk_core);
+    stream_on = 1'b1;
+
+    // register writes while the samples pause, once the lanes written have settled (see the generator)
+    while (stream_index < lanes_setup[130] + 40)
+      @(posedge clk_core);
+    for (int i = 0; i < lanes_setup[132]; i++)
+      lane_write(lanes_setup[136 + 3*i], lanes_setup[137 + 3*i], lanes_setup[138 + 3*i]);
+    lane_read(0, REG_CTRL, 1);
+    if (stream_index > lanes_setup[130] + lanes_setup[131] - 20)
+      fail($sformatf("register writes not done within the pause (word %0d)", stream_index));
+
+    while (!stream_done)
+      @(posedge clk_core);
+    latency_on = 1'b0;
+    stream_on = 1'b0;
+    if (stream_mismatches != 0)
+      fail($sformatf("%0d lane outputs differ from the model", stream_mismatches));
+    report_latency();
+
+    // period and limit count after the stream, exact
+    wait_core(100);
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_read(lane, REG_PERIOD, 1);
+      if (read_data[0] != lanes_setup[8*lane + 6])
+        fail($sformatf("lane %0d PERIOD %h after the vectors, model %h", lane, read_data[0], lanes_setup[8*lane + 6]));
+      lane_read(lane, REG_LIMITS, 1);
+      if (read_data[0] != lanes_setup[8*lane + 7])
+        fail($sformatf("lane %0d LIMITS %0d after the vectors, model %0d", lane, read_data[0], lanes_setup[8*lane + 7]));
+      lane_write(lane, REG_LIMITS, 32'h1234);
+      expect_lane_register(lane, REG_LIMITS, 0);
+    end
+  endtask
+
+  // four locked lanes carry traffic while resets hit
+  task automatic start_quad(real period);
+    for (int lane = 0; lane < 4; lane++) begin
+      gen_set(lane, period + 0.5 * lane, 0.2, 1'b0, 3.0 * lane);
+      setup_lane(lane, 0, 32'h0000_0904, period_code(period + 0.5 * lane), 32'h0000_0c00, 64);
+    end
+    wait_sent();
+    for (int lane = 0; lane < 4; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_lock(16'h000f, 6000);
+    wait_core(300);
+  endtask
+
+  task automatic queue_reads(int reads);
+    for (int i = 0; i < reads; i++)
+      push(header(OP_READ, i & 3, 0, 9));
+  endtask
+
+  // lanes 4 to 15 away from every reset value, no signal
+  function automatic logic [31:0] moved_value(int lane, int address);
+    case (address)
+      REG_CTRL: return 1;
+      REG_BIN_SHIFT: return 1 + lane % 7;
+      REG_LOOP_GAIN: return 32'h0000_0803 + ((lane & 3) << 8);
+      REG_PERIOD: return 32'h0002_0000 + lane * 32'h0000_1357;
+      REG_LOCK_THRESHOLD: return 32'h0000_0a00 + lane;
+      REG_LOCK_TIMEOUT: return 32'd40 + lane;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic move_lanes();
+    for (int lane = 4; lane < 16; lane++) begin
+      setup_lane(lane, moved_value(lane, REG_BIN_SHIFT), moved_value(lane, REG_LOOP_GAIN),
+                 moved_value(lane, REG_PERIOD), moved_value(lane, REG_LOCK_THRESHOLD),
+                 moved_value(lane, REG_LOCK_TIMEOUT));
+    end
+    push(header(OP_GWRITE, 0, TOP_SEARCH_THRESHOLD, 3));
+    push(32'h20);
+    push(32'h100);
+    push(32'h300);
+  endtask
+
+  task automatic expect_reset_values();
+    wait_core(300);
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_read(lane, REG_CTRL, 9);
+      if (read_data[REG_CTRL] != 0 || read_data[REG_BIN_SHIFT] != 0 || read_data[REG_LOOP_GAIN] != LOOP_GAIN_RESET
+          || read_data[REG_PERIOD] != PERIOD_RESET || read_data[REG_PHASE] != 0
+          || read_data[REG_LOCK_THRESHOLD] != 32'h0800 || read_data[REG_LOCK_TIMEOUT] != 64
+          || read_data[REG_STATUS] != 32'h8 || read_data[REG_LIMITS] != 0)
+        fail($sformatf("lane %0d registers %h %h %h %h %h %h %h %h %h after core reset", lane, read_data[0],
+                       read_data[1], read_data[2], read_data[3], read_data[4], read_data[5], read_data[6],
+                       read_data[7], read_data[8]));
+    end
+    top_read(TOP_SEARCH_THRESHOLD, 4);
+    if (read_data[0] != 16 || read_data[1] != 64 || read_data[2] != 32'h200 || read_data[3] != 0)
+      fail($sformatf("top registers %h %h %h %h after core reset", read_data[0], read_data[1], read_data[2],
+                     read_data[3]));
+  endtask
+
+  task automatic run_reset_core();
+    int taken;
+    real delay;
+    move_lanes();
+    for (int lane = 4; lane < 16; lane++) begin
+      gen_set(lane, 5.0 + lane, 0.2, 1'b0, 0.5);
+      gen_mode[lane] = GEN_RUN;
+    end
+    start_quad(8.0);
+    push(32'h0000_1111);
+    rescan_send(16'h00f0);
+    rescan_wait();
+    top_read(TOP_RESCAN_RESULT, 1);
+    if (read_data[0] == 0)
+      fail("RESCAN_RESULT empty after a rescan");
+
+    // reads in flight, then a write whose second data word looks like a READ header
+    sts_ready_percent = 50;
+    queue_reads(6);
+    push(header(OP_WRITE, 2, REG_LOCK_THRESHOLD, 3));
+    push(32'h0000_0300);
+    push(header(OP_READ, 2, REG_CTRL, 1));
+    taken = cmd_pushed;
+    while (cmd_taken < taken)
+      @(posedge clk_ctrl);
+    delay = 0.3 + 0.7 * real'(random_below(10));
+    #(delay);
+    rst_core_n = 1'b0;
+
+    // the controller does not know, so it keeps offering the rest of the packet once cmd_ready is low
+    @(posedge clk_ctrl);
+    while (cmd_ready)
+      @(posedge clk_ctrl);
+    push(32'h0000_0077);
+    wait_core(6);
+    for (int lane = 0; lane < 16; lane++)
+      must_zero[lane] = 1'b1;
+    wait_core(14);
+    #(1.9);
+    rst_core_n = 1'b1;
+    push(header(OP_READ, 2, REG_LOCK_THRESHOLD, 2));
+    wait_reset_packet();
+    sts_ready_percent = 100;
+
+    // the cut packet executes nothing after the reset and its last word is dropped
+    collect_read(2, REG_LOCK_THRESHOLD, 2, 1'b0, 2000);
+    if (read_data[0] != 32'h0800 || read_data[1] != 32'd64)
+      fail($sformatf("lane 2 LOCK_THRESHOLD %h LOCK_TIMEOUT %h after core reset, expected reset values 800 and 40",
+                     read_data[0], read_data[1]));
+    expect_top_register(TOP_DROPPED, 1);
+    status();
+    if (status_word[31:24] != 1 || status_word[17:0] != 0)
+      fail($sformatf("STATUS %h after core reset, expected DROPPED 1, not busy, no lock", status_word));
+    expect_reset_values();
+    top_write(TOP_DROPPED, 0);
+    expect_top_register(TOP_DROPPED, 0);
+
+    // a second core reset with a command offered from its start, taken in the first cycle with cmd_ready
+    #(3.3);
+    rst_core_n = 1'b0;
+    @(posedge clk_ctrl);
+    while (cmd_ready)
+      @(posedge clk_ctrl);
+    push(header(OP_READ, 7, REG_LOOP_GAIN, 1));
+    wait_core(10);
+    #(0.7);
+    rst_core_n = 1'b1;
+    wait_reset_packet();
+    collect_read(7, REG_LOOP_GAIN, 1, 1'b0, 2000);
+    if (read_data[0] != LOOP_GAIN_RESET)
+      fail($sformatf("lane 7 LOOP_GAIN %h after the second core reset", read_data[0]));
+
+    // lanes restart only when enabled again
+    wait_core(200);
+    for (int lane = 0; lane < 16; lane++)
+      must_zero[lane] = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      setup_lane(lane, 0, 32'h0000_0904, period_code(8.0 + 0.5 * lane), 32'h0000_0c00, 64);
+    wait_sent();
+    wait_lock(16'h000f, 6000);
+  endtask
+
+  task automatic expect_moved_values();
+    for (int lane = 4; lane < 16; lane++) begin
+      lane_read(lane, REG_CTRL, 9);
+      for (int address = 0; address < 9; address++) begin
+        if (address == REG_PHASE)
+          continue;
+        if (read_data[address] != (address == REG_STATUS ? 32'h18 : moved_value(lane, address)))
+          fail($sformatf("lane %0d reg %0d reads %h after control reset", lane, address, read_data[address]));
+      end
+    end
+    top_read(TOP_SEARCH_THRESHOLD, 3);
+    if (read_data[0] != 32'h20 || read_data[1] != 32'h100 || read_data[2] != 32'h300)
+      fail($sformatf("top registers %h %h %h after control reset", read_data[0], read_data[1], read_data[2]));
+  endtask
+
+  task automatic run_reset_ctrl();
+    int taken;
+    real delay;
+    move_lanes();
+    start_quad(8.0);
+    lane_read(2, REG_LOCK_THRESHOLD, 2);
+    if (read_data[0] != 32'h0c00 || read_data[1] != 64)
+      fail("lane 2 lock registers not as written");
+
+    // the lanes keep running through a control reset
+    for (int lane = 0; lane < 4; lane++)
+      must_lock[lane] = 1'b1;
+    sts_ready_percent = 50;
+    queue_reads(6);
+    push(header(OP_WRITE, 2, REG_LOCK_THRESHOLD, 2));
+    push(32'h0000_0900);
+    taken = cmd_pushed;
+    while (cmd_taken < taken)
+      @(posedge clk_ctrl);
+    delay = 0.2 + 0.9 * real'(random_below(10));
+    #(delay);
+    rst_ctrl_n = 1'b0;
+    cmd_queue.delete();
+    cmd_pushed = cmd_taken;
+    wait_ctrl(8);
+
+    // offered during the reset, taken in the first cycle with cmd_ready
+    push(header(OP_READ, 2, REG_LOCK_THRESHOLD, 2));
+    wait_ctrl(2);
+    #(2.3);
+    rst_ctrl_n = 1'b1;
+    wait_reset_packet();
+    sts_ready_percent = 100;
+
+    // the first data word may have been written, the second never arrived
+    collect_read(2, REG_LOCK_THRESHOLD, 2, 1'b0, 2000);
+    if ((read_data[0] != 32'h0c00 && read_data[0] != 32'h0900) || read_data[1] != 64)
+      fail($sformatf("lane 2 LOCK_THRESHOLD %h LOCK_TIMEOUT %h after control reset", read_data[0], read_data[1]));
+    expect_moved_values();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_read(lane, REG_CTRL, 3);
+      if (read_data[REG_CTRL] != 1 || read_data[REG_LOOP_GAIN] != 32'h0904)
+        fail($sformatf("lane %0d CTRL %h LOOP_GAIN %h after control reset", lane, read_data[0], read_data[2]));
+    end
+    status();
+    if (status_word[3:0] != 4'hf)
+      fail($sformatf("STATUS %h after control reset, lanes 0 to 3 should stay locked", status_word));
+
+    // a second control reset in the middle of a held status packet
+    sts_ready_percent = 5;
+    queue_reads(3);
+    wait_ctrl(40);
+    #(4.4);
+    rst_ctrl_n = 1'b0;
+    cmd_queue.delete();
+    cmd_pushed = cmd_taken;
+    wait_ctrl(5);
+    push(header(OP_READ, 3, REG_LOOP_GAIN, 1));
+    #(3.1);
+    rst_ctrl_n = 1'b1;
+    wait_reset_packet();
+    sts_ready_percent = 100;
+    collect_read(3, REG_LOOP_GAIN, 1, 1'b0, 2000);
+    if (read_data[0] != 32'h0904)
+      fail($sformatf("lane 3 LOOP_GAIN %h after the second control reset", read_data[0]));
+    for (int lane = 0; lane < 4; lane++)
+      must_lock[lane] = 1'b0;
+  endtask
+
+  // many reads with sts_ready mostly low
+  function automatic logic [31:0] backpressure_lane_value(int lane, int address);
+    case (address)
+      REG_BIN_SHIFT: return lane & 7;
+      REG_LOOP_GAIN: return (lane & 15) | ((15 - lane) << 8);
+      REG_PERIOD: return 32'h0000_8000 + lane * 32'h1234;
+      REG_LOCK_THRESHOLD: return 32'h1000 + lane * 32'h111;
+      REG_LOCK_TIMEOUT: return 32'h20 + lane;
+      REG_STATUS: return 32'h8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] backpressure_top_value(int address);
+    case (address)
+      TOP_SEARCH_THRESHOLD: return 32'h0000_0123;
+      TOP_SEARCH_MIN_COUNT: return 32'h000a_bcde;
+      TOP_SEARCH_TOLERANCE: return 32'h0000_0345;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic run_backpressure();
+    int request_lane [$];
+    int request_address [$];
+    int request_count [$];
+    bit request_global [$];
+    int lane;
+    int address;
+    int count;
+    sts_ready_percent = 10;
+
+    // every lane stays disabled while its samples toggle
+    for (lane = 0; lane < 16; lane++) begin
+      gen_set(lane, 5.0 + 0.3 * lane, 0.3, 1'b0, 0.5);
+      gen_mode[lane] = GEN_RUN;
+      must_zero[lane] = 1'b1;
+    end
+
+    // bits outside the fields are written as ones and must read 0
+    for (lane = 0; lane < 16; lane++) begin
+      lane_write_pair(lane, REG_BIN_SHIFT, 32'hffff_fff8 | backpressure_lane_value(lane, REG_BIN_SHIFT),
+                      32'hffff_f0f0 | backpressure_lane_value(lane, REG_LOOP_GAIN));
+      lane_write_pair(lane, REG_LOCK_THRESHOLD, 32'hffff_0000 | backpressure_lane_value(lane, REG_LOCK_THRESHOLD),
+                      32'hffff_0000 | backpressure_lane_value(lane, REG_LOCK_TIMEOUT));
+      lane_write(lane, REG_PERIOD, 32'hf800_0000 | backpressure_lane_value(lane, REG_PERIOD));
+    end
+    push(header(OP_GWRITE, 0, TOP_SEARCH_THRESHOLD, 3));
+    push(32'hffff_0000 | backpressure_top_value(TOP_SEARCH_THRESHOLD));
+    push(32'hfff0_0000 | backpressure_top_value(TOP_SEARCH_MIN_COUNT));
+    push(32'hffff_f000 | backpressure_top_value(TOP_SEARCH_TOLERANCE));
+    push(header(OP_GWRITE, 0, TOP_RESCAN_RESULT, 2));
+    push(32'h1234_5678);
+    push(32'h9abc_def0);
+    push(header(OP_GWRITE, 0, 6, 10));
+    for (address = 6; address < 16; address++)
+      push(32'hcafe_0000 + address);
+
+    // read-only registers ignore writes, and a write wraps from reg 15 to reg 0
+    for (lane = 0; lane < 16; lane += 5) begin
+      push(header(OP_WRITE, lane, 9, 7));
+      for (address = 9; address < 16; address++)
+        push(32'hdead_0000 + address);
+      lane_write(lane, REG_PHASE, 32'h0123_4567);
+      lane_write(lane, REG_STATUS, 32'hffff_ffff);
+      push(header(OP_WRITE, lane, 14, 4));
+      push(32'hbeef_000e);
+      push(32'hbeef_000f);
+      push(backpressure_lane_value(lane, REG_CTRL));
+      push(backpressure_lane_value(lane, REG_BIN_SHIFT));
+    end
+
+    // words that are not valid headers are dropped and counted
+    push(32'h1234_5678);
+    push(32'ha570_0000);
+    push(32'ha520_0001);
+    push(32'h5a10_0000);
+    push(32'ha530_1000);
+    status();
+    if (status_word[31:24] != 5 || status_word[23:16] != 0)
+      fail($sformatf("STATUS %h, expected 5 dropped words", status_word));
+    expect_top_register(TOP_DROPPED, 5);
+    top_write(TOP_DROPPED, 0);
+    expect_top_register(TOP_DROPPED, 0);
+    wait_core(400);
+
+    for (int i = 0; i < 300; i++) begin
+      if (random_below(8) == 0) begin
+        address = random_below(16);
+        count = 1 + random_below(16);
+        request_global.push_back(1'b1);
+        request_lane.push_back(0);
+        push(header(OP_GREAD, 0, address, count));
+      end else begin
+        lane = random_below(16);
+        address = random_below(16);
+        count = 1 + random_below(16);
+        request_global.push_back(1'b0);
+        request_lane.push_back(lane);
+        push(header(OP_READ, lane, address, count));
+      end
+      request_address.push_back(address);
+      request_count.push_back(count);
+    end
+
+    for (int i = 0; i < 300; i++) begin
+      collect_read(request_lane[i], request_address[i], request_count[i], request_global[i], 40000);
+      for (int word = 0; word < request_count[i]; word++) begin
+        logic [31:0] expected;
+        address = (request_address[i] + word) & 15;
+        expected = request_global[i] ? backpressure_top_value(address)
+                                     : backpressure_lane_value(request_lane[i], address);
+        if (read_data[word] != expected)
+          fail($sformatf("read %0d word %0d (lane %0d reg %0d global %0d) is %h, expected %h", i, word,
+                         request_lane[i], address, request_global[i], read_data[word], expected));
+      end
+    end
+    if (cmd_stalls == 0)
+      fail("back-pressure never reached cmd_ready");
+    note($sformatf("%0d status packets, %0d clk_ctrl cycles with cmd_valid held", packets_total, cmd_stalls));
+  endtask
+
+  // a saturated bin stops its lane's counting, a cleared histogram forgets the old signal
+  task automatic run_saturate();
+    int waited;
+    gen_set(3, 4.05, 0.0, 1'b1, 0.0);
+    gen_set(9, 10.0, 0.5, 1'b0, 0.5);
+    gen_set(10, 12.0, 0.5, 1'b0, 0.5);
+    setup_lane(3, 0, 32'h0000_0904, period_code(4.05), 32'h0000_0c00, 64);
+    setup_lane(9, 0, 32'h0000_0803, period_code(10.0), 32'h0000_0c00, 64);
+    setup_lane(10, 1, 32'h0000_0803, period_code(12.0), 32'h0000_0c00, 64);
+    wait_sent();
+    gen_mode[3] = GEN_RUN;
+    gen_mode[9] = GEN_RUN;
+    gen_mode[10] = GEN_RUN;
+    wait_core(15000);
+
+    // new signals, histograms cleared by CTRL.clear and by a BIN_SHIFT write
+    gen_set(9, 6.0, 0.3, 1'b0, 0.5);
+    gen_set(10, 7.0, 0.3, 1'b0, 0.5);
+    lane_write(9, REG_CTRL, 3);
+    lane_write(10, REG_BIN_SHIFT, 0);
+    lane_read(9, REG_CTRL, 1);
+    if (read_data[0] != 3)
+      fail($sformatf("lane 9 CTRL %h right after a clear, expected 3 (enable, clearing)", read_data[0]));
+    lane_read(10, REG_STATUS, 1);
+    if (read_data[0][2] != 1)
+      fail($sformatf("lane 10 STATUS %h right after a BIN_SHIFT write, expected clearing", read_data[0]));
+
+    // lane 3 fills bin 4 once a word
+    waited = 0;
+    forever begin
+      wait_core(4000);
+      waited += 4000;
+      lane_read(3, REG_STATUS, 1);
+      if (read_data[0][1])
+        break;
+      if (waited > 80000)
+        fail("lane 3 histogram never saturated");
+    end
+    note($sformatf("lane 3 saturated within %0d cycles", waited + 15000));
+
+    // counting on would put a peak at 6 samples, which no unit interval of 4.05 explains
+    gen_set(3, 6.0, 0.0, 1'b1, 0.0);
+    wait_core(8000);
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_IDLE;
+    wait_core(20);
+    rescan_send(16'h0608);
+    expect_rescan(16'h0608, 16'h0000);
+    expect_period_near(3, 4.05, 1.0);
+    expect_period_near(9, 6.0, 1.0);
+    expect_period_near(10, 7.0, 1.0);
+    lane_read(3, REG_STATUS, 1);
+    if (read_data[0][1])
+      fail($sformatf("lane 3 STATUS %h, hist_sat not cleared by the scan", read_data[0]));
+  endtask
+
+  // disabled lanes answer, are skipped by a rescan and show nothing
+  task automatic run_disable();
+    longint first_count;
+    real rates [4] = '{6.0, 4.0, 9.0, 12.0};
+    for (int lane = 4; lane < 8; lane++) begin
+      gen_set(lane, rates[lane - 4], 0.2, 1'b0, 0.5);
+      setup_lane(lane, 0, gain_for(rates[lane - 4]), period_code(rates[lane - 4]), 32'h0000_0c00, 64);
+    end
+    wait_sent();
+    for (int lane = 4; lane < 8; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_lock(16'h00f0, 6000);
+    wait_core(4000);
+
+    lane_write(5, REG_CTRL, 0);
+    lane_read(5, REG_CTRL, 9);
+    if (read_data[REG_CTRL] != 0 || read_data[REG_STATUS][4] != 0)
+      fail($sformatf("lane 5 CTRL %h STATUS %h after disable", read_data[REG_CTRL], read_data[REG_STATUS]));
+    must_zero[5] = 1'b1;
+    gen_mode[5] = GEN_IDLE;
+
+    // registers of a disabled lane
+    lane_write(5, REG_PERIOD, 32'h0005_0000);
+    lane_write(5, REG_LOOP_GAIN, 32'h0000_0a05);
+    lane_read(5, REG_LOOP_GAIN, 2);
+    if (read_data[0] != 32'h0a05 || read_data[1] != 32'h0005_0000)
+      fail($sformatf("lane 5 LOOP_GAIN %h PERIOD %h written while disabled", read_data[0], read_data[1]));
+
+    // the lock state of a disabled lane is kept until enable rises
+    lane_read(5, REG_STATUS, 1);
+    if (read_data[0][31:1] != 31'h4)
+      fail($sformatf("lane 5 STATUS %h while disabled, expected align and no enable", read_data[0]));
+
+    rescan_send(16'h00f0);
+    expect_rescan(16'h00d0, 16'h0000);
+    expect_lane_register(5, REG_PERIOD, 32'h0005_0000);
+    expect_top_register(TOP_RESCAN_RESULT, 32'h0000_00d0);
+
+    // enabled again with no signal, so nothing may come out
+    must_zero[5] = 1'b0;
+    must_unlock[5] = 1'b1;
+    lane_write(5, REG_LOOP_GAIN, 32'h0000_0904);
+    lane_write(5, REG_PERIOD, period_code(4.0));
+    lane_write(5, REG_CTRL, 1);
+    lane_read(5, REG_CTRL, 1);
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk_core);
+      if (rec_count[15 +: 3] != 0 || rec_bits[20 +: 4] != 0)
+        fail("lane 5 shows bits after enable with no signal");
+    end
+
+    // the lane aligns to the new signal and must collect a full window before lock
+    gen_set(5, 4.0, 0.2, 1'b0, 0.5);
+    gen_mode[5] = GEN_RUN;
+    first_count = 0;
+    for (int i = 0; i < 6000 && !rec_lock[5]; i++) begin
+      @(negedge clk_core);
+      if (first_count == 0 && rec_count[15 +: 3] != 0)
+        first_count = core_cycle;
+      if (first_count != 0 && core_cycle >= first_count + 15)
+        must_unlock[5] = 1'b0;
+    end
+    if (first_count == 0)
+      fail("lane 5 gave no bits after enable");
+    wait_lock(16'h0020, 6000);
+    note($sformatf("lane 5 bits from cycle %0d, locked in cycle %0d", first_count, core_cycle));
+  endtask
+
+  // idle lane, k = 7 with a long unit interval, estimates near the 4.0 limit
+  task automatic run_idle();
+    logic [31:0] period_before [16];
+    int first_sequence;
+    top_write(TOP_SEARCH_THRESHOLD, 8);
+    top_write(TOP_SEARCH_MIN_COUNT, 32);
+    setup_lane(8, 0, 32'h0000_0904, 32'h000c_8000, 32'h0000_0c00, 64);
+    setup_lane(9, 0, 32'h0000_0904, period_code(6.0), 32'h0000_0c00, 64);
+    setup_lane(10, 7, 32'h0000_0702, 0, 32'h0000_0c00, 64);
+    setup_lane(11, 0, 32'h0000_0904, 0, 32'h0000_0c00, 64);
+    setup_lane(12, 0, 32'h0000_0904, 0, 32'h0000_0c00, 64);
+    setup_lane(13, 0, 32'h0000_0904, 0, 32'h0000_0c00, 64);
+    setup_lane(14, 0, 32'h0000_0904, 0, 32'h0000_0c00, 64);
+    gen_set(9, 6.0, 0.3, 1'b0, 0.5);
+    gen_set(10, 4300.0, 100.0, 1'b1, 10.0);
+    gen_set(11, 3.96, 0.2, 1'b0, 0.5);
+    gen_set(12, 3.80, 0.2, 1'b0, 0.5);
+    wait_sent();
+    for (int lane = 9; lane < 13; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_core(1000);
+
+    // about 20 and 60 updates of bin 8, below and above SEARCH_MIN_COUNT
+    gen_set(13, 8.0, 0.0, 1'b1, 0.5);
+    gen_set(14, 8.0, 0.0, 1'b1, 0.5);
+    gen_mode[13] = GEN_RUN;
+    gen_mode[14] = GEN_RUN;
+    wait_core(20);
+    gen_mode[13] = GEN_IDLE;
+    wait_core(40);
+    gen_mode[14] = GEN_IDLE;
+    wait_core(18940);
+
+    // lane 9 stops and is cleared, so its histogram is empty at the scan
+    gen_mode[9] = GEN_IDLE;
+    wait_core(20);
+    lane_write(9, REG_CTRL, 3);
+    wait_core(4000);
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_IDLE;
+    wait_core(20);
+    lane_read(9, REG_CTRL, 1);
+    if (read_data[0] != 1)
+      fail($sformatf("lane 9 CTRL %h, clear not finished", read_data[0]));
+    for (int lane = 8; lane < 14; lane++) begin
+      lane_read(lane, REG_PERIOD, 1);
+      period_before[lane] = read_data[0];
+    end
+
+    rescan_send(16'h0000);
+    expect_rescan(16'h0000, 16'h0000);
+
+    // a second rescan waits for the first, and STATUS runs after it starts
+    rescan_send(16'h0100);
+    rescan_send(16'h7e00);
+    status();
+    if (!status_word[16])
+      fail($sformatf("STATUS %h behind a held rescan without the busy bit", status_word));
+    expect_rescan(16'h0000, 16'h0100);
+    first_sequence = rescan_sequence;
+    expect_rescan(16'h4c00, 16'h3200);
+    if (!(first_sequence < status_sequence && status_sequence < rescan_sequence))
+      fail($sformatf("packet order RESCAN_DONE %0d, STATUS %0d, RESCAN_DONE %0d", first_sequence, status_sequence,
+                     rescan_sequence));
+    expect_top_register(TOP_RESCAN_RESULT, 32'h3200_4c00);
+
+    expect_lane_register(8, REG_PERIOD, 32'h000c_8000);
+    expect_lane_register(9, REG_PERIOD, period_before[9]);
+    expect_lane_register(12, REG_PERIOD, period_before[12]);
+    expect_period_near(10, 4300.0, 1.0);
+    expect_lane_register(11, REG_PERIOD, PERIOD_MIN);
+    expect_lane_register(13, REG_PERIOD, period_before[13]);
+    expect_period_near(14, 8.0, 1.0);
+  endtask
+
+  // back-to-back updates of one bin while the lane is frozen and read
+  task automatic run_freeze();
+    top_write(TOP_SEARCH_THRESHOLD, 500);
+    gen_set(0, 5.0, 0.0, 1'b1, 0.0);
+    setup_lane(0, 0, 32'h0000_0904, period_code(5.0), 32'h0000_0c00, 64);
+    wait_sent();
+    gen_mode[0] = GEN_RUN;
+    wait_core(5000);
+
+    // every word updates bin 5, also during the scan, with register reads alongside
+    rescan_send(16'h0001);
+    for (int i = 0; i < 8; i++) begin
+      lane_read(0, REG_STATUS, 1);
+      wait_core(30);
+    end
+    expect_rescan(16'h0001, 16'h0000);
+    expect_period_near(0, 5.0, 1.0);
+
+    // bin 5 must restart from 0 and stay below the peak threshold, so the 8-sample signal alone is found
+    wait_core(50);
+    gen_set(0, 8.0, 0.0, 1'b0, 0.0);
+    wait_core(6000);
+    gen_mode[0] = GEN_IDLE;
+    wait_core(20);
+    rescan_send(16'h0001);
+    expect_rescan(16'h0001, 16'h0000);
+    expect_period_near(0, 8.0, 1.0);
+  endtask
+
+  // lock drops after LOCK_TIMEOUT bits without an edge, and never rises without a signal
+  task automatic check_lock_loss(int lane, int timeout, real period);
+    longint last;
+    longint keep_until;
+    longint lost_by;
+    last = last_edge_cycle[lane];
+    keep_until = last + 6 + longint'(0.8 * real'(timeout) * period / 16.0);
+    lost_by = last + 6 + longint'(1.2 * real'(timeout + 1) * period / 16.0) + 3;
+    while (core_cycle <= keep_until) begin
+      @(negedge clk_core);
+      if (!rec_lock[lane])
+        fail($sformatf("lane %0d lock dropped %0d cycles after the last edge, timeout %0d bits", lane,
+                       core_cycle - last, timeout));
+    end
+    while (core_cycle < lost_by && rec_lock[lane])
+      @(negedge clk_core);
+    if (rec_lock[lane])
+      fail($sformatf("lane %0d still locked %0d cycles after the last edge, timeout %0d bits", lane,
+                     core_cycle - last, timeout));
+    note($sformatf("lane %0d lock dropped %0d cycles after the last edge", lane, core_cycle - last));
+    must_unlock[lane] = 1'b1;
+  endtask
+
+  task automatic run_lock();
+    must_unlock[2] = 1'b1;
+    must_unlock[3] = 1'b1;
+    gen_set(0, 8.0, 0.3, 1'b0, 0.5);
+    gen_set(1, 8.0, 0.3, 1'b0, 2.5);
+    setup_lane(0, 0, 32'h0000_0904, period_code(8.0), 32'h0000_0c00, 64);
+    setup_lane(1, 0, 32'h0000_0904, period_code(8.0), 32'h0000_0c00, 20);
+    setup_lane(2, 0, 32'h0000_0904, period_code(8.0), 32'h0000_ffff, 64);
+    setup_lane(3, 0, 32'h0000_0904, period_code(8.0), 32'h0000_ffff, 64);
+    wait_sent();
+    gen_mode[0] = GEN_RUN;
+    gen_mode[1] = GEN_RUN;
+    gen_mode[3] = GEN_HIGH;
+    wait_lock(16'h0003, 6000);
+    wait_core(200);
+    must_lock[0] = 1'b1;
+    must_lock[1] = 1'b1;
+    wait_core(300);
+
+    // signals disappear
+    must_lock[0] = 1'b0;
+    must_lock[1] = 1'b0;
+    gen_mode[0] = GEN_IDLE;
+    gen_mode[1] = GEN_IDLE;
+    @(negedge clk_core);
+    fork
+      check_lock_loss(0, 64, 8.0);
+      check_lock_loss(1, 20, 8.0);
+    join
+    wait_core(500);
+    status();
+    if (status_word[3:0] != 0)
+      fail($sformatf("STATUS lock bits %h with no signal", status_word[15:0]));
+
+    // the signal returns
+    must_unlock[0] = 1'b0;
+    gen_mode[0] = GEN_RUN;
+    wait_lock(16'h0001, 6000);
+  endtask
+
+  // raw resets in test mode, scan_en low
+  task automatic run_test_mode();
+    start_quad(8.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_read(lane, REG_CTRL, 3);
+      if (read_data[REG_CTRL] != 1 || read_data[REG_LOOP_GAIN] != 32'h0904)
+        fail($sformatf("lane %0d CTRL %h LOOP_GAIN %h in test mode", lane, read_data[0], read_data[2]));
+    end
+    if (scan_out != 0)
+      fail($sformatf("scan_out %h with no scan chains", scan_out));
+
+    #(1.3);
+    rst_core_n = 1'b0;
+    @(posedge clk_ctrl);
+    while (cmd_ready)
+      @(posedge clk_ctrl);
+    push(header(OP_READ, 1, REG_CTRL, 1));
+    wait_core(5);
+    #(2.9);
+    rst_core_n = 1'b1;
+    wait_reset_packet();
+    collect_read(1, REG_CTRL, 1, 1'b0, 2000);
+    if (read_data[0][0] != 0)
+      fail($sformatf("lane 1 CTRL %h after core reset in test mode", read_data[0]));
+
+    #(4.1);
+    rst_ctrl_n = 1'b0;
+    cmd_queue.delete();
+    cmd_pushed = cmd_taken;
+    push(header(OP_GREAD, 0, TOP_SEARCH_THRESHOLD, 1));
+    wait_ctrl(3);
+    #(1.1);
+    rst_ctrl_n = 1'b1;
+    wait_reset_packet();
+    collect_read(0, TOP_SEARCH_THRESHOLD, 1, 1'b1, 2000);
+    if (read_data[0] != 16)
+      fail($sformatf("SEARCH_THRESHOLD %h in test mode", read_data[0]));
+    start_quad(8.0);
+  endtask
+
+endmodule
