@@ -1266,7 +1266,7 @@ module hornby_cdr_tb;
     push(32'ha570_0000);
     push(32'ha520_0001);
     push(32'h5a10_0000);
-    push(32'ha530_1000);
+    push(32'ha530_0100);
     status();
     if (status_word[31:24] != 5 || status_word[23:16] != 0)
       fail($sformatf("STATUS %h, expected 5 dropped words", status_word));
