@@ -21,6 +21,7 @@ module cdr_lane #(
 );
 
     wire                     gclk;
+    wire                     gate_enable;
     wire                     enable;
     wire                     start;
     wire [2:0]               bin_shift;
@@ -109,9 +110,13 @@ module cdr_lane #(
         .limit_event       (limit_event)
     );
 
+    // the gate stays open during reset, so that the datapath also takes its reset in a two-state simulation
+    // that starts with the reset already low and applies it only at clock edges
+    assign gate_enable = enable || !rst_n;
+
     clock_gate u_gate (
         .clk     (clk),
-        .enable  (enable),
+        .enable  (gate_enable),
         .scan_en (scan_en),
         .gclk    (gclk)
     );
