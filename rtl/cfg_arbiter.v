@@ -36,6 +36,7 @@ module cfg_arbiter (
     wire [31:0] wdata;
 
     reg  [3:0]  rvalid_held;
+    integer     shadow;
     reg  [31:0] rdata_held [0:3];
 
     // the engine's seed writes win, one request a cycle
@@ -98,11 +99,13 @@ module cfg_arbiter (
             lane_enable <= 16'd0;
             lane_shift  <= 48'd0;
         end else if (issue & write) begin
-            if (addr == REG_CTRL) begin
-                lane_enable[lane] <= wdata[0];
-            end
-            if (addr == REG_BIN_SHIFT) begin
-                lane_shift[3*lane +: 3] <= wdata[2:0];
+            for (shadow = 0; shadow < 16; shadow = shadow + 1) begin
+                if (lane == shadow && addr == REG_CTRL) begin
+                    lane_enable[shadow] <= wdata[0];
+                end
+                if (lane == shadow && addr == REG_BIN_SHIFT) begin
+                    lane_shift[3*shadow +: 3] <= wdata[2:0];
+                end
             end
         end
     end
