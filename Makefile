@@ -1,0 +1,128 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD_DIR ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+CLOCK_PERIOD ?= 7.5
+
+PYTHON_EXE ?= python3
+LEVELS := cdr_quad hornby_cdr
+CORNERS := slow typ fast
+STDCELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+lefs_of = $(STDCELL_LEF)/sg13g2_tech.lef $(STDCELL_LEF)/sg13g2_stdcell.lef $(SRAM_LEF) \
+	$(foreach block,$(HARDENED_$(1)),$(BUILD_DIR)/$(block)/$(block).lef)
+HARDENED_hornby_cdr := cdr_quad
+LIB_TCL := $(wildcard flow/lib/*.tcl)
+
+# the flow optimises against a flow variant of the functional constraints where one exists
+sdc_of = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
+
+# a stage reruns only when the hash of its inputs' content changes
+stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) $(LIB_TCL) $(2)
+
+tool_env = LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) FLOW=flow RTL_DIR=$(RTL_DIR) \
+	SDC=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) CLOCK_PERIOD=$(CLOCK_PERIOD)
+openroad_run = $(call tool_env,$(1)) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
+	2>&1 | tee $(BUILD_DIR)/$(1)/logs/$(3).log
+
+.PHONY: all ci-place clean FORCE
+all: place-cdr_quad
+
+define level_rules
+SDC_$(1) ?= $$(call sdc_of,$(1))
+B_$(1) := $(BUILD_DIR)/$(1)
+SETUP_$(1) := flow/$(1)/setup.tcl
+ABSTRACT_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/$$(block).lef \
+	$$(foreach corner,$(CORNERS),$(BUILD_DIR)/$$(block)/$$(block)_$$(corner).lib) $(BUILD_DIR)/$$(block)/2_floorplan.odb)
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) abstract-$(1) clean-$(1)
+synth-$(1): $$(B_$(1))/1_synth.v
+floorplan-$(1): $$(B_$(1))/2_floorplan.odb
+pdn-$(1): $$(B_$(1))/3_pdn.odb
+gplace-$(1): $$(B_$(1))/4_gplace.odb
+place-$(1): $$(B_$(1))/5_place.odb
+abstract-$(1): $$(B_$(1))/$(1).lef $$(foreach corner,$(CORNERS),$$(B_$(1))/$(1)_$$(corner).lib)
+
+$$(B_$(1))/.dirs:
+	mkdir -p $$(B_$(1))/logs $$(B_$(1))/reports
+	touch $$@
+
+$$(B_$(1))/1_synth.hash: FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/synth.tcl $$(sort $$(wildcard $(RTL_DIR)/*.v)) CLOCK_PERIOD=$(CLOCK_PERIOD))
+$$(B_$(1))/1_synth.v: $$(B_$(1))/1_synth.hash
+	$$(call tool_env,$(1)) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $$(B_$(1))/logs/1_synth.log > /dev/null
+	grep -A3 "Chip area\|cells$$$$" $$(B_$(1))/reports/synth_stat.txt | head -20
+
+$$(B_$(1))/2_floorplan.hash: $$(B_$(1))/1_synth.v $$(ABSTRACT_$(1)) FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/$(1)/floorplan.tcl $$(B_$(1))/1_synth.v $$(SDC_$(1)) $$(ABSTRACT_$(1)))
+$$(B_$(1))/2_floorplan.odb: $$(B_$(1))/2_floorplan.hash
+	$$(call openroad_run,$(1),flow/$(1)/floorplan.tcl,2_floorplan)
+
+$$(B_$(1))/3_pdn.hash: $$(B_$(1))/2_floorplan.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/pdn_$$(PDN_$(1)).tcl $$(B_$(1))/2_floorplan.odb $$(ABSTRACT_$(1)))
+$$(B_$(1))/3_pdn.odb: $$(B_$(1))/3_pdn.hash
+	$$(call openroad_run,$(1),flow/pdn_$$(PDN_$(1)).tcl,3_pdn)
+
+$$(B_$(1))/4_gplace.hash: $$(B_$(1))/3_pdn.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl flow/scan.tcl $$(B_$(1))/3_pdn.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
+$$(B_$(1))/4_gplace.odb: $$(B_$(1))/4_gplace.hash
+	PLACE_STEP=global $$(call openroad_run,$(1),flow/place.tcl,4_gplace)
+
+$$(B_$(1))/5_place.hash: $$(B_$(1))/4_gplace.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl $$(B_$(1))/4_gplace.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
+$$(B_$(1))/5_place.odb: $$(B_$(1))/5_place.hash
+	PLACE_STEP=detail $$(call openroad_run,$(1),flow/place.tcl,5_place)
+	DEF=$$(B_$(1))/5_place.def PICTURE=$$(B_$(1))/place.png LEFS="$$(call lefs_of,$(1))" \
+		$$(PYTHON_EXE) scripts/picture.py 2>&1 | grep -v "No mapping for layer" || true
+
+$$(B_$(1))/abstract.hash: $$(B_$(1))/5_place.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/abstract.tcl $$(B_$(1))/5_place.odb $$(SDC_$(1)))
+# each corner's view in a session of its own
+$$(B_$(1))/$(1).lef $$(foreach corner,$(CORNERS),$$(B_$(1))/$(1)_$$(corner).lib) &: $$(B_$(1))/abstract.hash
+	$$(foreach corner,$(CORNERS),CORNER=$$(corner) $$(call openroad_run,$(1),flow/abstract.tcl,abstract_$$(corner)) > /dev/null;)
+
+clean-$(1):
+	rm -rf $$(B_$(1))
+endef
+
+PDN_cdr_quad := partition
+PDN_hornby_cdr := top
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ci: the partition through global placement, with its checks as errors
+ci-place: gplace-cdr_quad
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BUILD_DIR)/cdr_quad/4_gplace.odb cdr_quad
+
+# ci: bench and mutants on the RTL, the placed partition, and both levels' constraints
+CI_DIR := $(BUILD_DIR)/ci
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-bench ci-early docs
+ci: ci-bench ci-place ci-early docs
+
+ci-bench:
+	$(SIGNOFF) run signoff/hornby_cdr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.bench
+	$(SIGNOFF) run signoff/cdr_quad.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI_DIR)/cdr_quad.design
+
+# the top is not placed in ci: its early run reads its synthesized netlist and the partition's placed views
+ci-early: ci-place abstract-cdr_quad synth-hornby_cdr
+	$(SIGNOFF) run signoff/cdr_quad.toml --early $(BUILD_DIR)/cdr_quad/4_gplace.odb -j $(SIGNOFF_CORES) --out $(CI_DIR)/cdr_quad.early
+	$(SIGNOFF) run signoff/hornby_cdr.toml --early $(BUILD_DIR)/hornby_cdr/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.early
+
+docs:
+	mkdir -p $(BUILD_DIR)/docs
+	for page in doc/*.rst; do \
+		python3 -m docutils --halt=warning $$page $(BUILD_DIR)/docs/$$(basename $$page .rst).html; \
+	done
+
+clean: $(foreach level,$(LEVELS),clean-$(level))
+
+FORCE:
+
+-include flow/backend.mk

@@ -1,0 +1,239 @@
+source $::env(FLOW)/lib/kit.tcl
+source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/cdr_quad/setup.tcl
+
+read_views slow
+read_verilog $::env(BUILD)/1_synth.v
+link_design $design
+read_constraints
+
+# one tie cell per load, then drop what abc buffered
+repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
+remove_buffers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros} {
+        lappend srams [$inst getName]
+    }
+}
+# hierarchical names sort in lane order
+set srams [lsort -dictionary $srams]
+set sram_master [[$block findInst [lindex $srams 0]] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+lassign $sram_halo halo_x halo_y
+
+# for each pitch in range, the strip width that makes the die twice as wide as tall, with the top's column
+# east of four strips; the smallest pitch whose width keeps the utilization at or below the target wins, because
+# ties and padding put the figure at global placement above this estimate
+set sram_blocked [expr {[llength $srams] * ($sram_width + 2 * $halo_x) * ($sram_height + $halo_y)}]
+set row_width [expr {[llength $srams] * ($sram_width + 2 * $halo_x)}]
+set best {}
+for {set units [lindex $pitch_units 0]} {$units <= [lindex $pitch_units 1]} {incr units} {
+    set pitch [expr {$units * $pitch_unit}]
+    set rows [expr {int(($pitch - $channel - 2 * $core_inset_y) / $row_height)}]
+    set height [expr {$rows * $row_height}]
+    set top_height [expr {4 * $pitch - $channel + 2 * $top_margin}]
+    set width [expr {$die_aspect * $top_height - $column_estimate - 2 * $core_inset_x}]
+    if {$width < $row_width} {
+        continue
+    }
+    set free [expr {$width * $height - $sram_blocked}]
+    set fill [expr {[std_cell_area 0] / $free}]
+    set best [list $pitch $rows $width $fill]
+    if {$fill <= $utilization} {
+        break
+    }
+}
+lassign $best strip_pitch rows core_width fill
+set strip_height [expr {$strip_pitch - $channel}]
+set core_height [expr {$rows * $row_height}]
+puts [format "strip pitch %.2f um, utilization %.1f%% against %.0f%%" $strip_pitch [expr {100 * $fill}] [expr {100 * $utilization}]]
+
+# the band over the sram row holds a quarter of the pitch, a whole number of Metal5 tracks
+set band_height [expr {$strip_pitch / 4.0}]
+
+# die width a multiple of 9.12 um keeps Metal2 and TopMetal1 tracks in phase at the top
+set die_width [expr {ceil(($core_width + 2 * $core_inset_x) / 9.12) * 9.12}]
+set core_top [expr {$core_inset_y + $core_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $strip_height] \
+    -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] $core_top]
+puts [format "outline %.2f x %.2f um, core %.2f x %.2f um" $die_width $strip_height [expr {$die_width - 2 * $core_inset_x}] $core_height]
+
+source $::env(FLOW)/lib/tracks.tcl
+
+# srams along the north edge, one centred over each lane, pins facing down
+set lane_width [expr {($die_width - 2 * $core_inset_x) / [llength $srams]}]
+set sram_y [expr {$core_top - $sram_height}]
+set lane 0
+foreach name $srams {
+    set x [expr {$core_inset_x + ($lane + 0.5) * $lane_width - $sram_width / 2}]
+    set x [expr {round($x / 0.48) * 0.48}]
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation R0
+    incr lane
+}
+check_macros
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# lane regions: only registers keep the lane's scope in their names, so the unnamed logic joins a lane when the
+# registers in its fan-in and fan-out cones belong to that lane and to no other; the rest stays free
+proc lane_of {inst} {
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.} [$inst getName] -> lane]} {
+        return $lane
+    }
+    return shared
+}
+
+proc is_boundary {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] != "NULL"}]
+}
+
+# clock, reset and scan pins carry no lane data
+proc data_pin {iterm} {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND CLOCK}} {
+        return 0
+    }
+    return [expr {[[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD GATE}}]
+}
+
+set touched [dict create]
+set sources [dict create]
+foreach inst [$block getInsts] {
+    if {[is_boundary $inst]} {
+        dict lappend sources [lane_of $inst] $inst
+    }
+}
+dict for {label insts} $sources {
+    # forward from the registers' outputs, then back from their data inputs
+    foreach direction {forward backward} {
+        set queue $insts
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set next {}
+            foreach inst $queue {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+                        continue
+                    }
+                    if {$direction == "forward" && [$iterm isOutputSignal]} {
+                        set reached [$net getITerms]
+                    } elseif {$direction == "backward" && [$iterm isInputSignal] && [data_pin $iterm]} {
+                        set reached [$net getITerms]
+                    } else {
+                        continue
+                    }
+                    foreach other $reached {
+                        if {($direction == "forward") == [$other isOutputSignal]} {
+                            continue
+                        }
+                        set cell [$other getInst]
+                        set name [$cell getName]
+                        if {[is_boundary $cell] || [dict exists $seen $name]} {
+                            continue
+                        }
+                        dict set seen $name 1
+                        dict set touched $name $label 1
+                        lappend next $cell
+                    }
+                }
+            }
+            set queue $next
+        }
+    }
+}
+# ports count as shared logic
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        dict set touched [[$iterm getInst] getName] shared 1
+    }
+}
+
+# one region a lane column, under and beside its sram, with channels between them for the logic that the
+# lanes share, a free column at the west edge for the sample port buffers and one at the east edge for the
+# port registers
+set lane_channel 30.0
+set sample_column 20.0
+set port_column 120.0
+set core_box [$block getCoreArea]
+set regions {}
+for {set lane 0} {$lane < [llength $srams]} {incr lane} {
+    set left [expr {$core_inset_x + $lane * $lane_width + ($lane > 0 ? $lane_channel / 2 : $sample_column)}]
+    set right [expr {$core_inset_x + ($lane + 1) * $lane_width - $lane_channel / 2}]
+    if {$lane == [llength $srams] - 1} {
+        set right [expr {$core_inset_x + ($lane + 1) * $lane_width - $port_column}]
+    }
+    set left [expr {$core_inset_x + round(($left - $core_inset_x) / 0.48) * 0.48}]
+    set right [expr {$core_inset_x + round(($right - $core_inset_x) / 0.48) * 0.48}]
+    set region [odb::dbRegion_create $block lane$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [$core_box yMin] [expr {round($right * $dbu)}] [$core_box yMax]
+    lappend regions [odb::dbGroup_create $region lane$lane]
+    puts [format "region lane%d %.2f to %.2f um" $lane $left $right]
+}
+set members [lrepeat [llength $srams] 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set lane [lane_of $inst]
+    if {$lane == "shared"} {
+        if {![dict exists $touched [$inst getName]]} {
+            continue
+        }
+        set labels [lsearch -all -inline -not [dict keys [dict get $touched [$inst getName]]] shared]
+        if {[llength $labels] != 1} {
+            continue
+        }
+        set lane [lindex $labels 0]
+    }
+    [lindex $regions $lane] addInst $inst
+    lset members $lane [expr {[lindex $members $lane] + 1}]
+}
+puts "lane region members: $members"
+
+# the global placer cannot spread ungrouped cells between regions, so for that step the rest of the logic joins
+# a region over the whole core, which the placer takes apart again once it is done
+set shared_region [odb::dbRegion_create $block shared]
+odb::dbBox_create $shared_region {*}[list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+set shared [odb::dbGroup_create $shared_region shared]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] == "NULL"} {
+        $shared addInst $inst
+    }
+}
+
+# reserved Metal5 band over the sram row, on the Metal5 track grid
+set band_bottom [expr {ceil($sram_y / 0.42) * 0.42}]
+set band_top [expr {$band_bottom + $band_height}]
+foreach layer {Metal5 Via4 TopVia1} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        0 [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]
+}
+puts [format "band %.2f to %.2f um" $band_bottom $band_top]
+
+# pins: samples west in lane order, everything else east
+set samples {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend samples "smp_data\[$bit\]"
+}
+set_io_pin_constraint -pin_names $samples -region left:* -group -order
+set third [expr {$strip_height / 3}]
+set_io_pin_constraint -pin_names [get_ports {rec_*}] -region right:[expr {2 * $third}]-$strip_height
+set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region right:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names [get_ports {hs_* clk_core rst_n scan_* test_mode}] -region right:0-$third
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+write_stage 2_floorplan.odb
+report_stage floorplan

@@ -1,0 +1,28 @@
+set design cdr_quad
+set macros {RM_IHPSG13_2P_256x16_c2_bm_bist}
+set blackboxes {}
+
+# scan chains per clock port
+set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
+
+# outline: the pitch is a multiple of 15.12 um, chosen so that four strips and the top's column
+# make a die twice as wide as tall
+set row_height 3.78
+set pitch_unit 15.12
+set pitch_units {20 30}
+set channel 20.0
+set die_aspect 2.0
+
+# the top's die margin, and its width east of the strips: core insets, the 20 um gap and a column that holds
+# the top's 328,000 um2 of placed logic and the keep-out at 56% (363 um)
+set top_margin 15.12
+set column_estimate 401.0
+set utilization 0.52
+set core_inset_x 4.80
+set core_inset_y 7.56
+set sram_halo {10.0 15.0}
+
+# placement and routing
+set place_density 0.62
+set min_layer Metal2
+set max_layer Metal5

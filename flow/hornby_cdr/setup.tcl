@@ -1,0 +1,20 @@
+set design hornby_cdr
+set macros {}
+set hardened {cdr_quad}
+set blackboxes {cdr_quad}
+
+# scan chains per clock port, after the partitions' 32
+set scan_chains {clk_core {32 33 34} clk_ctrl {35}}
+
+# outline
+set row_height 3.78
+set channel 20.0
+set die_margin 15.12
+set column_gap 20.0
+set utilization 0.56
+set keepout 160.0
+
+# placement and routing
+set place_density 0.66
+set min_layer Metal2
+set max_layer TopMetal1

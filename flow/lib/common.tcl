@@ -1,0 +1,258 @@
+proc read_views {corner {lefs 1}} {
+    global macros
+    set_thread_count $::env(NUM_THREADS)
+    if {$lefs} {
+        foreach file [kit_lefs $macros] {
+            read_lef $file
+        }
+    }
+    foreach file [kit_liberty $corner $macros] {
+        read_liberty $file
+    }
+    foreach view [abstract_views $corner] {
+        if {[string match *.lef $view]} {
+            if {$lefs} {
+                read_lef $view
+            }
+        } else {
+            read_liberty $view
+        }
+    }
+}
+
+# views of hardened blocks that this level instantiates
+proc abstract_views {corner} {
+    global hardened
+    set views {}
+    if {![info exists hardened]} {
+        return $views
+    }
+    foreach block $hardened {
+        lappend views $::env(BUILD_ROOT)/$block/$block.lef $::env(BUILD_ROOT)/$block/${block}_$corner.lib
+    }
+    return $views
+}
+
+# a constraint that matches nothing is an error
+proc read_constraints {} {
+    tee -quiet -variable sdc_log [list read_sdc $::env(SDC)]
+    puts $sdc_log
+    if {[regexp -line {^\[WARNING STA-[0-9]+\].*} $sdc_log unmatched]} {
+        error "constraints: $unmatched"
+    }
+    source $::env(FLOW)/lib/rc.tcl
+}
+
+proc open_stage {odb} {
+    read_db $::env(BUILD)/$odb
+    read_views slow 0
+    read_constraints
+}
+
+proc write_stage {odb} {
+    write_db $::env(BUILD)/$odb
+}
+
+# tie cells can be left out: most of them tie scan inputs that stitching frees again
+proc std_cell_area {{ties 1}} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {!$ties && [string match sg13g2_tie* [$master getName]]} {
+            continue
+        }
+        if {![$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    return [expr {$area / 1e6}]
+}
+
+# macros inside the core, on the manufacturing grid, apart from each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isPlaced]} {
+            error "macro $name is not placed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $placed {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+        lappend placed $inst
+    }
+    puts "macros: [llength $placed] placed legally"
+}
+
+# every supply pin on its net, and each net passes the grid check
+proc check_supplies {args} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+                puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not connected"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+}
+
+# one site each side of scan flops and of cells with five or more signal pins
+proc set_rule_padding {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock] || [$master isFiller]} {
+                continue
+            }
+            set signals 0
+            set scan 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+                    incr signals
+                }
+                if {[$mterm getName] == "SCD"} {
+                    set scan 1
+                }
+            }
+            if {$scan || $signals >= 5} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    set_placement_padding -masters $masters -left 1 -right 1
+    set ::padded_masters $masters
+}
+
+proc row_area {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set area [expr {$area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# utilization counts the rows, which leave out macros, halos and keep-outs
+proc report_stage {stage} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    set cells [std_cell_area]
+    set report $::env(BUILD)/reports/$stage.txt
+    set out [open $report w]
+    puts $out "stage $stage"
+    puts $out [format "std_cells %d" $count]
+    puts $out [format "std_cell_area_um2 %.0f" $cells]
+    puts $out [format "row_area_um2 %.0f" [row_area]]
+    puts $out [format "utilization_pct %.1f" [expr {100.0 * $cells / [row_area]}]]
+    puts $out [format "wns_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd max]}]]
+    puts $out [format "tns_ns %.3f" [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
+    close $out
+    puts [exec cat $report]
+}
+
+proc check_unconstrained {} {
+    tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints}
+    if {[string trim $unconstrained] != ""} {
+        puts $unconstrained
+        error "unconstrained endpoints"
+    }
+}
+
+# the target density leaves some room above the padded cell area
+proc placement_density {floor} {
+    set block [ord::get_db_block]
+    set site [expr {double([[[lindex [$block getRows] 0] getSite] getWidth])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set width [$master getWidth]
+        if {[$master getName] in $::padded_masters} {
+            set width [expr {$width + 2 * $site}]
+        }
+        set area [expr {$area + double($width) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set density [expr {$area / [row_area] + 0.06}]
+    if {$density < $floor} {
+        set density $floor
+    }
+    puts [format "placement density %.3f" $density]
+    return $density
+}
+
+# repair_timing can string dozens of rebuffer cells on a side path and then fail on it, so runs of at least
+# the given length are taken out again before the next pass; shorter runs are kept, as they repeat long wires
+proc remove_buffer_chains {length} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        # start at the head of a run: its input is not driven by another rebuffer
+        set input [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] 0]
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+        if {$driver != "" && [string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
+            continue
+        }
+        set run [list [$inst getName]]
+        set current $inst
+        while {1} {
+            set output [lindex [get_pins -of_objects [get_cells [$current getName]] -filter "direction == output"] 0]
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set next [get_full_name [get_cells -of_objects [lindex $loads 0]]]
+            if {![string match rebuffer* $next]} {
+                break
+            }
+            lappend run $next
+            set current [$block findInst $next]
+        }
+        if {[llength $run] >= $length} {
+            lappend names {*}$run
+        }
+    }
+    puts "rebuffer runs: [llength $names] cells removed"
+    # remove_buffers with no names strips every buffer, the clock tree too
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+}

@@ -1,0 +1,135 @@
+source $::env(FLOW)/lib/kit.tcl
+source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/$::env(LEVEL)/setup.tcl
+
+set step $::env(PLACE_STEP)
+if {$step == "global"} {
+    open_stage 3_pdn.odb
+} else {
+    open_stage 4_gplace.odb
+}
+set_routing_layers -signal $min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.3
+estimate_parasitics -placement
+set_dont_use [kit_dont_use]
+
+if {$step == "global"} {
+    set_rule_padding
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] 1
+    }
+    # the timing-driven placer's virtual repair buffers join no region and crowd the free area between regions
+    # until the placement diverges, so a level with regions is placed for wire length and routability only
+    set drive {-routability_driven}
+    if {[llength [[ord::get_db_block] getGroups]] == 0} {
+        lappend drive -timing_driven
+    }
+    global_placement -density [placement_density $place_density] {*}$drive -pad_left 1 -pad_right 1
+
+    # the regions serve only the global placer: the legalizer places a group's cells afresh across its region,
+    # which took the lanes from 0 to -8 ns, so the lanes stay where the placer put them and the groups go
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region != "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+
+    # the timing-driven placer keeps the buffers of its last repair, which repair_design adds again after scan
+    # stitching, so they are taken out here and utilization counts the synthesized logic
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added [$inst getName]
+        }
+    }
+    puts "placer buffers: [llength $added] removed"
+    if {[llength $added] > 0} {
+        remove_buffers {*}$added
+    }
+
+    # the placer lets cells overhang a hard blockage's edge, so any that reach into the keep-out are moved out
+    # west or south, whichever is nearer, and none may remain
+    if {[info exists keepout]} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        set keepout_x [expr {[$die xMax] - round($keepout * $dbu)}]
+        set keepout_y [expr {[$die yMax] - round($keepout * $dbu)}]
+        set moved 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] <= $keepout_x || [$box yMax] <= $keepout_y} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {[$box xMax] - $keepout_x < [$box yMax] - $keepout_y} {
+                $inst setLocation [expr {$keepout_x - [$box getDX]}] $y
+            } else {
+                $inst setLocation $x [expr {$keepout_y - [$box getDY]}]
+            }
+            incr moved
+        }
+        puts "keep-out: $moved cells moved out"
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] > $keepout_x && [$box yMax] > $keepout_y} {
+                error "keep-out: [$inst getName] lies in the north-east keep-out"
+            }
+        }
+    }
+
+    source $::env(FLOW)/scan.tcl
+    estimate_parasitics -placement
+    check_unconstrained
+    report_stage gplace
+    write_stage 4_gplace.odb
+} else {
+    # inputs that feed only a hardened block reach its own port buffers, at the die edge with no rows beside them
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+            continue
+        }
+        set cells 0
+        set blocks 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                incr blocks
+            } else {
+                incr cells
+            }
+        }
+        if {$blocks > 0 && $cells == 0} {
+            set_dont_touch [get_nets [$net getName]]
+        }
+    }
+
+    # port buffers at the pins, then slew, capacitance and the Liberty's fanout of 8
+    buffer_ports
+    repair_design
+    estimate_parasitics -placement
+    report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt
+
+    # setup repair on placement parasitics, legalized after each of two rounds
+    set_rule_padding
+    for {set round 0} {$round < 2} {incr round} {
+        repair_timing -setup -repair_tns 100 -max_buffer_percent 8
+        remove_buffer_chains 16
+        repair_timing -setup -repair_tns 100 -skip_buffering
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    optimize_mirroring
+    check_placement -verbose
+    check_macros
+    global_connect
+    check_supplies
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} > $::env(BUILD)/reports/place_paths.txt
+    report_stage place
+    write_stage 5_place.odb
+    write_def $::env(BUILD)/5_place.def
+}

@@ -1,0 +1,83 @@
+include = "signoff/hornby_cdr.limits.toml"
+design = "designs/hornby_cdr.json"
+
+[files]
+synth = "build/hornby_cdr/1_synth.v"
+odb = "build/hornby_cdr/final.odb"
+gds = "build/hornby_cdr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hornby_cdr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hornby_cdr.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "cdr_quad"
+lef = "build/cdr_quad/cdr_quad.lef"
+gds = "build/cdr_quad/final.gds"
+lib = { slow = "build/cdr_quad/cdr_quad_slow.lib", typical = "build/cdr_quad/cdr_quad_typ.lib", fast = "build/cdr_quad/cdr_quad_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift mode each raw reset reaches its domain's registers directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_handshake.u_core_request_sync.meta*"]
+modes = ["func"]
+reason = "the core reset pin is also sampled on clk_ctrl through a two-flop synchronizer, whose output closes the stream ports before the core domain is reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+gated_by = ["u_handshake.ports_closed*"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each clock domain. The core reset synchronizer's input is rst_core_n or, while test_mode is low, the control side's ports_closed flag"
+
+# command and status FIFOs, and the reset handshake between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wr_gray*", "u_cmd_fifo.wr_binary*", "u_cmd_fifo.rd_gray*", "u_cmd_fifo.rd_binary*",
+        "u_sts_fifo.wr_gray*", "u_sts_fifo.wr_binary*", "u_sts_fifo.rd_gray*", "u_sts_fifo.rd_binary*"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through its own synchronizer. The top Gray bit equals the binary counter's, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.core_idle*", "u_handshake.ctrl_ok*"]
+reason = "reset handshake flags, held for many cycles of either clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_handshake.ports_closed*"]
+modes = ["func"]
+reason = "the control side holds the core domain in reset until its ports are closed. It asserts the core reset synchronizer asynchronously, which releases it on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.memory", "u_sts_fifo.memory"]
+reason = "FIFO words, written before the write pointer that announces them and read only while the synchronized write pointer shows them present"
+
+# partition read data
+[[crossing]]
+scheme = "static"
+from = ["u_quad*.cfg_rdata"]
+reason = "no lane register has bits above 27, so the partition ties its read data bits 31 to 28 to 0 and its timing view gives them no clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "synthesis maps every register to a scan flop and the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+[power]
+workload = "test=workload"
