@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% derates on cells and nets and the SDC's uncertainty, from the flow's own timing
+after the stage named. Before clock tree synthesis the clocks are ideal, so hold is not reported.
+Overflow and DRC counts appear once a run reaches global and detailed routing.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 22 12 12 10 10 8 8 8 14
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `First synthesis <first_synthesis.rst>`_
+     - cdr_quad
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 390,853 (2 slots)
+   * - `Placement, first RTL <placement.rst>`_
+     - cdr_quad
+     - detailed placement
+     - -10.13
+     - -15,833
+     - n/a
+     - n/a
+     - n/a
+     - 583,830
+   * - `Placement, first RTL <placement.rst>`_
+     - hornby_cdr
+     - detailed placement
+     - -6.85
+     - -1,874
+     - n/a
+     - n/a
+     - n/a
+     - 349,508
+   * - `Placement, restructured NCO and phase detector <placement.rst>`_
+     - cdr_quad
+     - detailed placement
+     - -0.963
+     - -64.3
+     - n/a
+     - n/a
+     - n/a
+     - 493,947
+   * - `Placement, two slots and lane columns <placement.rst>`_
+     - cdr_quad
+     - detailed placement
+     - -0.177
+     - -1.435
+     - n/a
+     - n/a
+     - n/a
+     - 429,559
+   * - `Placement, two slots and lane columns <placement.rst>`_
+     - hornby_cdr
+     - detailed placement
+     - +0.001
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 348,102
+
+Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placement in the table.
