@@ -55,8 +55,9 @@ whose check shows the fix.
      - serious
      - At 533 Mbaud some words hold five bit boundaries but ``rec_bits`` has four, and a proportional step can
        shorten a period below 4.0 samples.
-     - The top rate is 532.5 Mbaud (P = 4.0). P is held at 4.0 or more, and the correction is clamped to
-       half a period and counted in ``LIMITS``.
+     - The top rate was set at 532.5 Mbaud (P = 4.0). P is held at 4.0 or more, and the correction is
+       clamped to half a period and counted in ``LIMITS``. The fix stays in place. With two edge slots the
+       rated rate is now about 266 Mbaud, and the NCO still runs down to P = 4.0.
      - bench run ``lanes``, at 4.0 samples a bit with jitter and at 3.996 with ``PERIOD`` written below 4.0
    * - DR-7
      - serious
@@ -64,7 +65,7 @@ whose check shows the fix.
        dropped and utilization rises from 52% to between 59% and 73%.
      - One band per partition pitch lies over the SRAM row. Rows still under a band are fed by Metal2
        stitches, and their drop counts in each level's 1.5%.
-     - sign-off run (power grid and IR drop), band check on the routed design and the GDS
+     - sign-off run (power grid and IR drop) and the band check on the GDS, not yet run
    * - DR-8
      - minor
      - With k = 6 or 7 unit intervals reach 32,640 samples, beyond a period with 12 integer bits.
@@ -82,7 +83,8 @@ whose check shows the fix.
      - The partition's reset pipeline is on the scan chains, so a 0 shifted through it resets the partition
        in mid-shift.
      - ``test_mode`` bypasses the partition's reset pipeline.
-     - scan shift simulation of every chain, and bench run ``test_mode`` for the raw resets
+     - bench run ``test_mode`` for the raw resets. The scan shift simulation of every chain is not yet
+       written.
    * - DR-11
      - minor
      - A clear in the cycle of a read puts both ports on one address, and forwarding can carry a count from
@@ -94,7 +96,8 @@ whose check shows the fix.
      - A partition pitch of 342 um is not a whole number of rows or Metal5 tracks, so each instance sits at
        another track phase.
      - The pitch is a multiple of 15.12 um and instance origins lie on the row and track grids.
-     - floorplan check in CI, at the floorplan stage
+     - floorplan check on the floorplan and global placement of both levels (run record Placement of both
+       levels), passed
    * - DR-13
      - minor
      - The phase correction reaches the NCO with no cycle to spare, and no figure would show a stage added
@@ -105,7 +108,7 @@ whose check shows the fix.
      - minor
      - With 5% derate and the scan flop's setup the SRAM read path leaves about 1.6 ns, not 2.2 ns.
      - The specification uses 1.6 ns and places the capture flops within 50 um of the read data pins.
-     - timing at global placement and at sign-off
+     - placed timing of the partition (run record Placement of both levels). Sign-off timing not yet run.
 
 A second review of the plan worked further cases through the lane algorithm and the control interface.
 Every case was fixed in the specification.
@@ -150,3 +153,49 @@ Every case was fixed in the specification.
      - After the signal is lost no edges arrive, the lock window never fills, and lock stays 1.
      - Fixed. Lock is decided on a 64-edge window, and it drops after ``LOCK_TIMEOUT`` bits without an edge.
      - bench run ``lock``
+
+Weaknesses found since
+----------------------
+
+Later work on the model, the RTL and the testbench found the following faults. Each is given with its case
+and its state.
+
+.. list-table:: Weaknesses found after the reviews
+   :header-rows: 1
+   :widths: 7 9 36 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or state
+     - Coverage
+   * - W-1
+     - serious
+     - The multiple test divides every centroid by the shortest one, so a bias of about 2% in the first peak
+       grows to a miss at the seventh or eighth multiple. In the reference model a channel at 6.4 samples a
+       bit (k = 0, 0.3 samples of jitter) put its first centroid at 6.55 samples, its eighth peak lay 0.19
+       from a multiple against a tolerance of 0.125, and 2 of 8 seeds gave no estimate.
+     - Open, no fix yet. The lane is reported without an estimate and keeps its old period.
+     - none yet
+   * - W-2
+     - minor
+     - ``rst_core_n`` falls just as ``ports_closed`` falls at the end of a reset handshake. The core reset
+       synchronizer gets a short pulse, and the ports can open for about two ``clk_ctrl`` cycles before the
+       core reset acts in full.
+     - Open. The interface specification requires ``rst_core_n`` to be asserted only while ``rst_ctrl_n``
+       is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.
+     - none, the testbench keeps to that rule
+   * - W-3
+     - minor
+     - The shadow update in ``cfg_arbiter`` wrote ``lane_shift`` through a part-select at ``3*lane``. The
+       RTL reader of the mutation test elaborated it wrongly for lanes 6 to 15, so their rescans scaled the
+       bins with the wrong k and the workload run failed under that reader.
+     - Fixed. The shadows are written in a loop over constant indices, which every reader elaborates the
+       same way.
+     - bench run ``workload``, in simulation and as read by the sign-off mutation test
+   * - W-4
+     - minor
+     - In two-state simulation from random flop values, a lane that was never enabled kept random ``PHASE``
+       and lock state, because its gated flops saw no clock edge while the reset was low.
+     - Fixed. The lane's clock gate is open while the lane is in reset.
+     - every bench run, from random flop values (seeds 1 to 4)

@@ -127,7 +127,8 @@ Recovered bits
 The ``rec_*`` outputs of a lane change once per ``clk_core`` cycle and carry the result of the word that was
 at ``smp_data`` six cycles before. ``rec_count`` gives how many of the four bits are valid. While a lane is
 disabled, and after it is enabled until its first word reaches the output, its ``rec_bits``, ``rec_count``
-and ``rec_lock`` are 0. A lane that is enabled but not yet aligned to an edge gives a count of 0.
+and ``rec_lock`` are 0. A lane that is enabled but not yet aligned to an edge gives a count of 0. The word
+in which a lane aligns and the word before it carry ``rec_lock`` = 0.
 
 Partition ports
 ---------------
@@ -272,8 +273,8 @@ after its SRAM read.
        ``hs_freeze[n]`` = 0
 
 The drain wait lets the updates already issued complete, so the first read sees every count. The release
-wait lets the last bin's clear complete before counting starts again. The fall of ``hs_freeze`` also clears
-the lane's ``hist_sat``.
+wait lets the last bin's clear complete before counting starts again. The fall of ``hs_freeze`` clears the
+lane's ``hist_sat``, and so does the start of every histogram clear.
 
 Command packets
 ---------------
@@ -466,7 +467,7 @@ partition. They run on the ungated clock, so they can be read and written while 
    * - 2
      - ``LOOP_GAIN``
      - rw
-     - [3:0] KP (3), [11:8] KI (10)
+     - [3:0] KP (3), [11:8] KI (10), so the register resets to 0x0A03
    * - 3
      - ``PERIOD``
      - rw
@@ -553,7 +554,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - ``hs_read`` to a lane whose ``hs_freeze`` is 0
      - ``hs_valid`` is returned with ``hs_data`` = 0. The SRAM is neither read nor cleared.
    * - ``hs_read`` to a lane that is clearing
-     - ``hs_valid`` is returned with ``hs_data`` = 0. The SRAM is neither read nor written.
+     - ``hs_valid`` is returned with ``hs_data`` = 0. The bin is not read, and the clear runs on undisturbed.
    * - histogram clear requested during a clear
      - the clear restarts from bin 0
 
@@ -561,11 +562,25 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ctrl_n`` are active low and may be asserted at any time, alone or together,
-including in the middle of a packet on either stream. ``rst_ctrl_n`` acts at once. ``rst_core_n`` acts once
-the control side has closed the ports, four ``clk_ctrl`` cycles after it falls, so ``clk_ctrl`` must run
-during a core reset, and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While
-``rst_ctrl_n`` is low, or in ``test_mode``, a core reset acts at once. The releases are synchronous inside
-the block.
+including in the middle of a packet on either stream. ``rst_ctrl_n`` acts at once on the control side and
+reaches the core side only as a synchronous clear at a request boundary. ``rst_core_n`` reaches the control
+side through a synchronizer, which closes the ports at a ``clk_ctrl`` edge, and the core domain is reset only
+once they are closed. ``clk_ctrl`` must therefore run for a core reset to act while ``rst_ctrl_n`` is high,
+and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While ``rst_ctrl_n`` is low, or in
+``test_mode``, a core reset acts at once. The releases are synchronous inside the block.
+
+.. list-table:: Reset timing measured by the testbench (runs ``reset_core`` and ``reset_ctrl``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Time
+   * - ``cmd_ready`` and ``sts_valid`` low after ``rst_core_n`` falls
+     - from the fourth ``clk_ctrl`` edge
+   * - ``rec_bits``, ``rec_count`` and ``rec_lock`` 0 after ``rst_core_n`` falls
+     - from the sixth ``clk_core`` edge
+   * - ``cmd_ready`` back after the last release
+     - 8 to 12 ``clk_ctrl`` cycles (the testbench allows 16)
 
 .. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
@@ -576,14 +591,13 @@ the block.
      - First transfer
    * - ``rst_core_n``
      - ``cmd_ready`` and ``sts_valid`` fall within four ``clk_ctrl`` cycles, and the reset then acts. Command
-       words taken in those cycles are discarded with their packets. Every lane is reset and
-       disabled, so its ``rec_*`` outputs are 0, and a rescan in progress is abandoned
-       without a ``RESCAN_DONE``. The histograms are cleared in the 256 cycles after the release. Packets being
-       received or sent are discarded.
+       words taken in those cycles are discarded with their packets. Every lane is reset and disabled, so
+       its ``rec_*`` outputs are 0, and a rescan in progress is abandoned without a ``RESCAN_DONE``. The
+       histograms are cleared in the 256 cycles after the release. Packets being received or sent are
+       discarded.
      - ``cmd_ready`` rises once the handshake between the domains has completed, four synchronizer
-       crossings after the release. In simulation this took 9 to 12 ``clk_ctrl`` cycles, and a testbench
-       allows 16. A command word is accepted in the first cycle in which ``cmd_ready`` is 1,
-       and a ``RESET`` packet is offered on the status stream.
+       crossings after the release (see the timing above). A command word is accepted in the first cycle in
+       which ``cmd_ready`` is 1, and a ``RESET`` packet is offered on the status stream.
    * - ``rst_ctrl_n``
      - ``cmd_ready`` and ``sts_valid`` are 0. The lanes, their registers and histograms, and a running rescan
        with its seed writes are unaffected, so the ``rec_*`` outputs continue. Packets being received or
@@ -597,3 +611,8 @@ the block.
 
 A status packet cut by a reset is not resent, apart from ``RESCAN_DONE``. The controller recognizes the
 ``RESET`` packet by its marker and type and discards any packet that was cut.
+
+One case is not covered. If ``rst_core_n`` falls just as the ports reopen after a reset, the ports can
+accept transfers for about two ``clk_ctrl`` cycles before they close again, and the core reset is at first
+asserted only for a short pulse. The controller must therefore assert ``rst_core_n`` only while
+``rst_ctrl_n`` is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.

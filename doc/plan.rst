@@ -37,7 +37,7 @@ physical rules.
    * - Modes
      - ``func``, and ``shift`` for scan shift at 25 MHz
    * - Edge slots
-     - ``EDGE_SLOTS`` = 4 (2 to 4 allowed)
+     - ``EDGE_SLOTS`` = 2 (2 to 4 allowed, chosen after the first synthesis)
 
 Lane
 ----
@@ -139,8 +139,16 @@ Phase error
 ~~~~~~~~~~~
 
 For each valid slot with edge time t, k* is the smallest j in 0 to 4 with ``c_j >= t``. Such a j always
-exists. The error is ``err = t + (P >> 1) - c_k*``, signed with 29 bits. A positive error means that the
-edge came later than the expected bit boundary. Invalid slots give 0. A word is loop-valid when ``align``
+exists. The error is
+
+.. code-block:: text
+
+   err = clamp(t + (P >> 1) - c_k*, -8.0, +8.0)
+
+signed with 17 bits (+-32,768 in .12). A positive error means that the edge came later than the expected
+bit boundary. Invalid slots give 0. The clamp acts only on errors beyond 8.0 samples, which a loop tracking
+a channel below 16 samples a bit meets only after a large correction. It bounds the widths of the loop
+filter's sum (18 bits for two slots) and of the lock detector's window. A word is loop-valid when ``align``
 was 0 in its stage-2 cycle. The errors of other words are used neither by the loop filter nor by the lock
 detector.
 
@@ -156,7 +164,8 @@ of a word's slot errors. With ``P_now`` the value of P in the stage-3 cycle:
    corr = clamp(praw, -(P_now >> 1), +(P_now >> 1))
    dper = esum >>> KI
 
-A word that is not loop-valid gives ``corr = 0`` and ``dper = 0``.
+A word that is not loop-valid gives ``corr = 0`` and ``dper = 0``. ``LOOP_GAIN`` resets to KP = 3 and
+KI = 10 (0x0A03). With the earlier 0x0602 the reference model lost lock at 4.0 and 4.7 samples a bit.
 
 The NCO is updated in every cycle from its own state (which belongs to the word in stage 2) and from the
 stage-3 register (which belongs to the word now in stage 4). m is the smallest j in 0 to 4 with
@@ -176,8 +185,17 @@ Limit counter
 A word counts once in ``LIMITS`` (u16, saturating) when its ``corr`` was clamped, when its Cn was clamped at
 0, or when its Pn was clamped. C is never negative and P never below 4.0, so no word holds more than four
 bit centres, and the clamp of ``corr`` to half a period keeps a single correction from skipping a bit or
-sampling one twice. The top rate is 532.5 Mbaud, a period of exactly 4.0 samples. With fewer than four
-edge slots the highest rate the loop can track is 2.13 GS/s times ``EDGE_SLOTS`` over 16.
+sampling one twice.
+
+Rated baud rate
+~~~~~~~~~~~~~~~
+
+The highest rated baud rate is 2.13 GS/s times ``EDGE_SLOTS`` over 16. With two slots that is about
+266 Mbaud, a period of 8.0 samples, the fastest channel whose words hold no more edges than the loop uses.
+``EDGE_SLOTS`` was set to 2 because it gives the cell count nearest the planned partition size (run record
+First synthesis and the edge slot count). The NCO still runs down to a period of exactly 4.0 samples
+(532.5 Mbaud), and the testbench recovers bits there bit-exactly against the model, but the phase errors of
+such a channel come from the first two edges of each word only.
 
 Alignment
 ~~~~~~~~~
@@ -187,7 +205,8 @@ with ``corr = dper = 0`` and n is forced to 0. Alignment happens in the stage-2 
 has a valid slot while ``align`` is 1. With t0 the time of slot 0, ``c'_j = t0 + (P >> 1) + j*P`` and m the
 smallest j in 0 to 4 with ``c'_j >= 16.0``, the NCO loads ``Cn = c'_m - 16.0``, keeps P and clears
 ``align``. That word emits no bits, and words after it are loop-valid. Alignment also clears the lock
-detector (lock 0, window empty, timeout counter 0).
+detector (lock 0, window empty, timeout counter 0). The clear takes effect in the cycle in which the word
+before the alignment word has its stage-3 update, so ``rec_lock`` is 0 for both of these words.
 
 In the cycle in which a ``PERIOD`` write takes effect, P is loaded with the written value and C is updated
 normally. ``align`` is 1 from the next cycle, so corrections still in flight are dropped.
@@ -203,7 +222,9 @@ Lock detector
 For each loop-valid word, ``asum`` is the sum of the magnitudes of the valid slots' errors and ``ecount``
 the number of valid slots. They are added to a window of ``wsum`` (u32, saturating) and ``wcount``
 (0 to 127). When ``wcount`` is 64 or more after the addition, ``mean = wsum >> 6``, lock becomes
-``mean < LOCK_THRESHOLD``, and the window is cleared.
+``mean < LOCK_THRESHOLD``, and the window is cleared. Because every error is clamped to 8.0 samples, at
+most 65 errors reach the window before it is cleared, so ``wsum`` stays below 2^22 and never saturates.
+The RTL holds it in 22 bits.
 
 ``quiet`` (u16, saturating) counts the recovered bits since the last word with an edge. A loop-valid word
 without a valid slot adds its n, and a word with a valid slot sets it to 0. When ``quiet`` exceeds
@@ -218,6 +239,10 @@ Every lane has one clock gate (``clock_gate``) on its datapath, enabled by its e
 phase, sampling, loop filter, NCO and lock units run on the gated clock. The lane registers, the ``cfg_``
 response, the ``hs_`` access to the SRAM with its clear and write path, and the partition output register
 run on the ungated clock, so a disabled lane can be read, written, scanned and enabled again.
+
+The gate is also open while the lane is in reset. The datapath flops then see clock edges during reset, so
+a two-state simulation that starts from random flop values and applies the reset only at clock edges still
+resets them. Without it a lane that was never enabled kept random ``PHASE`` and lock state.
 
 While a lane is disabled, its partition output register holds ``rec_bits``, ``rec_count`` and ``rec_lock``
 at 0, and its C and P keep their values. A rising enable clears the lock state, ``gap_valid`` and ``prev``
@@ -262,8 +287,8 @@ Saturation
 ~~~~~~~~~~
 
 When a written value reaches 65,535, ``hist_sat`` is set and the lane issues no further updates until its
-``hs_freeze`` falls at the end of a scan, which clears ``hist_sat``. The ratios between bins are therefore
-kept, and the search still finds the right peaks.
+``hs_freeze`` falls at the end of a scan or a histogram clear starts. Either clears ``hist_sat``. The ratios
+between bins are therefore kept, and the search still finds the right peaks.
 
 Freeze and read
 ~~~~~~~~~~~~~~~
@@ -280,9 +305,9 @@ Clear
 After reset, on a write of 1 to ``CTRL.clear`` and on every write of ``BIN_SHIFT``, the lane writes 0 to
 bins 0 to 255 on port A, one per cycle (256 cycles, ``clearing`` = 1), clears ``gap_valid`` and then counts.
 A clear requested during a clear restarts it. A clear also flushes the forwarding state and clears
-``hist_sat``. An ``hs_`` read of a lane that is clearing returns 0 and neither reads nor writes the SRAM,
-so the clear is never delayed and a scan never sees the SRAM's contents from before the first clear after
-power-up.
+``hist_sat``. An ``hs_`` read of a lane that is clearing returns 0, reads nothing and leaves the clear
+running, so the clear is never delayed and a scan never sees the SRAM's contents from before the first
+clear after power-up.
 
 A histogram holds whatever the channel carried since its last clear or scan. After a change of signal, the
 histogram is cleared, enough time is given for the new counts, and only then is a rescan requested.
@@ -372,8 +397,12 @@ least-squares unit interval is
 
    UI = floor(sum(m * centroid) / sum(m * m))
 
-in u15.12, with sums of 43 and 27 bits over the kept peaks. UI cannot exceed the largest centroid divided by
-its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
+in u15.12, with sums of 43 and 27 bits over the kept peaks. UI cannot exceed the largest centroid divided
+by its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
+
+Because every ratio is taken against the shortest centroid, a bias of about 2% in that centroid puts the
+seventh or eighth multiple outside the tolerance, and the lane then gets no estimate. This is an open
+weakness, listed in the design review.
 
 Seeding
 ~~~~~~~
@@ -487,7 +516,7 @@ All logic runs on ``clk_core`` except the stream side of the two FIFOs, the comm
 the control-domain reset synchronizer. The two clocks are asynchronous, and every crossing goes through
 ``async_fifo`` or ``sync_2ff``. The partitions receive ``clk_core`` on their east edge. Clock nets above the
 last buffer level run on Metal4 and Metal5 in the partitions and on Metal5 and TopMetal1 at the top. A
-partition is 2.36 mm long, so its tree is balanced for the port registers at both ends, the input registers
+partition is 2.89 mm long, so its tree is balanced for the port registers at both ends, the input registers
 at the west of each lane and the output and ``cfg_``/``hs_`` registers at the east edge.
 
 Resets
@@ -497,9 +526,12 @@ Resets
 ``reset_sync`` (two flops, asynchronous assertion, synchronous release). A handshake between the domains
 (``reset_handshake``) makes sure that each side sees every reset of the other:
 
-* The assertion of ``rst_core_n`` is first brought into the control domain through a synchronizer, which
-  closes the command and status ports. Only then is the core domain reset, so the core is never reset
-  while a port could still take a word. While ``rst_ctrl_n`` is low the ports are already closed, and a
+* ``rst_core_n`` is first brought into the control domain through a two-flop synchronizer. Its output
+  lowers ``cmd_ready`` and ``sts_valid`` and raises the flag ``ports_closed`` at the same ``clk_ctrl``
+  edge. The input of the core domain's ``reset_sync`` is asserted only while ``rst_core_n`` is low and
+  ``ports_closed`` is 1, so the core is never reset while a port could still take a word. A core reset
+  therefore acts only if ``clk_ctrl`` runs while ``rst_ctrl_n`` is high, and ``rst_core_n`` must stay low
+  for at least five ``clk_ctrl`` cycles. While ``rst_ctrl_n`` is low, ``ports_closed`` is held at 1 and a
   core reset acts at once.
 * The control domain's run flag is brought into the core domain and clears, synchronously, the core side
   of both FIFOs, the packet parser, the executor and the status packer, and it stops the executor's grants
@@ -508,7 +540,14 @@ Resets
   reset of either domain, however short, leaves both sides of both FIFOs empty.
 
 The partitions receive the synchronized core reset on ``rst_n`` and pass it through a local pipeline of two
-flops before it reaches the lanes.
+flops before it reaches the lanes. ``test_mode`` bypasses all of this. The pins then drive the resets of
+their own domains directly, and ``ports_closed`` no longer gates the core reset.
+
+A known weakness remains. If ``rst_core_n`` falls just as ``ports_closed`` falls at the end of a handshake,
+the core ``reset_sync`` sees a pulse of up to one ``clk_ctrl`` cycle on its asynchronous input, and the
+ports can open for about two ``clk_ctrl`` cycles before the synchronizer's view of the new reset closes
+them again and the core reset acts in full. A controller avoids the case if it asserts ``rst_core_n`` only
+while ``rst_ctrl_n`` is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -537,8 +576,9 @@ synchronizer, together with the partitions, and a control reset only as a synchr
 No port accepts a transfer while the logic behind it is in reset. The command and status ports close
 before a core reset acts and stay closed until both domains run again, and then one ``RESET`` status packet
 is sent. The partitions accept no ``cfg_`` or ``hs_`` request while their local reset is asserted, and the
-top issues none until their pipeline has released, because the handshake takes longer. The behaviour at the ports, the shortest reset pulse and the
-first cycle in which a transfer is accepted are given in the interface specification.
+top issues none until their pipeline has released, because the handshake takes longer. The behaviour at
+the ports, the shortest reset pulse and the first cycle in which a transfer is accepted are given in the
+interface specification.
 
 Scan and test
 -------------
@@ -600,72 +640,131 @@ have two cycles of margin, which may be spent on pipelining the long sample and 
 partition, on every lane equally. The output latency is printed by the testbench as
 ``FIGURE output_latency_cycles``.
 
+Verification
+------------
+
+The reference model implements the lane and the search engine bit for bit as specified here. The
+self-checking testbench drives the top level only, through its ports, and is written from this
+specification and the interface specification. It is run with Verilator in two-state mode, one run per
+``+test`` name, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - 16 channels from 4.0 to 100 samples a bit with jitter, counted, rescanned while register traffic
+       shares the ``cfg_`` bus, seeded within 1% and locked. It prints ``FIGURE rescan_cycles`` (limit 8,000)
+       and ``FIGURE output_latency_cycles``, and gives the activity for power.
+   * - ``lanes``
+     - recovered bits, counts and lock of all 16 lanes against vectors from the reference model, bit-exact,
+       from 4.0 to 100 samples a bit with jitter, including a channel faster than the period floor with
+       ``PERIOD`` written below 4.0, and register writes during a pause. ``PERIOD`` and ``LIMITS`` are
+       compared after the vectors.
+   * - ``reset_core``
+     - a core reset in the middle of a packet and of a rescan, the ports during the reset, reset values of
+       every register, and a command taken in the first cycle with ``cmd_ready`` after the reset
+   * - ``reset_ctrl``
+     - two control resets, one in the middle of a held status packet, while locked lanes keep running and
+       keep their registers
+   * - ``backpressure``
+     - 300 random reads with ``sts_ready`` mostly low, field masks, read-only registers, address wrap and
+       dropped header words
+   * - ``saturate``
+     - a saturated bin stops counting, the rescan still seeds the right period, the scan clears
+       ``hist_sat``, and ``CTRL.clear`` and ``BIN_SHIFT`` writes clear the histogram
+   * - ``disable``
+     - a disabled lane answers, keeps registers written while disabled, is skipped by a rescan, outputs 0,
+       and aligns and locks again after enable
+   * - ``idle``
+     - an empty histogram, k = 7 at 4,300 samples a bit, estimates near the 4.0 floor, ``SEARCH_MIN_COUNT``
+       on both sides, and a rescan held behind a running one
+   * - ``freeze``
+     - back-to-back updates of one bin while the lane is frozen and read, and a clean histogram after the
+       scan
+   * - ``lock``
+     - lock drops after ``LOCK_TIMEOUT`` bits without an edge, never rises without a signal or at a
+       constant level, and returns with the signal
+   * - ``test_mode``
+     - both resets with ``test_mode`` at 1, which act on the raw pins
+
+Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
+status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
+``cmd_ready`` returns within 16 ``clk_ctrl`` cycles of the last release.
+
+The testbench does not yet reach the clamps of a single lane (the correction and period limits counted in
+``LIMITS``), the scaling by k in the search engine, or an idle lane 4. The sign-off mutation test currently
+catches 23 of 30 mutants against a bar of 26, which stays open in the pending list. The scan shift
+simulation through every chain and the four-state simulation of the outputs after reset are not yet
+written, and coverage is not yet measured. No netlist simulation has run.
+
 Floorplan
 ---------
 
 Data flows west to east in every lane, so each partition is a strip whose west edge lies on the core's west
 edge. Samples enter a partition next to their ports and never cross a channel. The four strips are stacked
 with ``u_quad0`` at the south. The top's own logic fills a column east of the strips over the full height,
-with the search engine at mid-height and the control interface at the south end under the stream ports.
-The recovered bits cross the column to the east ports. The process monitor's keep-out takes the column's
-north-east corner, so the east ports of lanes 12 to 15 sit just below it.
+and the stream, clock, reset and scan ports are on the south edge under it. The process monitor's keep-out
+takes the column's north-east corner. All 128 recovered-bit ports sit on the east edge just below it, so
+the recovered bits of the lower partitions run north through the column.
 
 .. code-block:: text
 
    +------------------------------------------------------+-------+
    | u_quad3  lanes 12-15                                 | keep- |
    +------------------------------------------------------+ out   |
-   | u_quad2  lanes 8-11                                  |       |
-   +------------------------------------------------------+ top   |
-   | u_quad1  lanes 4-7                                   | search|
+   | u_quad2  lanes 8-11                                  | rec_* |
    +------------------------------------------------------+       |
-   | u_quad0  lanes 0-3                                   | ctrl  |
+   | u_quad1  lanes 4-7                                   | top   |
+   +------------------------------------------------------+ logic |
+   | u_quad0  lanes 0-3                                   |       |
    +------------------------------------------------------+-------+
    west: smp_data        south: streams, clocks, scan      east: rec_*
 
 Inside a partition the four SRAMs stand in a row along the north edge in R0, with their signal pins on
 their south edge facing the lane logic below. Lane 0 is at the west end and each lane takes a quarter of the
-width, under its own SRAM. The input register of a lane lies in its own region, so the samples of lane 3
-and the recovered bits of lane 0 cross up to 1.8 mm inside the partition. The ``cfg_``, ``hs_``, clock,
-reset and scan pins are on the east edge, facing the column.
+core width (720.36 um), with its SRAM centred over it. During global placement each lane's logic is held in
+a column of its own under its SRAM, with 30 um channels between the columns for shared logic, 20 um free at
+the west edge for the sample port buffers and 120 um at the east edge for the port registers. A cell joins
+a lane when the registers in its fan-in and fan-out belong to that lane alone. The columns are removed
+after global placement (run record Placement of both levels). The samples of lane 3 cross about 2.2 mm
+inside the partition to reach its input register. The ``cfg_``, ``hs_``, clock, reset and scan pins are on
+the east edge, facing the column.
 
 Cell area
 ~~~~~~~~~
 
 Utilization is standard-cell area over the core area left after SRAMs, partitions, keep-outs and their
-halos. The cell areas below are estimates from the planned cell counts, to be replaced by the first
-synthesis. A scan flop is 16.80 x 3.78 um. One site of padding on each side adds 0.96 x 3.78 um to every
-scan flop and to every cell with five or more signal pins, taken as a tenth of the other cells.
+halos. The project's floorplan check measures it at global placement and allows 3 points either side of
+the target. The cell counts below are measured. The first synthesis gave about twice the planned 16,000
+cells a partition and 12,000 at the top, and the outline was sized from it.
 
-.. list-table:: Cell area estimate
+.. list-table:: Cell counts and area (measured)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
    * - Item
-     - Partition cells
-     - Partition um2
-     - Top cells
-     - Top um2
-   * - scan flops with padding (67.1 um2)
-     - 2,000
-     - 134,200
-     - 1,900
-     - 127,500
-   * - other cells (mean 2.20 x 3.78 um)
-     - 14,000
-     - 116,500
-     - 10,100
-     - 84,000
-   * - padding of other rule cells (3.63 um2)
-     - 1,400
-     - 5,100
-     - 1,010
-     - 3,700
-   * - total
-     - 16,000
-     - 255,800
-     - 12,000
-     - 215,200
+     - Partition
+     - Top, own logic
+     - Run record
+   * - cells after synthesis, without buffers and SRAMs
+     - 31,378 (2,170 flops)
+     - 15,166
+     - First synthesis and the edge slot count
+   * - cell area after synthesis
+     - 390,853 um2
+     - 321,790 um2
+     - First synthesis and the edge slot count
+   * - cell area after detailed placement
+     - 429,559 um2
+     - 348,102 um2
+     - Placement of both levels
+   * - utilization at global placement
+     - 49.4% (target 52%)
+     - 58.0% (target 56%)
+     - Placement of both levels
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -673,121 +772,131 @@ Partition outline
 The sites are 0.48 x 3.78 um and the Metal5 pitch is 0.42 um, so 15.12 um holds exactly four rows and 36
 Metal5 tracks. The partition pitch (height plus one channel) is a multiple of 15.12 um, and every instance
 origin lies on the row and track grids, so all four instances see the top's tracks and bands at the same
-phase and share one abstract. Four pitches must fit in the die height of 1,370 um with a margin for the
-pins, so the pitch is 22 x 15.12 = 332.64 um (88 rows, 792 tracks). The next multiple, 347.76 um, would
-need 1,371 um.
+phase and share one abstract. The floorplan script tries pitches of 20 to 30 times 15.12 um. For each it
+takes the strip width that makes the die twice as wide as tall, with a column of 401 um budgeted east of
+the strips, and it keeps the smallest pitch whose synthesized cell area fills at most 52% of the free core
+area. That is 27 x 15.12 = 408.24 um.
 
-.. list-table:: Partition outline (derived from estimates)
+.. list-table:: Partition outline (as built)
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 40 25 35
 
    * - Item
      - Value
      - Derivation
    * - pitch
-     - 332.64 um
-     - 22 x 15.12 um
+     - 408.24 um
+     - 27 x 15.12 um, 972 Metal5 tracks
    * - channel between partitions
      - 20.00 um
      - within the 30 um limit
-   * - height H
-     - 312.64 um
+   * - height
+     - 388.24 um
      - pitch less channel
-   * - SRAM with halo
-     - 429.95 x 141.97 um
-     - 5 um halo on the west, east and south sides
-   * - area for cells
-     - 492,500 um2
-     - 255,800 um2 / 0.52
-   * - width W
-     - 2,356.32 um
-     - (492,500 + 4 x 61,040) / H, rounded to 4,909 sites
-   * - utilization
-     - 52.0%
-     - 255,800 / (W x H - 244,160)
+   * - rows
+     - 98 (370.44 um)
+     - core from y = 7.56 um to 378.00 um
+   * - width
+     - 2,891.04 um
+     - 2 x 1,643.20 um less the column and insets, rounded up to a multiple of 9.12 um
+   * - core
+     - 2,881.44 x 370.44 um, 1,067,400 um2
+     - 4.80 um inset at the west and east
+   * - SRAMs with halo
+     - 4 x 439.95 x 151.97 um, 267,440 um2
+     - 10 um halo at the west and east, 15 um at the south
+   * - free core area
+     - 799,960 um2
+     - core less SRAMs with halo
+   * - utilization after synthesis
+     - 48.9%
+     - 390,853 / 799,960 (estimate, before ties and buffers)
+   * - utilization at global placement
+     - 49.4%
+     - measured
 
 Die and top column
 ~~~~~~~~~~~~~~~~~~
 
-The die is 2,740 x 1,370 um, twice as wide as tall. The stack of four strips is 4H + 3 x 20 = 1,310.56 um
-tall, which leaves a margin of about 29.7 um at the south and north for pins. The core origin is at
-(29.76, 29.82) um, 62 sites and 71 Metal5 pitches from the die origin, and partition q has its origin at
-(29.76, 29.82 + 332.64 q) um.
+The top's core holds the four strips at a pitch of 408.24 um, rounded up to whole rows (427 rows,
+1,614.06 um), with a margin of 15.12 um at the south and north. The die is 3,292.32 x 1,644.30 um, the
+width rounded to a multiple of 9.12 um so that the Metal2 and TopMetal1 tracks stay in phase. Partition q
+has its origin at (9.12, 15.12 + 408.24 q) um.
 
-.. list-table:: Die and column
+.. list-table:: Die and column (as built)
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 40 30 30
 
    * - Item
      - Value
      - Derivation
-   * - core area
-     - (29.76, 29.82) to (2,710.24, 1,340.38) um
-     - 4H + 60 um tall
+   * - die
+     - 3,292.32 x 1,644.30 um
+     - 361 x 9.12 um wide, aspect 2.002
+   * - core
+     - (9.12, 15.12) to (3,283.20, 1,629.18) um
+     - 427 rows
    * - channel between strips and column
-     - 20.16 um
-     - 42 sites
+     - 20.00 um
+     - kept free of cells
    * - column
-     - x 2,406.24 to 2,710.24 um, 304.00 um wide
-     - core width less W and the channel
+     - x 2,920.16 to 3,283.20 um, 363.04 um wide
+     - core width less the strips and the channel
    * - keep-out
-     - x 2,580 to 2,740 um, y 1,210 to 1,370 um
+     - x 3,132.32 to 3,292.32 um, y 1,484.30 to 1,644.30 um
      - 160 x 160 um at the die's north-east corner
    * - keep-out inside the core
-     - 16,980 um2
-     - 130.24 x 130.38 um
+     - 21,860 um2
+     - 150.88 x 144.88 um
    * - column area for cells
-     - 381,430 um2
-     - 304.00 x 1,310.56 less the keep-out
-   * - top utilization
-     - 56.4%
-     - 215,200 / 381,430
+     - 564,110 um2
+     - 363.04 x 1,614.06 um less the keep-out
+   * - utilization after synthesis
+     - 57.0%
+     - 321,790 / 564,110 (estimate, before ties and buffers)
+   * - utilization at global placement
+     - 58.0%
+     - measured
 
 The channels hold no cells. They lie within the partitions' halos and carry supply straps and the top's
-routing. The column width leaves the recovered bits of ``u_quad3`` room to pass south of the keep-out.
-
-The flow computes each width from the synthesized cell area at the target utilization, so these figures
-are corrected by the first synthesis of the complete RTL, and the outline is fixed at RTL freeze. If the
-cell area exceeds the estimate, the pitch and the die grow together to keep the die twice as wide as tall.
+routing. The outline is fixed at RTL freeze. If the cell area grows, the pitch and the die grow together to
+keep the die twice as wide as tall.
 
 Pins
 ~~~~
 
-Pins on the west and east edges are on Metal3, which the bands do not restrict. The samples of partition q
-enter at the die's west edge at the same height as the partition's own sample pins, so each sample wire is a
-straight 29.76 um run across the margin. Pins on the south edge are on Metal2.
+Pins on the west and east edges are on Metal3, which the bands do not restrict, and pins on the south edge
+are on Metal2. The samples of partition q enter at the die's west edge at the same height as the
+partition's own sample pins, so each sample wire is a straight 9.12 um run across the margin.
 
 .. list-table:: Pin placement
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 35 10 55
 
    * - Edge and level
      - Pins
-     - Pitch
      - Span
    * - partition west (``smp_data``)
      - 64
-     - 3.36 um (8 tracks)
-     - 215 um of the 312.64 um height
-   * - partition east (``rec_*``, ``cfg_``, ``hs_``, clock, reset, scan)
-     - 157
-     - 1.68 um (4 tracks)
-     - 264 um of the 312.64 um height
+     - in lane order
+   * - partition east (``rec_*``)
+     - 32
+     - upper third of the 388.24 um height
+   * - partition east (``cfg_``)
+     - 73
+     - middle third
+   * - partition east (``hs_``, clock, reset, scan)
+     - 52
+     - lower third
    * - top west (``smp_data``)
      - 256
-     - 3.36 um
-     - 64 pins opposite each partition
+     - 64 pins level with each partition's own
    * - top east (``rec_*``)
      - 128
-     - 3.36 um
-     - 32 pins level with each partition, those of ``u_quad3`` below y = 1,210 um
+     - y = 1,359.30 to 1,479.30 um, the 120 um below the keep-out
    * - top south (streams, clocks, resets, test)
      - 146
-     - 1.92 um (4 tracks)
-     - 280 um under the column
-
-The top's east pins of ``u_quad3`` have the 182 um between the partition's south edge (y = 1,027.74 um)
-and the keep-out, enough for 32 pins at 3.36 um.
+     - under the column, x = 2,920.16 to 3,287.32 um
 
 Power grid and IR drop
 ----------------------
@@ -803,8 +912,8 @@ cells through TopMetal1 straps in the column. The top's TopMetal2 straps are its
 the west and east edges of the die.
 
 The currents below are estimates. The SRAMs dominate, at about 19 pJ a port access in the kit's typical
-Liberty, with a read and a write in every cycle of a lane with edges. The logic is estimated from the flop
-count and a switching activity of 0.1.
+Liberty, with a read and a write in every cycle of a lane with edges. The logic is estimated from the
+planned 2,000 flops a partition (2,170 after synthesis) and a switching activity of 0.1.
 
 .. list-table:: Supply current estimate (1.2 V, 133 MHz)
    :header-rows: 1
@@ -849,7 +958,7 @@ count and a switching activity of 0.1.
      - stitches to the rows under a band, beside and between the SRAMs
    * - partition
      - Metal5
-     - 4.0 um at 12 um
+     - 2.5 um at 8 um
      - across the SRAMs' Metal4 supply pins, above the band
    * - partition
      - TopMetal1
@@ -868,15 +977,15 @@ count and a switching activity of 0.1.
      - 3.6 um at 60 um
      - horizontal straps across the die, the top's supply pins, fed at the west and east edges
 
-At the top the 110 mA of each supply are shared by 22 TopMetal2 straps, about 5 mA each, fed from both
-ends along the 2,740 um die width. A strap has 0.0145 x 2,740 / 3.6 = 11.0 ohm, so the drop at its middle
-is 5 mA x 11.0 ohm / 8 = 6.9 mV, or 0.64% of 1.08 V, and its current density is 1.4 mA/um against the
-kit's 16 mA/um. In a partition the 31 TopMetal1 straps of each supply carry about 0.8 mA each over at
+At the top the 110 mA of each supply are shared by 27 TopMetal2 straps, about 4.1 mA each, fed from both
+ends along the 3,292 um die width. A strap has 0.0145 x 3,292 / 3.6 = 13.3 ohm, so the drop at its middle
+is 4.1 mA x 13.3 ohm / 8 = 6.8 mV, or 0.63% of 1.08 V, and its current density is 1.1 mA/um against the
+kit's 16 mA/um. In a partition the 38 TopMetal1 straps of each supply carry about 0.7 mA each over at
 most 30 um from a TopMetal2 crossing, which drops about 0.1 mV.
 The rows under a Metal5 band have followpins that cannot reach TopMetal1, because the stack passes through
 Metal5, Via4 and TopVia1. They are fed by the Metal2 stitches from the followpins below the band. A stitch
-of 83 um serves about 2,500 um2 of cells, and with the partition's whole current spread over its cell area
-it drops about 0.9 mV. These figures use the kit's room-temperature sheet resistance and estimated
+of 102 um serves about 3,100 um2 of cells, and with the partition's whole current spread over its placed
+cell area it drops about 0.8 mV. These figures use the kit's room-temperature sheet resistance and estimated
 currents, so the sign-off run's IR check decides.
 
 Manufacturability rules
@@ -909,14 +1018,16 @@ are made by script from the installed kit, tightening it only.
      - Placement blockage, rows cut, routing blockages on Metal1 to Metal4, pins kept below it
      - placement and GDS
 
-There is one band per partition pitch, a quarter of the pitch tall (83.16 um, 198 of 792 tracks), at
+There is one band per partition pitch, a quarter of the pitch tall (102.06 um, 243 of 972 tracks), at
 the same place in every partition. It lies over the lower part of the SRAM row, from the SRAMs' south edge
-rounded up to the track grid (175.98 um above the partition's origin) to 259.14 um. Between the SRAMs and
-beside them the rows continue under the band. The SRAMs' Metal5 straps run in the 53.5 um above the band,
-where the macro's ``VDD!``, ``VSS!`` and ``VDDARRAY!`` pins all reach, because ``VDDARRAY!`` does not extend
-into the macro's lower 53.41 um. The bands run across the whole die width, so they also cover the column.
-The four bands cover 792 of the die's 3,261 tracks, so the top adds one band of 24 tracks (10.08 um) in the
-north margin to reach 816 tracks, 25.0%.
+rounded up to the track grid (241.08 um above the partition's origin) to 343.14 um. Between the SRAMs and
+beside them the rows continue under the band. The SRAMs' Metal5 straps (three of 2.5 um at 8 um) run in
+the 34.86 um between the band and the top of the SRAMs, where the macro's ``VDD!``, ``VSS!`` and
+``VDDARRAY!`` pins all reach, because ``VDDARRAY!`` does not extend into the macro's lower 53.41 um. The
+bands run across the whole die width, so they also cover the column. The four bands cover 972 of the die's
+3,915 Metal5 tracks, 24.8%. The top adds no band of its own, so it is seven tracks short of a quarter of
+its outline. The band check has not run yet, and a band of seven tracks in the north margin would close
+the gap.
 
 Port budgets
 ------------
@@ -944,8 +1055,8 @@ setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.
        and the alignment between levels
    * - ``rec_*``, output
      - 4.5 ns
-     - the top's 3.4 ns, plus 1.1 ns for up to 0.6 mm of buffered wire across the column, the top's port
-       buffer and the alignment between levels
+     - the top's 3.4 ns, plus 1.1 ns for the top's port buffer, the alignment between levels and the
+       buffered wire through the column, up to about 1.5 mm from ``u_quad0`` to the ports below the keep-out
    * - ``cfg_``, ``hs_``, input and output
      - 5.0 ns
      - of the 7.3 ns between two registers, 2.3 ns for the partition's pin register within 50 um and 5.0 ns
@@ -959,8 +1070,10 @@ setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.
 
 Every minimum input and output delay is 0, the top's own minimum, since a wire can only add to it. The
 partition keeps 7.5 - 3.1 - 0.2 - 0.35 = 3.85 ns from its west pins to a lane's input register, which
-includes up to 1.8 mm of buffered wire to lane 3. It keeps 7.5 - 4.5 - 0.2 = 2.8 ns for the output
-register's clock to Q and its short wire to the east pin. In ``shift`` both levels give every port half of
-the 40 ns period each way. At the top the ``cmd_`` and ``sts_`` ports and scan chain 35 are timed on
-``clk_ctrl`` and all other ports on ``clk_core``. The asynchronous resets and the crossings between the two
-clocks are bounded by a maximum delay of 7.5 ns.
+includes about 2.2 mm of buffered wire to lane 3 (1.81 ns to spare after placement). It keeps
+7.5 - 4.5 - 0.2 = 2.8 ns for the output register's clock to Q and its short wire to the east pin. In
+``shift`` both levels give every port half of the 40 ns period each way. At the top the ``cmd_`` and
+``sts_`` ports and scan chain 35 are timed on ``clk_ctrl`` and all other ports on ``clk_core``. The
+asynchronous resets and the crossings between the two clocks are bounded by a maximum delay of 7.5 ns.
+Both reset pins also take an input delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there
+by the synchronizer that closes the ports.
