@@ -91,12 +91,40 @@ foreach obstruction [[[$partition_db getChip] getBlock] getObstructions] {
     }
 }
 odb::dbDatabase_destroy $partition_db
+set bands {}
 for {set q 0} {$q < [llength $quads]} {incr q} {
     set bottom [expr {round(($die_margin + $q * $strip_pitch) * $dbu) + $band_offset}]
+    lappend bands [list $bottom [expr {$bottom + $band_size}]]
+}
+
+# the partitions' bands hold a quarter of the pitch, which falls a few tracks short of a quarter of the die,
+# so the rest is reserved along the north edge, where there are no rows, pins or partition wires
+set metal5 [$tech findLayer Metal5]
+set tracks [[$block findTrackGrid $metal5] getGridY]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+proc band_tracks {tracks bands} {
+    set count 0
+    foreach y $tracks {
+        foreach band $bands {
+            if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+set missing [expr {(([llength $tracks] + 3) / 4) - [band_tracks $tracks $bands]}]
+if {$missing > 0} {
+    set die_top [expr {round($die_height * $dbu)}]
+    lappend bands [list [expr {$die_top - $missing * $track_pitch}] $die_top]
+}
+foreach band $bands {
     foreach layer {Metal5 Via4 TopVia1} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] 0 $bottom [expr {round($die_width * $dbu)}] [expr {$bottom + $band_size}]
+        odb::dbObstruction_create $block [$tech findLayer $layer] 0 [lindex $band 0] [expr {round($die_width * $dbu)}] [lindex $band 1]
     }
 }
+puts [format "Metal5 bands cover %d of %d tracks" [band_tracks $tracks $bands] [llength $tracks]]
 
 # samples enter each strip straight from the west ports at its own pins' heights
 set q 0
@@ -112,9 +140,37 @@ foreach name $quads {
     incr q
 }
 
-# recovered bits east just below the keep-out, streams, clocks, resets and scan south under the column
-set rec_top [expr {$die_height - $keepout - 5}]
-set_io_pin_constraint -pin_names [get_ports {rec_*}] -region right:[expr {$rec_top - 120}]-$rec_top
+# recovered bits leave east level with their partition's own pins, so they cross the column straight;
+# those of the northern partition would lie beside the keep-out and move down just below it
+set rec_limit [expr {round(($die_height - $keepout - 5) * $dbu)}]
+foreach name $quads {
+    set inst [$block findInst $name]
+    set origin [lindex [$inst getOrigin] 1]
+    set heights [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match rec_* [[$iterm getMTerm] getName]] || $net == "NULL"} {
+            continue
+        }
+        set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+        foreach bterm [$net getBTerms] {
+            dict set heights [$bterm getName] [expr {$origin + ([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set highest [tcl::mathfunc::max {*}[dict values $heights]]
+    set shift 0
+    if {$highest > $rec_limit} {
+        set shift [expr {int(ceil(double($highest - $rec_limit) / $track_pitch)) * $track_pitch}]
+    }
+    dict for {port y} $heights {
+        place_pin -pin_name $port -layer Metal3 -location [list $die_width [expr {double($y - $shift) / $dbu}]] \
+            -pin_size {0.6 0.3} -force_to_die_boundary
+    }
+    puts [format "%s: %d recovered bit ports %.2f to %.2f um" $name [dict size $heights] \
+        [expr {double([tcl::mathfunc::min {*}[dict values $heights]] - $shift) / $dbu}] [expr {double($highest - $shift) / $dbu}]]
+}
+
+# streams, clocks, resets and scan south under the column
 set column_left [expr {$core_inset_x + $strip_width + $column_gap}]
 set_io_pin_constraint -pin_names [get_ports {cmd_* sts_* clk_* rst_* scan_* test_mode}] \
     -region bottom:$column_left-[expr {$die_width - 5}]
