@@ -126,3 +126,4 @@ clean: $(foreach level,$(LEVELS),clean-$(level))
 FORCE:
 
 -include flow/backend.mk
+-include flow/checks.mk
