@@ -107,7 +107,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-bench ci-place ci-early docs
 
 ci-bench:
-	$(SIGNOFF) run signoff/hornby_cdr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.bench
+	$(SIGNOFF) run signoff/hornby_cdr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.bench
 	$(SIGNOFF) run signoff/cdr_quad.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI_DIR)/cdr_quad.design
 
 # the top is not placed in ci: its early run reads its synthesized netlist and the partition's placed views

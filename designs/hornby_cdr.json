@@ -79,7 +79,8 @@
       "+test=idle",
       "+test=freeze",
       "+test=lock",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=search"
     ]
   },
   "spec": "doc/plan.rst",

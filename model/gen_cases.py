@@ -29,12 +29,18 @@ LANES = [
     dict(period=8.0, offset=0.002, jitter=0.3, gain=0x0904, written=8.0),
     dict(period=8.0, offset=-0.005, jitter=0.4, gain=0x0803, written=8.0, shift=1),
     dict(period=20.0, jitter=0.8, gain=0x0803, written=20.0, shift=2, timeout=1000),
-    dict(period=33.3, jitter=1.0, gain=0x0702, written=33.3, shift=3),
+    # after the pause: written at the longest period, so the period reaches its upper limit
+    dict(period=33.3, jitter=1.0, gain=0x0702, written=33.3, shift=3,
+         second=dict(period=20.0, jitter=1.0)),
     dict(period=64.0, jitter=2.0, gain=0x0702, written=64.0, shift=4),
     dict(period=100.0, jitter=3.0, gain=0x0702, written=100.0, shift=4),
-    dict(period=100.0, offset=-0.01, jitter=2.0, gain=0x0602, written=100.0, shift=5),
-    # bit centres on the word boundary
-    dict(period=16.0, start=8.0, jitter=0.5, gain=0x0803, written=16.0),
+    # after the pause: two or three bit centres a word
+    dict(period=100.0, offset=-0.01, jitter=2.0, gain=0x0602, written=100.0, shift=5,
+         second=dict(period=6.5, offset=0.002, jitter=0.3)),
+    # bit centres on the word boundary, then a long period written 15% high, so that edges arrive far
+    # ahead of the expected boundary
+    dict(period=16.0, start=8.0, jitter=0.5, gain=0x0803, written=16.0,
+         second=dict(period=40.0, jitter=1.5)),
     dict(period=16.0, start=8.0, offset=0.003, jitter=0.3, gain=0x0803, written=16.0),
     dict(period=16.0 / 3.0, jitter=0.2, gain=0x0904, written=16.0 / 3.0),
     dict(period=12.0, jitter=0.5, gain=0x0904, written=12.5, timeout=32),
@@ -43,7 +49,8 @@ LANES = [
 
 # register writes while the samples pause, which the bench issues from 40 words into the pause. By then the
 # lanes written here have dropped lock on their timeout, except lane 6, whose timeout is longer than the
-# pause, so the outcome does not depend on the cycle in which a write lands.
+# pause, and lanes 7 and 11, whose PERIOD write sets align. So the outcome does not depend on the cycle in
+# which a write lands.
 PAUSE_WRITES = [
     (1, PERIOD, 0x4000),
     (2, PERIOD, 0x3000),
@@ -58,6 +65,11 @@ PAUSE_WRITES = [
     (14, LOOP_GAIN, 0x0803),
     (14, PERIOD, 12 * ONE),
     (15, CTRL, 3),
+    (7, LOOP_GAIN, 0x000f),
+    (7, PERIOD, 0x7ffffff),
+    (10, LOOP_GAIN, 0x0904),
+    (10, PERIOD, 13 * ONE // 2),
+    (11, PERIOD, 46 * ONE),
 ]
 
 
@@ -76,6 +88,12 @@ def generate():
         channels.append(Channel(spec["period"], seed=101 + index, jitter=spec.get("jitter", 0.0),
                                 offset=spec.get("offset", 0.0), start=spec.get("start"),
                                 pattern=spec.get("pattern", "random")))
+    seconds = {}
+    for index, spec in enumerate(LANES):
+        if "second" in spec:
+            second = spec["second"]
+            seconds[index] = Channel(second["period"], seed=201 + index, jitter=second.get("jitter", 0.0),
+                                     offset=second.get("offset", 0.0))
     lanes = [Lane(edge_slots=2) for _ in LANES]
 
     # same order of writes as the bench
@@ -98,8 +116,11 @@ def generate():
         if word == WRITE_WORD:
             for index, address, value in PAUSE_WRITES:
                 lanes[index].write(address, value)
-        if word < FIRST_WORDS or FIRST_WORDS + PAUSE_WORDS <= word < WORDS:
+        if word < FIRST_WORDS:
             samples = [channel.word() for channel in channels]
+        elif FIRST_WORDS + PAUSE_WORDS <= word < WORDS:
+            samples = [seconds[index].word() if index in seconds else channel.word()
+                       for index, channel in enumerate(channels)]
         else:
             samples = [0] * len(lanes)
         stim.append(samples)

@@ -149,6 +149,9 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
+  real gen_second [16];
+  real gen_third [16];
+  int gen_step [16];
 
   localparam int GEN_IDLE = 0;
   localparam int GEN_RUN = 1;
@@ -181,7 +184,13 @@ module hornby_cdr_tb;
           x = lane_random(lane);
           gen_level[lane] = x[7];
         end
-        gen_ideal[lane] = gen_ideal[lane] + gen_period[lane];
+        if (gen_step[lane] == 1 && gen_second[lane] > 0.0)
+          gen_ideal[lane] = gen_ideal[lane] + gen_second[lane];
+        else if (gen_step[lane] == 2 && gen_third[lane] > 0.0)
+          gen_ideal[lane] = gen_ideal[lane] + gen_third[lane];
+        else
+          gen_ideal[lane] = gen_ideal[lane] + gen_period[lane];
+        gen_step[lane] = (gen_step[lane] == 1 && gen_third[lane] > 0.0) ? 2 : (gen_step[lane] == 0 ? 1 : 0);
         gen_next[lane] = gen_ideal[lane] + gen_jitter[lane] * lane_uniform(lane);
       end
       word[i] = gen_level[lane];
@@ -199,6 +208,9 @@ module hornby_cdr_tb;
     gen_ideal[lane] = phase;
     gen_next[lane] = phase;
     gen_level[lane] = 1'b0;
+    gen_second[lane] = 0.0;
+    gen_third[lane] = 0.0;
+    gen_step[lane] = 0;
     gen_random[lane] = 32'h9e37_79b9 ^ (32'(lane) * 32'h0101_0101) ^ random32();
     if (gen_random[lane] == 0)
       gen_random[lane] = 1;
@@ -439,10 +451,15 @@ module hornby_cdr_tb;
       ready_wait = 0;
     end
 
-    // cmd_ready rises within 16 clk_ctrl cycles of the last release
+    // cmd_ready rises within 16 clk_ctrl cycles of the last release. It cannot rise within six: the handshake
+    // takes four synchronizer crossings, two into clk_ctrl of two edges each and two into clk_core.
     if (ready_wait >= 0 && !reset_now) begin
-      if (cmd_ready)
+      if (cmd_ready) begin
+        if (ready_wait < 6)
+          fail($sformatf("cmd_ready 1 %0d clk_ctrl cycles after reset, before the handshake can have completed",
+                         ready_wait));
         ready_wait = -1;
+      end
       else if (++ready_wait > 16)
         fail("cmd_ready still 0 16 clk_ctrl cycles after reset");
     end
@@ -775,13 +792,14 @@ module hornby_cdr_tb;
       "freeze": watchdog_cycles = 26000;
       "lock": watchdog_cycles = 8000;
       "test_mode": watchdog_cycles = 6000;
+      "search": watchdog_cycles = 30000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
 
     case (test_name)
       "backpressure": cmd_gap_percent = 30;
-      "lanes", "idle": cmd_gap_percent = 20;
+      "lanes", "idle", "search": cmd_gap_percent = 20;
       "workload", "disable", "saturate", "freeze": cmd_gap_percent = 10;
       default: cmd_gap_percent = 0;
     endcase
@@ -805,6 +823,7 @@ module hornby_cdr_tb;
       "freeze": run_freeze();
       "lock": run_lock();
       "test_mode": run_test_mode();
+      "search": run_search();
       default: ;
     endcase
     finish_checks();
@@ -1640,6 +1659,90 @@ module hornby_cdr_tb;
     if (read_data[0] != 16)
       fail($sformatf("SEARCH_THRESHOLD %h in test mode", read_data[0]));
     start_quad(8.0);
+  endtask
+
+  // unit intervals that the shortest peak does not give, bins of 2 to 8 samples, and a tolerance that
+  // decides the outcome
+  real search_period [6] = '{10.3, 21.3, 45.3, 13.1, 0.0, 27.3};
+  real search_jitter [6] = '{0.6, 1.2, 4.0, 0.8, 0.0, 1.5};
+  int search_shift [6] = '{1, 2, 3, 1, 1, 2};
+
+  // intervals repeat in the order given, a third of 0 leaves two
+  task automatic gen_cycle(int lane, real first, real second, real third);
+    gen_set(lane, first, 0.0, 1'b1, 0.5);
+    gen_second[lane] = second;
+    gen_third[lane] = third;
+  endtask
+
+  // an alternating signal stops at its low level, so that no edge is made as it stops
+  task automatic stop_low(int lane);
+    @(negedge clk_core);
+    while (gen_level[lane])
+      @(negedge clk_core);
+    gen_mode[lane] = GEN_IDLE;
+  endtask
+
+  task automatic run_search();
+    logic [31:0] period_before;
+    for (int lane = 0; lane < 6; lane++) begin
+      if (lane == 4)
+        continue;
+      gen_set(lane, search_period[lane], search_jitter[lane], 1'b0, 0.5);
+      setup_lane(lane, search_shift[lane], gain_for(search_period[lane]), 0,
+                 threshold_for(search_period[lane], search_jitter[lane]), 64);
+    end
+
+    // intervals of 100 and 201 samples, counted in bins of 2 samples on lane 4 and of 1 sample on lane 7:
+    // centroids 100.5 and 200.5 (ratio 0x1feb) and 100 and 201 (ratio 0x2028)
+    gen_cycle(4, 100.0, 201.0, 0.0);
+    gen_cycle(7, 100.0, 201.0, 0.0);
+    setup_lane(4, 1, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+    setup_lane(7, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+
+    // intervals of 40, 60 and 80 samples, whose unit interval is half the shortest
+    gen_cycle(6, 40.0, 60.0, 80.0);
+    setup_lane(6, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+
+    // intervals of 60 and 80 samples, a third of the shortest
+    gen_cycle(8, 60.0, 80.0, 0.0);
+    setup_lane(8, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+    wait_sent();
+    for (int lane = 0; lane < 9; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_core(10000);
+    stop_low(4);
+    stop_low(6);
+    stop_low(7);
+    stop_low(8);
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_IDLE;
+    wait_core(20);
+
+    // divisor 2 for lane 6: UI = (2 x 40 + 3 x 60 + 4 x 80) / 29 = 20.0 exactly, and divisor 3 for lane 8:
+    // UI = (3 x 60 + 4 x 80) / 25 = 20.0
+    rescan_send(16'h016f);
+    expect_rescan(16'h016f, 16'h0000);
+    for (int lane = 0; lane < 6; lane++)
+      if (lane != 4)
+        expect_period_near(lane, search_period[lane], 1.0);
+    expect_lane_register(6, REG_PERIOD, 32'h0001_4000);
+    expect_lane_register(8, REG_PERIOD, 32'h0001_4000);
+
+    // lane 4 misses every multiple by 21/4096 or more, beyond a tolerance of 16/4096
+    lane_read(4, REG_PERIOD, 1);
+    period_before = read_data[0];
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0010);
+    rescan_send(16'h0010);
+    expect_rescan(16'h0000, 16'h0010);
+    expect_lane_register(4, REG_PERIOD, period_before);
+    expect_top_register(TOP_RESCAN_RESULT, 32'h0010_0000);
+
+    // lane 7 misses by 40/4096, within 48/4096: UI = floor((100 + 2 x 201) / 5) = 0x64666
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0030);
+    rescan_send(16'h0080);
+    expect_rescan(16'h0080, 16'h0000);
+    expect_lane_register(7, REG_PERIOD, 32'h0006_4666);
+    expect_top_register(TOP_RESCAN_RESULT, 32'h0000_0080);
   endtask
 
 endmodule
