@@ -416,6 +416,18 @@ module hornby_cdr_tb;
     endcase
   endfunction
 
+  // the status port changes only at clk_ctrl edges, also while rst_core_n falls at any phase: a core reset
+  // must not clear sts_valid or sts_data between edges, where the controller could take a torn word
+  realtime ctrl_edge_time = 0.0;
+
+  always @(posedge clk_ctrl)
+    ctrl_edge_time = $realtime;
+
+  always @(sts_valid, sts_data) begin
+    if (powered && rst_ctrl_n && $realtime != ctrl_edge_time)
+      fail($sformatf("sts_valid %b sts_data %h changed between clk_ctrl edges", sts_valid, sts_data));
+  end
+
   function automatic void packet_done();
     packets_total++;
     if (current.kind != PKT_RESET)
