@@ -134,11 +134,14 @@ Every case was fixed in the specification.
        and a wait for new counts.
      - bench run ``saturate``
    * - R2-3
-     - The assertion of one domain's reset is not seen in the other domain, so the other side of a FIFO keeps
-       stale words, or an asynchronous clear cuts a ``cfg_`` write in half.
-     - Fixed. Each assertion is brought into the other domain as a synchronous clear, and the ``cfg_`` and
-       ``hs_`` drivers stop at a request boundary.
-     - bench runs ``reset_core`` and ``reset_ctrl``
+     - A reset of one domain clears logic that drives running logic in the other at any phase, so a
+       partition can take a ``cfg_`` write with some bits already cleared, or the controller can take a
+       status word whose bits are clearing.
+     - Fixed. Each assertion is brought into the other domain as a synchronous clear, the ``cfg_`` and
+       ``hs_`` drivers stop at a request boundary, and the core domain is reset only once the stream ports
+       have closed at a ``clk_ctrl`` edge.
+     - bench runs ``reset_core`` and ``reset_ctrl``, with a check that the status port changes only at
+       ``clk_ctrl`` edges while ``rst_core_n`` falls at random phases (it fails on the earlier scheme)
    * - R2-4
      - A channel at the top rate gives estimates just below 4.0 samples, which the range check rejects, so the
        fastest lanes are never seeded.
