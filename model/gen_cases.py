@@ -39,9 +39,9 @@ LANES = [
          second=dict(period=6.5, offset=0.002, jitter=0.3)),
     # bit centres on the word boundary, then a long period written 15% high, so that edges arrive far
     # ahead of the expected boundary
-    dict(period=16.0, start=8.0, jitter=0.5, gain=0x0803, written=16.0,
+    dict(period=16.0, start=8.0, jitter=0.5, gain=0x0803, written=16.0, exact=True,
          second=dict(period=40.0, jitter=1.5)),
-    dict(period=16.0, start=8.0, offset=0.003, jitter=0.3, gain=0x0803, written=16.0),
+    dict(period=16.0, start=8.0, offset=0.003, jitter=0.3, gain=0x0803, written=16.0, exact=True),
     dict(period=16.0 / 3.0, jitter=0.2, gain=0x0904, written=16.0 / 3.0),
     dict(period=12.0, jitter=0.5, gain=0x0904, written=12.5, timeout=32),
     dict(period=25.0, jitter=1.5, gain=0x0401, written=25.0, pattern="alternating"),
@@ -214,6 +214,13 @@ def main():
     write_files(args.out, setups, stim, expect)
     if not args.quiet:
         summary(setups, expect, channels)
+
+    # the model alone cannot show a bit lost or repeated at a word boundary, so the lanes whose bit centres
+    # sit on the boundary are held to the transmitted bits
+    for index, spec in enumerate(LANES):
+        errors = bit_errors(channels[index], expect, index) if spec.get("exact") else 0
+        if errors != 0:
+            raise SystemExit(f"lane {index}: recovered bits differ from the transmitted bits ({errors})")
 
 
 if __name__ == "__main__":
