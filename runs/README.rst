@@ -67,12 +67,22 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
    * - `Placement, two slots and lane columns <placement.rst>`_
      - hornby_cdr
      - detailed placement
-     - +0.001
+     - +0.038
      - 0
      - n/a
      - n/a
      - n/a
      - 348,102
+
+   * - `First back-end trial <backend_trial.rst>`_
+     - cdr_quad (4 slots)
+     - GDS
+     - -5.55
+     - -8,538
+     - +0.022
+     - 0
+     - 0
+     - 530,572
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placement in the table.

@@ -61,12 +61,21 @@ placement, because detailed placement inside them moved cells across each column
      - +0.001
      - 0
      - 58.0%
+   * - hornby_cdr
+     - north band and level rec_* ports
+     - +0.038
+     - 0
+     - 58.0%
 
 The partition's worst path is now inside lane 0's lock detector, ``window_sum[0]`` to ``lock``, at
 -0.18 ns with about 27 logic levels within its own column, so it is logic rather than wire. The next are
 lane 2's ``phase.error`` to ``filter.corr_offset`` (-0.16 ns) and its ``lock`` (-0.14 ns). The sample
-inputs have 1.81 ns to spare at lane 3, about 2.2 mm from the west edge. At the top the worst path is the
-search engine's divider (``u_divider.divisor`` to ``remainder``) at 0.00 ns.
+inputs have 1.81 ns to spare at lane 3, about 2.2 mm from the west edge. At the top the worst path was the
+search engine's divider (``u_divider.divisor`` to ``remainder``) at 0.00 ns. A later top floorplan added a
+seven-track band along the north edge, which brings the reserved share to 979 of 3,915 Metal5 tracks
+(25.0%, against 972 or 24.8% with the partition bands alone), and put each partition's ``rec_*`` ports on
+the east edge level with the partition. The top then placed at +0.038 ns, its worst endpoint in the search
+engine's estimate unit.
 
 Both levels are within the 5% of the period that placement must reach (-0.375 ns). The outline of the
 partition is 2,891.04 x 388.24 um (a pitch of 408.24 um, 27 times 15.12 um), and the die is

@@ -10,8 +10,8 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Placed top level: four partitions with their reserved Metal5 bands, and the top's column](runs/hornby_cdr_place.png)
 
-The picture is the top after detailed placement (commit 4b0a707, the run "two slots and lane columns" in
-runs/). The partitions appear as their abstracts.
+The picture is the top after detailed placement (commit db1250e, the run "north band and level rec_* ports"
+in runs/placement.rst). The partitions appear as their abstracts.
 
 ## Status
 
@@ -20,7 +20,7 @@ routing, GDS and a whole sign-off run are not done yet. Open items are listed in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 133 MHz (7.518 ns) | placed WNS -0.177 ns (cdr_quad), +0.001 ns (top), flow timing, slow corner, ideal clocks | runs/placement.rst, commit 4b0a707 |
+| Core clock | 133 MHz (7.518 ns) | placed WNS -0.177 ns (cdr_quad, commit 4b0a707), +0.038 ns (top, commit db1250e), flow timing, slow corner, ideal clocks | runs/placement.rst |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload`, commit 7f54b6b |
 | Output latency | at most 8 cycles | 6 cycles on every lane | bench runs `workload` and `lanes` |
 | Phase correction to NCO | at most 5 cycles | 5 cycles (by construction, compared bit-exactly with the model) | doc/plan.rst, Lane |
@@ -28,13 +28,19 @@ routing, GDS and a whole sign-off run are not done yet. Open items are listed in
 | Top size | about 12,000 cells | 15,166 cells | runs/first_synthesis.rst |
 | Utilization at global placement | 52% partition, 56% top | 49.4%, 58.0% | runs/placement.rst |
 | Outline | twice as wide as tall | 3,292.32 x 1,644.30 um | runs/placement.rst |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30, control passed | sign-off `mutants`, listed in signoff/pending |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, commit 0f0f97c |
+| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | sign-off `coverage`, commit 0f0f97c |
+| Gate simulation of the synthesized netlists | all runs pass | pass at both levels (final netlists not built yet) | sign-off `gatesim`, commit 377d459 |
 | Setup and hold at all corners, IR drop, DRC, LVS | sign-off | not run | |
 
-What is closed: the RTL of both levels and its self-checking bench (eleven runs, all passing, bit-exact
-against the reference model for recovered bits, counts and lock); placement of both levels within 5% of
-the period. What is open: mutants (three short of the bar), coverage, clock trees, routing, GDS, the
-hand-off views of routed databases, and every sign-off check after placement.
+What is closed: the RTL of both levels and its self-checking bench (twelve runs, all passing, bit-exact
+against the reference model for recovered bits, counts and lock, from random starts too); mutants and
+coverage; gate simulation of both synthesized netlists; placement of both levels within 5% of the period.
+What is open: clock trees, routing, GDS, the hand-off views of routed databases, and every sign-off check
+after placement. A first back-end trial of the partition reached GDS with no router marker but missed
+timing by 5.55 ns after extraction (runs/backend_trial.rst). Two weaknesses are open in the review table:
+the search's multiple test, which a 2% bias in the first peak defeats at the 7th or 8th multiple, and a
+race of a core reset against the stream ports reopening.
 
 ## Building
 
