@@ -126,7 +126,8 @@ Every case was fixed in the specification.
        the end of a word, can lose a bit or sample one twice.
      - Fixed. C is the next centre not yet sampled and is clamped at 0, and a centre at 16.0 or later
        belongs to the next word.
-     - bench run ``lanes``
+     - bench run ``lanes`` (bit-exact against the model), and the vector generator, which holds the two lanes
+       whose centres sit on the word boundary to the transmitted bits
    * - R2-2
      - After the channel changes rate, a rescan still sees the old signal's counts and estimates from a
        mixture.
