@@ -109,7 +109,7 @@ if {$step == "global"} {
 
     # port buffers at the pins, then slew, capacitance and the Liberty's fanout of 8
     buffer_ports
-    repair_design
+    repair_design -max_wire_length $max_wire_length
     estimate_parasitics -placement
     report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt
 

@@ -84,5 +84,33 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 530,572
 
+   * - `Second back-end round <backend_second.rst>`_
+     - cdr_quad
+     - global route
+     - -3.089
+     - -1,061.6
+     - +0.063
+     - 56
+     - n/a
+     - 497,126
+   * - `Second back-end round, 1,000 um wire limit <backend_second.rst>`_
+     - cdr_quad
+     - detailed placement
+     - -0.351
+     - -1.599
+     - n/a
+     - n/a
+     - n/a
+     - 439,892
+   * - `Second back-end round, 1,000 um wire limit <backend_second.rst>`_
+     - hornby_cdr
+     - detailed placement
+     - +0.013
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 351,391
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placement in the table.

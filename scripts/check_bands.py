@@ -51,7 +51,16 @@ def bands_of(block, level, channel, partition):
         return [(die.xMin(), bottom, die.xMax(), top)]
     # the top repeats the partition's band at each partition pitch, across its own column too
     origins = sorted(i.getLocation()[1] for i in block.getInsts() if i.getMaster().getName() == "cdr_quad")
-    return [(die.xMin(), y + bottom, die.xMax(), y + top) for y in origins]
+    bands = [(die.xMin(), y + bottom, die.xMax(), y + top) for y in origins]
+
+    # the top's own band, which makes up the quarter of its tracks, is a full-width Metal5 blockage outside them
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if box.getTechLayer().getName() == "Metal5" and box.xMin() == die.xMin() and box.xMax() == die.xMax() \
+                and rect not in bands:
+            bands.append(rect)
+    return bands
 
 
 def inside(rect, bands):

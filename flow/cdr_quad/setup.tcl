@@ -26,3 +26,8 @@ set sram_halo {10.0 15.0}
 set place_density 0.62
 set min_layer Metal2
 set max_layer Metal5
+
+# the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
+set max_slew 0.75
+# 1,000 um: at 400 um repair added 4,367 buffers and placement lost 0.5 ns
+set max_wire_length 1000

@@ -18,3 +18,8 @@ set keepout 160.0
 set place_density 0.66
 set min_layer Metal2
 set max_layer TopMetal1
+
+# the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
+set max_slew 0.75
+# 1,000 um: at 400 um repair added 4,367 buffers and placement lost 0.5 ns
+set max_wire_length 1000

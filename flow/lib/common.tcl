@@ -41,6 +41,11 @@ proc read_constraints {} {
         error "constraints: $unmatched"
     }
     source $::env(FLOW)/lib/rc.tcl
+
+    # the repair limit stays out of the timing views, whose pins the level above checks against their own limits
+    if {[info exists ::max_slew] && ![info exists ::timing_view]} {
+        set_max_transition $::max_slew [current_design]
+    }
 }
 
 proc open_stage {odb} {

@@ -1,0 +1,55 @@
+# a level's routed views, written over the placed-stage abstract of the same names
+views_of = $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$(1)/$(1)_$(corner).lib)
+
+define backend_rules
+SDC_FILES_$(1) := $$(wildcard constraints/$(1).*.sdc)
+HARDENED_VIEWS_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/views.done)
+HARDENED_FILES_$(1) := $$(foreach block,$$(HARDENED_$(1)),$$(call views_of,$$(block)) $(BUILD_DIR)/$$(block)/final.gds)
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
+cts-$(1): $$(B_$(1))/6_cts.odb
+groute-$(1): $$(B_$(1))/7_groute.odb
+route-$(1): $$(B_$(1))/8_route.odb
+eco-$(1): $$(B_$(1))/9_eco.odb
+final-$(1): $$(B_$(1))/final.gds
+views-$(1): $$(B_$(1))/views.done
+
+# the blocks' routed views come first, so that the placed stages are judged against them
+$$(B_$(1))/6_cts.hash: $$(HARDENED_VIEWS_$(1)) $$(B_$(1))/5_place.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/cts.tcl flow/$(1)/clock.tcl $$(B_$(1))/5_place.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/6_cts.odb: $$(B_$(1))/6_cts.hash
+	$$(call openroad_run,$(1),flow/cts.tcl,6_cts)
+
+$$(B_$(1))/7_groute.hash: $$(B_$(1))/6_cts.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/6_cts.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/7_groute.odb: $$(B_$(1))/7_groute.hash
+	ROUTE_STEP=global $$(call openroad_run,$(1),flow/route.tcl,7_groute)
+
+$$(B_$(1))/8_route.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_groute.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/8_route.odb: $$(B_$(1))/8_route.hash
+	ROUTE_STEP=detail $$(call openroad_run,$(1),flow/route.tcl,8_route)
+
+$$(B_$(1))/9_eco.hash: $$(B_$(1))/8_route.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl flow/$(1)/eco.tcl $$(B_$(1))/8_route.odb $$(B_$(1))/extracted_slow.spef \
+		$$(B_$(1))/extracted_fast.spef $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/9_eco.odb: $$(B_$(1))/9_eco.hash
+	ROUTE_STEP=eco $$(call openroad_run,$(1),flow/route.tcl,9_eco)
+
+$$(B_$(1))/final.hash: $$(B_$(1))/9_eco.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/finish.tcl $$(B_$(1))/9_eco.odb $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/final.odb $$(B_$(1))/final.def $$(B_$(1))/final.v $$(B_$(1))/final.gds &: $$(B_$(1))/final.hash
+	FINISH_STEP=final PYTHON_EXE=$(PYTHON_EXE) $$(call openroad_run,$(1),flow/finish.tcl,final)
+
+# one session a corner, so each view carries only its own corner's delays; the placed-stage
+# abstract is a prerequisite, so that make writes it first and these views replace it
+$$(B_$(1))/views.hash: $$(B_$(1))/final.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/finish.tcl $$(B_$(1))/final.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/views.done: $$(B_$(1))/views.hash $$(B_$(1))/$(1).lef $$(B_$(1))/$(1)_slow.lib
+	FINISH_STEP=views CORNER=slow $$(call openroad_run,$(1),flow/finish.tcl,views_slow)
+	FINISH_STEP=views CORNER=typ $$(call openroad_run,$(1),flow/finish.tcl,views_typ)
+	FINISH_STEP=views CORNER=fast $$(call openroad_run,$(1),flow/finish.tcl,views_fast)
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

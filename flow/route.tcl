@@ -1,0 +1,341 @@
+source $::env(FLOW)/lib/kit.tcl
+source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/$::env(LEVEL)/setup.tcl
+
+# the kit's nominal rules, with the capacitance spread that sign-off gives them at the slow and fast corners
+proc read_extracted_parasitics {} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set nominal $::env(BUILD)/extracted.spef
+    write_spef $nominal
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $::env(BUILD)/extracted_$corner.spef
+        set out [open $scaled w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+
+proc report_route_stage {stage} {
+    report_stage $stage
+    set out [open $::env(BUILD)/reports/$stage.txt a]
+    puts $out [format "hold_wns_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd min]}]]
+    puts $out [format "hold_tns_ns %.3f" [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
+    close $out
+    report_worst_slack -max
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD)/reports/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(BUILD)/reports/${stage}_paths.txt
+}
+
+# the detailed router's markers, one entry per violation
+proc count_route_markers {report} {
+    set count 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+# the global router leaves some trunk runs on lower layers where the trunk layers are crowded, so those
+# runs move up to the trunk layer of their direction, except where that is Metal5 wholly inside a reserved band
+proc lift_clock_trunks {trunk_layers} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach inst [all_registers] {
+        dict set registers [get_property $inst ref_name] 1
+    }
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] == "Metal5"} {
+            lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set bottom [[lindex $trunk_layers 0] getRoutingLevel]
+    foreach layer $trunk_layers {
+        dict set upper [$layer getDirection] $layer
+    }
+    set lifted 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] != "CLOCK"} {
+            continue
+        }
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] || [dict exists $registers [$master getName]])} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$layer getRoutingLevel] >= $bottom || [$guide getViaLayer] != $layer || [$guide isConnectedToTerm]} {
+                continue
+            }
+            set up [dict get $upper [$layer getDirection]]
+            set box [$guide getBox]
+            set blocked 0
+            if {[$up getName] == "Metal5"} {
+                foreach band $bands {
+                    lassign $band x0 y0 x1 y1
+                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                        set blocked 1
+                    }
+                }
+            }
+            if {$blocked} {
+                incr kept
+                continue
+            }
+            odb::dbGuide_create $net $up $up $box 0
+
+            # the run's end gcells keep every layer up to the trunk layer, so its neighbours stay connected
+            set cell [expr {min([$box dx], [$box dy])}]
+            if {[$layer getDirection] == "HORIZONTAL"} {
+                set ends [list [list [$box xMin] [$box yMin] [expr {[$box xMin] + $cell}] [$box yMax]] \
+                    [list [expr {[$box xMax] - $cell}] [$box yMin] [$box xMax] [$box yMax]]]
+            } else {
+                set ends [list [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $cell}]] \
+                    [list [$box xMin] [expr {[$box yMax] - $cell}] [$box xMax] [$box yMax]]]
+            }
+            for {set level [$layer getRoutingLevel]} {$level < [$up getRoutingLevel]} {incr level} {
+                set stack [[ord::get_db_tech] findRoutingLayer $level]
+                set above [[ord::get_db_tech] findRoutingLayer [expr {$level + 1}]]
+                foreach end $ends {
+                    odb::dbGuide_create $net $stack $above [odb::new_Rect {*}$end] 0
+                }
+            }
+            odb::dbGuide_destroy $guide
+            incr lifted
+        }
+    }
+    puts "clock trunks: $lifted runs lifted to the trunk layers, $kept kept below a reserved band"
+    return $kept
+}
+
+# cells that routed wires reach, to be locked while new ones are legalized
+proc placed_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] == "PLACED"} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc route_in_detail {report} {
+    detailed_route -output_drc $::env(BUILD)/reports/$report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+}
+
+set step $::env(ROUTE_STEP)
+set_thread_count $::env(NUM_THREADS)
+read_db $::env(BUILD)/[dict get {global 6_cts.odb detail 7_groute.odb eco 8_route.odb} $step]
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
+        read_liberty -corner $corner $file
+    }
+}
+# routed stages repair to the Liberty's limits: under the tighter slew of the placed stages,
+# repair_design with incremental global routing ran for over ten minutes without result
+unset -nocomplain ::max_slew
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [kit_dont_use]
+set block [ord::get_db_block]
+
+# clock trunks above the last buffer level on the two highest signal layers:
+# Metal4 and Metal5 in a partition, Metal5 and TopMetal1 at the top
+set tech [ord::get_db_tech]
+set trunk_bottom [$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] - 1}]]
+set_routing_layers -signal $min_layer-$max_layer -clock [$trunk_bottom getName]-$max_layer
+
+# Metal2 and Metal3 kept less crowded, which shortens detailed routing; once the long wires were buffered,
+# the partition overflowed 9,737 times at 0.65, 0.35 and 0.15, and 1,786 times at 0.45, 0.25 and 0.1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-$max_layer 0.05
+
+if {$step == "global"} {
+    # the abstract across a hardened edge has no antenna values, so a diode goes beside each cell
+    # input that a hardened block's output or this level's own input port drives
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] != "SIGNAL"} {
+            continue
+        }
+        set driven_across 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] == "INPUT"} {
+                set driven_across 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set driven_across 1
+            }
+        }
+        if {!$driven_across} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set protection [odb::dbInst_create $block $diode antenna_[incr diodes]]
+            lassign [$inst getLocation] x y
+            $protection setLocation $x $y
+            $protection setPlacementStatus PLACED
+            [$protection findITerm A] connect $net
+        }
+    }
+    puts "antenna diodes at hardened edges and input ports: $diodes"
+    global_connect
+    set_rule_padding
+    detailed_placement
+    check_placement -verbose
+
+    # overflow that remains is left to the detailed router, whose markers are counted at the routing stage;
+    # the global router's count goes into the stage report
+    global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion.rpt -verbose \
+        -allow_congestion
+    estimate_parasitics -global_routing
+    report_route_stage groute_before_repair
+
+    # setup on the worst endpoint only, as after the tree, and hold at both corners; each repair is routed
+    # afresh, since incremental routing with overflow left stalled repair_design for over ten minutes
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 0 -verbose
+    remove_buffer_chains 4
+    repair_timing -hold -hold_margin 0.1 -verbose
+    set_rule_padding
+    detailed_placement
+    global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
+        -allow_congestion
+
+    # antennas are repaired after detailed routing only, since repair_antennas here reroutes incrementally
+    # and, with overflow left, had not ended after ten minutes
+    check_placement -verbose
+    check_antennas -report_file $::env(BUILD)/reports/groute_antennas.txt
+    global_connect
+    check_supplies
+    set trunks_kept_low [lift_clock_trunks [list $trunk_bottom [$tech findLayer $max_layer]]]
+
+    estimate_parasitics -global_routing
+    report_route_stage groute
+    set out [open $::env(BUILD)/reports/groute.txt a]
+    puts $out "clock_trunk_runs_below_trunk_layers $trunks_kept_low"
+    set overflow 0
+    if {[file exists $::env(BUILD)/reports/congestion_repair.rpt]} {
+        set overflow [count_route_markers $::env(BUILD)/reports/congestion_repair.rpt]
+    }
+    puts $out "overflow_gcells $overflow"
+    close $out
+    write_stage 7_groute.odb
+} elseif {$step == "detail"} {
+    route_in_detail route_drc.rpt
+
+    # diodes until the checker is clean, each round rerouting the changed nets
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        set held [placed_cells]
+        foreach inst $held {
+            $inst setPlacementStatus LOCKED
+        }
+        repair_antennas sg13g2_antennanp
+        set_rule_padding
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        route_in_detail route_drc.rpt
+    }
+    check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt
+    global_connect
+    write_stage 8_route.odb
+
+    read_extracted_parasitics
+    report_route_stage route
+    set out [open $::env(BUILD)/reports/route.txt a]
+    puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/route_drc.rpt]"
+    puts $out "antenna_violations [check_antennas]"
+    close $out
+} else {
+    # a repair on the routed database, timed with the parasitics that the routing step extracted, since
+    # extraction in this session would rewrite the wires that the router reads again; cells that stay
+    # are locked, so only new and resized ones move
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD)/extracted_$corner.spef
+    }
+    report_route_stage eco_before
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+
+    source $::env(FLOW)/$::env(LEVEL)/eco.tcl
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+            dict set changed $inst 1
+        }
+    }
+    set locked {}
+    foreach inst [placed_cells] {
+        if {![dict exists $changed $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [dict size $changed] new or resized cells"
+    if {[dict size $changed]} {
+        set_rule_padding
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        foreach inst [dict keys $changed] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_connect
+        global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+        route_in_detail eco_drc.rpt
+        write_stage 9_eco.odb
+        read_extracted_parasitics
+    } else {
+        # extraction drops the router's patches in this session, so the routed database is kept as it was
+        file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
+    }
+    report_route_stage eco
+    set out [open $::env(BUILD)/reports/eco.txt a]
+    puts $out "eco_cells [dict size $changed]"
+    if {[dict size $changed]} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
+    }
+    close $out
+}
