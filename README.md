@@ -20,7 +20,8 @@ routing, GDS and a whole sign-off run are not done yet. Open items are listed in
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 133 MHz (7.518 ns) | placed WNS -0.177 ns (cdr_quad, commit 4b0a707), +0.038 ns (top, commit db1250e), flow timing, slow corner, ideal clocks | runs/placement.rst |
+| Core clock, placed | 133 MHz (7.518 ns); placement within 5% of the period | WNS -0.351 ns (cdr_quad), +0.013 ns (top), flow timing, slow corner, ideal clocks, with a 0.75 ns repair slew | runs/backend_second.rst, commit 1c36508 |
+| Core clock, routed | no negative slack at any corner | cdr_quad -3.089 ns at global route with 56 overflowing gcells; no detailed route | runs/backend_second.rst, commit 1c36508 |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload`, commit 7f54b6b |
 | Output latency | at most 8 cycles | 6 cycles on every lane | bench runs `workload` and `lanes` |
 | Phase correction to NCO | at most 5 cycles | 5 cycles (by construction, compared bit-exactly with the model) | doc/plan.rst, Lane |
@@ -38,7 +39,8 @@ against the reference model for recovered bits, counts and lock, from random sta
 coverage; gate simulation of both synthesized netlists; placement of both levels within 5% of the period.
 What is open: clock trees, routing, GDS, the hand-off views of routed databases, and every sign-off check
 after placement. A first back-end trial of the partition reached GDS with no router marker but missed
-timing by 5.55 ns after extraction (runs/backend_trial.rst). Two weaknesses are open in the review table:
+timing by 5.55 ns after extraction (runs/backend_trial.rst); a second round with tighter repair reached
+global route at -3.089 ns, limited by lane logic of 30 gates and more (runs/backend_second.rst). Two weaknesses are open in the review table:
 the search's multiple test, which a 2% bias in the first peak defeats at the 7th or 8th multiple, and a
 race of a core reset against the stream ports reopening.
 
