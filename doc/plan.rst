@@ -893,7 +893,8 @@ partition's own sample pins, so each sample wire is a straight 9.12 um run acros
      - 64 pins level with each partition's own
    * - top east (``rec_*``)
      - 128
-     - y = 1,359.30 to 1,479.30 um, the 120 um below the keep-out
+     - 32 pins level with each partition's own, on Metal3 at two-track spacing; those of ``u_quad3`` end
+       5 um below the keep-out
    * - top south (streams, clocks, resets, test)
      - 146
      - under the column, x = 2,920.16 to 3,287.32 um
@@ -1025,9 +1026,10 @@ beside them the rows continue under the band. The SRAMs' Metal5 straps (three of
 the 34.86 um between the band and the top of the SRAMs, where the macro's ``VDD!``, ``VSS!`` and
 ``VDDARRAY!`` pins all reach, because ``VDDARRAY!`` does not extend into the macro's lower 53.41 um. The
 bands run across the whole die width, so they also cover the column. The four bands cover 972 of the die's
-3,915 Metal5 tracks, 24.8%. The top adds no band of its own, so it is seven tracks short of a quarter of
-its outline. The band check has not run yet, and a band of seven tracks in the north margin would close
-the gap.
+3,915 Metal5 tracks, 24.8%, so the top adds a band of its own along the north edge, seven tracks tall,
+where there are no rows, pins or partition wires. Together they hold 979 tracks, 25.0%. The band check
+(``scripts/check_bands.py``) holds the databases to this, and the GDS stream of each level refuses a
+Metal5, Via4 or TopVia1 shape inside a band.
 
 Port budgets
 ------------
@@ -1056,7 +1058,7 @@ setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.
    * - ``rec_*``, output
      - 4.5 ns
      - the top's 3.4 ns, plus 1.1 ns for the top's port buffer, the alignment between levels and the
-       buffered wire through the column, up to about 1.5 mm from ``u_quad0`` to the ports below the keep-out
+       buffered wire straight across the column, about 0.4 mm, to ports level with the partition
    * - ``cfg_``, ``hs_``, input and output
      - 5.0 ns
      - of the 7.3 ns between two registers, 2.3 ns for the partition's pin register within 50 um and 5.0 ns
