@@ -23,16 +23,18 @@ module cdr_lane #(
     wire                     gclk;
     wire                     gate_enable;
     wire                     enable;
+    wire                     enable_next;
     wire                     start;
     wire [2:0]               bin_shift;
     wire [3:0]               gain_proportional;
     wire [3:0]               gain_integral;
+    wire [3:0]               limit_scale;
     wire [15:0]              lock_threshold;
     wire [15:0]              lock_timeout;
     wire                     clear_request;
     wire                     period_write;
     wire [26:0]              period_value;
-    wire                     limit_event;
+    wire [2:0]               limit_event;
 
     wire [15:0]              word;
     wire [15:0]              edges;
@@ -49,6 +51,8 @@ module cdr_lane #(
     wire [26:0]              period;
     wire [17:0]              period_triple;
     wire                     align;
+    wire                     align_next;
+    wire                     hold_next;
     wire                     aligning;
     wire [63:0]              centres;
     wire [3:0]               past_end;
@@ -92,10 +96,12 @@ module cdr_lane #(
         .read_valid        (cfg_rvalid),
         .read_data         (cfg_rdata),
         .enable            (enable),
+        .enable_next       (enable_next),
         .start             (start),
         .bin_shift         (bin_shift),
         .gain_proportional (gain_proportional),
         .gain_integral     (gain_integral),
+        .limit_scale       (limit_scale),
         .lock_threshold    (lock_threshold),
         .lock_timeout      (lock_timeout),
         .clear_request     (clear_request),
@@ -167,6 +173,7 @@ module cdr_lane #(
         .period         (period),
         .period_triple  (period_triple),
         .align          (align),
+        .align_next     (align_next),
         .aligning       (aligning),
         .centres        (centres),
         .past_end       (past_end),
@@ -199,11 +206,9 @@ module cdr_lane #(
         .rst_n      (rst_n),
         .slot_valid (slot_valid),
         .slot_index (slot_index),
-        .centre_top ({centres[63:59], centres[47:43], centres[31:27], centres[15:11]}),
-        .past_end   (past_end),
         .phase      (phase),
         .period     (period),
-        .period_triple (period_triple[16:0]),
+        .period_triple (period_triple),
         .error      (error)
     );
 
@@ -233,6 +238,8 @@ module cdr_lane #(
     end
 
     // stage 3 and 4
+    assign hold_next = align_next || !enable_next;
+
     loop_filter #(
         .EDGE_SLOTS (EDGE_SLOTS)
     ) u_filter (
@@ -240,10 +247,12 @@ module cdr_lane #(
         .rst_n             (rst_n),
         .start             (start),
         .loop_valid        (word_loop_valid),
+        .hold_next         (hold_next),
         .error             (error),
         .period            (period),
         .gain_proportional (gain_proportional),
         .gain_integral     (gain_integral),
+        .limit_scale       (limit_scale),
         .corr_offset       (corr_offset),
         .dper              (dper),
         .corr_limited      (corr_limited)
@@ -265,8 +274,8 @@ module cdr_lane #(
         .lock       (lock)
     );
 
-    // corrections dropped while aligning are not counted
-    assign limit_event = enable && (phase_limited || period_limited || (corr_limited && !align && !start));
+    // corrections dropped while aligning never reach the limit flag
+    assign limit_event = {3{enable}} & {phase_limited, period_limited, corr_limited};
 
     // outputs read as zero until the first word after an enable arrives
     assign rec_bits = (enable && !start) ? out_bits : 4'd0;

@@ -8,10 +8,12 @@ module lane_regs (
     output reg         read_valid,
     output reg  [31:0] read_data,
     output reg         enable,
+    output wire        enable_next,
     output reg         start,
     output reg  [2:0]  bin_shift,
     output reg  [3:0]  gain_proportional,
     output reg  [3:0]  gain_integral,
+    output reg  [3:0]  limit_scale,
     output reg  [15:0] lock_threshold,
     output reg  [15:0] lock_timeout,
     output wire        clear_request,
@@ -23,7 +25,7 @@ module lane_regs (
     input  wire        saturated,
     input  wire        clearing,
     input  wire        align,
-    input  wire        limit_event
+    input  wire [2:0]  limit_event
 );
 
     localparam [3:0] ADDR_CTRL = 4'd0;
@@ -43,7 +45,7 @@ module lane_regs (
     reg         held_period;
     reg         held_small;
     reg  [15:0] limit_count;
-    reg         limit_seen;
+    reg  [2:0]  limit_seen;
     wire        write;
     reg  [31:0] selected;
 
@@ -74,6 +76,7 @@ module lane_regs (
             bin_shift <= 3'd0;
             gain_proportional <= 4'd3;
             gain_integral <= 4'd10;
+            limit_scale <= 4'b1000;
             lock_threshold <= 16'h0800;
             lock_timeout <= 16'd64;
         end else if (write) begin
@@ -87,6 +90,7 @@ module lane_regs (
                 ADDR_LOOP_GAIN: begin
                     gain_proportional <= held_data[3:0];
                     gain_integral <= held_data[11:8];
+                    limit_scale <= {held_data[3:0] == 4'd3, held_data[3:0] == 4'd2, held_data[3:0] == 4'd1, held_data[3:0] == 4'd0};
                 end
                 ADDR_LOCK_THRESHOLD: begin
                     lock_threshold <= held_data[15:0];
@@ -99,6 +103,8 @@ module lane_regs (
             endcase
         end
     end
+
+    assign enable_next = (write && held_addr == ADDR_CTRL) ? held_data[0] : enable;
 
     // start is high in the first cycle of a rising enable, ending with the first gated edge
     always @(posedge clk or negedge rst_n) begin
@@ -117,7 +123,7 @@ module lane_regs (
     // limited words are counted one cycle late, off the loop update path
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            limit_seen <= 1'b0;
+            limit_seen <= 3'd0;
         end else begin
             limit_seen <= limit_event;
         end
@@ -129,7 +135,7 @@ module lane_regs (
             limit_count <= 16'd0;
         end else if (write && held_addr == ADDR_LIMITS) begin
             limit_count <= 16'd0;
-        end else if (limit_seen && limit_count != 16'hffff) begin
+        end else if (limit_seen != 3'd0 && limit_count != 16'hffff) begin
             limit_count <= limit_count + 16'd1;
         end
     end

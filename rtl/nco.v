@@ -14,6 +14,7 @@ module nco (
     output reg  [26:0]  period,
     output reg  [17:0]  period_triple,
     output reg          align,
+    output wire         align_next,
     output wire         aligning,
     output wire [63:0]  centres,
     output wire [3:0]   past_end,
@@ -24,7 +25,6 @@ module nco (
 
     localparam [26:0] PERIOD_MIN = 27'd16384;
     localparam [26:0] PERIOD_MAX = 27'h7ffffff;
-    localparam [18:0] WORD_END_OFFSET = 19'h70000;
     localparam [17:0] TRIPLE_MIN = 18'h0c000;
     localparam [17:0] TRIPLE_MAX = 18'h3fffd;
 
@@ -33,13 +33,16 @@ module nco (
     wire [16:0] sum_one;
     wire [16:0] sum_two;
     wire [16:0] sum_three;
-    wire        hold;
-    wire [18:0] offset;
     wire [29:0] next_zero;
     wire [28:0] next_one;
     wire [19:0] next_two;
     wire [19:0] next_three;
     wire [19:0] next_four;
+    wire [27:0] kept_zero;
+    wire [27:0] kept_one;
+    wire [18:0] kept_two;
+    wire [18:0] kept_three;
+    wire [18:0] kept_four;
     reg  [27:0] tracked_next;
     reg         tracked_negative;
     wire [15:0] origin_low;
@@ -50,8 +53,9 @@ module nco (
     wire [17:0] aligned_three;
     wire [17:0] aligned_four;
     reg  [27:0] aligned_next;
-    wire [18:0] dper_term;
     wire [21:0] period_low_sum;
+    wire [21:0] period_floor_margin;
+    wire [17:0] triple_sum;
     wire [6:0]  period_high;
     wire        period_borrow;
     wire        period_carry;
@@ -62,7 +66,17 @@ module nco (
     reg  [17:0] triple_next;
     reg  [26:0] period_load;
     reg  [17:0] triple_load;
-    wire [27:0] align_next;
+    wire [27:0] origin_next;
+
+    // three operands through one carry-save row, so that the carry chain is the only long path
+    function [29:0] carry_save_sum;
+        input [29:0] a;
+        input [29:0] b;
+        input [29:0] c;
+        begin
+            carry_save_sum = (a ^ b ^ c) + {(a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]), 1'b0};
+        end
+    endfunction
 
     // candidates of this word; below the end of the word only their low 16 bits matter
     assign phase_low = phase[15:0];
@@ -92,37 +106,41 @@ module nco (
     end
 
     // next phase for every boundary in parallel, selected last
-    assign hold = align || start;
-    assign offset = hold ? WORD_END_OFFSET : corr_offset;
-
     // a boundary at two or more periods means a period below 16 samples, so those sums stay narrow
-    assign next_zero = {2'd0, phase} + {{11{offset[18]}}, offset};
-    assign next_one = {2'd0, period} + {13'd0, phase_low} + {{10{offset[18]}}, offset};
-    assign next_two = {4'd0, phase_low} + {3'd0, period[15:0], 1'b0} + {offset[18], offset};
-    assign next_three = {4'd0, phase_low} + {2'd0, period_triple} + {offset[18], offset};
-    assign next_four = {4'd0, phase_low} + {2'd0, period[15:0], 2'b00} + {offset[18], offset};
+    assign next_zero = {2'd0, phase} + {{11{corr_offset[18]}}, corr_offset};
+    assign next_one = carry_save_sum({3'd0, period}, {14'd0, phase_low}, {{11{corr_offset[18]}}, corr_offset});
+    assign next_two = carry_save_sum({10'd0, phase_low}, {9'd0, period[15:0], 1'b0}, {10'd0, corr_offset[18], corr_offset});
+    assign next_three = carry_save_sum({10'd0, phase_low}, {8'd0, period_triple}, {10'd0, corr_offset[18], corr_offset});
+    assign next_four = carry_save_sum({10'd0, phase_low}, {8'd0, period[15:0], 2'b00}, {10'd0, corr_offset[18], corr_offset});
+
+    // each sum is clamped at zero before the select, so the select is the last step
+    assign kept_zero = next_zero[29] ? 28'd0 : (next_zero[28] ? 28'hfffffff : next_zero[27:0]);
+    assign kept_one = next_one[28] ? 28'd0 : next_one[27:0];
+    assign kept_two = next_two[19] ? 19'd0 : next_two[18:0];
+    assign kept_three = next_three[19] ? 19'd0 : next_three[18:0];
+    assign kept_four = next_four[19] ? 19'd0 : next_four[18:0];
 
     always @(*) begin
         case (boundary)
             3'd0: begin
                 tracked_negative = next_zero[29];
-                tracked_next = next_zero[28] ? 28'hfffffff : next_zero[27:0];
+                tracked_next = kept_zero;
             end
             3'd1: begin
                 tracked_negative = next_one[28];
-                tracked_next = next_one[27:0];
+                tracked_next = kept_one;
             end
             3'd2: begin
                 tracked_negative = next_two[19];
-                tracked_next = {9'd0, next_two[18:0]};
+                tracked_next = {9'd0, kept_two};
             end
             3'd3: begin
                 tracked_negative = next_three[19];
-                tracked_next = {9'd0, next_three[18:0]};
+                tracked_next = {9'd0, kept_three};
             end
             default: begin
                 tracked_negative = next_four[19];
-                tracked_next = {9'd0, next_four[18:0]};
+                tracked_next = {9'd0, kept_four};
             end
         endcase
     end
@@ -163,20 +181,18 @@ module nco (
             phase <= 28'd0;
         end else if (aligning) begin
             phase <= aligned_next;
-        end else if (tracked_negative) begin
-            phase <= 28'd0;
         end else begin
             phase <= tracked_next;
         end
     end
 
     // period, split so that the clamp is decided from the low sum and the registered high bits
-    assign dper_term = hold ? 19'd0 : dper;
-    assign period_low_sum = {2'd0, period[19:0]} + {{3{dper_term[18]}}, dper_term};
+    assign period_low_sum = {2'd0, period[19:0]} + {{3{dper[18]}}, dper};
     assign period_high = period[26:20];
     assign period_borrow = period_low_sum[21];
     assign period_carry = !period_low_sum[21] && period_low_sum[20];
-    assign period_under = period_high == 7'd0 && (period_borrow || period_low_sum[20:14] == 7'd0);
+    assign period_floor_margin = carry_save_sum({10'd0, period[19:0]}, {{11{dper[18]}}, dper}, 30'h3fffc000);
+    assign period_under = period_high == 7'd0 && period_floor_margin[21];
     assign period_over = period_high == 7'h7f && period_carry;
 
     always @(*) begin
@@ -189,6 +205,9 @@ module nco (
         end
     end
 
+    // three times the new period from the kept triple, beside the period sum instead of after it
+    assign triple_sum = carry_save_sum({12'd0, period_triple}, {12'd0, dper[17:0]}, {12'd0, dper[16:0], 1'b0});
+
     always @(*) begin
         if (period_under) begin
             period_next = PERIOD_MIN;
@@ -198,7 +217,7 @@ module nco (
             triple_next = TRIPLE_MAX;
         end else begin
             period_next = {period_high_next, period_low_sum[19:0]};
-            triple_next = period_low_sum[17:0] + {period_low_sum[16:0], 1'b0};
+            triple_next = triple_sum;
         end
     end
 
@@ -231,23 +250,23 @@ module nco (
     end
 
     // the origin is used only while align is set, when the period is either held or written
-    assign align_next = {2'd0, (period_write ? period_value[26:1] : period[26:1])} + {12'd0, next_first_index, 12'd0} - 28'd2048;
+    assign origin_next = {2'd0, (period_write ? period_value[26:1] : period[26:1])} + {12'd0, next_first_index, 12'd0} - 28'd2048;
 
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             align_origin <= 28'd0;
         end else begin
-            align_origin <= align_next;
+            align_origin <= origin_next;
         end
     end
+
+    assign align_next = period_write || (enable && start) || (align && !(enable && aligning));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             align <= 1'b1;
-        end else if (period_write || (enable && start)) begin
-            align <= 1'b1;
-        end else if (enable && aligning) begin
-            align <= 1'b0;
+        end else begin
+            align <= align_next;
         end
     end
 
