@@ -6,7 +6,7 @@ WORD_SAMPLES = 16
 
 class Channel:
     def __init__(self, period, seed=0, jitter=0.0, distribution="gaussian", offset=0.0,
-                 start=None, pattern="random", level=0, stuck_word=None):
+                 start=None, pattern="random", level=0, stuck_word=None, step=0.0, step_bits=0):
         if period <= 1.0:
             raise ValueError("period must exceed one sample")
         if distribution not in ("gaussian", "uniform"):
@@ -21,6 +21,8 @@ class Channel:
         self.pattern = pattern
         self.level = level & 1
         self.stuck_word = stuck_word
+        self.step = step
+        self.step_bits = step_bits
         self.bit_random = random.Random(2 * seed)
         self.jitter_random = random.Random(2 * seed + 1)
         self.start = self.bit_random.uniform(0.0, self.period) if start is None else start
@@ -57,7 +59,14 @@ class Channel:
         if index == 0:
             self.boundaries.append(-math.inf)
         else:
-            self.boundaries.append(self.start + (index - 1) * self.period + self._noise())
+            boundary = self.start + (index - 1) * self.period + self._noise()
+
+            # every other run of step_bits bits is moved later by step samples, a phase step at each end
+            if self.step_bits and (index - 1) // self.step_bits % 2:
+                boundary += self.step
+
+            # a step back with jitter could otherwise put a boundary ahead of the one before it
+            self.boundaries.append(max(boundary, self.boundaries[-1]))
 
         if self.pattern == "random":
             bit = self.bit_random.getrandbits(1)

@@ -2,7 +2,7 @@
 
 module hornby_cdr_tb;
 
-  localparam int LANE_WORDS = 5520;
+  localparam int LANE_WORDS = 6944;
 
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -219,7 +219,7 @@ module hornby_cdr_tb;
   // lane vectors
   logic [255:0] lanes_stim [0:LANE_WORDS-1];
   logic [131:0] lanes_expect [0:LANE_WORDS-1];
-  logic [31:0] lanes_setup [0:255];
+  logic [31:0] lanes_setup [0:511];
   bit stream_on = 1'b0;
   bit stream_done = 1'b0;
   int stream_index = 0;
@@ -923,6 +923,9 @@ module hornby_cdr_tb;
   // bit-exact comparison with the model
   task automatic run_lanes();
     logic [31:0] period;
+    int pause_start;
+    int first_write;
+    int last_write;
     $readmemh("tests/cases/lanes_setup.hex", lanes_setup);
     $readmemh("tests/cases/lanes_stim.hex", lanes_stim);
     $readmemh("tests/cases/lanes_expect.hex", lanes_expect);
@@ -963,13 +966,18 @@ module hornby_cdr_tb;
     stream_on = 1'b1;
 
     // register writes while the samples pause, once the lanes written have settled (see the generator)
-    while (stream_index < lanes_setup[130] + 40)
-      @(posedge clk_core);
-    for (int i = 0; i < lanes_setup[132]; i++)
-      lane_write(lanes_setup[136 + 3*i], lanes_setup[137 + 3*i], lanes_setup[138 + 3*i]);
-    lane_read(0, REG_CTRL, 1);
-    if (stream_index > lanes_setup[130] + lanes_setup[131] - 20)
-      fail($sformatf("register writes not done within the pause (word %0d)", stream_index));
+    for (int pause = 0; pause < 2; pause++) begin
+      pause_start = lanes_setup[130 + 3*pause];
+      first_write = pause == 0 ? 0 : lanes_setup[135];
+      last_write = pause == 0 ? lanes_setup[135] : lanes_setup[132];
+      while (stream_index < pause_start + 40)
+        @(posedge clk_core);
+      for (int i = first_write; i < last_write; i++)
+        lane_write(lanes_setup[136 + 3*i], lanes_setup[137 + 3*i], lanes_setup[138 + 3*i]);
+      lane_read(0, REG_CTRL, 1);
+      if (stream_index > pause_start + lanes_setup[131 + 3*pause] - 20)
+        fail($sformatf("register writes not done within pause %0d (word %0d)", pause, stream_index));
+    end
 
     while (!stream_done)
       @(posedge clk_core);
