@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 RTL_DIR ?= rtl
 BUILD_DIR ?= build
 YOSYS ?= yosys
@@ -120,6 +120,19 @@ docs:
 	for page in doc/*.rst; do \
 		python3 -m docutils --halt=warning $$page $(BUILD_DIR)/docs/$$(basename $$page .rst).html; \
 	done
+
+# sign-off: each level to GDS and its views, a whole sign-off run of each, then the project's own checks
+# and flat timing; a level's run ends OPEN with exit 0 while its misses stand in signoff/pending
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) checks flat-timing
+
+# the top's run reads the partition's own verdict
+signoff-hornby_cdr: signoff-cdr_quad
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: final-% views-%
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$* 2>&1 | tee $(BUILD_DIR)/signoff/$*.log
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 

@@ -56,3 +56,129 @@ check-keepout: | $(CHECKS_DIR)/.dirs
 	$(openroad_python) scripts/check_keepout.py $(BUILD_DIR)/hornby_cdr/5_place.odb hornby_cdr | tee $(CHECKS_DIR)/keepout.txt
 	$(openroad_python) scripts/check_keepout.py $(BUILD_DIR)/hornby_cdr/final.odb hornby_cdr \
 		$(addprefix --gds ,$(wildcard $(BUILD_DIR)/hornby_cdr/final.gds)) | tee -a $(CHECKS_DIR)/keepout.txt
+
+# flat timing of the top with its partitions read as netlists, one sta session for each mode and corner, two at a time
+# a run exits 2 on a missing or broken input and 1 on a timing miss (make's Error 2 and Error 1), and with FLAT_REPORT_ONLY=1 a miss keeps its FAIL lines but exits 0
+STA ?= sta
+FLAT_TOP_DIR ?= $(BUILD_DIR)/hornby_cdr
+FLAT_PARTITION_DIR ?= $(BUILD_DIR)/cdr_quad
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/final.v
+# for a top that is not routed yet, FLAT_WITHOUT_TOP_SPEF=1 times its wires without delay and marks the parasitics line WARN
+FLAT_WITHOUT_TOP_SPEF ?= 0
+FLAT_REPORT_ONLY ?= 0
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_THREADS ?= 2
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-timing-$(mode)-$(corner)))
+
+.PHONY: flat-timing $(FLAT_RUNS)
+flat-timing: | $(CHECKS_DIR)/.dirs
+	status=0; $(MAKE) --no-print-directory -j2 -k $(FLAT_RUNS) || status=1; \
+	grep -hE '^(PASS|FAIL|WARN) flat [a-z]+ [a-z]+( partition| boundary| top| parasitics)?:' \
+		$(foreach run,$(FLAT_RUNS),$(CHECKS_DIR)/$(subst -,_,$(subst flat-timing-,flat_,$(run))).txt) \
+		> $(CHECKS_DIR)/flat-timing.txt || true; \
+	cat $(CHECKS_DIR)/flat-timing.txt; \
+	if [ $$status -ne 0 ] && grep -E '^FAIL flat [a-z]+ [a-z]+: ' $(CHECKS_DIR)/flat-timing.txt | grep -qv ' timing misses$$'; then \
+		exit 2; \
+	fi; \
+	exit $$status
+
+define flat_rules
+flat-timing-$(1)-$(2): | $(CHECKS_DIR)/.dirs
+	status=0; FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/hornby_cdr.$(1).sdc \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/extracted_$(2).spef FLAT_PARTITION_SPEF=$(FLAT_PARTITION_DIR)/extracted_$(2).spef \
+		FLAT_WITHOUT_TOP_SPEF=$(FLAT_WITHOUT_TOP_SPEF) FLAT_REPORT_ONLY=$(FLAT_REPORT_ONLY) \
+		FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+		$(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+		> $(CHECKS_DIR)/flat_$(1)_$(2).txt 2>&1 || status=$$$$?; \
+	if ! tail -n 1 $(CHECKS_DIR)/flat_$(1)_$(2).txt | grep -qE '^(PASS|FAIL) flat $(1) $(2):'; then \
+		echo "FAIL flat $(1) $(2): sta exit $$$$status without a result" | tee -a $(CHECKS_DIR)/flat_$(1)_$(2).txt; \
+		exit 2; \
+	fi; \
+	tail -n 1 $(CHECKS_DIR)/flat_$(1)_$(2).txt; exit $$$$status
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# each own check run once on an input with one planted fault, made from a good database, netlist or RTL of the build
+# (the partition through clock tree synthesis, the top through placement)
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
+SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
+SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate
+bad_input = $(openroad_python) scripts/make_bad_inputs.py
+selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
+
+# a self-test passes when its check exits non-zero, ends on a FAIL line and has a FAIL line that names the planted fault
+expect_fail = status=0; $(2) > $(SELFTEST_DIR)/$(1).txt 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && tail -n 1 $(SELFTEST_DIR)/$(1).txt | grep -q '^FAIL' && grep -Eq '$(3)' $(SELFTEST_DIR)/$(1).txt; then \
+		echo "PASS selftest $(1): $$(grep -Em1 '$(3)' $(SELFTEST_DIR)/$(1).txt)"; \
+	else \
+		echo "FAIL selftest $(1): check exit $$status, no FAIL line matching '$(3)' in $(SELFTEST_DIR)/$(1).txt"; \
+	fi | tee $(SELFTEST_DIR)/$(1).verdict
+
+.PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
+checks-selftest: $(addprefix selftest-,$(SELFTESTS))
+	cat $(foreach test,$(SELFTESTS),$(SELFTEST_DIR)/$(test).verdict) > $(CHECKS_DIR)/selftest.txt
+	! grep -q '^FAIL' $(CHECKS_DIR)/selftest.txt
+
+$(SELFTEST_DIR)/.dirs:
+	mkdir -p $(SELFTEST_DIR)/floorplan
+	touch $@
+
+selftest-padding: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) padding $(SELFTEST_PARTITION)/5_place.odb $(SELFTEST_DIR)/padding.odb
+	@$(call expect_fail,padding,$(openroad_python) scripts/check_padding.py $(SELFTEST_DIR)/padding.odb cdr_quad,^FAIL padding: [1-9])
+
+selftest-bands: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) bands $(SELFTEST_PARTITION)/5_place.odb $(SELFTEST_DIR)/bands.odb
+	@$(call expect_fail,bands,$(openroad_python) scripts/check_bands.py $(SELFTEST_DIR)/bands.odb cdr_quad,^FAIL database: [1-9])
+
+selftest-bands-gds: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) bands-gds $(SELFTEST_PARTITION)/5_place.odb $(SELFTEST_DIR)/bands.gds
+	@$(call expect_fail,bands-gds,$(openroad_python) scripts/check_bands.py $(SELFTEST_PARTITION)/5_place.odb cdr_quad \
+		--gds $(SELFTEST_DIR)/bands.gds,^FAIL gds layer [0-9]+/[0-9]+: [1-9])
+
+selftest-keepout: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) keepout $(SELFTEST_TOP)/5_place.odb $(SELFTEST_DIR)/keepout.odb
+	@$(call expect_fail,keepout,$(openroad_python) scripts/check_keepout.py $(SELFTEST_DIR)/keepout.odb hornby_cdr,^FAIL keep-out cells: [1-9])
+
+selftest-keepout-gds: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) keepout-gds $(SELFTEST_TOP)/5_place.odb $(SELFTEST_DIR)/keepout.gds
+	@$(call expect_fail,keepout-gds,$(openroad_python) scripts/check_keepout.py $(SELFTEST_TOP)/5_place.odb hornby_cdr \
+		--gds $(SELFTEST_DIR)/keepout.gds,^FAIL gds cells: [1-9])
+
+# the clock tree's nets are unrouted before routing, so only the planted trunk wire is judged for its layer
+selftest-clock-layers: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) clock-layers $(SELFTEST_PARTITION)/6_cts.odb $(SELFTEST_DIR)/clock-layers.odb
+	@$(call expect_fail,clock-layers,$(openroad_python) scripts/check_clock_layers.py $(SELFTEST_DIR)/clock-layers.odb cdr_quad,^FAIL trunk clk_core: Metal2)
+
+selftest-current-density: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) current $(SELFTEST_PARTITION)/5_place.odb $(SELFTEST_DIR)/VDD.current.csv
+	@$(call expect_fail,current-density,$(openroad_python) scripts/check_current_density.py $(SELFTEST_PARTITION)/5_place.odb cdr_quad \
+		$(SELFTEST_DIR)/VDD.current.csv,^FAIL VDD Metal1: .* [1-9][0-9]* segments over)
+
+# the floorplan check finds the global placement by its file name
+selftest-floorplan: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) floorplan $(SELFTEST_PARTITION)/4_gplace.odb $(SELFTEST_DIR)/floorplan/4_gplace.odb
+	@$(call expect_fail,floorplan,$(openroad_python) scripts/check_floorplan.py $(SELFTEST_DIR)/floorplan/4_gplace.odb cdr_quad,^FAIL sram orientation)
+
+# the final netlist once it exists, else the placed one
+selftest-scan: | $(SELFTEST_DIR)/.dirs
+	$(if $(wildcard $(SELFTEST_PARTITION)/final.v),,echo 'read_db $(SELFTEST_PARTITION)/5_place.odb; write_verilog $(SELFTEST_DIR)/cdr_quad_place.v' \
+		| $(OPENROAD) -no_init -no_splash -exit > /dev/null)
+	$(bad_input) scan $(selftest_netlist) $(SELFTEST_DIR)/scan.v
+	@$(call expect_fail,scan,$(PYTHON_EXE) scripts/check_scan_shift.py $(SELFTEST_DIR)/scan.v cdr_quad \
+		$(SELFTEST_PARTITION)/reports/scan_chains.txt $(SELFTEST_DIR)/scan $(SRAM_LEF_FILE),^FAIL chain [0-9]+: .*measured none)
+
+selftest-clocks: selftest-scan | $(SELFTEST_DIR)/.dirs
+	$(bad_input) clocks $(selftest_netlist) $(SELFTEST_DIR)/clocks.v
+	@$(call expect_fail,clocks,$(openroad_python) scripts/check_clocks.py $(SELFTEST_PARTITION)/5_place.odb cdr_quad \
+		--sdc constraints/cdr_quad.func.sdc --netlist $(SELFTEST_DIR)/clocks.v --work $(SELFTEST_DIR)/clocks,^FAIL timing: )
+
+selftest-xstate: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) xstate $(RTL_DIR) $(SELFTEST_DIR)/rtl
+	@$(call expect_fail,xstate,$(PYTHON_EXE) scripts/check_xstate.py $(SELFTEST_DIR)/rtl hornby_cdr $(SELFTEST_DIR)/xstate,^FAIL (cmd_ready|sts_valid) )

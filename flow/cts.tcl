@@ -96,6 +96,11 @@ move_clock_cells_out_of_bands
 source $::env(FLOW)/$::env(LEVEL)/clock.tcl
 move_clock_cells_out_of_bands
 
+# the new clock cells are legalized before repair, which then sees the cells where they stay; legalizing
+# them only after repair moved a tenth of the cells by up to 40 um and took the worst path from -0.33 to -1.68 ns
+set_rule_padding
+detailed_placement
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
@@ -159,13 +164,12 @@ puts [exec cat $::env(BUILD)/reports/cts_port_registers.txt]
 # setup on the worst endpoint only, since a pass over every violating endpoint took many minutes here
 # for no gain in slack, then without the long rebuffer runs that the setup pass can leave on a side path;
 # hold at both corners with a margin
+set masters [cell_masters]
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.1 -repair_tns 0 -verbose
 remove_buffer_chains 4
 repair_timing -hold -hold_margin 0.1 -verbose
-
-set_rule_padding
-detailed_placement
+legalize_changed $masters
 optimize_mirroring
 check_placement -verbose
 global_connect

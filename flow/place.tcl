@@ -19,23 +19,10 @@ if {$step == "global"} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
     }
-    # the timing-driven placer's virtual repair buffers join no region and crowd the free area between regions
-    # until the placement diverges, so a level with regions is placed for wire length and routability only
-    set drive {-routability_driven}
-    if {[llength [[ord::get_db_block] getGroups]] == 0} {
-        lappend drive -timing_driven
-    }
-    global_placement -density [placement_density $place_density] {*}$drive -pad_left 1 -pad_right 1
-
-    # the regions serve only the global placer: the legalizer places a group's cells afresh across its region,
-    # which took the lanes from 0 to -8 ns, so the lanes stay where the placer put them and the groups go
-    foreach group [[ord::get_db_block] getGroups] {
-        set region [$group getRegion]
-        odb::dbGroup_destroy $group
-        if {$region != "NULL"} {
-            odb::dbRegion_destroy $region
-        }
-    }
+    # timing-driven, without lane regions: on the same netlist the regions cost 0.21 ns of placed slack and
+    # raised global-route overflow by 44%
+    global_placement -density [placement_density $place_density] -routability_driven -timing_driven \
+        -pad_left 1 -pad_right 1
 
     # the timing-driven placer keeps the buffers of its last repair, which repair_design adds again after scan
     # stitching, so they are taken out here and utilization counts the synthesized logic

@@ -175,6 +175,7 @@ if {$step == "global"} {
     # input that a hardened block's output or this level's own input port drives
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set diodes 0
+    set masters [cell_masters]
     foreach net [$block getNets] {
         if {[$net getSigType] != "SIGNAL"} {
             continue
@@ -207,8 +208,7 @@ if {$step == "global"} {
     }
     puts "antenna diodes at hardened edges and input ports: $diodes"
     global_connect
-    set_rule_padding
-    detailed_placement
+    legalize_changed $masters
     check_placement -verbose
 
     # overflow that remains is left to the detailed router, whose markers are counted at the routing stage;
@@ -220,12 +220,12 @@ if {$step == "global"} {
 
     # setup on the worst endpoint only, as after the tree, and hold at both corners; each repair is routed
     # afresh, since incremental routing with overflow left stalled repair_design for over ten minutes
+    set masters [cell_masters]
     repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 0 -verbose
     remove_buffer_chains 4
     repair_timing -hold -hold_margin 0.1 -verbose
-    set_rule_padding
-    detailed_placement
+    legalize_changed $masters
     global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
         -allow_congestion
 

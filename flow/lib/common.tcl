@@ -261,3 +261,34 @@ proc remove_buffer_chains {length} {
         remove_buffers {*}$names
     }
 }
+
+# each placed cell's master, so that a later legalization can tell new and resized cells from the rest
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] == "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
+# only cells added or resized since the given snapshot move; legalizing every cell after a repair
+# moved cells on the worst paths by tens of microns
+proc legalize_changed {masters} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] == [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set_rule_padding
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "legalized with [llength $held] cells held"
+}
