@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan
 
 failures = []
+UNANNOTATED_LIMIT = 10
 
 # latency of every register clock pin, flat across the levels, at the slow corner with the mode's derates
 STA_SCRIPT = """
@@ -86,8 +87,9 @@ def main():
     if run.returncode != 0 or errors or not arrivals:
         report(False, "timing", f"sta exit {run.returncode}, {errors[:3]}")
         return 2
+    # a few drivers without a load, such as the srams' unused read data, carry no parasitics
     unannotated = re.search(r"Found (\d+) unannotated drivers", run.stdout)
-    report(bool(spefs) and unannotated is not None, "parasitics",
+    report(bool(spefs) and unannotated is not None and int(unannotated.group(1)) <= UNANNOTATED_LIMIT, "parasitics",
            f"{len(spefs)} files, {unannotated.group(1) if unannotated else 'unknown'} drivers without parasitics" if spefs else "none given, so wires would carry no delay")
 
     for clock, pins in sorted(arrivals.items()):
