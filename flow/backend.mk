@@ -27,13 +27,16 @@ $$(B_$(1))/7_groute.odb: $$(B_$(1))/7_groute.hash
 
 $$(B_$(1))/8_route.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_groute.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+# the routed database's parasitics are kept apart, since the ECO step extracts its own result over them
 $$(B_$(1))/8_route.odb: $$(B_$(1))/8_route.hash
 	ROUTE_STEP=detail $$(call openroad_run,$(1),flow/route.tcl,8_route)
+	for corner in slow fast; do cp $$(B_$(1))/extracted_$$$$corner.spef $$(B_$(1))/8_route_$$$$corner.spef; done
 
 $$(B_$(1))/9_eco.hash: $$(B_$(1))/8_route.odb FORCE | $$(B_$(1))/.dirs
-	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl flow/$(1)/eco.tcl $$(B_$(1))/8_route.odb $$(B_$(1))/extracted_slow.spef \
-		$$(B_$(1))/extracted_fast.spef $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl flow/$(1)/eco.tcl $$(B_$(1))/8_route.odb $$(B_$(1))/8_route_slow.spef \
+		$$(B_$(1))/8_route_fast.spef $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
 $$(B_$(1))/9_eco.odb: $$(B_$(1))/9_eco.hash
+	for corner in slow fast; do cp $$(B_$(1))/8_route_$$$$corner.spef $$(B_$(1))/extracted_$$$$corner.spef; done
 	ROUTE_STEP=eco $$(call openroad_run,$(1),flow/route.tcl,9_eco)
 
 $$(B_$(1))/final.hash: $$(B_$(1))/9_eco.odb FORCE | $$(B_$(1))/.dirs

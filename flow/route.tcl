@@ -250,19 +250,28 @@ if {$step == "global"} {
     write_stage 7_groute.odb
 } elseif {$step == "detail"} {
     route_in_detail route_drc.rpt
+    # the router's result before antenna repair, which takes most of the stage's time to remake
+    write_db $::env(BUILD)/8_route_unrepaired.odb
 
     # diodes until the checker is clean, each round rerouting the changed nets
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        set held [placed_cells]
-        foreach inst $held {
-            $inst setPlacementStatus LOCKED
-        }
+        set masters [cell_masters]
         repair_antennas sg13g2_antennanp
-        set_rule_padding
-        detailed_placement
-        foreach inst $held {
-            $inst setPlacementStatus PLACED
+
+        # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new
+        # diode starts on the cell that it protects and is legalized with every other cell held
+        foreach inst [$block getInsts] {
+            if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
+                continue
+            }
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
+                    $inst setLocation {*}[[$iterm getInst] getLocation]
+                    break
+                }
+            }
         }
+        legalize_changed $masters
         check_placement -verbose
         route_in_detail route_drc.rpt
     }

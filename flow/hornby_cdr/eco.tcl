@@ -1,4 +1,5 @@
-# slew and capacitance on the long nets between the strips and the column, then hold,
-# both on extracted parasitics, which the stages before routing only estimated
+# slew and capacitance on the long nets between the strips and the column, then setup by resizing only and
+# hold, on extracted parasitics, which the stages before routing only estimated
 repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
