@@ -20,7 +20,23 @@ link_design LEVEL
 foreach {path file} {SPEFS} {
     if {$path == ""} { read_spef $file } else { read_spef -path $path $file }
 }
-report_parasitic_annotation
+# a driver with no load, such as an sram's unused read data, has no wire to extract
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set log [sta::redirect_string_end]
+set unannotated 0
+foreach line [split $log "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin != ""} {
+        set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+        set loaded [$edges has_next]
+        $edges finish
+        if {!$loaded} { continue }
+    }
+    incr unannotated
+}
+puts "UNANNOTATED $unannotated"
 set ::clock_tree_built 1
 read_sdc SDC
 set_propagated_clock [all_clocks]
@@ -87,8 +103,7 @@ def main():
     if run.returncode != 0 or errors or not arrivals:
         report(False, "timing", f"sta exit {run.returncode}, {errors[:3]}")
         return 2
-    # a few drivers without a load, such as the srams' unused read data, carry no parasitics
-    unannotated = re.search(r"Found (\d+) unannotated drivers", run.stdout)
+    unannotated = re.search(r"^UNANNOTATED (\d+)$", run.stdout, re.M)
     report(bool(spefs) and unannotated is not None and int(unannotated.group(1)) <= UNANNOTATED_LIMIT, "parasitics",
            f"{len(spefs)} files, {unannotated.group(1) if unannotated else 'unknown'} drivers without parasitics" if spefs else "none given, so wires would carry no delay")
 

@@ -127,6 +127,12 @@ def main():
                     shapes = [b for name, b, _ in candidates if name == layer0 and covers(b, x0, y0) and covers(b, x1, y1)]
                     widths = [(b[3] - b[1]) if horizontal else (b[2] - b[0]) for b in shapes]
                     layer, size = layer0, max(widths) / dbu if widths else None
+                    pin_shapes = [b for name, b, kind in candidates if name == layer0 and kind is None]
+                    if not shapes and any(covers(b, x0, y0) for b in pin_shapes) and \
+                            any(covers(b, x1, y1) for b in pin_shapes):
+                        # a run inside a cell's supply pin that spans two of its rectangles
+                        pins += 1
+                        continue
                 else:
                     pair = {layer0, layer1}
                     # the solver may put a via's nodes off the cut, so any via that meets the span

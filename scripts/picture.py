@@ -14,8 +14,10 @@ config.produce_obstructions = False
 config.produce_pins = False
 config.produce_lef_pins = False
 config.produce_via_geometry = False
-config.produce_routing = False
-config.produce_special_routing = False
+# a routed picture also shows signal and supply wires
+routed = os.environ.get("ROUTED") == "1"
+config.produce_routing = routed
+config.produce_special_routing = routed
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -68,11 +68,16 @@ what = "constant_output"
 names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "no lane register has bits above 27, so these read data bits are always 0"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable lane register has bits above 26 (PERIOD, the widest, is 27 bits), so write data bits 27 to 31 are never read; the bus keeps the interface's 32 bits"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every register to a scan flop and the chains are stitched after placement, so scan_out is tied low in the RTL"
+stage = "layout"
+reason = "synthesis maps every register to a scan flop with its scan data tied low, and the chains are stitched after placement, so scan_out is tied low in the RTL and in the synthesized netlist"
 
 [power]
 workload = "test=workload"

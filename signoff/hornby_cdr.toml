@@ -1,5 +1,7 @@
 include = "signoff/hornby_cdr.limits.toml"
 design = "designs/hornby_cdr.json"
+# the top's deck runs read four partitions' layouts as well
+patience = 3
 
 [files]
 synth = "build/hornby_cdr/1_synth.v"
@@ -76,8 +78,8 @@ reason = "no lane register has bits above 27, so the partition ties its read dat
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every register to a scan flop and the chains are stitched after placement, so scan_out is tied low in the RTL"
+stage = "layout"
+reason = "synthesis maps every register to a scan flop with its scan data tied low, and the chains are stitched after placement, so scan_out is tied low in the RTL and in the synthesized netlist"
 
 [power]
 workload = "test=workload"
