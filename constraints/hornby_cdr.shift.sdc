@@ -68,8 +68,8 @@ set_output_delay {*}$ctrl -min 0.0 [get_ports {scan_out[35]}]
 set resets [get_ports {rst_core_n rst_ctrl_n}]
 set_input_delay {*}$ctrl -max 20.0 $resets
 set_input_delay {*}$ctrl -min 0.0 $resets
-# test_mode bypasses the reset synchronizers, so rst_core_n and rst_ctrl_n reach registers' resets asynchronously and every path from them gets a bound in place of setup, hold, recovery and removal checks. The bound counts from the clock edge of the 20 ns port budget, so it is that budget and the functional mode's 7.5 ns on chip
-set_max_delay 27.5 -ignore_clock_latency -from $resets
+# test_mode bypasses the reset synchronizers, so rst_core_n and rst_ctrl_n reach registers' resets asynchronously and every path from them gets a bound in place of setup, hold, recovery and removal checks
+set_max_delay 7.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # each partition takes rst_n straight to its registers in this mode, so its rst_n pin is bounded like an asynchronous input
