@@ -112,5 +112,25 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 351,391
 
+   * - `First full pass <full_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run
+     - -2.005
+     - -117.8
+     - -0.050
+     - 0
+     - 0
+     - 494,918
+   * - `First full pass <full_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run
+     - +0.004
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 381,336
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placement in the table.
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
+``hornby_cdr_route.png`` show the routed levels of the first full pass, the top with its partitions as abstracts.
