@@ -8,41 +8,47 @@ histogram at a time, estimates the unit interval from the peaks and seeds that l
 and status travel as packets on two 32-bit valid/ready streams. The block is four `cdr_quad` partitions of
 four lanes and four SRAMs each, under the top `hornby_cdr`.
 
-![Placed top level: four partitions with their reserved Metal5 bands, and the top's column](runs/hornby_cdr_place.png)
+![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the top after detailed placement (commit db1250e, the run "north band and level rec_* ports"
-in runs/placement.rst). The partitions appear as their abstracts.
+The picture is the routed partition of the first full pass (commit d9ae292, runs/full_pass.rst).
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size and placed on the designed floorplan; clock tree,
-routing, GDS and a whole sign-off run are not done yet. Open items are listed in `signoff/pending`.
+Not signed off. Both levels are routed to GDS by `make` and have had a whole `signoff run`: the partition
+ends FAIL with 22 checks passed, the top FAIL with 26 passed. Every miss is in `signoff/pending`. The
+figures below come from the first full pass (RTL of commit 8702a9b, flow of commit d9ae292, runs/full_pass.rst)
+unless the row says otherwise.
+
+**RTL freeze: declared at commit 8702a9b.** A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, placed | 133 MHz (7.518 ns); placement within 5% of the period | WNS -0.351 ns (cdr_quad), +0.013 ns (top), flow timing, slow corner, ideal clocks, with a 0.75 ns repair slew | runs/backend_second.rst, commit 1c36508 |
-| Core clock, routed | no negative slack at any corner | cdr_quad -3.089 ns at global route with 56 overflowing gcells; no detailed route | runs/backend_second.rst, commit 1c36508 |
-| Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload`, commit 7f54b6b |
-| Output latency | at most 8 cycles | 6 cycles on every lane | bench runs `workload` and `lanes` |
-| Phase correction to NCO | at most 5 cycles | 5 cycles (by construction, compared bit-exactly with the model) | doc/plan.rst, Lane |
-| Partition size | about 16,000 cells | 31,378 cells with EDGE_SLOTS = 2 | runs/first_synthesis.rst |
-| Top size | about 12,000 cells | 15,166 cells | runs/first_synthesis.rst |
-| Utilization at global placement | 52% partition, 56% top | 49.4%, 58.0% | runs/placement.rst |
-| Outline | twice as wide as tall | 3,292.32 x 1,644.30 um | runs/placement.rst |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, commit 0f0f97c |
-| Coverage | 90% lines and branches | 99.2% lines, 98.0% branches | sign-off `coverage`, commit 0f0f97c |
-| Gate simulation of the synthesized netlists | all runs pass | pass at both levels (final netlists not built yet) | sign-off `gatesim`, commit 377d459 |
-| Setup and hold at all corners, IR drop, DRC, LVS | sign-off | not run | |
+| Setup, partition alone | no negative slack, every mode and corner | -1.767 ns, 171 endpoints (func, slow) | sign-off `slack`, cdr_quad |
+| Hold, partition alone | no negative slack | -0.005 ns, one endpoint (fast) | sign-off `slack`, cdr_quad |
+| Setup and hold, top against the partition views | no negative slack | pass in func; shift-mode reset paths -18.1 ns (limit pair listed in pending) | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | func slow: partition setup -2.144 ns, boundary hold -0.423 ns; func fast: boundary hold -0.222 ns | `make flat-timing`, runs/checks.txt |
+| DRC, LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
+| Antenna | clean | 16 nets (partition), 2 nets (top) | sign-off `antenna` |
+| IR drop, grid | within limits | pass at both levels | sign-off `ir`, `grid` |
+| Gate simulation of the final netlists | all runs pass | pass at both levels | sign-off `gatesim` |
+| Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload` |
+| Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); partition draw passes with 5 survivors | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.2% lines, 97.9% branches | sign-off `coverage`, in CI |
+| Partition size | about 16,000 cells (locked limit 32,000) | 31,345 synthesized, 37,951 placed and routed | sign-off `size`, runs/full_pass.rst |
+| Outline | twice as wide as tall | partition 2,891.04 x 388.24 um, top 3,292.32 x 1,644.30 um | runs/full_pass.rst |
+| Clock trunks on the stated layers | none below | 234 partition and 149 top trunk nets with runs below | own check, runs/checks.txt |
 
-What is closed: the RTL of both levels and its self-checking bench (twelve runs, all passing, bit-exact
-against the reference model for recovered bits, counts and lock, from random starts too); mutants and
-coverage; gate simulation of both synthesized netlists; placement of both levels within 5% of the period.
-What is open: clock trees, routing, GDS, the hand-off views of routed databases, and every sign-off check
-after placement. A first back-end trial of the partition reached GDS with no router marker but missed
-timing by 5.55 ns after extraction (runs/backend_trial.rst); a second round with tighter repair reached
-global route at -3.089 ns, limited by lane logic of 30 gates and more (runs/backend_second.rst). Two weaknesses are open in the review table:
-the search's multiple test, which a 2% bias in the first peak defeats at the 7th or 8th multiple, and a
-race of a core reset against the stream ports reopening.
+What is closed: RTL and bench; routing with no DRC marker at both levels, DRC and LVS clean GDS, IR
+drop, gate simulation of the final netlists, the top's setup and hold in functional mode against the
+partition views; scan shift through every chain, the four-state simulation, padding, bands, keep-out and
+current density; each own check fails on its planted fault (`make checks-selftest`). What is open: the
+partition's setup after routing, antennas, SRAM pin slew and load, port buffers at the top, the clock-layer
+rule, the hold misses that only flat timing shows, and a pair of locked limits that the reset pins cannot
+meet in shift mode. Two weaknesses are open in the review table (the search's multiple test, and a race
+of a core reset against the stream ports reopening). `make signoff` has not yet been run from a clean
+checkout; this pass was built stage by stage with the same targets.
 
 ## Building
 
@@ -55,6 +61,9 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make ci` | the test command: bench and mutants through `signoff`, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level |
 | `make abstract-cdr_quad` | the partition's LEF and timing views for slow, typical and fast corners |
+| `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
+| `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing` |
+| `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 
 `.ci/run` installs what CI needs and runs `make ci`. Results go to `build/`, which is never committed.
 
