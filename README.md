@@ -15,7 +15,8 @@ The picture is the routed partition of the first full pass (commit d9ae292, runs
 ## Status
 
 Not signed off. Both levels are routed to GDS by `make` and have had a whole `signoff run`: the partition
-ends FAIL with 22 checks passed, the top FAIL with 26 passed. Every miss is in `signoff/pending`. The
+ends FAIL with 22 checks passed, the top FAIL with 26 passed. Every miss of a sign-off check is in
+`signoff/pending`; the misses of the project's own checks are listed under the table below. The
 figures below come from the first full pass (RTL of commit 8702a9b, flow of commit d9ae292, runs/full_pass.rst)
 unless the row says otherwise.
 
@@ -39,6 +40,14 @@ finding or a failing test, named in its commit.
 | Partition size | about 16,000 cells (locked limit 32,000) | 31,345 synthesized, 37,951 placed and routed | sign-off `size`, runs/full_pass.rst |
 | Outline | twice as wide as tall | partition 2,891.04 x 388.24 um, top 3,292.32 x 1,644.30 um | runs/full_pass.rst |
 | Clock trunks on the stated layers | none below | 234 partition and 149 top trunk nets with runs below | own check, runs/checks.txt |
+
+Misses of the project's own checks (runs/checks.txt; `signoff/pending` names only sign-off checks):
+
+| Level | Check | Figure |
+|---|---|---|
+| cdr_quad | clock layers | 234 clock trunk nets have runs below Metal4, the longest 216.9 um of Metal3 on clk_core_regs |
+| hornby_cdr | clock layers | 149 clock trunk nets have runs below Metal5 |
+| hornby_cdr | flat timing | func slow: partition setup -2.144 ns (1,360 endpoints), boundary hold -0.423 ns (177), top hold -0.405 ns (2); func fast: partition hold -0.032 ns (104), boundary hold -0.222 ns (306); shift: reset paths up to -23.0 ns |
 
 What is closed: RTL and bench; routing with no DRC marker at both levels, DRC and LVS clean GDS, IR
 drop, gate simulation of the final netlists, the top's setup and hold in functional mode against the
