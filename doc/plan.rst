@@ -661,10 +661,12 @@ specification and the interface specification. It is run with Verilator in two-s
    * - ``lanes``
      - recovered bits, counts and lock of all 16 lanes against vectors from the reference model, bit-exact,
        from 4.0 to 100 samples a bit with jitter, including a channel faster than the period floor with
-       ``PERIOD`` written below 4.0, and register writes during a pause. A second pause writes new
-       ``LOOP_GAIN``, ``LOCK_THRESHOLD`` and ``PERIOD`` values, and a last segment runs 15 lanes at 4.0 to
-       5.3 samples a bit with phase steps of half a period and rates 1% to 6% off the written period,
-       compared bit-exact but not for lock. ``PERIOD`` and ``LIMITS`` are compared after the vectors.
+       ``PERIOD`` written below 4.0, and register writes during a pause, among them a lane disabled and
+       enabled again with no ``PERIOD`` write. A second pause writes new ``LOOP_GAIN``, ``LOCK_THRESHOLD``
+       and ``PERIOD`` values, and a last segment runs 14 lanes at 4.0 to 5.3 samples a bit with phase steps
+       of half a period and rates 1% to 6% off the written period, and one at 33 samples a bit with steps of
+       a fifth of a period, compared bit-exact but not for lock. Proportional gains of 0 and 1 drive the
+       correction to its limit. ``PERIOD`` and ``LIMITS`` are compared after the vectors.
    * - ``reset_core``
      - a core reset in the middle of a packet and of a rescan, the ports during the reset, reset values of
        every register, and a command taken in the first cycle with ``cmd_ready`` after the reset
@@ -696,16 +698,18 @@ Every run also checks at every cycle that ``rec_count`` is at most 4 with no bit
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
 ``cmd_ready`` returns within 16 ``clk_ctrl`` cycles of the last release.
 
-The testbench does not reach the scaling by k in the search engine or an idle lane 4, and whether it
-reaches every clamp of a single lane (the correction and period limits counted in ``LIMITS``) has not been
-measured. On the RTL of the lane rewrite for timing, the sign-off mutation test catches 28 of 30 mutants
-(bar 26) and 20 of 20 in control logic (bar 14). The two survivors change no output. One inverts a bit of
+The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
+correction limit in both directions, and whether it reaches the phase and period limits of a single lane
+has not been measured. On the RTL of the lane rewrite for timing, the sign-off mutation test of the top
+catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14), and that of the partition
+catches 30 of 30 and 20 of 20. The two survivors at the top change no output. One inverts a bit of
 the first candidate's lower-limit compare, of which only the sign is read, and within the range of phase
 that reaches it the sign cannot change; a formal comparison of the unit with and without the mutation
 found the outputs equal. The other leaves the filter's correction without a reset: the lane's clock gate
 is open during reset, so the first core clock edge of any reset that the interface allows loads the same
-value. Coverage is 99.2% of lines and 97.9% of branches. The scan shift simulation and the four-state
-simulation after reset are among the project's own checks.
+value. Coverage is 99.5% of lines and 98.2% of branches at the top, and 100% and 98.4% in the
+partition. The scan shift simulation and the four-state simulation after reset are among the project's
+own checks.
 
 Floorplan
 ---------

@@ -34,8 +34,11 @@ LANES = [
     dict(period=4.0, start=0.0, gain=0x0904, written=4.0),
     # top rate with jitter
     dict(period=4.0, jitter=0.15, gain=0x0904, written=4.0),
-    # 533 Mbaud, faster than the period floor, written below 4.0
-    dict(period=4.0, offset=0.001, jitter=0.1, gain=0x0803, written=3.9),
+    # 533 Mbaud, faster than the period floor, written below 4.0, with a proportional gain of 1 so that the
+    # correction reaches its limit. In the pause the lane is disabled and enabled again with no PERIOD write,
+    # so it realigns at the period it reached, 6% off the phase-stepped channel that follows.
+    dict(period=4.0, offset=0.001, jitter=0.1, gain=0x0801, written=3.9,
+         second=dict(period=4.35, jitter=0.15, step=0.5, step_bits=24)),
     dict(period=4.7, jitter=0.2, gain=0x0904, written=4.7),
     dict(period=8.0, offset=0.002, jitter=0.3, gain=0x0904, written=8.0),
     dict(period=8.0, offset=-0.005, jitter=0.4, gain=0x0803, written=8.0, shift=1),
@@ -58,16 +61,19 @@ LANES = [
     dict(period=25.0, jitter=1.5, gain=0x0401, written=25.0, pattern="alternating"),
 ]
 
-# after the second pause every lane but lane 0 runs at 4.0 to 5.3 samples a bit, where three or four bit
-# centres fall in a word. Most channels step their phase by about half a period and back, so that edges
+# after the second pause every lane but lanes 0 and 2 runs at 4.0 to 5.3 samples a bit, where three or four
+# bit centres fall in a word. Most channels step their phase by about half a period and back, so that edges
 # arrive on a bit centre and the candidate that an edge is measured against is decided by a fraction of a
-# sample. Lanes 10 and 11 run 1% off the written period with low gains, and lanes 12 and 13 start from a
-# period written 5% to 6% off. These rates are above the rated baud rate and several lanes do not lock.
+# sample. Lane 3 has a proportional gain of 0, so its correction reaches the limit of half a period. Lanes 10
+# and 11 run 1% off the written period with low gains, and lanes 12 and 13 start from a period written 5% to
+# 6% off. These rates are above the rated baud rate and several lanes do not lock. Lane 2 runs at 33 samples
+# a bit with steps of a fifth of a period, so that an edge can arrive several samples early in the word of
+# the bit centre before it.
 THIRD = [
     None,
     dict(period=4.0, jitter=0.15, step=0.5, step_bits=40, gain=0x0904, written=4.0),
-    dict(period=4.1, jitter=0.15, step=0.5, step_bits=48, gain=0x0905, written=4.1),
-    dict(period=4.25, jitter=0.2, step=0.4, step_bits=32, gain=0x0904, written=4.25),
+    dict(period=33.0, jitter=1.0, step=0.2, step_bits=16, gain=0x0803, written=33.0),
+    dict(period=4.25, jitter=0.2, step=0.4, step_bits=32, gain=0x0900, written=4.25),
     dict(period=4.4, jitter=0.2, step=0.5, step_bits=24, gain=0x0a06, written=4.4),
     dict(period=4.7, jitter=0.2, step=0.5, step_bits=40, gain=0x0904, written=4.7),
     dict(period=4.1, jitter=0.15, step=0.5, step_bits=48, gain=0x0a06, written=4.1),
@@ -88,7 +94,8 @@ THIRD = [
 # which a write lands.
 PAUSE_WRITES = [
     (1, PERIOD, 0x4000),
-    (2, PERIOD, 0x3000),
+    (2, CTRL, 0),
+    (2, CTRL, 1),
     (3, LOOP_GAIN, 0x0a05),
     (5, CTRL, 0),
     (5, CTRL, 1),
@@ -127,7 +134,9 @@ def generate(write_delay=WRITE_DELAY):
         if "second" in spec:
             second = spec["second"]
             seconds[index] = Channel(second["period"], seed=201 + index, jitter=second.get("jitter", 0.0),
-                                     offset=second.get("offset", 0.0))
+                                     offset=second.get("offset", 0.0),
+                                     step=second.get("step", 0.0) * second["period"],
+                                     step_bits=second.get("step_bits", 0))
     thirds = {}
     for index, spec in enumerate(THIRD):
         if spec is not None:
