@@ -141,6 +141,32 @@ proc route_in_detail {report} {
     detailed_route -output_drc $::env(BUILD)/reports/$report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 
+# diodes until the checker is clean, each round rerouting the changed nets
+proc repair_antenna_rounds {report} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        set masters [cell_masters]
+        repair_antennas sg13g2_antennanp
+
+        # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new
+        # diode starts on the cell that it protects and is legalized with every other cell held
+        foreach inst [$block getInsts] {
+            if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
+                continue
+            }
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
+                    $inst setLocation {*}[[$iterm getInst] getLocation]
+                    break
+                }
+            }
+        }
+        legalize_changed $masters
+        check_placement -verbose
+        route_in_detail $report
+    }
+}
+
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
 read_db $::env(BUILD)/[dict get {global 6_cts.odb detail 7_groute.odb eco 8_route.odb} $step]
@@ -221,7 +247,10 @@ if {$step == "global"} {
     # setup on the worst endpoint only, as after the tree, and hold at both corners; each repair is routed
     # afresh, since incremental routing with overflow left stalled repair_design for over ten minutes
     set masters [cell_masters]
-    repair_design
+
+    # slew and load with a margin: after routing, SRAM address pins had up to 0.94 ns against their 0.595 and
+    # data outputs 87 fF against 64, which the ECO step's buffers did not cure
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 0 -verbose
     remove_buffer_chains 4
     repair_timing -hold -hold_margin 0.1 -verbose
@@ -253,28 +282,7 @@ if {$step == "global"} {
     # the router's result before antenna repair, which takes most of the stage's time to remake
     write_db $::env(BUILD)/8_route_unrepaired.odb
 
-    # diodes until the checker is clean, each round rerouting the changed nets
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        set masters [cell_masters]
-        repair_antennas sg13g2_antennanp
-
-        # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new
-        # diode starts on the cell that it protects and is legalized with every other cell held
-        foreach inst [$block getInsts] {
-            if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
-                continue
-            }
-            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-                if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
-                    $inst setLocation {*}[[$iterm getInst] getLocation]
-                    break
-                }
-            }
-        }
-        legalize_changed $masters
-        check_placement -verbose
-        route_in_detail route_drc.rpt
-    }
+    repair_antenna_rounds route_drc.rpt
     check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt
     global_connect
     write_stage 8_route.odb
@@ -334,6 +342,12 @@ if {$step == "global"} {
         global_connect
         global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
         route_in_detail eco_drc.rpt
+
+        # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
+        # sign-off counted 17 nets against the 3 that the routing step had left
+        repair_antenna_rounds eco_drc.rpt
+        check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
+        global_connect
         write_stage 9_eco.odb
         read_extracted_parasitics
     } else {
@@ -345,6 +359,7 @@ if {$step == "global"} {
     puts $out "eco_cells [dict size $changed]"
     if {[dict size $changed]} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
+        puts $out "antenna_violations [check_antennas]"
     }
     close $out
 }
