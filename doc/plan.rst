@@ -714,25 +714,27 @@ own checks.
 Floorplan
 ---------
 
-Data flows west to east in every lane, so each partition is a strip whose west edge lies on the core's west
-edge. Samples enter a partition next to their ports and never cross a channel. The four strips are stacked
-with ``u_quad0`` at the south. The top's own logic fills a column east of the strips over the full height,
-and the stream, clock, reset and scan ports are on the south edge under it. The process monitor's keep-out
+Data flows west to east in every lane, so each partition is a strip whose west edge faces the die's west
+edge. A narrow column of rows along the core's west edge holds the buffers of the sample ports, and the
+strips lie 20 um east of it. Samples pass their buffer and enter a partition next to their ports, and never
+cross a channel. The four strips are stacked with ``u_quad0`` at the south. The top's own logic fills a
+column east of the strips over the full height, and the stream, clock, reset and scan ports are on the south
+edge under it. The process monitor's keep-out
 takes the column's north-east corner. All 128 recovered-bit ports sit on the east edge just below it, so
 the recovered bits of the lower partitions run north through the column.
 
 .. code-block:: text
 
-   +------------------------------------------------------+-------+
-   | u_quad3  lanes 12-15                                 | keep- |
-   +------------------------------------------------------+ out   |
-   | u_quad2  lanes 8-11                                  | rec_* |
-   +------------------------------------------------------+       |
-   | u_quad1  lanes 4-7                                   | top   |
-   +------------------------------------------------------+ logic |
-   | u_quad0  lanes 0-3                                   |       |
-   +------------------------------------------------------+-------+
-   west: smp_data        south: streams, clocks, scan      east: rec_*
+   +--+------------------------------------------------------+-------+
+   |b | u_quad3  lanes 12-15                                 | keep- |
+   |u +------------------------------------------------------+ out   |
+   |f | u_quad2  lanes 8-11                                  | rec_* |
+   |f +------------------------------------------------------+       |
+   |e | u_quad1  lanes 4-7                                   | top   |
+   |r +------------------------------------------------------+ logic |
+   |s | u_quad0  lanes 0-3                                   |       |
+   +--+------------------------------------------------------+-------+
+   west: smp_data        south: streams, clocks, scan         east: rec_*
 
 Inside a partition the four SRAMs stand in a row along the north edge in R0, with their signal pins on
 their south edge facing the lane logic below. Lane 0 is at the west end and each lane takes a quarter of the
@@ -830,9 +832,16 @@ Die and top column
 ~~~~~~~~~~~~~~~~~~
 
 The top's core holds the four strips at a pitch of 408.24 um, rounded up to whole rows (427 rows,
-1,614.06 um), with a margin of 15.12 um at the south and north. The die is 3,292.32 x 1,644.30 um, the
-width rounded to a multiple of 9.12 um so that the Metal2 and TopMetal1 tracks stay in phase. Partition q
-has its origin at (9.12, 15.12 + 408.24 q) um.
+1,614.06 um), with a margin of seven rows (26.46 um) at the south and north. The die is 3,337.92 x
+1,666.98 um, the width rounded to a multiple of 9.12 um so that the Metal2 and TopMetal1 tracks stay in
+phase. The margins were widened from four rows so that the die stays twice as wide as tall and the column
+keeps its width with the buffer column added. Partition q has its origin at (54.72, 26.46 + 408.24 q) um.
+
+The buffer column is 25.6 um wide (53 sites) and holds the 256 sample input buffers and the antenna diodes
+beside them. Each partition's 64 sample pins lie within 53 um of its height (165.38 to 218.30 um above its
+origin). A buffer (``sg13g2_buf_1``) and its diode take 3.36 um of row, so one partition's 64 pairs fill
+about nine rows, fewer than the 14 rows beside its pins. The column has no rows under a band, because their followpins could not
+reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
 
 .. list-table:: Die and column (as built)
    :header-rows: 1
@@ -842,29 +851,32 @@ has its origin at (9.12, 15.12 + 408.24 q) um.
      - Value
      - Derivation
    * - die
-     - 3,292.32 x 1,644.30 um
-     - 361 x 9.12 um wide, aspect 2.002
+     - 3,337.92 x 1,666.98 um
+     - 366 x 9.12 um wide, aspect 2.002
    * - core
-     - (9.12, 15.12) to (3,283.20, 1,629.18) um
+     - (9.12, 26.46) to (3,328.80, 1,640.52) um
      - 427 rows
-   * - channel between strips and column
+   * - buffer column
+     - x 9.12 to 34.72 um
+     - 20 um from the strips, rows outside the bands
+   * - gaps between the strips and both columns
      - 20.00 um
      - kept free of cells
    * - column
-     - x 2,920.16 to 3,283.20 um, 363.04 um wide
-     - core width less the strips and the channel
+     - x 2,965.76 to 3,328.80 um, 363.04 um wide
+     - core width less the buffer column, the strips and two channels
    * - keep-out
-     - x 3,132.32 to 3,292.32 um, y 1,484.30 to 1,644.30 um
+     - x 3,177.92 to 3,337.92 um, y 1,506.98 to 1,666.98 um
      - 160 x 160 um at the die's north-east corner
    * - keep-out inside the core
-     - 21,860 um2
-     - 150.88 x 144.88 um
+     - 20,149 um2
+     - 150.88 x 133.54 um
    * - column area for cells
-     - 564,110 um2
+     - 565,820 um2
      - 363.04 x 1,614.06 um less the keep-out
    * - utilization after synthesis
-     - 57.0%
-     - 321,790 / 564,110 (estimate, before ties and buffers)
+     - 56.9%
+     - 321,790 / 565,820 (estimate, before ties and buffers)
    * - utilization at global placement
      - 58.0%
      - measured
@@ -878,7 +890,8 @@ Pins
 
 Pins on the west and east edges are on Metal3, which the bands do not restrict, and pins on the south edge
 are on Metal2. The samples of partition q enter at the die's west edge at the same height as the
-partition's own sample pins, so each sample wire is a straight 9.12 um run across the margin.
+partition's own sample pins, so each sample runs straight across the buffer column, through its buffer, and
+over the 20 um gap to the partition's pin.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -908,7 +921,7 @@ partition's own sample pins, so each sample wire is a straight 9.12 um run acros
        5 um below the keep-out
    * - top south (streams, clocks, resets, test)
      - 146
-     - under the column, x = 2,920.16 to 3,287.32 um
+     - under the column, x = 2,965.76 to 3,332.92 um
 
 Power grid and IR drop
 ----------------------
@@ -920,7 +933,7 @@ kit's DC electromigration limits.
 A partition has Metal1 followpins, vertical TopMetal1 straps that are its supply pins, and horizontal Metal5
 straps that cross the SRAMs' Metal4 supply pins above the band. The top
 joins the partitions through horizontal TopMetal2 straps over their TopMetal1 straps and feeds its own
-cells through TopMetal1 straps in the column. The top's TopMetal2 straps are its supply pins and are fed at
+cells through TopMetal1 straps in the column and in the buffer column. The top's TopMetal2 straps are its supply pins and are fed at
 the west and east edges of the die.
 
 The currents below are estimates. The SRAMs dominate, at about 19 pJ a port access in the kit's typical
@@ -981,6 +994,10 @@ planned 2,000 flops a partition (2,170 after synthesis) and a switching activity
      - as in the partition
      - the column's own rows
    * - top
+     - TopMetal1
+     - two of 2.2 um, 6 um apart
+     - the buffer column's rows
+   * - top
      - Metal2
      - 0.6 um at 30 um
      - stitches to the column's rows under a band
@@ -990,8 +1007,8 @@ planned 2,000 flops a partition (2,170 after synthesis) and a switching activity
      - horizontal straps across the die, the top's supply pins, fed at the west and east edges
 
 At the top the 110 mA of each supply are shared by 27 TopMetal2 straps, about 4.1 mA each, fed from both
-ends along the 3,292 um die width. A strap has 0.0145 x 3,292 / 3.6 = 13.3 ohm, so the drop at its middle
-is 4.1 mA x 13.3 ohm / 8 = 6.8 mV, or 0.63% of 1.08 V, and its current density is 1.1 mA/um against the
+ends along the 3,338 um die width. A strap has 0.0145 x 3,338 / 3.6 = 13.4 ohm, so the drop at its middle
+is 4.1 mA x 13.4 ohm / 8 = 6.9 mV, or 0.64% of 1.08 V, and its current density is 1.1 mA/um against the
 kit's 16 mA/um. In a partition the 38 TopMetal1 straps of each supply carry about 0.7 mA each over at
 most 30 um from a TopMetal2 crossing, which drops about 0.1 mV.
 The rows under a Metal5 band have followpins that cannot reach TopMetal1, because the stack passes through
@@ -1036,9 +1053,10 @@ rounded up to the track grid (241.08 um above the partition's origin) to 343.14 
 beside them the rows continue under the band. The SRAMs' Metal5 straps (three of 2.5 um at 8 um) run in
 the 34.86 um between the band and the top of the SRAMs, where the macro's ``VDD!``, ``VSS!`` and
 ``VDDARRAY!`` pins all reach, because ``VDDARRAY!`` does not extend into the macro's lower 53.41 um. The
-bands run across the whole die width, so they also cover the column. The four bands cover 972 of the die's
-3,915 Metal5 tracks, 24.8%, so the top adds a band of its own along the north edge, seven tracks tall,
-where there are no rows, pins or partition wires. Together they hold 979 tracks, 25.0%. The band check
+bands run across the whole die width, so they also cover both columns. The four bands fall short of a
+quarter of the die's 3,968 Metal5 tracks, so the top adds a band of its own along the north edge, 10.50 um
+tall, where there are no rows, pins or partition wires. Together they hold 1,001 tracks (25.2%) as the band
+check counts them. The band check
 (``scripts/check_bands.py``) holds the databases to this, and the GDS stream of each level refuses a
 Metal5, Via4 or TopVia1 shape inside a band.
 
@@ -1049,8 +1067,13 @@ The top's port budgets apply at the die edge. The partition's budgets are derive
 that meets both levels' budgets also meets the top's when the levels are joined. All delays are at the slow
 corner with the 5% late derate, on the 7.5 ns design period, with 0.2 ns of setup uncertainty. Each level
 counts its budgets from the mean clock arrival at its own registers. The top's clock tree therefore delivers
-``clk_core`` to each partition's pin early by the partition's own insertion delay, taken from its timing
-views. A residual of about 0.1 ns between the levels is covered by the allowances below.
+``clk_core`` to each partition's pin early by the latency of the partition's port registers, which is the
+minimum clock tree path of its timing views (2.04 ns at the slow corner). The tree builder balances against
+the maximum instead (2.69 ns, the lane registers at the far end of the strip), so the top's flow takes delay
+buffers out of its register tree until its registers meet the pins' arrival plus the minimum. The views
+carry one arc for each output, from the partition's late analysis, so the top's own hold analysis does not
+see this offset, and flat timing must. A residual of about 0.1 ns between the levels is covered by the
+allowances below.
 
 Static timing on the kit's slow Liberty gives 0.36 ns for a scan flop's clock to Q and 0.35 ns for its
 setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.

@@ -30,6 +30,9 @@ set column_width [expr {double([$core xMax] - $column_left) / $dbu - 10.0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset $column_offset \
     -number_of_straps [expr {int($column_width / 75.6) + 1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.6 -pitch 60.0 -offset 20.0
+
+# one pair of TopMetal1 straps down the sample buffer column
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 6.0 -pitch 75.6 -offset 5.0 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

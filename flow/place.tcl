@@ -74,28 +74,32 @@ if {$step == "global"} {
     report_stage gplace
     write_stage 4_gplace.odb
 } else {
-    # inputs that feed only a hardened block reach its own port buffers, at the die edge with no rows beside them
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    # port buffers at the pins, then slew, capacitance and the Liberty's fanout of 8; at the top the buffers of
+    # the sample inputs are legalized into the buffer column beside the west pins
+    buffer_ports
+
+    # output buffers fed by a hardened block start at its pin, since the block's abstract has no diffusion
+    # to protect the gate, and a long Metal3 run to a buffer at the die edge broke the antenna rule; the
+    # buffer then drives the run to the port
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match output* [$inst getName]]} {
             continue
         }
-        set cells 0
-        set blocks 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                incr blocks
-            } else {
-                incr cells
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+                    set box [$driver getBBox]
+                    $inst setLocation [$box xMax] [$box yMin]
+                    incr moved
+                }
             }
         }
-        if {$blocks > 0 && $cells == 0} {
-            set_dont_touch [get_nets [$net getName]]
-        }
     }
-
-    # port buffers at the pins, then slew, capacitance and the Liberty's fanout of 8
-    buffer_ports
+    puts "output buffers beside hardened pins: $moved"
     repair_design -max_wire_length $max_wire_length
     estimate_parasitics -placement
     report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt

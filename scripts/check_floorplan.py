@@ -54,6 +54,9 @@ def settings_of(path):
 foreach name {{utilization max_layer}} {{
     if {{[info exists $name]}} {{ puts "$name\t[set $name]" }}
 }}
+if {{[info exists buffer_column] && [info exists column_gap]}} {{
+    puts "west_offset\t[expr {{$buffer_column + $column_gap}}]"
+}}
 if {{[info exists sram_halo]}} {{
     puts "halo\t$sram_halo"
 }} elseif {{[info exists column_gap] && [info exists channel]}} {{
@@ -399,7 +402,7 @@ def check_srams(block, count):
     report(None not in lanes and lanes == sorted(lanes), "sram lane order", f"west to east {lanes}")
 
 
-def check_partitions(block, count):
+def check_partitions(block, count, settings):
     dbu = block.getDbUnitsPerMicron()
     core = box(block.getCoreArea())
     quads = sorted((i for i in block.getInsts() if i.getMaster().getName() == "cdr_quad"),
@@ -411,8 +414,11 @@ def check_partitions(block, count):
     report(names == [f"u_quad{q}" for q in range(len(quads))], "partition order", f"south to north {names}")
     orients = sorted({i.getOrient() for i in quads})
     report(orients == ["R0"], "partition orientation", ", ".join(orients))
-    west = [abs(box(i.getBBox())[0] - core[0]) / dbu for i in quads]
-    report(max(west) <= SITE_UM, "partition west edge", f"up to {max(west):.3f} um from the core's west edge")
+    # the strips stand east of the sample buffer column, all at one x
+    offset = float(settings.get("west_offset", 0))
+    west = [abs((box(i.getBBox())[0] - core[0]) / dbu - offset) for i in quads]
+    report(max(west) <= SITE_UM, "partition west edge",
+           f"up to {max(west):.3f} um from {offset:.2f} um east of the core's west edge")
     rows = [((box(i.getBBox())[1] - core[1]) / dbu) / ROW_UM for i in quads]
     report(all(abs(r - round(r)) < 1e-3 for r in rows), "partition rows", f"origins at rows {[round(r, 3) for r in rows]}")
     for lower, upper in zip(quads, quads[1:]):
@@ -531,7 +537,7 @@ def main():
     if level == "cdr_quad":
         check_srams(block, target["srams"])
     else:
-        check_partitions(block, target["partitions"])
+        check_partitions(block, target["partitions"], settings)
     chains = target["chains"]
     if "scan_chains" in settings:
         listed = settings["scan_chains"].split()

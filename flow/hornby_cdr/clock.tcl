@@ -5,3 +5,154 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -branching_point_buffers_distance 250 \
     -macro_clustering_size 4 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# column registers against the partitions' port registers
+# the builder balances the column's registers against the partitions' latest registers (the views' maximum
+# clock tree path), while the port registers, whose mean arrival the partition's budgets count from, lie at
+# its minimum, so the column clocked its registers about 0.65 ns after the registers it talks to; delay
+# buffers of the register tree's root chain are taken out until its registers meet the partition pins'
+# arrival plus that minimum, at the slow corner
+set view [open [lsearch -inline [abstract_views slow] *.lib]]
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> partition_latency
+close $view
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set pin_arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == [lindex $hardened 0]"] -filter "name == clk_core"] {
+    lappend pin_arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core slow]
+}
+set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] * 1e9 + $partition_latency}]
+set chain {}
+set net [[[$block findInst clkbuf_regs_0_clk_core] findITerm A] getNet]
+while {[set driver [$net getFirstOutput]] != "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+    lappend chain [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+set excess [expr {[mean_clock_arrival clk_core slow] - $target}]
+if {[llength $chain] && $excess > 0} {
+    set first [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins [lindex $chain end]/A] vertices] 0] rise] clk_core slow]]
+    set last [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins [lindex $chain 0]/X] vertices] 0] rise] clk_core slow]]
+    set step [expr {($last - $first) / [llength $chain]}]
+    set count [expr {min([llength $chain], int(round($excess / $step)))}]
+    puts [format "clock: column registers %.3f ns after the partitions' port registers, %d of %d delay buffers of %.3f ns out" \
+        $excess $count [llength $chain] $step]
+    if {$count > 0} {
+        remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+    }
+}
+
+# reserved bands
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] == "Metal5"} {
+        lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc is_clock_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return 0
+    }
+    if {[$master findMTerm GCLK] != "NULL"} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# registers hung on a trunk net
+# the builder leaves a few registers on a net that also feeds its buffers, and such a net is a trunk whose
+# wires must stay on Metal5 and TopMetal1 down to every pin, so each of these registers gets a leaf buffer of
+# its own, of the kind that drives its neighbours, which puts it at their leaf level
+set hung 0
+foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+        continue
+    }
+    set leaf_master ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[is_clock_cell $inst]} {
+            set leaf_master [[$inst getMaster] getName]
+        } else {
+            lappend registers [$inst getName]
+        }
+    }
+    if {$leaf_master == "" || ![llength $registers]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst getName] ni $registers} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $leaf_master -load_pins $pin -buffer_name clkbuf_register_$hung \
+            -net_name clknet_register_$hung -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+        incr hung
+    }
+}
+puts "clock: $hung registers on trunk nets given a leaf buffer"
+
+# clock cells out of the bands
+# a clock cell under a band has no way up to Metal5 or TopMetal1, and the legalizer put most of the cells
+# that were moved out back under a band; so the cells under the bands are held, the bands are blocked while
+# every other cell is legalized, and the clock cells are then fixed where they landed
+set held {}
+set blockages {}
+foreach band $bands {
+    lappend blockages [odb::dbBlockage_create $block {*}$band]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] != "PLACED" || [is_clock_cell $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach band $bands {
+        if {[$box yMin] < [lindex $band 3] && [$box yMax] > [lindex $band 1]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+            break
+        }
+    }
+}
+set_rule_padding
+detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set clock_cells 0
+set inside 0
+foreach inst [$block getInsts] {
+    if {![is_clock_cell $inst]} {
+        continue
+    }
+    $inst setPlacementStatus FIRM
+    incr clock_cells
+    set box [$inst getBBox]
+    foreach band $bands {
+        if {[$box yMin] < [lindex $band 3] && [$box yMax] > [lindex $band 1]} {
+            incr inside
+        }
+    }
+}
+puts "clock: $clock_cells clock cells fixed, $inside under a band"

@@ -28,13 +28,14 @@ set strip_width [expr {double([$strip getWidth]) / $dbu}]
 set strip_height [expr {double([$strip getHeight]) / $dbu}]
 set strip_pitch [expr {$strip_height + $channel}]
 
-# the die is twice as wide as tall, and the top's own cells fill what the strips leave east of them;
-# the partition's outline was sized for a column at the target utilization
+# the die is twice as wide as tall, and the top's own cells fill what the buffer column and the strips
+# leave east of them; the partition's outline was sized for a column at the target utilization
 set core_height [expr {ceil(([llength $quads] * $strip_pitch - $channel) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set die_width [expr {round(2 * $die_height / 9.12) * 9.12}]
 set core_inset_x 9.12
-set column_width [expr {$die_width - 2 * $core_inset_x - $strip_width - $column_gap}]
+set strip_left [expr {$core_inset_x + $buffer_column + $column_gap}]
+set column_width [expr {$die_width - $core_inset_x - $strip_left - $strip_width - $column_gap}]
 set keepout_in_core [expr {($keepout - $core_inset_x) * ($keepout - $die_margin)}]
 puts [format "top column utilization %.1f%% against %.0f%%" \
     [expr {100 * [std_cell_area 0] / ($column_width * $core_height - $keepout_in_core)}] [expr {100 * $utilization}]]
@@ -46,10 +47,10 @@ puts [format "die %.2f x %.2f um, column %.2f um wide, strips %.2f x %.2f um at 
 
 source $::env(FLOW)/lib/tracks.tcl
 
-# strips stacked on the row and track grids, west edges on the core's west edge
+# strips stacked on the row and track grids, east of the sample buffer column
 set q 0
 foreach name $quads {
-    place_macro -macro_name $name -location [list $core_inset_x [expr {$die_margin + $q * $strip_pitch}]] -orientation R0
+    place_macro -macro_name $name -location [list $strip_left [expr {$die_margin + $q * $strip_pitch}]] -orientation R0
     incr q
 }
 check_macros
@@ -114,9 +115,13 @@ proc band_tracks {tracks bands} {
     }
     return $count
 }
-set missing [expr {(([llength $tracks] + 3) / 4) - [band_tracks $tracks $bands]}]
+set quarter [expr {([llength $tracks] + 3) / 4}]
+set missing [expr {$quarter - [band_tracks $tracks $bands]}]
 if {$missing > 0} {
     set die_top [expr {round($die_height * $dbu)}]
+    while {[band_tracks $tracks [concat $bands [list [list [expr {$die_top - $missing * $track_pitch}] $die_top]]]] < $quarter} {
+        incr missing
+    }
     lappend bands [list [expr {$die_top - $missing * $track_pitch}] $die_top]
 }
 foreach band $bands {
@@ -125,6 +130,28 @@ foreach band $bands {
     }
 }
 puts [format "Metal5 bands cover %d of %d tracks" [band_tracks $tracks $bands] [llength $tracks]]
+
+# the buffer column has no rows under a band, since their followpins could not reach TopMetal1 there
+set buffer_right [expr {round(($strip_left - $column_gap) * $dbu)}]
+set buffer_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $buffer_right} {
+        continue
+    }
+    set covered 0
+    foreach band $bands {
+        if {[$box yMin] < [lindex $band 1] && [$box yMax] > [lindex $band 0]} {
+            set covered 1
+        }
+    }
+    if {$covered} {
+        odb::dbRow_destroy $row
+    } else {
+        incr buffer_rows
+    }
+}
+puts "buffer column: $buffer_rows rows"
 
 # samples enter each strip straight from the west ports at its own pins' heights
 set q 0
@@ -171,7 +198,7 @@ foreach name $quads {
 }
 
 # streams, clocks, resets and scan south under the column
-set column_left [expr {$core_inset_x + $strip_width + $column_gap}]
+set column_left [expr {$strip_left + $strip_width + $column_gap}]
 set_io_pin_constraint -pin_names [get_ports {cmd_* sts_* clk_* rst_* scan_* test_mode}] \
     -region bottom:$column_left-[expr {$die_width - 5}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

@@ -9,8 +9,11 @@ set scan_chains {clk_core {32 33 34} clk_ctrl {35}}
 # outline
 set row_height 3.78
 set channel 20.0
-set die_margin 15.12
+# seven rows south and north, so that the die stays twice as wide as tall with the sample buffer column added
+set die_margin 26.46
 set column_gap 20.0
+# rows for the sample port buffers along the core's west edge, the same gap from the strips as the column
+set buffer_column 25.6
 set utilization 0.56
 set keepout 160.0
 
