@@ -78,28 +78,6 @@ if {$step == "global"} {
     # the sample inputs are legalized into the buffer column beside the west pins
     buffer_ports
 
-    # output buffers fed by a hardened block start at its pin, since the block's abstract has no diffusion
-    # to protect the gate, and a long Metal3 run to a buffer at the die edge broke the antenna rule; the
-    # buffer then drives the run to the port
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match output* [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] == "NULL"} {
-                continue
-            }
-            foreach driver [[$iterm getNet] getITerms] {
-                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
-                    set box [$driver getBBox]
-                    $inst setLocation [$box xMax] [$box yMin]
-                    incr moved
-                }
-            }
-        }
-    }
-    puts "output buffers beside hardened pins: $moved"
     repair_design -max_wire_length $max_wire_length
     estimate_parasitics -placement
     report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt
