@@ -131,6 +131,25 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 381,336
 
+   * - `Second pass <second_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run
+     - -1.356
+     - -93.4
+     - +0.041
+     - 0
+     - 0
+     - 520,602
+   * - `Second pass <second_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run
+     - +0.262
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 387,734
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the first full pass, the top with its partitions as abstracts.
+``hornby_cdr_route.png`` show the routed levels of the second pass, the top with its partitions as abstracts.

@@ -10,54 +10,65 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the first full pass (commit d9ae292, runs/full_pass.rst).
+The picture is the routed partition of the second pass (partition flow of commit d44c119,
+runs/second_pass.rst).
 
 ## Status
 
-Not signed off. Both levels are routed to GDS by `make` and have had a whole `signoff run`: the partition
-ends FAIL with 22 checks passed, the top FAIL with 26 passed. Every miss of a sign-off check is in
-`signoff/pending`; the misses of the project's own checks are listed under the table below. The
-figures below come from the first full pass (RTL of commit 8702a9b, flow of commit d9ae292, runs/full_pass.rst)
-unless the row says otherwise.
+Not signed off. Both levels are routed to GDS by `make` and have had a whole `signoff run`. In the second
+pass the partition ends OPEN with 26 checks passed, and the top ends OPEN with 28 checks passed once the
+pending rows of its two newly passing checks were removed (the whole run itself printed FAIL on those stale
+rows, runs/signoff_hornby_cdr.txt). Every miss of a sign-off check is in `signoff/pending`, and the misses
+of the project's own checks are listed under the table below. The figures come from the second pass (RTL of
+commit 8702a9b, partition flow of commit d44c119, top flow of commit eea8312, runs/second_pass.rst) unless
+the row says otherwise.
 
 **RTL freeze: declared at commit 8702a9b.** A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | -1.767 ns, 171 endpoints (func, slow) | sign-off `slack`, cdr_quad |
-| Hold, partition alone | no negative slack | -0.005 ns, one endpoint (fast) | sign-off `slack`, cdr_quad |
-| Setup and hold, top against the partition views | no negative slack | pass in func; shift-mode reset paths -18.1 ns (limit pair listed in pending) | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | func slow: partition setup -2.144 ns, boundary hold -0.423 ns; func fast: boundary hold -0.222 ns | `make flat-timing`, runs/checks.txt |
+| Setup, partition alone | no negative slack, every mode and corner | -1.124 ns, 117 endpoints (func, slow) | sign-off `slack`, cdr_quad |
+| Hold, partition alone | no negative slack | pass (+0.074 ns) | sign-off `slack`, cdr_quad |
+| Setup and hold, top against the partition views | no negative slack | pass in func; shift-mode reset paths -18.0 ns (limit pair listed in pending) | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | func slow: partition setup -1.414 ns, boundary and top pass; func fast: partition hold -0.035 ns (80), top hold -0.049 ns (1) | `make flat-timing`, runs/checks.txt |
 | DRC, LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
-| Antenna | clean | 16 nets (partition), 2 nets (top) | sign-off `antenna` |
+| Antenna | clean | pass at both levels | sign-off `antenna` |
+| Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
+| Clock pin slew | 150 ps at typical | 194.6 ps on 2 of 2,202 partition pins; top passes | sign-off `clocks` |
 | IR drop, grid | within limits | pass at both levels | sign-off `ir`, `grid` |
 | Gate simulation of the final netlists | all runs pass | pass at both levels | sign-off `gatesim` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); 30 of 30, 20 of 20 (partition) | sign-off `mutants`, commit of the stimulus change |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); 30 of 30, 20 of 20 (partition) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 98.2% branches (top); 100%, 98.4% (partition) | sign-off `coverage`, in CI |
-| Partition size | about 16,000 cells (locked limit 32,000) | 31,345 synthesized, 37,951 placed and routed | sign-off `size`, runs/full_pass.rst |
-| Outline | twice as wide as tall | partition 2,891.04 x 388.24 um, top 3,292.32 x 1,644.30 um | runs/full_pass.rst |
-| Clock trunks on the stated layers | none below | 234 partition and 149 top trunk nets with runs below | own check, runs/checks.txt |
+| Partition size | about 16,000 cells (locked limit 32,000) | 31,341 synthesized, 39,383 placed and routed | sign-off `size`, runs/second_pass.rst |
+| Outline | twice as wide as tall | partition 2,891.04 x 388.24 um, top 3,337.92 x 1,666.98 um | runs/second_pass.rst |
+| Clock trunks on the stated layers | none below | 110 of 232 partition and 133 of 144 top trunk nets with runs below | own check, runs/checks.txt |
 
 Misses of the project's own checks (runs/checks.txt; `signoff/pending` names only sign-off checks):
 
 | Level | Check | Figure |
 |---|---|---|
-| cdr_quad | clock layers | 234 clock trunk nets have runs below Metal4, the longest 216.9 um of Metal3 on clk_core_regs |
-| hornby_cdr | clock layers | 149 clock trunk nets have runs below Metal5 |
-| hornby_cdr | flat timing | func slow: partition setup -2.144 ns (1,360 endpoints), boundary hold -0.423 ns (177), top hold -0.405 ns (2); func fast: partition hold -0.032 ns (104), boundary hold -0.222 ns (306); shift: reset paths up to -23.0 ns |
+| cdr_quad | clock layers | 110 of 232 trunk nets have runs below Metal4, 2,821 um in all outside the via stacks at their pins |
+| hornby_cdr | clock layers | 133 of 144 trunk nets have runs below Metal5, 6,140 um in all |
+| hornby_cdr | flat timing | func slow: partition setup -1.414 ns (860 endpoints); func fast: partition hold -0.035 ns (80), top hold -0.049 ns (1); shift: the reset paths of the limit pair in pending, up to -23.0 ns |
 
-What is closed: RTL and bench; routing with no DRC marker at both levels, DRC and LVS clean GDS, IR
-drop, gate simulation of the final netlists, the top's setup and hold in functional mode against the
-partition views; scan shift through every chain, the four-state simulation, padding, bands, keep-out and
-current density; each own check fails on its planted fault (`make checks-selftest`). What is open: the
-partition's setup after routing, antennas, SRAM pin slew and load, port buffers at the top, the clock-layer
-rule, the hold misses that only flat timing shows, and a pair of locked limits that the reset pins cannot
-meet in shift mode. Two weaknesses are open in the review table (the search's multiple test, and a race
-of a core reset against the stream ports reopening). `make signoff` has not yet been run from a clean
-checkout; this pass was built stage by stage with the same targets.
+The flat timing script leaves out the partition's share of the wire on nets that cross into a partition
+(a top clock net reads 0.078 pF flat against 0.443 pF a pin in the partition's view), so its boundary
+figures are not exact. This weakness of the script is open.
+
+What is closed: RTL and bench; routing with no DRC marker at both levels, DRC and LVS clean GDS, antennas,
+slew, load, fanout and port buffers, IR drop, gate simulation of the final netlists, the partition's hold,
+the top's setup and hold in functional mode against the partition views; scan shift through every chain,
+the four-state simulation, padding, bands, keep-out and current density; each own check fails on its
+planted fault (`make checks-selftest`). What is open: the partition's setup after routing, clock pin slew
+on two partition pins, the clock-layer rule at both levels, the hold misses that only flat timing shows,
+and a pair of locked limits that the reset pins cannot meet in shift mode. Two weaknesses are open in the
+review table (the search's multiple test, and a race of a core reset against the stream ports reopening).
+`make signoff` has not yet been run from a clean checkout; both passes were built stage by stage with the
+same targets, and in the second pass the top was built with `make -o` on the partition's outputs, since a
+later top-only edit of the placement script would otherwise have rerun the partition's placement.
 
 ## Building
 
