@@ -229,4 +229,5 @@ current density pass at both levels. The clock-layer check fails at both (110 of
 133 of 144 top trunk nets): the detailed router takes the lifted guides only as a preference, and most of
 the length lies outside any guide on its layer.
 
-Not run in this pass: ``make checks-selftest`` (unchanged checks), and ``make signoff`` from a clean checkout.
+``make checks-selftest`` on this pass's partition: each of the 11 own checks failed on its planted fault.
+Not run in this pass: ``make signoff`` from a clean checkout in one go.
