@@ -1,7 +1,7 @@
 # Top level: rate search engine, command and status interface, four lane partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000                      # twice the planned 12,000 of the top's own logic
+cells = 24000                      # planned size of the top's own logic: 12,000 first estimated, about 15,200 at the first synthesis
 
 [limits]
 ir_drop_pct = 1.5                  # half of the 3% budget per rail; each partition takes the other half
@@ -66,3 +66,9 @@ max = 8000
 [[goal]]
 figure = "bench_max_output_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: four partition strips and a column at 56% starting utilization, twice as wide
+# as tall (3,337.92 x 1,666.98 um at freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
