@@ -12,9 +12,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift mode
-# scan_en and test_mode are held high while the chains shift, so capture paths are not timed and every register takes rst_n through the bypass
+# scan_en and test_mode are held high while the chains shift, so capture paths are not timed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds the core reset inactive while the chains shift, and test_mode bypasses the reset pipeline, so no
+# reset path exists in this mode
+set_case_analysis 1 [get_ports rst_n]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -47,7 +50,3 @@ set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max 20.0 [get_ports {scan_out*}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out*}]
 
-# reset
-# test_mode bypasses the reset pipeline, so rst_n reaches every register's reset asynchronously and gets a bound in place of recovery and removal checks
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -15,9 +15,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift mode
-# scan_en and test_mode are held high while the chains shift, so capture paths are not timed and every register takes its raw reset through the bypass
+# scan_en and test_mode are held high while the chains shift, so capture paths are not timed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while the chains shift, and test_mode bypasses the reset synchronizers and the
+# partitions' reset pipelines, so no reset path exists in this mode
+set_case_analysis 1 [get_ports {rst_core_n rst_ctrl_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -64,17 +67,10 @@ set_output_delay {*}$ctrl -max 20.0 [get_ports {scan_out[35]}]
 set_output_delay {*}$ctrl -min 0.0 [get_ports {scan_out[35]}]
 
 # resets
-# rst_core_n is also sampled as data by the clk_ctrl synchronizer that closes the stream ports, so both reset pins take an input delay on clk_ctrl to give that path a start clock
+# held inactive in this mode, with the same budget as the other ports
 set resets [get_ports {rst_core_n rst_ctrl_n}]
 set_input_delay {*}$ctrl -max 20.0 $resets
 set_input_delay {*}$ctrl -min 0.0 $resets
-# test_mode bypasses the reset synchronizers, so rst_core_n and rst_ctrl_n reach registers' resets asynchronously and every path from them gets a bound in place of setup, hold, recovery and removal checks
-set_max_delay 7.5 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
-
-# each partition takes rst_n straight to its registers in this mode, so its rst_n pin is bounded like an asynchronous input
-set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_quad*/rst_n}]
-set_false_path -hold -to [get_pins {u_quad*/rst_n}]
 
 # clock-domain crossings
 # the two clocks stay asynchronous while shifting. No chain crosses between them, and the functional crossings keep the bound of one core period that they have in functional mode

@@ -52,12 +52,6 @@ sdc = ["constraints/cdr_quad.shift.sdc"]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset pipeline, so in shift mode rst_n reaches every register's reset directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -27,12 +27,6 @@ lib = { slow = "build/cdr_quad/cdr_quad_slow.lib", typical = "build/cdr_quad/cdr
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in shift mode each raw reset reaches its domain's registers directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
 to = ["u_handshake.u_core_request_sync.meta*"]
