@@ -25,7 +25,7 @@ sdc_of = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func
 # a stage reruns only when the hash of its inputs' content changes
 stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) $(LIB_TCL) $(2)
 
-tool_env = LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) FLOW=flow RTL_DIR=$(RTL_DIR) \
+tool_env = LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) FLOW=flow RTL_FILES="$(RTL_FILES_$(1))" \
 	SDC=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) CLOCK_PERIOD=$(CLOCK_PERIOD)
 openroad_run = $(call tool_env,$(1)) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
 	2>&1 | tee $(BUILD_DIR)/$(1)/logs/$(3).log
@@ -37,6 +37,10 @@ define level_rules
 SDC_$(1) ?= $$(call sdc_of,$(1))
 B_$(1) := $(BUILD_DIR)/$(1)
 SETUP_$(1) := flow/$(1)/setup.tcl
+# the level's own RTL, as its sign-off configuration lists it
+RTL_FILES_$(1) := $$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+# the level's own placement hooks
+HOOKS_$(1) := $$(wildcard flow/$(1)/place_hooks.tcl)
 ABSTRACT_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/$$(block).lef \
 	$$(foreach corner,$(CORNERS),$(BUILD_DIR)/$$(block)/$$(block)_$$(corner).lib) $(BUILD_DIR)/$$(block)/2_floorplan.odb)
 
@@ -53,7 +57,7 @@ $$(B_$(1))/.dirs:
 	touch $$@
 
 $$(B_$(1))/1_synth.hash: FORCE | $$(B_$(1))/.dirs
-	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/synth.tcl $$(sort $$(wildcard $(RTL_DIR)/*.v)) CLOCK_PERIOD=$(CLOCK_PERIOD))
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/synth.tcl $$(RTL_FILES_$(1)) CLOCK_PERIOD=$(CLOCK_PERIOD))
 $$(B_$(1))/1_synth.v: $$(B_$(1))/1_synth.hash
 	$$(call tool_env,$(1)) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $$(B_$(1))/logs/1_synth.log > /dev/null
 	grep -A3 "Chip area\|cells$$$$" $$(B_$(1))/reports/synth_stat.txt | head -20
@@ -69,12 +73,12 @@ $$(B_$(1))/3_pdn.odb: $$(B_$(1))/3_pdn.hash
 	$$(call openroad_run,$(1),flow/pdn_$$(PDN_$(1)).tcl,3_pdn)
 
 $$(B_$(1))/4_gplace.hash: $$(B_$(1))/3_pdn.odb FORCE | $$(B_$(1))/.dirs
-	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl flow/scan.tcl $$(B_$(1))/3_pdn.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl $$(HOOKS_$(1)) flow/scan.tcl $$(B_$(1))/3_pdn.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
 $$(B_$(1))/4_gplace.odb: $$(B_$(1))/4_gplace.hash
 	PLACE_STEP=global $$(call openroad_run,$(1),flow/place.tcl,4_gplace)
 
 $$(B_$(1))/5_place.hash: $$(B_$(1))/4_gplace.odb FORCE | $$(B_$(1))/.dirs
-	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl $$(B_$(1))/4_gplace.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/place.tcl $$(HOOKS_$(1)) $$(B_$(1))/4_gplace.odb $$(SDC_$(1)) $$(ABSTRACT_$(1)))
 $$(B_$(1))/5_place.odb: $$(B_$(1))/5_place.hash
 	PLACE_STEP=detail $$(call openroad_run,$(1),flow/place.tcl,5_place)
 	DEF=$$(B_$(1))/5_place.def PICTURE=$$(B_$(1))/place.png LEFS="$$(call lefs_of,$(1))" \

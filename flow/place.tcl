@@ -1,6 +1,9 @@
 source $::env(FLOW)/lib/kit.tcl
 source $::env(FLOW)/lib/common.tcl
 source $::env(FLOW)/$::env(LEVEL)/setup.tcl
+if {[file exists $::env(FLOW)/$::env(LEVEL)/place_hooks.tcl]} {
+    source $::env(FLOW)/$::env(LEVEL)/place_hooks.tcl
+}
 
 set step $::env(PLACE_STEP)
 if {$step == "global"} {
@@ -19,10 +22,18 @@ if {$step == "global"} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set before [$inst getName] 1
     }
-    # timing-driven, without lane regions: on the same netlist the regions cost 0.21 ns of placed slack and
-    # raised global-route overflow by 44%
-    global_placement -density [placement_density $place_density] -routability_driven -timing_driven \
-        -pad_left 1 -pad_right 1
+    # each level's own placement hooks, where it has them
+    if {[info procs before_global_placement] != ""} {
+        before_global_placement
+    }
+    set drive {-routability_driven -timing_driven}
+    if {[info procs global_placement_drive] != ""} {
+        set drive [global_placement_drive]
+    }
+    global_placement -density [placement_density $place_density] {*}$drive -pad_left 1 -pad_right 1
+    if {[info procs after_global_placement] != ""} {
+        after_global_placement
+    }
 
     # the timing-driven placer keeps the buffers of its last repair, which repair_design adds again after scan
     # stitching, so they are taken out here and utilization counts the synthesized logic
@@ -37,35 +48,8 @@ if {$step == "global"} {
         remove_buffers {*}$added
     }
 
-    # the placer lets cells overhang a hard blockage's edge, so any that reach into the keep-out are moved out
-    # west or south, whichever is nearer, and none may remain
-    if {[info exists keepout]} {
-        set block [ord::get_db_block]
-        set dbu [$block getDbUnitsPerMicron]
-        set die [$block getDieArea]
-        set keepout_x [expr {[$die xMax] - round($keepout * $dbu)}]
-        set keepout_y [expr {[$die yMax] - round($keepout * $dbu)}]
-        set moved 0
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] <= $keepout_x || [$box yMax] <= $keepout_y} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            if {[$box xMax] - $keepout_x < [$box yMax] - $keepout_y} {
-                $inst setLocation [expr {$keepout_x - [$box getDX]}] $y
-            } else {
-                $inst setLocation $x [expr {$keepout_y - [$box getDY]}]
-            }
-            incr moved
-        }
-        puts "keep-out: $moved cells moved out"
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] > $keepout_x && [$box yMax] > $keepout_y} {
-                error "keep-out: [$inst getName] lies in the north-east keep-out"
-            }
-        }
+    if {[info procs after_placer_buffers] != ""} {
+        after_placer_buffers
     }
 
     source $::env(FLOW)/scan.tcl

@@ -15,7 +15,7 @@ foreach file $liberty {
 }
 
 # design
-foreach file [lsort [glob $::env(RTL_DIR)/*.v]] {
+foreach file [lsort $::env(RTL_FILES)] {
     read_verilog -defer -sv $file
 }
 # hardened blocks become black boxes before the check, so what lies inside them need not resolve here
