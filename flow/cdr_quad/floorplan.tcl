@@ -54,9 +54,6 @@ set strip_height [expr {$strip_pitch - $channel}]
 set core_height [expr {$rows * $row_height}]
 puts [format "strip pitch %.2f um, utilization %.1f%% against %.0f%%" $strip_pitch [expr {100 * $fill}] [expr {100 * $utilization}]]
 
-# the band over the sram row holds a quarter of the pitch, a whole number of Metal5 tracks
-set band_height [expr {$strip_pitch / 4.0}]
-
 # die width a multiple of 9.12 um keeps Metal2 and TopMetal1 tracks in phase at the top
 set die_width [expr {ceil(($core_width + 2 * $core_inset_x) / 9.12) * 9.12}]
 set core_top [expr {$core_inset_y + $core_height}]
@@ -80,14 +77,12 @@ foreach name $srams {
 check_macros
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# reserved Metal5 band over the sram row, on the Metal5 track grid
-set band_bottom [expr {ceil($sram_y / 0.42) * 0.42}]
-set band_top [expr {$band_bottom + $band_height}]
-foreach layer {Metal5 Via4 TopVia1} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        0 [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]
-}
-puts [format "band %.2f to %.2f um" $band_bottom $band_top]
+# reserved Metal5 band over the sram row, a quarter of the strip pitch
+set band [band_at [expr {round($sram_y * $dbu)}] [expr {round($strip_pitch * $dbu)}]]
+reserve_bands [list $band]
+report_bands $::env(BUILD)/reports/bands.txt
+lassign $band band_bottom band_top
+puts [format "band %.2f to %.2f um" [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}]]
 
 # pins: samples west in lane order, everything else east
 set samples {}

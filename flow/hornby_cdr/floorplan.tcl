@@ -100,36 +100,8 @@ for {set q 0} {$q < [llength $quads]} {incr q} {
 
 # the partitions' bands hold a quarter of the pitch, which falls a few tracks short of a quarter of the die,
 # so the rest is reserved along the north edge, where there are no rows, pins or partition wires
-set metal5 [$tech findLayer Metal5]
-set tracks [[$block findTrackGrid $metal5] getGridY]
-set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-proc band_tracks {tracks bands} {
-    set count 0
-    foreach y $tracks {
-        foreach band $bands {
-            if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
-                incr count
-                break
-            }
-        }
-    }
-    return $count
-}
-set quarter [expr {([llength $tracks] + 3) / 4}]
-set missing [expr {$quarter - [band_tracks $tracks $bands]}]
-if {$missing > 0} {
-    set die_top [expr {round($die_height * $dbu)}]
-    while {[band_tracks $tracks [concat $bands [list [list [expr {$die_top - $missing * $track_pitch}] $die_top]]]] < $quarter} {
-        incr missing
-    }
-    lappend bands [list [expr {$die_top - $missing * $track_pitch}] $die_top]
-}
-foreach band $bands {
-    foreach layer {Metal5 Via4 TopVia1} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] 0 [lindex $band 0] [expr {round($die_width * $dbu)}] [lindex $band 1]
-    }
-}
-puts [format "Metal5 bands cover %d of %d tracks" [band_tracks $tracks $bands] [llength $tracks]]
+set bands [reserve_bands $bands]
+report_bands $::env(BUILD)/reports/bands.txt
 
 # the buffer column has no rows under a band, since their followpins could not reach TopMetal1 there
 set buffer_right [expr {round(($strip_left - $column_gap) * $dbu)}]
@@ -170,6 +142,8 @@ foreach name $quads {
 # recovered bits leave east level with their partition's own pins, so they cross the column straight;
 # those of the northern partition would lie beside the keep-out and move down just below it
 set rec_limit [expr {round(($die_height - $keepout - 5) * $dbu)}]
+set tracks [metal5_tracks]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 foreach name $quads {
     set inst [$block findInst $name]
     set origin [lindex [$inst getOrigin] 1]

@@ -1,3 +1,5 @@
+source $::env(FLOW)/lib/rules.tcl
+
 proc read_views {corner {lefs 1}} {
     global macros
     set_thread_count $::env(NUM_THREADS)
@@ -31,6 +33,123 @@ proc abstract_views {corner} {
         lappend views $::env(BUILD_ROOT)/$block/$block.lef $::env(BUILD_ROOT)/$block/${block}_$corner.lib
     }
     return $views
+}
+
+# rectangles of a box less the given holes, in database units
+proc subtract_boxes {box holes} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach hole $holes {
+        lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+        foreach x [list $hole_x0 $hole_x1] {
+            if {$x > $x0 && $x < $x1} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $hole_y0 $hole_y1] {
+            if {$y > $y0 && $y < $y1} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+
+    # runs of grid cells outside every hole, slab by slab
+    set pieces {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        set start {}
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+            set covered 0
+            foreach hole $holes {
+                lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+                if {$hole_x0 <= $left && $right <= $hole_x1 && $hole_y0 <= $bottom && $top <= $hole_y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered && $start == ""} {
+                set start $left
+            } elseif {$covered && $start != ""} {
+                lappend pieces [list $start $bottom $left $top]
+                set start {}
+            }
+        }
+        if {$start != ""} {
+            lappend pieces [list $start $bottom $x1 $top]
+        }
+    }
+
+    # slabs of equal width joined again
+    set merged {}
+    foreach piece [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $pieces]]] {
+        set last [lindex $merged end]
+        if {$last != "" && [lindex $last 0] == [lindex $piece 0] && [lindex $last 2] == [lindex $piece 2]
+                && [lindex $last 3] == [lindex $piece 1]} {
+            lset merged end 3 [lindex $piece 3]
+        } else {
+            lappend merged $piece
+        }
+    }
+    return [lsort -integer -index 1 $merged]
+}
+
+proc microns {values dbu} {
+    return [lmap value $values {expr {$value % $dbu ? double($value) / $dbu : $value / $dbu}}]
+}
+
+# the block's abstract: pins, supply pins and an obstruction over each layer that it uses, with the floorplan's
+# own blockages left open, since the reserved bands and the keep-out are there for the level above; the
+# keep-out, with no cells and no Metal1 to Metal4, also lies outside the block's overlap outline
+proc write_block_lef {file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    write_abstract_lef -bloat_occupied_layers $file.bloat
+    set in [open $file.bloat]
+    set text [read $in]
+    close $in
+    file delete $file.bloat
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
+        error "abstract: no obstructions in the abstract of [$block getName]"
+    }
+
+    set openings {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        dict lappend openings [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$blockage isSoft] && [dict exists $openings Metal1] && $rect in [dict get $openings Metal1]} {
+            lappend keepouts $rect
+        }
+    }
+
+    set lines [list "  OBS"]
+    set die [$block getDieArea]
+    if {$keepouts != {}} {
+        lappend lines "    LAYER OVERLAP ;"
+        foreach piece [subtract_boxes [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $keepouts] {
+            lappend lines "     RECT  [microns $piece $dbu] ;"
+        }
+    }
+    set old [string range $text [lindex $section 0] [lindex $section 1]]
+    foreach {-> layer rect} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+([-0-9. ]+?) ;} $old] {
+        set box [lmap value $rect {expr {round($value * $dbu)}}]
+        set holes [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
+        lappend lines "    LAYER $layer ;"
+        foreach piece [subtract_boxes $box $holes] {
+            lappend lines "     RECT  [microns $piece $dbu] ;"
+        }
+    }
+    lappend lines "  END"
+    set out [open $file w]
+    puts -nonewline $out [string replace $text [lindex $section 0] [lindex $section 1] "\n[join $lines \n]\n"]
+    close $out
+    puts "abstract: $file, [dict size $openings] layers with openings, [llength $keepouts] keep-outs"
 }
 
 # a constraint that matches nothing is an error
@@ -125,33 +244,6 @@ proc check_supplies {args} {
     foreach net {VDD VSS} {
         check_power_grid -net $net {*}$args
     }
-}
-
-# one site each side of scan flops and of cells with five or more signal pins
-proc set_rule_padding {} {
-    set masters {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master isBlock] || [$master isFiller]} {
-                continue
-            }
-            set signals 0
-            set scan 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] in {SIGNAL CLOCK}} {
-                    incr signals
-                }
-                if {[$mterm getName] == "SCD"} {
-                    set scan 1
-                }
-            }
-            if {$scan || $signals >= 5} {
-                lappend masters [$master getName]
-            }
-        }
-    }
-    set_placement_padding -masters $masters -left 1 -right 1
-    set ::padded_masters $masters
 }
 
 proc row_area {} {
