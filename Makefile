@@ -144,3 +144,4 @@ FORCE:
 
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/handoff.mk
