@@ -19,6 +19,8 @@ if {$step == "final"} {
     write_db $::env(BUILD)/final.odb
     write_def $::env(BUILD)/final.def
     write_verilog -remove_cells $fillers $::env(BUILD)/final.v
+    report_rule_cells $::env(BUILD)/reports/rule_cells.txt
+    report_bands $::env(BUILD)/reports/bands.txt
 
     # the reserved bands, from the floorplan's Metal5 blockages
     set bands {}
