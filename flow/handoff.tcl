@@ -157,10 +157,9 @@ foreach bterm [$block getBTerms] {
         } else {
             lassign $object inst block_chain
             set instance [$inst getName]
-            set clock [clock_port [$inst findITerm clk_core]]
             foreach flop [dict get $block_chains [list [[$inst getMaster] getName] $block_chain]] {
-                lassign $flop name cell
-                lappend order [list $instance/$name $cell $clock]
+                lassign $flop name cell block_clock
+                lappend order [list $instance/$name $cell [clock_port [$inst findITerm $block_clock]]]
             }
             set next [scan_successor [[$inst findITerm "scan_out\[$block_chain\]"] getNet]]
         }

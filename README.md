@@ -82,6 +82,7 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level |
 | `make abstract-cdr_quad` | the partition's LEF and timing views for slow, typical and fast corners |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
+| `make handoff` | each level's GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode, scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
 | `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing` |
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 
