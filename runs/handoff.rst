@@ -13,7 +13,7 @@ The top's functional constraints set a ``sg13g2_buf_4`` driver on every input, a
 top's timing views, so each arc from a port carried that driver's delay into its load. The partition's
 constraints already left the driver out of its views. The top now does the same, and its three view sessions
 (``finish.tcl``, one corner each) were run again by hand on the second pass's final database, at commit
-c992e14. The clock port's tree latency in the slow view dropped accordingly:
+d0245fe. The clock port's tree latency in the slow view dropped accordingly:
 
 .. list-table:: ``clk_core`` latency arc of the top's slow view (ns)
    :header-rows: 1
