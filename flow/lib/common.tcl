@@ -114,10 +114,16 @@ proc write_block_lef {file} {
         error "abstract: no obstructions in the abstract of [$block getName]"
     }
 
+    # the top leaves its bands and keep-out open for the chip's routing; a partition's band stays an
+    # obstruction, since the level above must not route there either
     set openings {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        dict lappend openings [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
+        if {![info exists ::hardened] && $layer in {Metal5 Via4 TopVia1}} {
+            continue
+        }
+        dict lappend openings $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     set keepouts {}
     foreach blockage [$block getBlockages] {
