@@ -1,0 +1,452 @@
+Hornby-CDR integration notes
+============================
+
+.. |run| replace:: second pass (RTL 8702a9b, partition flow d44c119, top flow eea8312)
+
+Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
+contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
+side for the top's own logic (the rate search engine and the command and status interface). Samples enter on the
+west edge and recovered bits leave on the east edge. The streams, clocks, resets and scan ports are on the south
+edge under the column. The function, floorplan and physical rules are specified in the Hornby-CDR specification,
+and every port, packet and register in the Hornby-CDR interface specification.
+
+The block is not signed off, and its open misses are listed under What was not checked. Every measured figure
+names its run in its table title or sentence. Figures that rest on the SRAM's typical-only power model or on its
+abstract are marked as estimates.
+
+Placement of the partitions
+---------------------------
+
+The four partitions are instances of one abstract, stacked from the south with ``u_quad0`` lowest, all in
+orientation R0, 20 um apart. At both levels the Metal1 to Metal5 tracks start at the level's origin with a pitch
+of 0.48 um across and 0.42 um up, and the TopMetal1 tracks start at 1.64 um with a pitch of 2.28 um. The rows of
+the top are 3.78 um high from its core edge at y = 26.46 um. The partition pitch is 408.24 um, which is 27 times
+15.12 um, or 108 rows and 972 Metal5 tracks. The x origin of 54.72 um is 114 sites and 24 TopMetal1 pitches. Every
+instance therefore sees the top's rows, tracks and reserved band at the same phase, and one abstract serves all
+four. The derivation of the pitch and the outline is in the specification, section Floorplan.
+
+.. list-table:: Partition instances as built, |run|
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - Instance
+     - Lanes
+     - Origin (um)
+     - Orientation
+   * - ``u_quad0``
+     - 0 to 3
+     - (54.72, 26.46)
+     - R0
+   * - ``u_quad1``
+     - 4 to 7
+     - (54.72, 434.70)
+     - R0
+   * - ``u_quad2``
+     - 8 to 11
+     - (54.72, 842.94)
+     - R0
+   * - ``u_quad3``
+     - 12 to 15
+     - (54.72, 1,251.18)
+     - R0
+
+The partition is 2,891.04 x 388.24 um. Its signal pins are on Metal3, the samples on its west edge and every
+other signal on its east edge, and its supply pins are vertical TopMetal1 straps. Its abstract blocks Metal1 to
+TopMetal1 over the whole outline. The top therefore routes signals only in the channels and the column, and
+crosses a partition on TopMetal2 alone, which carries supply straps. The channels and the 20 um gaps to the buffer
+column and the top's column hold no cells.
+
+The block's own tracks start at its origin in the same way. An origin at a multiple of 9.12 um in x (19 sites,
+four pitches of the vertical TopMetal1) and of 3.78 um in y (one row, nine Metal5 tracks) keeps the block in
+phase with a chip grid that starts at the chip's origin with the same offsets.
+
+.. list-table:: Signal pins of ``hornby_cdr`` as built, |run|
+   :header-rows: 1
+   :widths: 10 10 8 28 44
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - west
+     - Metal3
+     - 256
+     - y = 191.94 to 1,469.58
+     - ``smp_data``, each partition's 64 level with its own sample pins
+   * - east
+     - Metal3
+     - 128
+     - y = 286.02 to 1,501.92
+     - ``rec_bits``, ``rec_count``, ``rec_lock``, each partition's 32 level with its own pins, those of
+       ``u_quad3`` moved down to end 5 um below the keep-out
+   * - south
+     - Metal2
+     - 146
+     - x = 2,966.40 to 3,105.60
+     - ``cmd_*``, ``sts_*``, ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+
+Port budgets
+------------
+
+A budget is the maximum delay outside a level, counted from the mean clock arrival at that level's own port
+registers, and every minimum delay is 0. The partition's budgets exceed the top's by what the top spends between
+its ports and the partition's pins (port buffers, the wire across the column, and the alignment of the clocks of
+the two levels), as the specification derives in section Port budgets. In ``shift`` every port of both levels has
+half of the 40 ns period each way. The slacks are the worst of each group in ``func`` at the slow corner, from the
+whole sign-off run of each level.
+
+.. list-table:: Port budgets and worst setup slack, |run|
+   :header-rows: 1
+   :widths: 26 16 16 21 21
+
+   * - Ports
+     - Top, at the die edge
+     - Partition, at its pins
+     - Slack at the partition pins
+     - Slack at the top's ports
+   * - ``smp_data``, in
+     - 2.8 ns
+     - 3.1 ns
+     - +1.690 ns
+     - +2.127 ns
+   * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
+     - 3.4 ns
+     - 4.5 ns
+     - +1.704 ns
+     - +1.803 ns
+   * - ``cfg_*``, ``hs_*``, in and out
+     - inside the block
+     - 5.0 ns each way
+     - +0.309 ns in (``hs_lane``), +0.379 ns out (``hs_data``)
+     - n/a
+   * - ``scan_in``, ``scan_en``, ``test_mode``, in
+     - 2.8 ns
+     - 5.0 ns
+     - -0.003 ns (``scan_in[1]``)
+     - +1.998 ns
+   * - ``scan_out``, out
+     - 3.4 ns
+     - 5.0 ns
+     - +1.228 ns
+     - +1.224 ns
+   * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
+     - 4.5 ns each way
+     - none
+     - n/a
+     - +0.800 ns in, +4.270 ns out
+   * - resets
+     - 7.5 ns from the pin, no hold check
+     - 7.5 ns from ``rst_n``, no hold check
+     - +6.964 ns (recovery)
+     - +3.488 ns (recovery)
+
+Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
+delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
+ports. The one miss is a path from ``scan_in[1]`` into a flop's scan data pin, timed in ``func`` although
+``scan_en`` is 0 there. It is one of the partition's 117 setup misses. In the same runs hold is met on every port
+path at the fast corner, with at least +0.154 ns at the partition (``hs_data``) and +0.090 ns at the top
+(``scan_in[35]``).
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Clock
+     - Period in ``func``
+     - Uncertainty (setup, hold)
+     - Logic
+   * - ``clk_core``
+     - 7.5 ns, 133 MHz (7.518 ns in the sign-off limits)
+     - 0.2 ns, 50 ps
+     - lanes, search engine, packet parser, executor, status packer, scan chains 0 to 34
+   * - ``clk_ctrl``
+     - 10 ns, 100 MHz, asynchronous to ``clk_core``
+     - 0.3 ns, 50 ps
+     - stream side of both FIFOs, the ``cmd_`` and ``sts_`` ports, the control reset synchronizer, scan
+       chain 35
+
+In ``shift`` both clocks run at 40 ns (25 MHz) with 0.3 ns and 50 ps of uncertainty. Every crossing between the
+two clocks is inside the block, through ``async_fifo`` or ``sync_2ff``. The top's tree carries ``clk_core`` to each
+partition's pin on its east edge, 99.96 um above the partition's origin.
+
+The port budgets count from the mean arrival at the port registers, which the sign-off run measures midway
+between early and late arrival (first two rows below). A chip register that exchanges data with the block should
+see its clock edge about as late as those registers do, or the chip's budgets must take up the difference. The
+rows marked late are late arrivals with the 5% derate. Every row uses extracted parasitics.
+
+.. list-table:: Clock arrival in ``func``, |run|
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - From the pin to
+     - Slow
+     - Typical
+     - Fast
+   * - top's ``clk_core`` port registers, mean (worst offset)
+     - 2.932 ns (0.033 ns)
+     - 1.861 ns (0.020 ns)
+     - 1.282 ns (0.013 ns)
+   * - top's ``clk_ctrl`` port registers, mean (worst offset)
+     - 0.534 ns (0.017 ns)
+     - 0.341 ns (0.012 ns)
+     - 0.232 ns (0.011 ns)
+   * - the four partition pins ``u_quad*/clk_core``, late
+     - 0.837 to 0.870 ns
+     - 0.510 to 0.540 ns
+     - 0.325 to 0.351 ns
+   * - skew between the four partition pins, late
+     - 0.034 ns
+     - 0.031 ns
+     - 0.026 ns
+   * - transition at the partition pins
+     - 0.320 to 0.350 ns
+     - 0.208 to 0.242 ns
+     - 0.145 to 0.182 ns
+   * - partition's port registers from its own pin, mean (worst offset)
+     - 2.759 ns (0.282 ns)
+     - 1.770 ns (0.171 ns)
+     - 1.216 ns (0.116 ns)
+
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.623 to 3.308 ns from
+the partition's pin to its registers (skew 0.686 ns), 3.075 to 3.805 ns from the block's pin to every ``clk_core``
+register when flat (skew 0.730 ns), and 0.553 to 0.582 ns to every ``clk_ctrl`` register (skew 0.030 ns). The
+sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and 1.2 ns in ``shift``, and both
+levels meet it. The worst clock pin transition at the typical corner is 31.6 ps at the top and 194.6 ps in the
+partition, where two of 2,202 pins exceed the limit of 150 ps.
+
+Resets and test mode
+--------------------
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low, asserted asynchronously and released through a synchronizer in
+their own domain. The partitions receive the synchronized core reset on ``rst_n`` and pipeline it through two
+flops. ``test_mode`` bypasses every synchronizer and the partitions' pipelines, and the pins then drive the flops'
+resets directly. What a reset of one domain alone does, and when the ports close and reopen, is specified in the
+interface specification, section Resets.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 14 34 28
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``rst_core_n``, ``rst_ctrl_n``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - driven by the chip, asynchronous
+     - ``clk_core`` 7.5 ns, ``clk_ctrl`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - held at 1 (inactive) by the tester for as long as the chains shift
+     - both 40 ns
+
+.. list-table:: Rules for the chip's reset and test control
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - While ``rst_ctrl_n`` is high, ``clk_ctrl`` must run during a core reset, and ``rst_core_n`` must stay
+       low for at least five ``clk_ctrl`` cycles.
+     - The core domain is reset only after ``clk_ctrl`` has closed the stream ports.
+   * - ``rst_core_n`` may be asserted only while ``rst_ctrl_n`` is low, or at least 16 ``clk_ctrl`` cycles
+       after the last release of either reset.
+     - A core reset that falls just as the ports reopen can let them accept transfers for about two cycles.
+   * - After a release, the first command is sent in a cycle in which ``cmd_ready`` is 1.
+     - ``cmd_ready`` returns 8 to 12 ``clk_ctrl`` cycles after the last release (testbench runs
+       ``reset_core`` and ``reset_ctrl``), and a ``RESET`` status packet is offered.
+   * - ``test_mode`` is static, and both reset pins are held inactive while the chains shift.
+     - The shift constraints hold the reset pins at 1 and time no reset path in ``shift``.
+
+Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not a constrained mode (see What was not checked).
+
+Scan chains
+-----------
+
+Scan is full scan with mux-D flops (``sg13g2_sdfrbpq_1``). Each chain holds flops of one clock only and needs no
+lockup latch. The SRAMs are not on the chains, and the flops that capture their read data are. The chains are
+stitched after placement and exist only in the final netlists. In the RTL and the synthesized netlists
+``scan_out`` is tied low. Each partition's chains appear at the top's ports through buffers, with no flop between.
+
+.. list-table:: Scan chains, |run|
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Top ports ``scan_in``, ``scan_out``
+     - Level and its ports
+     - Clock
+     - Flops per chain
+   * - bits 8q to 8q+7, q = 0 to 3
+     - partition q, bits 0 to 7
+     - ``clk_core``
+     - 275, and 276 on bits 3 and 7
+   * - bits 32 to 34
+     - top
+     - ``clk_core``
+     - 1,008, 1,009, 1,009
+   * - bit 35
+     - top
+     - ``clk_ctrl``
+     - 337
+
+The longest chain takes 1,009 shift cycles, 40.4 us at 25 MHz. In the |run| the project's scan shift simulation
+passed on every chain, the top's four on its final netlist and the partition's eight on its own, with every scan
+flop on a chain (2,202 in a partition, 3,363 at the top).
+
+Power hookup and IR drop
+------------------------
+
+The supply rails are ``VDD`` and ``VSS``. A partition has Metal1 followpins, Metal2 stitches that feed the rows
+under its band, Metal5 straps across the SRAMs' Metal4 supply pins above the band, and vertical TopMetal1 straps
+(2.2 um at a pitch of 75.6 um) that are its supply pins. The top joins those straps from horizontal TopMetal2
+straps, 3.6 um wide at a pitch of 60 um, 27 of each supply, which run from x = 9.12 um to 3,328.80 um and are the
+block's supply pins. TopMetal1 straps in the column and in the buffer column feed the top's own rows. The chip
+connects its grid to the 54 TopMetal2 straps. The grid is described in the specification, section Power grid and
+IR drop.
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% in the partition and 1.5% at the top, because the
+drops of the two levels add. The sign-off run computes the drop at the power of the workload below, gives it as a
+share of 1.20 V, and holds each level's supply pins ideal over their whole length. The figures are estimates,
+because the SRAM's current comes from its typical Liberty and enters at the pins of its abstract.
+
+.. list-table:: Static IR drop and current density, |run|
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Worst current density
+   * - ``cdr_quad``, from its TopMetal1 pins
+     - 1.5%
+     - 3.11 mV, 0.259% (estimate)
+     - 5.26 mV, 0.438% (estimate)
+     - 30.1% of the DC limit (Metal1)
+   * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
+     - 1.5%
+     - 3.09 mV, 0.258% (estimate)
+     - 3.54 mV, 0.295% (estimate)
+     - 34.4% of the DC limit (Metal1)
+
+The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
+their west and east ends only, as the specification assumes, a strap carries about 7.8 mA at the measured power
+and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.8 mA x 13.4 ohm / 8 = 13 mV
+(estimate), and with the measured 3.54 mV the sum of about 16.5 mV reaches the top's share (16.2 mV at 1.08 V,
+18 mV at 1.20 V). The chip must therefore feed every strap at both ends with little resistance of its own.
+
+Bands and keep-out
+------------------
+
+A quarter of the Metal5 tracks are reserved for the chip's routing between the front end and the trigger block,
+in horizontal bands across the whole width of the block (x = 0 to 3,337.92 um). Each partition has its band over
+the lower part of its SRAM row, 241.08 to 343.14 um above its origin. The top adds a band along its north edge.
+Inside the bands the block has no Metal5 shape and no Via4 or TopVia1. Its wires on Metal1 to Metal4 and its
+TopMetal1 and TopMetal2 straps cross the bands. The chip may route Metal5 in the bands, and must make its Via4 and
+TopVia1 connections outside the block's outline.
+
+.. list-table:: Reserved Metal5 bands in the block's coordinates, |run|
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Band
+     - y (um)
+   * - over ``u_quad0``
+     - 267.54 to 369.60
+   * - over ``u_quad1``
+     - 675.78 to 777.84
+   * - over ``u_quad2``
+     - 1,084.02 to 1,186.08
+   * - over ``u_quad3``
+     - 1,492.26 to 1,594.32
+   * - north edge
+     - 1,656.48 to 1,666.98
+   * - share of the 3,968 Metal5 tracks
+     - 1,001 (25.2%), as the project's band check counts them
+
+The keep-out for the chip's process monitor is the block's north-east corner, x = 3,177.92 to 3,337.92 um and
+y = 1,506.98 to 1,666.98 um. It holds no cell, no row and no Metal1 to Metal4 shape of the block, and no signal
+wire on any layer. The block's supply straps cross it, two of each supply on TopMetal1 and five on TopMetal2
+(three of ``VDD``, two of ``VSS``), joined by TopVia2. The band over ``u_quad3`` and the north band lie over
+part of it. The project's band and keep-out checks passed on the database and the GDS of both levels in the
+|run|.
+
+Power of the sustained workload
+-------------------------------
+
+The figures of the |run| come from the sign-off power check on the testbench run ``workload`` (16 channels
+counted, rescanned and locked, with register traffic). It covers 139,128 ns of simulated time on the final
+netlists with extracted parasitics, in ``func`` at the typical corner (1.20 V, 25 C), with ``clk_core`` at 7.518 ns
+and ``clk_ctrl`` at 10 ns. The partition's activity is that of ``u_quad0`` in this run, and the top counts each of
+its four partitions at that figure. Glitches are not counted. All figures are estimates, because the SRAM's power
+comes from its typical Liberty only.
+
+.. list-table:: Workload power at the typical corner, |run|
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - ``cdr_quad``, one instance
+     - ``hornby_cdr``, whole block
+   * - total
+     - 54.31 mW (estimate)
+     - 252.21 mW (estimate)
+   * - four partitions
+     - n/a
+     - 217.24 mW
+   * - SRAMs
+     - 8.20 mW
+     - in the partitions
+   * - clock network
+     - 17.78 mW
+     - 16.64 mW, the top's own
+   * - sequential cells
+     - 15.35 mW
+     - 17.81 mW
+   * - combinational cells
+     - 12.98 mW
+     - 0.52 mW
+   * - mean supply current at 1.20 V
+     - 45.3 mA
+     - 210.2 mA
+
+The block draws about twice the 110 mA of the specification's grid estimate.
+
+What was not checked
+--------------------
+
+The |run| left these items open or unchecked:
+
+* Setup in the partition misses at the slow corner in ``func``, -1.124 ns on 117 of 4,553 endpoints, in the
+  lanes' NCO to phase detector paths. Flat timing across the hierarchy gives -1.414 ns there (860 endpoints), and
+  at the fast corner -0.035 ns of hold on 80 partition endpoints and -0.049 ns on one top endpoint. The flat
+  script leaves out the partition's share of the wire on nets that cross into a partition, so its boundary
+  figures are not exact.
+* Two partition clock pins exceed the clock transition limit at the typical corner (194.6 ps against 150 ps).
+* The clock trunk layer rule is missed at both levels. 110 of 232 partition trunk nets run below Metal4, and
+  133 of 144 top trunk nets below Metal5.
+* The whole sign-off run timed the reset pins in ``shift`` and missed by up to 18.0 ns. The shift constraints
+  now hold both resets inactive, as the tester does (commit f13bf70). A rerun of the crossing and timing checks
+  alone on the same layout passed with them, as that commit records. No whole run has been made since.
+* Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
+  coverage exist.
+* The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
+  -40 C.
+* Power and IR drop were computed at the typical corner only, with the SRAM's typical power model and abstract,
+  with four partitions at ``u_quad0``'s activity, and with the TopMetal2 straps held ideal over their length.
+* The block's abstract blocks Metal1 to TopMetal2 over the whole outline, the bands and the keep-out included,
+  and a chip router that reads it can use neither until the chip's flow opens them.
+* The constraints source the sign-off command's SDC helper for the mean clock arrival and read only where that
+  command is installed. A chip's own constraints must take the arrivals from the table in Clocks.
+* ``make signoff`` has not been run from a clean checkout. The top of this pass was built against the
+  partition's outputs of the same pass, stage by stage.
+* The chip-level DRC, LVS and antenna checks with the process monitor in the keep-out, and timing of the chip's
+  paths to the block's ports, are the chip's and were not run.

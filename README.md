@@ -97,5 +97,5 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/`, `Makefile` | the Tcl flow and its helpers |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `doc/` | the specification (`plan.rst`), the interface reference (`interface.rst`) and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface reference (`interface.rst`), the design review table and the integration notes (`integration.rst`) |
 | `runs/` | run records, the runs table and layout pictures |
