@@ -81,13 +81,28 @@ foreach cell [get_cells *] {
 }
 puts "PASS $run link: [llength $top_cells] top cells, [llength $partitions] partitions ([join $partitions {, }]) of [llength [dict get $partition_cells [lindex $partitions 0]]] cells"
 
-# parasitics, each partition instance from the partition's own extraction
-if {!$without_top_spef} {
-    logged { read_spef $top_spef }
+# parasitics, the top's own and then each partition instance from the partition's own extraction
+# the timer joins a partition's share of a boundary net to the top's net only when the partition is read after
+# the top, and a later read of the top alone drops that share again, so both are always read together and in
+# this order
+proc read_parasitics {} {
+    global without_top_spef top_spef partition_spef partitions
+    if {!$without_top_spef} {
+        logged { read_spef $top_spef }
+    }
+    foreach instance $partitions {
+        logged { read_spef -path $instance $partition_spef }
+    }
 }
-foreach instance $partitions {
-    logged { read_spef -path $instance $partition_spef }
-}
+read_parasitics
+
+# constraints of the mode with the clock trees propagated, measured on the annotated wires
+set ::clock_tree_built 1
+set sdc_log [logged { read_sdc $sdc }]
+set_propagated_clock [all_clocks]
+
+# loads set by the constraints are timed wrongly until the parasitics are read again
+read_parasitics
 
 # drivers without parasitics
 # a driver with no load (the SRAM's unused port A read data) has no wire to extract, so it is not counted
@@ -145,19 +160,50 @@ if {$count > $unannotated_limit} {
 }
 puts "[expr {$without_top_spef ? "WARN" : "PASS"}] $run parasitics: $annotation"
 
-# constraints of the mode with the clock trees propagated
-set ::clock_tree_built 1
-set sdc_log [logged { read_sdc $sdc }]
-set_propagated_clock [all_clocks]
-
-# loads set by the constraints are timed wrongly until the parasitics are read again
-if {!$without_top_spef} {
-    logged { read_spef $top_spef }
-}
-
 # a flat link has no endpoint at a partition pin, so the exceptions that name one are warned about
 set warnings [regexp -all -inline -line {^Warning.*$} $sdc_log]
 puts "NOTE $run constraints: $sdc, [llength $warnings] warnings[expr {[llength $warnings] ? ", the first: [lindex $warnings 0]" : ""}]"
+
+# clock arrival at each partition, late at its first buffers and from early to late at its registers
+sta::worst_slack_cmd max
+proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+set clock_pins [all_registers -clock_pins]
+foreach instance $partitions {
+    set entry_times {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/clk_core]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend entry_times [arrival $pin max]
+        }
+    }
+    set early {}
+    set late {}
+    set middle {}
+    foreach pin $clock_pins {
+        if {![string match $instance/* [get_full_name $pin]]} {
+            continue
+        }
+        set first [arrival $pin min]
+        set last [arrival $pin max]
+        if {$first ne "" && $last ne ""} {
+            lappend early $first
+            lappend late $last
+            lappend middle [expr {($first + $last) / 2}]
+        }
+    }
+    if {![llength $entry_times] || "" in $entry_times || ![llength $middle]} {
+        broken "clock: clk_core reaches no buffer or register of $instance"
+    }
+    puts [format "NOTE %s clock %s: %.3f to %.3f ns at its first buffers, %.3f to %.3f ns at its %d registers, mean %.3f ns" \
+        $run $instance [tcl::mathfunc::min {*}$entry_times] [tcl::mathfunc::max {*}$entry_times] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $middle] \
+        [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]]
+}
 
 # groups of paths by where they start and end
 set path_count 3
