@@ -104,11 +104,12 @@ endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rules,$(mode),$(corner)))))
 
 # each own check run once on an input with one planted fault, made from a good database, netlist or RTL of the build
-# (the partition through clock tree synthesis, the top through placement)
+# (the partition through clock tree synthesis, the top through placement, and for flat timing both levels' final
+# netlists and parasitics)
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
 SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
-SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate
+SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate flat-timing
 bad_input = $(openroad_python) scripts/make_bad_inputs.py
 selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
 
@@ -182,3 +183,12 @@ selftest-clocks: selftest-scan | $(SELFTEST_DIR)/.dirs
 selftest-xstate: | $(SELFTEST_DIR)/.dirs
 	$(bad_input) xstate $(RTL_DIR) $(SELFTEST_DIR)/rtl
 	@$(call expect_fail,xstate,$(PYTHON_EXE) scripts/check_xstate.py $(SELFTEST_DIR)/rtl hornby_cdr $(SELFTEST_DIR)/xstate,^FAIL (cmd_ready|sts_valid) )
+
+# the partition's share of every boundary net is left out of its parasitics
+selftest-flat-timing: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) flat-spef $(FLAT_PARTITION_DIR)/extracted_fast.spef $(SELFTEST_DIR)/flat_partition.spef
+	@$(call expect_fail,flat-timing,FLAT_MODE=func FLAT_CORNER=fast FLAT_SDC=constraints/hornby_cdr.func.sdc \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/extracted_fast.spef FLAT_PARTITION_SPEF=$(SELFTEST_DIR)/flat_partition.spef \
+		FLAT_WITHOUT_TOP_SPEF=0 FLAT_REPORT_ONLY=0 FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+		$(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl,^FAIL flat func fast: parasitics: [1-9])

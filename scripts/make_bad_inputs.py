@@ -213,15 +213,41 @@ def xstate(source, output):
     return "async_fifo keeps rd_valid through reset and clear, so sts_valid is unknown after reset"
 
 
+def flat_spef(source, output):
+    kept = []
+    dropped = []
+    net = []
+    with open(source) as lines:
+        for line in lines:
+            if line.startswith("*D_NET"):
+                net = [line]
+            elif net:
+                net.append(line)
+                if line.startswith("*END"):
+                    ports = [entry.split()[1] for entry in net if entry.startswith("*P ")]
+                    if ports:
+                        dropped.extend(ports)
+                    else:
+                        kept.extend(net)
+                    net = []
+            else:
+                kept.append(line)
+    if not dropped:
+        raise RuntimeError(f"no net with a port in {source}")
+    with open(output, "w") as out:
+        out.writelines(kept)
+    return f"{len(dropped)} port nets, such as {', '.join(dropped[:3])}, left out of the partition's parasitics"
+
+
 KINDS = {"padding": padding, "bands": bands, "bands-gds": bands_gds, "keepout": keepout, "keepout-gds": keepout_gds,
          "clock-layers": clock_layers, "current": current, "floorplan": floorplan, "scan": scan, "clocks": clocks,
-         "xstate": xstate}
+         "xstate": xstate, "flat-spef": flat_spef}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=sorted(KINDS))
-    parser.add_argument("source", help="the good database, netlist or RTL folder")
+    parser.add_argument("source", help="the good database, netlist, parasitics or RTL folder")
     parser.add_argument("output")
     args = parser.parse_args()
     if not os.path.exists(args.source):
