@@ -150,6 +150,16 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 387,734
 
+   * - `Flat timing, partitions' share of boundary nets <flat_timing.rst>`_
+     - hornby_cdr, flat
+     - second pass, routed
+     - -1.316
+     - -351.6
+     - +0.176
+     - n/a
+     - n/a
+     - n/a
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
 ``hornby_cdr_route.png`` show the routed levels of the second pass, the top with its partitions as abstracts.
