@@ -31,7 +31,7 @@ finding or a failing test, named in its commit.
 | Setup, partition alone | no negative slack, every mode and corner | -1.124 ns, 117 endpoints (func, slow) | sign-off `slack`, cdr_quad |
 | Hold, partition alone | no negative slack | pass (+0.074 ns) | sign-off `slack`, cdr_quad |
 | Setup and hold, top against the partition views | no negative slack | pass in func; shift-mode reset paths -18.0 ns (limit pair listed in pending) | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | func slow: partition setup -1.414 ns, boundary and top pass; func fast: partition hold -0.035 ns (80), top hold -0.049 ns (1) | `make flat-timing`, runs/checks.txt |
+| Flat timing across the hierarchy | no negative slack | func slow: partition setup -1.316 ns (682), boundary and top pass; func fast: pass (partition hold +0.035 ns) | `make flat-timing`, runs/flat_timing.rst |
 | DRC, LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
 | Antenna | clean | pass at both levels | sign-off `antenna` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
@@ -52,20 +52,20 @@ Misses of the project's own checks (runs/checks.txt; `signoff/pending` names onl
 |---|---|---|
 | cdr_quad | clock layers | 110 of 232 trunk nets have runs below Metal4, 2,821 um in all outside the via stacks at their pins |
 | hornby_cdr | clock layers | 133 of 144 trunk nets have runs below Metal5, 6,140 um in all |
-| hornby_cdr | flat timing | func slow: partition setup -1.414 ns (860 endpoints); func fast: partition hold -0.035 ns (80), top hold -0.049 ns (1); shift: the reset paths of the limit pair in pending, up to -23.0 ns |
+| hornby_cdr | flat timing | func slow: partition setup -1.316 ns (682 endpoints), on the partition's own paths; shift: the reset paths of the limit pair in pending, up to -23.2 ns |
 
-The flat timing script leaves out the partition's share of the wire on nets that cross into a partition
-(a top clock net reads 0.078 pF flat against 0.443 pF a pin in the partition's view), so its boundary
-figures are not exact. This weakness of the script is open.
+Flat timing keeps the partition's share of the wire on the nets that cross into a partition, and its
+earlier hold misses came from leaving it out (runs/flat_timing.rst). It times with the kit's Liberty under
+`$PDK_ROOT`, which reads the partition's setup 0.23 ns worse than the revision that sign-off reads.
 
 What is closed: RTL and bench; routing with no DRC marker at both levels, DRC and LVS clean GDS, antennas,
 slew, load, fanout and port buffers, IR drop, gate simulation of the final netlists, the partition's hold,
 the top's setup and hold in functional mode against the partition views; scan shift through every chain,
 the four-state simulation, padding, bands, keep-out and current density; each own check fails on its
-planted fault (`make checks-selftest`). What is open: the partition's setup after routing, clock pin slew
-on two partition pins, the clock-layer rule at both levels, the hold misses that only flat timing shows,
-and a pair of locked limits that the reset pins cannot meet in shift mode. Two weaknesses are open in the
-review table (the search's multiple test, and a race of a core reset against the stream ports reopening).
+planted fault (`make checks-selftest`), and flat timing has no hold miss. What is open: the partition's
+setup after routing, clock pin slew on two partition pins, the clock-layer rule at both levels, and a pair
+of locked limits that the reset pins cannot meet in shift mode. Two weaknesses are open in the review
+table (the search's multiple test, and a race of a core reset against the stream ports reopening).
 `make signoff` has not yet been run from a clean checkout; both passes were built stage by stage with the
 same targets, and in the second pass the top was built with `make -o` on the partition's outputs, since a
 later top-only edit of the placement script would otherwise have rerun the partition's placement.
