@@ -149,6 +149,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 387,734
+   * - `Clock pin slew of lone registers <clock_slew.rst>`_
+     - cdr_quad
+     - global route
+     - -1.556
+     - -182.4
+     - +0.081
+     - 0
+     - n/a
+     - 517,305
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
