@@ -113,40 +113,58 @@ The SRAMs' clock pins lie on the tree's macro branch, which this step leaves alo
 lane 2's ``B_CLK`` read 194 ps slow and 172 ps typical. Sign-off does not count macro pins, and it had
 extracted 75 ps at the same pin in the second pass.
 
-A placement that keeps each lane in its column, from placement work that had not landed yet, was run
-through the tree step in the same way:
+Two placements that keep each lane in its column, variants from placement work that had not landed yet,
+were run through the tree step in the same way. Each baseline repeated the tree stage of its own run exactly.
 
-.. list-table:: cdr_quad on the lane-column placement, after the tree
+.. list-table:: cdr_quad on the lane-column placements, after the tree
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - First, before
+     - First, after
+     - Second, before
+     - Second, after
    * - Lone registers given a leaf buffer
      - n/a
-     - 11 (lane 0: 1, lane 1: 7, lane 2: 3)
+     - 11
+     - n/a
+     - 16
    * - Worst register clock-pin slew, slow / typical / fast (ps)
      - 116 / 93 / 82
      - 116 / 93 / 82
+     - 114 / 97 / 90
+     - 66 / 46 / 34
    * - Arrival spread, slow / typical / fast (ps)
      - 268 / 165 / 131
      - 161 / 141 / 131
+     - 278 / 208 / 191
+     - 171 / 146 / 155
    * - Clock buffers
      - 511
      - 522
+     - 507
+     - 523
    * - Setup WNS / TNS (ns)
      - -1.675 / -100.4
      - -1.675 / -99.0
+     - -0.859 / -20.2
+     - -0.859 / -20.3
    * - Hold WNS (ns)
      - +0.096
      - +0.092
+     - +0.092
+     - +0.089
 
-With the lanes in columns the branch nets are short, so the lone registers were not slow there, and their
-buffers narrowed the arrival spread by 107 ps at the slow corner. The worst pin on that placement is a leaf
-of six registers spread over 571 um by 109 um, well under the limit.
+With the lanes in columns the branch nets are shorter, and the lone registers stayed under the limit, but
+they still set the earliest arrivals, and on the second placement the worst slew too
+(``g_lane[2].u_lane.u_hist.read_data[1]_reg``). Their buffers narrowed the arrival spread by about 107 ps
+at the slow corner on both. The worst pin left on the first placement is on a leaf of six registers spread
+over 571 um by 109 um.
 
 Not run
 -------
 
 Detailed routing, extraction and sign-off were not run on the new tree, so the figures above are the flow's
-estimates. Global routing was run only on the second pass's placement.
+estimates. Global routing was run only on the second pass's placement. The builder's leaf clusters often
+exceed the 60 um diameter that it is given (median half-perimeter of the leaf nets 124 um on the second pass's
+tree, longest register leaf 628 um), which no step bounds yet.
