@@ -108,12 +108,13 @@ module phase_detect #(
                 assign reached[g] = beyond[g] || !margin[18];
             end
 
-            // candidates reached form a run up to candidate 4, so its first member is one-hot
+            // Candidates 1 to 4 reached form a run up to candidate 4. A phase already past the end of the word
+            // reaches every edge while a later candidate below the end need not, so candidate 0 excludes all.
             assign select[0] = reached[0];
             assign select[1] = reached[1] && !reached[0];
-            assign select[2] = reached[2] && !reached[1];
-            assign select[3] = reached[3] && !reached[2];
-            assign select[4] = !reached[3];
+            assign select[2] = reached[2] && !reached[1] && !reached[0];
+            assign select[3] = reached[3] && !reached[2] && !reached[0];
+            assign select[4] = !reached[3] && !reached[0];
 
             // The first candidate, limited to 8 samples either way. Within 32 samples the error fits in 19 bits, and
             // both limits are compared in sums of their own beside it.
