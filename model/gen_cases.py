@@ -57,7 +57,10 @@ LANES = [
          second=dict(period=40.0, jitter=1.5)),
     dict(period=16.0, start=8.0, offset=0.003, jitter=0.3, gain=0x0803, written=16.0, exact=True),
     dict(period=16.0 / 3.0, jitter=0.2, gain=0x0904, written=16.0 / 3.0),
-    dict(period=12.0, jitter=0.5, gain=0x0904, written=12.5, timeout=32),
+    # after the pause: phase steps at 13 samples a bit with a proportional gain of 0, so that a correction
+    # carries the phase past the end of a word in which an edge arrives after the next candidate
+    dict(period=12.0, jitter=0.5, gain=0x0904, written=12.5, timeout=32,
+         second=dict(period=13.0, jitter=0.6, step=0.3, step_bits=8)),
     dict(period=25.0, jitter=1.5, gain=0x0401, written=25.0, pattern="alternating"),
 ]
 
@@ -104,8 +107,8 @@ PAUSE_WRITES = [
     (9, CTRL, 0),
     (9, PERIOD, 100 * ONE),
     (9, CTRL, 1),
-    (14, LOOP_GAIN, 0x0803),
-    (14, PERIOD, 12 * ONE),
+    (14, LOOP_GAIN, 0x0800),
+    (14, PERIOD, 13 * ONE),
     (15, CTRL, 3),
     (7, LOOP_GAIN, 0x000f),
     (7, PERIOD, 0x7ffffff),
