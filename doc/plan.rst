@@ -61,10 +61,11 @@ shown, and "stage n" means the logic that loads the register of cycle n.
      - edge mask, positions of the first ``EDGE_SLOTS`` edges, edge count, position of the last edge
    * - 2
      - ``interval_count``, ``phase_detect``, ``bit_sample``
-     - interval and histogram bin, phase error of each slot, sampled bits and their count
+     - interval and histogram bin, phase error of each slot, the word with the sample position of each bit
+       centre, bit count
    * - 3
      - ``loop_filter``, ``lock_detect``, bit packer
-     - phase correction and period change with their limit flag, packed bits, lock state
+     - phase correction and period change with their limit flag, sampled bits, lock state
    * - 4
      - ``nco``, lane output register
      - NCO state (C, P), bits, count and lock
@@ -700,15 +701,18 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
 correction limit in both directions, and whether it reaches the phase and period limits of a single lane
-has not been measured. On the RTL of the lane rewrite for timing, the sign-off mutation test of the top
+has not been measured. On the current RTL, the sign-off mutation test of the top
 catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14), and that of the partition
-catches 30 of 30 and 20 of 20. The two survivors at the top change no output. One inverts a bit of
-the first candidate's lower-limit compare, of which only the sign is read, and within the range of phase
-that reaches it the sign cannot change; a formal comparison of the unit with and without the mutation
-found the outputs equal. The other leaves the filter's correction without a reset: the lane's clock gate
-is open during reset, so the first core clock edge of any reset that the interface allows loads the same
-value. Coverage is 99.5% of lines and 98.2% of branches at the top, and 100% and 98.4% in the
-partition. The scan shift simulation and the four-state simulation after reset are among the project's
+catches 29 of 30 and 20 of 20. The three survivors change no output. Of the two at the top, one
+inverts a bit of the first candidate's lower-limit compare, of which only the sign is read, and within the
+range of phase that reaches it the sign cannot change; a formal comparison of the unit with and without the
+mutation found the outputs equal. The other leaves the filter's correction without a reset: the lane's
+clock gate is open during reset, so the first core clock edge of any reset that the interface allows loads
+the same value. The partition's survivor removes candidate 0's exclusion from the phase detector's select
+of candidate 3. That exclusion acts only when C is at least 16.0 and P below 7.75, which outside alignment
+needs a correction above half a period, and the errors of words in alignment are not used. This was
+argued, not proved. Coverage is 99.5% of lines and 98.2% of branches at the top, and 100% and 98.4% in
+the partition. The scan shift simulation and the four-state simulation after reset are among the project's
 own checks.
 
 Floorplan

@@ -149,6 +149,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 387,734
+   * - `NCO and phase detector restructure <nco_restructure.rst>`_
+     - cdr_quad
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 404,908
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
