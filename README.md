@@ -40,7 +40,7 @@ finding or a failing test, named in its commit.
 | Gate simulation of the final netlists | all runs pass | pass at both levels | sign-off `gatesim` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); 30 of 30, 20 of 20 (partition) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); 29 of 30, 20 of 20 (partition) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 98.2% branches (top); 100%, 98.4% (partition) | sign-off `coverage`, in CI |
 | Partition size | about 16,000 cells (locked limit 32,000) | 31,341 synthesized, 39,383 placed and routed | sign-off `size`, runs/second_pass.rst |
 | Outline | twice as wide as tall | partition 2,891.04 x 388.24 um, top 3,337.92 x 1,666.98 um | runs/second_pass.rst |
