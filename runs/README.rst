@@ -158,7 +158,6 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - n/a
      - 517,305
-
    * - `Flat timing, partitions' share of boundary nets <flat_timing.rst>`_
      - hornby_cdr, flat
      - second pass, routed
@@ -168,6 +167,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - n/a
      - n/a
+   * - `NCO and phase detector restructure <nco_restructure.rst>`_
+     - cdr_quad
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 404,908
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
