@@ -149,8 +149,8 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_second [16];
-  real gen_third [16];
+  real gen_interval [16][10];
+  int gen_intervals [16];
   int gen_step [16];
 
   localparam int GEN_IDLE = 0;
@@ -184,13 +184,12 @@ module hornby_cdr_tb;
           x = lane_random(lane);
           gen_level[lane] = x[7];
         end
-        if (gen_step[lane] == 1 && gen_second[lane] > 0.0)
-          gen_ideal[lane] = gen_ideal[lane] + gen_second[lane];
-        else if (gen_step[lane] == 2 && gen_third[lane] > 0.0)
-          gen_ideal[lane] = gen_ideal[lane] + gen_third[lane];
-        else
+        if (gen_intervals[lane] > 0) begin
+          gen_ideal[lane] = gen_ideal[lane] + gen_interval[lane][gen_step[lane]];
+          gen_step[lane] = (gen_step[lane] + 1) % gen_intervals[lane];
+        end else begin
           gen_ideal[lane] = gen_ideal[lane] + gen_period[lane];
-        gen_step[lane] = (gen_step[lane] == 1 && gen_third[lane] > 0.0) ? 2 : (gen_step[lane] == 0 ? 1 : 0);
+        end
         gen_next[lane] = gen_ideal[lane] + gen_jitter[lane] * lane_uniform(lane);
       end
       word[i] = gen_level[lane];
@@ -208,8 +207,7 @@ module hornby_cdr_tb;
     gen_ideal[lane] = phase;
     gen_next[lane] = phase;
     gen_level[lane] = 1'b0;
-    gen_second[lane] = 0.0;
-    gen_third[lane] = 0.0;
+    gen_intervals[lane] = 0;
     gen_step[lane] = 0;
     gen_random[lane] = 32'h9e37_79b9 ^ (32'(lane) * 32'h0101_0101) ^ random32();
     if (gen_random[lane] == 0)
@@ -796,7 +794,7 @@ module hornby_cdr_tb;
       "workload": watchdog_cycles = 40000;
       "lanes": watchdog_cycles = 16000;
       "reset_core": watchdog_cycles = 12000;
-      "reset_ctrl": watchdog_cycles = 8000;
+      "reset_ctrl": watchdog_cycles = 30000;
       "backpressure": watchdog_cycles = 70000;
       "saturate": watchdog_cycles = 110000;
       "disable": watchdog_cycles = 16000;
@@ -1226,6 +1224,82 @@ module hornby_cdr_tb;
       fail($sformatf("lane 3 LOOP_GAIN %h after the second control reset", read_data[0]));
     for (int lane = 0; lane < 4; lane++)
       must_lock[lane] = 1'b0;
+    run_reopen_cut();
+  endtask
+
+  // The lanes show when the core reset acts: lane 0 at 8 samples a bit gives bits in every word until its
+  // reset clears the output. From then until rst_core_n rises, neither stream port may be open.
+  bit cut_watch = 1'b0;
+  bit cut_acted = 1'b0;
+  realtime cut_acted_time;
+
+  always @(posedge clk_core) begin
+    if (cut_watch && !rst_core_n && !cut_acted && rec_count[2:0] == 0) begin
+      cut_acted = 1'b1;
+      cut_acted_time = $realtime;
+    end
+  end
+
+  always @(posedge clk_ctrl) begin
+    if (cut_watch && !rst_core_n && cut_acted && $realtime > cut_acted_time && (cmd_ready || sts_valid))
+      fail($sformatf("cmd_ready %0d sts_valid %0d after the core reset reached the lanes", cmd_ready, sts_valid));
+  end
+
+  // A control reset is repeated at the same phase of both clocks, 5,000 clk_core cycles apart, so its ports
+  // reopen at the same time after each release. rst_core_n then falls 5 to 35 ns before that time.
+  task automatic run_reopen_cut();
+    real start;
+    real opened;
+    real early [4] = '{5.0, 15.0, 25.0, 35.0};
+    real repeat_ns;
+    repeat_ns = 5000.0 * core_period;
+    wait_sent();
+    wait_ctrl(20);
+    @(posedge clk_ctrl);
+    #(2.3);
+    start = $realtime;
+    rst_ctrl_n = 1'b0;
+    #(30.0);
+    rst_ctrl_n = 1'b1;
+    @(negedge clk_ctrl);
+    while (!cmd_ready)
+      @(negedge clk_ctrl);
+    opened = $realtime - ctrl_period / 2.0;
+    wait_reset_packet();
+    note($sformatf("ports reopen %0.1f ns after the control reset's release", opened - start - 30.0));
+
+    for (int trial = 0; trial < 4; trial++) begin
+      if (start + (trial + 1) * repeat_ns < $realtime + 1.0)
+        fail("control reset trial not ready within 5,000 clk_core cycles");
+      #(start + (trial + 1) * repeat_ns - $realtime);
+      rst_ctrl_n = 1'b0;
+      #(30.0);
+      rst_ctrl_n = 1'b1;
+      #(opened + (trial + 1) * repeat_ns - early[trial] - $realtime);
+      if (rec_count[2:0] == 0)
+        fail("lane 0 gives no bits before the core reset");
+      cut_acted = 1'b0;
+      cut_watch = 1'b1;
+      rst_core_n = 1'b0;
+
+      // the control reset's own RESET packet is never sent, one follows the core reset
+      epochs = reset_packets;
+      wait_ctrl(10);
+      #(1.3);
+      rst_core_n = 1'b1;
+      wait_reset_packet();
+      cut_watch = 1'b0;
+      if (!cut_acted)
+        fail($sformatf("lane 0 kept its bits through a core reset %0.0f ns before the ports reopened", early[trial]));
+
+      // the core reset acted in full, and the lanes start again
+      expect_lane_register(0, REG_CTRL, 0);
+      expect_top_register(TOP_SEARCH_THRESHOLD, 16);
+      for (int lane = 0; lane < 4; lane++)
+        setup_lane(lane, 0, 32'h0000_0904, period_code(8.0 + 0.5 * lane), 32'h0000_0c00, 64);
+      wait_sent();
+      wait_core(400);
+    end
   endtask
 
   // many reads with sts_ready mostly low
@@ -1687,17 +1761,26 @@ module hornby_cdr_tb;
   real search_jitter [6] = '{0.6, 1.2, 4.0, 0.8, 0.0, 1.5};
   int search_shift [6] = '{1, 2, 3, 1, 1, 2};
 
-  // intervals repeat in the order given, a third of 0 leaves two
-  task automatic gen_cycle(int lane, real first, real second, real third);
-    gen_set(lane, first, 0.0, 1'b1, 0.5);
-    gen_second[lane] = second;
-    gen_third[lane] = third;
+  // intervals repeat in the order given
+  task automatic gen_cycle(int lane, real intervals [$]);
+    gen_set(lane, intervals[0], 0.0, 1'b1, 0.5);
+    gen_intervals[lane] = intervals.size();
+    foreach (intervals[i])
+      gen_interval[lane][i] = intervals[i];
   endtask
 
   // an alternating signal stops at its low level, so that no edge is made as it stops
   task automatic stop_low(int lane);
     @(negedge clk_core);
     while (gen_level[lane])
+      @(negedge clk_core);
+    gen_mode[lane] = GEN_IDLE;
+  endtask
+
+  // a cycled signal stops at its low level once the interval before entry next has ended
+  task automatic stop_after(int lane, int next);
+    @(negedge clk_core);
+    while (gen_level[lane] || gen_step[lane] != next)
       @(negedge clk_core);
     gen_mode[lane] = GEN_IDLE;
   endtask
@@ -1714,22 +1797,39 @@ module hornby_cdr_tb;
 
     // intervals of 100 and 201 samples, counted in bins of 2 samples on lane 4 and of 1 sample on lane 7:
     // centroids 100.5 and 200.5 (ratio 0x1feb) and 100 and 201 (ratio 0x2028)
-    gen_cycle(4, 100.0, 201.0, 0.0);
-    gen_cycle(7, 100.0, 201.0, 0.0);
+    gen_cycle(4, {100.0, 201.0});
+    gen_cycle(7, {100.0, 201.0});
     setup_lane(4, 1, 32'h0000_0803, 0, 32'h0000_0c00, 64);
     setup_lane(7, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
 
     // intervals of 40, 60 and 80 samples, whose unit interval is half the shortest
-    gen_cycle(6, 40.0, 60.0, 80.0);
+    gen_cycle(6, {40.0, 60.0, 80.0});
     setup_lane(6, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
 
     // intervals of 60 and 80 samples, a third of the shortest
-    gen_cycle(8, 60.0, 80.0, 0.0);
+    gen_cycle(8, {60.0, 80.0});
     setup_lane(8, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+
+    // a first peak 2% long: intervals of 25 and 26 samples, then every multiple of 25 up to 200. Taken
+    // against the first centroid (25.5), the seventh and eighth multiples miss by 563/4096 and 643/4096.
+    gen_cycle(10, {25.0, 26.0, 50.0, 75.0, 100.0, 125.0, 150.0, 175.0, 200.0});
+    setup_lane(10, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+
+    // channels at 6.4 samples a bit, whose first centroid lies long
+    for (int lane = 11; lane < 15; lane++) begin
+      gen_set(lane, 6.4, 0.5, 1'b0, 0.5);
+      setup_lane(lane, 0, gain_for(6.4), 0, threshold_for(6.4, 0.5), 64);
+    end
     wait_sent();
-    for (int lane = 0; lane < 9; lane++)
-      gen_mode[lane] = GEN_RUN;
-    wait_core(10000);
+    for (int lane = 0; lane < 15; lane++)
+      if (lane != 10)
+        gen_mode[lane] = GEN_RUN;
+
+    // lane 10 starts once its clear has ended, so that its first interval is counted
+    wait_core(300);
+    gen_mode[10] = GEN_RUN;
+    wait_core(9700);
+    stop_after(10, 3);
     stop_low(4);
     stop_low(6);
     stop_low(7);
@@ -1747,6 +1847,13 @@ module hornby_cdr_tb;
         expect_period_near(lane, search_period[lane], 1.0);
     expect_lane_register(6, REG_PERIOD, 32'h0001_4000);
     expect_lane_register(8, REG_PERIOD, 32'h0001_4000);
+
+    // lane 10 holds as many intervals of 25 as of 26 samples: UI = floor((25.5 + 25 x 203) x 4096 / 204)
+    rescan_send(16'h7c00);
+    expect_rescan(16'h7c00, 16'h0000);
+    expect_lane_register(10, REG_PERIOD, 32'h0001_900a);
+    for (int lane = 11; lane < 15; lane++)
+      expect_period_near(lane, 6.4, 1.0);
 
     // lane 4 misses every multiple by 21/4096 or more, beyond a tolerance of 16/4096
     lane_read(4, REG_PERIOD, 1);
