@@ -26,6 +26,7 @@ class Peak:
     quotient: int = 0
     centroid: int = 0
     ratio: int = 0
+    spacing: int = 0
     multiple: int = 0
 
 
@@ -109,15 +110,20 @@ def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESE
         result.reason = "short centroid"
         return result
 
+    # each peak is tested by its spacing from the one before, so an error in the reference does not grow
+    # with the multiple. Centroids never decrease in peak order, so no spacing is negative.
+    previous = 0
     for index, peak in enumerate(peaks):
         if index == shortest:
             peak.ratio = ONE
         else:
             peak.ratio = divide(peak.centroid << 12, reference, RATIO_BITS)
+        peak.spacing = peak.ratio - previous
+        previous = peak.ratio
 
     chosen = 0
     for divisor in range(1, 5):
-        if all(multiple_distance(peak.ratio, divisor) <= tolerance for peak in peaks):
+        if all(multiple_distance(peak.spacing, divisor) <= tolerance for peak in peaks):
             chosen = divisor
             break
     result.divisor = chosen
@@ -125,8 +131,11 @@ def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESE
         result.reason = "no multiple"
         return result
 
+    multiple = 0
     for peak in peaks:
-        peak.multiple = (chosen * peak.ratio + HALF) >> 12
+        assert peak.spacing >= 0
+        multiple += (chosen * peak.spacing + HALF) >> 12
+        peak.multiple = multiple
         result.sum_products += peak.multiple * peak.centroid
         result.sum_squares += peak.multiple * peak.multiple
     result.interval = divide(result.sum_products, result.sum_squares, PERIOD_BITS)
@@ -152,7 +161,8 @@ def main(arguments):
     result = search_lane(bins, *settings)
     for peak in result.peaks:
         print(f"peak bin {peak.bin} total {peak.total} moment {peak.moment} "
-              f"centroid {peak.centroid / ONE:.6f} ratio {peak.ratio / ONE:.6f} multiple {peak.multiple}")
+              f"centroid {peak.centroid / ONE:.6f} ratio {peak.ratio / ONE:.6f} spacing {peak.spacing / ONE:.6f} "
+              f"multiple {peak.multiple}")
     if result.seeded:
         print(f"seeded period {result.period} ({result.period / ONE:.6f} samples)")
     else:

@@ -8,10 +8,10 @@ module estimate_unit (
     output wire        idle,
     input  wire        head_valid,
     input  wire [26:0] head_centroid,
-    input  wire [21:0] head_ratio,
+    input  wire [21:0] head_spacing,
     output reg         rotate,
-    output reg         ratio_write,
-    output reg  [21:0] ratio_value,
+    output reg         spacing_write,
+    output wire [21:0] spacing_value,
     output reg         divide_start,
     output reg  [26:0] divide_remainder,
     output reg  [26:0] divide_bits,
@@ -47,6 +47,7 @@ module estimate_unit (
     localparam RANGE = 4'd10;
     localparam SEED = 4'd11;
     localparam REFUSE = 4'd12;
+    localparam MULTIPLY_START = 4'd13;
 
     // shortest centroid taken as a reference (2.0), lowest unit interval seeded (3.92), lowest period (4.0)
     localparam [26:0] CENTROID_MIN = 27'd8192;
@@ -63,14 +64,18 @@ module estimate_unit (
     reg  [2:0]  shortest_position;
     reg  [3:0]  pass;
     reg  [2:0]  divisor;
+    reg  [21:0] previous;
+    reg  [12:0] step;
+    reg  [12:0] multiple_sum;
     reg  [26:0] interval;
     wire        last;
+    wire [21:0] ratio;
     wire [11:0] fraction1;
     wire [11:0] fraction2;
     wire [11:0] fraction3;
     wire [11:0] fraction4;
     wire [3:0]  test_pass;
-    wire [23:0] scaled_ratio;
+    wire [23:0] scaled_spacing;
     wire [24:0] rounded;
 
     function [11:0] distance;
@@ -83,28 +88,32 @@ module estimate_unit (
     assign idle = (state == IDLE);
     assign last = (position == 3'd7);
 
-    // multiple test of a new ratio for the divisors 1 to 4
-    assign fraction1 = quotient[11:0];
-    assign fraction2 = {quotient[10:0], 1'b0};
-    assign fraction3 = quotient[11:0] + {quotient[10:0], 1'b0};
-    assign fraction4 = {quotient[9:0], 2'b00};
+    // spacing of a new ratio from the ratio of the peak before it, in buffer order. Centroids
+    // never decrease in peak order, so the spacing is never negative.
+    assign ratio = (state == RATIO) ? RATIO_ONE : quotient[21:0];
+    assign spacing_value = ratio - previous;
+
+    // multiple test of the spacing for the divisors 1 to 4
+    assign fraction1 = spacing_value[11:0];
+    assign fraction2 = {spacing_value[10:0], 1'b0};
+    assign fraction3 = spacing_value[11:0] + {spacing_value[10:0], 1'b0};
+    assign fraction4 = {spacing_value[9:0], 2'b00};
     assign test_pass[0] = distance(fraction1) <= tolerance;
     assign test_pass[1] = distance(fraction2) <= tolerance;
     assign test_pass[2] = distance(fraction3) <= tolerance;
     assign test_pass[3] = distance(fraction4) <= tolerance;
 
-    // nearest multiple, round(divisor * ratio)
-    assign scaled_ratio = (divisor[0] ? {2'b00, head_ratio} : 24'd0)
-                        + (divisor[1] ? {1'b0, head_ratio, 1'b0} : 24'd0)
-                        + (divisor[2] ? {head_ratio, 2'b00} : 24'd0);
-    assign rounded = {1'b0, scaled_ratio} + 25'd2048;
-    assign multiple = rounded[24:12];
+    // multiple, the running sum of round(divisor * spacing), added in the cycle after the rounding
+    assign scaled_spacing = (divisor[0] ? {2'b00, head_spacing} : 24'd0)
+                          + (divisor[1] ? {1'b0, head_spacing, 1'b0} : 24'd0)
+                          + (divisor[2] ? {head_spacing, 2'b00} : 24'd0);
+    assign rounded = {1'b0, scaled_spacing} + 25'd2048;
+    assign multiple = multiple_sum + step;
 
     // requests to the buffer, divider and multiplier
     always @(*) begin
         rotate = 1'b0;
-        ratio_write = 1'b0;
-        ratio_value = quotient[21:0];
+        spacing_write = 1'b0;
         divide_start = 1'b0;
         divide_remainder = {10'd0, head_centroid[26:10]};
         divide_bits = {head_centroid[9:0], 17'd0};
@@ -121,22 +130,23 @@ module estimate_unit (
                     rotate = 1'b1;
                 end else if (position == shortest_position) begin
                     rotate = 1'b1;
-                    ratio_write = 1'b1;
-                    ratio_value = RATIO_ONE;
+                    spacing_write = 1'b1;
                 end else begin
                     divide_start = 1'b1;
                 end
             end
             RATIO_WAIT: begin
                 rotate = divide_done;
-                ratio_write = divide_done;
+                spacing_write = divide_done;
             end
             DECIDE: begin
                 multiply_clear = 1'b1;
             end
             MULTIPLY: begin
                 rotate = !head_valid;
-                multiply_start = head_valid;
+            end
+            MULTIPLY_START: begin
+                multiply_start = 1'b1;
             end
             MULTIPLY_WAIT: begin
                 rotate = !multiply_busy;
@@ -164,6 +174,9 @@ module estimate_unit (
             shortest_position <= 3'd0;
             pass <= 4'd0;
             divisor <= 3'd0;
+            previous <= 22'd0;
+            step <= 13'd0;
+            multiple_sum <= 13'd0;
             interval <= 27'd0;
             seed_valid <= 1'b0;
             seed_lane <= 4'd0;
@@ -199,6 +212,7 @@ module estimate_unit (
 
                 CHECK: begin
                     pass <= 4'b1111;
+                    previous <= 22'd0;
                     if (!found || !count_ok || shortest < CENTROID_MIN) begin
                         state <= REFUSE;
                     end else begin
@@ -208,6 +222,10 @@ module estimate_unit (
 
                 // ratio of every centroid to the shortest
                 RATIO: begin
+                    if (head_valid && position == shortest_position) begin
+                        pass <= pass & test_pass;
+                        previous <= RATIO_ONE;
+                    end
                     if (!head_valid || position == shortest_position) begin
                         position <= position + 3'd1;
                         if (last) begin
@@ -221,6 +239,7 @@ module estimate_unit (
                 RATIO_WAIT: begin
                     if (divide_done) begin
                         pass <= pass & test_pass;
+                        previous <= quotient[21:0];
                         position <= position + 3'd1;
                         state <= last ? DECIDE : RATIO;
                     end
@@ -237,6 +256,7 @@ module estimate_unit (
                     end else begin
                         divisor <= 3'd4;
                     end
+                    multiple_sum <= 13'd0;
                     state <= (pass == 4'd0) ? REFUSE : MULTIPLY;
                 end
 
@@ -248,8 +268,14 @@ module estimate_unit (
                             state <= DIVIDE;
                         end
                     end else begin
-                        state <= MULTIPLY_WAIT;
+                        step <= rounded[24:12];
+                        state <= MULTIPLY_START;
                     end
+                end
+
+                MULTIPLY_START: begin
+                    multiple_sum <= multiple;
+                    state <= MULTIPLY_WAIT;
                 end
 
                 MULTIPLY_WAIT: begin

@@ -45,11 +45,11 @@ module rate_search (
     wire [26:0] append_centroid;
     wire        count_ok;
     wire        rotate;
-    wire        ratio_write;
-    wire [21:0] ratio_value;
+    wire        spacing_write;
+    wire [21:0] spacing_value;
     wire        head_valid;
     wire [26:0] head_centroid;
-    wire [21:0] head_ratio;
+    wire [21:0] head_spacing;
     wire        divide_start;
     wire [26:0] divide_remainder;
     wire [26:0] divide_bits;
@@ -143,11 +143,11 @@ module rate_search (
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
         .rotate          (rotate),
-        .ratio_write     (ratio_write),
-        .ratio_value     (ratio_value),
+        .spacing_write   (spacing_write),
+        .spacing_value   (spacing_value),
         .head_valid      (head_valid),
         .head_centroid   (head_centroid),
-        .head_ratio      (head_ratio)
+        .head_spacing    (head_spacing)
     );
 
     estimate_unit u_estimate (
@@ -160,10 +160,10 @@ module rate_search (
         .idle             (estimate_idle),
         .head_valid       (head_valid),
         .head_centroid    (head_centroid),
-        .head_ratio       (head_ratio),
+        .head_spacing     (head_spacing),
         .rotate           (rotate),
-        .ratio_write      (ratio_write),
-        .ratio_value      (ratio_value),
+        .spacing_write    (spacing_write),
+        .spacing_value    (spacing_value),
         .divide_start     (divide_start),
         .divide_remainder (divide_remainder),
         .divide_bits      (divide_bits),
