@@ -23,7 +23,7 @@ module hornby_cdr (
     wire         ctrl_rst_n;
     wire         core_run;
     wire         ctrl_live;
-    wire         ports_closed;
+    wire         core_masked;
     wire         core_reset_in_n;
 
     wire [31:0]  command_word;
@@ -104,12 +104,12 @@ module hornby_cdr (
 
     // resets
     // rst_core_n reaches the control side only through a synchronizer there, which lowers
-    // cmd_ready and sts_valid and raises ports_closed at the same clk_ctrl edge. Only then is
-    // the core domain reset, so clk_ctrl must run for rst_core_n to take effect while rst_ctrl_n
-    // is high. While rst_ctrl_n is low the ports are closed and a core reset acts at once, and
-    // test_mode bypasses the gate so that the pin drives the reset. The control reset reaches
-    // the core side only as the synchronous clear below (core_run low).
-    assign core_reset_in_n = rst_core_n | (~ports_closed & ~test_mode);
+    // cmd_ready and sts_valid and core_masked at the same clk_ctrl edge. Only then is the core
+    // domain reset, so clk_ctrl must run for rst_core_n to take effect while rst_ctrl_n is high.
+    // While rst_ctrl_n is low the mask is 0 and a core reset acts at once, and test_mode bypasses
+    // the mask so that the pin drives the reset. The control reset reaches the core side only
+    // as the synchronous clear below (core_run low).
+    assign core_reset_in_n = rst_core_n | (core_masked & ~test_mode);
 
     reset_sync u_core_reset (
         .clk       (clk_core),
@@ -132,7 +132,7 @@ module hornby_cdr (
         .clk_core       (clk_core),
         .core_rst_n     (core_rst_n),
         .ctrl_live      (ctrl_live),
-        .ports_closed   (ports_closed),
+        .core_masked    (core_masked),
         .core_run       (core_run)
     );
 

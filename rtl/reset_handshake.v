@@ -5,12 +5,12 @@ module reset_handshake (
     input  wire clk_core,
     input  wire core_rst_n,
     output wire ctrl_live,
-    output reg  ports_closed,
+    output reg  core_masked,
     output wire core_run
 );
 
     reg  ctrl_ok;
-    reg  handshake_done;
+    reg  mask_settled;
     reg  core_idle;
     wire idle_seen;
     wire core_released;
@@ -26,8 +26,7 @@ module reset_handshake (
     );
 
     // The core reset pin reaches this side only through this synchronizer. Its output closes
-    // the ports without waiting for the handshake, and ports_closed rises at the edge that
-    // lowers cmd_ready and sts_valid.
+    // the ports and lowers core_masked at the same edge, so the pin then resets the core.
     sync_2ff u_core_request_sync (
         .clk   (clk_ctrl),
         .rst_n (ctrl_rst_n),
@@ -35,19 +34,23 @@ module reset_handshake (
         .q     (core_released)
     );
 
+    // core_masked hides the pin from the core reset synchronizer. The ports open two edges
+    // after it rises, when core_released shows the pin as it was at that edge. A pin that fell
+    // just before the mask rose, and gave the core a short reset pulse, therefore keeps the
+    // ports closed until the mask falls again and the core is reset in full.
     always @(posedge clk_ctrl or negedge ctrl_rst_n) begin
         if (!ctrl_rst_n) begin
-            ctrl_ok        <= 1'b0;
-            handshake_done <= 1'b0;
-            ports_closed   <= 1'b1;
+            ctrl_ok      <= 1'b0;
+            core_masked  <= 1'b0;
+            mask_settled <= 1'b0;
         end else begin
-            ctrl_ok        <= core_released & (ctrl_ok | idle_seen);
-            handshake_done <= core_released & ctrl_ok & ~idle_seen;
-            ports_closed   <= ~ctrl_live;
+            ctrl_ok      <= core_released & (ctrl_ok | idle_seen);
+            core_masked  <= core_released & ctrl_ok & ~idle_seen;
+            mask_settled <= core_masked;
         end
     end
 
-    assign ctrl_live = handshake_done & core_released;
+    assign ctrl_live = core_masked & mask_settled & core_released;
 
     // core side
     sync_2ff u_ok_sync (

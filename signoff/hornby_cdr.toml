@@ -43,8 +43,8 @@ reason = "the core reset pin is also sampled on clk_ctrl through a two-flop sync
 scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
-gated_by = ["u_handshake.ports_closed*"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in each clock domain. The core reset synchronizer's input is rst_core_n or, while test_mode is low, the control side's ports_closed flag"
+gated_by = ["u_handshake.core_masked*"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each clock domain. The core reset synchronizer's input is rst_core_n, or 1 while the control side's core_masked flag is set and test_mode is low"
 
 # command and status FIFOs, and the reset handshake between the domains
 [[crossing]]
@@ -60,9 +60,9 @@ reason = "reset handshake flags, held for many cycles of either clock, each thro
 
 [[crossing]]
 scheme = "reset"
-from = ["u_handshake.ports_closed*"]
+from = ["u_handshake.core_masked*"]
 modes = ["func"]
-reason = "the control side holds the core domain in reset until its ports are closed. It asserts the core reset synchronizer asynchronously, which releases it on clk_core"
+reason = "the control side masks the core reset pin while its ports may be open, and lowers the mask at the edge that closes them, so that the pin then asserts the core reset synchronizer asynchronously. The synchronizer releases on clk_core"
 
 [[crossing]]
 scheme = "qualified"

@@ -468,6 +468,7 @@ module hornby_cdr_tb;
         if (ready_wait < 6)
           fail($sformatf("cmd_ready 1 %0d clk_ctrl cycles after reset, before the handshake can have completed",
                          ready_wait));
+        note($sformatf("cmd_ready back %0d clk_ctrl cycles after the last release", ready_wait));
         ready_wait = -1;
       end
       else if (++ready_wait > 16)
@@ -1232,6 +1233,7 @@ module hornby_cdr_tb;
   bit cut_watch = 1'b0;
   bit cut_acted = 1'b0;
   realtime cut_acted_time;
+  int cut_open_edges;
 
   always @(posedge clk_core) begin
     if (cut_watch && !rst_core_n && !cut_acted && rec_count[2:0] == 0) begin
@@ -1241,6 +1243,8 @@ module hornby_cdr_tb;
   end
 
   always @(posedge clk_ctrl) begin
+    if (cut_watch && !rst_core_n && cmd_ready)
+      cut_open_edges++;
     if (cut_watch && !rst_core_n && cut_acted && $realtime > cut_acted_time && (cmd_ready || sts_valid))
       fail($sformatf("cmd_ready %0d sts_valid %0d after the core reset reached the lanes", cmd_ready, sts_valid));
   end
@@ -1250,6 +1254,7 @@ module hornby_cdr_tb;
   task automatic run_reopen_cut();
     real start;
     real opened;
+    real fell;
     real early [4] = '{5.0, 15.0, 25.0, 35.0};
     real repeat_ns;
     repeat_ns = 5000.0 * core_period;
@@ -1279,8 +1284,10 @@ module hornby_cdr_tb;
       if (rec_count[2:0] == 0)
         fail("lane 0 gives no bits before the core reset");
       cut_acted = 1'b0;
+      cut_open_edges = 0;
       cut_watch = 1'b1;
       rst_core_n = 1'b0;
+      fell = $realtime;
 
       // the control reset's own RESET packet is never sent, one follows the core reset
       epochs = reset_packets;
@@ -1291,9 +1298,13 @@ module hornby_cdr_tb;
       cut_watch = 1'b0;
       if (!cut_acted)
         fail($sformatf("lane 0 kept its bits through a core reset %0.0f ns before the ports reopened", early[trial]));
+      note($sformatf("rst_core_n %0.0f ns before the ports reopen: cmd_ready 1 at %0d clk_ctrl edges, lane 0 cleared by %0.1f ns",
+                     early[trial], cut_open_edges, cut_acted_time - fell));
 
       // the core reset acted in full, and the lanes start again
-      expect_lane_register(0, REG_CTRL, 0);
+      lane_read(0, REG_CTRL, 1);
+      if (read_data[0][0])
+        fail($sformatf("lane 0 CTRL %h after a core reset", read_data[0]));
       expect_top_register(TOP_SEARCH_THRESHOLD, 16);
       for (int lane = 0; lane < 4; lane++)
         setup_lane(lane, 0, 32'h0000_0904, period_code(8.0 + 0.5 * lane), 32'h0000_0c00, 64);
