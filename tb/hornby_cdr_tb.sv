@@ -149,7 +149,7 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_interval [16][10];
+  real gen_interval [16][32];
   int gen_intervals [16];
   int gen_step [16];
 
@@ -1245,6 +1245,8 @@ module hornby_cdr_tb;
   always @(posedge clk_ctrl) begin
     if (cut_watch && !rst_core_n && cmd_ready)
       cut_open_edges++;
+    if (cut_watch && !rst_core_n && sts_valid && sts_ready && sts_data != 32'h5a40_0000)
+      fail($sformatf("status word %h taken while rst_core_n cut a reopening", sts_data));
     if (cut_watch && !rst_core_n && cut_acted && $realtime > cut_acted_time && (cmd_ready || sts_valid))
       fail($sformatf("cmd_ready %0d sts_valid %0d after the core reset reached the lanes", cmd_ready, sts_valid));
   end
@@ -1255,6 +1257,8 @@ module hornby_cdr_tb;
     real start;
     real opened;
     real fell;
+    int taken;
+    bit discarded;
     real early [4] = '{5.0, 15.0, 25.0, 35.0};
     real repeat_ns;
     repeat_ns = 5000.0 * core_period;
@@ -1283,6 +1287,10 @@ module hornby_cdr_tb;
       #(opened + (trial + 1) * repeat_ns - early[trial] - $realtime);
       if (rec_count[2:0] == 0)
         fail("lane 0 gives no bits before the core reset");
+
+      // a read is offered from the fall on, and is discarded if the ports take it before the reset acts
+      push(header(OP_READ, 0, REG_LOOP_GAIN, 1));
+      taken = cmd_taken;
       cut_acted = 1'b0;
       cut_open_edges = 0;
       cut_watch = 1'b1;
@@ -1294,12 +1302,21 @@ module hornby_cdr_tb;
       wait_ctrl(10);
       #(1.3);
       rst_core_n = 1'b1;
+      discarded = cmd_taken > taken;
       wait_reset_packet();
       cut_watch = 1'b0;
       if (!cut_acted)
         fail($sformatf("lane 0 kept its bits through a core reset %0.0f ns before the ports reopened", early[trial]));
-      note($sformatf("rst_core_n %0.0f ns before the ports reopen: cmd_ready 1 at %0d clk_ctrl edges, lane 0 cleared by %0.1f ns",
-                     early[trial], cut_open_edges, cut_acted_time - fell));
+      if (early[trial] >= 2.0 * ctrl_period && cut_open_edges != 0)
+        fail($sformatf("cmd_ready 1 after a core reset %0.0f ns before the ports reopened", early[trial]));
+      note($sformatf("rst_core_n %0.0f ns before the ports reopen: cmd_ready 1 at %0d clk_ctrl edges, read %s, lane 0 cleared by %0.1f ns",
+                     early[trial], cut_open_edges, discarded ? "taken and discarded" : "taken after the release",
+                     cut_acted_time - fell));
+      if (!discarded) begin
+        collect_read(0, REG_LOOP_GAIN, 1, 1'b0, 2000);
+        if (read_data[0] != LOOP_GAIN_RESET)
+          fail($sformatf("lane 0 LOOP_GAIN %h after a core reset", read_data[0]));
+      end
 
       // the core reset acted in full, and the lanes start again
       lane_read(0, REG_CTRL, 1);
@@ -1768,9 +1785,9 @@ module hornby_cdr_tb;
 
   // unit intervals that the shortest peak does not give, bins of 2 to 8 samples, and a tolerance that
   // decides the outcome
-  real search_period [6] = '{10.3, 21.3, 45.3, 13.1, 0.0, 27.3};
-  real search_jitter [6] = '{0.6, 1.2, 4.0, 0.8, 0.0, 1.5};
-  int search_shift [6] = '{1, 2, 3, 1, 1, 2};
+  real search_period [4] = '{10.3, 21.3, 45.3, 13.1};
+  real search_jitter [4] = '{0.6, 1.2, 4.0, 0.8};
+  int search_shift [4] = '{1, 2, 3, 1};
 
   // intervals repeat in the order given
   task automatic gen_cycle(int lane, real intervals [$]);
@@ -1796,11 +1813,16 @@ module hornby_cdr_tb;
     gen_mode[lane] = GEN_IDLE;
   endtask
 
+  // centroids 34, 76.5, 110.5, 195 7/15 and 235 1/9 samples. At a tolerance of 0x7F8 the first spacing fails
+  // the second candidate (1.25 of 34) and the third fails the first (2.499), so the third candidate is taken.
+  // The last spacing lies 0.498 of 11.33 above a multiple, just short of rounding up.
+  real third_intervals [$] = '{34.0, 76.0, 77.0, 110.0, 111.0, 195.0, 195.0, 195.0, 195.0, 195.0, 195.0, 195.0,
+                                195.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 235.0, 235.0, 235.0,
+                                235.0, 235.0, 235.0, 235.0, 235.0, 236.0};
+
   task automatic run_search();
     logic [31:0] period_before;
-    for (int lane = 0; lane < 6; lane++) begin
-      if (lane == 4)
-        continue;
+    for (int lane = 0; lane < 4; lane++) begin
       gen_set(lane, search_period[lane], search_jitter[lane], 1'b0, 0.5);
       setup_lane(lane, search_shift[lane], gain_for(search_period[lane]), 0,
                  threshold_for(search_period[lane], search_jitter[lane]), 64);
@@ -1813,6 +1835,10 @@ module hornby_cdr_tb;
     setup_lane(4, 1, 32'h0000_0803, 0, 32'h0000_0c00, 64);
     setup_lane(7, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
 
+    // intervals of 12 samples, an edge in every word
+    gen_cycle(5, {12.0});
+    setup_lane(5, 0, 32'h0000_0904, 0, 32'h0000_0c00, 64);
+
     // intervals of 40, 60 and 80 samples, whose unit interval is half the shortest
     gen_cycle(6, {40.0, 60.0, 80.0});
     setup_lane(6, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
@@ -1821,30 +1847,47 @@ module hornby_cdr_tb;
     gen_cycle(8, {60.0, 80.0});
     setup_lane(8, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
 
+    // centroids 21.5 and 709.5 in bins of 4 samples, 32 unit intervals apart
+    gen_cycle(9, {21.0, 709.0});
+    setup_lane(9, 2, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+
     // a first peak 2% long: intervals of 25 and 26 samples, then every multiple of 25 up to 200. Taken
     // against the first centroid (25.5), the seventh and eighth multiples miss by 563/4096 and 643/4096.
     gen_cycle(10, {25.0, 26.0, 50.0, 75.0, 100.0, 125.0, 150.0, 175.0, 200.0});
     setup_lane(10, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
 
     // channels at 6.4 samples a bit, whose first centroid lies long
-    for (int lane = 11; lane < 15; lane++) begin
+    for (int lane = 11; lane < 14; lane++) begin
       gen_set(lane, 6.4, 0.5, 1'b0, 0.5);
       setup_lane(lane, 0, gain_for(6.4), 0, threshold_for(6.4, 0.5), 64);
     end
-    wait_sent();
-    for (int lane = 0; lane < 15; lane++)
-      if (lane != 10)
-        gen_mode[lane] = GEN_RUN;
 
-    // lane 10 starts once its clear has ended, so that its first interval is counted
+    // the third candidate on two lanes, so that both banks of the engine's peak buffer hold it
+    for (int lane = 14; lane < 16; lane++) begin
+      gen_cycle(lane, third_intervals);
+      setup_lane(lane, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+    end
+    wait_sent();
+    for (int lane = 0; lane < 10; lane++)
+      gen_mode[lane] = GEN_RUN;
+    for (int lane = 11; lane < 14; lane++)
+      gen_mode[lane] = GEN_RUN;
+
+    // lanes 10, 14 and 15 start once their clear has ended, so that their first interval is counted
     wait_core(300);
     gen_mode[10] = GEN_RUN;
+    gen_mode[14] = GEN_RUN;
+    gen_mode[15] = GEN_RUN;
     wait_core(9700);
     stop_after(10, 3);
+    stop_after(14, 1);
+    stop_after(15, 1);
     stop_low(4);
+    stop_low(5);
     stop_low(6);
     stop_low(7);
     stop_low(8);
+    stop_low(9);
     for (int lane = 0; lane < 16; lane++)
       gen_mode[lane] = GEN_IDLE;
     wait_core(20);
@@ -1853,18 +1896,27 @@ module hornby_cdr_tb;
     // UI = (3 x 60 + 4 x 80) / 25 = 20.0
     rescan_send(16'h016f);
     expect_rescan(16'h016f, 16'h0000);
-    for (int lane = 0; lane < 6; lane++)
-      if (lane != 4)
-        expect_period_near(lane, search_period[lane], 1.0);
+    for (int lane = 0; lane < 4; lane++)
+      expect_period_near(lane, search_period[lane], 1.0);
+    expect_lane_register(5, REG_PERIOD, 32'h0000_c000);
     expect_lane_register(6, REG_PERIOD, 32'h0001_4000);
     expect_lane_register(8, REG_PERIOD, 32'h0001_4000);
 
-    // lane 10 holds as many intervals of 25 as of 26 samples: UI = floor((25.5 + 25 x 203) x 4096 / 204)
-    rescan_send(16'h7c00);
-    expect_rescan(16'h7c00, 16'h0000);
+    // lane 9: UI = (21.5 + 33 x 709.5) / 1090 = 21.5. Lane 10 holds as many intervals of 25 as of 26
+    // samples: UI = floor((25.5 + 25 x 203) x 4096 / 204).
+    rescan_send(16'h3e00);
+    expect_rescan(16'h3e00, 16'h0000);
+    expect_lane_register(9, REG_PERIOD, 32'h0001_5800);
     expect_lane_register(10, REG_PERIOD, 32'h0001_900a);
-    for (int lane = 11; lane < 15; lane++)
+    for (int lane = 11; lane < 14; lane++)
       expect_period_near(lane, 6.4, 1.0);
+
+    // multiples 3, 7, 10, 17 and 20 of the third candidate, UI from the reference model
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_07f8);
+    rescan_send(16'hc000);
+    expect_rescan(16'hc000, 16'h0000);
+    expect_lane_register(14, REG_PERIOD, 32'h0000_b883);
+    expect_lane_register(15, REG_PERIOD, 32'h0000_b883);
 
     // lane 4 misses every multiple by 21/4096 or more, beyond a tolerance of 16/4096
     lane_read(4, REG_PERIOD, 1);
