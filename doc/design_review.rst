@@ -178,17 +178,27 @@ and its state.
      - The multiple test divides every centroid by the shortest one, so a bias of about 2% in the first peak
        grows to a miss at the seventh or eighth multiple. In the reference model a channel at 6.4 samples a
        bit (k = 0, 0.3 samples of jitter) put its first centroid at 6.55 samples, its eighth peak lay 0.19
-       from a multiple against a tolerance of 0.125, and 2 of 8 seeds gave no estimate.
-     - Open, no fix yet. The lane is reported without an estimate and keeps its old period.
-     - none yet
+       from a multiple against a tolerance of 0.125, and 2 of 8 seeds gave no estimate. In the testbench a
+       lane with a first centroid of 25.5 samples and peaks at 50 to 200 got no estimate.
+     - Fixed. Each peak is tested by its spacing from the peak before it, and the multiples are the running
+       sums of the rounded spacings, so an error in the reference no longer grows with the multiple. The
+       arithmetic takes one cycle more a peak.
+     - bench run ``search``: lane 10 (first centroid 2% long) seeded with the model's exact value, lanes 11
+       to 13 at 6.4 samples a bit within 1%, and lanes 14 and 15 on the third candidate at a tolerance of
+       0x7F8
    * - W-2
      - minor
      - ``rst_core_n`` falls just as ``ports_closed`` falls at the end of a reset handshake. The core reset
        synchronizer gets a short pulse, and the ports can open for about two ``clk_ctrl`` cycles before the
-       core reset acts in full.
-     - Open. The interface specification requires ``rst_core_n`` to be asserted only while ``rst_ctrl_n``
-       is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.
-     - none, the testbench keeps to that rule
+       core reset acts in full. In the testbench, with a control reset cut 5 ns before its ports reopened,
+       ``cmd_ready`` was 1 after the core reset had cleared the lanes' outputs.
+     - Fixed. The core reset is gated by its own flag, ``core_masked``, and the ports open two ``clk_ctrl``
+       edges after it rises, only if the pin's synchronizer still shows the pin high. A pulse from a pin
+       that fell just before the mask rose is followed by a full reset before the ports can open.
+       ``cmd_ready`` returns one cycle later than before. The outcome is specified under Resets in the
+       interface specification.
+     - bench run ``reset_ctrl``: four control resets cut by ``rst_core_n`` 5 to 35 ns before the ports
+       reopen, checked against the lanes' outputs, the ports and a command offered during the cut
    * - W-3
      - minor
      - The shadow update in ``cfg_arbiter`` wrote ``lane_shift`` through a part-select at ``3*lane``. The

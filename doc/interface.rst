@@ -580,7 +580,7 @@ and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While ``
    * - ``rec_bits``, ``rec_count`` and ``rec_lock`` 0 after ``rst_core_n`` falls
      - from the sixth ``clk_core`` edge
    * - ``cmd_ready`` back after the last release
-     - 8 to 12 ``clk_ctrl`` cycles (the testbench allows 16)
+     - 9 to 11 ``clk_ctrl`` cycles (the testbench allows 16)
 
 .. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
@@ -596,7 +596,7 @@ and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While ``
        histograms are cleared in the 256 cycles after the release. Packets being received or sent are
        discarded.
      - ``cmd_ready`` rises once the handshake between the domains has completed, four synchronizer
-       crossings after the release (see the timing above). A command word is accepted in the first cycle in
+       crossings and two ``clk_ctrl`` cycles after the release (see the timing above). A command word is accepted in the first cycle in
        which ``cmd_ready`` is 1, and a ``RESET`` packet is offered on the status stream.
    * - ``rst_ctrl_n``
      - ``cmd_ready`` and ``sts_valid`` are 0. The lanes, their registers and histograms, and a running rescan
@@ -612,7 +612,10 @@ and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While ``
 A status packet cut by a reset is not resent, apart from ``RESCAN_DONE``. The controller recognizes the
 ``RESET`` packet by its marker and type and discards any packet that was cut.
 
-One case is not covered. If ``rst_core_n`` falls just as the ports reopen after a reset, the ports can
-accept transfers for about two ``clk_ctrl`` cycles before they close again, and the core reset is at first
-asserted only for a short pulse. The controller must therefore assert ``rst_core_n`` only while
-``rst_ctrl_n`` is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.
+The core reset acts, and the ``rec_*`` outputs of every lane become 0, only once ``cmd_ready`` and
+``sts_valid`` are 0, and both stay 0 until the last release. This holds also when ``rst_core_n`` falls
+while the ports are about to reopen after a reset of either domain. If it falls two ``clk_ctrl`` cycles
+or more before ``cmd_ready`` would rise, the ports stay closed. If it falls later, they open and close
+again within four ``clk_ctrl`` cycles of the fall, as for a core reset at any other time, and command words
+taken in that time are discarded. A ``RESET`` packet offered before they close belongs to the earlier reset,
+and another follows the release.

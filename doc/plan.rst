@@ -387,10 +387,17 @@ centroid to it is computed once, as ``floor(centroid * 4096 / shortest)`` with 1
 bits, and is exactly 4096 for the reference. The shortest centroid is at least 2.0 samples for a valid
 estimate, so every ratio is below 582.
 
+A centroid is the mean of a window of five bins, and a later peak's window never lies below an earlier
+one's, so centroids and ratios never decrease in peak order and the shortest centroid is the first. The
+spacing of a peak is its ratio less the ratio of the peak before it, and the spacing of the first peak is
+its ratio (4096). Each peak is tested by its spacing, so that an error in the reference adds to each test
+in proportion to the spacing and not to the multiple. A first centroid 2% long would otherwise put the
+eighth multiple 0.16 of a unit interval off.
+
 The candidates are ``shortest / d`` for d = 1 to 4, tried in that order, and the first that passes is taken,
-which is the largest unit interval. Candidate d passes when every kept peak has ``f = (d * ratio) mod 4096``
-with ``min(f, 4096 - f) <= SEARCH_TOLERANCE``. The multiple of each peak is
-``m = floor((d * ratio + 2048) / 4096)``, so an exact half rounds up, and every m is at least 1. The
+which is the largest unit interval. Candidate d passes when every kept peak has ``f = (d * spacing) mod 4096``
+with ``min(f, 4096 - f) <= SEARCH_TOLERANCE``. The multiple of each peak is the running sum, in peak order,
+of ``floor((d * spacing + 2048) / 4096)``, so an exact half rounds up, and every m is at least 1. The
 least-squares unit interval is
 
 .. code-block:: text
@@ -399,10 +406,6 @@ least-squares unit interval is
 
 in u15.12, with sums of 43 and 27 bits over the kept peaks. UI cannot exceed the largest centroid divided
 by its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
-
-Because every ratio is taken against the shortest centroid, a bias of about 2% in that centroid puts the
-seventh or eighth multiple outside the tolerance, and the lane then gets no estimate. This is an open
-weakness, listed in the design review.
 
 Seeding
 ~~~~~~~
@@ -448,9 +451,9 @@ Structure
    * - ``centroid_unit``
      - queue of up to eight peaks, centroid divider (15 quotient bits, one a cycle), conversion to samples
    * - ``peak_buffer``
-     - two banks of eight centroids and ratios, one filled while the other is used
+     - two banks of eight centroids and spacings, one filled while the other is used
    * - ``estimate_unit``
-     - shortest centroid, ratios and multiple test, least-squares sums, range and seed
+     - shortest centroid, ratios, spacings and multiple test, least-squares sums, range and seed
    * - ``serial_divider``
      - shared restoring divider, one quotient bit a cycle (22 bits for a ratio, 27 for the unit interval)
    * - ``serial_multiplier``
@@ -479,17 +482,17 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - ratio of one peak
      - 24
    * - least-squares sums of one peak
-     - 2 plus the bit length of m
+     - 3 plus the bit length of m
    * - final division
      - 29
    * - arithmetic of a lane with eight peaks and multiples up to 8
-     - about 250
+     - about 260
    * - rescan of 16 lanes with eight peaks each
-     - 4,544
+     - 4,552
    * - rescan of 16 lanes with eight peaks at multiples up to 122
-     - 5,483
+     - 5,491
 
-A rescan of all 16 lanes therefore takes about 4,500 cycles for the workload, and 5,483 in the worst case
+A rescan of all 16 lanes therefore takes about 4,500 cycles for the workload, and 5,491 in the worst case
 of eight peaks with large multiples, against the limit of 8,000 (a margin of 31%). Fewer peaks or skipped
 lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
@@ -526,28 +529,30 @@ Resets
 ``reset_sync`` (two flops, asynchronous assertion, synchronous release). A handshake between the domains
 (``reset_handshake``) makes sure that each side sees every reset of the other:
 
-* ``rst_core_n`` is first brought into the control domain through a two-flop synchronizer. Its output
-  lowers ``cmd_ready`` and ``sts_valid`` and raises the flag ``ports_closed`` at the same ``clk_ctrl``
-  edge. The input of the core domain's ``reset_sync`` is asserted only while ``rst_core_n`` is low and
-  ``ports_closed`` is 1, so the core is never reset while a port could still take a word. A core reset
-  therefore acts only if ``clk_ctrl`` runs while ``rst_ctrl_n`` is high, and ``rst_core_n`` must stay low
-  for at least five ``clk_ctrl`` cycles. While ``rst_ctrl_n`` is low, ``ports_closed`` is held at 1 and a
-  core reset acts at once.
+* ``rst_core_n`` is first brought into the control domain through a two-flop synchronizer. While the
+  ports may be open, the control-domain flag ``core_masked`` hides the pin from the core domain's
+  ``reset_sync``. When the synchronizer shows the pin low, ``cmd_ready`` and ``sts_valid`` fall and
+  ``core_masked`` falls at the same ``clk_ctrl`` edge, and the pin then asserts the core reset, so the core
+  is never reset while a port could still take a word. A core reset therefore acts only if ``clk_ctrl``
+  runs while ``rst_ctrl_n`` is high, and ``rst_core_n`` must stay low for at least five ``clk_ctrl``
+  cycles. While ``rst_ctrl_n`` is low, ``core_masked`` is held at 0 and a core reset acts at once.
 * The control domain's run flag is brought into the core domain and clears, synchronously, the core side
   of both FIFOs, the packet parser, the executor and the status packer, and it stops the executor's grants
   on the ``cfg_`` bus.
-* The control side reopens the ports only after it has seen the core side cleared and running again, so a
-  reset of either domain, however short, leaves both sides of both FIFOs empty.
+* The control side raises ``core_masked`` only after it has seen the core side cleared and running again,
+  and opens the ports two ``clk_ctrl`` edges later, if the pin's synchronizer still shows the pin high.
+  A reset of either domain, however short, therefore leaves both sides of both FIFOs empty.
 
 The partitions receive the synchronized core reset on ``rst_n`` and pass it through a local pipeline of two
 flops before it reaches the lanes. ``test_mode`` bypasses all of this. The pins then drive the resets of
-their own domains directly, and ``ports_closed`` no longer gates the core reset.
+their own domains directly, and ``core_masked`` no longer gates the core reset.
 
-A known weakness remains. If ``rst_core_n`` falls just as ``ports_closed`` falls at the end of a handshake,
-the core ``reset_sync`` sees a pulse of up to one ``clk_ctrl`` cycle on its asynchronous input, and the
-ports can open for about two ``clk_ctrl`` cycles before the synchronizer's view of the new reset closes
-them again and the core reset acts in full. A controller avoids the case if it asserts ``rst_core_n`` only
-while ``rst_ctrl_n`` is low or at least 16 ``clk_ctrl`` cycles after the last release of either reset.
+The pin is asynchronous, so it can fall just before ``core_masked`` rises at the end of a handshake. The
+core ``reset_sync`` then sees a pulse on its asynchronous input, as short as the timing allows, and may
+reset the core in part. The two edges between the mask and the ports let the pin's synchronizer see the
+fall first, so the ports stay closed, ``core_masked`` falls again within two edges, and the core is reset
+in full before they can open. A pin that falls after the mask has risen is hidden from the core until the
+ports have closed, as at any other time.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -672,7 +677,9 @@ specification and the interface specification. It is run with Verilator in two-s
        every register, and a command taken in the first cycle with ``cmd_ready`` after the reset
    * - ``reset_ctrl``
      - two control resets, one in the middle of a held status packet, while locked lanes keep running and
-       keep their registers
+       keep their registers. Then four control resets at one phase of both clocks, each cut by
+       ``rst_core_n`` 5 to 35 ns before its ports reopen, with a check that neither port is open once the
+       core reset has cleared the lanes' outputs
    * - ``backpressure``
      - 300 random reads with ``sts_ready`` mostly low, field masks, read-only registers, address wrap and
        dropped header words
@@ -693,6 +700,13 @@ specification and the interface specification. It is run with Verilator in two-s
        constant level, and returns with the signal
    * - ``test_mode``
      - both resets with ``test_mode`` at 1, which act on the raw pins
+   * - ``search``
+     - unit intervals of a half and a third of the shortest peak, bins of 2 to 8 samples, and a
+       ``SEARCH_TOLERANCE`` on both sides of a miss. A lane whose first centroid is 2% long (25.5 against
+       multiples of 25 up to 200) is seeded with the exact model value, three channels at 6.4 samples a bit
+       with jitter within 1%, two lanes whose spacings pass only the third candidate at a tolerance of
+       0x7F8 with the exact model value, a spacing of 32 unit intervals, and a lane with an edge in every
+       word
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
@@ -700,9 +714,10 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
 correction limit in both directions, and whether it reaches the phase and period limits of a single lane
-has not been measured. On the RTL of the lane rewrite for timing, the sign-off mutation test of the top
-catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14), and that of the partition
-catches 30 of 30 and 20 of 20. The two survivors at the top change no output. One inverts a bit of
+has not been measured. On the RTL with the spacing test of the search and the core reset mask, the
+sign-off mutation test of the top catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14).
+The partition's own run on the RTL of the lane rewrite for timing caught 30 of 30 and 20 of 20. The two
+survivors at the top change no output. One inverts a bit of
 the first candidate's lower-limit compare, of which only the sign is read, and within the range of phase
 that reaches it the sign cannot change; a formal comparison of the unit with and without the mutation
 found the outputs equal. The other leaves the filter's correction without a reset: the lane's clock gate

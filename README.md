@@ -38,7 +38,7 @@ finding or a failing test, named in its commit.
 | Clock pin slew | 150 ps at typical | 194.6 ps on 2 of 2,202 partition pins; top passes | sign-off `clocks` |
 | IR drop, grid | within limits | pass at both levels | sign-off `ir`, `grid` |
 | Gate simulation of the final netlists | all runs pass | pass at both levels | sign-off `gatesim` |
-| Full rescan of 16 lanes | at most 8,000 cycles | 4,476 cycles | bench run `workload` |
+| Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (top); 30 of 30, 20 of 20 (partition) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 98.2% branches (top); 100%, 98.4% (partition) | sign-off `coverage`, in CI |
@@ -64,8 +64,9 @@ the top's setup and hold in functional mode against the partition views; scan sh
 the four-state simulation, padding, bands, keep-out and current density; each own check fails on its
 planted fault (`make checks-selftest`). What is open: the partition's setup after routing, clock pin slew
 on two partition pins, the clock-layer rule at both levels, the hold misses that only flat timing shows,
-and a pair of locked limits that the reset pins cannot meet in shift mode. Two weaknesses are open in the
-review table (the search's multiple test, and a race of a core reset against the stream ports reopening).
+and a pair of locked limits that the reset pins cannot meet in shift mode. The two weaknesses of the review
+table that were open at the second pass (the search's multiple test, and a race of a core reset against the
+stream ports reopening) were fixed in the top's RTL afterwards, and the layouts have not been rebuilt since.
 `make signoff` has not yet been run from a clean checkout; both passes were built stage by stage with the
 same targets, and in the second pass the top was built with `make -o` on the partition's outputs, since a
 later top-only edit of the placement script would otherwise have rerun the partition's placement.
