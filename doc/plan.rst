@@ -715,9 +715,8 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
 correction limit in both directions, and whether it reaches the phase and period limits of a single lane
 has not been measured. On the RTL with the spacing test of the search and the core reset mask, the
-sign-off mutation test of the top catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14).
-The partition's own run on the RTL of the lane rewrite for timing caught 30 of 30 and 20 of 20. The two
-survivors at the top change no output. One inverts a bit of
+sign-off mutation test of the top catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14),
+and that of the partition catches 30 of 30 and 20 of 20. The two survivors at the top change no output. One inverts a bit of
 the first candidate's lower-limit compare, of which only the sign is read, and within the range of phase
 that reaches it the sign cannot change; a formal comparison of the unit with and without the mutation
 found the outputs equal. The other leaves the filter's correction without a reset: the lane's clock gate
