@@ -213,3 +213,14 @@ and its state.
        and lock state, because its gated flops saw no clock edge while the reset was low.
      - Fixed. The lane's clock gate is open while the lane is in reset.
      - every bench run, from random flop values (seeds 1 to 4)
+   * - W-5
+     - minor
+     - The lane counts only the first interval that ends in each word, so a channel whose period divides
+       the 16-sample word into few phases can put its first centroid 7% to 10% long. In the reference
+       model (10,000 words, k = 0) a channel at 6.4 samples a bit with 0.1 samples of jitter (seed 0) put
+       its first centroid at 6.98 samples, and its spacings lie 0.07 to 0.14 short of whole multiples of
+       it, so every candidate fails at the default tolerance of 0.125. A channel at 4.0 samples a bit with
+       0.3 samples of jitter (seed 3) fails the same way.
+     - Open. The lane is reported without an estimate and keeps its old period. In the model both
+       channels are seeded within 1% at a ``SEARCH_TOLERANCE`` of 0x280.
+     - none yet
