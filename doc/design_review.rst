@@ -224,3 +224,83 @@ and its state.
      - Open. The lane is reported without an estimate and keeps its old period. In the model both
        channels are seeded within 1% at a ``SEARCH_TOLERANCE`` of 0x280.
      - none yet
+   * - W-6
+     - serious
+     - With the NCO phase at 16 samples or more and the period below 16 samples, candidate 1 can lie before
+       a late edge while candidates 2 to 4 pass it, so two of the phase detector's selects were set and the
+       error was the OR of two errors (phase 66,000, period 50,000, edges at samples 14 and 15 gave -18,440
+       and -14,344 against the model's 14,296 and 18,392). The model reaches the case at 12.5 samples a bit
+       with a proportional gain of 0. A bounded proof of the phase detector against the error formula of
+       the specification found it.
+     - Fixed. Candidate 0 excludes candidates 2 to 4 from the select. The bounded proof then passed for
+       every phase, edge index and period of 4.0 samples or more. The proof was run outside the
+       repository and is not kept.
+     - bench run ``lanes``: lane 14 runs 13 samples a bit with phase steps and a proportional gain of 0,
+       and fails at word 3,715 without the fix
+
+Review of the second pass
+-------------------------
+
+The routed and signed-off second pass was reviewed against the plan and the limits. Each finding below
+gives the failing case, the fix, and the run or test that covers it.
+
+.. list-table:: Findings on the second pass
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or state
+     - Coverage
+   * - P-1
+     - serious
+     - The partition was placed without lane regions although the plan held each lane in a column under
+       its SRAM. Lane 0's registers lay from 49 to 2,770 um along the strip, each lane's NCO and phase
+       detector paths spread over 400 to 866 um, and setup missed by 1.124 ns on 117 endpoints.
+     - Lane columns and boxes for each lane's loop were tried with the fitted wire model and lost at
+       global routing or stopped the placer. Registering the phase detector's sums in the NCO lengthened
+       the NCO's own path and added 17 to 37% logic. The bit sampler moved into the packer stage. The plan
+       now describes the placement as built. See P-8 for the state of the miss.
+     - run records Lane placement trials and NCO and phase detector restructure
+   * - P-2
+     - minor
+     - The shift-mode SDCs timed 2,659 recovery endpoints from the reset ports with 20 ns of input delay
+       through the ``test_mode`` bypass, and a pending row called the locked limit pair wrong.
+     - Fixed. The tester holds both resets inactive while the chains shift, and both shift SDCs now say so
+       by case analysis. The row and the crossings entries for the shift-mode bypass were removed.
+     - whole sign-off run of the top, shift mode
+   * - P-3
+     - serious
+     - The flat timing script read the top's parasitics again after the partitions', so every boundary net
+       kept only the top's share (a clock driver read 0.077 pF against 0.712 pF), and the partitions'
+       clocks arrived 0.45 ns early. Its two fast-corner hold misses came from that.
+     - Fixed. The top is read first, then each partition with ``-path``, before and after the
+       constraints. A self-test with a partition SPEF missing its port nets fails.
+     - ``make flat-timing``, ``make checks-selftest``, run record Flat timing with the partitions' share of
+       the boundary nets
+   * - P-4
+     - serious
+     - The clock-layer rule failed at both levels (110 of 232 and 133 of 144 trunk nets had runs below the
+       stated layers), since the detailed router took the lifted guides only as a preference.
+     - See the run record Clock trunk layers and the project's own check table in the README.
+     - ``make checks``, clock layers
+   * - P-5
+     - minor
+     - Two partition registers had no leaf buffer of their own and hung on long branch nets of the tree,
+       so their clock pins had 194.6 and 170.0 ps of slew at the typical corner against 150 ps.
+     - Fixed. After the tree is built, every register on a net that also drives a clock buffer gets a leaf
+       buffer of its own.
+     - run record Clock pin slew of lone registers; sign-off ``clocks``
+   * - P-6
+     - minor
+     - The stages hashed every RTL file and every shared flow script, so a top-only edit reran the
+       partition's placement, and the top of the second pass was built with ``make -o``.
+     - Fixed. Synthesis reads and hashes only the level's own RTL, and a level's placement steps of its
+       own are in its own hook file. ``make signoff`` was run from a clean checkout.
+     - the clean-checkout ``make signoff`` run in the README
+   * - P-7
+     - serious
+     - W-1 and W-2 were open, with no bench case.
+     - Fixed in the top's RTL, each with a bench case that fails without the fix (see W-1 and W-2).
+     - bench runs ``search`` and ``reset_ctrl``

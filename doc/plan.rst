@@ -757,12 +757,11 @@ the recovered bits of the lower partitions run north through the column.
 
 Inside a partition the four SRAMs stand in a row along the north edge in R0, with their signal pins on
 their south edge facing the lane logic below. Lane 0 is at the west end and each lane takes a quarter of the
-core width (720.36 um), with its SRAM centred over it. During global placement each lane's logic is held in
-a column of its own under its SRAM, with 30 um channels between the columns for shared logic, 20 um free at
-the west edge for the sample port buffers and 120 um at the east edge for the port registers. A cell joins
-a lane when the registers in its fan-in and fan-out belong to that lane alone. The columns are removed
-after global placement (run record Placement of both levels). The samples of lane 3 cross about 2.2 mm
-inside the partition to reach its input register. The ``cfg_``, ``hs_``, clock, reset and scan pins are on
+core width (720.36 um), with its SRAM centred over it. The logic is placed timing-driven without regions.
+Holding each lane in a column under its SRAM, or each lane's loop in a box there, lost 2.2 to 5 ns at global
+routing or stopped the global placer (run record Lane placement trials), so the lanes share the strip and a
+lane's logic can lie anywhere along it. The samples of lane 3 cross about 2.2 mm inside the partition to
+reach its input register. The ``cfg_``, ``hs_``, clock, reset and scan pins are on
 the east edge, facing the column.
 
 Cell area
