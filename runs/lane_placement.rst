@@ -3,7 +3,7 @@ Lane placement trials
 
 The second pass placed the partition timing-driven and without regions. Its worst setup paths ran from the
 NCO's phase and period registers into the phase detector, and each lane's logic was spread along the strip
-(lane 0's registers from 49 to 2,770 um, its NCO and phase detector paths over 400 to 866 um). Five
+(lane 0's registers from 49 to 2,770 um, its NCO and phase detector paths over 400 to 866 um). Six
 placements tried to hold each lane together, all from the same netlist, floorplan and grid as the second
 pass, with the fitted wire model, at 8 threads. Each was judged at clock tree synthesis and, where it got
 there, at global routing. The trial hooks are those of commit 4a90ab4, selected by environment variables.
@@ -55,6 +55,12 @@ there, at global routing. The trial hooks are those of commit 4a90ab4, selected 
      - n/a
      - n/a
      - n/a
+   * - F: as D with the boxes at 40% density (about 505 x 213 um)
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The lane's logic is assigned by its registers' names. A cell without a lane name joins a lane, or a lane's
 loop, when every register in its fan-in and fan-out cones belongs to it. The rest is shared logic
@@ -69,11 +75,13 @@ B, C and E stopped in the global placer. With every cell in a group, the timing-
 buffers had no region (``GPL-0123``, no placeable instances in the top-level region) and the placement
 reverted to an early iteration at 14.2 mm of wire (``GPL-0999``). With the shared logic left free it had
 only the channels between the columns, and stopped on ``GPL-0302`` and ``GPL-0305``. E stopped on
-``GPL-0307``.
+``GPL-0307``. F, with larger boxes to leave the router room, stopped at once on ``GPL-0301``
+(utilization 100.9% in a box): with padding on the rule cells the boxes hold no more than D's.
 
 D gave the best placed and tree timing, since each loop stood in a box of about 366 x 213 um. Its loop
 boxes then packed 3,600 cells each at the box's density, which the routability-driven placer cannot spread,
 and global routing overflowed by 8,520 (Metal3 and Metal5 worst) and lost 6 ns to detours.
 
-None of the five is kept. The partition is placed timing-driven without regions, as in the second pass, and
-the path from the NCO to the phase detector is shortened in the RTL instead.
+None of the six is kept. The partition is placed timing-driven without regions, as in the second pass.
+Shortening the path from the NCO to the phase detector in the RTL was tried next (run record NCO and phase
+detector restructure).
