@@ -176,6 +176,42 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - n/a
      - 404,908
+   * - `Lane placement trials, A: lane columns <lane_placement.rst>`_
+     - cdr_quad
+     - global route
+     - -4.103
+     - -630.5
+     - n/a
+     - 748
+     - n/a
+     - n/a
+   * - `Lane placement trials, D: loop boxes <lane_placement.rst>`_
+     - cdr_quad
+     - global route
+     - -4.326
+     - -408.0
+     - +0.02
+     - 8,520
+     - n/a
+     - n/a
+   * - `ECO with pin swaps <eco_pin_swap.rst>`_
+     - cdr_quad
+     - ECO, second pass's routing
+     - -1.301
+     - -107.6
+     - +0.035
+     - 0
+     - 0
+     - 519,786
+   * - `Third pass, clean checkout <third_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run
+     - -1.341
+     - -51.5
+     - +0.072
+     - 0
+     - 0
+     - 530,835
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
