@@ -283,7 +283,9 @@ gives the failing case, the fix, and the run or test that covers it.
      - serious
      - The clock-layer rule failed at both levels (110 of 232 and 133 of 144 trunk nets had runs below the
        stated layers), since the detailed router took the lifted guides only as a preference.
-     - See the run record Clock trunk layers and the project's own check table in the README.
+     - Open. The release routes the trunks with lifted guides, which the router takes as a preference
+       (third pass: 108 of 233 and 106 of 116 trunk nets with runs below the layers). A stage that routes
+       the trunks alone and holds them was under trial and is not in the release.
      - ``make checks``, clock layers
    * - P-5
      - minor
@@ -304,3 +306,10 @@ gives the failing case, the fix, and the run or test that covers it.
      - W-1 and W-2 were open, with no bench case.
      - Fixed in the top's RTL, each with a bench case that fails without the fix (see W-1 and W-2).
      - bench runs ``search`` and ``reset_ctrl``
+   * - P-8
+     - serious
+     - After the fixes of P-1 to P-7 the partition still misses setup at the slow corner.
+     - Open after three attempts (lane placement trials, NCO and phase detector restructure, ECO with pin
+       swaps). Third pass: -1.341 ns on 107 of 4,777 endpoints, NCO to phase detector. Its port registers
+       also miss port skew (0.600 ns against 0.5 ns), since the tree does not balance them to their mean.
+     - run record Third pass: make signoff from a clean checkout

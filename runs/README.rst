@@ -212,9 +212,18 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 530,835
+   * - `Third pass, clean checkout <third_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run
+     - +0.330
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 394,556
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the second pass, the top with its partitions as abstracts.
+``hornby_cdr_route.png`` show the routed levels of the third pass, the top with its partitions as abstracts.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.

@@ -81,3 +81,62 @@ which of them, or the placement's variation, costs the 0.22 ns was not traced. T
 (1.09 to 3.53 ns), and the late end is again lane 3's sample registers near the west edge, which is why
 port skew now fails: the tree does not balance the port registers to their mean. In the second pass their
 worst offset after the tree was 0.246 ns, and in this pass 0.393 ns.
+
+Top
+---
+
+``make final-hornby_cdr views-hornby_cdr`` placed and routed the top again, since the partition's views had
+been rewritten from its routed design after the top's first placement, and the top's stages hash them. A
+top built in one ``make signoff`` is placed against the partition's placed views and timed from the clock
+tree on against its routed ones; a later make then rebuilds it from the floorplan.
+
+.. list-table:: hornby_cdr, slow corner (flow timing)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Overflow / DRC
+   * - placed
+     - -0.021
+     - -0.02
+     - n/a
+   * - clock tree
+     - +0.112
+     - 0
+     - n/a
+   * - global route, after repair
+     - -0.211
+     - -3.4
+     - 0
+   * - routed and ECO
+     - see sign-off
+     - n/a
+     - 0
+
+Its whole run passed setup (+0.330 ns), hold (+0.129 ns), clocks, DRC, LVS, IR drop (0.28%), crossings,
+equivalence, mutants (28 of 30, 20 of 20) and coverage, and failed two checks::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net13936 on Metal3 at output13945/A (ratio 423.96, at most 200.00)
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 4688.3 ns,
+            test test_mode: scan_out 800000000 with no scan chains
+
+The antenna net feeds an output port buffer. The flow's own antenna check after the ECO found no
+violation, so the sign-off deck and the flow disagree on this net; it was not traced further. The bench's
+``test_mode`` case requires ``scan_out`` at 0, which the RTL gives because its scan ports are tied low. In
+the final netlist the ``clk_ctrl`` chain (bit 35) ends on a flop that holds 1 in that case, so the check is
+wrong for a netlist with chains; in the second pass the flop happened to hold 0. Both are listed in
+``signoff/pending``.
+
+Own checks and flat timing
+--------------------------
+
+Scan shift, four-state, padding, bands, keep-out, utilization, skew and insertion delay and current density
+pass at both levels, and every self-test fails on its planted fault (12 of 12). The clock-layer rule fails:
+108 of 233 partition trunk nets have 958 um below Metal4, and 106 of 116 top trunk nets 5,712 um below
+Metal5. Flat timing misses only the partition's own setup (-1.508 ns with the flow's Liberty revision, 717
+endpoints); the boundary and the top pass, and every hold passes (partition +0.024 ns at the fast corner).
+The lines are in ``checks.txt``.

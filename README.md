@@ -16,10 +16,12 @@ The picture is the routed partition of the third pass (commit b945f21, runs/thir
 
 **Release 1.0 is not signed off.** It is tagged `v1.0` at commit b945f21, where `make signoff` ran from a
 clean checkout (the third pass, runs/third_pass.rst). Both levels are routed to GDS with no DRC marker and
-pass DRC, LVS, antennas, IR drop and gate simulation in their whole sign-off runs, but the partition misses
-setup by 1.341 ns and port skew by 0.1 ns, and the clock-layer rule fails at both levels. Every miss of a
-sign-off check is in `signoff/pending` and every miss of the project's own checks is in the second table
-below, each with its best figure and cause. The figures come from the third pass unless a row says
+pass DRC, LVS, IR drop and equivalence in their whole sign-off runs. The partition's run is OPEN: it misses
+setup by 1.341 ns and port skew by 0.1 ns. The top's run is FAIL: one net breaks the antenna rule and one
+gate simulation case checks a value that only the RTL gives, and its levels check is open on the partition.
+The clock-layer rule fails at both levels. Every miss of a sign-off check is in `signoff/pending` (the
+top's two failures were added after its run, in commit 3fda805) and every miss of the project's own
+checks is in the second table below, each with its best figure and cause. The figures come from the third pass unless a row says
 otherwise.
 
 The partition's whole run in `make signoff` ended FAIL on its new port skew miss and on the `record` check,
@@ -39,30 +41,37 @@ stage (the timing report), the search's spacing test (W-1) and the core reset ma
 | Hold, partition alone | no negative slack | pass (+0.072 ns, fast) | sign-off `slack`, cdr_quad |
 | Port skew, partition | 0.5 ns from the mean at the port registers | 0.600 ns at slow, 16 of 199 port registers (lane 3's sample registers) | sign-off `clocks`, cdr_quad |
 | Clock pin slew | 150 ps at typical | pass (61.3 ps worst in the partition) | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | TOP_SLACK | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | FLAT_FIG | `make flat-timing`, runs/checks.txt |
-| DRC, LVS, antenna | clean | TOP_DRC | sign-off `drc`, `lvs`, `antenna` |
-| Electrical (slew, load, fanout, port buffers) | within limits | TOP_ELEC | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.48%; TOP_IR | sign-off `ir`, `grid` |
-| Gate simulation, equivalence, crossings | pass | TOP_GATE | sign-off `gatesim`, `equiv`, `crossings` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.330 ns, hold +0.129 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | func slow: partition setup -1.508 ns (717 endpoints, the partition's own paths, with the kit's Liberty under `$PDK_ROOT`), boundary and top pass; func fast and shift pass (partition hold +0.024 ns) | `make flat-timing`, runs/checks.txt |
+| DRC, LVS, antenna | clean | pass at both levels, except one top net over the antenna ratio (424 against 200, `net13936` at an output port buffer) | sign-off `drc`, `lvs`, `antenna` |
+| Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
+| IR drop, grid | 1.5% a level | partition 0.48%; top 0.28% | sign-off `ir`, `grid` |
+| Gate simulation, equivalence, crossings | pass | partition pass; top passes 23 of 24 gate simulation runs, and fails `test_mode`, whose check of `scan_out` at 0 holds only for the RTL; equivalence and crossings pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; TOP_MUT | sign-off `mutants` |
-| Coverage | 90% lines and branches | partition 100%, 98.4%; TOP_COV | sign-off `coverage`, in CI |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
 | Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,671 placed and routed | sign-off `size` |
-| Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; TOP_DIE | sign-off `goals` |
+| Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
 Misses of the project's own checks (runs/checks.txt; `signoff/pending` names only sign-off checks):
 
 | Level | Check | Figure and cause |
 |---|---|---|
-OWN_MISSES
+| cdr_quad | clock layers | 108 of 233 trunk nets have runs below Metal4, 958 um in all outside the via stacks at their pins; the detailed router takes the lifted guides only as a preference (runs/checks.txt) |
+| hornby_cdr | clock layers | 106 of 116 trunk nets have runs below Metal5, 5,712 um in all |
+| hornby_cdr | flat timing | func slow: partition setup -1.508 ns (717 endpoints), the partition's own miss as timed with the flow's Liberty revision |
+
+The other own checks pass on the third pass: scan shift through every chain at both levels, the
+four-state simulation, padding, bands, keep-out, utilization (66.4% and 65.0% of the free rows at the
+final stage), skew and insertion delay, current density, and every check's self-test (12 of 12 fail on
+their planted faults).
 
 What is closed: RTL and bench, with W-1, W-2 and W-6 fixed and their bench cases; routing with no DRC marker,
-DRC and LVS clean GDS, antennas, IR drop, gate simulation and equivalence at both levels; the partition's
-hold and clock pin slew; the shift-mode timing of both levels, with the resets held inactive as the tester
-holds them. What is open: the partition's setup and port skew, the clock-layer rule at both levels, and the
-weakness W-5 of the review table. The false path on the hold check into the partitions' `rst_n` pins
+DRC and LVS clean GDS, IR drop and equivalence at both levels, the partition's antennas and gate
+simulation; the partition's hold and clock pin slew; the top's setup, hold and port skew; the shift-mode timing of both levels, with the resets held inactive as the tester
+holds them. What is open: the partition's setup and port skew, the top's antenna net and its test_mode gate
+simulation case, the clock-layer rule at both levels, and the weakness W-5 of the review table. The false path on the hold check into the partitions' `rst_n` pins
 (`constraints/hornby_cdr.func.sdc`) lies inside one clock and has no testbench assertion or proof of its
 own yet; the partition's reset crossing check covers the two-flop pipeline that it relies on.
 
