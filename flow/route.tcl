@@ -301,9 +301,10 @@ if {$step == "global"} {
         read_spef -corner $corner $::env(BUILD)/extracted_$corner.spef
     }
     report_route_stage eco_before
+    # each cell's master and pin connections, so that resized and pin-swapped cells are both found
     set masters {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [cell_connections $inst]
     }
     global_route -start_incremental
 
@@ -312,7 +313,7 @@ if {$step == "global"} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name] || [dict get $masters $name] != [cell_connections $inst]} {
             dict set changed $inst 1
         }
     }

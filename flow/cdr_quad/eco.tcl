@@ -1,6 +1,6 @@
-# slew and capacitance, then setup by resizing only and hold at the fast corner, on extracted parasitics,
-# which the stages before routing only estimated; after routing the worst paths were single-strength
-# buffers of high-fanout nets, 0.6 to 0.9 ns each
+# slew and capacitance, then setup and hold at the fast corner, on extracted parasitics, which the stages
+# before routing only estimated; pin swaps took the routed second pass from -1.412 to -0.928 ns where
+# resizing alone reached -1.356, and buffers are held to 2% so that the reroute stays small
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_buffer_percent 2 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

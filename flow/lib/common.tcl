@@ -390,3 +390,12 @@ proc legalize_changed {masters} {
     }
     puts "legalized with [llength $held] cells held"
 }
+
+proc cell_connections {inst} {
+    set pins [list [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net == "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
