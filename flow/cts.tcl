@@ -15,11 +15,8 @@ read_constraints
 set_dont_use [kit_dont_use]
 estimate_parasitics -placement
 
-# trunks on the two highest signal layers, so their wires are estimated there too
-set tech [ord::get_db_tech]
-set trunk_bottom [$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] - 1}]]
-set clock_layers [$trunk_bottom getName]-$max_layer
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+# trunk wires are estimated on their own layers
+set_routing_layers -signal $min_layer-$max_layer -clock [join $trunk_layers -]
 
 # a clock cell in a row under a reserved band needs a horizontal trunk run inside the band, where Metal5 is
 # closed to it, so clock gates and buffers move to the nearest row outside every band at the same x

@@ -1,5 +1,6 @@
 source $::env(FLOW)/lib/kit.tcl
 source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/lib/trunks.tcl
 source $::env(FLOW)/$::env(LEVEL)/setup.tcl
 
 # the kit's nominal rules, with the capacitance spread that sign-off gives them at the slow and fast corners
@@ -49,10 +50,6 @@ proc count_route_markers {report} {
 # runs move up to the trunk layer of their direction, except where that is Metal5 wholly inside a reserved band
 proc lift_clock_trunks {trunk_layers} {
     set block [ord::get_db_block]
-    set registers {}
-    foreach inst [all_registers] {
-        dict set registers [get_property $inst ref_name] 1
-    }
     set bands {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -66,20 +63,7 @@ proc lift_clock_trunks {trunk_layers} {
     }
     set lifted 0
     set kept 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] != "CLOCK"} {
-            continue
-        }
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ([$master isBlock] || [dict exists $registers [$master getName]])} {
-                set leaf 1
-            }
-        }
-        if {$leaf} {
-            continue
-        }
+    foreach net $::trunks {
         foreach guide [$net getGuides] {
             set layer [$guide getLayer]
             if {[$layer getRoutingLevel] >= $bottom || [$guide getViaLayer] != $layer || [$guide isConnectedToTerm]} {
@@ -169,7 +153,7 @@ proc repair_antenna_rounds {report} {
 
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(BUILD)/[dict get {global 6_cts.odb detail 7_groute.odb eco 8_route.odb} $step]
+read_db $::env(BUILD)/[dict get {global 6_cts.odb trunks 7_groute.odb detail 7_trunks.odb eco 8_route.odb} $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -184,11 +168,11 @@ read_constraints
 set_dont_use [kit_dont_use]
 set block [ord::get_db_block]
 
-# clock trunks above the last buffer level on the two highest signal layers:
-# Metal4 and Metal5 in a partition, Metal5 and TopMetal1 at the top
 set tech [ord::get_db_tech]
-set trunk_bottom [$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] - 1}]]
-set_routing_layers -signal $min_layer-$max_layer -clock [$trunk_bottom getName]-$max_layer
+set signal_range $min_layer-$max_layer
+set trunk_range [join $trunk_layers -]
+set_routing_layers -signal $signal_range -clock $trunk_range
+set trunks [clock_trunk_nets]
 
 # Metal2 and Metal3 kept less crowded, which shortens detailed routing; once the long wires were buffered,
 # the partition overflowed 9,737 times at 0.65, 0.35 and 0.15, and 1,786 times at 0.45, 0.25 and 0.1
@@ -264,7 +248,7 @@ if {$step == "global"} {
     check_antennas -report_file $::env(BUILD)/reports/groute_antennas.txt
     global_connect
     check_supplies
-    set trunks_kept_low [lift_clock_trunks [list $trunk_bottom [$tech findLayer $max_layer]]]
+    set trunks_kept_low [lift_clock_trunks [lmap layer $trunk_layers {$tech findLayer $layer}]]
 
     estimate_parasitics -global_routing
     report_route_stage groute
@@ -277,12 +261,30 @@ if {$step == "global"} {
     puts $out "overflow_gcells $overflow"
     close $out
     write_stage 7_groute.odb
+} elseif {$step == "trunks"} {
+    # Metal2 up to the layer below the trunks, closed outside the pin access windows
+    set low_layers {}
+    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} \
+            {$level < [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]} {incr level} {
+        lappend low_layers [[$tech findRoutingLayer $level] getName]
+    }
+    set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
+    write_stage 7_trunks.odb
+    set out [open $::env(BUILD)/reports/trunks.txt w]
+    puts $out "trunk_nets [llength $trunks]"
+    puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
+    close $out
 } elseif {$step == "detail"} {
+    # the trunks stay held until the routing is written, so that no later pass of the router moves them
+    hold_nets $trunks
     route_in_detail route_drc.rpt
-    # the router's result before antenna repair, which takes most of the stage's time to remake
+    # the router's result before antenna repair, which takes most of the stage's time to remake; its
+    # trunk nets are still special
     write_db $::env(BUILD)/8_route_unrepaired.odb
 
     repair_antenna_rounds route_drc.rpt
+    release_nets $trunks
     check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt
     global_connect
     write_stage 8_route.odb
@@ -341,11 +343,13 @@ if {$step == "global"} {
         }
         global_connect
         global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+        hold_nets $trunks
         route_in_detail eco_drc.rpt
 
         # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
         # sign-off counted 17 nets against the 3 that the routing step had left
         repair_antenna_rounds eco_drc.rpt
+        release_nets $trunks
         check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         global_connect
         write_stage 9_eco.odb

@@ -26,6 +26,8 @@ set sram_halo {10.0 15.0}
 set place_density 0.62
 set min_layer Metal2
 set max_layer Metal5
+# clock trunks above the last buffer level
+set trunk_layers {Metal4 Metal5}
 
 # the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
 set max_slew 0.75
