@@ -47,9 +47,34 @@ proc is_clock_cell_input {iterm} {
     return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
 }
 
+# guides taken off nets that the detailed router must not route, since it stops at the guides of a special
+# net, and put back afterwards
+proc stash_guides {nets} {
+    set guides {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $guides
+}
+
+proc restore_guides {guides} {
+    foreach guide $guides {
+        lassign $guide net layer via x0 y0 x1 y1 congested connected jumper
+        set restored [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $restored setIsConnectedToTerm $connected
+        $restored setIsJumper $jumper
+    }
+}
+
 # the detailed router keeps the special wires of special nets as they are, while it rips up and moves regular
 # wires even with wire type FIXED or dont_touch; a held net gets its routing copied into special wires
 proc hold_nets {nets} {
+    set ::held_guides [stash_guides $nets]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire == "NULL"} {
@@ -87,6 +112,7 @@ proc release_nets {nets} {
         }
         $net clearSpecial
     }
+    restore_guides $::held_guides
 }
 
 # one window for each pin of a trunk net, its outline grown by the pin access distance; where two windows
@@ -208,19 +234,14 @@ proc route_clock_trunks {trunks low_layers margin report} {
         dict set is_trunk $net 1
     }
     set hidden {}
-    set guides {}
     foreach net [$block getNets] {
-        if {[dict exists $is_trunk $net] || [$net isSpecial]} {
-            continue
+        if {![dict exists $is_trunk $net] && ![$net isSpecial]} {
+            lappend hidden $net
         }
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-                [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-            odb::dbGuide_destroy $guide
-        }
+    }
+    set guides [stash_guides $hidden]
+    foreach net $hidden {
         $net setSpecial
-        lappend hidden $net
     }
 
     # the obstructions get the minimum width for their spacing, since the kit's wide-metal spacing of
@@ -242,13 +263,31 @@ proc route_clock_trunks {trunks low_layers margin report} {
         odb::dbObstruction_destroy $obstruction
     }
 
-    foreach guide $guides {
-        lassign $guide net layer via x0 y0 x1 y1 congested connected jumper
-        set restored [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $restored setIsConnectedToTerm $connected
-        $restored setIsJumper $jumper
-    }
+    restore_guides $guides
     foreach net $hidden {
         $net clearSpecial
+    }
+
+    # the access points of this session cover the trunk pins only, and the router of the next session
+    # crashed writing its own over them (signal 11 in dbITerm::setAccessPoint), so they go
+    set pin_access {}
+    foreach inst [$block getInsts] {
+        dict set pin_access [$inst getPinAccessIdx] 1
+        $inst setPinAccessIdx -1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index [dict keys $pin_access] {
+                if {$index >= 0} {
+                    $master clearPinAccess $index
+                }
+            }
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
     }
 }
