@@ -146,7 +146,6 @@ proc repair_antenna_rounds {report} {
             }
         }
         legalize_changed $masters
-        check_placement -verbose
         route_in_detail $report
     }
 }
@@ -280,11 +279,14 @@ if {$step == "global"} {
     hold_nets $trunks
     route_in_detail route_drc.rpt
     # the router's result before antenna repair, which takes most of the stage's time to remake; its
-    # trunk nets are still special
+    # trunks are still held as special nets
     write_db $::env(BUILD)/8_route_unrepaired.odb
 
+    # the diodes' placement is checked once the trunks are released, since check_placement counts a held
+    # trunk's Via1 on a cell pin as a blocked layer (DPL-0010)
     repair_antenna_rounds route_drc.rpt
     release_nets $trunks
+    check_placement -verbose
     check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt
     global_connect
     write_stage 8_route.odb
@@ -350,6 +352,7 @@ if {$step == "global"} {
         # sign-off counted 17 nets against the 3 that the routing step had left
         repair_antenna_rounds eco_drc.rpt
         release_nets $trunks
+        check_placement -verbose
         check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         global_connect
         write_stage 9_eco.odb

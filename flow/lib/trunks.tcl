@@ -72,9 +72,11 @@ proc restore_guides {guides} {
 }
 
 # the detailed router keeps the special wires of special nets as they are, while it rips up and moves regular
-# wires even with wire type FIXED or dont_touch; a held net gets its routing copied into special wires
+# wires even with wire type FIXED or dont_touch; a held net gets its routing copied into special wires, and
+# its own wire is detached until release, since the router destroys the regular wire of a special net
 proc hold_nets {nets} {
     set ::held_guides [stash_guides $nets]
+    set ::held_wires {}
     foreach net $nets {
         set wire [$net getWire]
         if {$wire == "NULL"} {
@@ -101,6 +103,8 @@ proc hold_nets {nets} {
                 }
             }
         }
+        $wire detach
+        dict set ::held_wires $net $wire
         $net setSpecial
     }
 }
@@ -111,6 +115,10 @@ proc release_nets {nets} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        if {[$net getWire] != "NULL"} {
+            error "release_nets: [$net getName] was given new wires while held"
+        }
+        [dict get $::held_wires $net] attach $net
     }
     restore_guides $::held_guides
 }
