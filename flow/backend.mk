@@ -32,6 +32,7 @@ $$(B_$(1))/7_trunks.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_groute.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
 $$(B_$(1))/7_trunks.odb: $$(B_$(1))/7_trunks.hash
 	ROUTE_STEP=trunks $$(call openroad_run,$(1),flow/route.tcl,7_trunks)
+	ROUTE_STEP=trunks_again $$(call openroad_run,$(1),flow/route.tcl,7_trunks_again)
 
 $$(B_$(1))/8_route.hash: $$(B_$(1))/7_trunks.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_trunks.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))

@@ -152,7 +152,8 @@ proc repair_antenna_rounds {report} {
 
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(BUILD)/[dict get {global 6_cts.odb trunks 7_groute.odb detail 7_trunks.odb eco 8_route.odb} $step]
+read_db $::env(BUILD)/[dict get {global 6_cts.odb trunks 7_groute.odb trunks_again 7_trunks.odb detail 7_trunks.odb \
+    eco 8_route.odb} $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -260,19 +261,46 @@ if {$step == "global"} {
     puts $out "overflow_gcells $overflow"
     close $out
     write_stage 7_groute.odb
-} elseif {$step == "trunks"} {
+} elseif {$step in {trunks trunks_again}} {
     # Metal2 up to the layer below the trunks, closed outside the pin access windows
     set low_layers {}
-    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} \
-            {$level < [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]} {incr level} {
+    set bottom [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} {$level < $bottom} {incr level} {
         lappend low_layers [[$tech findRoutingLayer $level] getName]
     }
     set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-    route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
-    write_stage 7_trunks.odb
-    set out [open $::env(BUILD)/reports/trunks.txt w]
+    if {$step == "trunks"} {
+        route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
+        write_stage 7_trunks.odb
+    } else {
+        # a trunk that took another trunk pin's window is routed again with only its own windows open,
+        # the other trunks held
+        set again [trunk_detours $trunks $bottom $pin_access]
+        puts "clock trunks: [llength $again] routed again: [lmap net $again {$net getName}]"
+        if {[llength $again]} {
+            set others {}
+            foreach net $trunks {
+                if {[lsearch -exact $again $net] < 0} {
+                    lappend others $net
+                }
+            }
+            foreach net $again {
+                odb::dbWire_destroy [$net getWire]
+            }
+            hold_nets $others
+            route_clock_trunks $again $low_layers $pin_access trunk_again_drc.rpt
+            release_nets $others
+            write_stage 7_trunks.odb
+        }
+    }
+    set out [open $::env(BUILD)/reports/$step.txt w]
     puts $out "trunk_nets [llength $trunks]"
-    puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
+    puts $out "trunks_with_detours [llength [trunk_detours $trunks $bottom $pin_access]]"
+    if {$step == "trunks"} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
+    } elseif {[llength $again]} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_again_drc.rpt]"
+    }
     close $out
 } elseif {$step == "detail"} {
     # the trunks stay held until the routing is written, so that no later pass of the router moves them

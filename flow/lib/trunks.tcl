@@ -232,10 +232,10 @@ proc outside_windows {windows} {
     return $rects
 }
 
-# the trunks alone, with the layers below the trunk layers closed outside the pin access windows, so the
-# router can reach each pin by its via stack and nothing more. Every other net is made special without
-# guides, which hides it from the router. The router reads the nets once per session, so this is the first
-# detailed routing of its session, and the other nets are routed in the next.
+# the given trunks alone, with the layers below the trunk layers closed outside their pin access windows, so
+# the router can reach each pin by its via stack and nothing more. Every other net that is not held already
+# is made special without guides, which hides it from the router. The router reads the nets once per
+# session, so this is the first detailed routing of its session, and the other nets are routed in the next.
 proc route_clock_trunks {trunks low_layers margin report} {
     set block [ord::get_db_block]
     foreach net $trunks {
@@ -298,4 +298,57 @@ proc route_clock_trunks {trunks low_layers margin report} {
     foreach point [$block getAccessPoints] {
         odb::dbAccessPoint_destroy $point
     }
+}
+
+# trunks with a wire or via below the trunk layers that lies outside the pin access of their own pins, as the
+# clock-layer check counts them; the router can take another trunk pin's window for a short jog
+proc trunk_detours {trunks bottom margin} {
+    set detours {}
+    foreach net $trunks {
+        set areas {}
+        foreach terminal [concat [$net getITerms] [$net getBTerms]] {
+            set box [$terminal getBBox]
+            lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        set outside 0
+        while {!$outside && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set item [$shape cget -shape]
+                if {[$item isVia]} {
+                    set via [$item getTechVia]
+                    if {$via == "NULL"} {
+                        set via [$item getVia]
+                    }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$item getTechLayer] getRoutingLevel]
+                }
+                if {$level == 0 || $level >= $bottom} {
+                    continue
+                }
+                set box [$item getBox]
+                set inside 0
+                foreach area $areas {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    set outside 1
+                    break
+                }
+            }
+        }
+        if {$outside} {
+            lappend detours $net
+        }
+    }
+    return $detours
 }
