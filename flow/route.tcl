@@ -125,27 +125,30 @@ proc route_in_detail {report} {
     detailed_route -output_drc $::env(BUILD)/reports/$report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 
-# diodes until the checker is clean, each round rerouting the changed nets
-proc repair_antenna_rounds {report} {
+# the repair's own placement of its diodes ignores the padding of the cells beside them, so each new diode
+# starts on the cell that it protects and is legalized with every other cell held
+proc add_antenna_diodes {} {
     set block [ord::get_db_block]
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        set masters [cell_masters]
-        repair_antennas sg13g2_antennanp
-
-        # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new
-        # diode starts on the cell that it protects and is legalized with every other cell held
-        foreach inst [$block getInsts] {
-            if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
-                continue
-            }
-            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-                if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
-                    $inst setLocation {*}[[$iterm getInst] getLocation]
-                    break
-                }
+    set masters [cell_masters]
+    repair_antennas sg13g2_antennanp
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
+                $inst setLocation {*}[[$iterm getInst] getLocation]
+                break
             }
         }
-        legalize_changed $masters
+    }
+    legalize_changed $masters
+}
+
+# diodes until the checker is clean, each round rerouting the changed nets
+proc repair_antenna_rounds {report} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        add_antenna_diodes
         route_in_detail $report
     }
 }
@@ -274,8 +277,21 @@ if {$step == "global"} {
         write_stage 7_trunks.odb
     } else {
         # a trunk that took another trunk pin's window is routed again with only its own windows open,
-        # the other trunks held
+        # the other trunks held; so is a trunk that needs a diode, since the routing step holds the trunks
+        # and its antenna repair cannot reach them
         set again [trunk_detours $trunks $bottom $pin_access]
+        if {[check_antennas -report_file $::env(BUILD)/reports/trunk_antennas.txt]} {
+            foreach net $trunks {
+                dict set pins $net [llength [$net getITerms]]
+            }
+            add_antenna_diodes
+            check_placement -verbose
+            foreach net $trunks {
+                if {[llength [$net getITerms]] != [dict get $pins $net] && [lsearch -exact $again $net] < 0} {
+                    lappend again $net
+                }
+            }
+        }
         puts "clock trunks: [llength $again] routed again: [lmap net $again {$net getName}]"
         if {[llength $again]} {
             set others {}
@@ -284,8 +300,11 @@ if {$step == "global"} {
                     lappend others $net
                 }
             }
+            # the antenna repair has already taken the wires off the nets that it changed
             foreach net $again {
-                odb::dbWire_destroy [$net getWire]
+                if {[$net getWire] != "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
             hold_nets $others
             route_clock_trunks $again $low_layers $pin_access trunk_again_drc.rpt
@@ -296,6 +315,7 @@ if {$step == "global"} {
     set out [open $::env(BUILD)/reports/$step.txt w]
     puts $out "trunk_nets [llength $trunks]"
     puts $out "trunks_with_detours [llength [trunk_detours $trunks $bottom $pin_access]]"
+    puts $out "antenna_violations [check_antennas]"
     if {$step == "trunks"} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
     } elseif {[llength $again]} {
@@ -333,6 +353,10 @@ if {$step == "global"} {
         read_spef -corner $corner $::env(BUILD)/extracted_$corner.spef
     }
     report_route_stage eco_before
+
+    # the trunks are held from here on, since the incremental global router destroyed the wires of trunks
+    # whose cells it had not changed
+    hold_nets $trunks
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -362,7 +386,6 @@ if {$step == "global"} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        check_placement -verbose
         foreach inst [dict keys $changed] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -373,7 +396,6 @@ if {$step == "global"} {
         }
         global_connect
         global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
-        hold_nets $trunks
         route_in_detail eco_drc.rpt
 
         # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
@@ -386,6 +408,7 @@ if {$step == "global"} {
         write_stage 9_eco.odb
         read_extracted_parasitics
     } else {
+        release_nets $trunks
         # extraction drops the router's patches in this session, so the routed database is kept as it was
         file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
     }

@@ -18,10 +18,11 @@ as a preference. ``scripts/check_clock_layers.py`` on the second pass's database
     cdr_quad final.odb    FAIL trunk layers: 110 of 232 trunk nets, 2821.1 um (Metal2 759.3 um, Metal3 2061.8 um) and 194 vias below Metal4 outside the pin access
     hornby_cdr final.odb  FAIL trunk layers: 133 of 144 trunk nets, 6139.7 um (Metal2 1321.7 um, Metal3 936.2 um, Metal4 3881.8 um) and 517 vias below Metal5 outside the pin access
 
-The ECO step added 648 um in the partition, since its reroute moved trunks that it did not change. The
-allowed pin access was small beside the detours: 116 um in the partition and 185 um at the top. The low
-wire was then split into connected runs (a scratch script, not kept) and each run classed by where it
-touches a pin of its net:
+The ECO step added 648 um in the partition: its incremental global routing destroyed the wires of trunks
+whose cells it had not changed, and the router laid them again. The allowed pin access was small beside
+the detours, 115 um in the partition and 185 um at the top. The low wire was then split into connected
+runs (a scratch script, not kept), and each run was classed by whether a wire of it on the pin's layer, or
+a via from the pin's layer, touches a pin of its net:
 
 .. list-table:: Wire below the trunk layers, second pass, final databases
    :header-rows: 1
@@ -67,6 +68,13 @@ Attempts
    flagged the held Via1 pads on cell pins in ``check_placement`` (DPL-0010, blocked layers), and
    destroyed the regular wires of the held nets, which left the trunks without wire after release. Each is
    handled in the flow as described below.
+5. One trunk pass at the top. Nine top trunks took a neighbouring buffer's window for a Metal4 jog of 1.3
+   to 3.8 um between two Metal5 tracks (24.8 um in all), and the port net ``clk_core`` kept an antenna
+   violation at ``delaybuf_0_clk_core/A``, which the routing step's repair cannot reach while the trunks
+   are held. A second trunk session now reroutes such nets.
+6. ECO with the trunks held only around its detailed routing. ``global_route -end_incremental`` destroyed
+   the wires of trunk nets whose cells had not changed (``hold_nets: clk_core has no wires``), as it had in
+   the second pass. The ECO step now holds the trunks from its start.
 
 Fix
 ---
@@ -79,19 +87,74 @@ the gap between their pins, so no wire can join them below the trunk layers. The
 minimum width for their spacing (0.6 um of wide-metal spacing would leave too little of a window). The
 router then reaches each pin by its via stack with the metal patches that the minimum area needs, and the
 SRAM clock pins by a short stub out from under the macro. The obstructions, the hidden nets and the stored
-access points are then removed.
+access points are then removed. A second session of the stage finds the trunks that still have wire
+outside their own pin access (a jog through another trunk pin's window) or that need an antenna diode,
+adds the diodes, and routes those trunks again with only their own windows open and the other trunks
+held.
 
 The routing stage holds the trunks for the whole session: each trunk's wires are copied into special wires
 of its net, the net is made special, its guides are set aside and its own wire is detached. The router
 treats special wires as fixed, and routes and repairs everything else around them. The trunks are released
 (wire attached again, special wires removed) before the placement check, the last antenna check and the
-extraction. The ECO step holds them the same way around its reroute. The level's trunk layers are set in
+extraction. The ECO step holds them from its start, through its repair, placement, incremental global
+routing and reroute. The level's trunk layers are set in
 ``flow/LEVEL/setup.tcl`` (``trunk_layers``).
 
 Results
 -------
 
-RESULTS
+Both levels started from the second pass's global routing (``7_groute.odb``), the partition with the flow
+of commit 9982472 (one trunk session) and the top with the flow of commit e98d56b (second trunk session
+without the antenna part), at four threads. Slack is the flow's own report at the slow corner after the
+step's extraction, against the second pass's same step at eight threads.
+
+.. list-table:: cdr_quad
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - Trunks first
+   * - clock layers, ``8_route.odb``
+     - FAIL, 107 of 232 nets, 2,172.9 um, 159 vias
+     - PASS, 0 of 232 (pin access Metal2 24.1 um, Metal3 128.1 um)
+   * - clock layers, ``9_eco.odb``
+     - FAIL, 110 of 232 nets, 2,821.1 um, 194 vias
+     - PASS, 0 of 232
+   * - trunk stage
+     - n/a
+     - 197 s, 0 markers (router 2:58 elapsed, 10:44 CPU)
+   * - routing step
+     - about 26 min, main routing 16:39 elapsed, 1:53:46 CPU
+     - 49 min, main routing 31:30 elapsed, 1:58:46 CPU
+   * - DRC markers, routing / ECO
+     - 0 / 0
+     - 0 / 0
+   * - antenna violations, routing / ECO
+     - 1 / 0
+     - 1 / 1 (a signal net, ``u_lock.mean_operand_d[0]``)
+   * - setup WNS / TNS after routing (ns)
+     - -1.412 / -120.96
+     - -1.314 / -113.88
+   * - hold WNS / TNS after routing (ns)
+     - -0.056 / -0.301
+     - -0.044 / -0.227
+   * - setup WNS / TNS after the ECO (ns)
+     - -1.356 / -93.44
+     - -1.509 / -97.93
+   * - hold WNS after the ECO (ns)
+     - +0.041
+     - +0.029
+   * - ECO step, main reroute
+     - 27:06 elapsed, 1:12:38 CPU
+     - 23:38 elapsed, 0:53:08 CPU
+
+TOPTABLE
+
+The routed wire length did not change (2,642,855 um with the trunks against 2,642,408 um), and the
+router's CPU time for the other nets rose by 4%. The run time doubled because four threads were used
+against eight. The partition's ECO ended 0.195 ns worse than its input, on a path from lane 3's NCO period
+to its bit register that was not among the worst before, where the second pass's ECO gained 0.056 ns.
+Its cause was not found.
 
 Not run
 -------
