@@ -5,7 +5,8 @@ The manufacturability rule puts clock nets above the last buffer level on Metal4
 and on Metal5 and TopMetal1 at the top. The plan's section on manufacturability rules defines the trunk
 nets and the pin access of 1.0 um that the clock-layer check allows. The second pass failed that check at
 both levels. The check was rerun here on copies of that pass's databases, with the trunk nets and the pin
-access counted as the plan now states (the figures did not change), then the routing was changed and rerun
+access counted as the plan now states (lengths and net counts did not change, and vias are now counted
+too), then the routing was changed and rerun
 from the same global route. All runs used four threads. The second pass used eight.
 
 Cause
@@ -43,7 +44,9 @@ a via from the pin's layer, touches a pin of its net:
 The escapes leave a buffer pin (``sg13g2_buf_16`` A 80 times and X 33 times in the partition) on Metal2
 or Metal3 and run up to 237 um before they climb. The dips are trunk stretches that the router moved down
 where the trunk layers were crowded. At the top 3,432 um of the dips are on Metal4, which the router took
-as the vertical layer in place of TopMetal1. Neither kind is needed to reach a pin.
+as the vertical layer in place of TopMetal1. Neither kind is needed to reach a pin. The worst nets were
+``clknet_5_11_1_clk_core_regs`` (357 um of escapes) and ``clknet_1_1_0_g_lane[2].u_lane.gclk`` (278 um of
+dips) in the partition, and ``clknet_6_4__leaf_clk_core_regs`` (157 um) at the top.
 
 Attempts
 --------
@@ -52,8 +55,9 @@ Attempts
    set to Metal4 and Metal5 (``detailed_route -bottom_routing_layer`` is refused, DRT-0509). Every trunk
    pin was reached by a bare stack of Via1 to Via3 (770 stacks, no Metal2 or Metal3 wire), and the check
    passed. Two faults ended it. The stacks carry no metal patch on Metal2 and Metal3, so each level holds
-   only the via pads (0.21 x 0.29 um, 0.061 um2) against the minimum area of 0.144 um2, which the router
-   does not check on layers outside its range. The SRAM clock pins of two trunk nets lie under the
+   only the via pads (0.21 x 0.29 um, 0.061 um2) against the minimum area of 0.144 um2. The router's own
+   check over the whole die (``drt::check_drc_cmd``) reported only the seven shorts, so it does not judge
+   those layers outside its range, and the sign-off deck was not run on this database. The SRAM clock pins of two trunk nets lie under the
    macro's own Metal3 and Metal4 obstruction and kept seven shorts after 64 passes.
 2. Everything in one session. The trunks were routed first and the rest in a second ``detailed_route`` of
    the same session. The router reads the nets only once a session: the second call still treated the
@@ -103,9 +107,10 @@ routing and reroute. The level's trunk layers are set in
 Results
 -------
 
-Both levels started from the second pass's global routing (``7_groute.odb``), the partition with the flow
-of commit 9982472 (one trunk session) and the top with the flow of commit e98d56b (second trunk session
-without the antenna part), at four threads. Slack is the flow's own report at the slow corner after the
+Both levels started from the second pass's global routing (``7_groute.odb``) at four threads. The
+partition's trunk stage and routing step ran with the flow of commit 9982472 (one trunk session, which
+left no detour and no trunk antenna), its ECO step with that of commit 214b066. The top ran with the flow
+of commit 214b066, whose second trunk session rerouted ``clk_core`` with a new diode. Slack is the flow's own report at the slow corner after the
 step's extraction, against the second pass's same step at eight threads.
 
 .. list-table:: cdr_quad
@@ -148,15 +153,57 @@ step's extraction, against the second pass's same step at eight threads.
      - 27:06 elapsed, 1:12:38 CPU
      - 23:38 elapsed, 0:53:08 CPU
 
-TOPTABLE
+.. list-table:: hornby_cdr
+   :header-rows: 1
 
-The routed wire length did not change (2,642,855 um with the trunks against 2,642,408 um), and the
-router's CPU time for the other nets rose by 4%. The run time doubled because four threads were used
-against eight. The partition's ECO ended 0.195 ns worse than its input, on a path from lane 3's NCO period
+   * - Item
+     - Second pass
+     - Trunks first
+   * - clock layers, ``8_route.odb``
+     - FAIL, 133 of 144 nets, 6,139.7 um, 517 vias
+     - PASS, 0 of 144 (pin access Metal2 14.1 um, Metal3 72.4 um, Metal4 180.7 um)
+   * - trunk stage
+     - n/a
+     - 100 s and 31 s, 0 markers, 0 trunk antennas after the second session
+   * - routing step
+     - about 16 min, main routing 10:28 elapsed, 1:07:42 CPU
+     - 29 min, main routing 20:48 elapsed, 1:07:41 CPU
+   * - DRC markers
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 1 (a signal net, ``hs_valid_held[0]``, left after the third repair round)
+   * - setup WNS after routing (ns)
+     - +0.262
+     - +0.233
+   * - hold WNS after routing (ns)
+     - +0.068
+     - +0.065
+
+The top's ECO step was not run: in the second pass it changed no cell and kept the routed database.
+The second trunk session of the partition found no detour and no trunk antenna, so it routed nothing.
+
+The routed wire length did not change (partition 2,642,855 um with the trunks against 2,642,408 um, top
+1,354,192 um against 1,354,446 um), and the router's CPU time for the other nets rose by 4% in the
+partition and not at the top. The elapsed times doubled because four threads were used against eight. The partition's ECO ended 0.195 ns worse than its input, on a path from lane 3's NCO period
 to its bit register that was not among the worst before, where the second pass's ECO gained 0.056 ns.
 Its cause was not found.
 
 Not run
 -------
 
-NOTRUN
+The runs went no further than the ECO step (partition) and the routing step (top). Not run on these
+databases: finishing and GDS, the timing views, ``signoff run`` (its DRC, LVS, antenna, timing and IR
+checks), flat timing, and the own clock check (skew and latency). The DRC figures above are the detailed
+router's own markers. The flow's ``make`` targets for the new stage were not run as such. The steps were
+run by the same ``flow/route.tcl`` commands with the same environment as the make rules, and the clock
+check's self-test was run by hand (``make_bad_inputs.py clock-layers`` on the second pass's
+``6_cts.odb``: ``FAIL trunk clk_core: Metal2 50.0 um, 0 vias below Metal4``).
+
+The method rests on behaviour of the router seen in these runs and not documented: it reads the nets once
+a session, keeps special wires fixed, and destroys the regular wire of a special net. A held trunk gets no
+antenna repair in the routing and ECO steps, so a trunk that breaks the antenna rule there is only
+counted by the last antenna check. The trunk stage reroutes the trunks with a detour or a new diode once,
+and the clock-layer check fails on whatever remains. ``8_route_unrepaired.odb`` is written while the
+trunks are held, so its trunk nets are special and their wires detached.
