@@ -1050,9 +1050,11 @@ are made by script from the installed kit, tightening it only.
      - Check
    * - Clock nets above the last buffer level on Metal4 and Metal5 in a partition, on Metal5 and TopMetal1 at
        the top
-     - Clock routing layers set for those nets before clock routing. Clock trunks on Metal5 keep out of
-       the bands and cross them on the vertical layer.
-     - every clock net segment above the last buffer level in the routed design
+     - The trunk nets are routed first and alone, with the layers below the trunk layers closed except
+       around their pins, and are held fixed while the other nets are routed. Clock trunks on Metal5 keep
+       out of the bands and cross them on the vertical layer.
+     - every wire and via of a trunk net below the trunk layers, outside the pin access, in the routed
+       design
    * - One site of padding on each side of scan flops and of cells with five or more signal pins
      - Padding set on the masters found by query of their pins, before every legalization, including after
        scan insertion, resizing and ECO placement
@@ -1077,6 +1079,25 @@ tall, where there are no rows, pins or partition wires. Together they hold 1,001
 check counts them. The band check
 (``scripts/check_bands.py``) holds the databases to this, and the GDS stream of each level refuses a
 Metal5, Via4 or TopVia1 shape inside a band.
+
+The clock-layer rule applies to the trunk nets of each level's tree. A trunk net is the net of a clock
+port (``clk_core``, and ``clk_ctrl`` at the top), or any clock net that drives a clock buffer, a clock
+inverter or the clock input of a clock gate. The other clock nets are the leaves of the last buffer level.
+They reach only register, SRAM or partition clock pins and may use any signal layer. A trunk net that
+also reaches register or SRAM clock pins is still a trunk net. The trunk layers are Metal4 and Metal5 in a
+partition and Metal5 and TopMetal1 at the top.
+
+Every pin of a trunk net lies below the trunk layers (cell pins on Metal1, SRAM and port pins on Metal2),
+so the net must come down to each of them. A wire or via below the trunk layers is pin access, and
+allowed, when it lies wholly within 1.0 um of the outline (bounding box) of one pin of its own net. That
+is the via stack from the pin up to the trunk layer. At each level of the stack the metal must meet the
+minimum area of 0.144 um2, which is a patch of 0.72 um at the minimum width of 0.2 um around the via, and
+the via must land on a track of the layer above, up to half a pitch (0.24 um) from the pin. An SRAM clock
+pin lies under the macro's own Metal3 and Metal4 obstruction, so its stack starts just outside the macro.
+Everything else below the trunk layers is a detour, including a wire that joins two pins below the trunk
+layers, and one detour wire or via fails the net. The clock-layer check (``scripts/check_clock_layers.py``)
+finds the trunk nets by walking each tree from its clock port, and reports the pin access and the detours
+per layer.
 
 Port budgets
 ------------

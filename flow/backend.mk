@@ -6,9 +6,10 @@ SDC_FILES_$(1) := $$(wildcard constraints/$(1).*.sdc)
 HARDENED_VIEWS_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/views.done)
 HARDENED_FILES_$(1) := $$(foreach block,$$(HARDENED_$(1)),$$(call views_of,$$(block)) $(BUILD_DIR)/$$(block)/final.gds)
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
+.PHONY: cts-$(1) groute-$(1) trunks-$(1) route-$(1) eco-$(1) final-$(1) views-$(1)
 cts-$(1): $$(B_$(1))/6_cts.odb
 groute-$(1): $$(B_$(1))/7_groute.odb
+trunks-$(1): $$(B_$(1))/7_trunks.odb
 route-$(1): $$(B_$(1))/8_route.odb
 eco-$(1): $$(B_$(1))/9_eco.odb
 final-$(1): $$(B_$(1))/final.gds
@@ -25,8 +26,16 @@ $$(B_$(1))/7_groute.hash: $$(B_$(1))/6_cts.odb FORCE | $$(B_$(1))/.dirs
 $$(B_$(1))/7_groute.odb: $$(B_$(1))/7_groute.hash
 	ROUTE_STEP=global $$(call openroad_run,$(1),flow/route.tcl,7_groute)
 
-$$(B_$(1))/8_route.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
+# the clock trunks are routed alone, in a session of their own, since the detailed router reads the nets
+# only once a session and must see them held when it routes the rest
+$$(B_$(1))/7_trunks.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_groute.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
+$$(B_$(1))/7_trunks.odb: $$(B_$(1))/7_trunks.hash
+	ROUTE_STEP=trunks $$(call openroad_run,$(1),flow/route.tcl,7_trunks)
+	ROUTE_STEP=trunks_again $$(call openroad_run,$(1),flow/route.tcl,7_trunks_again)
+
+$$(B_$(1))/8_route.hash: $$(B_$(1))/7_trunks.odb FORCE | $$(B_$(1))/.dirs
+	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_trunks.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
 # the routed database's parasitics are kept apart, since the ECO step extracts its own result over them
 $$(B_$(1))/8_route.odb: $$(B_$(1))/8_route.hash
 	ROUTE_STEP=detail $$(call openroad_run,$(1),flow/route.tcl,8_route)

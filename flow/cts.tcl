@@ -15,11 +15,8 @@ read_constraints
 set_dont_use [kit_dont_use]
 estimate_parasitics -placement
 
-# trunks on the two highest signal layers, so their wires are estimated there too
-set tech [ord::get_db_tech]
-set trunk_bottom [$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] - 1}]]
-set clock_layers [$trunk_bottom getName]-$max_layer
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+# trunk wires are estimated on their own layers
+set_routing_layers -signal $min_layer-$max_layer -clock [join $trunk_layers -]
 
 # a clock cell in a row under a reserved band needs a horizontal trunk run inside the band, where Metal5 is
 # closed to it, so clock gates and buffers move to the nearest row outside every band at the same x
@@ -111,30 +108,8 @@ report_clock_latency -include_internal_latency > $::env(BUILD)/reports/cts_clock
 report_clock_skew -setup -include_internal_latency >> $::env(BUILD)/reports/cts_clock.txt
 report_clock_skew -hold -include_internal_latency >> $::env(BUILD)/reports/cts_clock.txt
 
-# registers on port paths against their clock's mean arrival, at each corner; scan, test, reset and clock
-# ports are held or bounded in the functional mode, so they are left out
-set inputs {}
-foreach port [all_inputs] {
-    if {![regexp {^(scan_|test_mode|rst|clk_)} [get_full_name $port]]} {
-        lappend inputs $port
-    }
-}
-set outputs {}
-foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-        lappend outputs $port
-    }
-}
-set port_registers {}
-foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-    set inst [[$path pin] instance]
-    if {[$inst is_leaf] && [get_pins -quiet [get_full_name $inst]/CLK] != ""} {
-        dict set port_registers [get_full_name $inst]/CLK 1
-    }
-}
-foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
-    dict set port_registers [get_full_name [lindex [[$path path] pins] 0]] 1
-}
+# registers on port paths against their clock's mean arrival, at each corner
+set port_registers [port_register_pins]
 set out [open $::env(BUILD)/reports/cts_port_registers.txt w]
 foreach clock [all_clocks] {
     lassign [::clock_arrival::measure [get_property $clock name]] name arrivals means

@@ -1,5 +1,6 @@
 source $::env(FLOW)/lib/kit.tcl
 source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/lib/trunks.tcl
 source $::env(FLOW)/$::env(LEVEL)/setup.tcl
 
 # the kit's nominal rules, with the capacitance spread that sign-off gives them at the slow and fast corners
@@ -49,10 +50,6 @@ proc count_route_markers {report} {
 # runs move up to the trunk layer of their direction, except where that is Metal5 wholly inside a reserved band
 proc lift_clock_trunks {trunk_layers} {
     set block [ord::get_db_block]
-    set registers {}
-    foreach inst [all_registers] {
-        dict set registers [get_property $inst ref_name] 1
-    }
     set bands {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -66,20 +63,7 @@ proc lift_clock_trunks {trunk_layers} {
     }
     set lifted 0
     set kept 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] != "CLOCK"} {
-            continue
-        }
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ([$master isBlock] || [dict exists $registers [$master getName]])} {
-                set leaf 1
-            }
-        }
-        if {$leaf} {
-            continue
-        }
+    foreach net $::trunks {
         foreach guide [$net getGuides] {
             set layer [$guide getLayer]
             if {[$layer getRoutingLevel] >= $bottom || [$guide getViaLayer] != $layer || [$guide isConnectedToTerm]} {
@@ -141,35 +125,38 @@ proc route_in_detail {report} {
     detailed_route -output_drc $::env(BUILD)/reports/$report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 
-# diodes until the checker is clean, each round rerouting the changed nets
-proc repair_antenna_rounds {report} {
+# the repair's own placement of its diodes ignores the padding of the cells beside them, so each new diode
+# starts on the cell that it protects and is legalized with every other cell held
+proc add_antenna_diodes {} {
     set block [ord::get_db_block]
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        set masters [cell_masters]
-        repair_antennas sg13g2_antennanp
-
-        # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new
-        # diode starts on the cell that it protects and is legalized with every other cell held
-        foreach inst [$block getInsts] {
-            if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
-                continue
-            }
-            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-                if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
-                    $inst setLocation {*}[[$iterm getInst] getLocation]
-                    break
-                }
+    set masters [cell_masters]
+    repair_antennas sg13g2_antennanp
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
+                $inst setLocation {*}[[$iterm getInst] getLocation]
+                break
             }
         }
-        legalize_changed $masters
-        check_placement -verbose
+    }
+    legalize_changed $masters
+}
+
+# diodes until the checker is clean, each round rerouting the changed nets
+proc repair_antenna_rounds {report} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        add_antenna_diodes
         route_in_detail $report
     }
 }
 
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
-read_db $::env(BUILD)/[dict get {global 6_cts.odb detail 7_groute.odb eco 8_route.odb} $step]
+read_db $::env(BUILD)/[dict get {global 6_cts.odb trunks 7_groute.odb trunks_again 7_trunks.odb detail 7_trunks.odb \
+    eco 8_route.odb} $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -184,11 +171,11 @@ read_constraints
 set_dont_use [kit_dont_use]
 set block [ord::get_db_block]
 
-# clock trunks above the last buffer level on the two highest signal layers:
-# Metal4 and Metal5 in a partition, Metal5 and TopMetal1 at the top
 set tech [ord::get_db_tech]
-set trunk_bottom [$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] - 1}]]
-set_routing_layers -signal $min_layer-$max_layer -clock [$trunk_bottom getName]-$max_layer
+set signal_range $min_layer-$max_layer
+set trunk_range [join $trunk_layers -]
+set_routing_layers -signal $signal_range -clock $trunk_range
+set trunks [clock_trunk_nets]
 
 # Metal2 and Metal3 kept less crowded, which shortens detailed routing; once the long wires were buffered,
 # the partition overflowed 9,737 times at 0.65, 0.35 and 0.15, and 1,786 times at 0.45, 0.25 and 0.1
@@ -264,7 +251,7 @@ if {$step == "global"} {
     check_antennas -report_file $::env(BUILD)/reports/groute_antennas.txt
     global_connect
     check_supplies
-    set trunks_kept_low [lift_clock_trunks [list $trunk_bottom [$tech findLayer $max_layer]]]
+    set trunks_kept_low [lift_clock_trunks [lmap layer $trunk_layers {$tech findLayer $layer}]]
 
     estimate_parasitics -global_routing
     report_route_stage groute
@@ -277,12 +264,77 @@ if {$step == "global"} {
     puts $out "overflow_gcells $overflow"
     close $out
     write_stage 7_groute.odb
+} elseif {$step in {trunks trunks_again}} {
+    # Metal2 up to the layer below the trunks, closed outside the pin access windows
+    set low_layers {}
+    set bottom [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} {$level < $bottom} {incr level} {
+        lappend low_layers [[$tech findRoutingLayer $level] getName]
+    }
+    set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    if {$step == "trunks"} {
+        route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
+        write_stage 7_trunks.odb
+    } else {
+        # a trunk that took another trunk pin's window is routed again with only its own windows open,
+        # the other trunks held; so is a trunk that needs a diode, since the routing step holds the trunks
+        # and its antenna repair cannot reach them
+        set again [trunk_detours $trunks $bottom $pin_access]
+        if {[check_antennas -report_file $::env(BUILD)/reports/trunk_antennas.txt]} {
+            foreach net $trunks {
+                dict set pins $net [llength [$net getITerms]]
+            }
+            add_antenna_diodes
+            check_placement -verbose
+            foreach net $trunks {
+                if {[llength [$net getITerms]] != [dict get $pins $net] && [lsearch -exact $again $net] < 0} {
+                    lappend again $net
+                }
+            }
+        }
+        puts "clock trunks: [llength $again] routed again: [lmap net $again {$net getName}]"
+        if {[llength $again]} {
+            set others {}
+            foreach net $trunks {
+                if {[lsearch -exact $again $net] < 0} {
+                    lappend others $net
+                }
+            }
+            # the antenna repair has already taken the wires off the nets that it changed
+            foreach net $again {
+                if {[$net getWire] != "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            hold_nets $others
+            route_clock_trunks $again $low_layers $pin_access trunk_again_drc.rpt
+            release_nets $others
+            write_stage 7_trunks.odb
+        }
+    }
+    set out [open $::env(BUILD)/reports/$step.txt w]
+    puts $out "trunk_nets [llength $trunks]"
+    puts $out "trunks_with_detours [llength [trunk_detours $trunks $bottom $pin_access]]"
+    puts $out "antenna_violations [check_antennas]"
+    if {$step == "trunks"} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
+    } elseif {[llength $again]} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_again_drc.rpt]"
+    }
+    close $out
 } elseif {$step == "detail"} {
+    # the trunks stay held until the routing is written, so that no later pass of the router moves them
+    hold_nets $trunks
     route_in_detail route_drc.rpt
-    # the router's result before antenna repair, which takes most of the stage's time to remake
+    # the router's result before antenna repair, which takes most of the stage's time to remake; its
+    # trunks are still held as special nets
     write_db $::env(BUILD)/8_route_unrepaired.odb
 
+    # the diodes' placement is checked once the trunks are released, since check_placement counts a held
+    # trunk's Via1 on a cell pin as a blocked layer (DPL-0010)
     repair_antenna_rounds route_drc.rpt
+    release_nets $trunks
+    check_placement -verbose
     check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt
     global_connect
     write_stage 8_route.odb
@@ -301,6 +353,10 @@ if {$step == "global"} {
         read_spef -corner $corner $::env(BUILD)/extracted_$corner.spef
     }
     report_route_stage eco_before
+
+    # the trunks are held from here on, since the incremental global router destroyed the wires of trunks
+    # whose cells it had not changed
+    hold_nets $trunks
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -330,7 +386,6 @@ if {$step == "global"} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        check_placement -verbose
         foreach inst [dict keys $changed] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -346,11 +401,14 @@ if {$step == "global"} {
         # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
         # sign-off counted 17 nets against the 3 that the routing step had left
         repair_antenna_rounds eco_drc.rpt
+        release_nets $trunks
+        check_placement -verbose
         check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         global_connect
         write_stage 9_eco.odb
         read_extracted_parasitics
     } else {
+        release_nets $trunks
         # extraction drops the router's patches in this session, so the routed database is kept as it was
         file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
     }

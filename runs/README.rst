@@ -222,6 +222,25 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 394,556
 
+   * - `Clock trunks routed first <clock_layers.rst>`_
+     - cdr_quad
+     - ECO (from the second pass's global route)
+     - -1.509
+     - -97.9
+     - +0.029
+     - 0
+     - 0
+     - 520,584
+   * - `Clock trunks routed first <clock_layers.rst>`_
+     - hornby_cdr
+     - detailed route (from the second pass's global route)
+     - +0.233
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 387,701
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
 ``hornby_cdr_route.png`` show the routed levels of the third pass, the top with its partitions as abstracts.

@@ -6,8 +6,9 @@ import odb
 # lowest layer of a clock trunk, and the clock ports that root the trees
 TRUNK_BOTTOM = {"cdr_quad": "Metal4", "hornby_cdr": "Metal5"}
 ROOTS = {"cdr_quad": ["clk_core"], "hornby_cdr": ["clk_core", "clk_ctrl"]}
-# a lower-layer run this close to a pin of its net belongs to the via stack down to that pin
-STACK_MARGIN_UM = 1.0
+# a wire or via below the trunk layer that lies wholly within this distance of the outline of one pin of its
+# own net is the via stack from that pin up to the trunk layer
+PIN_ACCESS_UM = 1.0
 
 
 def signal_iterms(inst, io_type):
@@ -68,6 +69,18 @@ def within(rect, area):
     return area[0] <= rect[0] and area[1] <= rect[1] and rect[2] <= area[2] and rect[3] <= area[3]
 
 
+def pin_areas(net, margin):
+    return [grown(terminal.getBBox(), margin) for terminal in list(net.getITerms()) + list(net.getBTerms())]
+
+
+def add(totals, layer, length):
+    totals[layer] = totals.get(layer, 0.0) + length
+
+
+def layer_list(totals):
+    return ", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(totals.items())) or "none"
+
+
 def main():
     if len(sys.argv) != 3 or sys.argv[2] not in TRUNK_BOTTOM:
         print("usage: openroad -python scripts/check_clock_layers.py DATABASE cdr_quad|hornby_cdr")
@@ -90,16 +103,17 @@ def main():
 
     failed = 0
     unrouted = []
-    low_total = 0.0
+    access = {}
+    detour = {}
+    detour_vias = 0
     for name, net in sorted(trunks.items()):
         wire = net.getWire()
         if wire is None:
             unrouted.append(name)
             continue
-        pins = [grown(t.getBBox(), STACK_MARGIN_UM * dbu) for t in net.getITerms()]
-        pins += [grown(b, STACK_MARGIN_UM * dbu) for bterm in net.getBTerms() for p in bterm.getBPins()
-                 for b in p.getBoxes()]
+        pins = pin_areas(net, PIN_ACCESS_UM * dbu)
         low = {}
+        vias = 0
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -107,26 +121,33 @@ def main():
             shape = odb.dbWirePathShape()
             while paths.getNextShape(shape):
                 item = shape.shape
+                box = item.getBox()
+                rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
                 if item.isVia():
+                    via = item.getTechVia() or item.getVia()
+                    if via.getBottomLayer().getRoutingLevel() < bottom and not any(within(rect, pin) for pin in pins):
+                        vias += 1
                     continue
                 layer = item.getTechLayer()
                 if layer.getRoutingLevel() == 0 or layer.getRoutingLevel() >= bottom:
                     continue
-                box = item.getBox()
-                rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                if any(within(rect, pin) for pin in pins):
-                    continue
                 length = (max(box.dx(), box.dy()) - min(box.dx(), box.dy())) / dbu
-                low[layer.getName()] = low.get(layer.getName(), 0.0) + length
-        if low:
+                if any(within(rect, pin) for pin in pins):
+                    add(access, layer.getName(), length)
+                else:
+                    add(low, layer.getName(), length)
+        if low or vias:
             failed += 1
-            low_total += sum(low.values())
-            detail = ", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(low.items()))
-            print(f"FAIL trunk {name}: {detail} below {TRUNK_BOTTOM[level]}")
+            detour_vias += vias
+            for layer, length in low.items():
+                add(detour, layer, length)
+            print(f"FAIL trunk {name}: {layer_list(low)}, {vias} vias below {TRUNK_BOTTOM[level]}")
+    print(f"PASS pin access: {layer_list(access)} within {PIN_ACCESS_UM} um of the trunk nets' pins")
     print(f"{'PASS' if not unrouted else 'FAIL'} routed: {len(unrouted)} of {len(trunks)} trunk nets without wires "
           f"{unrouted[:5]}")
-    print(f"{'PASS' if not failed else 'FAIL'} trunk layers: {failed} of {len(trunks)} trunk nets, {low_total:.1f} um "
-          f"below {TRUNK_BOTTOM[level]} outside the via stacks at their pins")
+    print(f"{'PASS' if not failed else 'FAIL'} trunk layers: {failed} of {len(trunks)} trunk nets, "
+          f"{sum(detour.values()):.1f} um ({layer_list(detour)}) and {detour_vias} vias below "
+          f"{TRUNK_BOTTOM[level]} outside the pin access")
     bad = bool(failed or unrouted or not trunks)
     print(f"{'FAIL' if bad else 'PASS'} clock layers {level} {os.path.basename(database)}: {len(trunks)} trunk nets")
     return 1 if bad else 0

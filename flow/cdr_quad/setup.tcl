@@ -26,6 +26,12 @@ set sram_halo {10.0 15.0}
 set place_density 0.62
 set min_layer Metal2
 set max_layer Metal5
+# clock trunks above the last buffer level
+set trunk_layers {Metal4 Metal5}
+# port registers later than the mean by more than the margin are fed by a chain from their tree's root,
+# with a repeater every step
+set port_skew_margin 0.25e-9
+set port_chain_step 350.0
 
 # the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
 set max_slew 0.75

@@ -21,6 +21,8 @@ set keepout 160.0
 set place_density 0.66
 set min_layer Metal2
 set max_layer TopMetal1
+# clock trunks above the last buffer level
+set trunk_layers {Metal5 TopMetal1}
 
 # the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
 set max_slew 0.75

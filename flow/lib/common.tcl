@@ -361,6 +361,34 @@ proc remove_buffer_chains {length} {
 }
 
 # each placed cell's master, so that a later legalization can tell new and resized cells from the rest
+# clock pins of registers on port paths; scan, test, reset and clock ports are held or bounded in the
+# functional mode, so they are left out
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(scan_|test_mode|rst|clk_)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+        set inst [[$path pin] instance]
+        if {[$inst is_leaf] && [get_pins -quiet [get_full_name $inst]/CLK] != ""} {
+            dict set pins [get_full_name $inst]/CLK 1
+        }
+    }
+    foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+        dict set pins [get_full_name [get_property $path startpoint]] 1
+    }
+    return $pins
+}
+
 proc cell_masters {} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
