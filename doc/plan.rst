@@ -521,7 +521,11 @@ the control-domain reset synchronizer. The two clocks are asynchronous, and ever
 ``async_fifo`` or ``sync_2ff``. The partitions receive ``clk_core`` on their east edge. Clock nets above the
 last buffer level run on Metal4 and Metal5 in the partitions and on Metal5 and TopMetal1 at the top. A
 partition is 2.89 mm long, so its tree is balanced for the port registers at both ends, the input registers
-at the west of each lane and the output and ``cfg_``/``hs_`` registers at the east edge.
+at the west of each lane and the output and ``cfg_``/``hs_`` registers at the east edge. The tree builder
+joins an outlying cluster of sinks to the nearest branch point of its tree by one long wire, which left
+lane 3's input registers 0.6 ns late in the third pass. After the tree is built, a leaf buffer of port
+registers that is more than 0.25 ns later than the mean at the slow corner is therefore fed from the buffer
+after its clock gate by a chain of ``sg13g2_buf_16`` repeaters, one every 350 um.
 
 Resets
 ~~~~~~
