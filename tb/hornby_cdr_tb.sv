@@ -752,6 +752,17 @@ module hornby_cdr_tb;
     wait_reset_packet();
   endtask
 
+  // scan inputs toggle through the test_mode run with scan_en low, so a chain that shifts corrupts the lanes
+  logic [63:0] scan_state = 64'h9e37_79b9_7f4a_7c15;
+
+  always @(negedge clk_core)
+    if (test_name == "test_mode") begin
+      scan_state = scan_state ^ (scan_state << 13);
+      scan_state = scan_state ^ (scan_state >> 7);
+      scan_state = scan_state ^ (scan_state << 17);
+      scan_in <= scan_state[35:0];
+    end
+
   // watchdog
   longint watchdog_cycles = 60000;
 
@@ -1744,6 +1755,8 @@ module hornby_cdr_tb;
   endtask
 
   // raw resets in test mode, scan_en low
+  // scan_out is left unchecked. Once the chains are stitched it shows the last flop of each chain, whose
+  // value outside shift is not specified, and only the RTL and the synthesized netlist hold it at 0.
   task automatic run_test_mode();
     start_quad(8.0);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1751,8 +1764,6 @@ module hornby_cdr_tb;
       if (read_data[REG_CTRL] != 1 || read_data[REG_LOOP_GAIN] != 32'h0904)
         fail($sformatf("lane %0d CTRL %h LOOP_GAIN %h in test mode", lane, read_data[0], read_data[2]));
     end
-    if (scan_out != 0)
-      fail($sformatf("scan_out %h with no scan chains", scan_out));
 
     #(1.3);
     rst_core_n = 1'b0;
