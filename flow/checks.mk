@@ -9,8 +9,9 @@ BLOCK_SPEFS_hornby_cdr := $(foreach q,0 1 2 3,--block-spef u_quad$(q)=$(BUILD_DI
 PARTITION_hornby_cdr := --partition $(BUILD_DIR)/cdr_quad/final.odb
 CHECKS := scan padding bands clock-layers clocks current-density
 
-.PHONY: checks check-xstate check-keepout
-checks: $(foreach level,$(LEVELS),$(foreach check,$(CHECKS),check-$(check)-$(level))) check-xstate check-keepout
+.PHONY: checks check-xstate check-keepout check-reset-fanout
+checks: $(foreach level,$(LEVELS),$(foreach check,$(CHECKS),check-$(check)-$(level))) check-xstate check-keepout \
+	check-reset-fanout
 
 $(CHECKS_DIR)/.dirs:
 	mkdir -p $(CHECKS_DIR)
@@ -51,6 +52,10 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 check-xstate: | $(CHECKS_DIR)/.dirs
 	$(PYTHON_EXE) scripts/check_xstate.py $(RTL_DIR) hornby_cdr $(CHECKS_DIR)/xstate | tee $(CHECKS_DIR)/xstate.txt
+
+# the hold false path into the partitions' rst_n pins rests on this structure of the partition's RTL
+check-reset-fanout: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/check_reset_fanout.py $(RTL_DIR) cdr_quad $(CHECKS_DIR)/reset_fanout | tee $(CHECKS_DIR)/reset-fanout.txt
 
 check-keepout: | $(CHECKS_DIR)/.dirs
 	$(openroad_python) scripts/check_keepout.py $(BUILD_DIR)/hornby_cdr/5_place.odb hornby_cdr | tee $(CHECKS_DIR)/keepout.txt
@@ -109,7 +114,8 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
 SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
-SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate flat-timing
+SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate \
+	reset-fanout flat-timing
 bad_input = $(openroad_python) scripts/make_bad_inputs.py
 selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
 
@@ -183,6 +189,11 @@ selftest-clocks: selftest-scan | $(SELFTEST_DIR)/.dirs
 selftest-xstate: | $(SELFTEST_DIR)/.dirs
 	$(bad_input) xstate $(RTL_DIR) $(SELFTEST_DIR)/rtl
 	@$(call expect_fail,xstate,$(PYTHON_EXE) scripts/check_xstate.py $(SELFTEST_DIR)/rtl hornby_cdr $(SELFTEST_DIR)/xstate,^FAIL (cmd_ready|sts_valid) )
+
+selftest-reset-fanout: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) reset-fanout $(RTL_DIR) $(SELFTEST_DIR)/reset_rtl
+	@$(call expect_fail,reset-fanout,$(PYTHON_EXE) scripts/check_reset_fanout.py $(SELFTEST_DIR)/reset_rtl cdr_quad \
+		$(SELFTEST_DIR)/reset-fanout,^FAIL rst_n fanout: [1-9])
 
 # the partition's share of every boundary net is left out of its parasitics
 selftest-flat-timing: | $(SELFTEST_DIR)/.dirs

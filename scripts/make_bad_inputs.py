@@ -213,6 +213,21 @@ def xstate(source, output):
     return "async_fifo keeps rd_valid through reset and clear, so sts_valid is unknown after reset"
 
 
+def reset_fanout(source, output):
+    if os.path.isdir(output):
+        shutil.rmtree(output)
+    shutil.copytree(source, output)
+    path = os.path.join(output, "cdr_quad.v")
+    text = open(path).read()
+    text, swapped = re.subn(r"lane_rst_n = test_mode \? rst_n : reset_pipe\[1\];",
+                            "lane_rst_n = test_mode ? reset_pipe[1] : rst_n;", text)
+    if swapped != 1:
+        raise RuntimeError(f"no reset bypass multiplexer in {path}")
+    with open(path, "w") as out:
+        out.write(text)
+    return "cdr_quad's reset bypass with its inputs swapped, so rst_n drives the lanes' resets with test_mode at 0"
+
+
 def flat_spef(source, output):
     kept = []
     dropped = []
@@ -241,7 +256,7 @@ def flat_spef(source, output):
 
 KINDS = {"padding": padding, "bands": bands, "bands-gds": bands_gds, "keepout": keepout, "keepout-gds": keepout_gds,
          "clock-layers": clock_layers, "current": current, "floorplan": floorplan, "scan": scan, "clocks": clocks,
-         "xstate": xstate, "flat-spef": flat_spef}
+         "xstate": xstate, "reset-fanout": reset_fanout, "flat-spef": flat_spef}
 
 
 def main():
