@@ -76,7 +76,7 @@ set_max_delay 7.5 -ignore_clock_latency -from $resets
 # the hold check is dropped because the raw resets reach only the asynchronous reset pins of the reset synchronizers' flops and the first stage of the core-request synchronizer, which the crossings check holds to that structure, so each release is re-timed by two flops
 set_false_path -hold -from $resets
 
-# each partition pipelines the synchronized core reset again before use, so its rst_n pin is bounded like an asynchronous input. Its hold check is dropped because with test_mode low rst_n reaches only the asynchronous reset pins of the partition's two-flop reset pipeline, which re-times the release
+# each partition pipelines the synchronized core reset again before use, so its rst_n pin is bounded like an asynchronous input. Its hold check is dropped because with test_mode low rst_n reaches only the asynchronous reset pins of the partition's two-flop reset pipeline, which re-times the release. The reset fanout check proves this on the partition's RTL
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins {u_quad*/rst_n}]
 set_false_path -hold -to [get_pins {u_quad*/rst_n}]
 

@@ -237,6 +237,32 @@ and its state.
        repository and is not kept.
      - bench run ``lanes``: lane 14 runs 13 samples a bit with phase steps and a proportional gain of 0,
        and fails at word 3,715 without the fix
+   * - W-7
+     - minor
+     - The bench's ``test_mode`` run expected ``scan_out`` at 0 after its register reads. Only the RTL and
+       the synthesized netlist give that, because the chains are stitched after placement. In the final
+       netlist of the third pass chain 35 ends on ``u_sts_fifo.wr_gray_seen[0]``, which holds 1 at that
+       point, and the gate simulation of the run failed from every start with ``scan_out 800000000 with no
+       scan chains``. The interface specification gives ``scan_out`` no value outside shift, so the check
+       was wrong and the design was not.
+     - Fixed in the bench. ``scan_out`` is not checked in that run, and ``scan_in`` changes in every cycle
+       with ``scan_en`` at 0, so a chain that shifts in test mode fails the run. The interface specification
+       now states that ``scan_out`` has no specified value outside shift.
+     - bench run ``test_mode`` on the RTL (sign-off ``bench``, 12 of 12 runs pass), and on the third
+       pass's synthesized and final netlists with the sign-off gate simulation command line, from all ones
+       and three random starts. With ``scan_en`` held at 1 in that run the final netlist fails in cycle 21.
+       No whole sign-off run has included the fix yet.
+   * - W-8
+     - minor
+     - The hold check into the partitions' ``rst_n`` pins is a false path inside ``clk_core`` with a
+       written reason only. Nothing showed that ``rst_n`` reaches only the partition's reset pipeline, so
+       a bypass multiplexer with its inputs swapped would release every lane flop straight from ``rst_n``
+       with no hold check.
+     - Fixed. The reset fanout check reads the partition's RTL with ``test_mode`` at 0 and proves that
+       ``rst_n`` reaches only the active-low asynchronous resets of ``reset_pipe[0]`` and
+       ``reset_pipe[1]``, which load 1 and then ``reset_pipe[0]`` on ``clk_core``.
+     - ``make check-reset-fanout`` passes on the RTL. Its self-test swaps the bypass inputs and fails with
+       4 other pins and 2,396 flops on ``rst_n``. The netlists are not checked this way.
 
 Review of the second pass
 -------------------------

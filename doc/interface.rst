@@ -119,7 +119,10 @@ Lane n (0 to 15) uses ``smp_data[16n+15:16n]``, ``rec_bits[4n+3:4n]``, ``rec_cou
      - scan chain outputs
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, both clocks run at
-40 ns, and the scan ports are timed at half the period each way.
+40 ns, and the scan ports are timed at half the period each way. While ``scan_en`` is 0 the chains do not
+shift, ``scan_in`` has no effect, and ``scan_out`` shows the last flop of each chain, whose value is not
+specified. The chains are stitched after placement, so ``scan_out`` is 0 in the RTL and in the synthesized
+netlist. The same holds for the partition's scan ports.
 
 Recovered bits
 ~~~~~~~~~~~~~~

@@ -700,7 +700,9 @@ specification and the interface specification. It is run with Verilator in two-s
      - lock drops after ``LOCK_TIMEOUT`` bits without an edge, never rises without a signal or at a
        constant level, and returns with the signal
    * - ``test_mode``
-     - both resets with ``test_mode`` at 1, which act on the raw pins
+     - both resets with ``test_mode`` at 1, which act on the raw pins, while ``scan_in`` changes in every
+       cycle with ``scan_en`` at 0. ``scan_out`` is not checked, since its value outside shift is not
+       specified
    * - ``search``
      - unit intervals of a half and a third of the shortest peak, bins of 2 to 8 samples, and a
        ``SEARCH_TOLERANCE`` on both sides of a miss. A lane whose first centroid is 2% long (25.5 against
@@ -728,7 +730,9 @@ of candidate 3. That exclusion acts only when C is at least 16.0 and P below 7.7
 needs a correction above half a period, and the errors of words in alignment are not used. This was
 argued, not proved. Coverage is 99.5% of lines and 98.2% of branches at the top, and 100% and 98.4% in
 the partition. The scan shift simulation and the four-state simulation after reset are among the project's
-own checks.
+own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0 and proves
+that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1 and then its
+first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on that structure.
 
 Floorplan
 ---------

@@ -19,6 +19,8 @@ clean checkout (the third pass, runs/third_pass.rst). Both levels are routed to 
 pass DRC, LVS, IR drop and equivalence in their whole sign-off runs. The partition's run is OPEN: it misses
 setup by 1.341 ns and port skew by 0.1 ns. The top's run is FAIL: one net breaks the antenna rule and one
 gate simulation case checks a value that only the RTL gives, and its levels check is open on the partition.
+That bench case has since been corrected (W-7 in the review table). Run alone with the sign-off command
+line, it passes on the third pass's netlists, and no whole run has included it yet.
 The clock-layer rule fails at both levels. Every miss of a sign-off check is in `signoff/pending` (the
 top's two failures were added after its run, in commit 3fda805) and every miss of the project's own
 checks is in the second table below, each with its best figure and cause. The figures come from the third pass unless a row says
@@ -71,9 +73,12 @@ What is closed: RTL and bench, with W-1, W-2 and W-6 fixed and their bench cases
 DRC and LVS clean GDS, IR drop and equivalence at both levels, the partition's antennas and gate
 simulation; the partition's hold and clock pin slew; the top's setup, hold and port skew; the shift-mode timing of both levels, with the resets held inactive as the tester
 holds them. What is open: the partition's setup and port skew, the top's antenna net and its test_mode gate
-simulation case, the clock-layer rule at both levels, and the weakness W-5 of the review table. The false path on the hold check into the partitions' `rst_n` pins
-(`constraints/hornby_cdr.func.sdc`) lies inside one clock and has no testbench assertion or proof of its
-own yet; the partition's reset crossing check covers the two-flop pipeline that it relies on.
+simulation case until a whole run includes the corrected bench, the clock-layer rule at both levels, and the
+weakness W-5 of the review table. The false path on the hold check into the partitions' `rst_n` pins
+(`constraints/hornby_cdr.func.sdc`) lies inside one clock. The reset fanout check (`make check-reset-fanout`,
+part of `make checks`) proves on the partition's RTL that with `test_mode` at 0 `rst_n` reaches only the
+asynchronous resets of the two-flop reset pipeline, and its self-test fails on a bypass with swapped inputs.
+The netlists are not checked this way, and the third pass ran neither the check nor its self-test.
 
 ## Building
 
