@@ -251,7 +251,8 @@ and its state.
      - bench run ``test_mode`` on the RTL (sign-off ``bench``, 12 of 12 runs pass), and on the third
        pass's synthesized and final netlists with the sign-off gate simulation command line, from all ones
        and three random starts. With ``scan_en`` held at 1 in that run the final netlist fails in cycle 21.
-       No whole sign-off run has included the fix yet.
+       No whole sign-off run has included the fix yet. Open weakness: no run now checks the RTL's
+       ``scan_out`` tie-offs, so a mutant of them would survive if drawn.
    * - W-8
      - minor
      - The hold check into the partitions' ``rst_n`` pins is a false path inside ``clk_core`` with a
