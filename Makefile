@@ -125,6 +125,12 @@ docs:
 		python3 -m docutils --halt=warning $$page $(BUILD_DIR)/docs/$$(basename $$page .rst).html; \
 	done
 
+# the measured figures of the integration notes, read from the reports of one build folder
+FIGURES_BUILD ?= $(BUILD_DIR)
+.PHONY: integration-figures
+integration-figures:
+	$(OPENROAD) -python -no_splash -exit scripts/integration_figures.py $(FIGURES_BUILD)
+
 # sign-off: each level to GDS and its views, a whole sign-off run of each, then the project's own checks
 # and flat timing; a level's run ends OPEN with exit 0 while its misses stand in signoff/pending
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))

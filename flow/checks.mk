@@ -115,7 +115,7 @@ SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
 SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
 SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate \
-	reset-fanout flat-timing
+	reset-fanout flat-timing figures
 bad_input = $(openroad_python) scripts/make_bad_inputs.py
 selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
 
@@ -203,3 +203,8 @@ selftest-flat-timing: | $(SELFTEST_DIR)/.dirs
 		FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/extracted_fast.spef FLAT_PARTITION_SPEF=$(SELFTEST_DIR)/flat_partition.spef \
 		FLAT_WITHOUT_TOP_SPEF=0 FLAT_REPORT_ONLY=0 FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
 		$(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl,^FAIL flat func fast: parasitics: [1-9])
+
+# the figure printer, on a linked copy of the build folder whose top timing facts at the fast corner are cut short
+selftest-figures: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) figures $(FIGURES_BUILD) $(SELFTEST_DIR)/figures_build
+	@$(call expect_fail,figures,$(openroad_python) scripts/integration_figures.py $(SELFTEST_DIR)/figures_build,^FAIL port budgets: .*sta.tsv: truncated)

@@ -254,15 +254,39 @@ def flat_spef(source, output):
     return f"{len(dropped)} port nets, such as {', '.join(dropped[:3])}, left out of the partition's parasitics"
 
 
+def figures(source, output):
+    # a mirror of the build folder, linked entry by entry, with the top's fast timing facts cut short
+    timing = os.path.join(source, "signoff", "hornby_cdr", "timing", "func")
+    fast = sorted(name for name in os.listdir(timing) if name.startswith("fast")) if os.path.isdir(timing) else []
+    if not fast:
+        raise RuntimeError(f"no fast corner in {timing}")
+    relative = ["signoff", "hornby_cdr", "timing", "func", fast[0], "sta.tsv"]
+    if os.path.lexists(output):
+        shutil.rmtree(output)
+    here, there = source, output
+    for part in relative:
+        os.makedirs(there, exist_ok=True)
+        for entry in os.listdir(here):
+            if entry != part:
+                os.symlink(os.path.join(here, entry), os.path.join(there, entry))
+        here, there = os.path.join(here, part), os.path.join(there, part)
+    with open(here) as lines:
+        rows = lines.readlines()
+    with open(there, "w") as out:
+        out.writelines(rows[:len(rows) // 2])
+    return f"{os.path.join(*relative)} cut to {len(rows) // 2} of {len(rows)} lines, the rest of the folder linked"
+
+
 KINDS = {"padding": padding, "bands": bands, "bands-gds": bands_gds, "keepout": keepout, "keepout-gds": keepout_gds,
          "clock-layers": clock_layers, "current": current, "floorplan": floorplan, "scan": scan, "clocks": clocks,
-         "xstate": xstate, "reset-fanout": reset_fanout, "flat-spef": flat_spef}
+         "xstate": xstate, "reset-fanout": reset_fanout, "flat-spef": flat_spef,
+         "figures": figures}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=sorted(KINDS))
-    parser.add_argument("source", help="the good database, netlist, parasitics or RTL folder")
+    parser.add_argument("source", help="the good database, netlist, parasitics, RTL folder or build folder")
     parser.add_argument("output")
     args = parser.parse_args()
     if not os.path.exists(args.source):
