@@ -1,7 +1,8 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: second pass (RTL 8702a9b, partition flow d44c119, top flow eea8312)
+.. |run| replace:: third pass (a clean build of commit b945f21, run record Third pass: make signoff from a clean
+   checkout)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
 contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
@@ -13,6 +14,13 @@ and every port, packet and register in the Hornby-CDR interface specification.
 The block is not signed off, and its open misses are listed under What was not checked. Every measured figure
 names its run in its table title or sentence. Figures that rest on the SRAM's typical-only power model or on its
 abstract are marked as estimates.
+
+The measured figures of the |run| are generated. ``scripts/integration_figures.py`` prints each of them, in the
+form used here, from the run's build folder (``make integration-figures FIGURES_BUILD=<folder>``). It reads the
+sign-off reports, the final databases, the project's own check reports and the hand-off views, and it ends on a
+FAIL line when a report, section or value is missing or cannot be read. The late clock arrival at the partition
+pins is in no report, so the script times the top's sign-off layout for it with the run's parasitics and
+constraints.
 
 Placement of the partitions
 ---------------------------
@@ -109,45 +117,43 @@ whole sign-off run of each level.
    * - ``smp_data``, in
      - 2.8 ns
      - 3.1 ns
-     - +1.690 ns
-     - +2.127 ns
+     - +1.460 ns
+     - +1.602 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
-     - +1.704 ns
-     - +1.803 ns
+     - +1.118 ns
+     - +1.211 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
-     - +0.309 ns in (``hs_lane``), +0.379 ns out (``hs_data``)
+     - +0.456 ns in (``hs_freeze``), +0.766 ns out (``hs_data``)
      - n/a
    * - ``scan_in``, ``scan_en``, ``test_mode``, in
      - 2.8 ns
      - 5.0 ns
-     - -0.003 ns (``scan_in[1]``)
-     - +1.998 ns
+     - +0.435 ns
+     - +1.999 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
-     - +1.228 ns
-     - +1.224 ns
+     - +0.799 ns
+     - +0.876 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +0.800 ns in, +4.270 ns out
+     - +1.340 ns in, +4.300 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
-     - +6.964 ns (recovery)
-     - +3.488 ns (recovery)
+     - +7.001 ns (recovery)
+     - +3.501 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
-ports. The one miss is a path from ``scan_in[1]`` into a flop's scan data pin, timed in ``func`` although
-``scan_en`` is 0 there. It is one of the partition's 117 setup misses. In the same runs hold is met on every port
-path at the fast corner, with at least +0.154 ns at the partition (``hs_data``) and +0.090 ns at the top
-(``scan_in[35]``).
+ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
+corner, with at least +0.123 ns at the partition (``rec_count[6]``) and +0.130 ns at the top (``scan_in[35]``).
 
 Clocks
 ------
@@ -188,36 +194,38 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 2.932 ns (0.033 ns)
-     - 1.861 ns (0.020 ns)
-     - 1.282 ns (0.013 ns)
+     - 3.231 ns (0.018 ns)
+     - 2.052 ns (0.022 ns)
+     - 1.416 ns (0.025 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.534 ns (0.017 ns)
-     - 0.341 ns (0.012 ns)
-     - 0.232 ns (0.011 ns)
+     - 0.538 ns (0.015 ns)
+     - 0.343 ns (0.012 ns)
+     - 0.234 ns (0.011 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.837 to 0.870 ns
-     - 0.510 to 0.540 ns
-     - 0.325 to 0.351 ns
+     - 0.888 to 0.989 ns
+     - 0.535 to 0.634 ns
+     - 0.338 to 0.425 ns
    * - skew between the four partition pins, late
-     - 0.034 ns
-     - 0.031 ns
-     - 0.026 ns
+     - 0.101 ns
+     - 0.099 ns
+     - 0.087 ns
    * - transition at the partition pins
-     - 0.320 to 0.350 ns
-     - 0.208 to 0.242 ns
-     - 0.145 to 0.182 ns
+     - 0.409 to 0.451 ns
+     - 0.259 to 0.312 ns
+     - 0.177 to 0.234 ns
    * - partition's port registers from its own pin, mean (worst offset)
-     - 2.759 ns (0.282 ns)
-     - 1.770 ns (0.171 ns)
-     - 1.216 ns (0.116 ns)
+     - 2.979 ns (0.600 ns)
+     - 1.904 ns (0.535 ns)
+     - 1.309 ns (0.459 ns)
 
-In the |run| the project's clock check measured late arrivals at the slow corner of 2.623 to 3.308 ns from
-the partition's pin to its registers (skew 0.686 ns), 3.075 to 3.805 ns from the block's pin to every ``clk_core``
-register when flat (skew 0.730 ns), and 0.553 to 0.582 ns to every ``clk_ctrl`` register (skew 0.030 ns). The
-sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and 1.2 ns in ``shift``, and both
-levels meet it. The worst clock pin transition at the typical corner is 31.6 ps at the top and 194.6 ps in the
-partition, where two of 2,202 pins exceed the limit of 150 ps.
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.961 to 3.790 ns from
+the partition's pin to its registers (skew 0.829 ns), 3.397 to 4.342 ns from the block's pin to every ``clk_core``
+register when flat (skew 0.945 ns), and 0.559 to 0.590 ns to every ``clk_ctrl`` register (skew 0.031 ns). The
+sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and 1.2 ns in ``shift``. The top
+meets it. The partition meets it in ``shift`` and misses it in ``func`` at the slow and typical corners (0.600 ns
+and 0.535 ns). There 16 of its 199 port registers are over, and the worst is one of lane 3's sample registers.
+The worst clock pin transition at the typical corner is 33.0 ps at the top and 61.3 ps in the partition, within
+the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -287,19 +295,19 @@ stitched after placement and exist only in the final netlists. In the RTL and th
    * - bits 8q to 8q+7, q = 0 to 3
      - partition q, bits 0 to 7
      - ``clk_core``
-     - 275, and 276 on bits 3 and 7
+     - 289, and 290 on bits 3 and 7
    * - bits 32 to 34
      - top
      - ``clk_core``
-     - 1,008, 1,009, 1,009
+     - 1,025, 1,025, 1,025
    * - bit 35
      - top
      - ``clk_ctrl``
      - 337
 
-The longest chain takes 1,009 shift cycles, 40.4 us at 25 MHz. In the |run| the project's scan shift simulation
+The longest chain takes 1,025 shift cycles, 41.0 us at 25 MHz. In the |run| the project's scan shift simulation
 passed on every chain, the top's four on its final netlist and the partition's eight on its own, with every scan
-flop on a chain (2,202 in a partition, 3,363 at the top).
+flop on a chain (2,314 in a partition, 3,412 at the top).
 
 Power hookup and IR drop
 ------------------------
@@ -328,20 +336,20 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
      - Worst current density
    * - ``cdr_quad``, from its TopMetal1 pins
      - 1.5%
-     - 3.11 mV, 0.259% (estimate)
-     - 5.26 mV, 0.438% (estimate)
-     - 30.1% of the DC limit (Metal1)
+     - 3.86 mV, 0.322% (estimate)
+     - 5.74 mV, 0.478% (estimate)
+     - 27.3% of the DC limit (Metal1)
    * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
      - 1.5%
-     - 3.09 mV, 0.258% (estimate)
-     - 3.54 mV, 0.295% (estimate)
-     - 34.4% of the DC limit (Metal1)
+     - 3.33 mV, 0.277% (estimate)
+     - 3.20 mV, 0.267% (estimate)
+     - 35.8% of the DC limit (Metal1)
 
 The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
-their west and east ends only, as the specification assumes, a strap carries about 7.8 mA at the measured power
-and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.8 mA x 13.4 ohm / 8 = 13 mV
-(estimate), and with the measured 3.54 mV the sum of about 16.5 mV reaches the top's share (16.2 mV at 1.08 V,
-18 mV at 1.20 V). The chip must therefore feed every strap at both ends with little resistance of its own.
+their west and east ends only, as the specification assumes, a strap carries about 7.95 mA at the measured power
+and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.95 mA x 13.4 ohm / 8 =
+13.3 mV (estimate), and with the measured 3.33 mV the sum of about 16.6 mV reaches the top's share (16.2 mV at
+1.08 V, 18 mV at 1.20 V). The chip must therefore feed every strap at both ends with little resistance of its own.
 
 Bands and keep-out
 ------------------
@@ -383,7 +391,7 @@ Power of the sustained workload
 -------------------------------
 
 The figures of the |run| come from the sign-off power check on the testbench run ``workload`` (16 channels
-counted, rescanned and locked, with register traffic). It covers 139,128 ns of simulated time on the final
+counted, rescanned and locked, with register traffic). It covers 139,188 ns of simulated time on the final
 netlists with extracted parasitics, in ``func`` at the typical corner (1.20 V, 25 C), with ``clk_core`` at 7.518 ns
 and ``clk_ctrl`` at 10 ns. The partition's activity is that of ``u_quad0`` in this run, and the top counts each of
 its four partitions at that figure. Glitches are not counted. All figures are estimates, because the SRAM's power
@@ -397,26 +405,26 @@ comes from its typical Liberty only.
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 54.31 mW (estimate)
-     - 252.21 mW (estimate)
+     - 55.66 mW (estimate)
+     - 257.62 mW (estimate)
    * - four partitions
      - n/a
-     - 217.24 mW
+     - 222.66 mW
    * - SRAMs
      - 8.20 mW
      - in the partitions
    * - clock network
-     - 17.78 mW
-     - 16.64 mW, the top's own
+     - 18.24 mW
+     - 16.25 mW, the top's own
    * - sequential cells
-     - 15.35 mW
-     - 17.81 mW
+     - 15.99 mW
+     - 18.10 mW
    * - combinational cells
-     - 12.98 mW
-     - 0.52 mW
+     - 13.24 mW
+     - 0.61 mW
    * - mean supply current at 1.20 V
-     - 45.3 mA
-     - 210.2 mA
+     - 46.4 mA
+     - 214.7 mA
 
 The block draws about twice the 110 mA of the specification's grid estimate.
 
@@ -425,17 +433,22 @@ What was not checked
 
 The |run| left these items open or unchecked:
 
-* Setup in the partition misses at the slow corner in ``func``, -1.124 ns on 117 of 4,553 endpoints, in the
-  lanes' NCO to phase detector paths. Flat timing across the hierarchy gives -1.414 ns there (860 endpoints), and
-  at the fast corner -0.035 ns of hold on 80 partition endpoints and -0.049 ns on one top endpoint. The flat
-  script leaves out the partition's share of the wire on nets that cross into a partition, so its boundary
-  figures are not exact.
-* Two partition clock pins exceed the clock transition limit at the typical corner (194.6 ps against 150 ps).
-* The clock trunk layer rule is missed at both levels. 110 of 232 partition trunk nets run below Metal4, and
-  133 of 144 top trunk nets below Metal5.
-* The whole sign-off run timed the reset pins in ``shift`` and missed by up to 18.0 ns. The shift constraints
-  now hold both resets inactive, as the tester does (commit f13bf70). A rerun of the crossing and timing checks
-  alone on the same layout passed with them, as that commit records. No whole run has been made since.
+* Setup in the partition misses at the slow corner in ``func``, -1.341 ns on 107 of 4,777 endpoints, in the
+  lanes' NCO to phase detector paths (the worst from ``g_lane[2].u_lane.u_nco.period[4]_reg`` to
+  ``g_lane[2].u_lane.u_phase.error[31]_reg``). Flat timing across the hierarchy reads the kit's Liberty under
+  ``$PDK_ROOT``, a later revision than the sign-off command's own copy, and gives -1.508 ns there (717
+  endpoints). The boundary and the top pass flat, and hold passes flat everywhere, in the partition by
+  +0.024 ns at the fast corner.
+* The partition's clock tree leaves its port registers up to 0.600 ns from their mean arrival at the slow corner
+  and 0.535 ns at the typical corner, against the limit of 0.5 ns (16 of 199 port registers, see Clocks).
+* The clock trunk layer rule is missed at both levels. 108 of 233 partition trunk nets run below Metal4 (958 um
+  in all, outside the via stacks at their pins), and 106 of 116 top trunk nets below Metal5 (5,712 um).
+* One net of the top breaks the antenna rule of the sign-off deck (``net13936`` on Metal3 at ``output13945/A``,
+  ratio 424 against 200), at the input of an output port buffer. The flow's own antenna check after the ECO did
+  not flag it.
+* The top's gate simulation failed the testbench case ``test_mode`` on its final netlist, because the case
+  required ``scan_out`` at 0, which only a netlist without scan chains gives. The corrected case passes on the
+  same netlist when run alone with the sign-off command line, and no whole run has included it yet.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
@@ -446,7 +459,9 @@ The |run| left these items open or unchecked:
   and a chip router that reads it can use neither until the chip's flow opens them.
 * The constraints source the sign-off command's SDC helper for the mean clock arrival and read only where that
   command is installed. A chip's own constraints must take the arrivals from the table in Clocks.
-* ``make signoff`` has not been run from a clean checkout. The top of this pass was built against the
-  partition's outputs of the same pass, stage by stage.
+* ``make signoff`` ran from a clean checkout of commit b945f21, but stopped after the partition's whole run ended
+  FAIL on its new port skew miss and on the ``record`` check, whose figures were still the second pass's. In the
+  same build folder the partition's run was repeated, the top was placed and routed again against the
+  partition's routed views and had its whole run, and the project's checks, flat timing and hand-off followed.
 * The chip-level DRC, LVS and antenna checks with the process monitor in the keep-out, and timing of the chip's
   paths to the block's ports, are the chip's and were not run.

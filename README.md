@@ -96,6 +96,7 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make handoff` | each level's GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode, scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
 | `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing` |
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
+| `make integration-figures FIGURES_BUILD=DIR` | the measured figures of the integration notes, printed from the reports of one build folder; fails on a report or value that is missing or cannot be read |
 
 `.ci/run` installs what CI needs and runs `make ci`. Results go to `build/`, which is never committed.
 
