@@ -143,7 +143,9 @@ def timing_facts(build, level, corner):
     if rows[-1] != ["end"]:
         raise Missing(f"{where}: truncated, no end row")
     facts = collections.defaultdict(list)
-    for row in rows:
+    for line, row in enumerate(rows, 1):
+        if row[0] == "slack" and (len(row) < 7 or not re.fullmatch(r"-?\d+\.\d+", row[4])):
+            raise Missing(f"{where}: unparsable slack row at line {line}")
         facts[row[0]].append(row)
     for kind in ("slack", "port", "sdc", "register", "reference"):
         if not facts[kind]:
@@ -162,7 +164,7 @@ def in_group(port, prefixes):
 def worst_port_path(facts, prefixes, direction, roles):
     worst = None
     for row in facts["slack"]:
-        _, side, role, _, value, end, start = row[:7]
+        _, _, role, _, value, end, start = row[:7]
         if role not in roles:
             continue
         port = start if direction == "in" else end
@@ -271,7 +273,7 @@ def port_budgets(build):
         worst = None
         misses = 0
         for row in level_facts["slack"]:
-            _, side, role, _, value, end, start = row[:7]
+            _, _, role, _, value, end, start = row[:7]
             if role not in ("hold", "output hold"):
                 continue
             port = start if role == "hold" else end
@@ -322,8 +324,11 @@ def clock_arrival(build, work):
     for level in LEVELS:
         lines = read(build, "checks", f"clocks-{level}.txt")
         verdict = find(rf"^(PASS|FAIL) clocks {level}: .*$", lines, f"checks/clocks-{level}.txt")
-        for found in re.finditer(r"^(PASS|FAIL) clock (\S+): (\d+) registers \(([^)]*)\), insertion delay ([\d.]+) min, "
-                                 r"([\d.]+) mean, ([\d.]+) max ns \(late\), skew ([\d.]+) ns", lines, re.M):
+        measured = list(re.finditer(r"^(PASS|FAIL) clock (\S+): (\d+) registers \(([^)]*)\), insertion delay ([\d.]+) "
+                                    r"min, ([\d.]+) mean, ([\d.]+) max ns \(late\), skew ([\d.]+) ns", lines, re.M))
+        if not measured:
+            raise Missing(f"checks/clocks-{level}.txt: no insertion delay line")
+        for found in measured:
             emit(text, f"clock check {level}, {found.group(2)} ({found.group(4)})", "late arrival at the slow corner",
                  f"{float(found.group(5)):.3f} to {float(found.group(7)):.3f} ns (skew {float(found.group(8)):.3f} ns), "
                  f"{number(int(found.group(3)), 0)} registers")
@@ -376,7 +381,9 @@ def partition_pin_arrivals(build, corner, facts, instances, work):
     derates = [" ".join(row[2:]) for row in facts["sdc"] if row[1] == "set_timing_derate"]
     if not derates:
         raise Missing(f"{facts['where']}: no set_timing_derate")
-    reference = next(row for row in facts["reference"] if row[1] == "clk_core")
+    reference = next((row for row in facts["reference"] if row[1] == "clk_core" and len(row) > 3), None)
+    if reference is None:
+        raise Missing(f"{facts['where']}: no reference register of clk_core")
 
     script = os.path.join(work, f"arrival_{corner}.tcl")
     with open(script, "w") as out:
@@ -813,6 +820,9 @@ def main():
             except subprocess.TimeoutExpired as timeout:
                 failures.append(section.__name__)
                 print(f"FAIL {section.__name__.replace('_', ' ')}: timing session timed out ({timeout.timeout} s)")
+            except (ValueError, IndexError, KeyError, TypeError) as error:
+                failures.append(section.__name__)
+                print(f"FAIL {section.__name__.replace('_', ' ')}: unparsable input ({type(error).__name__}: {error})")
 
     if failures:
         print(f"FAIL integration figures: {len(failures)} of {len(SECTIONS)} sections without figures "
