@@ -103,6 +103,31 @@ proc hold_nets {nets} {
                 }
             }
         }
+        # the path iterator leaves out the router's minimum-area patches, which held signal nets then
+        # shorted in the fourth pass; the decoder gives each patch's layer and point, the raw entries its
+        # offsets (an opcode of 14, then three operands)
+        set offsets {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 31) == 14} {
+                lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+            }
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set patches 0
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+            } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+                lassign [lindex $offsets $patches] x0 y0 x1 y1
+                odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] \
+                    [expr {$x + $x1}] [expr {$y + $y1}] NONE
+                incr patches
+            }
+        }
+        if {$patches != [llength $offsets]} {
+            error "hold_nets: [$net getName] has [llength $offsets] patches, $patches decoded"
+        }
         $wire detach
         dict set ::held_wires $net $wire
         $net setSpecial
