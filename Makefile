@@ -135,14 +135,22 @@ integration-figures:
 # and flat timing; a level's run ends OPEN with exit 0 while its misses stand in signoff/pending
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) checks flat-timing
+	status=0; $(MAKE) -k checks flat-timing || status=1; \
+	for level in $(LEVELS); do \
+		echo "$$level: $$(tail -n 1 $(BUILD_DIR)/signoff/$$level.log)"; \
+		[ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # the top's run reads the partition's own verdict
 signoff-hornby_cdr: signoff-cdr_quad
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: final-% views-%
 	mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$* 2>&1 | tee $(BUILD_DIR)/signoff/$*.log
+	# a failed run is kept in its status file, so that the next level and the checks still run, and the
+	# signoff target fails at its end
+	{ status=0; $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$* 2>&1 || status=$$?; \
+		echo $$status > $(BUILD_DIR)/signoff/$*.status; } | tee $(BUILD_DIR)/signoff/$*.log
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
 
