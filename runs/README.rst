@@ -221,7 +221,6 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 394,556
-
    * - `Clock trunks routed first <clock_layers.rst>`_
      - cdr_quad
      - ECO (from the second pass's global route)
@@ -240,6 +239,16 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 387,701
+
+   * - `Port skew in the partition <port_skew.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (fourth pass, before the clean build)
+     - -1.551
+     - -40.4
+     - +0.109
+     - 0
+     - 0
+     - 530,721
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and

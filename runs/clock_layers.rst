@@ -207,3 +207,52 @@ antenna repair in the routing and ECO steps, so a trunk that breaks the antenna 
 counted by the last antenna check. The trunk stage reroutes the trunks with a detour or a new diode once,
 and the clock-layer check fails on whatever remains. ``8_route_unrepaired.odb`` is written while the
 trunks are held, so its trunk nets are special and their wires detached.
+
+Fourth pass: shorts at the held trunks' patches
+-----------------------------------------------
+
+The first whole sign-off run of a partition routed with this stage (fourth pass, commit 9202b93) failed
+LVS and DRC on the signal wires beside the trunks. sign-off's ``routing`` check gave the places::
+
+    fail rules/Short/Metal3: 19 in routing/violations.txt: _00446_ and delaynet_48_clk_core at 2354.875 140.700 um, ...
+    fail rules/Metal_Spacing/Metal2: 49 in routing/violations.txt: _00125_ and clknet_3_0_1_g_lane[0].u_lane.gclk at 1409.280 50.608 um, ...
+    fail rules/Metal_Spacing/Metal4: 4 in routing/violations.txt: ...
+
+At the first of them the trunk's via stack down to ``delaybuf_49_clk_core/A`` carries a minimum-area patch
+on Metal3 from x = 2,354.40 to 2,354.97 um, and the signal wire of ``_00446_`` starts at 2,354.78 um. The
+router writes such patches into the wire as rectangles of their own, and ``odb::dbWirePathItr``, which the
+holding step used to copy a trunk into special wires, leaves them out. The router therefore never saw the
+patches of the held trunks, while it did see their wires and vias, so no wire or via of a signal net
+overlapped one of a trunk in the database. The flow's own DRC markers were 0 and the clock-layer check
+passed.
+
+The holding step now also copies every patch. The wire decoder gives each patch's layer and point, and the
+wire's raw entries give its offsets (the patch opcode and its three operands). The step stops with an error
+when the two counts differ (commit 4f0315f). Rerouted from the same trunk stage, the partition passed
+sign-off's ``routing``, ``lvs`` and ``drc`` checks, and the clock-layer check passed on its final database
+(0 of 238 trunk nets below Metal4, pin access Metal2 7.6 um and Metal3 147.5 um). Patches are not counted by
+the clock-layer check, which reads the same path iterator. They lie at the trunks' own via stacks.
+
+.. list-table:: Fourth pass partition, flow timing at the slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - Third pass (no trunk stage)
+     - Fourth pass, trunks held without patches
+     - Fourth pass, with patches
+   * - routing, setup WNS (ns)
+     - -1.650
+     - -1.883
+     - -1.860
+   * - ECO, setup WNS (ns)
+     - -1.550
+     - -1.806
+     - -1.729
+   * - sign-off setup WNS (ns)
+     - -1.341
+     - -1.626
+     - -1.551
+
+The trunk stage costs the partition about 0.2 ns of setup on its worst path, which is a lane's own loop in
+both passes. The cause was not traced.
