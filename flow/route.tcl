@@ -126,7 +126,9 @@ proc route_in_detail {report} {
 }
 
 # the repair's own placement of its diodes ignores the padding of the cells beside them, so each new diode
-# starts on the cell that it protects and is legalized with every other cell held
+# starts on the cell that it protects and is legalized with every other cell held. That cell is the gate
+# nearest to the repair's own spot, never an older diode: a new diode started on an older one joins the net
+# through the same wires, which at the top's port buffers rose to Metal4 and so protected nothing on Metal3
 proc add_antenna_diodes {} {
     set block [ord::get_db_block]
     set masters [cell_masters]
@@ -135,11 +137,23 @@ proc add_antenna_diodes {} {
         if {[dict exists $masters [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp"} {
             continue
         }
+        lassign [$inst getLocation] x y
+        set nearest {}
         foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-            if {[$iterm getInst] != $inst && [$iterm isInputSignal]} {
-                $inst setLocation {*}[[$iterm getInst] getLocation]
-                break
+            set gate [$iterm getInst]
+            set master [$gate getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [$master getType] == "CORE_ANTENNACELL"} {
+                continue
             }
+            lassign [$gate getLocation] gate_x gate_y
+            set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+            if {$nearest == {} || $distance < $shortest} {
+                set nearest $gate
+                set shortest $distance
+            }
+        }
+        if {$nearest != {}} {
+            $inst setLocation {*}[$nearest getLocation]
         }
     }
     legalize_changed $masters
@@ -409,6 +423,7 @@ if {$step == "global"} {
         read_extracted_parasitics
     } else {
         release_nets $trunks
+        check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         # extraction drops the router's patches in this session, so the routed database is kept as it was
         file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
     }
@@ -417,7 +432,7 @@ if {$step == "global"} {
     puts $out "eco_cells [dict size $changed]"
     if {[dict size $changed]} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
-        puts $out "antenna_violations [check_antennas]"
     }
+    puts $out "antenna_violations [check_antennas]"
     close $out
 }
