@@ -240,6 +240,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 387,701
+   * - `Top-level antenna net <top_antenna.rst>`_
+     - hornby_cdr
+     - GDS and sign-off's antenna check (from the third pass's clock tree)
+     - +0.183
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 394,625
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and

@@ -124,12 +124,13 @@ equivalence, mutants (28 of 30, 20 of 20) and coverage, and failed two checks::
             fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 4688.3 ns,
             test test_mode: scan_out 800000000 with no scan chains
 
-The antenna net feeds an output port buffer. The flow's own antenna check after the ECO found no
-violation, so the sign-off deck and the flow disagree on this net; it was not traced further. The bench's
-``test_mode`` case requires ``scan_out`` at 0, which the RTL gives because its scan ports are tied low. In
-the final netlist the ``clk_ctrl`` chain (bit 35) ends on a flop that holds 1 in that case, so the check is
-wrong for a netlist with chains; in the second pass the flop happened to hold 0. Both are listed in
-``signoff/pending``.
+The antenna net feeds an output port buffer. The routing step's own check had found it and left it after
+three repair rounds, and the ECO step, which changed no cell, ran no check. The cause and the fix are in
+`Top-level antenna net <top_antenna.rst>`_, and its row in ``signoff/pending`` was removed with the fix.
+The bench's ``test_mode`` case requires ``scan_out`` at 0, which the RTL gives because its scan ports are
+tied low. In the final netlist the ``clk_ctrl`` chain (bit 35) ends on a flop that holds 1 in that case,
+so the check is wrong for a netlist with chains; in the second pass the flop happened to hold 0. It is
+listed in ``signoff/pending``.
 
 Own checks and flat timing
 --------------------------
