@@ -41,7 +41,10 @@ SETUP_$(1) := flow/$(1)/setup.tcl
 RTL_FILES_$(1) := $$(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 # the level's own placement hooks
 HOOKS_$(1) := $$(wildcard flow/$(1)/place_hooks.tcl)
-ABSTRACT_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/$$(block).lef \
+# a level is floorplanned against its blocks' routed views, since its layout keeps the block's LEF from the
+# floorplan on, and sign-off compares it with the final one (the fourth pass's top, placed against the
+# partition's placed-stage abstract, failed that check)
+ABSTRACT_$(1) := $$(foreach block,$$(HARDENED_$(1)),$(BUILD_DIR)/$$(block)/views.done $(BUILD_DIR)/$$(block)/$$(block).lef \
 	$$(foreach corner,$(CORNERS),$(BUILD_DIR)/$$(block)/$$(block)_$$(corner).lib) $(BUILD_DIR)/$$(block)/2_floorplan.odb)
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) abstract-$(1) clean-$(1)
