@@ -310,10 +310,10 @@ gives the failing case, the fix, and the run or test that covers it.
      - serious
      - The clock-layer rule failed at both levels (110 of 232 and 133 of 144 trunk nets had runs below the
        stated layers), since the detailed router took the lifted guides only as a preference.
-     - Open. The release routes the trunks with lifted guides, which the router takes as a preference
-       (third pass: 108 of 233 and 106 of 116 trunk nets with runs below the layers). A stage that routes
-       the trunks alone and holds them was under trial and is not in the release.
-     - ``make checks``, clock layers
+     - Fixed in the fourth pass. The trunks are routed alone in a stage of their own, with the layers below
+       the trunk layers closed outside each pin's window, and held while the other nets route (see T-2).
+       The partition's worst setup path is about 0.2 ns worse with the stage.
+     - ``make checks``, clock layers; run record Clock trunk layers
    * - P-5
      - minor
      - Two partition registers had no leaf buffer of their own and hung on long branch nets of the tree,
@@ -337,6 +337,55 @@ gives the failing case, the fix, and the run or test that covers it.
      - serious
      - After the fixes of P-1 to P-7 the partition still misses setup at the slow corner.
      - Open after three attempts (lane placement trials, NCO and phase detector restructure, ECO with pin
-       swaps). Third pass: -1.341 ns on 107 of 4,777 endpoints, NCO to phase detector. Its port registers
-       also miss port skew (0.600 ns against 0.5 ns), since the tree does not balance them to their mean.
-     - run record Third pass: make signoff from a clean checkout
+       swaps). Third pass: -1.341 ns on 107 of 4,777 endpoints, NCO to phase detector; the fourth pass's
+       clean build -2.328 ns after the ECO fault T-5. The port skew miss of the third pass is fixed (T-1).
+     - run records Third pass: make signoff from a clean checkout, and Fourth pass
+
+The third pass and the runs that followed it gave these findings.
+
+.. list-table:: Findings on the third pass
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or state
+     - Coverage
+   * - T-1
+     - serious
+     - Lane 3's sample registers were clocked 0.600 ns after the partition's mean at the slow corner, against
+       0.5 ns. The tree builder had joined their leaf clusters at the west edge to a branch point 1,528 um
+       away by one unbuffered wire.
+     - Fixed. After the tree is built, the leaf buffers of port registers more than 0.25 ns late are fed from
+       the buffer after their clock gate by a repeater chain.
+     - sign-off ``clocks``; run record Port skew in the partition
+   * - T-2
+     - serious
+     - The first partition routed with the trunk stage had 19 shorts and 53 spacing violations between
+       signal wires and trunks, found by sign-off's ``routing``, ``lvs`` and ``drc`` checks. The held trunks
+       were copied into special wires without the router's minimum-area patches.
+     - Fixed. The holding step copies the patches too and stops when it cannot account for all of them.
+     - sign-off ``routing``, ``lvs``, ``drc``; run record Clock trunk layers
+   * - T-3
+     - serious
+     - One top net broke the antenna rule (ratio 424 against 200). The flow's check had flagged it, but each
+       repair round started its new diode on the older diode, which the router joined through Metal4.
+     - Fixed. Each new diode starts on the nearest gate of its net. The routing stage still goes on when
+       nets remain over the ratio after three rounds, and only counts them.
+     - sign-off ``antenna``; run record Top-level antenna net
+   * - T-4
+     - minor
+     - ``make signoff`` stopped after the partition's run ended FAIL, so the top and the own checks did not
+       run in it.
+     - Fixed. Each level's exit status is kept, the top and the checks run, and the target fails at its end.
+     - the clean-checkout ``make signoff`` run of the fourth pass
+   * - T-5
+     - serious
+     - The partition's ECO step runs ``repair_design``, which counts antenna diodes against the kit's fanout
+       limit of 8 where sign-off does not. In four passes its only repairs after routing were nets whose
+       ninth load was a diode. In the fourth pass's clean build one of them put a ``sg13g2_buf_1`` into the
+       worst path (1.09 ns), and the ECO took setup from -1.787 to -2.574 ns (sign-off -2.328 ns).
+     - Open. A trial without ``repair_design`` stopped in the setup repair with RSZ-0074 (no global route
+       tree for a net), whose cause was not found, and the step was kept as it was.
+     - run record Fourth pass
