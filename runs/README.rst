@@ -258,9 +258,18 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 530,721
+   * - `Fourth pass, clean checkout <fourth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run
+     - -2.328
+     - -91.4
+     - +0.100
+     - 0
+     - 0
+     - 530,746
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the third pass, the top with its partitions as abstracts.
+``hornby_cdr_route.png`` show the routed levels of the fourth pass, the top with its partitions as abstracts.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.

@@ -75,3 +75,42 @@ Every other check passed, among them clocks (port skew within 0.5 ns at every co
 antenna, IR drop, gate simulation, equivalence, crossings, mutants and coverage. The run was repeated with
 ``--record`` in a second clone of the same commit and the same build folder, and the partition's figures
 in ``signoff.csv`` come from it.
+
+Top
+---
+
+With ``-j2`` the top's synthesis, floorplan and placement ran while the partition was routed, against the
+partition's placed-stage abstract, and its stages from the clock tree on waited for the partition's routed
+views. Its routing step ended at -0.081 ns with one net over the antenna ratio, and its ECO step resized six
+cells, repaired the antenna net and ended at +0.135 ns with no DRC marker and no antenna net. The whole run
+gave::
+
+    FAIL  macros       6 of 7 items passed
+            fail lef/cdr_quad: 6 differences from the LEF that the layout was made with: the obstructions on
+            Metal1, the obstructions on Metal2, the obstructions on Metal3, the obstructions on Metal4, the
+            obstructions on Metal5 and 1 more
+    OPEN  levels       0 of 1 items passed
+            fail cdr_quad: build/signoff/cdr_quad/report.json says FAIL
+    SIGNOFF FAIL hornby_cdr (not signed off): 28 passed; failed: macros; open: levels
+
+A layout keeps its blocks' LEF from the floorplan on, so the top was made with the placed-stage abstract,
+whose obstructions differ from the routed views that the partition wrote later. The run before the clean
+build had floorplanned the top after the partition was routed and passed ``macros``. The Makefile now
+floorplans a level only once its blocks' routed views exist (commit 451a42e). That also removes the cause
+of the top's rebuild from its floorplan on a second make invocation, which has not been run since. Every other check of the top passed:
+setup +0.309 ns and hold +0.125 ns, antenna, DRC, LVS, IR drop (0.31%), gate simulation with the corrected
+``test_mode`` case, equivalence, crossings, clocks, mutants (28 of 30, 20 of 20), coverage (99.5% lines,
+98.3% branches) and ``record``. A rebuild of the top with the new Makefile was started in the same build
+folder after the clean run. Its first antenna repair round was still in detailed routing with about 140
+markers when this record was written, and its result is not used here.
+
+Own checks and flat timing
+--------------------------
+
+Scan shift, four-state, padding, bands, keep-out, utilization, skew and insertion delay, current density and
+the reset fanout check pass at both levels. The clock-layer rule passes in the partition (0 of 238 trunk
+nets below Metal4) and fails at the top on one net: ``clk_core`` keeps a 4.6 um jog on Metal4 and one via
+below Metal5, which the trunk stage's second session did not remove. Flat timing misses only the
+partition's own setup (-2.539 ns with the flow's Liberty revision, 964 endpoints); the boundary and the top
+pass, and every hold passes (partition +0.054 ns at the fast corner). The lines are in ``checks.txt``.
+``make signoff`` ended with exit status 2 after both levels' runs and every check had run.
