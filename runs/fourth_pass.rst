@@ -114,3 +114,10 @@ below Metal5, which the trunk stage's second session did not remove. Flat timing
 partition's own setup (-2.539 ns with the flow's Liberty revision, 964 endpoints); the boundary and the top
 pass, and every hold passes (partition +0.054 ns at the fast corner). The lines are in ``checks.txt``.
 ``make signoff`` ended with exit status 2 after both levels' runs and every check had run.
+
+``make checks-selftest`` ran afterwards on the same build. Thirteen self-tests saw their check fail on its
+planted fault. The integration figures' self-test failed: its linked copy of the build folder found no level
+databases and no ``handoff`` folder (``make handoff`` was not run in this pass), so the check stopped before
+its planted fault::
+
+    FAIL selftest figures: check exit 1, no FAIL line matching '^FAIL port budgets: .*sta.tsv: truncated'

@@ -74,7 +74,10 @@ Misses of the project's own checks (`signoff/pending` names only sign-off checks
 The other own checks pass in the fourth pass: scan shift through every chain at both levels, the
 four-state simulation, padding, bands, keep-out, the clock-layer rule in the partition (0 of 238 trunk nets
 below Metal4), utilization, skew and insertion delay, current density and the reset fanout check.
-SELFTEST_LINE
+`make checks-selftest` ran on the clean build after `make signoff`: 13 of 14 self-tests saw their check fail
+on its planted fault. The integration figures' self-test failed, because its copy of the build folder found
+no level databases and no hand-off folder (`make handoff` was not run in this pass), so it did not reach its
+planted fault. That miss is open and its cause was not traced further.
 
 What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; routing with no DRC marker, DRC, LVS,
 antenna and IR drop at both levels; port skew, clock pin slew and hold in the partition; the top's setup
