@@ -389,3 +389,11 @@ The third pass and the runs that followed it gave these findings.
      - Open. A trial without ``repair_design`` stopped in the setup repair with RSZ-0074 (no global route
        tree for a net), whose cause was not found, and the step was kept as it was.
      - run record Fourth pass
+   * - T-6
+     - serious
+     - In ``make -j2 signoff`` the top was floorplanned against the partition's placed-stage abstract while
+       the partition routed. A layout keeps its blocks' LEF from the floorplan on, so sign-off's ``macros``
+       check failed the fourth pass's top on the obstructions of Metal1 to Metal5.
+     - Fixed in the Makefile (commit 451a42e): a level is floorplanned once its blocks' routed views exist.
+       Not yet run through a whole ``make signoff``.
+     - run record Fourth pass

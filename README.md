@@ -87,7 +87,7 @@ and the reset fanout check (`make check-reset-fanout`, part of `make checks`) pr
 that with `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The
 netlists are not checked this way.
 
-What is open: the partition's setup (P-8) and the ECO fault that worsened it (T-5); the top's `macros` check and its one trunk jog on Metal4; the weakness
+What is open: the partition's setup (P-8) and the ECO fault that worsened it (T-5); the top's `macros` check (T-6, fixed in the Makefile and not yet rerun) and its one trunk jog on Metal4; the weakness
 W-5 of the review table; no run now checks the RTL's `scan_out` tie-offs (W-7). Weaknesses found in this
 pass: the routing stage goes on when nets remain over the antenna ratio after three repair rounds and only
 counts them (sign-off catches them); diodes placed at global routing often sit more than 10 um from their
