@@ -101,8 +101,10 @@ of the top's rebuild from its floorplan on a second make invocation, which has n
 setup +0.309 ns and hold +0.125 ns, antenna, DRC, LVS, IR drop (0.31%), gate simulation with the corrected
 ``test_mode`` case, equivalence, crossings, clocks, mutants (28 of 30, 20 of 20), coverage (99.5% lines,
 98.3% branches) and ``record``. A rebuild of the top with the new Makefile was started in the same build
-folder after the clean run. Its first antenna repair round was still in detailed routing with about 140
-markers when this record was written, and its result is not used here.
+folder after the clean run. Its first antenna repair round reran detailed routing around the held trunks
+and stayed at 68 markers for over 20 minutes, so the rebuild was stopped unfinished and gave no result.
+Such a stall was also seen in the run record Top-level antenna net, where the router took 39 passes to
+clear shorts against a held trunk.
 
 Own checks and flat timing
 --------------------------
