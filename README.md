@@ -32,8 +32,9 @@ floorplan on, and with `-j2` the top was floorplanned against the partition's pl
 the partition was still routing, so the obstructions of the LEF it was made with differ from the final
 one. Every other check of the top passes, and `levels` is open on the partition. The Makefile now
 floorplans the top once the partition's routed views exist (commit 451a42e). A rebuild of the top with that
-change in the same build folder was started after the clean run, and its result is not part of these
-figures.
+change in the same build folder was started after the clean run, and it was stopped unfinished when its
+first antenna repair round stalled in detailed routing around the held trunks (68 markers for over 20
+minutes).
 
 The clock-layer rule now passes in the partition, where the clock trunks are routed in a stage of their own
 and held while the other nets route. Port skew, the top's antenna net and the `test_mode` gate simulation
@@ -93,7 +94,8 @@ pass: the routing stage goes on when nets remain over the antenna ratio after th
 counts them (sign-off catches them); diodes placed at global routing often sit more than 10 um from their
 gates; the partition's inputs are not checked for antennas at the top, since the partition's abstract has
 no antenna gate area; the clock-layer check and the trunk stage do not count the router's patches at the
-trunks' own via stacks; the trunk stage relies on router behaviour that is not documented (run record Clock
+trunks' own via stacks; rerouting for antenna repair around held trunks can stall for many passes; the
+trunk stage relies on router behaviour that is not documented (run record Clock
 trunk layers). The integration notes (`doc/integration.rst`) still give the third pass's figures.
 
 ## Building
