@@ -26,8 +26,7 @@ if {$step == "global"} {
     if {[info procs before_global_placement] != ""} {
         before_global_placement
     }
-    # timing-driven and without regions: lane columns and loop boxes in the partition lost 1.3 to 5 ns at
-    # global routing or made the placer diverge (run record Lane placement trials)
+    # timing-driven and routability-driven, after a level's own hooks
     set drive {-routability_driven -timing_driven}
     if {[info procs global_placement_drive] != ""} {
         set drive [global_placement_drive]

@@ -159,6 +159,66 @@ proc add_antenna_diodes {} {
     legalize_changed $masters
 }
 
+# repair_design counts antenna diodes against the kit's fanout limit of 8, where sign-off counts only the
+# cell inputs and output ports; after routing, each of its repairs in four passes was a net whose ninth load
+# was a diode, and in the fourth pass one of them put a sg13g2_buf_1 with 1.1 ns into the worst path (review
+# finding T-5). A buffer that it added is taken out again where the two nets' loads other than diodes fit
+# the limit together, and the names are checked first, since remove_buffers with no name strips every buffer
+proc remove_diode_fanout_buffers {masters} {
+    set limit 8
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || $load == $inst} {
+                    continue
+                }
+                if {[[$load getMaster] getType] == "CORE_ANTENNACELL"} {
+                    incr diodes
+                } else {
+                    incr loads
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] == "OUTPUT"} {
+                    incr loads
+                }
+            }
+        }
+        # only where the diodes alone took the net over the limit
+        if {$loads <= $limit && $loads + $diodes > $limit} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach name $names {
+        if {[$block findInst $name] == "NULL"} {
+            error "eco: no instance $name to remove"
+        }
+    }
+    puts "eco: [llength $names] buffers that repair_design added for a diode taken out: $names"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
+
+# the number of pins of each signal net
+proc net_pin_counts {} {
+    set counts {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] == "SIGNAL" && ![$net isSpecial]} {
+            dict set counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        }
+    }
+    return $counts
+}
+
 # diodes until the checker is clean, each round rerouting the changed nets
 proc repair_antenna_rounds {report} {
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -375,6 +435,7 @@ if {$step == "global"} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    set pins [net_pin_counts]
     global_route -start_incremental
 
     source $::env(FLOW)/$::env(LEVEL)/eco.tcl
@@ -394,6 +455,9 @@ if {$step == "global"} {
         }
     }
     puts "eco: [dict size $changed] new or resized cells"
+
+    # the nets of new and resized cells, and every net whose pins changed, as where a buffer was removed
+    set reroute {}
     if {[dict size $changed]} {
         set_rule_padding
         detailed_placement
@@ -403,9 +467,22 @@ if {$step == "global"} {
         foreach inst [dict keys $changed] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+                if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+                    dict set reroute [$net getName] $net
                 }
+            }
+        }
+    }
+    dict for {name count} [net_pin_counts] {
+        if {![dict exists $pins $name] || [dict get $pins $name] != $count} {
+            dict set reroute $name [$block findNet $name]
+        }
+    }
+    puts "eco: [dict size $reroute] nets to route again"
+    if {[dict size $reroute]} {
+        dict for {name net} $reroute {
+            if {[$net getWire] != "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
         global_connect
@@ -430,7 +507,7 @@ if {$step == "global"} {
     report_route_stage eco
     set out [open $::env(BUILD)/reports/eco.txt a]
     puts $out "eco_cells [dict size $changed]"
-    if {[dict size $changed]} {
+    if {[dict size $reroute]} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
     }
     puts $out "antenna_violations [check_antennas]"
