@@ -298,7 +298,12 @@ if {$step == "global"} {
             foreach net $trunks {
                 dict set pins $net [llength [$net getITerms]]
             }
+            # new diodes kept out of the rows under the bands
+            set blockages [block_trunk_layer_obstructions [lindex $trunk_layers 0]]
             add_antenna_diodes
+            foreach blockage $blockages {
+                odb::dbBlockage_destroy $blockage
+            }
             check_placement -verbose
             foreach net $trunks {
                 if {[llength [$net getITerms]] != [dict get $pins $net] && [lsearch -exact $again $net] < 0} {
@@ -330,6 +335,9 @@ if {$step == "global"} {
     puts $out "trunk_nets [llength $trunks]"
     puts $out "trunks_with_detours [llength [trunk_detours $trunks $bottom $pin_access]]"
     puts $out "antenna_violations [check_antennas]"
+    set under [trunk_pins_under_obstructions $trunks [lindex $trunk_layers 0]]
+    puts "clock trunks: [llength $under] pins under obstructions of [lindex $trunk_layers 0]: $under"
+    puts $out "trunk_pins_under_obstructions [llength $under]"
     if {$step == "trunks"} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
     } elseif {[llength $again]} {

@@ -267,6 +267,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 530,746
+   * - `Top clock trunk jog <top_clock_jog.rst>`_
+     - hornby_cdr
+     - trunk stage (fourth pass's clean-run global route, rebuilt)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (3 before)
+     - n/a
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and

@@ -325,6 +325,46 @@ proc route_clock_trunks {trunks low_layers margin report} {
     }
 }
 
+# placement blockages over the obstructions of the lowest trunk layer, which at the top are the reserved
+# Metal5 bands. A trunk pin beneath one has no via up to the trunk layers within its pin access, and the
+# router then runs the layer below out to the band's edge, as it did from two diodes of clk_core.
+proc block_trunk_layer_obstructions {layer} {
+    set block [ord::get_db_block]
+    set blockages {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] == $layer} {
+            lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $blockages
+}
+
+# trunk pins that overlap an obstruction of the lowest trunk layer
+proc trunk_pins_under_obstructions {trunks layer} {
+    set obstructions {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] == $layer} {
+            lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set pins {}
+    foreach net $trunks {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach obstruction $obstructions {
+                lassign $obstruction x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                    break
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 # trunks with a wire or via below the trunk layers that lies outside the pin access of their own pins, as the
 # clock-layer check counts them; the router can take another trunk pin's window for a short jog
 proc trunk_detours {trunks bottom margin} {
