@@ -204,19 +204,22 @@ proc remove_diode_fanout_buffers {masters} {
     }
     puts "eco: [llength $names] buffers that repair_design added for a diode taken out: $names"
     if {[llength $names]} {
+        set joined {}
+        foreach name $names {
+            foreach pin {A X} {
+                lappend joined [[[[$block findInst $name] findITerm $pin] getNet] getName]
+            }
+        }
         remove_buffers {*}$names
-    }
-}
 
-# the number of pins of each signal net
-proc net_pin_counts {} {
-    set counts {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] == "SIGNAL" && ![$net isSpecial]} {
-            dict set counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        # the joined nets are routed again
+        foreach name $joined {
+            set net [$block findNet $name]
+            if {$net != "NULL" && [$net getWire] != "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
-    return $counts
 }
 
 # diodes until the checker is clean, each round rerouting the changed nets
@@ -443,7 +446,6 @@ if {$step == "global"} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    set pins [net_pin_counts]
     global_route -start_incremental
 
     source $::env(FLOW)/$::env(LEVEL)/eco.tcl
@@ -463,9 +465,6 @@ if {$step == "global"} {
         }
     }
     puts "eco: [dict size $changed] new or resized cells"
-
-    # the nets of new and resized cells, and every net whose pins changed, as where a buffer was removed
-    set reroute {}
     if {[dict size $changed]} {
         set_rule_padding
         detailed_placement
@@ -475,22 +474,9 @@ if {$step == "global"} {
         foreach inst [dict keys $changed] {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
-                    dict set reroute [$net getName] $net
+                if {$net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
                 }
-            }
-        }
-    }
-    dict for {name count} [net_pin_counts] {
-        if {![dict exists $pins $name] || [dict get $pins $name] != $count} {
-            dict set reroute $name [$block findNet $name]
-        }
-    }
-    puts "eco: [dict size $reroute] nets to route again"
-    if {[dict size $reroute]} {
-        dict for {name net} $reroute {
-            if {[$net getWire] != "NULL"} {
-                odb::dbWire_destroy [$net getWire]
             }
         }
         global_connect
@@ -515,7 +501,7 @@ if {$step == "global"} {
     report_route_stage eco
     set out [open $::env(BUILD)/reports/eco.txt a]
     puts $out "eco_cells [dict size $changed]"
-    if {[dict size $reroute]} {
+    if {[dict size $changed]} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
     }
     puts $out "antenna_violations [check_antennas]"
