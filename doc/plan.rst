@@ -765,11 +765,14 @@ the recovered bits of the lower partitions run north through the column.
 
 Inside a partition the four SRAMs stand in a row along the north edge in R0, with their signal pins on
 their south edge facing the lane logic below. Lane 0 is at the west end and each lane takes a quarter of the
-core width (720.36 um), with its SRAM centred over it. The logic is placed timing-driven without regions.
-Holding each lane in a column under its SRAM, or each lane's loop in a box there, lost 2.2 to 5 ns at global
-routing or stopped the global placer (run record Lane placement trials), so the lanes share the strip and a
-lane's logic can lie anywhere along it. The samples of lane 3 cross about 2.2 mm inside the partition to
-reach its input register. The ``cfg_``, ``hs_``, clock, reset and scan pins are on
+core width (720.36 um), with its SRAM centred over it. Global placement runs twice. The first holds each
+lane's loop (edge slots, phase detector, filter and NCO) in a box under its SRAM, about 371 x 214 um at a
+density of 0.55, and leaves the rest of the logic free. The second removes the boxes and starts from the
+first's positions, timing-driven and routability-driven at the usual density, so the boxes spread for
+routability while each loop stays near its lane's quarter (run record Lane loop placement). Held in their
+boxes to the end, the loops overflowed at global routing, and columns for whole lanes lost 2.2 ns there
+(run record Lane placement trials). The samples of lane 3 cross about 2.2 mm inside the partition from the
+west edge to its input register (median at x = 2,178 um in the fifth pass's placement). The ``cfg_``, ``hs_``, clock, reset and scan pins are on
 the east edge, facing the column.
 
 Cell area

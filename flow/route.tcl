@@ -162,25 +162,45 @@ proc add_antenna_diodes {} {
 # repair_design counts antenna diodes against the kit's fanout limit of 8, where sign-off counts only the
 # cell inputs and output ports; after routing, each of its repairs in four passes was a net whose ninth load
 # was a diode, and in the fourth pass one of them put a sg13g2_buf_1 with 1.1 ns into the worst path (review
-# finding T-5). A buffer that it added is taken out again where the two nets' loads other than diodes fit
-# the limit together, and the names are checked first, since remove_buffers with no name strips every buffer
+# finding T-5). The buffers that it added under one driver are taken out again where the tree's loads other
+# than diodes fit the limit, and the names are checked first, since remove_buffers with no name strips every
+# buffer
 proc remove_diode_fanout_buffers {masters} {
     set limit 8
     set block [ord::get_db_block]
-    set names {}
+    set added {}
     foreach inst [$block getInsts] {
-        if {[dict exists $masters [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {![dict exists $masters [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            dict set added [$inst getName] $inst
+        }
+    }
+
+    # each tree of added buffers from the net of a driver that was there before
+    set names {}
+    set joined {}
+    set seen {}
+    dict for {name inst} $added {
+        set root [[$inst findITerm A] getNet]
+        set driver [$root getFirstOutput]
+        if {[dict exists $seen $name] || ($driver != "NULL" && [dict exists $added [[$driver getInst] getName]])} {
             continue
         }
+        set tree {}
+        set nets [list $root]
         set loads 0
         set diodes 0
-        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            set net [lindex $nets $index]
             foreach iterm [$net getITerms] {
-                set load [$iterm getInst]
-                if {![$iterm isInputSignal] || $load == $inst} {
+                if {![$iterm isInputSignal]} {
                     continue
                 }
-                if {[[$load getMaster] getType] == "CORE_ANTENNACELL"} {
+                set load [$iterm getInst]
+                if {[dict exists $added [$load getName]]} {
+                    dict set seen [$load getName] 1
+                    lappend tree [$load getName]
+                    lappend nets [[$load findITerm X] getNet]
+                } elseif {[[$load getMaster] getType] == "CORE_ANTENNACELL"} {
                     incr diodes
                 } else {
                     incr loads
@@ -194,7 +214,8 @@ proc remove_diode_fanout_buffers {masters} {
         }
         # only where the diodes alone took the net over the limit
         if {$loads <= $limit && $loads + $diodes > $limit} {
-            lappend names [$inst getName]
+            lappend names {*}$tree
+            lappend joined {*}[lmap net $nets {$net getName}]
         }
     }
     foreach name $names {
@@ -202,14 +223,8 @@ proc remove_diode_fanout_buffers {masters} {
             error "eco: no instance $name to remove"
         }
     }
-    puts "eco: [llength $names] buffers that repair_design added for a diode taken out: $names"
+    puts "eco: [llength $names] buffers that repair_design added for diodes taken out: $names"
     if {[llength $names]} {
-        set joined {}
-        foreach name $names {
-            foreach pin {A X} {
-                lappend joined [[[[$block findInst $name] findITerm $pin] getNet] getName]
-            }
-        }
         remove_buffers {*}$names
 
         # the joined nets are routed again

@@ -1,19 +1,19 @@
 name,figure,value
 cdr_quad,bench_output_latency_cycles,6
 cdr_quad,bench_rescan_cycles,4482
-cdr_quad,cell_area_um2,530746
+cdr_quad,cell_area_um2,512958
 cdr_quad,core_area_um2,1.0674e+06
 cdr_quad,die_area_um2,1.12242e+06
 cdr_quad,excepted_endpoints,8
 cdr_quad,exceptions,7
-cdr_quad,hold_slack_ns,0.099705
+cdr_quad,hold_slack_ns,0.084892
 cdr_quad,max_delays_ns,7.5
 cdr_quad,period_ns,7.5
-cdr_quad,power_mw,55.637
-cdr_quad,setup_slack_ns,-2.32832
+cdr_quad,power_mw,52.3478
+cdr_quad,setup_slack_ns,0.053602
 cdr_quad,synth_cells,31561
 cdr_quad,timed_endpoints,11974
-cdr_quad,wire_length_um,2.6186e+06
+cdr_quad,wire_length_um,2.33549e+06
 hornby_cdr,bench_output_latency_cycles,6
 hornby_cdr,bench_rescan_cycles,4482
 hornby_cdr,cell_area_um2,394556
