@@ -159,6 +159,84 @@ proc add_antenna_diodes {} {
     legalize_changed $masters
 }
 
+# the detailed router changes track in a long run through the layer above (Metal5 jogs of 1 to 5 um in the
+# top's Metal4 runs), so the gate's side of the run meets its driver only on that layer. The check on global
+# routes credits the driver and sees none of these, so a gate whose share of one layer's run alone would break
+# the rule gets a diode beside it, unless a diode already stands next to it in its row
+proc add_long_run_diodes {ratio} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $::max_layer] getRoutingLevel]
+    set area_unit [expr {[$block getDbUnitsPerMicron] ** 2}]
+    set gate_areas {}
+    set in [open [kit_stdcell_dir]/lef/sg13g2_stdcell.lef]
+    foreach line [split [read $in] \n] {
+        regexp {^MACRO (\S+)} $line -> master
+        regexp {^\s+PIN (\S+)} $line -> pin
+        if {[regexp {^\s+ANTENNAGATEAREA (\S+)} $line -> area]} {
+            if {[dict exists $gate_areas $master/$pin]} {
+                set area [expr {$area + [dict get $gate_areas $master/$pin]}]
+            }
+            dict set gate_areas $master/$pin $area
+        }
+    }
+    close $in
+
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] != "SIGNAL"} {
+            continue
+        }
+        set runs {}
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$guide getViaLayer] != $layer || [$layer getRoutingLevel] >= $top_level} {
+                continue
+            }
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+            dict lappend runs $layer [expr {1.0 * $length * [$layer getWidth] / $area_unit}]
+        }
+        set largest 0.0
+        dict for {layer areas} $runs {
+            set largest [expr {max($largest, [tcl::mathop::+ {*}$areas])}]
+        }
+        set gates {}
+        set kept {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] == "sg13g2_antennanp"} {
+                lappend kept $inst
+            } elseif {[$iterm isInputSignal] && ![$master isBlock]
+                    && [dict exists $gate_areas [$master getName]/[[$iterm getMTerm] getName]]
+                    && $largest > $ratio * [dict get $gate_areas [$master getName]/[[$iterm getMTerm] getName]]} {
+                lappend gates $inst
+            }
+        }
+        foreach gate $gates {
+            lassign [$gate getLocation] x y
+            set beside 0
+            foreach other $kept {
+                lassign [$other getLocation] other_x other_y
+                if {$other_y == $y && abs($other_x - $x) <= [[$gate getMaster] getWidth] + [$diode getWidth]} {
+                    set beside 1
+                }
+            }
+            if {$beside} {
+                continue
+            }
+            set protection [odb::dbInst_create $block $diode run_antenna_[incr diodes]]
+            $protection setLocation $x $y
+            $protection setPlacementStatus PLACED
+            [$protection findITerm A] connect $net
+        }
+    }
+    puts "antenna diodes beside gates on long runs: $diodes"
+    return $diodes
+}
+
 # diodes until the checker is clean, each round rerouting the changed nets
 proc repair_antenna_rounds {report} {
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -259,8 +337,19 @@ if {$step == "global"} {
     global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
         -allow_congestion
 
-    # antennas are repaired after detailed routing only, since repair_antennas here reroutes incrementally
-    # and, with overflow left, had not ended after ten minutes
+    # diodes on long runs, then routed again with them
+    set long_run_diodes 0
+    if {[info exists long_run_antenna_ratio]} {
+        set masters [cell_masters]
+        set long_run_diodes [add_long_run_diodes $long_run_antenna_ratio]
+        global_connect
+        legalize_changed $masters
+        global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
+            -allow_congestion
+    }
+
+    # repair_antennas is left to the detailed routing step, since here it reroutes incrementally and, with
+    # overflow left, had not ended after ten minutes
     check_placement -verbose
     check_antennas -report_file $::env(BUILD)/reports/groute_antennas.txt
     global_connect
@@ -271,6 +360,7 @@ if {$step == "global"} {
     report_route_stage groute
     set out [open $::env(BUILD)/reports/groute.txt a]
     puts $out "clock_trunk_runs_below_trunk_layers $trunks_kept_low"
+    puts $out "long_run_diodes $long_run_diodes"
     set overflow 0
     if {[file exists $::env(BUILD)/reports/congestion_repair.rpt]} {
         set overflow [count_route_markers $::env(BUILD)/reports/congestion_repair.rpt]
@@ -343,6 +433,7 @@ if {$step == "global"} {
     # the router's result before antenna repair, which takes most of the stage's time to remake; its
     # trunks are still held as special nets
     write_db $::env(BUILD)/8_route_unrepaired.odb
+    set unrepaired_antennas [check_antennas -report_file $::env(BUILD)/reports/route_antennas_unrepaired.txt]
 
     # the diodes' placement is checked once the trunks are released, since check_placement counts a held
     # trunk's Via1 on a cell pin as a blocked layer (DPL-0010)
@@ -357,6 +448,7 @@ if {$step == "global"} {
     report_route_stage route
     set out [open $::env(BUILD)/reports/route.txt a]
     puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/route_drc.rpt]"
+    puts $out "antenna_violations_unrepaired $unrepaired_antennas"
     puts $out "antenna_violations [check_antennas]"
     close $out
 } else {

@@ -23,6 +23,8 @@ set min_layer Metal2
 set max_layer TopMetal1
 # clock trunks above the last buffer level
 set trunk_layers {Metal5 TopMetal1}
+# the kit's cumulative antenna ratio, against which each gate's share of a long run is judged at global routing
+set long_run_antenna_ratio 200
 
 # the kit's Liberty allows 2.5 ns of slew and 0.3 pF, so repair is held to a tighter slew and buffers long wires
 set max_slew 0.75
