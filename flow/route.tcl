@@ -162,8 +162,9 @@ proc add_antenna_diodes {} {
 # the detailed router changes track in a long run through the layer above (Metal5 jogs of 1 to 5 um in the
 # top's Metal4 runs), so the gate's side of the run meets its driver only on that layer. The check on global
 # routes credits the driver and sees none of these, so a gate whose share of one layer's run alone would break
-# the rule gets a diode beside it, unless a diode already stands next to it in its row
-proc add_long_run_diodes {ratio} {
+# the rule gets a diode beside it, unless an earlier round gave it one or a diode already stands next to it
+proc add_long_run_diodes {ratio first covered_name} {
+    upvar $covered_name covered
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set top_level [[$tech findLayer $::max_layer] getRoutingLevel]
@@ -206,13 +207,15 @@ proc add_long_run_diodes {ratio} {
         set kept {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master getName] == "sg13g2_antennanp"} {
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$master == "sg13g2_antennanp"} {
                 lappend kept $inst
-            } elseif {[$iterm isInputSignal] && ![$master isBlock]
-                    && [dict exists $gate_areas [$master getName]/[[$iterm getMTerm] getName]]
-                    && $largest > $ratio * [dict get $gate_areas [$master getName]/[[$iterm getMTerm] getName]]} {
+            } elseif {[$iterm isInputSignal] && [dict exists $gate_areas $master/$pin]
+                    && $largest > $ratio * [dict get $gate_areas $master/$pin]
+                    && ![dict exists $covered [$inst getName]/$pin]} {
                 lappend gates $inst
+                dict set covered [$inst getName]/$pin 1
             }
         }
         foreach gate $gates {
@@ -227,7 +230,7 @@ proc add_long_run_diodes {ratio} {
             if {$beside} {
                 continue
             }
-            set protection [odb::dbInst_create $block $diode run_antenna_[incr diodes]]
+            set protection [odb::dbInst_create $block $diode run_antenna_[expr {$first + [incr diodes]}]]
             $protection setLocation $x $y
             $protection setPlacementStatus PLACED
             [$protection findITerm A] connect $net
@@ -337,15 +340,24 @@ if {$step == "global"} {
     global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
         -allow_congestion
 
-    # diodes on long runs, then routed again with them
+    # diodes on long runs, routed again until no run has moved onto a layer where a gate needs one; in the
+    # first such routing of the top a 792 um run went from TopMetal1 down to Metal4
     set long_run_diodes 0
+    set round 0
+    set covered_gates {}
     if {[info exists long_run_antenna_ratio]} {
-        set masters [cell_masters]
-        set long_run_diodes [add_long_run_diodes $long_run_antenna_ratio]
-        global_connect
-        legalize_changed $masters
-        global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
-            -allow_congestion
+        for {set round 0} {$round < 3} {incr round} {
+            set masters [cell_masters]
+            set added [add_long_run_diodes $long_run_antenna_ratio $long_run_diodes covered_gates]
+            if {!$added} {
+                break
+            }
+            incr long_run_diodes $added
+            global_connect
+            legalize_changed $masters
+            global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt \
+                -allow_congestion
+        }
     }
 
     # repair_antennas is left to the detailed routing step, since here it reroutes incrementally and, with
@@ -361,6 +373,7 @@ if {$step == "global"} {
     set out [open $::env(BUILD)/reports/groute.txt a]
     puts $out "clock_trunk_runs_below_trunk_layers $trunks_kept_low"
     puts $out "long_run_diodes $long_run_diodes"
+    puts $out "long_run_diode_rounds $round"
     set overflow 0
     if {[file exists $::env(BUILD)/reports/congestion_repair.rpt]} {
         set overflow [count_route_markers $::env(BUILD)/reports/congestion_repair.rpt]
