@@ -162,7 +162,9 @@ proc add_antenna_diodes {} {
 # the detailed router changes track in a long run through the layer above (Metal5 jogs of 1 to 5 um in the
 # top's Metal4 runs), so the gate's side of the run meets its driver only on that layer. The check on global
 # routes credits the driver and sees none of these, so a gate whose share of one layer's run alone would break
-# the rule gets a diode beside it, unless an earlier round gave it one or a diode already stands next to it
+# the rule gets a diode beside it, unless an earlier round gave it one or a diode already stands next to it.
+# repair_design counts diodes as fanout, so a net takes diodes only up to the fanout limit, gates with the
+# smallest area first; in the first trial the ECO step buffered 38 nets over it and lost 0.7 ns of setup
 proc add_long_run_diodes {ratio first covered_name} {
     upvar $covered_name covered
     set block [ord::get_db_block]
@@ -184,7 +186,9 @@ proc add_long_run_diodes {ratio first covered_name} {
     close $in
 
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set fanout_limit [sta::max_fanout_check_limit]
     set diodes 0
+    set skipped 0
     foreach net [$block getNets] {
         if {[$net getSigType] != "SIGNAL"} {
             continue
@@ -205,20 +209,25 @@ proc add_long_run_diodes {ratio first covered_name} {
         }
         set gates {}
         set kept {}
+        set fanout [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                incr fanout
+            }
             if {$master == "sg13g2_antennanp"} {
                 lappend kept $inst
             } elseif {[$iterm isInputSignal] && [dict exists $gate_areas $master/$pin]
                     && $largest > $ratio * [dict get $gate_areas $master/$pin]
                     && ![dict exists $covered [$inst getName]/$pin]} {
-                lappend gates $inst
+                lappend gates [list $inst [dict get $gate_areas $master/$pin]]
                 dict set covered [$inst getName]/$pin 1
             }
         }
-        foreach gate $gates {
+        foreach entry [lsort -real -index 1 $gates] {
+            set gate [lindex $entry 0]
             lassign [$gate getLocation] x y
             set beside 0
             foreach other $kept {
@@ -230,13 +239,18 @@ proc add_long_run_diodes {ratio first covered_name} {
             if {$beside} {
                 continue
             }
+            if {$fanout >= $fanout_limit} {
+                incr skipped
+                continue
+            }
+            incr fanout
             set protection [odb::dbInst_create $block $diode run_antenna_[expr {$first + [incr diodes]}]]
             $protection setLocation $x $y
             $protection setPlacementStatus PLACED
             [$protection findITerm A] connect $net
         }
     }
-    puts "antenna diodes beside gates on long runs: $diodes"
+    puts "antenna diodes beside gates on long runs: $diodes, $skipped left out at the fanout limit"
     return $diodes
 }
 
@@ -446,7 +460,9 @@ if {$step == "global"} {
     # the router's result before antenna repair, which takes most of the stage's time to remake; its
     # trunks are still held as special nets
     write_db $::env(BUILD)/8_route_unrepaired.odb
-    set unrepaired_antennas [check_antennas -report_file $::env(BUILD)/reports/route_antennas_unrepaired.txt]
+    # each later check rewrites the last report file named, so this one is kept as a copy
+    set unrepaired_antennas [check_antennas -report_file $::env(BUILD)/reports/route_antennas.txt]
+    file copy -force $::env(BUILD)/reports/route_antennas.txt $::env(BUILD)/reports/route_antennas_unrepaired.txt
 
     # the diodes' placement is checked once the trunks are released, since check_placement counts a held
     # trunk's Via1 on a cell pin as a blocked layer (DPL-0010)
