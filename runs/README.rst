@@ -249,6 +249,16 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 394,625
 
+   * - `Top-level antennas at global routing <top_antenna_groute.rst>`_
+     - hornby_cdr
+     - ECO (from the rebuild's clock tree, after the fourth pass)
+     - +0.032
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 401,324
+
    * - `Port skew in the partition <port_skew.rst>`_
      - cdr_quad
      - GDS, whole sign-off run (fourth pass, before the clean build)
