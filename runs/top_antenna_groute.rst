@@ -58,15 +58,15 @@ for what the diodes miss. No check was changed.
 
 Two trials came before the final form. The first placed diodes once on the routes made before them. Its
 global route then moved the run of ``hs_data_held[7]`` (792 um) from TopMetal1 to Metal4, and that net was
-the only one over the ratio after detailed routing. The second routed again until no new gate needed a
-diode, and it left one net, but its ECO step found 38 nets over the fanout of 8 with the diodes counted.
+the only one over the ratio after detailed routing. The second routed again for up to three rounds while
+new gates needed a diode, and it left one net, but its ECO step found 38 nets over the fanout of 8 with the diodes counted.
 ``repair_design`` added 53 buffers to the routed top, and setup fell from -0.011 to -0.725 ns.
 
 Results
 -------
 
-Each run copied the rebuild's ``cdr_quad`` and ``hornby_cdr`` folders into its own build folder and ran,
-from this branch::
+The rebuild's ``cdr_quad`` and ``hornby_cdr`` folders were copied into one build folder, and each run
+started again there from global routing, from this branch::
 
     make BUILD_DIR=BUILD NUM_THREADS=4 -o BUILD/cdr_quad/views.done -o BUILD/cdr_quad/cdr_quad.lef \
         -o BUILD/cdr_quad/cdr_quad_slow.lib -o BUILD/cdr_quad/cdr_quad_typ.lib \
