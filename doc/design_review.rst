@@ -336,10 +336,11 @@ gives the failing case, the fix, and the run or test that covers it.
    * - P-8
      - serious
      - After the fixes of P-1 to P-7 the partition still misses setup at the slow corner.
-     - Open after three attempts (lane placement trials, NCO and phase detector restructure, ECO with pin
-       swaps). Third pass: -1.341 ns on 107 of 4,777 endpoints, NCO to phase detector; the fourth pass's
-       clean build -2.328 ns after the ECO fault T-5. The port skew miss of the third pass is fixed (T-1).
-     - run records Third pass: make signoff from a clean checkout, and Fourth pass
+     - Fixed in the fifth pass, after three earlier attempts (lane placement trials, NCO and phase detector
+       restructure, ECO with pin swaps). Each lane's loop is first placed in a box under its SRAM and then
+       spread without boxes, and the ECO fault T-5 is fixed. The partition's sign-off run meets setup
+       (+0.054 ns, slow corner).
+     - run records Lane loop placement and Fifth pass
 
 The third pass and the runs that followed it gave these findings.
 
@@ -386,14 +387,35 @@ The third pass and the runs that followed it gave these findings.
        limit of 8 where sign-off does not. In four passes its only repairs after routing were nets whose
        ninth load was a diode. In the fourth pass's clean build one of them put a ``sg13g2_buf_1`` into the
        worst path (1.09 ns), and the ECO took setup from -1.787 to -2.574 ns (sign-off -2.328 ns).
-     - Open. A trial without ``repair_design`` stopped in the setup repair with RSZ-0074 (no global route
-       tree for a net), whose cause was not found, and the step was kept as it was.
-     - run record Fourth pass
+     - Fixed. The buffers that ``repair_design`` adds under one driver are taken out again where the loads
+       other than diodes fit the limit, and their nets are routed again. The setup repair resizes only: its
+       buffer removal built the net's tree from global routes, which stopped with RSZ-0074 on a net whose
+       guides missed a pin. On the fifth pass's routed partition 13 such buffers were taken out, and the step
+       went from -0.267 to -0.087 ns (flow timing), where the version that kept five of them gave -0.466 ns.
+     - run records Lane loop placement and Fifth pass
    * - T-6
      - serious
      - In ``make -j2 signoff`` the top was floorplanned against the partition's placed-stage abstract while
        the partition routed. A layout keeps its blocks' LEF from the floorplan on, so sign-off's ``macros``
        check failed the fourth pass's top on the obstructions of Metal1 to Metal5.
      - Fixed in the Makefile (commit 451a42e): a level is floorplanned once its blocks' routed views exist.
-       Not yet run through a whole ``make signoff``.
-     - run record Fourth pass
+     - sign-off ``macros``; run record Fifth pass
+   * - T-7
+     - minor
+     - At the top, ``clk_core`` kept a 4.6 um Metal4 run and a Via4 below its trunk layers, the one miss of
+       the clock-layer rule. Two antenna diodes that the trunk stage's second session added at the root
+       buffer were legalized into rows under a reserved Metal5 band, where a pin cannot reach Metal5 within
+       its pin access.
+     - Fixed. While the second session places its diodes, the lowest trunk layer's obstructions are covered
+       by placement blockages, and both sessions report trunk pins under such obstructions.
+     - the project's clock-layer check; run record Top clock trunk jog
+   * - T-8
+     - serious
+     - The top's first detailed route left 24 nets over the antenna rule, and the repair round that followed
+       stalled in the router (68 markers for over 20 minutes). In 22 of them the router had changed track
+       in a long Metal4 run by a short jog on Metal5, so the gate's side met its driver only on Metal5. The
+       check on global routes credits the driver on every layer and saw none of them.
+     - Fixed at the top. Each gate whose share of one layer's run would break the rule alone gets a diode
+       at global routing, up to the fanout limit, and the nets are routed globally again. One net remained
+       after the first detailed route in the trial, and the repair round cleared it in about a minute.
+     - sign-off ``antenna``; run record Top-level antennas at global routing

@@ -286,6 +286,24 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 0 (3 before)
      - n/a
+   * - `Lane loop placement <lane_loop_placement.rst>`_
+     - cdr_quad
+     - global route (fourth pass's floorplan)
+     - -0.554
+     - -62.2
+     - +0.083
+     - 0
+     - n/a
+     - 511,908
+   * - `Lane loop placement, routed <lane_loop_placement.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (fifth pass, before the clean build)
+     - +0.054
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 512,958
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and

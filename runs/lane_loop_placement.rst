@@ -61,3 +61,36 @@ lock detector's window sum and the register file's limit flags (-0.45 to -0.55 n
 boxes.
 
 The placement is kept in the flow.
+
+Routed result
+-------------
+
+The partition was then built to GDS with the placement and the ECO fix of review finding T-5, at 8 threads
+(fifth pass, commit de83730 for every stage, build folder kept outside the repository), and given a whole
+sign-off run with ``--record``.
+
+.. list-table:: cdr_quad, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass clean build
+     - Fifth pass
+   * - Routing step (flow timing)
+     - -1.787 ns
+     - -0.267 ns, TNS -2.98 ns, 0 markers, 0 antenna nets
+   * - ECO step (flow timing)
+     - -2.574 ns
+     - -0.087 ns, TNS -0.28 ns, 79 new or resized cells
+   * - Sign-off setup
+     - -2.328 ns, 153 of 4,777 endpoints
+     - +0.054 ns
+   * - Sign-off hold
+     - +0.100 ns
+     - +0.085 ns
+   * - Wire length, cell area
+     - 2,618,600 um, 530,750 um2
+     - 2,335,490 um, 512,958 um2
+
+Before the ECO fix took out whole trees of diode buffers, one sg13g2_buf_1 that ``repair_design`` had put
+under another of its buffers stayed, and the sign-off run failed setup on one endpoint by -0.370 ns
+(``u_hist.write_valid`` of lane 2 into ``hs_data[6]``, through that buffer at 1.24 ns).

@@ -16,16 +16,16 @@ cdr_quad,timed_endpoints,11974
 cdr_quad,wire_length_um,2.33549e+06
 hornby_cdr,bench_output_latency_cycles,6
 hornby_cdr,bench_rescan_cycles,4482
-hornby_cdr,cell_area_um2,394556
+hornby_cdr,cell_area_um2,401285
 hornby_cdr,core_area_um2,5.35816e+06
 hornby_cdr,die_area_um2,5.56425e+06
 hornby_cdr,excepted_endpoints,358
 hornby_cdr,exceptions,17
-hornby_cdr,hold_slack_ns,0.128734
+hornby_cdr,hold_slack_ns,0.101415
 hornby_cdr,max_delays_ns,7.5
 hornby_cdr,period_ns,7.5
-hornby_cdr,power_mw,257.616
-hornby_cdr,setup_slack_ns,0.330281
+hornby_cdr,power_mw,244.92
+hornby_cdr,setup_slack_ns,0.375421
 hornby_cdr,synth_cells,15699
 hornby_cdr,timed_endpoints,17731
-hornby_cdr,wire_length_um,1.38077e+06
+hornby_cdr,wire_length_um,1.39058e+06
