@@ -419,3 +419,12 @@ The third pass and the runs that followed it gave these findings.
        at global routing, up to the fanout limit, and the nets are routed globally again. One net remained
        after the first detailed route in the trial, and the repair round cleared it in about a minute.
      - sign-off ``antenna``; run record Top-level antennas at global routing
+   * - T-9
+     - serious
+     - In the fifth pass's clean build the top's run failed ``routing`` and ``lvs`` on one TopMetal1 short
+       between the clock trunks ``clknet_3_4_0_clk_core_regs`` and ``clknet_6_35__leaf_clk_core_regs``. The
+       trunk stage's second session had ended with 7 markers on four trunks, and the routing step, which
+       holds the trunks as special wires, did not see them.
+     - Open. The ECO step now routes again the trunks named in the trunk stage's last markers, with the other
+       trunks held; see run record Fifth pass for the state of its trial.
+     - sign-off ``routing``, ``lvs``; run record Fifth pass

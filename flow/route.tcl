@@ -332,6 +332,30 @@ proc add_long_run_diodes {ratio first covered_name} {
     return $diodes
 }
 
+# trunks named in the markers of the trunk stage's last routing session
+proc trunks_with_markers {trunks} {
+    set report $::env(BUILD)/reports/trunk_again_drc.rpt
+    if {![file exists $report]} {
+        set report $::env(BUILD)/reports/trunk_drc.rpt
+    }
+    if {![file exists $report]} {
+        error "eco: no report of the trunk stage's routing"
+    }
+    set in [open $report]
+    set names {}
+    foreach name [regexp -all -inline {net:(\S+)} [read $in]] {
+        dict set names $name 1
+    }
+    close $in
+    set marked {}
+    foreach net $trunks {
+        if {[dict exists $names [$net getName]]} {
+            lappend marked $net
+        }
+    }
+    return $marked
+}
+
 # diodes until the checker is clean, each round rerouting the changed nets
 proc repair_antenna_rounds {report} {
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -576,8 +600,17 @@ if {$step == "global"} {
     report_route_stage eco_before
 
     # the trunks are held from here on, since the incremental global router destroyed the wires of trunks
-    # whose cells it had not changed
-    hold_nets $trunks
+    # whose cells it had not changed. Trunks that the trunk stage left with markers are routed again instead,
+    # since the routing step held them and its checker does not see held wires
+    set marked [trunks_with_markers $trunks]
+    puts "eco: [llength $marked] trunks with markers of the trunk stage: [lmap net $marked {$net getName}]"
+    set held {}
+    foreach net $trunks {
+        if {[lsearch -exact $marked $net] < 0} {
+            lappend held $net
+        }
+    }
+    hold_nets $held
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -601,7 +634,13 @@ if {$step == "global"} {
         }
     }
     puts "eco: [dict size $changed] new or resized cells"
-    if {[dict size $changed]} {
+    set rerouted [expr {[dict size $changed] || [llength $marked]}]
+    foreach net $marked {
+        if {[$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {$rerouted} {
         set_rule_padding
         detailed_placement
         foreach inst $locked {
@@ -622,14 +661,14 @@ if {$step == "global"} {
         # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
         # sign-off counted 17 nets against the 3 that the routing step had left
         repair_antenna_rounds eco_drc.rpt
-        release_nets $trunks
+        release_nets $held
         check_placement -verbose
         check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         global_connect
         write_stage 9_eco.odb
         read_extracted_parasitics
     } else {
-        release_nets $trunks
+        release_nets $held
         check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
         # extraction drops the router's patches in this session, so the routed database is kept as it was
         file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
@@ -637,7 +676,8 @@ if {$step == "global"} {
     report_route_stage eco
     set out [open $::env(BUILD)/reports/eco.txt a]
     puts $out "eco_cells [dict size $changed]"
-    if {[dict size $changed]} {
+    puts $out "trunks_routed_again [llength $marked]"
+    if {$rerouted} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
     }
     puts $out "antenna_violations [check_antennas]"

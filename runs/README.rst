@@ -304,9 +304,27 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 512,958
+   * - `Fifth pass, clean checkout <fifth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.076
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 512,900
+   * - `Fifth pass, clean checkout <fifth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (FAIL on one trunk short)
+     - +0.308
+     - 0
+     - +0.104
+     - 0
+     - 1 short
+     - 398,450
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the fourth pass, the top with its partitions as abstracts.
+``hornby_cdr_route.png`` show the routed levels of the fifth pass, the top with its partitions as abstracts.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.

@@ -263,7 +263,8 @@ def figures(source, output):
     relative = ["signoff", "hornby_cdr", "timing", "func", fast[0], "sta.tsv"]
     if os.path.lexists(output):
         shutil.rmtree(output)
-    here, there = source, output
+    # the links point at absolute paths, since a relative target would count from the link's own folder
+    here, there = os.path.abspath(source), output
     for part in relative:
         os.makedirs(there, exist_ok=True)
         for entry in os.listdir(here):
