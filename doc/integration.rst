@@ -1,7 +1,7 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: third pass (a clean build of commit b945f21, run record Third pass: make signoff from a clean
+.. |run| replace:: fifth pass (a clean build of commit e364e6c, run record Fifth pass: make signoff from a clean
    checkout)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
@@ -11,7 +11,9 @@ west edge and recovered bits leave on the east edge. The streams, clocks, resets
 edge under the column. The function, floorplan and physical rules are specified in the Hornby-CDR specification,
 and every port, packet and register in the Hornby-CDR interface specification.
 
-The block is not signed off, and its open misses are listed under What was not checked. Every measured figure
+The block is not signed off. In the |run| the partition passed sign-off, and the top failed it on routing and LVS
+because of one TopMetal1 short between two nets of its ``clk_core`` tree. The open misses are listed under What
+was not checked. Every measured figure
 names its run in its table title or sentence. Figures that rest on the SRAM's typical-only power model or on its
 abstract are marked as estimates.
 
@@ -117,43 +119,43 @@ whole sign-off run of each level.
    * - ``smp_data``, in
      - 2.8 ns
      - 3.1 ns
-     - +1.460 ns
-     - +1.602 ns
+     - +2.328 ns
+     - +2.270 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
-     - +1.118 ns
-     - +1.211 ns
+     - +1.556 ns
+     - +1.848 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
-     - +0.456 ns in (``hs_freeze``), +0.766 ns out (``hs_data``)
+     - +0.465 ns in (``cfg_wdata``), +0.782 ns out (``cfg_rdata``)
      - n/a
    * - ``scan_in``, ``scan_en``, ``test_mode``, in
      - 2.8 ns
      - 5.0 ns
-     - +0.435 ns
-     - +1.999 ns
+     - +0.478 ns
+     - +2.129 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
-     - +0.799 ns
-     - +0.876 ns
+     - +1.027 ns
+     - +1.117 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +1.340 ns in, +4.300 ns out
+     - +1.110 ns in, +4.198 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
-     - +7.001 ns (recovery)
-     - +3.501 ns (recovery)
+     - +7.088 ns (recovery)
+     - +3.508 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
 ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
-corner, with at least +0.123 ns at the partition (``rec_count[6]``) and +0.130 ns at the top (``scan_in[35]``).
+corner, with at least +0.132 ns at the partition (``smp_data[35]``) and +0.104 ns at the top (``scan_in[34]``).
 
 Clocks
 ------
@@ -194,38 +196,37 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 3.231 ns (0.018 ns)
-     - 2.052 ns (0.022 ns)
-     - 1.416 ns (0.025 ns)
+     - 2.776 ns (0.023 ns)
+     - 1.762 ns (0.014 ns)
+     - 1.211 ns (0.008 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.538 ns (0.015 ns)
-     - 0.343 ns (0.012 ns)
-     - 0.234 ns (0.011 ns)
+     - 0.535 ns (0.007 ns)
+     - 0.342 ns (0.005 ns)
+     - 0.233 ns (0.004 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.888 to 0.989 ns
-     - 0.535 to 0.634 ns
-     - 0.338 to 0.425 ns
+     - 0.830 to 0.866 ns
+     - 0.504 to 0.537 ns
+     - 0.321 to 0.349 ns
    * - skew between the four partition pins, late
-     - 0.101 ns
-     - 0.099 ns
-     - 0.087 ns
+     - 0.036 ns
+     - 0.033 ns
+     - 0.028 ns
    * - transition at the partition pins
-     - 0.409 to 0.451 ns
-     - 0.259 to 0.312 ns
-     - 0.177 to 0.234 ns
+     - 0.318 to 0.349 ns
+     - 0.205 to 0.243 ns
+     - 0.143 to 0.182 ns
    * - partition's port registers from its own pin, mean (worst offset)
-     - 2.979 ns (0.600 ns)
-     - 1.904 ns (0.535 ns)
-     - 1.309 ns (0.459 ns)
+     - 2.468 ns (0.104 ns)
+     - 1.581 ns (0.063 ns)
+     - 1.085 ns (0.048 ns)
 
-In the |run| the project's clock check measured late arrivals at the slow corner of 2.961 to 3.790 ns from
-the partition's pin to its registers (skew 0.829 ns), 3.397 to 4.342 ns from the block's pin to every ``clk_core``
-register when flat (skew 0.945 ns), and 0.559 to 0.590 ns to every ``clk_ctrl`` register (skew 0.031 ns). The
-sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and 1.2 ns in ``shift``. The top
-meets it. The partition meets it in ``shift`` and misses it in ``func`` at the slow and typical corners (0.600 ns
-and 0.535 ns). There 16 of its 199 port registers are over, and the worst is one of lane 3's sample registers.
-The worst clock pin transition at the typical corner is 33.0 ps at the top and 61.3 ps in the partition, within
-the limit of 150 ps.
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.507 to 2.805 ns from
+the partition's pin to its 2,314 registers (skew 0.298 ns), 2.918 to 3.313 ns from the block's pin to all 12,331
+``clk_core`` registers of the top and the partitions (skew 0.395 ns), and 0.566 to 0.580 ns to the 337 ``clk_ctrl``
+registers (skew 0.015 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
+1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.104 ns in the partition and
+0.023 ns at the top, both at the slow corner. The worst clock pin transition at the typical corner is 31.8 ps at
+the top and 46.0 ps in the partition, within the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -314,8 +315,8 @@ Power hookup and IR drop
 
 The supply rails are ``VDD`` and ``VSS``. A partition has Metal1 followpins, Metal2 stitches that feed the rows
 under its band, Metal5 straps across the SRAMs' Metal4 supply pins above the band, and vertical TopMetal1 straps
-(2.2 um at a pitch of 75.6 um) that are its supply pins. The top joins those straps from horizontal TopMetal2
-straps, 3.6 um wide at a pitch of 60 um, 27 of each supply, which run from x = 9.12 um to 3,328.80 um and are the
+(2.20 um at a pitch of 75.60 um) that are its supply pins. The top joins those straps from horizontal TopMetal2
+straps, 3.60 um wide at a pitch of 60.00 um, 27 of each supply, which run from x = 9.12 um to 3,328.80 um and are the
 block's supply pins. TopMetal1 straps in the column and in the buffer column feed the top's own rows. The chip
 connects its grid to the 54 TopMetal2 straps. The grid is described in the specification, section Power grid and
 IR drop.
@@ -336,20 +337,20 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
      - Worst current density
    * - ``cdr_quad``, from its TopMetal1 pins
      - 1.5%
-     - 3.86 mV, 0.322% (estimate)
-     - 5.74 mV, 0.478% (estimate)
-     - 27.3% of the DC limit (Metal1)
+     - 3.23 mV, 0.269% (estimate)
+     - 4.81 mV, 0.401% (estimate)
+     - 26.1% of the DC limit (Metal1)
    * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
      - 1.5%
-     - 3.33 mV, 0.277% (estimate)
-     - 3.20 mV, 0.267% (estimate)
-     - 35.8% of the DC limit (Metal1)
+     - 3.26 mV, 0.272% (estimate)
+     - 2.83 mV, 0.236% (estimate)
+     - 31.6% of the DC limit (Metal1)
 
 The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
-their west and east ends only, as the specification assumes, a strap carries about 7.95 mA at the measured power
-and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.95 mA x 13.4 ohm / 8 =
-13.3 mV (estimate), and with the measured 3.33 mV the sum of about 16.6 mV reaches the top's share (16.2 mV at
-1.08 V, 18 mV at 1.20 V). The chip must therefore feed every strap at both ends with little resistance of its own.
+their west and east ends only, as the specification assumes, a strap carries about 7.53 mA at the measured power
+and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.53 mA x 13.4 ohm / 8 =
+12.6 mV (estimate), and with the measured 3.26 mV the sum of about 15.9 mV nearly reaches the top's share
+(16.2 mV at 1.08 V, 18.0 mV at 1.20 V). The chip must therefore feed every strap at both ends with little resistance of its own.
 
 Bands and keep-out
 ------------------
@@ -405,50 +406,42 @@ comes from its typical Liberty only.
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 55.66 mW (estimate)
-     - 257.62 mW (estimate)
+     - 52.36 mW (estimate)
+     - 244.09 mW (estimate)
    * - four partitions
      - n/a
-     - 222.66 mW
+     - 209.43 mW
    * - SRAMs
      - 8.20 mW
      - in the partitions
    * - clock network
-     - 18.24 mW
-     - 16.25 mW, the top's own
+     - 16.72 mW
+     - 16.01 mW, the top's own
    * - sequential cells
-     - 15.99 mW
+     - 15.83 mW
      - 18.10 mW
    * - combinational cells
-     - 13.24 mW
-     - 0.61 mW
+     - 11.60 mW
+     - 0.55 mW
    * - mean supply current at 1.20 V
-     - 46.4 mA
-     - 214.7 mA
+     - 43.6 mA
+     - 203.4 mA
 
-The block draws about twice the 110 mA of the specification's grid estimate.
+The block draws nearly twice the 110 mA of the specification's grid estimate.
 
 What was not checked
 --------------------
 
 The |run| left these items open or unchecked:
 
-* Setup in the partition misses at the slow corner in ``func``, -1.341 ns on 107 of 4,777 endpoints, in the
-  lanes' NCO to phase detector paths (the worst from ``g_lane[2].u_lane.u_nco.period[4]_reg`` to
-  ``g_lane[2].u_lane.u_phase.error[31]_reg``). Flat timing across the hierarchy reads the kit's Liberty under
-  ``$PDK_ROOT``, a later revision than the sign-off command's own copy, and gives -1.508 ns there (717
-  endpoints). The boundary and the top pass flat, and hold passes flat everywhere, in the partition by
-  +0.024 ns at the fast corner.
-* The partition's clock tree leaves its port registers up to 0.600 ns from their mean arrival at the slow corner
-  and 0.535 ns at the typical corner, against the limit of 0.5 ns (16 of 199 port registers, see Clocks).
-* The clock trunk layer rule is missed at both levels. 108 of 233 partition trunk nets run below Metal4 (958 um
-  in all, outside the via stacks at their pins), and 106 of 116 top trunk nets below Metal5 (5,712 um).
-* One net of the top breaks the antenna rule of the sign-off deck (``net13936`` on Metal3 at ``output13945/A``,
-  ratio 424 against 200), at the input of an output port buffer. The flow's own antenna check after the ECO did
-  not flag it.
-* The top's gate simulation failed the testbench case ``test_mode`` on its final netlist, because the case
-  required ``scan_out`` at 0, which only a netlist without scan chains gives. The corrected case passes on the
-  same netlist when run alone with the sign-off command line, and no whole run has included it yet.
+* The top's sign-off run fails the ``routing`` and ``lvs`` checks on one TopMetal1 short between the clock trunk
+  nets ``clknet_3_4_0_clk_core_regs`` and ``clknet_6_35__leaf_clk_core_regs`` at (3,059.12, 1,122.00) um. The
+  router reports it as two TopMetal1 short markers at x = 3,059.12 and 3,059.56 um, and LVS finds the two nets
+  joined. Every other check of the top passes.
+* Flat timing across the hierarchy reads the kit's Liberty under ``$PDK_ROOT``, a later revision than the
+  sign-off command's own copy, and misses setup in the partition in ``func`` at the slow corner by -0.095 ns on
+  24 endpoints. The partition's own sign-off run meets setup. The boundary and the top pass flat, and hold passes
+  flat everywhere, in the partition by +0.044 ns at the fast corner.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
@@ -459,9 +452,5 @@ The |run| left these items open or unchecked:
   and a chip router that reads it can use neither until the chip's flow opens them.
 * The constraints source the sign-off command's SDC helper for the mean clock arrival and read only where that
   command is installed. A chip's own constraints must take the arrivals from the table in Clocks.
-* ``make signoff`` ran from a clean checkout of commit b945f21, but stopped after the partition's whole run ended
-  FAIL on its new port skew miss and on the ``record`` check, whose figures were still the second pass's. In the
-  same build folder the partition's run was repeated, the top was placed and routed again against the
-  partition's routed views and had its whole run, and the project's checks, flat timing and hand-off followed.
 * The chip-level DRC, LVS and antenna checks with the process monitor in the keep-out, and timing of the chip's
   paths to the block's ports, are the chip's and were not run.
