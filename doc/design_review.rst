@@ -426,5 +426,6 @@ The third pass and the runs that followed it gave these findings.
        trunk stage's second session had ended with 7 markers on four trunks, and the routing step, which
        holds the trunks as special wires, did not see them.
      - Open. The ECO step now routes again the trunks named in the trunk stage's last markers, with the other
-       trunks held; see run record Fifth pass for the state of its trial.
+       trunks held. In its trial the router laid the same TopMetal1 crossing again without a marker, and the
+       top's sign-off run still failed on it.
      - sign-off ``routing``, ``lvs``; run record Fifth pass

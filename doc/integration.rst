@@ -385,8 +385,8 @@ The keep-out for the chip's process monitor is the block's north-east corner, x 
 y = 1,506.98 to 1,666.98 um. It holds no cell, no row and no Metal1 to Metal4 shape of the block, and no signal
 wire on any layer. The block's supply straps cross it, two of each supply on TopMetal1 and five on TopMetal2
 (three of ``VDD``, two of ``VSS``), joined by TopVia2. The band over ``u_quad3`` and the north band lie over
-part of it. The project's band and keep-out checks passed on the database and the GDS of both levels in the
-|run|.
+part of it. In the |run| the project's band check passed on the database and the GDS of both levels, and its
+keep-out check, which applies to the top, on the top's placed and final databases and its GDS.
 
 Power of the sustained workload
 -------------------------------

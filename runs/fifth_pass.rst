@@ -81,8 +81,26 @@ Both nets are clock trunks. The trunk stage's second session ended with 7 marker
 six spacing), and the flow went on: the routing step holds the trunks as special wires, so its own checker
 reported 0 markers. In the pre-run the same session ended clean (142 trunk nets against 111 here, since the
 top's tree differed). The ECO step now routes again the trunks named in the trunk stage's last markers,
-with the other trunks held (commit of this record). It was run by hand on the clean build's routed top, as
-described in the README; it was not part of the clean ``make signoff``.
+with the other trunks held (commit ae22f82). It was not part of the clean ``make signoff``.
+
+The changed ECO step was run by hand on a copy of the clean build's routed top (``8_route.odb``, with the
+clean build's partition views), followed by the finish and view steps and a whole sign-off run of the top
+against the clean build's partition run::
+
+    eco: 4 trunks with markers of the trunk stage: clk_core clknet_6_35__leaf_clk_core_regs clknet_6_11__leaf_clk_core_regs clknet_3_4_0_clk_core_regs
+
+The detailed router started from 26 markers around the four unrouted trunks and ended with none; flow
+timing stayed at +0.179 ns and hold at +0.064 ns, no antenna net was left, and the clock-layer check passed
+on the new ``final.odb`` (0 of 111 trunk nets). The sign-off run of that top still
+failed ``routing`` and ``lvs`` on the same short at the same place, with the other 28 checks passing::
+
+    fail shorts: 1 shorts: clknet_3_4_0_clk_core_regs to clknet_6_35__leaf_clk_core_regs on TopMetal1 at 3059.120 1122.000 um
+
+In the layout that sign-off read, ``clknet_3_4_0_clk_core_regs`` runs up TopMetal1 at x = 3,059.12 um from
+y = 1,110 to 1,158 um, and ``clknet_6_35__leaf_clk_core_regs`` crosses it on TopMetal1 from x = 3,054.56 to
+3,063.68 um at y = 1,122 um. The detailed router laid the same crossing again when both nets were routed
+afresh and reported no marker for it. Why its checker misses a crossing on TopMetal1 was not found in this
+session, so the fix is not effective and T-9 stays open.
 
 Own checks
 ----------

@@ -31,8 +31,9 @@ clock-layer check.
 
 The short comes from the trunk stage: its second routing session ended with 7 markers on four trunks, and
 the routing step, which holds the trunks as special wires, did not see them. The ECO step now routes those
-trunks again with the other trunks held. It has not yet been through a whole sign-off run; its trial on the clean build's routed top is
-recorded in runs/fifth_pass.rst (review finding T-9, open).
+trunks again with the other trunks held. A trial of that step on a copy of the clean build's routed top
+rerouted the four trunks with no router marker, but the detailed router laid the same TopMetal1 crossing
+again, and the top's sign-off run still failed on it (runs/fifth_pass.rst, review finding T-9, open).
 
 `signoff/pending` is empty. Misses of the project's own checks:
 
@@ -90,8 +91,8 @@ and 21% shorter than the routed wire on two nets; diodes placed at global routin
 from their gates; the partition's inputs are not checked for antennas at the top, since the partition's
 abstract has no antenna gate area; the flow does not repeat exactly from global routing on (TNS differed in
 the third decimal between two builds of the same commit at the same thread count); the trunk stage relies
-on router behaviour that is not documented (run record Clock trunk layers). The integration notes (`doc/integration.rst`) still give the third pass's figures; the
-generator's output for the fifth pass was printed on the clean build (181 figures).
+on router behaviour that is not documented (run record Clock trunk layers). The integration notes (`doc/integration.rst`) give the fifth pass's figures, as the
+generator printed them from the clean build (181 figures).
 
 ## Building
 
