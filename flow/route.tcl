@@ -237,6 +237,75 @@ proc remove_diode_fanout_buffers {masters} {
     }
 }
 
+# the hold repair at global routing puts delay cells on paths whose hold it judged on global routes; once
+# extracted, some of them lie on paths that miss setup while their hold has slack to spare (fifth pass: a
+# sg13g2_dlygate4sd3_1 of 0.725 ns on the partition's worst path, with 0.45 ns of hold slack). Each such
+# cell whose setup slack lies below the window steps down to shorter delay cells, and stops at the last one
+# that keeps its hold slack at the margin
+proc shorten_hold_delays {setup_window hold_margin} {
+    set ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+    set shortened 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set rung [lsearch -exact $ladder $master]
+        if {$rung < 0 || $rung == [llength $ladder] - 1} {
+            continue
+        }
+        set name [$inst getName]
+        set pin [get_pins $name/X]
+        if {[get_property $pin slack_max] >= $setup_window} {
+            continue
+        }
+        set kept $master
+        foreach candidate [lrange $ladder [expr {$rung + 1}] end] {
+            replace_cell $name $candidate
+            if {[get_property $pin slack_min] < $hold_margin} {
+                break
+            }
+            set kept $candidate
+        }
+        replace_cell $name $kept
+        if {$kept != $master} {
+            incr shortened
+            puts "eco: $name $master -> $kept, setup slack [format %.3f [get_property $pin slack_max]] ns,\
+                hold slack [format %.3f [get_property $pin slack_min]] ns"
+        }
+    }
+    puts "eco: $shortened hold delay cells shortened on paths with less than $setup_window ns of setup slack"
+}
+
+# after the setup repair, a gate on a path within the window of setup slack can drive a long wire with a slow
+# edge that no larger cell of its kind mends (fifth pass: a sg13g2_nor2_2, the kit's largest NOR2, into
+# 0.085 pF with a 0.56 ns slew and 0.49 ns of delay). The repair cannot judge a buffer there, since the new net has no
+# extracted parasitics, so a buffer goes beside each such driver by rule, and the extraction after the
+# reroute judges the result
+proc buffer_slow_drivers {setup_window slew_limit buffer} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_window] {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] != "output" || [get_property $pin slew_max] <= $slew_limit} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst == "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            dict set drivers [get_full_name $pin] $inst
+        }
+    }
+    set added 0
+    dict for {name inst} $drivers {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {1.0 * $x / $dbu}] [expr {1.0 * $y / $dbu}]] \
+            -buffer_name eco_drive_[incr added]
+        puts "eco: eco_drive_$added after $name ([[$inst getMaster] getName]), slew [format %.3f [get_property [get_pins $name] slew_max]] ns before"
+    }
+    puts "eco: $added buffers beside slow drivers on paths with less than $setup_window ns of setup slack"
+}
+
 # the detailed router changes track in a long run through the layer above (Metal5 jogs of 1 to 5 um in the
 # top's Metal4 runs), so the gate's side of the run meets its driver only on that layer. The check on global
 # routes credits the driver and sees none of these, so a gate whose share of one layer's run alone would break

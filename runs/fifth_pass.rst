@@ -91,16 +91,18 @@ against the clean build's partition run::
 
 The detailed router started from 26 markers around the four unrouted trunks and ended with none; flow
 timing stayed at +0.179 ns and hold at +0.064 ns, no antenna net was left, and the clock-layer check passed
-on the new ``final.odb`` (0 of 111 trunk nets). The sign-off run of that top still
-failed ``routing`` and ``lvs`` on the same short at the same place, with the other 28 checks passing::
+on the new ``9_eco.odb`` (0 of 111 trunk nets). The sign-off run that followed in that session still
+failed ``routing`` and ``lvs`` on the same short, and this record first concluded that the router had laid
+the crossing again.
 
-    fail shorts: 1 shorts: clknet_3_4_0_clk_core_regs to clknet_6_35__leaf_clk_core_regs on TopMetal1 at 3059.120 1122.000 um
-
-In the layout that sign-off read, ``clknet_3_4_0_clk_core_regs`` runs up TopMetal1 at x = 3,059.12 um from
-y = 1,110 to 1,158 um, and ``clknet_6_35__leaf_clk_core_regs`` crosses it on TopMetal1 from x = 3,054.56 to
-3,063.68 um at y = 1,122 um. The detailed router laid the same crossing again when both nets were routed
-afresh and reported no marker for it. Why its checker misses a crossing on TopMetal1 was not found in this
-session, so the fix is not effective and T-9 stays open.
+That conclusion was wrong. The finish step of the trial had been started with a build path relative to a
+working copy whose build folder pointed at the clean build, so it rewrote the clean build's ``final.odb``
+from the clean build's own ``9_eco.odb``, and the trial folder kept its old ``final.odb``, ``final.def`` and
+``final.gds`` (written at 13:33, before the ECO at 14:29). Sign-off read that old layout. The trial's
+``9_eco.odb`` has no crossing: ``clknet_6_35__leaf_clk_core_regs`` now runs up TopMetal1 at x = 3,063.68 um
+and ``clknet_3_4_0_clk_core_regs`` at x = 3,059.12 um. The finish, view and sign-off steps were run again on
+that database in the next session, and the top passed (`ECO reroute of the trunks with markers
+<trunk_reroute_eco.rst>`_).
 
 Own checks
 ----------
