@@ -425,7 +425,18 @@ The third pass and the runs that followed it gave these findings.
        between the clock trunks ``clknet_3_4_0_clk_core_regs`` and ``clknet_6_35__leaf_clk_core_regs``. The
        trunk stage's second session had ended with 7 markers on four trunks, and the routing step, which
        holds the trunks as special wires, did not see them.
-     - Open. The ECO step now routes again the trunks named in the trunk stage's last markers, with the other
-       trunks held. In its trial the router laid the same TopMetal1 crossing again without a marker, and the
-       top's sign-off run still failed on it.
-     - sign-off ``routing``, ``lvs``; run record Fifth pass
+     - Fixed. The ECO step routes again the trunks named in the trunk stage's last markers, with the other
+       trunks held, so its router sees them. The first trial's sign-off run read a stale layout and failed;
+       run again on the ECO's database, the top gave SIGNOFF PASS with the two trunks apart. The trunk stage
+       itself still goes on with markers left.
+     - sign-off ``routing``, ``lvs``; run records ECO reroute of the trunks with markers, Fifth pass
+   * - T-10
+     - serious
+     - Flat timing failed the partition's paths at the slow corner by -0.095 ns (24 endpoints) in the fifth
+       pass, and the partition's own flow ended at -0.099 ns with the same Liberty. A hold delay cell of
+       0.725 ns with 0.45 ns of hold to spare lay on the worst path, and gates at the kit's largest size
+       drove long wires with slews up to 0.6 ns, which the resize-only repair could not mend.
+     - Fixed in the ECO step. Delay cells on near-critical paths step down while hold keeps 0.05 ns, a
+       buffer goes beside each slow driver on near-critical paths, and the repair aims at 0.1 ns. On the
+       fifth pass's routed partition the step ended at +0.049 ns (TNS 0).
+     - flat timing; run records Partition ECO trials, Sixth pass
