@@ -322,6 +322,24 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 1 short
      - 398,450
+   * - `ECO reroute of the trunks with markers <trunk_reroute_eco.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run of the fifth pass's top after the ECO (SIGNOFF PASS)
+     - +0.308
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 398,450
+   * - `Partition ECO trials <partition_eco_trials.rst>`_ (trial F)
+     - cdr_quad
+     - ECO on the fifth pass's routed database, flow timing
+     - +0.049
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 514,315
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
