@@ -47,6 +47,9 @@ $$(B_$(1))/9_eco.hash: $$(B_$(1))/8_route.odb FORCE | $$(B_$(1))/.dirs
 $$(B_$(1))/9_eco.odb: $$(B_$(1))/9_eco.hash
 	for corner in slow fast; do cp $$(B_$(1))/8_route_$$$$corner.spef $$(B_$(1))/extracted_$$$$corner.spef; done
 	ROUTE_STEP=eco $$(call openroad_run,$(1),flow/route.tcl,9_eco)
+	# a second round on the first round's extraction: in the sixth pass the first round's estimate missed
+	# the extraction by up to 0.1 ns, and the partition's one miss of -0.009 ns met on a second round
+	ROUTE_STEP=eco_again $$(call openroad_run,$(1),flow/route.tcl,9_eco_again)
 
 $$(B_$(1))/final.hash: $$(B_$(1))/9_eco.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/finish.tcl $$(B_$(1))/9_eco.odb $$(HARDENED_FILES_$(1)))

@@ -436,7 +436,7 @@ proc repair_antenna_rounds {report} {
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
 read_db $::env(BUILD)/[dict get {global 6_cts.odb trunks 7_groute.odb trunks_again 7_trunks.odb detail 7_trunks.odb \
-    eco 8_route.odb} $step]
+    eco 8_route.odb eco_again 9_eco.odb} $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -666,12 +666,16 @@ if {$step == "global"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(BUILD)/extracted_$corner.spef
     }
-    report_route_stage eco_before
+    report_route_stage ${step}_before
 
     # the trunks are held from here on, since the incremental global router destroyed the wires of trunks
     # whose cells it had not changed. Trunks that the trunk stage left with markers are routed again instead,
     # since the routing step held them and its checker does not see held wires
-    set marked [trunks_with_markers $trunks]
+    # The second round, which repairs again on the first round's extraction, holds every trunk
+    set marked {}
+    if {$step == "eco"} {
+        set marked [trunks_with_markers $trunks]
+    }
     puts "eco: [llength $marked] trunks with markers of the trunk stage: [lmap net $marked {$net getName}]"
     set held {}
     foreach net $trunks {
@@ -724,30 +728,32 @@ if {$step == "global"} {
             }
         }
         global_connect
-        global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
-        route_in_detail eco_drc.rpt
+        global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_$step.rpt
+        route_in_detail ${step}_drc.rpt
 
         # the reroute of the changed nets can break the antenna rule again, as after the first ECO, where
         # sign-off counted 17 nets against the 3 that the routing step had left
-        repair_antenna_rounds eco_drc.rpt
+        repair_antenna_rounds ${step}_drc.rpt
         release_nets $held
         check_placement -verbose
-        check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
+        check_antennas -report_file $::env(BUILD)/reports/${step}_antennas.txt
         global_connect
         write_stage 9_eco.odb
         read_extracted_parasitics
     } else {
         release_nets $held
-        check_antennas -report_file $::env(BUILD)/reports/eco_antennas.txt
+        check_antennas -report_file $::env(BUILD)/reports/${step}_antennas.txt
         # extraction drops the router's patches in this session, so the routed database is kept as it was
-        file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
+        if {$step == "eco"} {
+            file copy -force $::env(BUILD)/8_route.odb $::env(BUILD)/9_eco.odb
+        }
     }
-    report_route_stage eco
-    set out [open $::env(BUILD)/reports/eco.txt a]
+    report_route_stage $step
+    set out [open $::env(BUILD)/reports/$step.txt a]
     puts $out "eco_cells [dict size $changed]"
     puts $out "trunks_routed_again [llength $marked]"
     if {$rerouted} {
-        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/eco_drc.rpt]"
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/${step}_drc.rpt]"
     }
     puts $out "antenna_violations [check_antennas]"
     close $out
