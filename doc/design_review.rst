@@ -436,7 +436,9 @@ The third pass and the runs that followed it gave these findings.
        pass, and the partition's own flow ended at -0.099 ns with the same Liberty. A hold delay cell of
        0.725 ns with 0.45 ns of hold to spare lay on the worst path, and gates at the kit's largest size
        drove long wires with slews up to 0.6 ns, which the resize-only repair could not mend.
-     - Fixed in the ECO step. Delay cells on near-critical paths step down while hold keeps 0.05 ns, a
-       buffer goes beside each slow driver on near-critical paths, and the repair aims at 0.1 ns. On the
-       fifth pass's routed partition the step ended at +0.049 ns (TNS 0).
+     - Open at -0.009 ns. In the ECO step, delay cells on near-critical paths step down while hold keeps
+       0.05 ns, a buffer goes beside each slow driver on near-critical paths, and the repair aims at 0.1 ns.
+       On the fifth pass's routed partition the step ended at +0.049 ns (TNS 0); in the sixth pass's clean
+       build at -0.009 ns on one NCO path, which flat timing also reads (4 endpoints). A second ECO round
+       met it at 0.000 ns in a trial and is in the flow from commit 2ec066a.
      - flat timing; run records Partition ECO trials, Sixth pass

@@ -340,9 +340,27 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 514,315
+   * - `Sixth pass, clean checkout <sixth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.131
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 514,932
+   * - `Sixth pass, clean checkout <sixth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.412
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 399,290
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the fifth pass, the top with its partitions as abstracts.
+``hornby_cdr_route.png`` show the routed levels of the sixth pass, the top with its partitions as abstracts.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.

@@ -10,89 +10,99 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the fifth pass (commit e364e6c, runs/fifth_pass.rst).
+The picture is the routed partition of the sixth pass (commit c86fd19, runs/sixth_pass.rst).
 
 ## Status
 
-**The partition `cdr_quad` is signed off: SIGNOFF PASS** in the clean-checkout `make -j2 signoff` of commit
-e364e6c (the fifth pass, runs/fifth_pass.rst). **The top `hornby_cdr` is not signed off.** Its run in the
-same build is FAIL on `routing` and `lvs`, both for one short on TopMetal1 between two clock trunks
-(`clknet_3_4_0_clk_core_regs` and `clknet_6_35__leaf_clk_core_regs`), and every other check of the top passes,
-`levels` and `record` included. The figures below come from that build unless a row says otherwise.
-Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
+**Both levels are signed off: SIGNOFF PASS at `cdr_quad` (29 checks) and at `hornby_cdr` (30 checks)** in the
+clean-checkout `make -j2 signoff` of commit c86fd19 (the sixth pass, runs/sixth_pass.rst). `signoff/pending`
+is empty. The figures below come from that build unless a row says otherwise. Release 1.0 is tagged `v1.0` at
+commit b945f21 (the third pass).
 
-The partition's setup miss of four passes is closed at its cause. Each lane's loop (edge slots, phase
-detector, filter, NCO) is first placed in a box under its SRAM and then spread without boxes, so each lane
-stays in its quarter of the strip (runs/lane_loop_placement.rst), and the ECO step no longer keeps the
-buffers that `repair_design` adds for antenna diodes alone (review finding T-5). Setup went from -2.328 ns
-(fourth pass) to +0.076 ns. The top's antenna stall (T-8), its clock trunk jog (T-7) and its floorplan
-against the wrong abstract (T-6) are fixed, and the top's run passes `macros`, `antenna` and the
-clock-layer check.
+One of the project's own checks misses: flat timing at the slow corner of the functional mode fails the
+partition's paths by -0.009 ns (four endpoints, one in each instance). `make signoff` therefore ends with a
+failing status, as it is written to do when a check fails.
 
-The short comes from the trunk stage: its second routing session ended with 7 markers on four trunks, and
-the routing step, which holds the trunks as special wires, did not see them. The ECO step now routes those
-trunks again with the other trunks held. A trial of that step on a copy of the clean build's routed top
-rerouted the four trunks with no router marker, but the detailed router laid the same TopMetal1 crossing
-again, and the top's sign-off run still failed on it (runs/fifth_pass.rst, review finding T-9, open).
+Since the fifth pass:
+- The top's trunk short (review finding T-9) is fixed. The ECO step routes again the trunks that the trunk
+  stage left with markers, so its router sees them. The fifth pass's trial of that step had read a stale
+  layout; run again, the top passed (runs/trunk_reroute_eco.rst).
+- The partition's flat setup miss (T-10) went from -0.095 ns to -0.009 ns. The ECO step now shortens hold
+  delay cells on near-critical paths where hold allows, and puts buffers beside slow drivers of long wires.
+  It also repairs to a 0.1 ns margin (runs/partition_eco_trials.rst).
 
-`signoff/pending` is empty. Misses of the project's own checks:
+The partition's setup miss of four passes was closed in the fifth pass at its cause. Each lane's loop is
+first placed in a box under its SRAM and then spread without boxes (runs/lane_loop_placement.rst).
 
-| Level | Check | Figure and cause |
+| Level | Own check | Figure and cause |
 |---|---|---|
-| hornby_cdr | flat timing | func slow: partition setup -0.095 ns on 24 endpoints (six in each instance, lane 1's histogram saturation flag). Flat timing and the flow read the kit's Liberty under `$PDK_ROOT`, where the partition's own flow ends at -0.099 ns; the sign-off command reads another revision of the slow corner and gives +0.076 ns. A hold delay cell (0.67 ns) from the global routing step's hold repair sits on the worst path. The attempts on the partition's setup are those of review finding P-8 (four recorded). |
+| hornby_cdr | flat timing | func slow: partition setup -0.009 ns, TNS -0.037 ns, 4 endpoints (lane 2's `u_nco.phase[18]` from `u_nco.phase[0]` in each instance). Flat timing and the flow read the kit's Liberty under `$PDK_ROOT`. The partition's own flow ends at the same -0.009 ns, where the ECO's resizing stops (RSZ-0062). The sign-off command reads another revision of the slow corner and gives the partition +0.131 ns. Recorded attempts on this class of miss: the NCO and phase detector restructure, the lane placement trials and the lane loop placement, the ECO with pin swaps (review finding P-8), and the ECO's delay cells, driver buffers and margin (T-10). A second ECO round on this build's routed partition (trial) met it at 0.000 ns. That round is in the flow from commit 2ec066a, whose clean build, the seventh pass, was not finished when this was written. |
 
-The other own checks pass at both levels in the clean build: scan shift through every chain, the
-four-state simulation, padding, bands, keep-out, clock layers (0 of 188 and 0 of 111 trunk nets), clocks
-(utilization, skew and insertion delay), current density and the reset fanout check. `make checks-selftest`
-ran in the clean build: 13 of 14 self-tests saw their check fail on the planted fault. The figures
-self-test failed because its mirror of the build folder linked relative paths that pointed nowhere; it is
-fixed, and on the same build it then passed (run by hand, commit after e364e6c). `make ci` passed on a
-fresh clone of e364e6c with an empty HOME. `make handoff` and `make integration-figures` ran on the clean
-build.
+The other own checks pass at both levels in the clean build: flat timing's other cases, scan shift through
+every chain, the four-state simulation, padding, bands, keep-out, clock layers (0 of 188 and 0 of 111 trunk
+nets), clocks (utilization, skew and insertion delay), current density and the reset fanout check. `make
+checks-selftest` ran in the clean build, and each of its 14 self-tests saw its check fail on the planted
+fault. `make handoff` and `make integration-figures` ran on the clean build. `make ci` last passed on a
+fresh clone of e364e6c (fifth pass). Since then, only the routing and ECO stages and the documents have
+changed, and CI runs neither stage.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
-stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth and
-fifth passes changed no RTL.
+stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to sixth
+passes changed no RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | pass, +0.076 ns (func, slow) | sign-off `slack`, cdr_quad; runs/lane_loop_placement.rst |
+| Setup, partition alone | no negative slack, every mode and corner | pass, +0.131 ns (func, slow) | sign-off `slack`, cdr_quad |
 | Hold, partition alone | no negative slack | pass, +0.096 ns (fast) | sign-off `slack`, cdr_quad |
-| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.104 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 46.0 ps in the partition, 31.8 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.308 ns, hold +0.104 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | func slow: partition setup -0.095 ns (24 endpoints, with the kit's Liberty under `$PDK_ROOT`), boundary +1.183 ns and top +0.179 ns; func fast and shift pass | `make flat-timing` |
-| DRC, LVS, antenna | clean | partition pass; top: DRC and antenna pass, LVS and `routing` fail on one short between two clock trunks | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.112 ns at slow | sign-off `clocks`, cdr_quad |
+| Clock pin slew | 150 ps at typical | pass, 45.3 ps in the partition, 33.1 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.412 ns, hold +0.121 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | func slow: partition setup -0.009 ns (4 endpoints, with the kit's Liberty under `$PDK_ROOT`), boundary +1.108 ns and top +0.228 ns; func fast and shift pass | `make flat-timing` |
+| DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.40%; top 0.27% | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.40%; top 0.29% | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
-| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,097 placed and routed | sign-off `size` |
+| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,165 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
-What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; the partition's whole sign-off run;
-the top's setup, hold, DRC, antennas, IR drop, `macros` and `levels`; the shift-mode timing of both levels;
-the clock-layer rule at both levels. The false path on the hold check into the partitions' `rst_n` pins
+What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs
+(SIGNOFF PASS); the shift-mode timing of both levels; the clock-layer rule at both levels; every own check
+but one case of flat timing. The false path on the hold check into the partitions' `rst_n` pins
 (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset fanout check (`make
 check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with `test_mode` at 0 `rst_n`
 reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are not checked this way.
 
-What is open: the top's trunk short (above); flat timing's partition setup with the kit's Liberty; the
-weakness W-5 of the review table; no run checks the RTL's `scan_out` tie-offs (W-7). Weaknesses: the
-trunk stage goes on when its router leaves markers and only reports them; the routing stage goes on when
-nets remain over the antenna ratio after three repair rounds and only counts them (sign-off catches them);
-the top's long-run diodes do not reach nets at the full port-buffer rows, whose diodes are legalized rows
-away, so the repair rounds still run there; the long-run estimate uses global-route guides, which were 12%
-and 21% shorter than the routed wire on two nets; diodes placed at global routing often sit more than 10 um
-from their gates; the partition's inputs are not checked for antennas at the top, since the partition's
-abstract has no antenna gate area; the flow does not repeat exactly from global routing on (TNS differed in
-the third decimal between two builds of the same commit at the same thread count); the trunk stage relies
-on router behaviour that is not documented (run record Clock trunk layers). The integration notes (`doc/integration.rst`) give the fifth pass's figures, as the
-generator printed them from the clean build (181 figures).
+What is open:
+- Flat timing's partition setup with the kit's Liberty (above).
+- The weakness W-5 of the review table.
+- No run checks the RTL's `scan_out` tie-offs (W-7).
+
+Weaknesses:
+- The trunk stage goes on when its router leaves markers. The ECO step routes those trunks again, and
+  sign-off is the only check after it.
+- The routing stage goes on when nets remain over the antenna ratio after three repair rounds, and only
+  counts them (sign-off catches them).
+- The top's long-run diodes do not reach nets at the full port-buffer rows, whose diodes are legalized rows
+  away, so the repair rounds still run there.
+- The long-run estimate uses global-route guides, which were 12% and 21% shorter than the routed wire on two
+  nets.
+- Diodes placed at global routing often sit more than 10 um from their gates.
+- The partition's inputs are not checked for antennas at the top, since the partition's abstract has no
+  antenna gate area.
+- The flow does not repeat exactly from global routing on. TNS differed in the third decimal between two
+  builds of the same commit at the same thread count, and the sixth pass's partition routed at -0.251 ns
+  against -0.290 ns in the fifth, from the same global routing.
+- The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
+  reroute judges them.
+- The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
+
+The integration notes (`doc/integration.rst`) give the fifth pass's figures, as the generator printed them
+from that clean build (181 figures).
 
 ## Building
 
