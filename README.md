@@ -42,9 +42,8 @@ The other own checks pass at both levels in the clean build: flat timing's other
 every chain, the four-state simulation, padding, bands, keep-out, clock layers (0 of 188 and 0 of 111 trunk
 nets), clocks (utilization, skew and insertion delay), current density and the reset fanout check. `make
 checks-selftest` ran in the clean build, and each of its 14 self-tests saw its check fail on the planted
-fault. `make handoff` and `make integration-figures` ran on the clean build. `make ci` last passed on a
-fresh clone of e364e6c (fifth pass). Since then, only the routing and ECO stages and the documents have
-changed, and CI runs neither stage.
+fault. `make handoff` and `make integration-figures` ran on the clean build. `make ci` passed on a fresh
+clone of commit 2ec066a with an empty HOME (17 minutes).
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
@@ -101,8 +100,8 @@ Weaknesses:
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 
-The integration notes (`doc/integration.rst`) give the fifth pass's figures, as the generator printed them
-from that clean build (181 figures).
+The integration notes (`doc/integration.rst`) give the sixth pass's figures, as the generator printed them
+from that clean build.
 
 ## Building
 
