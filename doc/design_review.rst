@@ -436,9 +436,17 @@ The third pass and the runs that followed it gave these findings.
        pass, and the partition's own flow ended at -0.099 ns with the same Liberty. A hold delay cell of
        0.725 ns with 0.45 ns of hold to spare lay on the worst path, and gates at the kit's largest size
        drove long wires with slews up to 0.6 ns, which the resize-only repair could not mend.
-     - Open at -0.009 ns. In the ECO step, delay cells on near-critical paths step down while hold keeps
-       0.05 ns, a buffer goes beside each slow driver on near-critical paths, and the repair aims at 0.1 ns.
-       On the fifth pass's routed partition the step ended at +0.049 ns (TNS 0); in the sixth pass's clean
-       build at -0.009 ns on one NCO path, which flat timing also reads (4 endpoints). A second ECO round
-       met it at 0.000 ns in a trial and is in the flow from commit 2ec066a.
-     - flat timing; run records Partition ECO trials, Sixth pass
+     - Fixed. In the ECO step, delay cells on near-critical paths step down while hold keeps 0.05 ns, a
+       buffer goes beside each slow driver on near-critical paths, and the repair aims at 0.1 ns; a second
+       round repairs again on the first round's extraction. The sixth pass (one round) ended at -0.009 ns on
+       one NCO path; the seventh pass (two rounds) at +0.070 ns, and flat timing passed.
+     - flat timing; run records Partition ECO trials, Sixth pass, Seventh pass
+   * - T-11
+     - serious
+     - In the seventh pass the top failed ``routing`` and ``drc`` on TopMetal1 spacing between the trunks
+       ``clknet_3_0_0_clk_core_regs`` and ``clknet_3_0_1_clk_core_regs``. The trunk stage's router laid a
+       TopMetal1 run at x = 3,060.00 um, off the layer's tracks, 1.52 um from the next trunk, and reported no
+       marker.
+     - Open. Routing such trunks again in the ECO step cleared sign-off in a trial, but took four trunks
+       below the trunk layers, which the clock-layer check fails. The fix belongs in the trunk stage.
+     - sign-off ``routing``, ``drc``; run record Seventh pass

@@ -358,6 +358,24 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 399,290
+   * - `Seventh pass, clean checkout <seventh_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.189
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 514,709
+   * - `Seventh pass, clean checkout <seventh_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (FAIL on TopMetal1 spacing between two trunks)
+     - +0.304
+     - 0
+     - +0.105
+     - 0
+     - 2 spacing
+     - 398,847
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and

@@ -56,4 +56,6 @@ Result
 Cause and fix: the routing step holds the trunks, so a marker that the trunk stage leaves is never seen
 by a checker of the flow; the ECO step now routes those trunks again, and its router sees them. The trunk
 stage itself still goes on with markers left (listed as a weakness in the README); the ECO step is where
-they are cleared. T-9 is closed by this run; the clean ``make signoff`` of the sixth pass repeats it.
+they are cleared. T-9 is closed by this run. In the clean builds of the sixth and seventh passes the trunk stage left no
+marker, so their ECO steps routed no trunk again. A trunk that the ECO step routes again does so without the
+trunk stage's obstructions below the trunk layers (run record Seventh pass).

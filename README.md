@@ -19,26 +19,39 @@ clean-checkout `make -j2 signoff` of commit c86fd19 (the sixth pass, runs/sixth_
 is empty. The figures below come from that build unless a row says otherwise. Release 1.0 is tagged `v1.0` at
 commit b945f21 (the third pass).
 
-One of the project's own checks misses: flat timing at the slow corner of the functional mode fails the
-partition's paths by -0.009 ns (four endpoints, one in each instance). `make signoff` therefore ends with a
-failing status, as it is written to do when a check fails.
+No single clean build has yet passed both sign-off runs and every own check:
+- Sixth pass (commit c86fd19): both levels SIGNOFF PASS. One own check misses. Flat timing at the slow corner
+  of the functional mode fails the partition's paths by -0.009 ns (four endpoints, one in each instance).
+- Seventh pass (commit 2ec066a, the flow at the head of the repository, runs/seventh_pass.rst): every own
+  check passes, flat timing included (partition +0.070 ns), and the partition is SIGNOFF PASS (setup
+  +0.189 ns). The top fails `routing` and `drc` on TopMetal1 spacing between two clock trunks
+  (review finding T-11, open).
+
+`make signoff` ends with a failing status in both builds, as it is written to do when a run or a check fails.
 
 Since the fifth pass:
 - The top's trunk short (review finding T-9) is fixed. The ECO step routes again the trunks that the trunk
   stage left with markers, so its router sees them. The fifth pass's trial of that step had read a stale
   layout; run again, the top passed (runs/trunk_reroute_eco.rst).
-- The partition's flat setup miss (T-10) went from -0.095 ns to -0.009 ns. The ECO step now shortens hold
-  delay cells on near-critical paths where hold allows, and puts buffers beside slow drivers of long wires.
-  It also repairs to a 0.1 ns margin (runs/partition_eco_trials.rst).
+- The partition's flat setup miss (T-10) is fixed. The ECO step now shortens hold delay cells on
+  near-critical paths where hold allows, and puts buffers beside slow drivers of long wires. It repairs to a
+  0.1 ns margin, and it runs a second round on the first round's extraction (runs/partition_eco_trials.rst).
+  The sixth pass, with one round, ended at -0.009 ns, and the seventh, with two, at +0.070 ns.
+- T-11 is new. The trunk stage's router laid a TopMetal1 run between the layer's tracks, 1.52 um from the
+  next trunk (1.64 um required), and reported no marker. The fifth pass's short came with runs at the same
+  x = 3,060.00 um. A trial routed such trunks again in the ECO step. Sign-off then passed, but four trunks
+  left the trunk layers and the clock-layer check failed, so the trial was not kept. The fix belongs in the
+  trunk stage, and a clean build must then repeat it.
 
 The partition's setup miss of four passes was closed in the fifth pass at its cause. Each lane's loop is
 first placed in a box under its SRAM and then spread without boxes (runs/lane_loop_placement.rst).
 
-| Level | Own check | Figure and cause |
+| Build | Miss | Figure and cause |
 |---|---|---|
-| hornby_cdr | flat timing | func slow: partition setup -0.009 ns, TNS -0.037 ns, 4 endpoints (lane 2's `u_nco.phase[18]` from `u_nco.phase[0]` in each instance). Flat timing and the flow read the kit's Liberty under `$PDK_ROOT`. The partition's own flow ends at the same -0.009 ns, where the ECO's resizing stops (RSZ-0062). The sign-off command reads another revision of the slow corner and gives the partition +0.131 ns. Recorded attempts on this class of miss: the NCO and phase detector restructure, the lane placement trials and the lane loop placement, the ECO with pin swaps (review finding P-8), and the ECO's delay cells, driver buffers and margin (T-10). A second ECO round on this build's routed partition (trial) met it at 0.000 ns. That round is in the flow from commit 2ec066a, whose clean build, the seventh pass, was not finished when this was written. |
+| sixth pass | own check, flat timing | func slow: partition setup -0.009 ns, TNS -0.037 ns, 4 endpoints (lane 2's `u_nco.phase[18]` from `u_nco.phase[0]` in each instance). The flow and flat timing read the kit's Liberty under `$PDK_ROOT`. The ECO's resizing stopped at this path (RSZ-0062). The sign-off command reads another revision of the slow corner and gives the partition +0.131 ns. Fixed in the seventh pass by the ECO's second round. |
+| seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). |
 
-The other own checks pass at both levels in the clean build: flat timing's other cases, scan shift through
+In the sixth pass the other own checks pass at both levels: flat timing's other cases, scan shift through
 every chain, the four-state simulation, padding, bands, keep-out, clock layers (0 of 188 and 0 of 111 trunk
 nets), clocks (utilization, skew and insertion delay), current density and the reset fanout check. `make
 checks-selftest` ran in the clean build, and each of its 14 self-tests saw its check fail on the planted
@@ -57,7 +70,7 @@ passes changed no RTL.
 | Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.112 ns at slow | sign-off `clocks`, cdr_quad |
 | Clock pin slew | 150 ps at typical | pass, 45.3 ps in the partition, 33.1 ps at the top | sign-off `clocks` |
 | Setup and hold, top against the partition views | no negative slack | pass, setup +0.412 ns, hold +0.121 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | func slow: partition setup -0.009 ns (4 endpoints, with the kit's Liberty under `$PDK_ROOT`), boundary +1.108 ns and top +0.228 ns; func fast and shift pass | `make flat-timing` |
+| Flat timing across the hierarchy | no negative slack | sixth pass: func slow partition setup -0.009 ns (4 endpoints, with the kit's Liberty under `$PDK_ROOT`), boundary +1.108 ns and top +0.228 ns, func fast and shift pass; seventh pass: every case passes (partition +0.070 ns, boundary +1.160 ns, top +0.171 ns at func slow) | `make flat-timing` |
 | DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
 | IR drop, grid | 1.5% a level | partition 0.40%; top 0.29% | sign-off `ir`, `grid` |
@@ -70,20 +83,23 @@ passes changed no RTL.
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
 What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs
-(SIGNOFF PASS); the shift-mode timing of both levels; the clock-layer rule at both levels; every own check
-but one case of flat timing. The false path on the hold check into the partitions' `rst_n` pins
+(SIGNOFF PASS, sixth pass); the shift-mode timing of both levels; the clock-layer rule at both levels; every
+own check, flat timing included (seventh pass). The false path on the hold check into the partitions' `rst_n` pins
 (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset fanout check (`make
 check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with `test_mode` at 0 `rst_n`
 reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are not checked this way.
 
 What is open:
-- Flat timing's partition setup with the kit's Liberty (above).
+- T-11, the top's trunk spacing in the seventh pass (above). One clean build must pass both sign-off runs and
+  every own check.
 - The weakness W-5 of the review table.
 - No run checks the RTL's `scan_out` tie-offs (W-7).
 
 Weaknesses:
-- The trunk stage goes on when its router leaves markers. The ECO step routes those trunks again, and
-  sign-off is the only check after it.
+- The trunk stage goes on when its router leaves markers. The ECO step routes those trunks again, without the
+  trunk stage's obstructions below the trunk layers, so they can leave those layers (the clock-layer check
+  catches that). Sign-off is the only check of their spacing after it.
+- The trunk stage's router can lay trunk runs off the top metals' tracks without a marker (T-11).
 - The routing stage goes on when nets remain over the antenna ratio after three repair rounds, and only
   counts them (sign-off catches them).
 - The top's long-run diodes do not reach nets at the full port-buffer rows, whose diodes are legalized rows
