@@ -410,19 +410,7 @@ proc trunks_with_markers {trunks} {
     if {![file exists $report]} {
         error "eco: no report of the trunk stage's routing"
     }
-    set in [open $report]
-    set names {}
-    foreach name [regexp -all -inline {net:(\S+)} [read $in]] {
-        dict set names $name 1
-    }
-    close $in
-    set marked {}
-    foreach net $trunks {
-        if {[dict exists $names [$net getName]]} {
-            lappend marked $net
-        }
-    }
-    return $marked
+    return [trunks_named_in $trunks $report]
 }
 
 # diodes until the checker is clean, each round rerouting the changed nets
@@ -574,14 +562,24 @@ if {$step == "global"} {
         lappend low_layers [[$tech findRoutingLayer $level] getName]
     }
     set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set top_metals [lsearch -all -inline -glob $trunk_layers TopMetal*]
     if {$step == "trunks"} {
         route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
         write_stage 7_trunks.odb
     } else {
         # a trunk that took another trunk pin's window is routed again with only its own windows open,
         # the other trunks held; so is a trunk that needs a diode, since the routing step holds the trunks
-        # and its antenna repair cannot reach them
+        # and its antenna repair cannot reach them. So is a trunk with a marker of the first session, since
+        # the ECO step reads only the markers of this one, and a trunk with a run off the top metals' tracks
+        # (review finding T-11): beside the run of another trunk of the same session, such a run broke the
+        # TopMetal1 spacing with no marker, while against held trunks the router kept the spacing
         set again [trunk_detours $trunks $bottom $pin_access]
+        foreach net [concat [trunks_named_in $trunks $::env(BUILD)/reports/trunk_drc.rpt] \
+                [trunks_off_track $trunks $top_metals]] {
+            if {[lsearch -exact $again $net] < 0} {
+                lappend again $net
+            }
+        }
         if {[check_antennas -report_file $::env(BUILD)/reports/trunk_antennas.txt]} {
             foreach net $trunks {
                 dict set pins $net [llength [$net getITerms]]
@@ -622,6 +620,7 @@ if {$step == "global"} {
     set out [open $::env(BUILD)/reports/$step.txt w]
     puts $out "trunk_nets [llength $trunks]"
     puts $out "trunks_with_detours [llength [trunk_detours $trunks $bottom $pin_access]]"
+    puts $out "trunks_off_track [llength [trunks_off_track $trunks $top_metals]]"
     puts $out "antenna_violations [check_antennas]"
     set under [trunk_pins_under_obstructions $trunks [lindex $trunk_layers 0]]
     puts "clock trunks: [llength $under] pins under obstructions of [lindex $trunk_layers 0]: $under"

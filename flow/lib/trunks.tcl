@@ -417,3 +417,89 @@ proc trunk_detours {trunks bottom margin} {
     }
     return $detours
 }
+
+# trunks with a run on one of the given layers that lies off the layer's tracks, in the layer's own direction.
+# The router lays such runs beside the pins of the top's column buffers (TopMetal1 at x = 3,060.00 um, between
+# the tracks at 3,059.12 and 3,061.40 um), and in the seventh pass one of them lay 1.52 um from another trunk
+# routed in the same session, where the layer needs 1.64 um, with no marker from the router
+proc trunks_off_track {trunks layer_names} {
+    set block [ord::get_db_block]
+    set on_track {}
+    foreach name $layer_names {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set grid [$block findTrackGrid $layer]
+        if {$grid == "NULL"} {
+            error "trunks_off_track: no tracks on $name"
+        }
+        set vertical [expr {[$layer getDirection] == "VERTICAL"}]
+        set coordinates [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+        set tracks {}
+        foreach coordinate $coordinates {
+            dict set tracks $coordinate 1
+        }
+        dict set on_track $layer [list $vertical $tracks]
+    }
+    set off {}
+    foreach net $trunks {
+        set wire [$net getWire]
+        if {$wire == "NULL"} {
+            continue
+        }
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        $paths begin $wire
+        set found 0
+        while {!$found && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set item [$shape cget -shape]
+                if {[$item isVia]} {
+                    continue
+                }
+                set layer [$item getTechLayer]
+                if {![dict exists $on_track $layer]} {
+                    continue
+                }
+                lassign [dict get $on_track $layer] vertical tracks
+                set box [$item getBox]
+                if {$vertical && [$box dy] > [$box dx]} {
+                    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                } elseif {!$vertical && [$box dx] > [$box dy]} {
+                    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                } else {
+                    continue
+                }
+                if {![dict exists $tracks $centre]} {
+                    puts "clock trunks: [$net getName] runs on [$layer getName] off its tracks at\
+                        [expr {$vertical ? "x" : "y"}] = [format %.2f [expr {1.0 * $centre / [$block getDbUnitsPerMicron]}]] um"
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend off $net
+        }
+    }
+    return $off
+}
+
+# trunks that a report of the detailed router names in its markers
+proc trunks_named_in {trunks report} {
+    if {![file exists $report]} {
+        error "no report $report of the detailed router"
+    }
+    set in [open $report]
+    set names {}
+    foreach name [regexp -all -inline {net:(\S+)} [read $in]] {
+        dict set names $name 1
+    }
+    close $in
+    set named {}
+    foreach net $trunks {
+        if {[dict exists $names [$net getName]]} {
+            lappend named $net
+        }
+    }
+    return $named
+}
