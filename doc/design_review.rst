@@ -446,7 +446,22 @@ The third pass and the runs that followed it gave these findings.
      - In the seventh pass the top failed ``routing`` and ``drc`` on TopMetal1 spacing between the trunks
        ``clknet_3_0_0_clk_core_regs`` and ``clknet_3_0_1_clk_core_regs``. The trunk stage's router laid a
        TopMetal1 run at x = 3,060.00 um, off the layer's tracks, 1.52 um from the next trunk, and reported no
-       marker.
-     - Open. Routing such trunks again in the ECO step cleared sign-off in a trial, but took four trunks
-       below the trunk layers, which the clock-layer check fails. The fix belongs in the trunk stage.
-     - sign-off ``routing``, ``drc``; run record Seventh pass
+       marker. The TopMetal1 tracks lie 2.28 um apart, while its width and spacing need 3.28 um between
+       centres, and the router lays short runs at the lower layers' x of 3,060.00 um beside the column's
+       clock buffers.
+     - Fixed in the trunk stage. Its second session also routes again, with the other trunks held and the
+       obstructions below the trunk layers in place, each trunk with a TopMetal run off its layer's tracks
+       and each trunk named in the first session's markers. Routing such trunks again against held trunks
+       cleared sign-off in the seventh pass's trial. On the eighth pass's trunks the runs came back at the
+       same place with no trunk within 1.64 um. The ninth pass had no off-track run and passed sign-off at
+       both levels. The runs themselves remain, and only sign-off judges their spacing to the signal nets.
+     - sign-off ``routing``, ``drc``; run records Seventh pass, Eighth pass, Ninth pass
+   * - T-12
+     - minor
+     - In the eighth pass the partition failed sign-off's ``record`` check, and the top failed ``levels`` on
+       the partition's verdict. The figures that the check compares with dated from the fifth pass's
+       pre-run (setup +0.054 ns), and the ECO's second round had taken the partition to +0.229 ns, beyond
+       the check's 0.15 ns.
+     - Fixed. The figures were recorded again from the eighth pass's whole sign-off runs. The ninth pass
+       passed ``record`` at both levels.
+     - sign-off ``record``; run records Eighth pass, Ninth pass

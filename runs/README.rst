@@ -376,9 +376,59 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 2 spacing
      - 398,847
+   * - `Eighth pass, clean checkout <eighth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (FAIL on ``record``: setup +0.229 ns against the recorded +0.054 ns)
+     - +0.229
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 514,491
+   * - `Eighth pass, clean checkout <eighth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (FAIL on ``levels``, the partition's verdict)
+     - +0.416
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 398,979
+   * - `Eighth pass: trunks off track, trial <eighth_pass.rst>`_
+     - hornby_cdr
+     - trunk stage's second session on a copy of the eighth pass's trunks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `Ninth pass, clean checkout <ninth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.155
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 514,370
+   * - `Ninth pass, clean checkout <ninth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.354
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 399,589
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the last placements; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the sixth pass, the top with its partitions as abstracts.
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the ninth pass; ``cdr_quad_route.png`` and
+``hornby_cdr_route.png`` show the routed levels of the ninth pass, the top with its partitions as abstracts,
+and ``worst_paths.txt`` holds both levels' worst setup and hold paths from that pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
+
+``signoff.csv`` holds the main figures that sign-off's ``record`` check compares each run with. They were
+recorded from the eighth pass's two whole sign-off runs (commit f40a283), since the partition's setup slack
+of that pass lay 0.175 ns above the figure recorded from the fifth pass's pre-run.

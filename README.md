@@ -10,96 +10,85 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the sixth pass (commit c86fd19, runs/sixth_pass.rst).
+The picture is the routed partition of the ninth pass (commit f40a283, runs/ninth_pass.rst).
 
 ## Status
 
-**Both levels are signed off: SIGNOFF PASS at `cdr_quad` (29 checks) and at `hornby_cdr` (30 checks)** in the
-clean-checkout `make -j2 signoff` of commit c86fd19 (the sixth pass, runs/sixth_pass.rst). `signoff/pending`
-is empty. The figures below come from that build unless a row says otherwise. Release 1.0 is tagged `v1.0` at
-commit b945f21 (the third pass).
+**Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and every own check
+passes.** In the ninth pass, a clean-checkout `make -j2 signoff` of commit f40a283 (runs/ninth_pass.rst)
+ended with status 0. `cdr_quad` passed 29 sign-off checks and `hornby_cdr` 30. Flat timing, scan shift,
+four-state, floorplan, padding, bands, clock layers, keep-out, current density, the clocks' utilization, skew
+and insertion delay, and the reset fanout check all passed. `make checks-selftest` ran in the same build, and
+each of its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make
+integration-figures` passed there too. `signoff/pending` is empty. The figures below come from the ninth pass
+unless a row says otherwise. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
 
-No single clean build has yet passed both sign-off runs and every own check:
-- Sixth pass (commit c86fd19): both levels SIGNOFF PASS. One own check misses. Flat timing at the slow corner
-  of the functional mode fails the partition's paths by -0.009 ns (four endpoints, one in each instance).
-- Seventh pass (commit 2ec066a, the flow at the head of the repository, runs/seventh_pass.rst): every own
-  check passes, flat timing included (partition +0.070 ns), and the partition is SIGNOFF PASS (setup
-  +0.189 ns). The top fails `routing` and `drc` on TopMetal1 spacing between two clock trunks
-  (review finding T-11, open).
-
-`make signoff` ends with a failing status in both builds, as it is written to do when a run or a check fails.
-
-Since the fifth pass:
-- The top's trunk short (review finding T-9) is fixed. The ECO step routes again the trunks that the trunk
-  stage left with markers, so its router sees them. The fifth pass's trial of that step had read a stale
-  layout; run again, the top passed (runs/trunk_reroute_eco.rst).
-- The partition's flat setup miss (T-10) is fixed. The ECO step now shortens hold delay cells on
-  near-critical paths where hold allows, and puts buffers beside slow drivers of long wires. It repairs to a
-  0.1 ns margin, and it runs a second round on the first round's extraction (runs/partition_eco_trials.rst).
-  The sixth pass, with one round, ended at -0.009 ns, and the seventh, with two, at +0.070 ns.
-- T-11 is new. The trunk stage's router laid a TopMetal1 run between the layer's tracks, 1.52 um from the
-  next trunk (1.64 um required), and reported no marker. The fifth pass's short came with runs at the same
-  x = 3,060.00 um. A trial routed such trunks again in the ECO step. Sign-off then passed, but four trunks
-  left the trunk layers and the clock-layer check failed, so the trial was not kept. The fix belongs in the
-  trunk stage, and a clean build must then repeat it.
-
-The partition's setup miss of four passes was closed in the fifth pass at its cause. Each lane's loop is
-first placed in a box under its SRAM and then spread without boxes (runs/lane_loop_placement.rst).
+Since the seventh pass:
+- The top's trunk spacing (review finding T-11) is fixed in the trunk stage. Its second session now also
+  routes again, with the other trunks held and its obstructions in place, each trunk that has a TopMetal run
+  off the layer's tracks and each trunk that the first session's markers name. The eighth pass's trunks had
+  two such runs, and in a trial the second session routed both again with no trunk within the layer's
+  spacing (runs/eighth_pass.rst). The ninth pass had none.
+- The eighth pass, a clean build of commit fe3c809 with the seventh pass's flow, passed every own check, and
+  every sign-off check but one. The partition failed `record`, because its setup slack (+0.229 ns) lay more
+  than 0.15 ns above the figure recorded from the fifth pass, and the top failed `levels` on the partition's
+  verdict (T-12). The figures in `runs/signoff.csv` were recorded again from that pass.
 
 | Build | Miss | Figure and cause |
 |---|---|---|
-| sixth pass | own check, flat timing | func slow: partition setup -0.009 ns, TNS -0.037 ns, 4 endpoints (lane 2's `u_nco.phase[18]` from `u_nco.phase[0]` in each instance). The flow and flat timing read the kit's Liberty under `$PDK_ROOT`. The ECO's resizing stopped at this path (RSZ-0062). The sign-off command reads another revision of the slow corner and gives the partition +0.131 ns. Fixed in the seventh pass by the ECO's second round. |
-| seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). |
+| seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth pass passed. |
+| eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
 
-In the sixth pass the other own checks pass at both levels: flat timing's other cases, scan shift through
-every chain, the four-state simulation, padding, bands, keep-out, clock layers (0 of 188 and 0 of 111 trunk
-nets), clocks (utilization, skew and insertion delay), current density and the reset fanout check. `make
-checks-selftest` ran in the clean build, and each of its 14 self-tests saw its check fail on the planted
-fault. `make handoff` and `make integration-figures` ran on the clean build. `make ci` passed on a fresh
-clone of commit 2ec066a with an empty HOME (17 minutes).
+`make ci` passed on a fresh clone of commit 2ec066a with an empty HOME (17 minutes). Later commits change only
+the routing stages of the flow, which CI does not run, and the records.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
-stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to sixth
+stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to ninth
 passes changed no RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | pass, +0.131 ns (func, slow) | sign-off `slack`, cdr_quad |
-| Hold, partition alone | no negative slack | pass, +0.096 ns (fast) | sign-off `slack`, cdr_quad |
-| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.112 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 45.3 ps in the partition, 33.1 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.412 ns, hold +0.121 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | sixth pass: func slow partition setup -0.009 ns (4 endpoints, with the kit's Liberty under `$PDK_ROOT`), boundary +1.108 ns and top +0.228 ns, func fast and shift pass; seventh pass: every case passes (partition +0.070 ns, boundary +1.160 ns, top +0.171 ns at func slow) | `make flat-timing` |
+| Setup, partition alone | no negative slack, every mode and corner | pass, +0.155 ns (func, slow) | sign-off `slack`, cdr_quad |
+| Hold, partition alone | no negative slack | pass, +0.090 ns (fast) | sign-off `slack`, cdr_quad |
+| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.103 ns at slow | sign-off `clocks`, cdr_quad |
+| Clock pin slew | 150 ps at typical | pass, 46.5 ps in the partition, 35.7 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.354 ns, hold +0.099 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.084 ns, boundary +1.067 ns, top +0.210 ns; hold at func fast partition +0.040 ns, boundary +0.186 ns, top +0.084 ns | `make flat-timing` |
 | DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.40%; top 0.29% | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.40%; top 0.31% | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
-| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,165 placed and routed | sign-off `size` |
+| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,138 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
-What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs
-(SIGNOFF PASS, sixth pass); the shift-mode timing of both levels; the clock-layer rule at both levels; every
-own check, flat timing included (seventh pass). The false path on the hold check into the partitions' `rst_n` pins
-(`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset fanout check (`make
-check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with `test_mode` at 0 `rst_n`
-reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are not checked this way.
+What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs and
+every own check, flat timing included, in one clean build (the ninth pass); the shift-mode timing of both
+levels; the clock-layer rule at both levels; review findings T-1 to T-12. The false path on the hold check
+into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
+fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
+`test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are
+not checked this way.
 
 What is open:
-- T-11, the top's trunk spacing in the seventh pass (above). One clean build must pass both sign-off runs and
-  every own check.
 - The weakness W-5 of the review table.
 - No run checks the RTL's `scan_out` tie-offs (W-7).
+- No release has been tagged from the ninth pass; `v1.0` stays at the third pass.
 
 Weaknesses:
-- The trunk stage goes on when its router leaves markers. The ECO step routes those trunks again, without the
+- The trunk stage's router lays short TopMetal1 runs off the layer's tracks beside the top's column of clock
+  buffers (x = 3,060.00 um), where the tracks lie closer than the layer's width and spacing allow. The trunk
+  stage routes such trunks again against the held trunks, which kept the spacing in both trials, but the runs
+  come back, trunks routed again in one session are not held against each other, and only sign-off judges
+  their spacing (T-11). In the ninth pass no such run was laid, so the clean build did not exercise this
+  rule.
+- The ECO step routes again the trunks that the trunk stage's last session left with markers, without the
   trunk stage's obstructions below the trunk layers, so they can leave those layers (the clock-layer check
   catches that). Sign-off is the only check of their spacing after it.
-- The trunk stage's router can lay trunk runs off the top metals' tracks without a marker (T-11).
 - The routing stage goes on when nets remain over the antenna ratio after three repair rounds, and only
   counts them (sign-off catches them).
 - The top's long-run diodes do not reach nets at the full port-buffer rows, whose diodes are legalized rows
@@ -109,15 +98,17 @@ Weaknesses:
 - Diodes placed at global routing often sit more than 10 um from their gates.
 - The partition's inputs are not checked for antennas at the top, since the partition's abstract has no
   antenna gate area.
-- The flow does not repeat exactly from global routing on. TNS differed in the third decimal between two
-  builds of the same commit at the same thread count, and the sixth pass's partition routed at -0.251 ns
-  against -0.290 ns in the fifth, from the same global routing.
+- The flow does not repeat exactly from detailed routing on. From the same global routing, the partition's
+  detailed route ended at -0.280, -0.268 and -0.258 ns in the seventh, eighth and ninth passes, and the top's
+  first trunk session left 3 detours in the eighth pass and 10 in the ninth. A clean build can therefore
+  differ from the ninth pass.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 
-The integration notes (`doc/integration.rst`) give the sixth pass's figures, as the generator printed them
-from that clean build.
+The integration notes (`doc/integration.rst`) give the ninth pass's figures, as the generator printed them
+from that clean build. `runs/worst_paths.txt` holds both levels' worst setup and hold paths from its sign-off
+runs.
 
 ## Building
 
