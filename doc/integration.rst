@@ -1,7 +1,7 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: sixth pass (a clean build of commit c86fd19, run record Sixth pass: make signoff from a clean
+.. |run| replace:: ninth pass (a clean build of commit f40a283, run record Ninth pass: make signoff from a clean
    checkout)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
@@ -11,10 +11,10 @@ west edge and recovered bits leave on the east edge. The streams, clocks, resets
 edge under the column. The function, floorplan and physical rules are specified in the Hornby-CDR specification,
 and every port, packet and register in the Hornby-CDR interface specification.
 
-In the |run| both the partition and the top passed sign-off. The project's own checks passed too, except flat
-timing across the hierarchy, which misses setup in the partition at -0.009 ns. That miss and the items left
-unchecked are listed under What was not checked. Every measured figure names its run in its table title or
-sentence. Figures that rest on the SRAM's typical-only power model or on its abstract are marked as estimates.
+In the |run| both the partition and the top passed sign-off, the partition on 29 checks and the top on 30. The
+project's own checks all passed too, flat timing across the hierarchy included. The items left unchecked are
+listed under What was not checked. Every measured figure names its run in its table title or sentence.
+Figures that rest on the SRAM's typical-only power model or on its abstract are marked as estimates.
 
 The measured figures of the |run| are generated. ``scripts/integration_figures.py`` prints each of them, in the
 form used here, from the run's build folder (``make integration-figures FIGURES_BUILD=<folder>``). It reads the
@@ -118,43 +118,43 @@ whole sign-off run of each level.
    * - ``smp_data``, in
      - 2.8 ns
      - 3.1 ns
-     - +2.311 ns
-     - +2.167 ns
+     - +2.316 ns
+     - +2.122 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
-     - +1.584 ns
-     - +1.832 ns
+     - +1.553 ns
+     - +1.845 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
-     - +0.498 ns in (``cfg_wdata``), +0.736 ns out (``cfg_rdata``)
+     - +0.503 ns in (``cfg_wdata``), +0.792 ns out (``cfg_rdata``)
      - n/a
    * - ``scan_in``, ``scan_en``, ``test_mode``, in
      - 2.8 ns
      - 5.0 ns
-     - +0.413 ns
-     - +2.119 ns
+     - +0.469 ns
+     - +1.979 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
-     - +1.006 ns
-     - +1.032 ns
+     - +1.005 ns
+     - +0.997 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +1.233 ns in, +4.291 ns out
+     - +1.051 ns in, +4.257 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
-     - +7.089 ns (recovery)
-     - +3.528 ns (recovery)
+     - +7.086 ns (recovery)
+     - +3.529 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
 ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
-corner, with at least +0.124 ns at the partition (``smp_data[37]``) and +0.121 ns at the top (``scan_in[35]``).
+corner, with at least +0.123 ns at the partition (``smp_data[35]``) and +0.099 ns at the top (``scan_in[35]``).
 
 Clocks
 ------
@@ -195,37 +195,37 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 2.759 ns (0.008 ns)
-     - 1.751 ns (0.005 ns)
-     - 1.205 ns (0.003 ns)
+     - 2.745 ns (0.013 ns)
+     - 1.744 ns (0.008 ns)
+     - 1.202 ns (0.005 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.539 ns (0.013 ns)
-     - 0.344 ns (0.009 ns)
-     - 0.235 ns (0.006 ns)
+     - 0.537 ns (0.015 ns)
+     - 0.343 ns (0.010 ns)
+     - 0.233 ns (0.007 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.830 to 0.866 ns
-     - 0.506 to 0.538 ns
-     - 0.323 to 0.351 ns
+     - 0.811 to 0.848 ns
+     - 0.494 to 0.527 ns
+     - 0.314 to 0.343 ns
    * - skew between the four partition pins, late
-     - 0.036 ns
+     - 0.037 ns
      - 0.033 ns
-     - 0.028 ns
+     - 0.029 ns
    * - transition at the partition pins
-     - 0.316 to 0.348 ns
-     - 0.204 to 0.241 ns
-     - 0.142 to 0.182 ns
+     - 0.324 to 0.356 ns
+     - 0.209 to 0.247 ns
+     - 0.145 to 0.186 ns
    * - partition's port registers from its own pin, mean (worst offset)
-     - 2.470 ns (0.112 ns)
-     - 1.582 ns (0.068 ns)
-     - 1.085 ns (0.052 ns)
+     - 2.480 ns (0.103 ns)
+     - 1.587 ns (0.062 ns)
+     - 1.088 ns (0.047 ns)
 
-In the |run| the project's clock check measured late arrivals at the slow corner of 2.497 to 2.816 ns from
-the partition's pin to its 2,314 registers (skew 0.318 ns), 2.907 to 3.326 ns from the block's pin to all 12,331
-``clk_core`` registers of the top and the partitions (skew 0.419 ns), and 0.567 to 0.591 ns to the 337 ``clk_ctrl``
-registers (skew 0.024 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
-1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.112 ns in the partition and
-0.013 ns at the top (on ``clk_ctrl``), both at the slow corner. The worst clock pin transition at the typical
-corner is 33.1 ps at the top and 45.3 ps in the partition, within the limit of 150 ps.
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.519 to 2.828 ns from
+the partition's pin to its 2,314 registers (skew 0.309 ns), 2.890 to 3.312 ns from the block's pin to all 12,331
+``clk_core`` registers of the top and the partitions (skew 0.421 ns), and 0.559 to 0.586 ns to the 337 ``clk_ctrl``
+registers (skew 0.027 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
+1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.103 ns in the partition and
+0.015 ns at the top (on ``clk_ctrl``), both at the slow corner. The worst clock pin transition at the typical
+corner is 35.7 ps at the top and 46.5 ps in the partition, within the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -337,20 +337,20 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
    * - ``cdr_quad``, from its TopMetal1 pins
      - 1.5%
      - 3.23 mV, 0.269% (estimate)
-     - 4.82 mV, 0.402% (estimate)
+     - 4.83 mV, 0.402% (estimate)
      - 26.0% of the DC limit (Metal1)
    * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
      - 1.5%
-     - 3.46 mV, 0.288% (estimate)
-     - 2.86 mV, 0.238% (estimate)
-     - 28.7% of the DC limit (Metal1)
+     - 3.77 mV, 0.314% (estimate)
+     - 3.62 mV, 0.302% (estimate)
+     - 34.3% of the DC limit (Metal1)
 
 The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
 their west and east ends only, as the specification assumes, a strap carries about 7.54 mA at the measured power
 and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.54 mA x 13.4 ohm / 8 =
-12.6 mV (estimate), and with the measured 3.46 mV the sum of about 16.1 mV nearly reaches the top's share
-(16.2 mV at 1.08 V, 18.0 mV at 1.20 V). The chip must therefore feed every strap at both ends with little
-resistance of its own.
+12.6 mV (estimate), and with the measured 3.77 mV the sum of about 16.4 mV exceeds the top's share at 1.08 V
+(16.2 mV) and nearly reaches it at 1.20 V (18.0 mV). The chip must therefore feed every strap at both ends with
+little resistance of its own.
 
 Bands and keep-out
 ------------------
@@ -406,23 +406,23 @@ comes from its typical Liberty only.
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 52.39 mW (estimate)
+     - 52.38 mW (estimate)
      - 244.23 mW (estimate)
    * - four partitions
      - n/a
-     - 209.57 mW
+     - 209.52 mW
    * - SRAMs
      - 8.20 mW
      - in the partitions
    * - clock network
      - 16.72 mW
-     - 15.99 mW, the top's own
+     - 16.02 mW, the top's own
    * - sequential cells
      - 15.83 mW
      - 18.10 mW
    * - combinational cells
-     - 11.65 mW
-     - 0.57 mW
+     - 11.63 mW
+     - 0.60 mW
    * - mean supply current at 1.20 V
      - 43.7 mA
      - 203.5 mA
@@ -434,11 +434,10 @@ What was not checked
 
 The |run| left these items open or unchecked:
 
-* Flat timing across the hierarchy reads the kit's Liberty under ``$PDK_ROOT``, a later revision than the
-  sign-off command's own copy, and misses setup in the partition in ``func`` at the slow corner by -0.009 ns on
-  4 endpoints, one in each partition instance. Each is lane 2's ``u_nco.phase[18]``, reached from
-  ``u_nco.phase[0]``. The partition's own sign-off run meets setup. The boundary and the top pass flat, and hold
-  passes flat everywhere, in the partition by +0.046 ns at the fast corner.
+* Flat timing across the hierarchy was run only with the kit's Liberty under ``$PDK_ROOT``, a later revision
+  than the sign-off command's own copy. It passes in both modes at both corners. In ``func`` setup is met at the
+  slow corner by +0.084 ns in the partition, +1.067 ns at the boundary and +0.210 ns at the top, and hold at the
+  fast corner by +0.040 ns in the partition and +0.084 ns at the top.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at

@@ -105,6 +105,10 @@ Weaknesses:
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
+- The top's IR figure leaves out the drop along its TopMetal2 straps, which depends on how the chip feeds them.
+  Fed at their west and east ends only, the integration notes estimate 12.6 mV at a strap's middle, which
+  with the ninth pass's 3.77 mV exceeds the top's 1.5% share at 1.08 V (16.4 mV against 16.2 mV). The chip
+  must feed every strap at both ends with little resistance of its own.
 
 The integration notes (`doc/integration.rst`) give the ninth pass's figures, as the generator printed them
 from that clean build. `runs/worst_paths.txt` holds both levels' worst setup and hold paths from its sign-off
