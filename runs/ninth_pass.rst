@@ -97,3 +97,17 @@ and no TopMetal1 shape of one trunk lay within 1.64 um of another trunk's (run r
 The flow is not exactly repeatable from detailed routing on. The partition's global route gave the same
 figures as in the seventh and eighth passes, while its detailed route ended at -0.258 ns against -0.268 ns and
 -0.280 ns there. The top's first trunk session left 10 detours here against 3 in the eighth pass.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` ran on the same build, each with its own output folder (the
+partition with 4 cores, the top with 8, after the partition). Both passed, and release 1.1 is tagged
+``v1.1`` at commit f40a283::
+
+    SIGNOFF PASS cdr_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hornby_cdr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The clone had no locked limits beside it, so ``lock`` was not applicable there. ``signoff lock`` in the
+working repository found none of the 2 locked files missing or changed (LOCK PASS). The release run of the
+partition notes that the kit's extra rules were not run, since the design has over 10,000 cells.

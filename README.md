@@ -21,7 +21,8 @@ four-state, floorplan, padding, bands, clock layers, keep-out, current density, 
 and insertion delay, and the reset fanout check all passed. `make checks-selftest` ran in the same build, and
 each of its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make
 integration-figures` passed there too. `signoff/pending` is empty. The figures below come from the ninth pass
-unless a row says otherwise. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
+unless a row says otherwise. Release 1.1 is tagged `v1.1` at commit f40a283, after both levels passed
+`signoff run --release` on the ninth pass's build. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
 
 Since the seventh pass:
 - The top's trunk spacing (review finding T-11) is fixed in the trunk stage. Its second session now also
@@ -39,8 +40,8 @@ Since the seventh pass:
 | seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth pass passed. |
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
 
-`make ci` passed on a fresh clone of commit 2ec066a with an empty HOME (17 minutes). Later commits change only
-the routing stages of the flow, which CI does not run, and the records.
+`make ci` passed on a fresh clone of commit d4f1bbc (the ninth pass's flow with its records) with an empty HOME
+(15 minutes).
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
@@ -77,7 +78,6 @@ not checked this way.
 What is open:
 - The weakness W-5 of the review table.
 - No run checks the RTL's `scan_out` tie-offs (W-7).
-- No release has been tagged from the ninth pass; `v1.0` stays at the third pass.
 
 Weaknesses:
 - The trunk stage's router lays short TopMetal1 runs off the layer's tracks beside the top's column of clock
