@@ -7,7 +7,7 @@ BLACK_BOXES_hornby_cdr := $(BUILD_DIR)/cdr_quad/cdr_quad.lef
 BLOCK_NETLISTS_hornby_cdr := $(BUILD_DIR)/cdr_quad/final.v
 BLOCK_SPEFS_hornby_cdr := $(foreach q,0 1 2 3,--block-spef u_quad$(q)=$(BUILD_DIR)/cdr_quad/extracted_slow.spef)
 PARTITION_hornby_cdr := --partition $(BUILD_DIR)/cdr_quad/final.odb
-CHECKS := scan padding bands clock-layers clocks current-density
+CHECKS := scan padding bands clock-layers clocks current-density floorplan
 
 .PHONY: checks check-xstate check-keepout check-reset-fanout
 checks: $(foreach level,$(LEVELS),$(foreach check,$(CHECKS),check-$(check)-$(level))) check-xstate check-keepout \
@@ -42,6 +42,9 @@ check-clocks-$(1): | $(CHECKS_DIR)/.dirs
 	$$(openroad_python) scripts/check_clocks.py $(BUILD_DIR)/$(1)/final.odb $(1) --sdc constraints/$(1).func.sdc \
 		$$(addprefix --netlist ,$$(BLOCK_NETLISTS_$(1)) $(BUILD_DIR)/$(1)/final.v) --spef $(BUILD_DIR)/$(1)/extracted_slow.spef \
 		$$(BLOCK_SPEFS_$(1)) --work $(CHECKS_DIR) | tee $(CHECKS_DIR)/clocks-$(1).txt
+
+check-floorplan-$(1): | $(CHECKS_DIR)/.dirs
+	$$(openroad_python) scripts/check_floorplan.py $(BUILD_DIR)/$(1)/4_gplace.odb $(1) | tee $(CHECKS_DIR)/floorplan-$(1).txt
 
 check-current-density-$(1): | $(CHECKS_DIR)/.dirs
 	$$(openroad_python) scripts/check_current_density.py $(BUILD_DIR)/$(1)/final.odb $(1) \
