@@ -77,7 +77,9 @@ Every own check passed: flat timing in both modes at both corners (partition set
 corner of the functional mode, boundary +1.067 ns, top +0.210 ns; partition hold +0.040 ns and top hold
 +0.084 ns at the fast corner), scan shift, four-state, padding, bands, keep-out, clock layers (0 of 188 and
 0 of 111 trunk nets), clocks (top skew 0.421 ns over 12,331 registers of ``clk_core``), current density and
-the reset fanout check. ``make checks-selftest`` ran 14 self-tests, and each saw its check fail on the
+the reset fanout check. ``make checks`` did not yet run the floorplan check, which CI runs on the
+partition's global placement. After the build it was run by hand, with the command that ``make checks`` now
+runs, on both levels' ``4_gplace.odb``, and passed at both (0 failed items). ``make checks-selftest`` ran 14 self-tests, and each saw its check fail on the
 planted fault. ``make handoff`` and ``make integration-figures`` (178 figures) passed. The excerpts are in
 ``checks.txt`` and ``signoff_cdr_quad.txt``, ``signoff_hornby_cdr.txt``.
 

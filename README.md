@@ -17,8 +17,9 @@ The picture is the routed partition of the ninth pass (commit f40a283, runs/nint
 **Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and every own check
 passes.** In the ninth pass, a clean-checkout `make -j2 signoff` of commit f40a283 (runs/ninth_pass.rst)
 ended with status 0. `cdr_quad` passed 29 sign-off checks and `hornby_cdr` 30. Flat timing, scan shift,
-four-state, floorplan, padding, bands, clock layers, keep-out, current density, the clocks' utilization, skew
-and insertion delay, and the reset fanout check all passed. `make checks-selftest` ran in the same build, and
+four-state, padding, bands, clock layers, keep-out, current density, the clocks' utilization, skew and
+insertion delay, and the reset fanout check all passed. The floorplan check, which `make checks` did not yet
+run, passed at both levels when run by hand on the same build; `make checks` now runs it. `make checks-selftest` ran in the same build, and
 each of its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make
 integration-figures` passed there too. `signoff/pending` is empty. The figures below come from the ninth pass
 unless a row says otherwise. Release 1.1 is tagged `v1.1` at commit f40a283, after both levels passed
