@@ -562,6 +562,7 @@ if {$step == "global"} {
         lappend low_layers [[$tech findRoutingLayer $level] getName]
     }
     set pin_access [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set trunk_gap [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
     set top_metals [lsearch -all -inline -glob $trunk_layers TopMetal*]
     if {$step == "trunks"} {
         route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
@@ -573,13 +574,30 @@ if {$step == "global"} {
         # the ECO step reads only the markers of this one, and a trunk with a run off the top metals' tracks
         # (review finding T-11): beside the run of another trunk of the same session, such a run broke the
         # TopMetal1 spacing with no marker, while against held trunks the router kept the spacing
+        # Trunks routed in one session can reach each other's windows, as three did in the tenth pass, so
+        # a session takes only trunks whose pins lie apart, and the others wait for the next round. Later
+        # rounds take the trunks that wait, and those named in the last round's markers
+        set round [expr {[info exists ::env(TRUNK_ROUND)] ? $::env(TRUNK_ROUND) : 1}]
+        set waiting_report $::env(BUILD)/reports/trunks_waiting.txt
         set again [trunk_detours $trunks $bottom $pin_access]
-        foreach net [concat [trunks_named_in $trunks $::env(BUILD)/reports/trunk_drc.rpt] \
-                [trunks_off_track $trunks $top_metals]] {
+        if {$round == 1} {
+            set extra [concat [trunks_named_in $trunks $::env(BUILD)/reports/trunk_drc.rpt] \
+                [trunks_off_track $trunks $top_metals]]
+        } else {
+            set in [open $waiting_report]
+            set names [read $in]
+            close $in
+            set extra [lmap name $names {$block findNet $name}]
+            if {[file exists $::env(BUILD)/reports/trunk_again_drc.rpt]} {
+                lappend extra {*}[trunks_named_in $trunks $::env(BUILD)/reports/trunk_again_drc.rpt]
+            }
+        }
+        foreach net $extra {
             if {[lsearch -exact $again $net] < 0} {
                 lappend again $net
             }
         }
+        set rewired {}
         if {[check_antennas -report_file $::env(BUILD)/reports/trunk_antennas.txt]} {
             foreach net $trunks {
                 dict set pins $net [llength [$net getITerms]]
@@ -592,12 +610,31 @@ if {$step == "global"} {
             }
             check_placement -verbose
             foreach net $trunks {
-                if {[llength [$net getITerms]] != [dict get $pins $net] && [lsearch -exact $again $net] < 0} {
-                    lappend again $net
+                if {[llength [$net getITerms]] != [dict get $pins $net]} {
+                    lappend rewired $net
                 }
             }
         }
-        puts "clock trunks: [llength $again] routed again: [lmap net $again {$net getName}]"
+
+        # trunks that took a diode have lost their wires and are routed in this round
+        set session $rewired
+        set waiting {}
+        foreach net $again {
+            if {[lsearch -exact $session $net] >= 0} {
+                continue
+            }
+            if {[pins_near $net $session $trunk_gap]} {
+                lappend waiting $net
+            } else {
+                lappend session $net
+            }
+        }
+        set out [open $waiting_report w]
+        puts $out [lmap net $waiting {$net getName}]
+        close $out
+        set again $session
+        puts "clock trunks: round $round, [llength $again] routed again: [lmap net $again {$net getName}]"
+        puts "clock trunks: round $round, [llength $waiting] wait: [lmap net $waiting {$net getName}]"
         if {[llength $again]} {
             set others {}
             foreach net $trunks {
@@ -627,8 +664,13 @@ if {$step == "global"} {
     puts $out "trunk_pins_under_obstructions [llength $under]"
     if {$step == "trunks"} {
         puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
-    } elseif {[llength $again]} {
-        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_again_drc.rpt]"
+    } else {
+        if {[llength $again]} {
+            puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_again_drc.rpt]"
+        }
+        puts $out "round $round"
+        puts $out "trunks_waiting [llength $waiting]"
+        puts $out "trunks_left [expr {[llength $waiting] + [llength [trunk_detours $trunks $bottom $pin_access]]}]"
     }
     close $out
 } elseif {$step == "detail"} {

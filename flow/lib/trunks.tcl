@@ -503,3 +503,21 @@ proc trunks_named_in {trunks report} {
     }
     return $named
 }
+
+# whether a pin of the net lies within the distance of a pin of one of the other nets
+proc pins_near {net others distance} {
+    set boxes [lmap terminal [concat [$net getITerms] [$net getBTerms]] {$terminal getBBox}]
+    foreach other $others {
+        foreach terminal [concat [$other getITerms] [$other getBTerms]] {
+            set b [$terminal getBBox]
+            foreach a $boxes {
+                set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], 0)}]
+                set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax], 0)}]
+                if {$dx < $distance && $dy < $distance} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
