@@ -465,3 +465,14 @@ The third pass and the runs that followed it gave these findings.
      - Fixed. The figures were recorded again from the eighth pass's whole sign-off runs. The ninth pass
        passed ``record`` at both levels.
      - sign-off ``record``; run records Eighth pass, Ninth pass
+   * - T-13
+     - serious
+     - In the tenth pass the top failed the clock-layer check on three trunks (8.4 um of Metal4). The trunk
+       stage's second session had routed 13 trunks again together, and three of them hopped down to Metal4
+       inside the open pin access window of another trunk of the same session. The session ended with 3
+       detours, and the later stages hold the trunks.
+     - Fixed in the flow, not yet in a clean build. The second session runs in rounds, and a round takes only
+       trunks whose pins lie 20 um apart. The others wait for the next round. In a trial on the tenth pass's
+       trunks, two rounds left 0 detours and 0 markers, and the routing step and the ECO rounds then ended
+       at +0.171 ns with 0 markers.
+     - own check clock layers; run record Tenth pass

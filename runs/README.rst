@@ -421,6 +421,33 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 399,589
+   * - `Tenth pass, clean checkout <tenth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.137
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 514,546
+   * - `Tenth pass, clean checkout <tenth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF PASS; own clock-layer check FAIL, 3 trunks)
+     - +0.411
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 398,704
+   * - `Tenth pass: trunk rounds, trial <tenth_pass.rst>`_
+     - hornby_cdr
+     - trunk rounds, detailed route and ECO on a copy of the tenth pass's trunks
+     - +0.171
+     - 0.0
+     - +0.079
+     - n/a
+     - 0
+     - n/a
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the ninth pass; ``cdr_quad_route.png`` and

@@ -14,16 +14,24 @@ The picture is the routed partition of the ninth pass (commit f40a283, runs/nint
 
 ## Status
 
-**Closed: one `make signoff` from a clean checkout gives SIGNOFF PASS at both levels, and every own check
-passes.** In the ninth pass, a clean-checkout `make -j2 signoff` of commit f40a283 (runs/ninth_pass.rst)
-ended with status 0. `cdr_quad` passed 29 sign-off checks and `hornby_cdr` 30. Flat timing, scan shift,
-four-state, padding, bands, clock layers, keep-out, current density, the clocks' utilization, skew and
-insertion delay, and the reset fanout check all passed. The floorplan check, which `make checks` did not yet
-run, passed at both levels when run by hand on the same build; `make checks` now runs it. `make checks-selftest` ran in the same build, and
-each of its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make
-integration-figures` passed there too. `signoff/pending` is empty. The figures below come from the ninth pass
-unless a row says otherwise. Release 1.1 is tagged `v1.1` at commit f40a283, after both levels passed
-`signoff run --release` on the ninth pass's build. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
+**One clean build has met the bar, and the next one missed one own check.** In the ninth pass, a
+clean-checkout `make -j2 signoff` of commit f40a283 (runs/ninth_pass.rst) ended with status 0. `cdr_quad`
+passed 29 sign-off checks and `hornby_cdr` 30. Flat timing, scan shift, four-state, padding, bands, clock
+layers, keep-out, current density, the clocks' utilization, skew and insertion delay, and the reset fanout
+check all passed. The floorplan check, which `make checks` did not yet run, passed at both levels when run by
+hand on the same build; `make checks` now runs it. `make checks-selftest` ran in the same build, and each of
+its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make integration-figures`
+passed there too. `signoff/pending` is empty. The figures below come from the ninth pass unless a row says
+otherwise. Release 1.1 is tagged `v1.1` at commit f40a283, after both levels passed `signoff run --release`
+on the ninth pass's build. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
+
+The tenth pass, a clean build of commit 0a4ec9f with the same flow (runs/tenth_pass.rst), gave SIGNOFF PASS at
+both levels again, and every own check passed except the top's clock layers. Three trunks, routed again in one
+session of the trunk stage, each hopped 0.8 to 3.8 um down to Metal4 inside another trunk's pin access window
+(review finding T-13). The trunk stage now routes such trunks in rounds, and a round takes only trunks whose
+pins lie 20 um apart (commit 5664328). A trial of that on the tenth pass's trunks left 0 detours, and the top
+then routed with 0 markers and reached +0.171 ns after the ECO. **No clean build has yet run the flow at the
+head of the repository.**
 
 Since the seventh pass:
 - The top's trunk spacing (review finding T-11) is fixed in the trunk stage. Its second session now also
@@ -40,6 +48,7 @@ Since the seventh pass:
 |---|---|---|
 | seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth pass passed. |
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
+| tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed in the flow by routing rounds; trial only. |
 
 `make ci` passed on a fresh clone of commit d4f1bbc (the ninth pass's flow with its records) with an empty HOME
 (15 minutes).
@@ -70,13 +79,15 @@ passes changed no RTL.
 
 What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs and
 every own check, flat timing included, in one clean build (the ninth pass); the shift-mode timing of both
-levels; the clock-layer rule at both levels; review findings T-1 to T-12. The false path on the hold check
+levels; the clock-layer rule at both levels in the ninth pass; review findings T-1 to T-12. The false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
 `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are
 not checked this way.
 
 What is open:
+- A clean build of the flow at the head of the repository, which routes the trunks again in rounds (T-13).
+  Until it passes, the ninth pass (commit f40a283, release 1.1) is the signed-off state.
 - The weakness W-5 of the review table.
 - No run checks the RTL's `scan_out` tie-offs (W-7).
 
@@ -99,10 +110,11 @@ Weaknesses:
 - Diodes placed at global routing often sit more than 10 um from their gates.
 - The partition's inputs are not checked for antennas at the top, since the partition's abstract has no
   antenna gate area.
-- The flow does not repeat exactly from detailed routing on. From the same global routing, the partition's
-  detailed route ended at -0.280, -0.268 and -0.258 ns in the seventh, eighth and ninth passes, and the top's
-  first trunk session left 3 detours in the eighth pass and 10 in the ninth. A clean build can therefore
-  differ from the ninth pass.
+- The flow does not repeat exactly between clean builds. The partition's global route TNS differed in the
+  first decimal between the ninth and tenth passes (-62.295 and -62.192 ns), its detailed route ended at
+  -0.280, -0.268, -0.258 and -0.277 ns in the seventh to tenth passes, and the top's first trunk session left
+  3, 10 and 11 detours in the eighth to tenth. A clean build can therefore differ from the ninth pass, as the
+  tenth did.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
