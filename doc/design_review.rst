@@ -473,6 +473,6 @@ The third pass and the runs that followed it gave these findings.
        detours, and the later stages hold the trunks.
      - Fixed in the flow, not yet in a clean build. The second session runs in rounds, and a round takes only
        trunks whose pins lie 20 um apart. The others wait for the next round. In a trial on the tenth pass's
-       trunks, two rounds left 0 detours and 0 markers, and the routing step and the ECO rounds then ended
-       at +0.171 ns with 0 markers.
+       trunks, two rounds left 0 detours and 0 markers. The top then routed with 0 markers, passed the
+       clock-layer check, and gave SIGNOFF PASS (setup +0.398 ns).
      - own check clock layers; run record Tenth pass

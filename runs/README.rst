@@ -441,7 +441,7 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 398,704
    * - `Tenth pass: trunk rounds, trial <tenth_pass.rst>`_
      - hornby_cdr
-     - trunk rounds, detailed route and ECO on a copy of the tenth pass's trunks
+     - trunk rounds to a whole sign-off run (SIGNOFF PASS) on a copy of the tenth pass's trunks; flow figures after the ECO
      - +0.171
      - 0.0
      - +0.079

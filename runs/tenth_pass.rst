@@ -98,5 +98,12 @@ rounds with the project's scripts, run by hand:
 On the partition's trunks from this build's global route, the first session left 2 detours, and one round
 routed both again with 0 detours.
 
-No finish, views or sign-off run was made of the trial, and no clean build has yet run the flow with rounds
-(commit 5664328).
+The trial then went on in a copy of this build, in a clone of commit 5664328 with the tenth pass's partition:
+the finish step and the three timing views by hand with the project's scripts, ``make
+check-clock-layers-hornby_cdr``, and a whole sign-off run of the top (10 cores)::
+
+    PASS trunk layers: 0 of 111 trunk nets, 0.0 um (none) and 0 vias below Metal5 outside the pin access
+    SIGNOFF PASS hornby_cdr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Sign-off gave setup +0.398 ns and hold +0.124 ns. The other own checks were not run on the trial, and no
+clean build has yet run the flow with rounds (commit 5664328).

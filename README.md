@@ -29,8 +29,9 @@ The tenth pass, a clean build of commit 0a4ec9f with the same flow (runs/tenth_p
 both levels again, and every own check passed except the top's clock layers. Three trunks, routed again in one
 session of the trunk stage, each hopped 0.8 to 3.8 um down to Metal4 inside another trunk's pin access window
 (review finding T-13). The trunk stage now routes such trunks in rounds, and a round takes only trunks whose
-pins lie 20 um apart (commit 5664328). A trial of that on the tenth pass's trunks left 0 detours, and the top
-then routed with 0 markers and reached +0.171 ns after the ECO. **No clean build has yet run the flow at the
+pins lie 20 um apart (commit 5664328). A trial of that on the tenth pass's trunks left 0 detours. The top then
+routed with 0 markers, passed the clock-layer check, and gave SIGNOFF PASS (30 checks, setup +0.398 ns) in a
+whole sign-off run of the trial. **No clean build has yet run the flow at the
 head of the repository.**
 
 Since the seventh pass:
@@ -48,7 +49,7 @@ Since the seventh pass:
 |---|---|---|
 | seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth pass passed. |
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
-| tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed in the flow by routing rounds; trial only. |
+| tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed in the flow by routing rounds; a trial from the trunk stage on passed the check and sign-off. |
 
 `make ci` passed on a fresh clone of commit d4f1bbc (the ninth pass's flow with its records) with an empty HOME
 (15 minutes).
