@@ -51,8 +51,8 @@ Since the seventh pass:
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed in the flow by routing rounds; a trial from the trunk stage on passed the check and sign-off. |
 
-`make ci` passed on a fresh clone of commit d4f1bbc (the ninth pass's flow with its records) with an empty HOME
-(15 minutes).
+`make ci` passed on a fresh clone of commit 5664328 (the flow at the head of the repository) with an empty HOME
+(16 minutes), and before that on commit d4f1bbc (the ninth pass's flow with its records).
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
