@@ -23,11 +23,12 @@ LIB_TCL := $(wildcard flow/lib/*.tcl)
 sdc_of = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
 
 # a stage reruns only when the hash of its inputs' content changes
-stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) $(LIB_TCL) $(2)
+stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) scripts/fixed_env.sh $(LIB_TCL) $(2)
 
 tool_env = LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) FLOW=flow RTL_FILES="$(RTL_FILES_$(1))" \
 	SDC=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) CLOCK_PERIOD=$(CLOCK_PERIOD)
-openroad_run = $(call tool_env,$(1)) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
+# each stage runs with address-space randomization off and a fixed environment, so that it repeats exactly
+openroad_run = $(call tool_env,$(1)) scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
 	2>&1 | tee $(BUILD_DIR)/$(1)/logs/$(3).log
 
 .PHONY: all ci-place clean FORCE
