@@ -471,8 +471,21 @@ The third pass and the runs that followed it gave these findings.
        stage's second session had routed 13 trunks again together, and three of them hopped down to Metal4
        inside the open pin access window of another trunk of the same session. The session ended with 3
        detours, and the later stages hold the trunks.
-     - Fixed in the flow, not yet in a clean build. The second session runs in rounds, and a round takes only
-       trunks whose pins lie 20 um apart. The others wait for the next round. In a trial on the tenth pass's
-       trunks, two rounds left 0 detours and 0 markers. The top then routed with 0 markers, passed the
-       clock-layer check, and gave SIGNOFF PASS (setup +0.398 ns).
-     - own check clock layers; run record Tenth pass
+     - Fixed. The second session runs in rounds, and a round takes only trunks whose pins lie 20 um apart.
+       The others wait for the next round. In a trial on the tenth pass's trunks, two rounds left 0 detours
+       and 0 markers, and the top gave SIGNOFF PASS (setup +0.398 ns). In the eleventh pass, a clean build,
+       two rounds took the top's 11 trunks with detours to 0, and the clock-layer check passed at both
+       levels.
+     - own check clock layers; run records Tenth pass, Eleventh pass
+   * - T-14
+     - minor
+     - Two clean builds of the same flow did not repeat. The ninth and tenth passes ended the partition's
+       detailed routing at -0.258 and -0.277 ns, and the top's first trunk session left 10 and 11 detours,
+       so a clean build could miss where the one before had passed. The builds parted at the partition's
+       global placement, which wrote a different database from the same inputs, with the same log and DEF.
+       OpenROAD orders some objects by address, and the addresses moved with address-space randomization
+       and with the size of the environment.
+     - Fixed. Every OpenROAD stage runs with randomization off and with only the flow's own variables in
+       its environment. Two clean builds of the same commit, from different folders and environments, gave
+       equal databases, netlists and timing views at every stage.
+     - run records Repeatable stages, Eleventh pass

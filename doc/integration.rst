@@ -1,8 +1,8 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: ninth pass (a clean build of commit f40a283, run record Ninth pass: make signoff from a clean
-   checkout)
+.. |run| replace:: eleventh pass (a clean build of commit 60ba04f, run record Eleventh pass: make signoff from a
+   clean checkout)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
 contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
@@ -118,43 +118,43 @@ whole sign-off run of each level.
    * - ``smp_data``, in
      - 2.8 ns
      - 3.1 ns
-     - +2.316 ns
-     - +2.122 ns
+     - +2.321 ns
+     - +2.334 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
-     - +1.553 ns
-     - +1.845 ns
+     - +1.563 ns
+     - +1.865 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
-     - +0.503 ns in (``cfg_wdata``), +0.792 ns out (``cfg_rdata``)
+     - +0.423 ns in (``cfg_wdata``), +0.719 ns out (``cfg_rdata``)
      - n/a
    * - ``scan_in``, ``scan_en``, ``test_mode``, in
      - 2.8 ns
      - 5.0 ns
-     - +0.469 ns
-     - +1.979 ns
+     - +0.395 ns
+     - +2.099 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
-     - +1.005 ns
-     - +0.997 ns
+     - +1.026 ns
+     - +1.135 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +1.051 ns in, +4.257 ns out
+     - +1.184 ns in, +4.321 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
-     - +7.086 ns (recovery)
-     - +3.529 ns (recovery)
+     - +7.088 ns (recovery)
+     - +3.536 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
 ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
-corner, with at least +0.123 ns at the partition (``smp_data[35]``) and +0.099 ns at the top (``scan_in[35]``).
+corner, with at least +0.132 ns at the partition (``smp_data[35]``) and +0.115 ns at the top (``scan_in[34]``).
 
 Clocks
 ------
@@ -195,37 +195,37 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 2.745 ns (0.013 ns)
-     - 1.744 ns (0.008 ns)
-     - 1.202 ns (0.005 ns)
+     - 2.748 ns (0.016 ns)
+     - 1.746 ns (0.010 ns)
+     - 1.204 ns (0.007 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.537 ns (0.015 ns)
-     - 0.343 ns (0.010 ns)
-     - 0.233 ns (0.007 ns)
+     - 0.537 ns (0.013 ns)
+     - 0.343 ns (0.009 ns)
+     - 0.234 ns (0.007 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.811 to 0.848 ns
-     - 0.494 to 0.527 ns
-     - 0.314 to 0.343 ns
+     - 0.798 to 0.833 ns
+     - 0.485 to 0.518 ns
+     - 0.308 to 0.338 ns
    * - skew between the four partition pins, late
-     - 0.037 ns
+     - 0.036 ns
      - 0.033 ns
-     - 0.029 ns
+     - 0.030 ns
    * - transition at the partition pins
-     - 0.324 to 0.356 ns
-     - 0.209 to 0.247 ns
-     - 0.145 to 0.186 ns
+     - 0.313 to 0.347 ns
+     - 0.199 to 0.241 ns
+     - 0.137 to 0.181 ns
    * - partition's port registers from its own pin, mean (worst offset)
-     - 2.480 ns (0.103 ns)
-     - 1.587 ns (0.062 ns)
-     - 1.088 ns (0.047 ns)
+     - 2.461 ns (0.107 ns)
+     - 1.575 ns (0.064 ns)
+     - 1.081 ns (0.049 ns)
 
-In the |run| the project's clock check measured late arrivals at the slow corner of 2.519 to 2.828 ns from
-the partition's pin to its 2,314 registers (skew 0.309 ns), 2.890 to 3.312 ns from the block's pin to all 12,331
-``clk_core`` registers of the top and the partitions (skew 0.421 ns), and 0.559 to 0.586 ns to the 337 ``clk_ctrl``
-registers (skew 0.027 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
-1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.103 ns in the partition and
-0.015 ns at the top (on ``clk_ctrl``), both at the slow corner. The worst clock pin transition at the typical
-corner is 35.7 ps at the top and 46.5 ps in the partition, within the limit of 150 ps.
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.485 to 2.817 ns from
+the partition's pin to its 2,314 registers (skew 0.332 ns), 2.897 to 3.296 ns from the block's pin to all 12,331
+``clk_core`` registers of the top and the partitions (skew 0.399 ns), and 0.561 to 0.584 ns to the 337 ``clk_ctrl``
+registers (skew 0.023 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
+1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.107 ns in the partition and
+0.016 ns at the top (on ``clk_core``), both at the slow corner. The worst clock pin transition at the typical
+corner is 32.5 ps at the top and 46.2 ps in the partition, within the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -341,14 +341,14 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
      - 26.0% of the DC limit (Metal1)
    * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
      - 1.5%
-     - 3.77 mV, 0.314% (estimate)
-     - 3.62 mV, 0.302% (estimate)
-     - 34.3% of the DC limit (Metal1)
+     - 4.03 mV, 0.336% (estimate)
+     - 3.43 mV, 0.286% (estimate)
+     - 33.8% of the DC limit (Metal1)
 
 The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
 their west and east ends only, as the specification assumes, a strap carries about 7.54 mA at the measured power
 and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.54 mA x 13.4 ohm / 8 =
-12.6 mV (estimate), and with the measured 3.77 mV the sum of about 16.4 mV exceeds the top's share at 1.08 V
+12.6 mV (estimate), and with the measured 4.03 mV the sum of about 16.6 mV exceeds the top's share at 1.08 V
 (16.2 mV) and nearly reaches it at 1.20 V (18.0 mV). The chip must therefore feed every strap at both ends with
 little resistance of its own.
 
@@ -406,23 +406,23 @@ comes from its typical Liberty only.
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 52.38 mW (estimate)
-     - 244.23 mW (estimate)
+     - 52.39 mW (estimate)
+     - 244.22 mW (estimate)
    * - four partitions
      - n/a
-     - 209.52 mW
+     - 209.58 mW
    * - SRAMs
      - 8.20 mW
      - in the partitions
    * - clock network
      - 16.72 mW
-     - 16.02 mW, the top's own
+     - 16.00 mW, the top's own
    * - sequential cells
      - 15.83 mW
      - 18.10 mW
    * - combinational cells
-     - 11.63 mW
-     - 0.60 mW
+     - 11.64 mW
+     - 0.54 mW
    * - mean supply current at 1.20 V
      - 43.7 mA
      - 203.5 mA
@@ -436,8 +436,8 @@ The |run| left these items open or unchecked:
 
 * Flat timing across the hierarchy was run only with the kit's Liberty under ``$PDK_ROOT``, a later revision
   than the sign-off command's own copy. It passes in both modes at both corners. In ``func`` setup is met at the
-  slow corner by +0.084 ns in the partition, +1.067 ns at the boundary and +0.210 ns at the top, and hold at the
-  fast corner by +0.040 ns in the partition and +0.084 ns at the top.
+  slow corner by +0.021 ns in the partition, +1.195 ns at the boundary and +0.161 ns at the top, and hold at the
+  fast corner by +0.046 ns in the partition and +0.112 ns at the top.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at

@@ -448,14 +448,41 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 0
      - n/a
+   * - `Repeatable stages <repeatability.rst>`_
+     - cdr_quad
+     - global placement, repeated on the ninth pass's power-grid database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Eleventh pass, clean checkout <eleventh_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS); twin build identical
+     - +0.109
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 514,435
+   * - `Eleventh pass, clean checkout <eleventh_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF PASS); every own check PASS; twin build identical
+     - +0.309
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 398,257
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the ninth pass; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the ninth pass, the top with its partitions as abstracts,
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the eleventh pass; ``cdr_quad_route.png`` and
+``hornby_cdr_route.png`` show the routed levels of the eleventh pass, the top with its partitions as abstracts,
 and ``worst_paths.txt`` holds both levels' worst setup and hold paths from that pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 
 ``signoff.csv`` holds the main figures that sign-off's ``record`` check compares each run with. They were
-recorded from the eighth pass's two whole sign-off runs (commit f40a283), since the partition's setup slack
-of that pass lay 0.175 ns above the figure recorded from the fifth pass's pre-run.
+written by ``signoff run --record`` from the eleventh pass's build (commit 60ba04f), whose twin gave the same
+figures, so a clean build of the same flow is compared with its own repeatable result.

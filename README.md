@@ -10,85 +10,73 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the ninth pass (commit f40a283, runs/ninth_pass.rst).
+The picture is the routed partition of the eleventh pass (commit 60ba04f, runs/eleventh_pass.rst).
 
 ## Status
 
-**One clean build has met the bar, and the next one missed one own check.** In the ninth pass, a
-clean-checkout `make -j2 signoff` of commit f40a283 (runs/ninth_pass.rst) ended with status 0. `cdr_quad`
-passed 29 sign-off checks and `hornby_cdr` 30. Flat timing, scan shift, four-state, padding, bands, clock
-layers, keep-out, current density, the clocks' utilization, skew and insertion delay, and the reset fanout
-check all passed. The floorplan check, which `make checks` did not yet run, passed at both levels when run by
-hand on the same build; `make checks` now runs it. `make checks-selftest` ran in the same build, and each of
-its 14 self-tests saw its check fail on the planted fault. `make handoff` and `make integration-figures`
-passed there too. `signoff/pending` is empty. The figures below come from the ninth pass unless a row says
-otherwise. Release 1.1 is tagged `v1.1` at commit f40a283, after both levels passed `signoff run --release`
-on the ninth pass's build. Release 1.0 is tagged `v1.0` at commit b945f21 (the third pass).
+**Closed: `make signoff` from a clean checkout passes at both levels, and a second clean build repeats it
+exactly.** In the eleventh pass, a clean-checkout `make -j2 signoff` of commit 60ba04f
+(runs/eleventh_pass.rst) ended with status 0. `cdr_quad` passed 29 sign-off checks and `hornby_cdr` 30. Every
+own check passed: scan shift, four-state, floorplan, padding, bands, clock layers, keep-out, flat timing,
+current density, the clocks' utilization, skew and insertion delay, and the reset fanout check.
+`make checks-selftest` ran in the same build, and each of its 14 self-tests saw its check fail on the planted
+fault. `make handoff` and `make integration-figures` passed there too. `signoff/pending` is empty. The figures
+below come from the eleventh pass.
 
-The tenth pass, a clean build of commit 0a4ec9f with the same flow (runs/tenth_pass.rst), gave SIGNOFF PASS at
-both levels again, and every own check passed except the top's clock layers. Three trunks, routed again in one
-session of the trunk stage, each hopped 0.8 to 3.8 um down to Metal4 inside another trunk's pin access window
-(review finding T-13). The trunk stage now routes such trunks in rounds, and a round takes only trunks whose
-pins lie 20 um apart (commit 5664328). A trial of that on the tenth pass's trunks left 0 detours. The top then
-routed with 0 markers, passed the clock-layer check, and gave SIGNOFF PASS (30 checks, setup +0.398 ns) in a
-whole sign-off run of the trial. **No clean build has yet run the flow at the
-head of the repository.**
+A twin build of the same commit, started at the same time from another folder with another environment, gave
+equal databases, netlists and timing views at every stage, and its GDS differs only in time stamps (review
+finding T-14, runs/repeatability.rst). Every OpenROAD stage now runs with address-space randomization off and
+only the flow's own variables in its environment. Before that, clean builds of one flow parted at the
+partition's global placement, so the tenth pass could miss a check that the ninth had passed.
 
-Since the seventh pass:
-- The top's trunk spacing (review finding T-11) is fixed in the trunk stage. Its second session now also
-  routes again, with the other trunks held and its obstructions in place, each trunk that has a TopMetal run
-  off the layer's tracks and each trunk that the first session's markers name. The eighth pass's trunks had
-  two such runs, and in a trial the second session routed both again with no trunk within the layer's
-  spacing (runs/eighth_pass.rst). The ninth pass had none.
-- The eighth pass, a clean build of commit fe3c809 with the seventh pass's flow, passed every own check, and
-  every sign-off check but one. The partition failed `record`, because its setup slack (+0.229 ns) lay more
-  than 0.15 ns above the figure recorded from the fifth pass, and the top failed `levels` on the partition's
-  verdict (T-12). The figures in `runs/signoff.csv` were recorded again from that pass.
+Release 1.2 is tagged `v1.2` at the commit that added the eleventh pass's records, whose RTL, constraints and
+flow are those of commit 60ba04f. On the eleventh pass's build, `signoff run --release` gave SIGNOFF PASS at
+both levels (31 checks at the top and 30 at the partition, with the locked limits compared and the recorded
+figures met), and `signoff lock` gave LOCK PASS. Release 1.1 (`v1.1`, commit f40a283, the ninth pass)
+and release 1.0 (`v1.0`, commit b945f21, the third pass) came before it.
+
+Earlier clean builds missed as follows, and each miss was fixed at its cause:
 
 | Build | Miss | Figure and cause |
 |---|---|---|
-| seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth pass passed. |
-| eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; the ninth pass passed. |
-| tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed in the flow by routing rounds; a trial from the trunk stage on passed the check and sign-off. |
-
-`make ci` passed on a fresh clone of commit 5664328 (the flow at the head of the repository) with an empty HOME
-(16 minutes), and before that on commit d4f1bbc (the ninth pass's flow with its records).
+| seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth and eleventh passes passed. |
+| eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; later passes passed. |
+| tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
-stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to ninth
-passes changed no RTL.
+stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to
+eleventh passes changed no RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | pass, +0.155 ns (func, slow) | sign-off `slack`, cdr_quad |
-| Hold, partition alone | no negative slack | pass, +0.090 ns (fast) | sign-off `slack`, cdr_quad |
-| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.103 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 46.5 ps in the partition, 35.7 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.354 ns, hold +0.099 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.084 ns, boundary +1.067 ns, top +0.210 ns; hold at func fast partition +0.040 ns, boundary +0.186 ns, top +0.084 ns | `make flat-timing` |
+| Setup, partition alone | no negative slack, every mode and corner | pass, +0.109 ns (func, slow) | sign-off `slack`, cdr_quad |
+| Hold, partition alone | no negative slack | pass, +0.096 ns (fast) | sign-off `slack`, cdr_quad |
+| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.107 ns at slow | sign-off `clocks`, cdr_quad |
+| Clock pin slew | 150 ps at typical | pass, 46.2 ps in the partition, 32.5 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.309 ns, hold +0.115 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.021 ns, boundary +1.195 ns, top +0.161 ns; hold at func fast partition +0.046 ns, boundary +0.149 ns, top +0.112 ns | `make flat-timing` |
 | DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.40%; top 0.31% | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.40%; top 0.34% | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
-| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,138 placed and routed | sign-off `size` |
+| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,139 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
 What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs and
-every own check, flat timing included, in one clean build (the ninth pass); the shift-mode timing of both
-levels; the clock-layer rule at both levels in the ninth pass; review findings T-1 to T-12. The false path on the hold check
+every own check, flat timing included, in one clean build (the eleventh pass, repeated exactly by its twin);
+the shift-mode timing of both levels; the clock-layer rule at both levels; review findings T-1 to T-14. The
+false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
 `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are
 not checked this way.
 
 What is open:
-- A clean build of the flow at the head of the repository, which routes the trunks again in rounds (T-13).
-  Until it passes, the ninth pass (commit f40a283, release 1.1) is the signed-off state.
 - The weakness W-5 of the review table.
 - No run checks the RTL's `scan_out` tie-offs (W-7).
 
@@ -97,8 +85,8 @@ Weaknesses:
   buffers (x = 3,060.00 um), where the tracks lie closer than the layer's width and spacing allow. The trunk
   stage routes such trunks again against the held trunks, which kept the spacing in both trials, but the runs
   come back, trunks routed again in one session are not held against each other, and only sign-off judges
-  their spacing (T-11). In the ninth pass no such run was laid, so the clean build did not exercise this
-  rule.
+  their spacing (T-11). The eleventh pass kept one such run, and sign-off's `routing` and `drc` passed with
+  it.
 - The ECO step routes again the trunks that the trunk stage's last session left with markers, without the
   trunk stage's obstructions below the trunk layers, so they can leave those layers (the clock-layer check
   catches that). Sign-off is the only check of their spacing after it.
@@ -111,20 +99,19 @@ Weaknesses:
 - Diodes placed at global routing often sit more than 10 um from their gates.
 - The partition's inputs are not checked for antennas at the top, since the partition's abstract has no
   antenna gate area.
-- The flow does not repeat exactly between clean builds. The partition's global route TNS differed in the
-  first decimal between the ninth and tenth passes (-62.295 and -62.192 ns), its detailed route ended at
-  -0.280, -0.268, -0.258 and -0.277 ns in the seventh to tenth passes, and the top's first trunk session left
-  3, 10 and 11 detours in the eighth to tenth. A clean build can therefore differ from the ninth pass, as the
-  tenth did.
+- A clean build repeats exactly only with the same tool versions and the same `PATH` and `PDK_ROOT`, since
+  these stay in the flow's fixed environment. Builds on another machine image were not compared.
+- The partition's flat setup slack is +0.021 ns (eleventh pass), where sign-off's own run of the partition
+  reads +0.109 ns. The margin in the flat view is thin.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 - The top's IR figure leaves out the drop along its TopMetal2 straps, which depends on how the chip feeds them.
   Fed at their west and east ends only, the integration notes estimate 12.6 mV at a strap's middle, which
-  with the ninth pass's 3.77 mV exceeds the top's 1.5% share at 1.08 V (16.4 mV against 16.2 mV). The chip
+  with the eleventh pass's 4.03 mV exceeds the top's 1.5% share at 1.08 V (16.6 mV against 16.2 mV). The chip
   must feed every strap at both ends with little resistance of its own.
 
-The integration notes (`doc/integration.rst`) give the ninth pass's figures, as the generator printed them
+The integration notes (`doc/integration.rst`) give the eleventh pass's figures, as the generator printed them
 from that clean build. `runs/worst_paths.txt` holds both levels' worst setup and hold paths from its sign-off
 runs.
 
@@ -145,7 +132,10 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 | `make integration-figures FIGURES_BUILD=DIR` | the measured figures of the integration notes, printed from the reports of one build folder; fails on a report or value that is missing or cannot be read |
 
-`.ci/run` installs what CI needs and runs `make ci`. Results go to `build/`, which is never committed.
+Each OpenROAD stage runs through `scripts/fixed_env.sh`, which turns address-space randomization off with
+`setarch` (util-linux) and keeps only the flow's own variables, so that a stage repeats exactly at a given
+`NUM_THREADS` (8 for every recorded build). `.ci/run` installs what CI needs and runs `make ci`. Results go to
+`build/`, which is never committed.
 
 ## Layout of the repository
 
