@@ -454,8 +454,9 @@ The third pass and the runs that followed it gave these findings.
        and each trunk named in the first session's markers. Routing such trunks again against held trunks
        cleared sign-off in the seventh pass's trial. On the eighth pass's trunks the runs came back at the
        same place with no trunk within 1.64 um. The ninth pass had no off-track run and passed sign-off at
-       both levels. The runs themselves remain, and only sign-off judges their spacing to the signal nets.
-     - sign-off ``routing``, ``drc``; run records Seventh pass, Eighth pass, Ninth pass
+       both levels. The eleventh pass kept one, and passed sign-off at both levels with it. The runs
+       themselves remain, and only sign-off judges their spacing to the signal nets.
+     - sign-off ``routing``, ``drc``; run records Seventh pass, Eighth pass, Ninth pass, Eleventh pass
    * - T-12
      - minor
      - In the eighth pass the partition failed sign-off's ``record`` check, and the top failed ``levels`` on

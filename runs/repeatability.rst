@@ -102,3 +102,7 @@ The whole flow was tested by two clean builds of commit 60ba04f, started togethe
 environments (run record Eleventh pass: make signoff from a clean checkout). Every stage database, both final
 databases, the netlists and the timing views came out equal, and the GDS files differ only in their time
 stamps. Builds on another machine image were not compared.
+
+CI's run of ``.ci/run`` on a fresh clone of the commit that records the eleventh pass (b55e17c), with an empty
+``HOME``, built the partition through placement at 8 threads. Its global placement and placement databases
+equal the eleventh pass's (7f096bfc and 28013873).

@@ -29,11 +29,11 @@ finding T-14, runs/repeatability.rst). Every OpenROAD stage now runs with addres
 only the flow's own variables in its environment. Before that, clean builds of one flow parted at the
 partition's global placement, so the tenth pass could miss a check that the ninth had passed.
 
-Release 1.2 is tagged `v1.2` at the commit that added the eleventh pass's records, whose RTL, constraints and
-flow are those of commit 60ba04f. On the eleventh pass's build, `signoff run --release` gave SIGNOFF PASS at
-both levels (31 checks at the top and 30 at the partition, with the locked limits compared and the recorded
-figures met), and `signoff lock` gave LOCK PASS. Release 1.1 (`v1.1`, commit f40a283, the ninth pass)
-and release 1.0 (`v1.0`, commit b945f21, the third pass) came before it.
+Release 1.2 is tagged `v1.2` at commit b55e17c, which added the eleventh pass's records. Its RTL,
+constraints and flow are those of commit 60ba04f. On the eleventh pass's build, `signoff run --release` gave
+SIGNOFF PASS at both levels (31 checks at the top and 30 at the partition, with the locked limits compared
+and the recorded figures met), and `signoff lock` gave LOCK PASS. Release 1.1 (`v1.1`, commit f40a283, the
+ninth pass) and release 1.0 (`v1.0`, commit b945f21, the third pass) came before it.
 
 Earlier clean builds missed as follows, and each miss was fixed at its cause:
 
@@ -42,6 +42,9 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 | seventh pass | sign-off `routing`, `drc`, hornby_cdr | TopMetal1 spacing 1.52 um against 1.64 um between `clknet_3_0_0_clk_core_regs` and `clknet_3_0_1_clk_core_regs`, a trunk run off the layer's tracks without a router marker (T-11). Fixed in the trunk stage; the ninth and eleventh passes passed. |
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; later passes passed. |
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
+
+`make ci` passed on a fresh clone of commit b55e17c (release 1.2) with an empty HOME (15 minutes). Its
+partition databases through placement equal the eleventh pass's.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
