@@ -23,7 +23,7 @@ LIB_TCL := $(wildcard flow/lib/*.tcl)
 sdc_of = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
 
 # a stage reruns only when the hash of its inputs' content changes
-stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) scripts/fixed_env.sh $(LIB_TCL) $(2)
+stamp = scripts/stamp.sh $(1) NUM_THREADS=$(NUM_THREADS) scripts/fixed_env.sh $(LIB_TCL) scripts/lef_antenna.py $(2)
 
 tool_env = LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) FLOW=flow RTL_FILES="$(RTL_FILES_$(1))" \
 	SDC=$(SDC_$(1)) NUM_THREADS=$(NUM_THREADS) CLOCK_PERIOD=$(CLOCK_PERIOD)

@@ -12,6 +12,6 @@ read_constraints
 estimate_parasitics -placement
 
 if {$corner == "slow"} {
-    write_block_lef $::env(BUILD)/$design.lef
+    write_block_lef $::env(BUILD)/$design.lef $::env(BUILD)/5_place.odb
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BUILD)/${design}_$corner.lib

@@ -133,7 +133,7 @@ print(f"stream: {gds_file}, {cell.child_instances()} instances, bands clear")
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BUILD)/${design}_$corner.lib
     if {$corner == "slow"} {
-        write_block_lef $::env(BUILD)/$design.lef
+        write_block_lef $::env(BUILD)/$design.lef $::env(BUILD)/final.odb
     }
     report_worst_slack -max
     report_worst_slack -min

@@ -33,7 +33,7 @@ $$(HANDOFF_COPIES_$(1)) &: $(HANDOFF_DIR)/logs/$(1).hash constraints/$(1).func.s
 # abstract, netlist with supply pins, rule reports and scan chains from the final database; a top's
 # chains run through its blocks' own
 HANDOFF_SESSION_$(1) := $$(addprefix $$(H_$(1))/,$(1).lef $(1)_pg.v rule_cells.txt bands.txt scan_chains.txt scan_order.csv)
-$$(HANDOFF_SESSION_$(1)) &: $(HANDOFF_DIR)/logs/$(1).hash flow/handoff.tcl scripts/fixed_env.sh $(LIB_TCL) flow/$(1)/setup.tcl \
+$$(HANDOFF_SESSION_$(1)) &: $(HANDOFF_DIR)/logs/$(1).hash flow/handoff.tcl scripts/fixed_env.sh scripts/lef_antenna.py $(LIB_TCL) flow/$(1)/setup.tcl \
 		constraints/$(1).shift.sdc $$(foreach block,$$(HARDENED_$(1)),$(HANDOFF_DIR)/$$(block)/scan_order.csv)
 	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) HANDOFF=$(HANDOFF_DIR) FLOW=flow NUM_THREADS=$(NUM_THREADS) \
 		scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).log | grep '^abstract:\|^hand-off:'

@@ -10,7 +10,7 @@ foreach file [kit_liberty slow {}] {
 set block [ord::get_db_block]
 
 # abstract and netlist with supply pins, fill left out as in the final netlist
-write_block_lef $out/$design.lef
+write_block_lef $out/$design.lef $::env(BUILD)/final.odb
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

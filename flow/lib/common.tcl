@@ -101,8 +101,9 @@ proc microns {values dbu} {
 
 # the block's abstract: pins, supply pins and an obstruction over each layer that it uses, with the floorplan's
 # own blockages left open, since the reserved bands and the keep-out are there for the level above; the
-# keep-out, with no cells and no Metal1 to Metal4, also lies outside the block's overlap outline
-proc write_block_lef {file} {
+# keep-out, with no cells and no Metal1 to Metal4, also lies outside the block's overlap outline. The pins'
+# antenna model comes from the database that the session read, since only OpenROAD's Python reads it whole
+proc write_block_lef {file database} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     write_abstract_lef -bloat_occupied_layers $file.bloat
@@ -156,6 +157,7 @@ proc write_block_lef {file} {
     puts -nonewline $out [string replace $text [lindex $section 0] [lindex $section 1] "\n[join $lines \n]\n"]
     close $out
     puts "abstract: $file, [dict size $openings] layers with openings, [llength $keepouts] keep-outs"
+    puts [exec [info nameofexecutable] -python -no_splash -exit scripts/lef_antenna.py $database $file 2>@1]
 }
 
 # a constraint that matches nothing is an error
