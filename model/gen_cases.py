@@ -11,7 +11,10 @@ SECOND_WORDS = 2048
 SECOND_PAUSE = FIRST_WORDS + PAUSE_WORDS + SECOND_WORDS
 THIRD_START = SECOND_PAUSE + PAUSE_WORDS
 THIRD_WORDS = 1024
-WORDS = THIRD_START + THIRD_WORDS
+THIRD_PAUSE = THIRD_START + THIRD_WORDS
+FOURTH_START = THIRD_PAUSE + PAUSE_WORDS
+FOURTH_WORDS = 32
+WORDS = FOURTH_START + FOURTH_WORDS
 WRITE_DELAY = 200
 LEAD_WORDS = 300
 TAIL_WORDS = 100
@@ -125,6 +128,19 @@ SECOND_PAUSE_WRITES = [write for index, spec in enumerate(THIRD) if spec is not 
 )]
 
 
+# After the third pause only lane 3 sees edges, with an integral gain of 1 (KI = 0) and a period written at 19.0.
+# It aligns on the edge at sample 15 of the first word. The two edges of the second word arrive well ahead of
+# their boundaries (errors -8.0 after the clamp and -4.0), so the period falls to 7.0 two words later, while the
+# phase still advances by 19.0. The fifth word thus starts with C = 16.25, past its end, and P = 7.0. Its
+# second edge (t = 14.5) belongs to c_0, with an error of 1.75, although the phase detector, which compares the
+# low 16 bits of each candidate, sees c_2 at 14.25 below the edge and c_3 past the end of the word.
+THIRD_PAUSE_WRITES = [
+    (3, LOOP_GAIN, 0x0004),
+    (3, PERIOD, 19 * ONE),
+]
+FOURTH = {3: [0x8000, 0xC1FF, 0xFFFF, 0xFFFF, 0x9FFF] + [0xFFFF] * (FOURTH_WORDS - 5)}
+
+
 def generate(write_delay=WRITE_DELAY):
     setups = [lane_setup(spec) for spec in LANES]
     channels = []
@@ -171,14 +187,19 @@ def generate(write_delay=WRITE_DELAY):
         if word == SECOND_PAUSE + write_delay:
             for index, address, value in SECOND_PAUSE_WRITES:
                 lanes[index].write(address, value)
+        if word == THIRD_PAUSE + write_delay:
+            for index, address, value in THIRD_PAUSE_WRITES:
+                lanes[index].write(address, value)
         if word < FIRST_WORDS:
             samples = [channel.word() for channel in channels]
         elif FIRST_WORDS + PAUSE_WORDS <= word < SECOND_PAUSE:
             samples = [seconds[index].word() if index in seconds else channel.word()
                        for index, channel in enumerate(channels)]
-        elif THIRD_START <= word < WORDS:
+        elif THIRD_START <= word < THIRD_PAUSE:
             samples = [thirds[index].word() if index in thirds else channel.word()
                        for index, channel in enumerate(channels)]
+        elif FOURTH_START <= word < WORDS:
+            samples = [FOURTH[index][word - FOURTH_START] if index in FOURTH else 0 for index in range(len(lanes))]
         else:
             samples = [0] * len(lanes)
         stim.append(samples)
@@ -199,7 +220,8 @@ def generate(write_delay=WRITE_DELAY):
 
 
 def compared(word):
-    return not (FIRST_WORDS <= word < FIRST_WORDS + PAUSE_WORDS or SECOND_PAUSE <= word < THIRD_START)
+    return not (FIRST_WORDS <= word < FIRST_WORDS + PAUSE_WORDS or SECOND_PAUSE <= word < THIRD_START
+                or THIRD_PAUSE <= word < FOURTH_START)
 
 
 def write_files(directory, setups, stim, expect):
@@ -210,10 +232,14 @@ def write_files(directory, setups, stim, expect):
             fields = [setup["ctrl"], setup["shift"], setup["gain"], setup["written"], setup["threshold"],
                       setup["timeout"], setup["period"], setup["limits"]]
             handle.write(" ".join(f"{value:08x}" for value in fields) + "\n")
-        fields = [len(stim), LATENCY_LANE, FIRST_WORDS, PAUSE_WORDS, len(PAUSE_WRITES) + len(SECOND_PAUSE_WRITES),
-                  SECOND_PAUSE, PAUSE_WORDS, len(PAUSE_WRITES)]
+        # each pause gives its first word, its length and the end of its writes in the list below
+        writes = PAUSE_WRITES + SECOND_PAUSE_WRITES + THIRD_PAUSE_WRITES
+        fields = [len(stim), LATENCY_LANE,
+                  FIRST_WORDS, PAUSE_WORDS, len(PAUSE_WRITES),
+                  SECOND_PAUSE, PAUSE_WORDS, len(PAUSE_WRITES) + len(SECOND_PAUSE_WRITES),
+                  THIRD_PAUSE, PAUSE_WORDS, len(writes), 0]
         handle.write(" ".join(f"{value:08x}" for value in fields) + "\n")
-        for write in PAUSE_WRITES + SECOND_PAUSE_WRITES:
+        for write in writes:
             handle.write(" ".join(f"{value:08x}" for value in write) + "\n")
 
     with open(os.path.join(directory, "lanes_stim.hex"), "w") as handle:
@@ -257,7 +283,7 @@ def summary(setups, expect, channels):
         bits = sum(step[index][1] for step in expect)
         first = sum(step[index][2] for step in expect[FIRST_WORDS // 2:FIRST_WORDS])
         second = sum(step[index][2] for step in expect[SECOND_PAUSE - SECOND_WORDS // 2:SECOND_PAUSE])
-        third = sum(step[index][2] for step in expect[WORDS - THIRD_WORDS // 2:])
+        third = sum(step[index][2] for step in expect[THIRD_PAUSE - THIRD_WORDS // 2:THIRD_PAUSE])
         print(f"lane {index:2d}: {LANES[index]['period']:8.3f} samples, {bits:5d} bits, locked in "
               f"{200.0 * first / FIRST_WORDS:5.1f}%, {200.0 * second / SECOND_WORDS:5.1f}% and "
               f"{200.0 * third / THIRD_WORDS:5.1f}% of the second halves, "

@@ -2,7 +2,7 @@
 
 module hornby_cdr_tb;
 
-  localparam int LANE_WORDS = 6944;
+  localparam int LANE_WORDS = 7376;
 
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -41,6 +41,7 @@ module hornby_cdr_tb;
   real ctrl_period;
   logic clk_core;
   logic clk_ctrl;
+  bit core_clock_stopped = 1'b0;
 
   initial begin
     core_period = 7.518;
@@ -50,7 +51,12 @@ module hornby_cdr_tb;
     clk_core = 1'b0;
     clk_ctrl = 1'b0;
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      // a stopped clock stays low, and restarts at its own phase
+      forever begin
+        #(core_period / 2.0);
+        if (clk_core || !core_clock_stopped)
+          clk_core = ~clk_core;
+      end
       begin
         #3.3;
         forever #(ctrl_period / 2.0) clk_ctrl = ~clk_ctrl;
@@ -976,14 +982,14 @@ module hornby_cdr_tb;
     stream_on = 1'b1;
 
     // register writes while the samples pause, once the lanes written have settled (see the generator)
-    for (int pause = 0; pause < 2; pause++) begin
+    for (int pause = 0; pause < 3; pause++) begin
       pause_start = lanes_setup[130 + 3*pause];
-      first_write = pause == 0 ? 0 : lanes_setup[135];
-      last_write = pause == 0 ? lanes_setup[135] : lanes_setup[132];
+      first_write = pause == 0 ? 0 : lanes_setup[129 + 3*pause];
+      last_write = lanes_setup[132 + 3*pause];
       while (stream_index < pause_start + 40)
         @(posedge clk_core);
       for (int i = first_write; i < last_write; i++)
-        lane_write(lanes_setup[136 + 3*i], lanes_setup[137 + 3*i], lanes_setup[138 + 3*i]);
+        lane_write(lanes_setup[140 + 3*i], lanes_setup[141 + 3*i], lanes_setup[142 + 3*i]);
       lane_read(0, REG_CTRL, 1);
       if (stream_index > pause_start + lanes_setup[131 + 3*pause] - 20)
         fail($sformatf("register writes not done within pause %0d (word %0d)", pause, stream_index));
@@ -1792,6 +1798,40 @@ module hornby_cdr_tb;
     if (read_data[0] != 16)
       fail($sformatf("SEARCH_THRESHOLD %h in test mode", read_data[0]));
     start_quad(8.0);
+
+    // Lane 7 tracks a channel 3% slower than its period with almost no integral gain, so every word carries a
+    // correction of about half a sample. The core reset below comes while clk_core is stopped, so no lane sees
+    // a clock edge in reset. Once enabled again with no signal, each lane must still hold C = 0 and count no
+    // limited word while it waits for an edge.
+    gen_set(7, 8.25, 0.0, 1'b1, 0.5);
+    setup_lane(7, 0, 32'h0000_0f02, period_code(8.0), 32'h0000_0c00, 64);
+    wait_sent();
+    gen_mode[7] = GEN_RUN;
+    wait_core(600);
+    @(negedge clk_core);
+    core_clock_stopped = 1'b1;
+    for (int lane = 0; lane < 8; lane++)
+      gen_mode[lane] = GEN_IDLE;
+    #(1.1);
+    rst_core_n = 1'b0;
+    wait_ctrl(6);
+    #(1.7);
+    rst_core_n = 1'b1;
+    #(2.2);
+    core_clock_stopped = 1'b0;
+    wait_reset_packet();
+
+    // read once the histogram clear after the reset has ended
+    for (int lane = 0; lane < 8; lane++)
+      lane_write(lane, REG_CTRL, 1);
+    wait_sent();
+    wait_core(300);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, REG_PERIOD, 6);
+      if (read_data[0] != PERIOD_RESET || read_data[1] != 0 || read_data[4] != 32'h18 || read_data[5] != 0)
+        fail($sformatf("lane %0d PERIOD %h PHASE %h STATUS %h LIMITS %h after a core reset with clk_core stopped",
+                       lane, read_data[0], read_data[1], read_data[4], read_data[5]));
+    end
   endtask
 
   // unit intervals that the shortest peak does not give, bins of 2 to 8 samples, and a tolerance that
