@@ -85,6 +85,15 @@ def recorded_sources(path, sources):
     return recorded
 
 
+def written_at(path):
+    """The commit that the first line of a generated file names."""
+    with open(path) as lines:
+        found = re.search(r" at (commit \w+( with uncommitted changes)?)", lines.readline())
+    if not found:
+        raise RuntimeError(f"{path} does not say at which commit it was generated")
+    return found.group(1)
+
+
 def worst_slacks(log):
     found = {}
     with open(log) as lines:
@@ -156,7 +165,9 @@ def main():
         files[f"{level}_{corner}.lib"] = (f"{level}_{corner}.lib", "views", "; ".join(marks) or None)
         files[f"{level}_{corner}.spef"] = (f"{level}_{corner}.spef", "views", parasitics)
     for mode in ["func", "shift"]:
-        files[f"{level}.{mode}.sdc"] = (f"constraints/{level}.{mode}.sdc", None, None)
+        for corner in CORNERS:
+            files[f"{level}.{mode}.{corner}.sdc"] = (f"constraints/{level}.{mode}.sdc", "views", None)
+    files["sdc_check.txt"] = (None, None, None)
 
     present = sorted(name for name in os.listdir(handoff) if not name.startswith(".") and name != "manifest.txt")
     unknown = [name for name in present if name not in files]
@@ -183,15 +194,20 @@ def main():
         source, stage, mark = files[name]
         path = os.path.join(handoff, name)
         lines.append(f"{name}  {os.path.getsize(path)} bytes  sha256 {sha256_file(path)}")
-        if source and stage:
-            lines.append(f"  copied from {source}, made by the flow's {stage} stage ({stages[stage]['sources']})")
-        elif stage:
-            lines.append(f"  written by {hand_off} from final.odb of the final stage ({stages[stage]['sources']})")
-        else:
-            lines.append(f"  copied from {source} at commit {head}")
+        if name.endswith(".sdc"):
+            corner = name.split(".")[2]
+            views = "".join(f", {block}_{corner}.lib" for block in hardened)
+            lines.append(f"  written by scripts/handoff_sdc.tcl from {source} at {written_at(path)}, with the clock arrivals "
+                         f"of final.v, {level}_{corner}.spef{views} ({stages[stage]['sources']})")
             views = stages["views"]["recorded"]
             if source in views and views[source] != sha256_file(source):
-                lines.append("  note: differs from the constraints with which the flow wrote this level's timing views")
+                lines.append("  note: its constraints differ from those with which the flow wrote this level's timing views")
+        elif name == "sdc_check.txt":
+            lines.append("  written by scripts/check_handoff_sdc.py, which times each SDC file against the constraints")
+        elif source and stage:
+            lines.append(f"  copied from {source}, made by the flow's {stage} stage ({stages[stage]['sources']})")
+        else:
+            lines.append(f"  written by {hand_off} from final.odb of the final stage ({stages[stage]['sources']})")
         if name == f"{level}.lef" and os.path.isfile(os.path.join(results, name)) \
                 and sha256_file(os.path.join(results, name)) != sha256_file(path):
             lines.append(f"  note: differs from {name} of the results, the abstract that the level above was built with")
@@ -206,8 +222,12 @@ def main():
         mark = files[f"{level}_{corner}.lib"][2]
         lines.append(f"  {corner:<5} setup {slacks['max']:7.2f}  hold {slacks['min']:7.2f}" +
                      (f"  estimate: {mark}" if mark else ""))
-    lines += ["", "The SDC files source the sign-off command's sdc.tcl, whose at_mean_arrival gives the port budgets",
-              "against the layout's mean clock arrival."]
+    lines += ["", "The SDC files are plain SDC, one for each mode and corner. The constraints count the port budgets from",
+              "a register's clock arrival, which the sign-off command's sdc.tcl measures, and each file holds that",
+              "arrival at its corner as a number. sdc_check.txt compares the slacks of each file and the constraints,",
+              "both read in OpenSTA. There the helper counts the clock pins of SRAMs and blocks into the mean arrival,",
+              "which it leaves out in OpenROAD, where sign-off runs it, so the reference register, and its arrival by a",
+              "few ps, can differ from sign-off's."]
 
     with open(os.path.join(handoff, "manifest.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
