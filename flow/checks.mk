@@ -9,9 +9,9 @@ BLOCK_SPEFS_hornby_cdr := $(foreach q,0 1 2 3,--block-spef u_quad$(q)=$(BUILD_DI
 PARTITION_hornby_cdr := --partition $(BUILD_DIR)/cdr_quad/final.odb
 CHECKS := scan padding bands clock-layers clocks current-density floorplan
 
-.PHONY: checks check-xstate check-keepout check-reset-fanout
+.PHONY: checks check-xstate check-keepout check-reset-fanout check-scan-tieoff check-lead-limit
 checks: $(foreach level,$(LEVELS),$(foreach check,$(CHECKS),check-$(check)-$(level))) check-xstate check-keepout \
-	check-reset-fanout
+	check-reset-fanout check-scan-tieoff check-lead-limit
 
 $(CHECKS_DIR)/.dirs:
 	mkdir -p $(CHECKS_DIR)
@@ -59,6 +59,15 @@ check-xstate: | $(CHECKS_DIR)/.dirs
 # the hold false path into the partitions' rst_n pins rests on this structure of the partition's RTL
 check-reset-fanout: | $(CHECKS_DIR)/.dirs
 	$(PYTHON_EXE) scripts/check_reset_fanout.py $(RTL_DIR) cdr_quad $(CHECKS_DIR)/reset_fanout | tee $(CHECKS_DIR)/reset-fanout.txt
+
+# the chains are stitched after placement, so scan_out is held to its tie-off on the RTL of both levels only
+check-scan-tieoff: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/check_scan_tieoff.py $(RTL_DIR) $(CHECKS_DIR)/scan_tieoff | tee $(CHECKS_DIR)/scan-tieoff.txt
+
+# the mutation test's surviving inversion of bit 11 in the first candidate's lower-limit sum, proved to change
+# nothing in the phase detector
+check-lead-limit: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/check_lead_limit.py $(RTL_DIR) $(CHECKS_DIR)/lead_limit | tee $(CHECKS_DIR)/lead-limit.txt
 
 check-keepout: | $(CHECKS_DIR)/.dirs
 	$(openroad_python) scripts/check_keepout.py $(BUILD_DIR)/hornby_cdr/5_place.odb hornby_cdr | tee $(CHECKS_DIR)/keepout.txt
@@ -118,7 +127,7 @@ SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
 SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
 SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate \
-	reset-fanout flat-timing figures
+	reset-fanout scan-tieoff lead-limit flat-timing figures handoff-sdc
 bad_input = $(openroad_python) scripts/make_bad_inputs.py
 selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
 
@@ -198,6 +207,15 @@ selftest-reset-fanout: | $(SELFTEST_DIR)/.dirs
 	@$(call expect_fail,reset-fanout,$(PYTHON_EXE) scripts/check_reset_fanout.py $(SELFTEST_DIR)/reset_rtl cdr_quad \
 		$(SELFTEST_DIR)/reset-fanout,^FAIL rst_n fanout: [1-9])
 
+selftest-scan-tieoff: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) scan-tieoff $(RTL_DIR) $(SELFTEST_DIR)/tieoff_rtl
+	@$(call expect_fail,scan-tieoff,$(PYTHON_EXE) scripts/check_scan_tieoff.py $(SELFTEST_DIR)/tieoff_rtl \
+		$(SELFTEST_DIR)/scan-tieoff,^FAIL scan_out cdr_quad: proof failed.* bit 5 on reset_pipe)
+
+# bit 16 of the same sum does reach the error, so its inversion must not be proved harmless
+selftest-lead-limit: | $(SELFTEST_DIR)/.dirs
+	@$(call expect_fail,lead-limit,$(PYTHON_EXE) scripts/check_lead_limit.py $(RTL_DIR) $(SELFTEST_DIR)/lead_limit 16,^FAIL lead limit bit 16: not proved)
+
 # the partition's share of every boundary net is left out of its parasitics
 selftest-flat-timing: | $(SELFTEST_DIR)/.dirs
 	$(bad_input) flat-spef $(FLAT_PARTITION_DIR)/extracted_fast.spef $(SELFTEST_DIR)/flat_partition.spef
@@ -211,3 +229,11 @@ selftest-flat-timing: | $(SELFTEST_DIR)/.dirs
 selftest-figures: | $(SELFTEST_DIR)/.dirs
 	$(bad_input) figures $(FIGURES_BUILD) $(SELFTEST_DIR)/figures_build
 	@$(call expect_fail,figures,$(openroad_python) scripts/integration_figures.py $(SELFTEST_DIR)/figures_build,^FAIL port budgets: .*sta.tsv: truncated)
+
+# the hand-off SDC check, on a copy of the partition's functional file at the fast corner whose minimum sample
+# input delay is 10 ps later than the arrival that the constraints give
+SELFTEST_HANDOFF_SDC ?= $(BUILD_DIR)/handoff/cdr_quad/cdr_quad.func.fast.sdc
+selftest-handoff-sdc: $(SELFTEST_HANDOFF_SDC) | $(SELFTEST_DIR)/.dirs
+	$(bad_input) handoff-sdc $(SELFTEST_HANDOFF_SDC) $(SELFTEST_DIR)/handoff/cdr_quad/cdr_quad.func.fast.sdc
+	@$(call expect_fail,handoff-sdc,STA=$(STA) $(PYTHON_EXE) scripts/check_handoff_sdc.py cdr_quad func fast $(BUILD_DIR) \
+		$(SELFTEST_DIR)/handoff $(SELFTEST_DIR)/handoff_sdc,^FAIL cdr_quad func fast ports: .* [1-9][0-9]* differ)

@@ -228,6 +228,20 @@ def reset_fanout(source, output):
     return "cdr_quad's reset bypass with its inputs swapped, so rst_n drives the lanes' resets with test_mode at 0"
 
 
+def scan_tieoff(source, output):
+    if os.path.isdir(output):
+        shutil.rmtree(output)
+    shutil.copytree(source, output)
+    path = os.path.join(output, "cdr_quad.v")
+    text = open(path).read()
+    text, tied = re.subn(r"assign scan_out = 8'd0;", "assign scan_out = {2'd0, reset_pipe[1], 5'd0};", text)
+    if tied != 1:
+        raise RuntimeError(f"no scan_out tie-off in {path}")
+    with open(path, "w") as out:
+        out.write(text)
+    return "cdr_quad's scan_out[5] on the flop reset_pipe[1] instead of 0"
+
+
 def flat_spef(source, output):
     kept = []
     dropped = []
@@ -278,16 +292,28 @@ def figures(source, output):
     return f"{os.path.join(*relative)} cut to {len(rows) // 2} of {len(rows)} lines, the rest of the folder linked"
 
 
+def handoff_sdc(source, output):
+    text = open(source).read()
+    found = re.search(r"^set_input_delay -clock \S+ -min (-?[0-9.]+) (\[get_ports [^]]*\])$", text, re.M)
+    if not found:
+        raise RuntimeError(f"no minimum input delay in {source}")
+    later = float(found.group(1)) + 0.010
+    os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
+    with open(output, "w") as out:
+        out.write(text[:found.start(1)] + f"{later:.6f}" + text[found.end(1):])
+    return f"minimum input delay of {found.group(2)} moved from {found.group(1)} to {later:.6f} ns"
+
+
 KINDS = {"padding": padding, "bands": bands, "bands-gds": bands_gds, "keepout": keepout, "keepout-gds": keepout_gds,
          "clock-layers": clock_layers, "current": current, "floorplan": floorplan, "scan": scan, "clocks": clocks,
-         "xstate": xstate, "reset-fanout": reset_fanout, "flat-spef": flat_spef,
-         "figures": figures}
+         "xstate": xstate, "reset-fanout": reset_fanout, "scan-tieoff": scan_tieoff, "flat-spef": flat_spef,
+         "figures": figures, "handoff-sdc": handoff_sdc}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=sorted(KINDS))
-    parser.add_argument("source", help="the good database, netlist, parasitics, RTL folder or build folder")
+    parser.add_argument("source", help="the good database, netlist, parasitics, constraints, RTL folder or build folder")
     parser.add_argument("output")
     args = parser.parse_args()
     if not os.path.exists(args.source):
