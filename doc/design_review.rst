@@ -214,16 +214,26 @@ and its state.
      - Fixed. The lane's clock gate is open while the lane is in reset.
      - every bench run, from random flop values (seeds 1 to 4)
    * - W-5
-     - minor
+     - serious
      - The lane counts only the first interval that ends in each word, so a channel whose period divides
-       the 16-sample word into few phases can put its first centroid 7% to 10% long. In the reference
-       model (10,000 words, k = 0) a channel at 6.4 samples a bit with 0.1 samples of jitter (seed 0) put
-       its first centroid at 6.98 samples, and its spacings lie 0.07 to 0.14 short of whole multiples of
-       it, so every candidate fails at the default tolerance of 0.125. A channel at 4.0 samples a bit with
-       0.3 samples of jitter (seed 3) fails the same way.
-     - Open. The lane is reported without an estimate and keeps its old period. In the model both
-       channels are seeded within 1% at a ``SEARCH_TOLERANCE`` of 0x280.
-     - none yet
+       the 16-sample word into few phases can put its first centroid long. In the reference model (10,000
+       words, k = 0) a channel at 6.4 samples a bit with 0.1 samples of jitter (seed 0) put its first
+       centroid at 6.98 samples and every candidate failed at the default tolerance of 0.125, and a channel
+       at 4.0 samples a bit with 0.3 samples of jitter (seed 3) failed the same way. Both are faster than
+       the rated 8.0 samples a bit. A sweep of the rated range in the model, four seeds a rate at every k
+       that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
+       the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
+       by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
+     - Open. The RTL is not changed in this release. Over the rated range the first-interval rule failed
+       no seed at k = 0 (first centroid at most 1.5% long from 8.0 to 16.0 samples a bit, seeds within
+       0.2%). The specification now gives the slowest rated rate (32,639 samples a bit less twice the
+       jitter) and the choice of k that places the unit interval at 8 to 25 bins, which seeded every rate
+       from 8.0 to 3,200 samples a bit within 1% under four jitters. Slower than about 16,000 samples a bit
+       the seed can still miss 1% at k = 7, an open functional fault. The cases at 6.4 and 4.0 samples a
+       bit still get no estimate at the default tolerance, and the model seeds both within 1% at a
+       ``SEARCH_TOLERANCE`` of 0x280.
+     - reference model sweep ``model/rate_sweep.py``, four runs (specification, section Rated baud rate).
+       The testbench checks seeds up to 100 samples a bit, and at 4,300 samples a bit in its ``idle`` run
    * - W-6
      - serious
      - With the NCO phase at 16 samples or more and the period below 16 samples, candidate 1 can lie before
@@ -245,14 +255,17 @@ and its state.
        point, and the gate simulation of the run failed from every start with ``scan_out 800000000 with no
        scan chains``. The interface specification gives ``scan_out`` no value outside shift, so the check
        was wrong and the design was not.
-     - Fixed in the bench. ``scan_out`` is not checked in that run, and ``scan_in`` changes in every cycle
-       with ``scan_en`` at 0, so a chain that shifts in test mode fails the run. The interface specification
-       now states that ``scan_out`` has no specified value outside shift.
-     - bench run ``test_mode`` on the RTL (sign-off ``bench``, 12 of 12 runs pass), and on the third
-       pass's synthesized and final netlists with the sign-off gate simulation command line, from all ones
-       and three random starts. With ``scan_en`` held at 1 in that run the final netlist fails in cycle 21.
-       No whole sign-off run has included the fix yet. Open weakness: no run now checks the RTL's
-       ``scan_out`` tie-offs, so a mutant of them would survive if drawn.
+     - Fixed in the bench, and the tie-offs are proved on the RTL. ``scan_out`` is not checked in the
+       ``test_mode`` run, and ``scan_in`` changes in every cycle with ``scan_en`` at 0, so a chain that
+       shifts in test mode fails the run. The interface specification states that ``scan_out`` has no
+       specified value outside shift. The scan tie-off check reads the RTL of ``cdr_quad`` and of
+       ``hornby_cdr`` with its partitions, flattened, and proves with a single-step SAT proof, every input
+       and register state free and undefined values modelled, that every ``scan_out`` bit is 0. A proof that
+       finds a model, times out or does not finish fails.
+     - bench run ``test_mode`` on the RTL and in the sign-off gate simulation of the netlists.
+       ``make check-scan-tieoff`` (part of ``make checks``) passes on the RTL, 8 of 8 and 36 of 36 bits. Its
+       self-test ties ``cdr_quad``'s ``scan_out[5]`` to the flop ``reset_pipe[1]``, and the check fails at
+       both levels. The netlists are not checked this way, since the chains are stitched after placement
    * - W-8
      - minor
      - The hold check into the partitions' ``rst_n`` pins is a false path inside ``clk_core`` with a
@@ -490,3 +503,83 @@ The third pass and the runs that followed it gave these findings.
        its environment. Two clean builds of the same commit, from different folders and environments, gave
        equal databases, netlists and timing views at every stage.
      - run records Repeatable stages, Eleventh pass
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read again as chip integration would receive it. These findings came from that reading and
+from the mutation test of the eleventh pass. The RTL was not changed for any of them.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Coverage
+   * - R-1
+     - serious
+     - The abstracts carried no antenna data. The top's sign-off ``antenna`` check noted ``not checked, for
+       want of ANTENNAGATEAREA in the LEF: the inputs of cdr_quad``, so nothing checked the top's wires into
+       the partitions' sample, configuration, search, scan and reset pins. The block's hand-off abstract
+       had the same gap, so the chip could not check its wires into the block either.
+     - Fixed. Every abstract that the flow writes gives each signal pin the antenna model that the kit's
+       rules use, from the database that it is written from: the gate area that the pin's net reaches, the
+       diffusion area of its drivers and diodes, and its metal and cut areas inside the level per layer. In
+       the twelfth pass the top's ``antenna`` check ran without the note and found no violation.
+     - sign-off ``antenna``, hornby_cdr; run record Twelfth pass
+   * - R-2
+     - minor
+     - The integration notes said in What was not checked that the block's abstract obstructs Metal1 to
+       TopMetal2 over the whole outline, the bands and the keep-out included. The abstract opens Metal5 in
+       the bands and Metal1 to Metal4 in the keep-out, as the section Bands and keep-out said.
+     - Fixed. The notes give the obstructions layer by layer as ``make handoff`` writes them, with what the
+       chip may use in the bands and in the keep-out, and an excerpt of both abstracts' obstructions is kept
+       with the run records.
+     - hand-off abstracts of the twelfth pass
+   * - R-3
+     - serious
+     - The hand-off SDC sourced the sign-off command's helper for the port delays' reference register, so
+       the chip could not read it without that command.
+     - Fixed. ``make handoff`` writes plain SDC for each level, mode and corner, with the port delays
+       resolved to numbers from the final netlist and parasitics, and times each file in plain OpenSTA
+       against the constraints on the same netlist and parasitics. Every endpoint and port must agree
+       within 10 fs, and a warning fails the check.
+     - hand-off SDC check, 12 of 12 files in the twelfth pass; its self-test
+   * - R-4
+     - minor
+     - The README named the tags of releases 1.0 to 1.2, which a clone of the main branch does not hold.
+     - Fixed. The README gives a release table with each release's commit, the build that signed it off
+       and its state, and no statement rests on a tag.
+     - README
+   * - R-5
+     - minor
+     - The partition's mutation survivor removes candidate 0's exclusion from the select of candidate 3
+       (slot 1 of lane 3). The bench never led a phase of 16.0 samples or more into a period below 8.0
+       samples with an edge between candidates 2 and 3, which a large negative period step gives.
+     - Test added. The fourth segment of ``lanes`` cuts lane 3's period from 19.0 to 7.0 samples in one
+       word with an integral gain of 1. With the mutant the period settles at 4.5 samples against the
+       model's 8.5, and 25 lane outputs differ.
+     - bench run ``lanes``; sign-off ``mutants``, cdr_quad (30 of 30)
+   * - R-6
+     - minor
+     - The top's survivor leaves the loop filter's correction without a reset. In normal operation the
+       lane's clock gate is open during reset and the reset synchronizers need ``clk_core`` edges, so the
+       register is always loaded. In test mode the raw pin resets the lanes, and a core reset while
+       ``clk_core`` is stopped gives them no edge, so a lane enabled after it would start from the
+       correction in flight before the reset (``PHASE`` 0x8C8 against 0).
+     - Test added. ``test_mode`` resets the core with ``clk_core`` stopped while lane 7 corrects in every
+       word, and checks the registers of lanes 0 to 7 after they are enabled.
+     - bench run ``test_mode``; sign-off ``mutants``, hornby_cdr
+   * - R-7
+     - minor
+     - The top's survivor inverts bit 11 of the first candidate's lower-limit sum in lane 0. The sign of the
+       sum changes only where the phase lies 31 to 32 samples past half the period, and there the lower
+       limit is taken either way, so no input sequence tells the mutant from the design.
+     - No change. The lead limit check proves by induction in Yosys that the phase detector with the
+       inversion equals the RTL in every output and register, for every input and state. It fails with
+       bit 16 inverted in its place, which the proof does not find harmless. The mutant remains a listed
+       survivor of the top's mutation test (29 of 30 caught).
+     - own check lead limit (``make check-lead-limit``, part of ``make checks``) and its self-test

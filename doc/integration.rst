@@ -60,9 +60,10 @@ four. The derivation of the pitch and the outline is in the specification, secti
      - R0
 
 The partition is 2,891.04 x 388.24 um. Its signal pins are on Metal3, the samples on its west edge and every
-other signal on its east edge, and its supply pins are vertical TopMetal1 straps. Its abstract blocks Metal1 to
-TopMetal1 over the whole outline. The top therefore routes signals only in the channels and the column, and
-crosses a partition on TopMetal2 alone, which carries supply straps. The channels and the 20 um gaps to the buffer
+other signal on its east edge, and its supply pins are vertical TopMetal1 straps. Its abstract obstructs Metal1
+to TopMetal1 across its whole width from 1.535 to 382.345 um above its origin, its reserved band included. The top
+therefore routes signals in the channels and the column, and crosses a partition on TopMetal2 alone, which
+carries supply straps. The channels and the 20 um gaps to the buffer
 column and the top's column hold no cells.
 
 The block's own tracks start at its origin in the same way. An origin at a multiple of 9.12 um in x (19 sites,
@@ -219,6 +220,14 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - 1.575 ns (0.064 ns)
      - 1.081 ns (0.049 ns)
 
+The hand-off SDC (``LEVEL.MODE.CORNER.sdc``, written by ``make handoff``) is plain SDC and needs no other
+tool. The constraints count each port delay from the arrival of the clock at a register near the mean of the
+port registers, and each file holds that arrival as a number for its corner. Every maximum delay is counted
+from the register's late arrival and every minimum delay from its early one, so the files state delays from
+the clock's edge at its port, with the clocks propagated. Each file is timed in plain OpenSTA against the
+constraints on the final netlist and parasitics of its corner, and its report (``sdc_check.txt``) gives the
+worst slacks of both.
+
 In the |run| the project's clock check measured late arrivals at the slow corner of 2.485 to 2.817 ns from
 the partition's pin to its 2,314 registers (skew 0.332 ns), 2.897 to 3.296 ns from the block's pin to all 12,331
 ``clk_core`` registers of the top and the partitions (skew 0.399 ns), and 0.561 to 0.584 ns to the 337 ``clk_ctrl``
@@ -352,6 +361,48 @@ and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then abo
 (16.2 mV) and nearly reaches it at 1.20 V (18.0 mV). The chip must therefore feed every strap at both ends with
 little resistance of its own.
 
+Abstract and antenna model
+--------------------------
+
+The block's abstract (``hornby_cdr.lef``, written by ``make handoff`` from the final database) gives its pins
+and one obstruction on each metal layer that the block uses. It leaves the reserved bands open on Metal5 and
+the keep-out open on Metal1 to Metal4, and the keep-out also lies outside its overlap outline. The cut layers
+carry no obstruction, so a via is bounded by the metal on either side of it. The chip may use the openings as
+follows.
+
+.. list-table:: Obstructions of the block's abstract, |run|
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Layer
+     - In the reserved bands
+     - In the keep-out
+   * - overlap outline
+     - block
+     - open: the chip may place cells
+   * - Metal1 to Metal4
+     - obstructed, since the block's wires cross the bands
+     - open, with Via1 to Via3 between them
+   * - Metal5
+     - open across the whole width, with Via4 and TopVia1 made outside the block's outline
+     - obstructed outside the two bands that cross it, although the block has no Metal5 shape there
+   * - TopMetal1, TopMetal2
+     - obstructed, since the supply straps cross the bands
+     - obstructed, since two straps of each supply on TopMetal1 and five on TopMetal2 cross it
+
+Both levels' obstructions, as the abstracts give them, are kept in ``runs/handoff_lef.txt``.
+
+Every signal pin of both abstracts carries the antenna model that the kit's rules use, taken from the database
+that the abstract is written from. An input pin has the gate area that its net reaches inside the level
+(``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, from the cells' and the SRAM's own LEF), and an output pin the
+diffusion area of its driver (``ANTENNADIFFAREA``). Diodes on a pin's net inside the level add their diffusion
+area. Every input that reaches a gate has a diode beside its pin, except ``clk_core`` of the partition and
+``clk_ctrl`` of the block. The metal and cut areas of the pin's net inside the level are given per layer
+(``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA``), since the kit's rule is a cumulative ratio on metal
+and a ratio for each cut layer. The block's figures count only the top's own wires and not the wires inside the
+partitions. Five inputs of the partition (``cfg_wdata[27]`` to ``cfg_wdata[31]``) reach no gate inside it and
+carry no gate area.
+
 Bands and keep-out
 ------------------
 
@@ -444,9 +495,12 @@ The |run| left these items open or unchecked:
   -40 C.
 * Power and IR drop were computed at the typical corner only, with the SRAM's typical power model and abstract,
   with four partitions at ``u_quad0``'s activity, and with the TopMetal2 straps held ideal over their length.
-* The block's abstract blocks Metal1 to TopMetal2 over the whole outline, the bands and the keep-out included,
-  and a chip router that reads it can use neither until the chip's flow opens them.
-* The constraints source the sign-off command's SDC helper for the mean clock arrival and read only where that
-  command is installed. A chip's own constraints must take the arrivals from the table in Clocks.
+* The top's antenna check (``check_antennas`` in OpenROAD) reads the partition pins' gate and diffusion areas but
+  not their metal and cut areas, so its ratios at those pins count only the top's own wires. A chip checker
+  that reads the block's abstract sees the top's wires but not the partitions'.
+* The hand-off SDC picks each clock's reference register in plain OpenSTA, which counts the SRAMs' clock pins
+  (partition) and the partitions' clock pins (top) into the mean arrival, and OpenROAD does not. On the same
+  netlist and parasitics an OpenROAD session picks other registers, and the port delays would differ by up
+  to 2.6 ps (top, ``clk_core``, slow corner).
 * The chip-level DRC, LVS and antenna checks with the process monitor in the keep-out, and timing of the chip's
   paths to the block's ports, are the chip's and were not run.

@@ -198,6 +198,67 @@ First synthesis and the edge slot count). The NCO still runs down to a period of
 (532.5 Mbaud), and the testbench recovers bits there bit-exactly against the model, but the phase errors of
 such a channel come from the first two edges of each word only.
 
+The lowest rated baud rate is set by the histogram. k is at most 7 and the search ignores bin 255, so a
+channel is measured only while its one-interval gaps are at most 254 x 128 + 127 = 32,639 samples, about
+65 kbaud. A channel whose edges move by up to J samples has gaps of up to T + 2J, so its period T must be
+at most 32,639 - 2J samples.
+
+k is set by software for each lane, and should place the unit interval at 8 to 25 bins (T / 2^k from 8 to
+25). Such a k exists for every period from 8.0 to 3,200 samples, and slower channels use k = 7. With fewer
+bins, a channel with little jitter puts its gaps at one end of a bin, while the centroid places the bin's
+counts at its mean interval, (b + 0.5) 2^k - 0.5, so the first centroid can be off by half a bin. With more
+bins, jitter spreads the one-interval peak beyond the five-bin window, the first local maximum on its rising
+side starts the peak, and the first centroid lies short.
+
+The seeding over the rated range was measured in the reference model, with the lane and the search at their
+reset settings. A seed is good when it lies within 1% of the channel's period, the accuracy that the
+testbench's ``workload`` and ``search`` runs check. Rates lie every 0.1 samples from 8.0 to 16.0 samples a
+bit and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with
+four seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or
+more, for 10,000 words or, at slower rates, for about 1,000 intervals. The testbench's jitter is uniform
+within its bounds, from 0.4 samples at 8.3 samples a bit to 8 samples at 100 and 100 samples at 4,300,
+interpolated. Beyond 4,300 samples a bit the testbench has no channel, and the sweep holds the jitter at
+2.3% of the period. The lane vectors' jitter is Gaussian with their standard deviations, and 2.5% of the
+period beyond 100 samples a bit.
+
+.. list-table:: Seeds within 1% of the period, by the unit interval in bins
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Unit interval
+     - Testbench jitter
+     - Lane vectors' jitter
+     - Uniform, 1% of the period
+   * - 3 to 7.9 bins
+     - misses at some rates up to 4.5 bins
+     - misses at some rates up to 4.0 bins
+     - misses at some rates up to 7.0 bins
+   * - 8 to 25 bins
+     - 140 of 140 rates and k, worst seed 0.56%
+     - 140 of 140, worst seed 0.29%
+     - 140 of 140, worst seed 0.55%
+   * - k = 7 beyond 3,200 samples a bit
+     - one seed of four misses at 18,477 to 28,452 samples a bit, by up to 1.72%
+     - one seed of four misses at 18,477 and 21,336 samples a bit, by up to 1.20%
+     - 17 of 17 rates
+   * - more than 25 bins at a smaller k
+     - misses at some rates from 39 bins
+     - misses at some rates from 87 bins
+     - no miss
+
+At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
+in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%.
+Slower than about 16,000 samples a bit (133 kbaud), the one-interval peak at k = 7 is wider than the
+five-bin window for a jitter of a few percent of the period, and the seed can miss 1%. That part of the
+rated range is an open fault (weakness W-5 in the design review). With the jitter at 8% of the period at
+every rate, k = 7 misses from 3,794 samples a bit (561 kbaud) down, by up to 3.7%, while a unit interval of
+8 to 25 bins still seeds every rate up to 3,200 samples a bit.
+
+The figures come from ``model/rate_sweep.py``, run from the repository as
+``python3 model/rate_sweep.py --jobs 4`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01`` and
+``--jitter 0.08``, about 11 minutes each on four processes. Each run prints the seed error of every rate, k
+and seed, the passing k by rate, and a summary line.
+
 Alignment
 ~~~~~~~~~
 
@@ -676,7 +737,10 @@ specification and the interface specification. It is run with Verilator in two-s
        and ``PERIOD`` values, and a last segment runs 14 lanes at 4.0 to 5.3 samples a bit with phase steps
        of half a period and rates 1% to 6% off the written period, and one at 33 samples a bit with steps of
        a fifth of a period, compared bit-exact but not for lock. Proportional gains of 0 and 1 drive the
-       correction to its limit. ``PERIOD`` and ``LIMITS`` are compared after the vectors.
+       correction to its limit. A fourth segment, after a third pause, gives lane 3 an integral gain of 1
+       and a period of 19.0 samples, which two early edges cut to 7.0 while the phase still advances by
+       19.0, so that the next word starts with C at 16.25 and its edge must be measured against candidate 0.
+       ``PERIOD`` and ``LIMITS`` are compared after the vectors.
    * - ``reset_core``
      - a core reset in the middle of a packet and of a rescan, the ports during the reset, reset values of
        every register, and a command taken in the first cycle with ``cmd_ready`` after the reset
@@ -706,7 +770,9 @@ specification and the interface specification. It is run with Verilator in two-s
    * - ``test_mode``
      - both resets with ``test_mode`` at 1, which act on the raw pins, while ``scan_in`` changes in every
        cycle with ``scan_en`` at 0. ``scan_out`` is not checked, since its value outside shift is not
-       specified
+       specified. Lane 7 then tracks a channel at 8.25 samples a bit with a correction in every word, and a
+       core reset comes while ``clk_core`` is stopped. Lanes 0 to 7, enabled after it with no signal, must
+       read ``PERIOD`` 1.0 in 16.16, ``PHASE`` 0, ``STATUS`` 0x18 and ``LIMITS`` 0
    * - ``search``
      - unit intervals of a half and a third of the shortest peak, bins of 2 to 8 samples, and a
        ``SEARCH_TOLERANCE`` on both sides of a miss. A lane whose first centroid is 2% long (25.5 against
@@ -720,23 +786,21 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 ``cmd_ready`` returns within 16 ``clk_ctrl`` cycles of the last release.
 
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
-correction limit in both directions, and whether it reaches the phase and period limits of a single lane
-has not been measured. On the RTL with the spacing test of the search, the core reset mask and the phase
-detector's select fix, the sign-off mutation test of the top
-catches 28 of 30 mutants (bar 26) and 20 of 20 in control logic (bar 14), and that of the partition
-catches 29 of 30 and 20 of 20. The three survivors change no output. Of the two at the top, one
-inverts a bit of the first candidate's lower-limit compare, of which only the sign is read, and within the
-range of phase that reaches it the sign cannot change; a formal comparison of the unit with and without the
-mutation found the outputs equal. The other leaves the filter's correction without a reset: the lane's
-clock gate is open during reset, so the first core clock edge of any reset that the interface allows loads
-the same value. The partition's survivor removes candidate 0's exclusion from the phase detector's select
-of candidate 3. That exclusion acts only when C is at least 16.0 and P below 7.75, which outside alignment
-needs a correction above half a period, and the errors of words in alignment are not used. This was
-argued, not proved. Coverage is 99.5% of lines and 98.2% of branches at the top, and 100% and 98.4% in
-the partition. The scan shift simulation and the four-state simulation after reset are among the project's
-own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0 and proves
-that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1 and then its
-first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on that structure.
+correction limit in both directions, and whether it reaches the phase and period limits of a single lane has
+not been measured. On the RTL with the spacing test of the search, the core reset mask and the phase
+detector's select fix, and with the fourth segment of ``lanes`` and the stopped-clock reset of ``test_mode``,
+the sign-off mutation test of the top catches 29 of 30 mutants (bar 26) and 20 of 20 in control logic (bar
+14), and that of the partition catches 30 of 30 and 20 of 20. The top's survivor inverts bit 11 of the first
+candidate's lower-limit sum in lane 0, of which only the sign is read. It changes that sign only where the
+phase lies 31 to 32 samples past half the period, and there the lower limit is taken either way. The lead
+limit check proves that the phase detector with the inversion equals the RTL for every input and state, and
+fails with bit 16 inverted in its place. Coverage is 99.5% of lines and 98.3% of branches at the top, and 100%
+and 98.4% in the partition. The scan shift simulation and the four-state simulation after reset are among the
+project's own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0
+and proves that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1
+and then its first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on
+that structure. The scan tie-off check proves on the RTL of both levels that every ``scan_out`` bit is 0,
+since the chains exist only after placement.
 
 Floorplan
 ---------

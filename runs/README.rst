@@ -475,11 +475,29 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 398,257
+   * - `Twelfth pass, clean checkout <twelfth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF PASS); views equal to the eleventh pass's
+     - +0.109
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 514,435
+   * - `Twelfth pass, clean checkout <twelfth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF PASS, antenna check on the partition inputs); every own check PASS
+     - +0.348
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 398,210 (sign-off, 3.9821e+05)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the eleventh pass; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the eleventh pass, the top with its partitions as abstracts,
-and ``worst_paths.txt`` holds both levels' worst setup and hold paths from that pass's sign-off runs.
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and
+``hornby_cdr_route.png`` show the routed levels of the twelfth pass, the top with its partitions as abstracts,
+and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the eleventh pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 

@@ -10,30 +10,43 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the eleventh pass (commit 60ba04f, runs/eleventh_pass.rst).
+The picture is the routed partition of the twelfth pass (commit 530130d, runs/twelfth_pass.rst).
 
 ## Status
 
-**Closed: `make signoff` from a clean checkout passes at both levels, and a second clean build repeats it
-exactly.** In the eleventh pass, a clean-checkout `make -j2 signoff` of commit 60ba04f
-(runs/eleventh_pass.rst) ended with status 0. `cdr_quad` passed 29 sign-off checks and `hornby_cdr` 30. Every
-own check passed: scan shift, four-state, floorplan, padding, bands, clock layers, keep-out, flat timing,
-current density, the clocks' utilization, skew and insertion delay, and the reset fanout check.
-`make checks-selftest` ran in the same build, and each of its 14 self-tests saw its check fail on the planted
-fault. `make handoff` and `make integration-figures` passed there too. `signoff/pending` is empty. The figures
-below come from the eleventh pass.
+**Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
+`make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
+sign-off checks and `hornby_cdr` 30. Every own check passed: scan shift, four-state, floorplan, padding,
+bands, clock layers, keep-out, flat timing, current density, the clocks' utilization, skew and insertion
+delay, the reset fanout, the scan tie-offs and the lead limit. In the same build `make handoff` wrote and
+checked the hand-off views, `make checks-selftest` saw each of its 17 self-tests fail on its planted fault,
+and `signoff run --release` gave SIGNOFF PASS at both levels with the locked limits compared. `signoff lock`
+gave LOCK PASS. `signoff/pending` is empty. The figures below come from the twelfth pass.
 
-A twin build of the same commit, started at the same time from another folder with another environment, gave
-equal databases, netlists and timing views at every stage, and its GDS differs only in time stamps (review
-finding T-14, runs/repeatability.rst). Every OpenROAD stage now runs with address-space randomization off and
-only the flow's own variables in its environment. Before that, clean builds of one flow parted at the
-partition's global placement, so the tenth pass could miss a check that the ninth had passed.
+Release 1.3 adds, against release 1.2:
+- antenna data in every abstract, so that the top's `antenna` check covers the partitions' inputs (it ran
+  with no note about them and found no violation) and the chip can check its wires into the block
+  (review finding R-1);
+- integration notes that give the hand-off abstract's obstructions layer by layer (R-2);
+- plain hand-off SDC for each level, mode and corner, timed in plain OpenSTA against the constraints (R-3);
+- bench cases that catch two of the three mutation survivors of release 1.2, and a proof that the third
+  changes nothing in its unit (R-5 to R-7);
+- a proof on the RTL that every `scan_out` bit is tied to 0 (W-7), and the seeding measured over the rated
+  baud range in the reference model (W-5, still open).
 
-Release 1.2 is tagged `v1.2` at commit b55e17c, which added the eleventh pass's records. Its RTL,
-constraints and flow are those of commit 60ba04f. On the eleventh pass's build, `signoff run --release` gave
-SIGNOFF PASS at both levels (31 checks at the top and 30 at the partition, with the locked limits compared
-and the recorded figures met), and `signoff lock` gave LOCK PASS. Release 1.1 (`v1.1`, commit f40a283, the
-ninth pass) and release 1.0 (`v1.0`, commit b945f21, the third pass) came before it.
+| Release | Commit | Signed off by | State |
+|---|---|---|---|
+| 1.3 | the commit that adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | current |
+| 1.2 | b55e17c; RTL, constraints and flow of 60ba04f | eleventh pass, clean checkout of 60ba04f: SIGNOFF PASS at both levels, with `--release` | replaced by 1.3 |
+| 1.1 | f40a283 | ninth pass, clean checkout of f40a283: SIGNOFF PASS at both levels, with `--release` | replaced by 1.2 |
+| 1.0 | b945f21 | none: the third pass, a clean checkout of b945f21, ended OPEN at the partition and FAIL at the top | not signed off |
+
+A clone of the main branch carries no release tags, so the commits above are the reference.
+
+A clean build repeats exactly only on one machine image. On this machine, two clean builds of commit
+60ba04f started together gave equal databases at every stage (review finding T-14, runs/repeatability.rst),
+and the twelfth pass's partition equals theirs in every view, netlist and DEF. A clean build on another
+machine gave other figures, though both levels passed there too.
 
 Earlier clean builds missed as follows, and each miss was fixed at its cause:
 
@@ -49,46 +62,52 @@ partition databases through placement equal the eleventh pass's.
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
 stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to
-eleventh passes changed no RTL.
+twelfth passes changed no RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup, partition alone | no negative slack, every mode and corner | pass, +0.109 ns (func, slow) | sign-off `slack`, cdr_quad |
 | Hold, partition alone | no negative slack | pass, +0.096 ns (fast) | sign-off `slack`, cdr_quad |
 | Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.107 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 46.2 ps in the partition, 32.5 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.309 ns, hold +0.115 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.021 ns, boundary +1.195 ns, top +0.161 ns; hold at func fast partition +0.046 ns, boundary +0.149 ns, top +0.112 ns | `make flat-timing` |
-| DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Clock pin slew | 150 ps at typical | pass, 46.2 ps in the partition, 32.7 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.348 ns, hold +0.112 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.021 ns, boundary +1.088 ns, top +0.175 ns; hold at func fast partition +0.046 ns, boundary +0.148 ns, top +0.107 ns | `make flat-timing` |
+| DRC, LVS, antenna, routing | clean | pass at both levels; the top's antenna check covers the partitions' inputs | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
 | IR drop, grid | 1.5% a level | partition 0.40%; top 0.34% | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 29 of 30, 20 of 20; the top's survivor is proved to change nothing in its unit (R-7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
 | Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,139 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
 What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs and
-every own check, flat timing included, in one clean build (the eleventh pass, repeated exactly by its twin);
-the shift-mode timing of both levels; the clock-layer rule at both levels; review findings T-1 to T-14. The
-false path on the hold check
-into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
-fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
-`test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists are
-not checked this way.
+every own check, flat timing included, in one clean build (the twelfth pass); the shift-mode timing of both
+levels; the clock-layer rule at both levels; review findings T-1 to T-14 and R-1 to R-7. The false path on the
+hold check into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and
+the reset fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that
+with `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The
+netlists are not checked this way.
 
 What is open:
-- The weakness W-5 of the review table.
-- No run checks the RTL's `scan_out` tie-offs (W-7).
+- W-5, an open functional fault. In the reference model, with the testbench's jitter held at 2.3% of the
+  period, the search missed the 1% seeding accuracy on one seed of four at 18,477 to 28,452 samples a bit
+  (by up to 1.72%), slower than about 16,000 samples a bit where k = 7 is the only choice. A unit interval of
+  fewer than 8 or more than 25 bins also misses at some rates, so the specification (section Rated baud
+  rate) now asks software for a k that gives 8 to 25 bins. The RTL is unchanged in this release.
+- The top's mutation survivor 32 (bit 11 of the lower-limit sum of lane 0's first candidate) stays a
+  survivor. No input can tell it from the design: the lead limit check proves that the phase detector with
+  the inversion equals the RTL, for every input and state. No bench assertion shows it, since the bench
+  sees the ports only.
 
 Weaknesses:
 - The trunk stage's router lays short TopMetal1 runs off the layer's tracks beside the top's column of clock
   buffers (x = 3,060.00 um), where the tracks lie closer than the layer's width and spacing allow. The trunk
   stage routes such trunks again against the held trunks, which kept the spacing in both trials, but the runs
   come back, trunks routed again in one session are not held against each other, and only sign-off judges
-  their spacing (T-11). The eleventh pass kept one such run, and sign-off's `routing` and `drc` passed with
+  their spacing (T-11). The twelfth pass kept one such run, and sign-off's `routing` and `drc` passed with
   it.
 - The ECO step routes again the trunks that the trunk stage's last session left with markers, without the
   trunk stage's obstructions below the trunk layers, so they can leave those layers (the clock-layer check
@@ -100,23 +119,34 @@ Weaknesses:
 - The long-run estimate uses global-route guides, which were 12% and 21% shorter than the routed wire on two
   nets.
 - Diodes placed at global routing often sit more than 10 um from their gates.
-- The partition's inputs are not checked for antennas at the top, since the partition's abstract has no
-  antenna gate area.
-- A clean build repeats exactly only with the same tool versions and the same `PATH` and `PDK_ROOT`, since
-  these stay in the flow's fixed environment. Builds on another machine image were not compared.
-- The partition's flat setup slack is +0.021 ns (eleventh pass), where sign-off's own run of the partition
+- The top's routing stage still puts a diode beside each cell input that a partition output drives, a rule
+  written when the partition's abstract had no diffusion area. The abstract now has it, so those diodes are
+  not needed. The rule was kept in release 1.3, since changing it routes the top again.
+- OpenROAD's `check_antennas` reads the partition pins' gate and diffusion areas but not their metal and cut
+  areas, so the top's ratios at those pins count the top's wires only. The block's abstract counts the top's
+  own wires and not the partitions'.
+- The hand-off SDC picks each clock's reference register in plain OpenSTA, which counts the SRAMs' and the
+  partitions' clock pins into the mean arrival. OpenROAD does not, and would pick other registers, with port
+  delays up to 2.6 ps apart.
+- The top's survivor R-6 is caught only by a core reset while `clk_core` is stopped in test mode, which the
+  interface specification neither allows nor forbids.
+- A clean build repeats exactly only on one machine image, with the same tool versions, `PATH` and
+  `PDK_ROOT`, since these stay in the flow's fixed environment. A clean build of commit 1aee443 on another
+  machine gave other figures (partition setup +0.183 ns, top +0.404 ns), though it passed.
+- The partition's flat setup slack is +0.021 ns (twelfth pass), where sign-off's own run of the partition
   reads +0.109 ns. The margin in the flat view is thin.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 - The top's IR figure leaves out the drop along its TopMetal2 straps, which depends on how the chip feeds them.
   Fed at their west and east ends only, the integration notes estimate 12.6 mV at a strap's middle, which
-  with the eleventh pass's 4.03 mV exceeds the top's 1.5% share at 1.08 V (16.6 mV against 16.2 mV). The chip
+  with the twelfth pass's 4.03 mV exceeds the top's 1.5% share at 1.08 V (16.6 mV against 16.2 mV). The chip
   must feed every strap at both ends with little resistance of its own.
 
-The integration notes (`doc/integration.rst`) give the eleventh pass's figures, as the generator printed them
-from that clean build. `runs/worst_paths.txt` holds both levels' worst setup and hold paths from its sign-off
-runs.
+The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, as the generator
+printed them from that clean build. They were not printed again from the twelfth pass, whose partition is
+equal to the eleventh pass's and whose top was routed again. `runs/worst_paths.txt` also holds the eleventh
+pass's worst paths.
 
 ## Building
 
@@ -130,7 +160,7 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level; the top is floorplanned once the partition's routed views exist |
 | `make abstract-cdr_quad` | the partition's LEF and timing views from its placement, for slow, typical and fast corners (CI's early run of the top) |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
-| `make handoff` | each level's GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode, scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
+| `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
 | `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing`; it goes on past a failed run or check and fails at its end |
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 | `make integration-figures FIGURES_BUILD=DIR` | the measured figures of the integration notes, printed from the reports of one build folder; fails on a report or value that is missing or cannot be read |
