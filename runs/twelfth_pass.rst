@@ -55,5 +55,13 @@ equal databases at every partition stage and an equal top.
 What was not run
 ----------------
 
-The integration notes' figures were not printed again from this build. ``signoff run --release`` and CI are
-recorded in the README.
+The integration notes' figures were not printed again from this build.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` ran from the working repository on this build, each level with its
+own output folder, and ``signoff lock`` gave LOCK PASS::
+
+    SIGNOFF PASS cdr_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hornby_cdr: 31 passed; not applicable: frozen, rebuilt, faults
