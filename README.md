@@ -36,7 +36,7 @@ Release 1.3 adds, against release 1.2:
 
 | Release | Commit | Signed off by | State |
 |---|---|---|---|
-| 1.3 | the commit that adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | current |
+| 1.3 | cf45920, which adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | current |
 | 1.2 | b55e17c; RTL, constraints and flow of 60ba04f | eleventh pass, clean checkout of 60ba04f: SIGNOFF PASS at both levels, with `--release` | replaced by 1.3 |
 | 1.1 | f40a283 | ninth pass, clean checkout of f40a283: SIGNOFF PASS at both levels, with `--release` | replaced by 1.2 |
 | 1.0 | b945f21 | none: the third pass, a clean checkout of b945f21, ended OPEN at the partition and FAIL at the top | not signed off |
@@ -56,8 +56,8 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; later passes passed. |
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
 
-`make ci` passed on a fresh clone of commit b55e17c (release 1.2) with an empty HOME (15 minutes). Its
-partition databases through placement equal the eleventh pass's.
+`make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
+(beside the release runs).
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
