@@ -430,7 +430,8 @@ Top registers are reached with ``GWRITE`` and ``GREAD``. Registers not listed re
    * - 1
      - ``SEARCH_MIN_COUNT``
      - rw
-     - [19:0] five-bin total that at least one peak must reach for a valid estimate (64)
+     - [19:0] total that at least one peak must reach for a valid estimate: the five-bin total, or at
+       k = 7 the run's total (64)
    * - 2
      - ``SEARCH_TOLERANCE``
      - rw
@@ -571,6 +572,13 @@ side through a synchronizer, which closes the ports at a ``clk_ctrl`` edge, and 
 once they are closed. ``clk_ctrl`` must therefore run for a core reset to act while ``rst_ctrl_n`` is high,
 and ``rst_core_n`` must stay low for at least five ``clk_ctrl`` cycles. While ``rst_ctrl_n`` is low, or in
 ``test_mode``, a core reset acts at once. The releases are synchronous inside the block.
+
+In ``test_mode`` the pin resets the core domain's registers directly, so a core reset also acts while
+``clk_core`` is stopped. Every core register with a reset value then holds it, and so does every lane's loop
+state: its phase, its correction and its ``LIMITS`` count start from their reset values when the lane is
+next enabled, exactly as after a reset with ``clk_core`` running. The histogram clear that follows the
+release starts at the first ``clk_core`` edge. The testbench's ``test_mode`` run checks this with a lane
+that corrects in every word when the clock stops.
 
 .. list-table:: Reset timing measured by the testbench (runs ``reset_core`` and ``reset_ctrl``)
    :header-rows: 1

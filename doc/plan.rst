@@ -210,16 +210,23 @@ counts at its mean interval, (b + 0.5) 2^k - 0.5, so the first centroid can be o
 bins, jitter spreads the one-interval peak beyond the five-bin window, the first local maximum on its rising
 side starts the peak, and the first centroid lies short.
 
-The seeding over the rated range was measured in the reference model, with the lane and the search at their
-reset settings. A seed is good when it lies within 1% of the channel's period, the accuracy that the
-testbench's ``workload`` and ``search`` runs check. Rates lie every 0.1 samples from 8.0 to 16.0 samples a
-bit and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with
-four seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or
-more, for 10,000 words or, at slower rates, for about 1,000 intervals. The testbench's jitter is uniform
-within its bounds, from 0.4 samples at 8.3 samples a bit to 8 samples at 100 and 100 samples at 4,300,
-interpolated. Beyond 4,300 samples a bit the testbench has no channel, and the sweep holds the jitter at
-2.3% of the period. The lane vectors' jitter is Gaussian with their standard deviations, and 2.5% of the
-period beyond 100 samples a bit.
+The search must tolerate the following jitter of the bit boundaries over the whole rated range, with the
+lane and the search at their reset settings. A seed is good when it lies within 1% of the channel's period,
+the accuracy that the testbench's ``workload`` and ``search`` runs check, and every seed must be good at
+every rate and at each k that the rule above allows.
+
+* Uniform jitter within +-J samples, with J as in the testbench's channels: 0.4 samples at 8.3 samples a
+  bit, 8 samples at 100 and 100 samples at 4,300, interpolated, and 2.3% of the period beyond 4,300 samples
+  a bit, where the testbench has no channel.
+* Gaussian jitter with the standard deviations of the lane vectors, interpolated, and 2.5% of the period
+  beyond 100 samples a bit.
+* Uniform jitter within 1% of the period.
+
+The seeding was measured in the reference model. Rates lie every 0.1 samples from 8.0 to 16.0 samples a bit
+and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with four
+seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or more,
+for 10,000 words or, at slower rates, for about 1,000 intervals. The table gives the search of release 1.4,
+with the five-bin window of release 1.3 in parentheses where it differs.
 
 .. list-table:: Seeds within 1% of the period, by the unit interval in bins
    :header-rows: 1
@@ -230,17 +237,19 @@ period beyond 100 samples a bit.
      - Lane vectors' jitter
      - Uniform, 1% of the period
    * - 3 to 7.9 bins
-     - misses at some rates up to 4.5 bins
-     - misses at some rates up to 4.0 bins
+     - misses at some rates up to 4.6 bins (4.5)
+     - misses at some rates up to 5.3 bins (4.0)
      - misses at some rates up to 7.0 bins
    * - 8 to 25 bins
      - 140 of 140 rates and k, worst seed 0.56%
      - 140 of 140, worst seed 0.29%
      - 140 of 140, worst seed 0.55%
    * - k = 7 beyond 3,200 samples a bit
-     - one seed of four misses at 18,477 to 28,452 samples a bit, by up to 1.72%
-     - one seed of four misses at 18,477 and 21,336 samples a bit, by up to 1.20%
-     - 17 of 17 rates
+     - 17 of 17 rates, worst seed 0.20% (one seed of four misses at 18,477 to 28,452 samples a bit, by up
+       to 1.72%)
+     - 16 of 16, worst seed 0.52% (one seed of four misses at 18,477 and 21,336 samples a bit, by up to
+       1.20%)
+     - 17 of 17, worst seed 0.07% (0.32%)
    * - more than 25 bins at a smaller k
      - misses at some rates from 39 bins
      - misses at some rates from 87 bins
@@ -248,16 +257,25 @@ period beyond 100 samples a bit.
 
 At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
 in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%.
-Slower than about 16,000 samples a bit (133 kbaud), the one-interval peak at k = 7 is wider than the
-five-bin window for a jitter of a few percent of the period, and the seed can miss 1%. That part of the
-rated range is an open fault (weakness W-5 in the design review). With the jitter at 8% of the period at
-every rate, k = 7 misses from 3,794 samples a bit (561 kbaud) down, by up to 3.7%, while a unit interval of
-8 to 25 bins still seeds every rate up to 3,200 samples a bit.
+The runs of bins at k = 7 closed the misses slower than about 16,000 samples a bit (weakness W-5 in the
+design review), where the one-interval peak is wider than the five-bin window. Only the rows at k = 7
+changed. There a unit interval below 8 bins, outside the rule, now misses at some rates up to 4.6 bins
+(testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 before, because the runs of
+neighbouring multiples merge. With the jitter at 8% of the period at every rate, beyond the tolerance
+above, k = 7 misses at some rates from 10,390 samples a bit down, by up to 3.7% (from 3,794 samples a bit
+down with the five-bin window), while a unit interval of 8 to 25 bins still seeds every rate up to 3,200
+samples a bit.
+
+The testbench's ``search`` run adds five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a
+list of 47 intervals drawn with 2.3% uniform jitter by ``model/slow_cases.py``. For each the release 1.3
+window missed 1% in the model, by 1.41% to 2.15%, and the run checks the seed bit-exactly against the model
+and within 1%, and prints the worst error as ``FIGURE slow_seed_error_pct``.
 
 The figures come from ``model/rate_sweep.py``, run from the repository as
 ``python3 model/rate_sweep.py --jobs 4`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01`` and
-``--jitter 0.08``, about 11 minutes each on four processes. Each run prints the seed error of every rate, k
-and seed, the passing k by rate, and a summary line.
+``--jitter 0.08``, about 11 minutes each on four processes, and with ``--search window`` for the search of
+release 1.3. Each run prints the seed error of every rate, k and seed, the passing k by rate, and a summary
+line.
 
 Alignment
 ~~~~~~~~~
@@ -441,6 +459,44 @@ eight are kept. For a kept peak at bin b, with the window ``w(j) = h(b-2+j)`` fo
 The centroid in samples applies the mean interval of a bin, ``(b + 0.5) * 2^k - 0.5``, to the fractional
 bin. Its largest value is 32,575.5 samples, so it fits the period's format.
 
+At k = 7 a peak is a run of bins instead. Channels slower than 3,200 samples a bit use k = 7, and their
+unit interval spans 25 to 255 bins, so the one-interval peak of a channel with a few percent of jitter is
+wider than five bins, with counts near the threshold on its flanks. A run starts at a bin with
+``h(b) > SEARCH_THRESHOLD``, holds every later bin up to the last such bin before four bins in a row at or
+below the threshold, and is widened by three bins at each end. Its window therefore ends three bins after
+its last bin above the threshold, and ends no later than bin 257. A window that reaches 64 bins is closed
+there, and a bin above the threshold after it starts a new run. Bins are read in increasing order and the
+first eight runs are kept. For a run whose window has n bins and ends at bin e, with ``w(j) = h(e-j)``:
+
+.. list-table:: Run arithmetic at k = 7
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Quantity
+     - Definition
+     - Width
+   * - total
+     - sum of ``w(j)`` for j = 0 to n-1
+     - 22 bits
+   * - moment
+     - sum of ``j w(j)`` for j = 0 to n-1
+     - 27 bits
+   * - distance
+     - ``floor(moment * 4096 / total)``, 0 to 63.0
+     - 18 bits
+   * - centroid in bins
+     - ``e * 4096 - distance``, never negative
+     - u9.12
+   * - centroid in samples
+     - ``((centroid in bins + 2048) << k) - 2048``
+     - u15.12
+
+The moment is kept from the window's last bin, so the run adds the running total to it at each bin and
+needs no multiplier. The centroid is the mean of the window's counts, and lies at or below bin 254, so it
+fits the period's format as above. ``SEARCH_MIN_COUNT`` is compared with the run's total. At k = 0 to 6 the
+five-bin window stays as above, because the unit interval then lies at 8 to 25 bins, the peaks are a few
+bins wide, and the runs of neighbouring multiples of a unit interval below 8 bins would merge.
+
 Unit interval
 ~~~~~~~~~~~~~
 
@@ -449,8 +505,10 @@ centroid to it is computed once, as ``floor(centroid * 4096 / shortest)`` with 1
 bits, and is exactly 4096 for the reference. The shortest centroid is at least 2.0 samples for a valid
 estimate, so every ratio is below 582.
 
-A centroid is the mean of a window of five bins, and a later peak's window never lies below an earlier
-one's, so centroids and ratios never decrease in peak order and the shortest centroid is the first. The
+A centroid is the mean of its window. A later peak's window never lies below an earlier one's, and where two
+windows of runs overlap, the bins that they share lie above every other bin of the earlier window and below
+every other bin of the later one. Centroids and ratios therefore never decrease in peak order, and the
+shortest centroid is the first. The
 spacing of a peak is its ratio less the ratio of the peak before it, and the spacing of the first peak is
 its ratio (4096). Each peak is tested by its spacing, so that an error in the reference adds to each test
 in proportion to the spacing and not to the multiple. A first centroid 2% long would otherwise put the
@@ -509,9 +567,11 @@ Structure
    * - ``search_sequencer``
      - lane order, freeze, drain count, read addresses, release of each lane, result flags
    * - ``peak_finder``
-     - five-bin window on the read data, peak test, total and moment
+     - five-bin window on the read data, peak test, total and moment, and at k = 7 the run, its total and
+       moment
    * - ``centroid_unit``
-     - queue of up to eight peaks, centroid divider (15 quotient bits, one a cycle), conversion to samples
+     - queue of up to eight peaks, centroid divider (15 quotient bits, or 18 at k = 7, one a cycle),
+       conversion to samples
    * - ``peak_buffer``
      - two banks of eight centroids and spacings, one filled while the other is used
    * - ``estimate_unit``
@@ -538,9 +598,9 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - first ``hs_read`` after ``hs_freeze`` rises
      - 6
    * - read of one lane
-     - 256
+     - 256, and two empty bins at k = 7
    * - centroid of one peak
-     - 16
+     - 16, or 19 at k = 7
    * - ratio of one peak
      - 24
    * - least-squares sums of one peak
@@ -554,9 +614,11 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - rescan of 16 lanes with eight peaks at multiples up to 122
      - 5,491
 
-A rescan of all 16 lanes therefore takes about 4,500 cycles for the workload, and 5,491 in the worst case
-of eight peaks with large multiples, against the limit of 8,000 (a margin of 31%). Fewer peaks or skipped
-lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
+At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, and a centroid
+takes three more cycles, so a lane at k = 7 takes at most 2 + 8 x 3 = 26 cycles more. A rescan of all 16
+lanes therefore takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 26 = 5,907 in the worst
+case of eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 26%).
+Fewer peaks or skipped lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
 Control interface
 -----------------

@@ -75,7 +75,7 @@ def words_for(period, intervals=INTERVALS):
 
 
 def run_point(task):
-    period, shift, seed, profile, intervals = task
+    period, shift, seed, profile, intervals, window = task
     try:
         distribution, width, argument, bound = jitter_of(profile, period)
         channel = Channel(period, seed=seed, jitter=argument, distribution=distribution)
@@ -97,7 +97,7 @@ def run_point(task):
         if lane.hist_sat:
             raise RuntimeError("a bin saturated")
         bins = [lane.read_clear(b) for b in range(BINS)]
-        result = search_lane(bins, shift)
+        result = search_lane(bins, shift, window=window)
         first = result.peaks[0].centroid / ONE / period - 1.0 if result.peaks else None
         error = result.period / ONE / period - 1.0 if result.seeded else None
         return dict(task=task, words=words, seeded=result.seeded, error=error, reason=result.reason, first=first,
@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--per-decade", type=int, default=16)
     parser.add_argument("--rates", type=float, nargs="*", help="these periods in samples instead of the grid")
     parser.add_argument("--shifts", type=int, nargs="*", help="these k instead of every k that a rate allows")
+    parser.add_argument("--search", choices=["run", "window"], default="run",
+                        help="the search's peaks: runs of bins (release 1.4) or the five-bin window (release 1.3)")
     parser.add_argument("--window", type=float, nargs=2, default=[8.0, 25.0],
                         help="unit interval in bins for which k is summarized")
     args = parser.parse_args()
@@ -160,13 +162,14 @@ def main():
 
     slowest, limit = slowest_rate(args.jitter)
     rates = args.rates or rate_grid(8.0, args.fine_high, args.fine_step, args.per_decade, slowest)
-    print(f"jitter {args.jitter}, {args.seeds} seeds, words max({MIN_WORDS}, {args.intervals} x period / 8), "
+    print(f"search {args.search}, jitter {args.jitter}, {args.seeds} seeds, words max({MIN_WORDS}, {args.intervals} x period / 8), "
           f"seeded within {100 * ACCURACY:.0f}% at the reset search settings")
     print(f"slowest rate: gaps below bin 255 at k = 7 up to {limit} samples, {slowest:.0f} samples a bit "
           f"({SAMPLE_RATE_MHZ / slowest * 1000:.1f} kbaud) with this jitter")
     print("cells: error of the seed in %, * beyond the accuracy, or no estimate: np no peak, mc min count, "
           "sc short centroid, nm no multiple, br below range")
 
+    window = args.search == "window"
     tasks = []
     rows = []
     unrun = []
@@ -179,7 +182,7 @@ def main():
             unrun.append(period)
         for shift in shifts:
             rows.append((period, shift))
-            tasks += [(period, shift, seed, args.jitter, args.intervals) for seed in range(args.seeds)]
+            tasks += [(period, shift, seed, args.jitter, args.intervals, window) for seed in range(args.seeds)]
 
     # longest runs first, so that the pool ends together
     ordered = sorted(tasks, key=lambda task: -words_for(task[0], args.intervals))
@@ -192,7 +195,7 @@ def main():
     failed_rows = []
     faults = []
     for period, shift in rows:
-        outcome = [results[(period, shift, seed, args.jitter, args.intervals)] for seed in range(args.seeds)]
+        outcome = [results[(period, shift, seed, args.jitter, args.intervals, window)] for seed in range(args.seeds)]
         faults += [result for result in outcome if result["fault"]]
         good = sum(1 for result in outcome if not result["fault"] and result["seeded"]
                    and abs(result["error"]) <= ACCURACY)

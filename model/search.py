@@ -7,6 +7,10 @@ BINS = 256
 PEAKS_KEPT = 8
 WINDOW = 5
 CENTROID_BITS = 15
+RUN_SHIFT = 7
+GAP_BINS = 3
+RUN_BINS = 64
+RUN_CENTROID_BITS = 18
 RATIO_BITS = 22
 PERIOD_BITS = 27
 CENTROID_MIN = 2 * ONE
@@ -56,7 +60,7 @@ def multiple_distance(ratio, divisor):
     return min(fraction, ONE - fraction)
 
 
-def find_peaks(bins, threshold):
+def find_window_peaks(bins, threshold):
     counts = [bins[b] & 0xFFFF for b in range(BINS - 1)] + [0]
 
     def count(b):
@@ -75,9 +79,55 @@ def find_peaks(bins, threshold):
     return peaks
 
 
-def centroid_samples(peak, shift):
-    peak.quotient = divide(peak.moment << 12, peak.total, CENTROID_BITS)
-    bins_fixed = (peak.bin << 12) + peak.quotient - 2 * ONE
+def find_run_peaks(bins, threshold):
+    # a peak is a run of bins above the threshold that may hold up to three bins at or below it, with three
+    # more bins at each end. Bins are pushed in order, bin 255 and the three after it as empty. A peak is sent
+    # when the fourth bin in a row at or below the threshold arrives, without that bin, or when its window
+    # reaches 64 bins. Its moment sums each count times its distance from the window's last bin, its bin.
+    counts = [bins[b] & 0xFFFF for b in range(BINS - 1)] + [0] * (GAP_BINS + 1)
+    peaks = []
+    active = False
+    before = [0] * GAP_BINS
+    for b, count in enumerate(counts):
+        high = count > threshold
+        if not active:
+            if high:
+                active = True
+                offset = GAP_BINS
+                low = 0
+                window = before + [count]
+                total = sum(window)
+                reverse = sum((GAP_BINS - i) * value for i, value in enumerate(window))
+        elif not high and low == GAP_BINS:
+            peaks.append(Peak(bin=b - 1, total=total, moment=reverse))
+            active = False
+        elif offset == RUN_BINS - 2:
+            peaks.append(Peak(bin=b, total=total + count, moment=reverse + total))
+            active = False
+        else:
+            offset += 1
+            low = 0 if high else low + 1
+            reverse += total
+            total += count
+        before = before[1:] + [count]
+    return peaks[:PEAKS_KEPT]
+
+
+def find_peaks(bins, threshold, shift, window=False):
+    # at k = 7 a unit interval spans up to 255 bins, and a peak with a few percent of jitter is wider than the
+    # five-bin window
+    if shift == RUN_SHIFT and not window:
+        return find_run_peaks(bins, threshold)
+    return find_window_peaks(bins, threshold)
+
+
+def centroid_samples(peak, shift, window=False):
+    if shift != RUN_SHIFT or window:
+        peak.quotient = divide(peak.moment << 12, peak.total, CENTROID_BITS)
+        bins_fixed = (peak.bin << 12) + peak.quotient - 2 * ONE
+    else:
+        peak.quotient = divide(peak.moment << 12, peak.total, RUN_CENTROID_BITS)
+        bins_fixed = (peak.bin << 12) - peak.quotient
     assert bins_fixed >= 0
     peak.centroid = ((bins_fixed + HALF) << shift) - HALF
     assert peak.centroid < (1 << PERIOD_BITS)
@@ -85,12 +135,12 @@ def centroid_samples(peak, shift):
 
 
 def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESET,
-                tolerance=TOLERANCE_RESET):
+                tolerance=TOLERANCE_RESET, window=False):
     result = Estimate()
-    peaks = find_peaks(bins, threshold)
+    peaks = find_peaks(bins, threshold, shift, window)
     result.peaks = peaks
     for peak in peaks:
-        centroid_samples(peak, shift)
+        centroid_samples(peak, shift, window)
 
     if not peaks:
         result.reason = "no peak"

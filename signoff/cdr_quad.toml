@@ -75,3 +75,5 @@ reason = "synthesis maps every register to a scan flop with its scan data tied l
 
 [power]
 workload = "test=workload"
+# the partition's share of the drop is 16.2 mV at the slow corner's 1.08 V
+corner = "slow_1p08V_125C"

@@ -1,4 +1,5 @@
-include = "signoff/hornby_cdr.limits.toml"
+# the power feed points are written by make power-sources
+include = ["signoff/hornby_cdr.limits.toml", "signoff/hornby_cdr.sources.toml"]
 design = "designs/hornby_cdr.json"
 # the top's deck runs read four partitions' layouts as well
 patience = 3
@@ -77,3 +78,5 @@ reason = "synthesis maps every register to a scan flop with its scan data tied l
 
 [power]
 workload = "test=workload"
+# the top's share of the drop is 16.2 mV at the slow corner's 1.08 V
+corner = "slow_1p08V_125C"
