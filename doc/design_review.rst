@@ -224,16 +224,18 @@ and its state.
        that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
        the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
        by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
-     - Open. The RTL is not changed in this release. Over the rated range the first-interval rule failed
-       no seed at k = 0 (first centroid at most 1.5% long from 8.0 to 16.0 samples a bit, seeds within
-       0.2%). The specification now gives the slowest rated rate (32,639 samples a bit less twice the
-       jitter) and the choice of k that places the unit interval at 8 to 25 bins, which seeded every rate
-       from 8.0 to 3,200 samples a bit within 1% under four jitters. Slower than about 16,000 samples a bit
-       the seed can still miss 1% at k = 7, an open functional fault. The cases at 6.4 and 4.0 samples a
-       bit still get no estimate at the default tolerance, and the model seeds both within 1% at a
-       ``SEARCH_TOLERANCE`` of 0x280.
-     - reference model sweep ``model/rate_sweep.py``, four runs (specification, section Rated baud rate).
-       The testbench checks seeds up to 100 samples a bit, and at 4,300 samples a bit in its ``idle`` run
+     - Fixed by the search ECO of release 1.4 (finding U-1). At k = 7 a peak is a run of bins, and every rate
+       slower than 3,200 samples a bit seeds within 1% in the model under the testbench's jitter (worst
+       seed 0.20%) and the lane vectors' (0.52%). Over the rated range the first-interval rule failed no
+       seed at k = 0 (first centroid at most 1.5% long from 8.0 to 16.0 samples a bit, seeds within 0.2%).
+       The specification gives the slowest rated rate (32,639 samples a bit less twice the jitter), the
+       choice of k that places the unit interval at 8 to 25 bins, and the jitter that the search must
+       tolerate. The cases at 6.4 and 4.0 samples a bit, faster than the rated range, still get no
+       estimate at the default tolerance, and the model seeds both within 1% at a ``SEARCH_TOLERANCE`` of
+       0x280.
+     - reference model sweep ``model/rate_sweep.py``, four runs (specification, section Rated baud rate);
+       bench run ``search`` of the ECO'd top, five channels at k = 7. The testbench checks seeds up to 100
+       samples a bit, at 4,300 samples a bit in its ``idle`` run, and at 17,000 to 28,452 in ``search``
    * - W-6
      - serious
      - With the NCO phase at 16 samples or more and the period below 16 samples, candidate 1 can lie before
@@ -583,3 +585,69 @@ from the mutation test of the eleventh pass. The RTL was not changed for any of 
        bit 16 inverted in its place, which the proof does not find harmless. The mutant remains a listed
        survivor of the top's mutation test (29 of 30 caught).
      - own check lead limit (``make check-lead-limit``, part of ``make checks``) and its self-test
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read again with weakness W-5 as the next functional change. The search engine lies in the
+top, so the change was made as an ECO on the routed top of release 1.3, with the partitions frozen.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - U-1
+     - serious
+     - At k = 7 the one-interval peak of a channel slower than about 16,000 samples a bit is wider than the
+       five-bin window for a jitter of a few percent of the period. The first local maximum on its rising
+       flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
+       samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
+       to 1.20%.
+     - Fixed by ECO. At k = 7 a peak is a run of bins above the threshold that may hold three bins at or
+       below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
+       divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
+       8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds
+       0.20% and 0.52%), and the 8 to 25 bin results are unchanged. The worst rescan grows from 5,491 to
+       at most 5,907 cycles. The RTL and bench change is a patch applied to a copy, and a scripted stage
+       brings the changed registers' cones into the routed top.
+     - bench run ``search``: five lists of 47 intervals at 17,000 to 28,452 samples a bit fail on the RTL
+       of release 1.3 (lane 0 reads ``PERIOD`` 0x0413F200 against 0x04268600) and pass on the patched RTL;
+       sign-off goal ``bench_slow_seed_error_pct``, hornby_cdr_eco
+   * - U-2
+     - moderate
+     - The top's sign-off drop fed every TopMetal2 strap over its whole length, so its 0.34% left out the
+       drop along the straps, which the specification feeds at the die's west and east edges. The
+       integration notes estimated that drop by hand and put a condition on the chip.
+     - Fixed. Both top configurations feed every strap at its west and east end only, with the points
+       written from the database by script, and judge the drop at the slow corner, for which the
+       specification states the share. The partition is judged at the same corner. Release 1.3's top then
+       drops 7.31 mV (0.677%) on ``VDD``, within its 16.2 mV, so the straps were not widened. The slow
+       corner draws the most current.
+     - sign-off ``ir`` of both top configurations; own checks power sources and combined drop;
+       ``make ir-corners``
+   * - U-3
+     - minor
+     - The integration notes' figures and the worst paths in the run records were the eleventh pass's.
+     - Fixed. Both are printed by script from the release build.
+     - ``make integration-figures``, ``make worst-paths``
+   * - U-4
+     - minor
+     - The interface specification did not say what a core reset does in test mode while ``clk_core`` is
+       stopped, and the bench case of finding R-6 depended on it.
+     - Fixed. The interface specification states that the reset acts with the clock stopped and leaves
+       every lane's loop state at its reset value, as the bench case checks.
+     - bench run ``test_mode``
+   * - U-5
+     - minor
+     - The mutation draw of the ECO's configuration, whose RTL is the patched copy, holds a control survivor
+       that keeps the histogram's SRAM read enabled in cycles with no operation. The data of such a read
+       reaches no write, because the write stage follows the read's valid flag.
+     - No change. No input tells the mutant from the design at the ports. No proof was run for it, so it
+       stands as a listed survivor (control mutants 19 of 20, above the bar of 14).
+     - sign-off ``mutants``, hornby_cdr_eco
+

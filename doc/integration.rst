@@ -3,6 +3,8 @@ Hornby-CDR integration notes
 
 .. |run| replace:: eleventh pass (a clean build of commit 60ba04f, run record Eleventh pass: make signoff from a
    clean checkout)
+.. |ir run| replace:: power and IR runs of the twelfth pass's top (release 1.3) with the feed at its strap ends,
+   at each corner
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
 contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
@@ -22,6 +24,35 @@ sign-off reports, the final databases, the project's own check reports and the h
 FAIL line when a report, section or value is missing or cannot be read. The late clock arrival at the partition
 pins is in no report, so the script times the top's sign-off layout for it with the run's parasitics and
 constraints.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the rate search engine of release 1.3 by an ECO on the routed database of the top. At k = 7
+the search takes a peak as a run of bins instead of a five-bin window, so that the wide peaks of slow channels are
+measured whole (specification, sections Peaks and Rated baud rate). The change lies in ``peak_finder``,
+``centroid_unit`` and ``rate_search``. The partitions are unchanged, and the ECO keeps the top's outline, ports,
+pins and the placement of its existing cells. The top's hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC)
+are written from the ECO's database, and ``scripts/integration_figures.py`` reads the top's figures from that
+database and from the ECO's sign-off run.
+
+.. list-table:: Changes at the ports and in the register map in release 1.4
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - ports of ``hornby_cdr`` and ``cdr_quad``
+     - none
+   * - ``SEARCH_MIN_COUNT``
+     - at k = 7 compared with the total of a run, at k = 0 to 6 with the five-bin total as before (interface
+       specification, section Top registers)
+   * - other registers and packets
+     - none
+   * - peaks of a lane at k = 7
+     - runs of bins, the first eight in bin order, each with a window of at most 64 bins
+   * - timing views and LEF of the top
+     - written from the ECO's database
 
 Placement of the partitions
 ---------------------------
@@ -326,40 +357,80 @@ under its band, Metal5 straps across the SRAMs' Metal4 supply pins above the ban
 (2.20 um at a pitch of 75.60 um) that are its supply pins. The top joins those straps from horizontal TopMetal2
 straps, 3.60 um wide at a pitch of 60.00 um, 27 of each supply, which run from x = 9.12 um to 3,328.80 um and are the
 block's supply pins. TopMetal1 straps in the column and in the buffer column feed the top's own rows. The chip
-connects its grid to the 54 TopMetal2 straps. The grid is described in the specification, section Power grid and
-IR drop.
+feeds every one of the 54 TopMetal2 straps at its west and east ends, as the specification states in section
+Power grid and IR drop.
 
 The static IR-drop limit of 3% per rail is shared out as 1.5% in the partition and 1.5% at the top, because the
-drops of the two levels add. The sign-off run computes the drop at the power of the workload below, gives it as a
-share of 1.20 V, and holds each level's supply pins ideal over their whole length. The figures are estimates,
+drops of the two levels add. The top's share is 16.2 mV at the slow corner's 1.08 V. The sign-off run of each
+level computes the drop at the power of the workload below, at the corner given in the table. The partition's
+run holds its TopMetal1 pins ideal over their whole length. The top's run feeds each supply at 54 points, one
+within 5 um of each end of every TopMetal2 strap, so its figure includes the drop along the straps.
+``make ir-corners`` repeats the top's power and drop at the typical and fast corners. The figures are estimates,
 because the SRAM's current comes from its typical Liberty and enters at the pins of its abstract.
 
-.. list-table:: Static IR drop and current density, |run|
+.. list-table:: Static IR drop and current density, |ir run|
    :header-rows: 1
-   :widths: 28 12 20 20 20
+   :widths: 30 10 10 16 16 18
 
    * - Level
+     - Corner
      - Share
      - ``VDD``
      - ``VSS``
      - Worst current density
    * - ``cdr_quad``, from its TopMetal1 pins
+     - typical
      - 1.5%
      - 3.23 mV, 0.269% (estimate)
      - 4.83 mV, 0.402% (estimate)
      - 26.0% of the DC limit (Metal1)
-   * - ``hornby_cdr``, from its TopMetal2 pins, partitions as blocks
+   * - ``hornby_cdr``, from the ends of its TopMetal2 straps
+     - slow
      - 1.5%
-     - 4.03 mV, 0.336% (estimate)
-     - 3.43 mV, 0.286% (estimate)
-     - 33.8% of the DC limit (Metal1)
+     - 7.31 mV, 0.677% (estimate)
+     - 6.98 mV, 0.646% (estimate)
+     - 32.2% of the DC limit (Metal1)
 
-The top's figure leaves out the drop along the TopMetal2 straps, which depends on how the chip feeds them. Fed at
-their west and east ends only, as the specification assumes, a strap carries about 7.54 mA at the measured power
-and has 13.4 ohm (922 squares of 0.0145 ohm). Its drop at the middle is then about 7.54 mA x 13.4 ohm / 8 =
-12.6 mV (estimate), and with the measured 4.03 mV the sum of about 16.6 mV exceeds the top's share at 1.08 V
-(16.2 mV) and nearly reaches it at 1.20 V (18.0 mV). The chip must therefore feed every strap at both ends with
-little resistance of its own.
+The combined drop adds the top's drop at a partition to the partition's own worst drop, and is held to the whole
+3%. Its worst is 11.80 mV, or 1.093% of 1.08 V, on ``VSS`` at the slow corner (6.98 mV in the top and 4.83 mV in
+the partition). The slow corner draws the most current, 219.7 mA a rail, and gives the largest drop at the top.
+
+.. list-table:: The top's drop and current by corner, |ir run|
+   :header-rows: 1
+   :widths: 22 16 22 22 18
+
+   * - Corner
+     - Current a rail
+     - ``VDD``
+     - ``VSS``
+     - Combined worst
+   * - slow, 1.08 V, 125 C
+     - 219.7 mA
+     - 7.31 mV, 0.677%
+     - 6.98 mV, 0.646%
+     - 1.093%
+   * - typical, 1.20 V, 25 C
+     - 203.5 mA
+     - 6.62 mV, 0.552%
+     - 6.32 mV, 0.527%
+     - 0.929%
+   * - fast, 1.32 V, -40 C
+     - 191.0 mA
+     - 6.12 mV, 0.464%
+     - 5.79 mV, 0.439%
+     - 0.805%
+
+The model leaves out the following:
+
+* The top's run takes each partition as one node near its centre that draws the partition's whole current,
+  instead of spreading that current over the partition's TopMetal1 pins.
+* Each partition is counted at every corner of the top with the power of its own run (52.39 mW at the typical
+  corner), so the current of a corner is mostly that power over the corner's supply. This is why the slow corner
+  draws the most.
+* The partition's own drop in the combined figure comes from its run at one corner (the typical corner), and
+  is added to the top's drop at every corner.
+* The feed points are ideal sources, so any resistance of the chip's grid up to the strap ends adds to these
+  figures.
 
 Abstract and antenna model
 --------------------------
@@ -446,8 +517,9 @@ The figures of the |run| come from the sign-off power check on the testbench run
 counted, rescanned and locked, with register traffic). It covers 139,188 ns of simulated time on the final
 netlists with extracted parasitics, in ``func`` at the typical corner (1.20 V, 25 C), with ``clk_core`` at 7.518 ns
 and ``clk_ctrl`` at 10 ns. The partition's activity is that of ``u_quad0`` in this run, and the top counts each of
-its four partitions at that figure. Glitches are not counted. All figures are estimates, because the SRAM's power
-comes from its typical Liberty only.
+its four partitions at that figure. Where the top's sign-off run computes its power at another corner than the
+partition's, the top's figures below come from its power run at the partition's corner (``make ir-corners``).
+Glitches are not counted. All figures are estimates, because the SRAM's power comes from its typical Liberty only.
 
 .. list-table:: Workload power at the typical corner, |run|
    :header-rows: 1
@@ -493,8 +565,9 @@ The |run| left these items open or unchecked:
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
   -40 C.
-* Power and IR drop were computed at the typical corner only, with the SRAM's typical power model and abstract,
-  with four partitions at ``u_quad0``'s activity, and with the TopMetal2 straps held ideal over their length.
+* Power was computed with the SRAM's typical power model and abstract, and with four partitions at ``u_quad0``'s
+  activity and at the power of the partition's own run at every corner of the top. The partition's IR drop was
+  computed at one corner only, and the top's with each partition as one node (see Power hookup and IR drop).
 * The top's antenna check (``check_antennas`` in OpenROAD) reads the partition pins' gate and diffusion areas but
   not their metal and cut areas, so its ratios at those pins count only the top's own wires. A chip checker
   that reads the block's abstract sees the top's wires but not the partitions'.

@@ -11,7 +11,7 @@ CHECKS := scan padding bands clock-layers clocks current-density floorplan
 
 .PHONY: checks check-xstate check-keepout check-reset-fanout check-scan-tieoff check-lead-limit
 checks: $(foreach level,$(LEVELS),$(foreach check,$(CHECKS),check-$(check)-$(level))) check-xstate check-keepout \
-	check-reset-fanout check-scan-tieoff check-lead-limit
+	check-reset-fanout check-scan-tieoff check-lead-limit check-power-sources check-combined-drop
 
 $(CHECKS_DIR)/.dirs:
 	mkdir -p $(CHECKS_DIR)
@@ -68,6 +68,39 @@ check-scan-tieoff: | $(CHECKS_DIR)/.dirs
 # nothing in the phase detector
 check-lead-limit: | $(CHECKS_DIR)/.dirs
 	$(PYTHON_EXE) scripts/check_lead_limit.py $(RTL_DIR) $(CHECKS_DIR)/lead_limit | tee $(CHECKS_DIR)/lead-limit.txt
+
+# the top's power feed points for sign-off, one at each end of every TopMetal2 strap, regenerated from the final
+# database and compared with the committed fragment
+.PHONY: power-sources check-power-sources
+power-sources:
+	$(openroad_python) scripts/power_sources.py $(BUILD_DIR)/hornby_cdr/final.odb signoff/hornby_cdr.sources.toml
+
+check-power-sources: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/power_sources.py $(BUILD_DIR)/hornby_cdr/final.odb $(CHECKS_DIR)/hornby_cdr.sources.toml \
+		--against signoff/hornby_cdr.sources.toml | tee $(CHECKS_DIR)/power-sources.txt
+
+# the top's power and drop at the corners other than the slow one, on copies of its configuration that differ
+# only in the power corner
+IR_CORNERS ?= typ_1p20V_25C fast_1p32V_m40C
+IR_DIR := $(BUILD_DIR)/ir
+.PHONY: ir-corners $(addprefix ir-corner-,$(IR_CORNERS))
+ir-corners: $(addprefix ir-corner-,$(IR_CORNERS))
+
+# the released top by default
+IR_CONFIG ?= hornby_cdr_eco
+$(addprefix ir-corner-,$(IR_CORNERS)): ir-corner-%:
+	mkdir -p $(IR_DIR)/configs
+	sed 's/^corner = ".*"$$/corner = "$*"/' signoff/$(IR_CONFIG).toml > $(IR_DIR)/configs/$(IR_CONFIG)-$*.toml
+	[ "$$(grep -c '^corner = "$*"$$' $(IR_DIR)/configs/$(IR_CONFIG)-$*.toml)" = 1 ]
+	$(SIGNOFF) run $(IR_DIR)/configs/$(IR_CONFIG)-$*.toml --only power,ir -j $(SIGNOFF_CORES) --out $(IR_DIR)/$* \
+		2>&1 | tee $(IR_DIR)/$*.log
+
+# the top's drop at each partition's pins, from the top's sign-off run, plus the partition's own figure
+PARTITIONS := u_quad0 u_quad1 u_quad2 u_quad3
+.PHONY: check-combined-drop
+check-combined-drop: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/combined_drop.py $(BUILD_DIR)/signoff/hornby_cdr $(BUILD_DIR)/signoff/cdr_quad/report.json \
+		$(PARTITIONS) | tee $(CHECKS_DIR)/combined-drop.txt
 
 check-keepout: | $(CHECKS_DIR)/.dirs
 	$(openroad_python) scripts/check_keepout.py $(BUILD_DIR)/hornby_cdr/5_place.odb hornby_cdr | tee $(CHECKS_DIR)/keepout.txt
@@ -127,7 +160,7 @@ SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_PARTITION ?= $(BUILD_DIR)/cdr_quad
 SELFTEST_TOP ?= $(BUILD_DIR)/hornby_cdr
 SELFTESTS := padding bands bands-gds keepout keepout-gds clock-layers current-density floorplan scan clocks xstate \
-	reset-fanout scan-tieoff lead-limit flat-timing figures handoff-sdc
+	reset-fanout scan-tieoff lead-limit flat-timing figures handoff-sdc power-sources combined-drop
 bad_input = $(openroad_python) scripts/make_bad_inputs.py
 selftest_netlist = $(firstword $(wildcard $(SELFTEST_PARTITION)/final.v) $(SELFTEST_DIR)/cdr_quad_place.v)
 
@@ -237,3 +270,104 @@ selftest-handoff-sdc: $(SELFTEST_HANDOFF_SDC) | $(SELFTEST_DIR)/.dirs
 	$(bad_input) handoff-sdc $(SELFTEST_HANDOFF_SDC) $(SELFTEST_DIR)/handoff/cdr_quad/cdr_quad.func.fast.sdc
 	@$(call expect_fail,handoff-sdc,STA=$(STA) $(PYTHON_EXE) scripts/check_handoff_sdc.py cdr_quad func fast $(BUILD_DIR) \
 		$(SELFTEST_DIR)/handoff $(SELFTEST_DIR)/handoff_sdc,^FAIL cdr_quad func fast ports: .* [1-9][0-9]* differ)
+
+# the feed point check, against a copy of the committed fragment with one point moved off its strap end; the
+# straps are those of the placed top
+selftest-power-sources: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) sources signoff/hornby_cdr.sources.toml $(SELFTEST_DIR)/sources.toml
+	@$(call expect_fail,power-sources,$(openroad_python) scripts/power_sources.py $(SELFTEST_TOP)/5_place.odb \
+		$(SELFTEST_DIR)/sources_generated.toml --against $(SELFTEST_DIR)/sources.toml,^FAIL power sources VDD: .* on no strap end)
+
+# the combined drop, on a copy of the top's sign-off folder in which the first partition's VDD pin is 40 mV lower
+selftest-combined-drop: | $(SELFTEST_DIR)/.dirs
+	$(bad_input) combined $(BUILD_DIR)/signoff/hornby_cdr $(SELFTEST_DIR)/combined
+	@$(call expect_fail,combined-drop,$(PYTHON_EXE) scripts/combined_drop.py $(SELFTEST_DIR)/combined \
+		$(BUILD_DIR)/signoff/cdr_quad/report.json $(PARTITIONS),^FAIL u_quad0 VDD: )
+
+# the figure printer reads the ECO'd top unless told otherwise, and its planted fault is in the frozen top's facts
+selftest-figures: export FIGURES_TOP := hornby_cdr
+
+# each level's worst setup and hold path of its whole sign-off run, for runs/worst_paths.txt; WORST_PATHS_RUN
+# names the run for the file's heading
+WORST_PATHS_BUILD ?= $(BUILD_DIR)
+WORST_PATHS_RUN ?=
+.PHONY: worst-paths selftest-worst-paths
+worst-paths:
+	$(PYTHON_EXE) scripts/worst_paths.py $(WORST_PATHS_BUILD) "$(WORST_PATHS_RUN)" runs/worst_paths.txt
+
+# the worst-path writer, on a linked copy of the partition's timing reports without its slow setup report
+SELFTESTS += worst-paths
+checks-selftest: selftest-worst-paths
+selftest-worst-paths: | $(SELFTEST_DIR)/.dirs
+	rm -rf $(SELFTEST_DIR)/worst_paths
+	mkdir -p $(SELFTEST_DIR)/worst_paths/signoff/cdr_quad
+	cp -rs $(abspath $(WORST_PATHS_BUILD))/signoff/cdr_quad/timing $(SELFTEST_DIR)/worst_paths/signoff/cdr_quad/
+	rm $(SELFTEST_DIR)/worst_paths/signoff/cdr_quad/timing/func/slow_*/setup.rpt
+	@$(call expect_fail,worst-paths,$(PYTHON_EXE) scripts/worst_paths.py $(SELFTEST_DIR)/worst_paths selftest \
+		$(SELFTEST_DIR)/worst_paths.txt --levels cdr_quad,^FAIL worst paths: .*setup.rpt: missing)
+
+# the own checks again on the ECO'd top, with the top's rules; reports are named after the ECO's folder
+ECO_DIR := $(BUILD_DIR)/hornby_cdr_eco
+ECO_CHECKS := scan padding bands clock-layers clocks current-density keepout power-sources combined-drop flat-timing \
+	frozen-except
+.PHONY: eco-checks $(addprefix eco-check-,$(ECO_CHECKS))
+eco-checks: $(addprefix eco-check-,$(ECO_CHECKS))
+
+eco-check-scan: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/check_scan_shift.py $(ECO_DIR)/final.v hornby_cdr $(ECO_DIR)/reports/scan_chains.txt \
+		$(CHECKS_DIR)/scan_hornby_cdr_eco $(BLACK_BOXES_hornby_cdr) | tee $(CHECKS_DIR)/scan-hornby_cdr_eco.txt
+
+eco-check-padding: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/check_padding.py $(ECO_DIR)/final.odb hornby_cdr | tee $(CHECKS_DIR)/padding-hornby_cdr_eco.txt
+
+eco-check-bands: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/check_bands.py $(ECO_DIR)/final.odb hornby_cdr $(PARTITION_hornby_cdr) \
+		--gds $(ECO_DIR)/final.gds | tee $(CHECKS_DIR)/bands-hornby_cdr_eco.txt
+
+eco-check-clock-layers: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/check_clock_layers.py $(ECO_DIR)/final.odb hornby_cdr | tee $(CHECKS_DIR)/clock-layers-hornby_cdr_eco.txt
+
+eco-check-clocks: | $(CHECKS_DIR)/.dirs
+	mkdir -p $(CHECKS_DIR)/eco
+	$(openroad_python) scripts/check_clocks.py $(ECO_DIR)/final.odb hornby_cdr --sdc constraints/hornby_cdr.func.sdc \
+		$(addprefix --netlist ,$(BLOCK_NETLISTS_hornby_cdr) $(ECO_DIR)/final.v) --spef $(ECO_DIR)/extracted_slow.spef \
+		$(BLOCK_SPEFS_hornby_cdr) --work $(CHECKS_DIR)/eco | tee $(CHECKS_DIR)/clocks-hornby_cdr_eco.txt
+
+eco-check-current-density: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/check_current_density.py $(ECO_DIR)/final.odb hornby_cdr \
+		$(foreach net,VDD VSS,$(BUILD_DIR)/signoff/hornby_cdr_eco/ir/$(net).current.csv) \
+		| tee $(CHECKS_DIR)/current-density-hornby_cdr_eco.txt
+
+eco-check-keepout: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/check_keepout.py $(ECO_DIR)/final.odb hornby_cdr --gds $(ECO_DIR)/final.gds \
+		| tee $(CHECKS_DIR)/keepout-hornby_cdr_eco.txt
+
+# the ECO keeps the straps, so the committed feed points hold for it too
+eco-check-power-sources: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/power_sources.py $(ECO_DIR)/final.odb $(CHECKS_DIR)/hornby_cdr_eco.sources.toml \
+		--against signoff/hornby_cdr.sources.toml | tee $(CHECKS_DIR)/power-sources-hornby_cdr_eco.txt
+
+eco-check-combined-drop: | $(CHECKS_DIR)/.dirs
+	$(PYTHON_EXE) scripts/combined_drop.py $(BUILD_DIR)/signoff/hornby_cdr_eco $(BUILD_DIR)/signoff/cdr_quad/report.json \
+		$(PARTITIONS) | tee $(CHECKS_DIR)/combined-drop-hornby_cdr_eco.txt
+
+# flat timing with the ECO'd top's netlist and parasitics, in a folder of its own
+eco-check-flat-timing: | $(CHECKS_DIR)/.dirs
+	mkdir -p $(CHECKS_DIR)/eco_flat
+	status=0; $(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(ECO_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco_flat \
+		|| status=$$?; \
+	cp $(CHECKS_DIR)/eco_flat/flat-timing.txt $(CHECKS_DIR)/flat-timing-hornby_cdr_eco.txt; \
+	exit $$status
+
+# the frozen top's cells that the ECO moves or removes, as sign-off's frozen check lists them; the committed
+# fragment is regenerated and compared
+.PHONY: eco-frozen-except
+eco-frozen-except:
+	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
+		signoff/hornby_cdr_eco.frozen.toml
+
+eco-check-frozen-except: | $(CHECKS_DIR)/.dirs
+	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
+		$(CHECKS_DIR)/hornby_cdr_eco.frozen.toml --against signoff/hornby_cdr_eco.frozen.toml \
+		| tee $(CHECKS_DIR)/frozen-except-hornby_cdr_eco.txt
+

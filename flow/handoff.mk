@@ -1,7 +1,12 @@
 # hand-off views of each level, made from its final results as they stand
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_RUN ?= $(notdir $(abspath $(BUILD_DIR)))
-handoff_results = $(addprefix $(BUILD_DIR)/$(1)/,1_synth.v final.odb final.gds final.v views.done \
+# the released top is the search ECO's
+HANDOFF_FROM_cdr_quad := cdr_quad
+HANDOFF_FROM_hornby_cdr := hornby_cdr_eco
+HANDOFF_TARGETS_cdr_quad := final-cdr_quad views-cdr_quad
+HANDOFF_TARGETS_hornby_cdr := eco-final eco-views
+handoff_results = $(addprefix $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/,1_synth.v final.odb final.gds final.v views.done \
 	$(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 
 HANDOFF_MODES := func shift
@@ -22,16 +27,17 @@ handoff-$(1): $$(H_$(1))/manifest.txt
 # the flow's own targets run only for a level without results; once they exist, the views follow their
 # content, and a stage that a changed script would make the flow rerun is not rerun here
 $(HANDOFF_DIR)/logs/$(1).hash: FORCE | $(HANDOFF_DIR)/.dirs
-	$$(if $$(filter-out $$(wildcard $$(call handoff_results,$(1))),$$(call handoff_results,$(1))),$(MAKE) final-$(1) views-$(1))
+	$$(if $$(filter-out $$(wildcard $$(call handoff_results,$(1))),$$(call handoff_results,$(1))),$(MAKE) $(HANDOFF_TARGETS_$(1)))
 	@scripts/stamp.sh $$@ $$(call handoff_results,$(1))
 
 HANDOFF_COPIES_$(1) := $$(addprefix $$(H_$(1))/,$(1).gds $(1)_synth.v $(1).v \
 	$$(foreach corner,$(CORNERS),$(1)_$$(corner).lib $(1)_$$(corner).spef))
 $$(HANDOFF_COPIES_$(1)) &: $(HANDOFF_DIR)/logs/$(1).hash
-	cp $(BUILD_DIR)/$(1)/final.gds $$(H_$(1))/$(1).gds
-	cp $(BUILD_DIR)/$(1)/1_synth.v $$(H_$(1))/$(1)_synth.v
-	cp $(BUILD_DIR)/$(1)/final.v $$(H_$(1))/$(1).v
-	cp $$(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/$(1)_$$(corner).lib $(BUILD_DIR)/$(1)/$(1)_$$(corner).spef) $$(H_$(1))
+	cp $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/final.gds $$(H_$(1))/$(1).gds
+	cp $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/1_synth.v $$(H_$(1))/$(1)_synth.v
+	cp $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/final.v $$(H_$(1))/$(1).v
+	cp $$(foreach corner,$(CORNERS),$(BUILD_DIR)/$(HANDOFF_FROM_$(1))/$(1)_$$(corner).lib \
+		$(BUILD_DIR)/$(HANDOFF_FROM_$(1))/$(1)_$$(corner).spef) $$(H_$(1))
 
 # the constraints of each mode as plain SDC, one file a corner, since their port delays count from the clock
 # arrival at a register, which sign-off's helper measures and the file holds as a number; each file is then
@@ -53,12 +59,12 @@ $(HANDOFF_DIR)/logs/$(1)_sdc_check.done: $$(HANDOFF_SDC_CHECKS_$(1))
 HANDOFF_SESSION_$(1) := $$(addprefix $$(H_$(1))/,$(1).lef $(1)_pg.v rule_cells.txt bands.txt scan_chains.txt scan_order.csv)
 $$(HANDOFF_SESSION_$(1)) &: $(HANDOFF_DIR)/logs/$(1).hash flow/handoff.tcl scripts/fixed_env.sh scripts/lef_antenna.py $(LIB_TCL) flow/$(1)/setup.tcl \
 		constraints/$(1).shift.sdc $$(foreach block,$$(HARDENED_$(1)),$(HANDOFF_DIR)/$$(block)/scan_order.csv)
-	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) HANDOFF=$(HANDOFF_DIR) FLOW=flow NUM_THREADS=$(NUM_THREADS) \
+	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(HANDOFF_FROM_$(1)) BUILD_ROOT=$(BUILD_DIR) HANDOFF=$(HANDOFF_DIR) FLOW=flow NUM_THREADS=$(NUM_THREADS) \
 		scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/$(1).log | grep '^abstract:\|^hand-off:'
 
 # the clock-layer check's own report; a miss stays in the report, while a check without a verdict stops the hand-off
 $$(H_$(1))/clock_layers.txt: $(HANDOFF_DIR)/logs/$(1).hash scripts/check_clock_layers.py
-	status=0; $(OPENROAD) -python -no_splash -exit scripts/check_clock_layers.py $(BUILD_DIR)/$(1)/final.odb $(1) \
+	status=0; $(OPENROAD) -python -no_splash -exit scripts/check_clock_layers.py $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/final.odb $(1) \
 		> $(HANDOFF_DIR)/logs/$(1)_clock_layers.log 2>&1 || status=$$$$?; \
 	grep -v '^\[WARNING ORD-0039\]' $(HANDOFF_DIR)/logs/$(1)_clock_layers.log > $$@ || true; \
 	if [ $$$$status -gt 1 ] || ! tail -n 1 $$@ | grep -qE '^(PASS|FAIL) '; then \
@@ -69,7 +75,7 @@ $$(H_$(1))/clock_layers.txt: $(HANDOFF_DIR)/logs/$(1).hash scripts/check_clock_l
 # rewritten on every call, since it names the commit that wrote the views
 $$(H_$(1))/manifest.txt: $$(HANDOFF_COPIES_$(1)) $$(HANDOFF_SESSION_$(1)) $$(H_$(1))/clock_layers.txt \
 		$(HANDOFF_DIR)/logs/$(1)_sdc_check.done FORCE
-	$(PYTHON_EXE) scripts/handoff_manifest.py $(1) $(BUILD_DIR)/$(1) $$(H_$(1)) "$(HANDOFF_RUN)"
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(1) $(BUILD_DIR)/$(HANDOFF_FROM_$(1)) $$(H_$(1)) "$(HANDOFF_RUN)"
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -78,7 +84,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 define handoff_sdc_rules
 $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_DIR)/logs/$(1).hash $(foreach block,$(HARDENED_$(1)),$(HANDOFF_DIR)/logs/$(block).hash) \
 		constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl scripts/fixed_env.sh flow/lib/kit.tcl flow/$(1)/setup.tcl | $(HANDOFF_DIR)/.dirs
-	LEVEL=$(1) CORNER=$(3) SDC=constraints/$(1).$(2).sdc BUILD=$(BUILD_DIR)/$(1) BUILD_ROOT=$(BUILD_DIR) HANDOFF=$(HANDOFF_DIR) FLOW=flow \
+	LEVEL=$(1) CORNER=$(3) SDC=constraints/$(1).$(2).sdc BUILD=$(BUILD_DIR)/$(HANDOFF_FROM_$(1)) BUILD_ROOT=$(BUILD_DIR) \
+		HANDOFF=$(HANDOFF_DIR) FLOW=flow \
 		scripts/fixed_env.sh $(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl 2>&1 \
 		| tee $(HANDOFF_DIR)/logs/sdc_$(1).$(2).$(3).log | grep '^hand-off sdc:\|^FAIL\|^Error'
 
@@ -86,6 +93,7 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_DIR)/logs/$(1).hash $(foreach 
 $(HANDOFF_DIR)/logs/sdc_check/$(1).$(2).$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc scripts/check_handoff_sdc.py
 	mkdir -p $$(@D)
 	status=0; STA=$(STA) $(PYTHON_EXE) scripts/check_handoff_sdc.py $(1) $(2) $(3) $(BUILD_DIR) $(HANDOFF_DIR) $$(@D) \
+		--results $(BUILD_DIR)/$(HANDOFF_FROM_$(1)) \
 		> $$@ 2>&1 || status=$$$$?; \
 	if ! tail -n 1 $$@ | grep -qE '^(PASS|FAIL) $(1) $(2) $(3): '; then \
 		echo "hand-off: SDC check of $(1) $(2) $(3) exited $$$$status without a verdict"; exit 2; \

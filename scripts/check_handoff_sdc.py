@@ -32,9 +32,9 @@ if {[info exists hardened]} {
 foreach file $liberty {
     read_liberty $file
 }
-read_verilog @BUILD@/@LEVEL@/final.v
+read_verilog @RESULTS@/final.v
 link_design @LEVEL@
-read_spef @BUILD@/@LEVEL@/@LEVEL@_@CORNER@.spef
+read_spef @RESULTS@/@LEVEL@_@CORNER@.spef
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -42,7 +42,7 @@ read_sdc @SDC@
 puts "READ DONE"
 
 # loads set by the constraints are timed wrongly until the parasitics are read again
-read_spef @BUILD@/@LEVEL@/@LEVEL@_@CORNER@.spef
+read_spef @RESULTS@/@LEVEL@_@CORNER@.spef
 
 foreach side {max min} {
     puts [format "WORST %s %.6f" $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
@@ -75,7 +75,7 @@ class Broken(Exception):
 def session(kind, sdc, args):
     text = SESSION
     for key, value in (("LEVEL", args.level), ("CORNER", args.corner), ("BUILD", os.path.abspath(args.build)),
-                       ("SDC", sdc)):
+                       ("RESULTS", os.path.abspath(args.results)), ("SDC", sdc)):
         text = text.replace(f"@{key}@", value)
     script = os.path.join(args.work, f"{args.level}.{args.mode}.{args.corner}.{kind}.tcl")
     with open(script, "w") as out:
@@ -169,7 +169,11 @@ def main():
     parser.add_argument("build", help="the build folder with the level's final netlist and parasitics")
     parser.add_argument("handoff", help="the hand-off folder, which holds LEVEL/LEVEL.MODE.CORNER.sdc")
     parser.add_argument("work")
+    parser.add_argument("--results", help="the folder of the level's final netlist and parasitics, by default the "
+                        "level's own in the build folder")
     args = parser.parse_args()
+    if args.results is None:
+        args.results = os.path.join(args.build, args.level)
     run = f"{args.level} {args.mode} {args.corner}"
     project = f"constraints/{args.level}.{args.mode}.sdc"
     handoff = os.path.join(args.handoff, args.level, f"{args.level}.{args.mode}.{args.corner}.sdc")
@@ -181,8 +185,8 @@ def main():
             failures.append(item)
 
     try:
-        for path in (project, handoff, os.path.join(args.build, args.level, "final.v"),
-                     os.path.join(args.build, args.level, f"{args.level}_{args.corner}.spef")):
+        for path in (project, handoff, os.path.join(args.results, "final.v"),
+                     os.path.join(args.results, f"{args.level}_{args.corner}.spef")):
             if not os.path.isfile(path):
                 raise Broken(f"missing file {path}")
         os.makedirs(args.work, exist_ok=True)

@@ -10,9 +10,15 @@ import tempfile
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import combined_drop
+
 PARTITION = "cdr_quad"
 TOP = "hornby_cdr"
 LEVELS = (PARTITION, TOP)
+# the delivered top of release 1.4 is the search ECO's, built in its own folder and signed off under its own name
+ECO_TOP = "hornby_cdr_eco"
+RUNS = {PARTITION: PARTITION, TOP: ECO_TOP}
 RESETS = {PARTITION: ["rst_n"], TOP: ["rst_core_n", "rst_ctrl_n"]}
 PORT_GROUPS = [
     ("smp_data, in", ["smp_data"], "in"),
@@ -70,20 +76,33 @@ def find(pattern, text, what, flags=re.M):
 
 
 def open_database(build, level):
-    path = os.path.join(build, level, "final.odb")
+    path = os.path.join(build, RUNS[level], "final.odb")
     if not os.path.isfile(path):
-        raise Missing(f"{level}/final.odb: missing")
+        raise Missing(f"{RUNS[level]}/final.odb: missing")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     if db.getChip() is None or db.getChip().getBlock() is None:
-        raise Missing(f"{level}/final.odb: no block")
+        raise Missing(f"{RUNS[level]}/final.odb: no block")
     return db, db.getChip().getBlock()
+
+
+# the project's own checks name their report after the level, and after the ECO's folder for the ECO'd top
+def own_check(build, name, level=None):
+    if level is None:
+        stem = name if RUNS[TOP] == TOP else f"{name}-{RUNS[TOP]}"
+    else:
+        stem = f"{name}-{RUNS[level]}"
+    return read(build, "checks", f"{stem}.txt"), f"checks/{stem}.txt"
+
+
+def named(level):
+    return "(?:" + "|".join(re.escape(name) for name in sorted({level, RUNS[level]})) + ")"
 
 
 # sign-off reports
 
-def signoff_report(build, level):
-    where = os.path.join("signoff", level, "report.json")
+def signoff_report(build, level, where=None):
+    where = where or os.path.join("signoff", RUNS[level], "report.json")
     try:
         report = json.loads(read(build, where))
     except json.JSONDecodeError as error:
@@ -123,9 +142,9 @@ def leading(item, unit, report):
 
 
 def corners(build, level):
-    where = os.path.join(build, "signoff", level, "timing", "func")
+    where = os.path.join(build, "signoff", RUNS[level], "timing", "func")
     if not os.path.isdir(where):
-        raise Missing(f"signoff/{level}/timing/func: missing")
+        raise Missing(f"signoff/{RUNS[level]}/timing/func: missing")
     found = {}
     for name in sorted(os.listdir(where)):
         role = name.split("_")[0]
@@ -133,12 +152,12 @@ def corners(build, level):
             found[role] = name
     absent = [role for role in ROLES if role not in found]
     if absent:
-        raise Missing(f"signoff/{level}/timing/func: no corner for {', '.join(absent)}")
+        raise Missing(f"signoff/{RUNS[level]}/timing/func: no corner for {', '.join(absent)}")
     return found
 
 
 def timing_facts(build, level, corner):
-    where = os.path.join("signoff", level, "timing", "func", corner, "sta.tsv")
+    where = os.path.join("signoff", RUNS[level], "timing", "func", corner, "sta.tsv")
     rows = [line.rstrip("\n").split("\t") for line in read(build, where).splitlines()]
     if rows[-1] != ["end"]:
         raise Missing(f"{where}: truncated, no end row")
@@ -306,7 +325,7 @@ def clock_arrival(build, work):
     _, block = open_database(build, TOP)
     instances = sorted(inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == PARTITION)
     if not instances:
-        raise Missing(f"{TOP}/final.odb: no instance of {PARTITION}")
+        raise Missing(f"{RUNS[TOP]}/final.odb: no instance of {PARTITION}")
     for role in ROLES:
         corner = roles[role]
         facts = timing_facts(build, TOP, corner)
@@ -322,12 +341,12 @@ def clock_arrival(build, work):
 
     text = "Clocks"
     for level in LEVELS:
-        lines = read(build, "checks", f"clocks-{level}.txt")
-        verdict = find(rf"^(PASS|FAIL) clocks {level}: .*$", lines, f"checks/clocks-{level}.txt")
+        lines, where = own_check(build, "clocks", level)
+        verdict = find(rf"^(PASS|FAIL) clocks {named(level)}: .*$", lines, where)
         measured = list(re.finditer(r"^(PASS|FAIL) clock (\S+): (\d+) registers \(([^)]*)\), insertion delay ([\d.]+) "
                                     r"min, ([\d.]+) mean, ([\d.]+) max ns \(late\), skew ([\d.]+) ns", lines, re.M))
         if not measured:
-            raise Missing(f"checks/clocks-{level}.txt: no insertion delay line")
+            raise Missing(f"{where}: no insertion delay line")
         for found in measured:
             emit(text, f"clock check {level}, {found.group(2)} ({found.group(4)})", "late arrival at the slow corner",
                  f"{float(found.group(5)):.3f} to {float(found.group(7)):.3f} ns (skew {float(found.group(8)):.3f} ns), "
@@ -362,8 +381,8 @@ def clock_arrival(build, work):
 
 
 def partition_pin_arrivals(build, corner, facts, instances, work):
-    run_script = os.path.join(build, "signoff", TOP, "timing", "func", corner, "sta.tcl")
-    libraries = find(r"^set ::so::libs \[list (.*)\]$", read(build, run_script), f"signoff/{TOP} sta.tcl of {corner}")
+    run_script = os.path.join(build, "signoff", RUNS[TOP], "timing", "func", corner, "sta.tcl")
+    libraries = find(r"^set ::so::libs \[list (.*)\]$", read(build, run_script), f"signoff/{RUNS[TOP]} sta.tcl of {corner}")
     libraries = re.findall(r'"([^"]+)"', libraries.group(1))
     role = corner.split("_")[0]
     # the run names the partition's view by the path it was built at, so the view is taken from this build instead
@@ -372,9 +391,9 @@ def partition_pin_arrivals(build, corner, facts, instances, work):
     for path in libraries:
         if not os.path.isfile(path):
             raise Missing(f"Liberty {path} of the top's {corner} run: missing")
-    layout = os.path.join(build, "signoff", TOP, "layout", "final.odb")
-    parasitics = os.path.join(build, "signoff", TOP, "parasitics", f"{corner}.spef")
-    constraints = os.path.join(build, "signoff", TOP, "timing", "func", corner, "effective.sdc")
+    layout = os.path.join(build, "signoff", RUNS[TOP], "layout", "final.odb")
+    parasitics = os.path.join(build, "signoff", RUNS[TOP], "parasitics", f"{corner}.spef")
+    constraints = os.path.join(build, "signoff", RUNS[TOP], "timing", "func", corner, "effective.sdc")
     for path in (layout, parasitics, constraints):
         if not os.path.isfile(path):
             raise Missing(f"{os.path.relpath(path, build)}: missing")
@@ -423,7 +442,7 @@ def partition_instances(build):
     instances = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION),
                        key=lambda inst: inst.getName())
     if not instances:
-        raise Missing(f"{TOP}/final.odb: no instance of {PARTITION}")
+        raise Missing(f"{RUNS[TOP]}/final.odb: no instance of {PARTITION}")
     for inst in instances:
         x, y = inst.getLocation()
         emit(table, inst.getName(), "Origin (um)", f"({number(x / dbu, 2)}, {number(y / dbu, 2)})")
@@ -509,11 +528,11 @@ def power_hookup(build):
          f"{'vertical' if vertical else 'horizontal'}, {' and '.join(number(w, 2) for w in sorted(widths))} um "
          f"at a pitch of {number(pitch, 2)} um, {len(straps['VDD'])} of VDD and {len(straps['VSS'])} of VSS")
 
-    db, top = open_database(build, TOP)
+    _, top = open_database(build, TOP)
     straps, dbu = supply_straps(top, "TopMetal2")
     vertical, widths, _, pitch = strap_geometry(straps["VDD"], dbu)
     if vertical or len(widths) != 1 or len({len(boxes) for boxes in straps.values()}) != 1:
-        raise Missing(f"{TOP}/final.odb: TopMetal2 straps are not horizontal straps of one width and count")
+        raise Missing(f"{RUNS[TOP]}/final.odb: TopMetal2 straps are not horizontal straps of one width and count")
     width = widths.pop()
     starts = {box.xMin() / dbu for boxes in straps.values() for box in boxes}
     ends = {box.xMax() / dbu for boxes in straps.values() for box in boxes}
@@ -524,49 +543,166 @@ def power_hookup(build):
 
     table = "Static IR drop and current density"
     reports = {level: signoff_report(build, level) for level in LEVELS}
-    drops = {}
     for level in LEVELS:
         report = reports[level]
-        pins = find(r"VDD over its \d+ pin shapes on (\S+);", " ".join(report["checks"].get("ir", {}).get("notes", [])),
-                    f"{report['where']} ir notes", 0)
-        emit(table, level, "Level", f"from its {pins.group(1)} pins")
+        notes = " ".join(report["checks"].get("ir", {}).get("notes", []))
+        if level == PARTITION:
+            pins = find(r"VDD over its \d+ pin shapes on (\S+);", notes, f"{report['where']} ir notes", 0)
+            emit(table, level, "Level", f"from its {pins.group(1)} pins")
+        else:
+            fed = find(r"VDD at the (\d+) points of power\.sources", notes, f"{report['where']} ir notes", 0)
+            emit(table, level, "Level", f"from {fed.group(1)} feed points a supply on TopMetal2")
+        emit(table, level, "corner", power_corner(report))
         for net in ("VDD", "VSS"):
-            item = item_of(report, "ir", f"drop/{net}")
-            found = find(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", item.get("text", ""),
-                         f"{report['where']} ir drop/{net}")
-            drops[level, net] = float(found.group(3))
+            millivolts, percent, limit = drop_of(report, net)
             if net == "VDD":
-                emit(table, level, "Share", f"{float(found.group(2)):g}%")
-            emit(table, level, net, f"{float(found.group(3)):.2f} mV, {float(found.group(1)):.3f}% (estimate)")
-        lines = read(build, "checks", f"current-density-{level}.txt")
-        find(rf"^PASS current density {level}: ", lines, f"checks/current-density-{level}.txt")
+                emit(table, level, "Share", f"{limit:g}%")
+            emit(table, level, net, f"{millivolts:.2f} mV, {percent:.3f}% (estimate)")
+        lines, where = own_check(build, "current-density", level)
+        find(rf"^PASS current density {named(level)}: ", lines, where)
         densities = [(float(share), layer) for layer, share in
                      re.findall(r"^(?:PASS|FAIL) (?:VDD|VSS) (\S+): worst .*\(([\d.]+)%\), \d+ segments over$", lines, re.M)]
         if not densities:
-            raise Missing(f"checks/current-density-{level}.txt: no worst density line")
+            raise Missing(f"{where}: no worst density line")
         share, layer = max(densities)
         emit(table, level, "Worst current density", f"{share:.1f}% of the DC limit ({layer})")
 
-    # a strap fed at both ends with its load spread evenly drops I R / 8 at its middle
-    power = figure_of(reports[TOP], "power_mw")
-    volts = float(find(r"corner \w+?_(\d+)p(\d+)V", item_of(reports[TOP], "power", "total")["text"],
-                       f"{reports[TOP]['where']} power total", 0).expand(r"\1.\2"))
-    length = max(box.getDX() for box in straps["VDD"]) / dbu
-    squares = length / width
-    sheet = db.getTech().findLayer("TopMetal2").getResistance()
-    if not sheet:
-        raise Missing("TopMetal2 has no sheet resistance in the database's technology")
-    current = power / volts / count
-    drop = current * squares * sheet / 8
-    worst = max(drops[TOP, "VDD"], drops[TOP, "VSS"])
-    emit(text, TOP, "current of one TopMetal2 strap at the measured power", f"{current:.2f} mA")
-    emit(text, TOP, "TopMetal2 strap resistance", f"{squares * sheet:.1f} ohm ({squares:,.0f} squares of {sheet:.4f} ohm)")
-    emit(text, TOP, "drop at a strap's middle, fed at both ends", f"{drop:.1f} mV (estimate)")
-    emit(text, TOP, "with the top's worst measured drop", f"{drop + worst:.1f} mV (estimate, {worst:.2f} mV measured)")
-    limit = float(find(r"\(at most ([\d.]+)\)", item_of(reports[TOP], "ir", "drop/VDD")["text"], "top ir limit", 0).group(1))
+    feed_points(build, reports[TOP], straps, dbu)
+    main = reports[TOP]
     slow = corners(build, TOP)["slow"]
-    low = float(re.match(r"\w+?_(\d+)p(\d+)V", slow).expand(r"\1.\2"))
-    emit(text, TOP, "top's share", f"{low * limit * 10:.1f} mV at {low:.2f} V, {volts * limit * 10:.1f} mV at {volts:.2f} V")
+    if power_corner(main) != slow:
+        raise Missing(f"{main['where']}: power and drop at {power_corner(main)}, not at the slow corner {slow}")
+    limit = drop_of(main, "VDD")[2]
+    emit(text, TOP, "top's share", f"{corner_volts(slow, main['where']) * limit * 10:.1f} mV at "
+         f"{corner_volts(slow, main['where']):.2f} V")
+
+    table = "Top's drop and current by corner"
+    runs = top_power_runs(build, main)
+    currents = {}
+    for corner, report in sorted(runs.items(), key=lambda entry: corner_volts(entry[0], entry[1]["where"])):
+        volts = corner_volts(corner, report["where"])
+        for net in ("VDD", "VSS"):
+            millivolts, percent, _ = drop_of(report, net)
+            emit(table, corner, net, f"{millivolts:.2f} mV, {percent:.3f}% (estimate)")
+        power = figure_of(report, "power_mw")
+        currents[corner] = power / volts
+        emit(table, corner, "power", f"{power:.2f} mW at {volts:.2f} V, {figure_of(report, 'macro_power_mw'):.2f} mW of it "
+             "in the partitions")
+        emit(table, corner, "current a rail", f"{currents[corner]:.1f} mA")
+        emit(table, corner, "run", report["where"])
+    most = max(currents, key=currents.get)
+    emit(text, TOP, "corner with the most current", f"{most}, {currents[most]:.1f} mA a rail, of {len(runs)} corners "
+         f"({', '.join(sorted(runs))})")
+    notes = " ".join(main["checks"].get("power", {}).get("notes", []))
+    counted = find(rf"each {PARTITION} counts with the ([\d.]+) mW of its own run", notes, f"{main['where']} power notes", 0)
+    emit(text, TOP, f"each {PARTITION} counted at every corner at", f"{counted.group(1)} mW, from its own run at "
+         f"{power_corner(reports[PARTITION])}")
+
+    table = "Combined drop at the partitions"
+    instances = sorted(inst.getName() for inst in top.getInsts() if inst.getMaster().getName() == PARTITION)
+    if not instances:
+        raise Missing(f"{RUNS[TOP]}/final.odb: no instance of {PARTITION}")
+    for corner, report in sorted(runs.items()):
+        worst, nodes = combined(build, report, reports[PARTITION], instances)
+        percent, instance, net, at_pins, own, total = worst
+        emit(table, corner, "worst", f"{percent:.3f}% ({instance} {net}: {at_pins:.2f} mV at its pins and {own:.2f} mV "
+             f"inside, {total:.2f} mV), limit {combined_drop.LIMIT_PCT:g}%, {'met' if percent <= combined_drop.LIMIT_PCT else 'missed'}")
+        emit(table, corner, "nodes of each partition in the top's voltage files", nodes)
+
+
+def corner_volts(corner, where):
+    found = re.search(r"_(\d+)p(\d+)V", corner)
+    if not found:
+        raise Missing(f"{where}: no supply voltage in the corner name {corner}")
+    return float(f"{found.group(1)}.{found.group(2)}")
+
+
+def power_corner(report):
+    return find(r"corner (\S+)", item_of(report, "power", "total").get("text", ""),
+                f"{report['where']} power total", 0).group(1)
+
+
+def drop_of(report, net):
+    item = item_of(report, "ir", f"drop/{net}")
+    found = find(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV", item.get("text", ""), f"{report['where']} ir drop/{net}")
+    return float(found.group(3)), float(found.group(1)), float(found.group(2))
+
+
+def layout_digest(report):
+    key = f"build/{RUNS[TOP]}/final.odb"
+    digest = report.get("inputs", {}).get(key)
+    if not digest:
+        raise Missing(f"{report['where']}: not made on {key}")
+    return digest
+
+
+# make ir-corners leaves a partial run for each other corner in ir/CORNER
+def top_power_runs(build, main):
+    runs = {power_corner(main): main}
+    folder = os.path.join(build, "ir")
+    for name in sorted(os.listdir(folder)) if os.path.isdir(folder) else []:
+        where = os.path.join("ir", name, "report.json")
+        if not os.path.isfile(os.path.join(build, where)):
+            continue
+        report = signoff_report(build, TOP, where)
+        if power_corner(report) != name:
+            raise Missing(f"{where}: power at {power_corner(report)}, not at {name}")
+        if layout_digest(report) != layout_digest(main):
+            raise Missing(f"{where}: made on another {RUNS[TOP]}/final.odb than {main['where']}")
+        runs[name] = report
+    return runs
+
+
+def feed_points(build, report, straps, dbu):
+    text = "Power hookup and IR drop"
+    folder = os.path.dirname(report["where"])
+    for net, boxes in straps.items():
+        script = read(build, folder, "ir", f"{net}.tcl")
+        listed = find(r"^set ::so::sources \[list (.*)\]$", script, f"{folder}/ir/{net}.tcl").group(1)
+        points = [(layer, (int(x0) + int(x1)) / 2, (int(y0) + int(y1)) / 2) for layer, x0, y0, x1, y1 in
+                  re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', listed)]
+        if not points:
+            raise Missing(f"{folder}/ir/{net}.tcl: no feed points")
+        reach = 5.0 * dbu
+        ends = 0
+        used = set()
+        for box in boxes:
+            for end in (box.xMin(), box.xMax()):
+                near = [index for index, (layer, x, y) in enumerate(points) if layer == "TopMetal2"
+                        and abs(x - end) <= reach and box.yMin() <= y <= box.yMax()]
+                ends += bool(near)
+                used.update(near)
+        if ends != 2 * len(boxes) or len(used) != len(points):
+            raise Missing(f"{folder}/ir/{net}.tcl: {ends} of {2 * len(boxes)} TopMetal2 strap ends fed, "
+                          f"{len(points) - len(used)} of {len(points)} points elsewhere")
+        emit(text, TOP, f"{net} feed", f"{len(points)} points, one within 5 um of each end of its {len(boxes)} TopMetal2 straps")
+
+
+def combined(build, report, partition, instances):
+    folder = os.path.dirname(report["where"])
+    try:
+        volts = combined_drop.supply_volts(report, report["where"])
+        inside = combined_drop.partition_drops(partition, partition["where"])
+        worst = None
+        nodes = set()
+        for net, own in sorted(inside.items()):
+            path = os.path.join(build, folder, "ir", f"{net}.voltage.csv")
+            if not os.path.isfile(path):
+                raise Missing(f"{folder}/ir/{net}.voltage.csv: missing")
+            voltages, seen = combined_drop.pin_voltages(path, set(instances))
+            ideal = volts if sum(seen) / len(seen) > volts / 2 else 0.0
+            for instance in instances:
+                if instance not in voltages:
+                    raise Missing(f"{folder}/ir/{net}.voltage.csv: no node of {instance}")
+                nodes.add(len(voltages[instance]))
+                at_pins = max(abs(ideal - value) for value in voltages[instance]) * 1000.0
+                total = at_pins + own
+                entry = (total / volts / 10.0, instance, net, at_pins, own, total)
+                if worst is None or entry[0] > worst[0]:
+                    worst = entry
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, StopIteration) as error:
+        raise Missing(f"combined drop from {folder}: {error}")
+    return worst, " and ".join(str(count) for count in sorted(nodes))
 
 
 def bands_and_keepout(build):
@@ -590,9 +726,8 @@ def bands_and_keepout(build):
         else:
             name = "elsewhere"
         emit(table, name, "y (um)", f"{number(low, 2)} to {number(high, 2)}")
-    lines = read(build, "checks", f"bands-{TOP}.txt")
-    share = find(r"^PASS band share: \d+ bands hold (\d+) of (\d+) Metal5 tracks \(([\d.]+)%\)", lines,
-                 f"checks/bands-{TOP}.txt")
+    lines, where = own_check(build, "bands", TOP)
+    share = find(r"^PASS band share: \d+ bands hold (\d+) of (\d+) Metal5 tracks \(([\d.]+)%\)", lines, where)
     emit(table, f"share of the {number(int(share.group(2)), 0)} Metal5 tracks", "y (um)",
          f"{number(int(share.group(1)), 0)} ({share.group(3)}%), as the project's band check counts them")
 
@@ -606,7 +741,7 @@ def bands_and_keepout(build):
     corner = [b.getBBox() for b in block.getBlockages()
               if b.getBBox().xMax() == die.xMax() and b.getBBox().yMax() == die.yMax()]
     if not corner:
-        raise Missing(f"{TOP}/final.odb: no placement blockage in the north-east corner")
+        raise Missing(f"{RUNS[TOP]}/final.odb: no placement blockage in the north-east corner")
     keepout = corner[0]
     emit(text, "keep-out", "extent", f"x = {number(keepout.xMin() / dbu, 2)} to {number(keepout.xMax() / dbu, 2)} um and "
          f"y = {number(keepout.yMin() / dbu, 2)} to {number(keepout.yMax() / dbu, 2)} um")
@@ -634,20 +769,28 @@ def bands_and_keepout(build):
     emit(text, "keep-out", "signal wire shapes in it", f"{sum(shapes.values())} on {len(shapes)} nets")
 
     for level in LEVELS:
-        lines = read(build, "checks", f"bands-{level}.txt")
-        emit(text, level, "band check", find(rf"^(PASS|FAIL) bands {level}: .*$", lines, f"checks/bands-{level}.txt").group(0))
-    lines = read(build, "checks", "keepout.txt")
-    verdicts = re.findall(rf"^(?:PASS|FAIL) keep-out {TOP} \S+: .*$", lines, re.M)
+        lines, where = own_check(build, "bands", level)
+        emit(text, level, "band check", find(rf"^(PASS|FAIL) bands {named(level)}: .*$", lines, where).group(0))
+    lines, where = own_check(build, "keepout")
+    verdicts = re.findall(rf"^(?:PASS|FAIL) keep-out {named(TOP)} \S+: .*$", lines, re.M)
     if not verdicts:
-        raise Missing("checks/keepout.txt: no verdict")
+        raise Missing(f"{where}: no verdict")
     for verdict in verdicts:
         emit(text, TOP, "keep-out check", verdict)
 
 
 # hand-off views
 
-def handoff_file(build, level, name):
+def handoff_results(build, level):
     manifest = read(build, "handoff", level, "manifest.txt")
+    results = find(r"^Run: .*, from the results in (\S+?)\.?$", manifest, f"handoff/{level}/manifest.txt")
+    if os.path.basename(results.group(1).rstrip("/")) != RUNS[level]:
+        raise Missing(f"handoff/{level}/manifest.txt: the views come from {results.group(1)}, not from {RUNS[level]}")
+    return manifest
+
+
+def handoff_file(build, level, name):
+    manifest = handoff_results(build, level)
     listed = find(rf"^{re.escape(name)}\s+\d+ bytes\s+sha256 ([0-9a-f]{{64}})$", manifest, f"handoff/{level}/manifest.txt")
     path = os.path.join(build, "handoff", level, name)
     if not os.path.isfile(path):
@@ -662,7 +805,8 @@ def handoff_file(build, level, name):
 def run_identity(build):
     text = "Run"
     for level in LEVELS:
-        manifest = read(build, "handoff", level, "manifest.txt")
+        manifest = handoff_results(build, level)
+        emit(text, level, "hand-off views from the results in", RUNS[level])
         written = find(r"^Written by the hand-off step at commit (\S+?)\.?( with uncommitted changes)?\.?$", manifest,
                        f"handoff/{level}/manifest.txt")
         stages = re.findall(r"^  (\S+)\s+\S+ \S+\s+sources of commit (\w+)", manifest, re.M)
@@ -726,20 +870,28 @@ def scan_chains(build):
     emit(text, "longest chain", "shift cycles", f"{number(longest, 0)}, {longest * period / 1000:.1f} us at "
          f"{1000 / period:g} MHz")
     for level in LEVELS:
-        lines = read(build, "checks", f"scan-{level}.txt")
-        verdict = find(rf"^(PASS|FAIL) scan shift {level}: .*$", lines, f"checks/scan-{level}.txt")
+        lines, where = own_check(build, "scan", level)
+        verdict = find(rf"^(PASS|FAIL) scan shift {named(level)}: .*$", lines, where)
         passed = len(re.findall(r"^PASS chain \d+:", lines, re.M))
         failed = len(re.findall(r"^FAIL chain \d+:", lines, re.M))
         coverage = find(r"^(?:PASS|FAIL) chain coverage: (\d+) flops on the chains, (\d+) scan flops in the netlist",
-                        lines, f"checks/scan-{level}.txt")
+                        lines, where)
         emit(text, level, "scan shift simulation", f"{verdict.group(0)} ({passed} chains pass, {failed} fail)")
         emit(text, level, "flops on the chains", f"{number(int(coverage.group(1)), 0)} of "
              f"{number(int(coverage.group(2)), 0)} scan flops")
 
 
 def workload_power(build):
-    table = "Workload power at the typical corner"
     reports = {level: signoff_report(build, level) for level in LEVELS}
+    # both levels at the partition's power corner, the top from make ir-corners where its own run used another
+    corner = power_corner(reports[PARTITION])
+    if power_corner(reports[TOP]) != corner:
+        runs = top_power_runs(build, reports[TOP])
+        if corner not in runs:
+            raise Missing(f"ir/{corner}/report.json: missing, and {reports[TOP]['where']} has its power at "
+                          f"{power_corner(reports[TOP])}")
+        reports[TOP] = runs[corner]
+    table = f"Workload power at {corner}"
     columns = {PARTITION: "cdr_quad, one instance", TOP: "hornby_cdr, whole block"}
     for level in LEVELS:
         report = reports[level]
@@ -767,6 +919,43 @@ def workload_power(build):
     emit(text, TOP, f"each {PARTITION} counted at", f"{counted.group(1)} mW")
 
 
+def eco_changes(build):
+    text = "Release 1.4"
+    where = f"{RUNS[TOP]}/reports/cones.txt"
+    listing = read(build, RUNS[TOP], "reports", "cones.txt")
+    emit(text, "search ECO", "modules of the patch", find(r"^modules of the patch: (.+)$", listing, where).group(1))
+    for key in ("registers_frozen", "registers_new", "registers_added", "registers_removed", "registers_changed",
+                "cells_copied", "ports_changed", "pins_changed"):
+        emit(text, "search ECO", key.replace("_", " "), number(int(find(rf"^{key} (\d+)$", listing, where).group(1)), 0))
+
+    # the top's ports and their pins on the frozen database and the ECO's
+    frozen_path = os.path.join(build, TOP, "final.odb")
+    if not os.path.isfile(frozen_path):
+        raise Missing(f"{TOP}/final.odb: missing")
+    frozen = odb.dbDatabase.create()
+    odb.read_db(frozen, frozen_path)
+    _, changed = open_database(build, TOP)
+    cells = {}
+    ports = {}
+    for name, block in ((TOP, frozen.getChip().getBlock()), (RUNS[TOP], changed)):
+        cells[name] = sum(1 for inst in block.getInsts() if inst.getMaster().getType() in ("CORE", "BLOCK"))
+        ports[name] = {term.getName(): sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                                              for pin in term.getBPins() for box in pin.getBoxes())
+                       for term in block.getBTerms()}
+        emit(text, name, "cells and partitions (no fill, no antenna diodes)", number(cells[name], 0))
+    moved = sorted(name for name in set(ports[TOP]) | set(ports[RUNS[TOP]])
+                   if ports[TOP].get(name) != ports[RUNS[TOP]].get(name))
+    emit(text, "search ECO", "ports added, removed or moved against the frozen top",
+         f"{len(moved)}" + (f" ({', '.join(moved[:4])})" if moved else ""))
+
+    report = signoff_report(build, TOP)
+    entry = report["checks"].get("frozen")
+    if not isinstance(entry, dict) or entry.get("status") not in ("pass", "fail"):
+        raise Missing(f"{report['where']}: no result of the frozen check")
+    emit(text, "search ECO", "frozen check", entry["status"] + "".join(
+        f"; {item.get('name')} {item.get('status')}" for item in entry.get("items", [])))
+
+
 def open_items(build):
     text = "What was not checked"
     for level in LEVELS:
@@ -779,36 +968,42 @@ def open_items(build):
         for corner in corners(build, level).values():
             emit(text, level, f"worst hold, func, {corner}", slack(figure_of(report, f"hold_slack_func_{corner}_ns")))
 
-    lines = read(build, "checks", "flat-timing.txt")
+    lines, where = own_check(build, "flat-timing")
     flat = re.findall(r"^(PASS|FAIL) flat (\w+) (\w+) (partition|boundary|top): setup WNS (-?[\d.]+) ns TNS -?[\d.]+ ns "
                       r"(\d+) violations, hold WNS (-?[\d.]+) ns TNS -?[\d.]+ ns (\d+) violations$", lines, re.M)
     if len(flat) < 12:
-        raise Missing(f"checks/flat-timing.txt: {len(flat)} of 12 class lines")
+        raise Missing(f"{where}: {len(flat)} of 12 class lines")
     for verdict, mode, corner, part, setup, setup_misses, hold, hold_misses in flat:
         emit(text, "flat timing", f"{mode} {corner} {part}", f"{verdict}, setup {slack(float(setup))} "
              f"({number(int(setup_misses), 0)} endpoints), hold {slack(float(hold))} ({number(int(hold_misses), 0)} endpoints)")
     for level in LEVELS:
-        lines = read(build, "checks", f"clock-layers-{level}.txt")
-        verdict = find(rf"^(PASS|FAIL) clock layers {level} \S+: .*$", lines, f"checks/clock-layers-{level}.txt")
-        trunks = find(r"^(?:PASS|FAIL) trunk layers: .*$", lines, f"checks/clock-layers-{level}.txt")
+        lines, where = own_check(build, "clock-layers", level)
+        verdict = find(rf"^(PASS|FAIL) clock layers {named(level)} \S+: .*$", lines, where)
+        trunks = find(r"^(?:PASS|FAIL) trunk layers: .*$", lines, where)
         emit(text, level, "clock layers", f"{trunks.group(0)} ({verdict.group(1)})")
 
 
 SECTIONS = [run_identity, partition_instances, signal_pins, port_budgets, clock_arrival, scan_chains, power_hookup,
-            bands_and_keepout, workload_power, open_items]
+            bands_and_keepout, workload_power, open_items, eco_changes]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="a build folder with cdr_quad/, hornby_cdr/, signoff/, checks/ and handoff/")
+    # make passes FIGURES_TOP=hornby_cdr through the environment for a build of release 1.3
+    parser.add_argument("--top", default=os.environ.get("FIGURES_TOP", ECO_TOP), choices=(ECO_TOP, TOP),
+                        help="the folder of the delivered top, the search ECO's unless given")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     if not os.path.isdir(build):
         print(f"FAIL integration figures: no build folder {args.build}")
         return 2
+    RUNS[TOP] = args.top
+    sections = [section for section in SECTIONS if section is not eco_changes or args.top != TOP]
+    print(f"top from {args.top}")
 
     with tempfile.TemporaryDirectory(prefix="figures_") as work:
-        for section in SECTIONS:
+        for section in sections:
             try:
                 if section is clock_arrival:
                     section(build, work)
@@ -825,10 +1020,10 @@ def main():
                 print(f"FAIL {section.__name__.replace('_', ' ')}: unparsable input ({type(error).__name__}: {error})")
 
     if failures:
-        print(f"FAIL integration figures: {len(failures)} of {len(SECTIONS)} sections without figures "
+        print(f"FAIL integration figures: {len(failures)} of {len(sections)} sections without figures "
               f"({', '.join(failures)}), {len(printed)} figures printed from {build}")
         return 1
-    print(f"PASS integration figures: {len(printed)} figures from {build}")
+    print(f"PASS integration figures: {len(printed)} figures from {build}, top from {args.top}")
     return 0
 
 

@@ -1,4 +1,5 @@
 import argparse
+import glob
 import os
 import re
 import shutil
@@ -304,10 +305,41 @@ def handoff_sdc(source, output):
     return f"minimum input delay of {found.group(2)} moved from {found.group(1)} to {later:.6f} ns"
 
 
+def sources(source, output):
+    text = open(source).read()
+    found = re.search(r'^(\s*\["TopMetal2", )([0-9.]+), ([0-9.]+)\]', text, re.M)
+    if not found:
+        raise RuntimeError(f"no TopMetal2 point in {source}")
+    moved = float(found.group(2)) + 5.0
+    with open(output, "w") as out:
+        out.write(text[:found.start(2)] + f"{moved:.3f}" + text[found.end(2):])
+    return f"first point moved from x {found.group(2)} to {moved:.3f} um"
+
+
+def combined(source, output):
+    # the top's sign-off folder, with the first partition's VDD pin 40 mV lower
+    if os.path.lexists(output):
+        shutil.rmtree(output)
+    os.makedirs(os.path.join(output, "ir"))
+    shutil.copy(os.path.join(source, "report.json"), output)
+    for path in glob.glob(os.path.join(source, "ir", "*.voltage.csv")):
+        shutil.copy(path, os.path.join(output, "ir"))
+    path = os.path.join(output, "ir", "VDD.voltage.csv")
+    text = open(path).read()
+    found = re.search(r"^(u_quad0,VDD,[^,]*,[^,]*,[^,]*,)([0-9.]+)$", text, re.M)
+    if not found:
+        raise RuntimeError(f"no VDD pin of u_quad0 in {path}")
+    lowered = float(found.group(2)) - 0.040
+    with open(path, "w") as out:
+        out.write(text[:found.start(2)] + f"{lowered:.6f}" + text[found.end(2):])
+    return f"u_quad0's VDD pin moved from {found.group(2)} to {lowered:.6f} V"
+
+
 KINDS = {"padding": padding, "bands": bands, "bands-gds": bands_gds, "keepout": keepout, "keepout-gds": keepout_gds,
          "clock-layers": clock_layers, "current": current, "floorplan": floorplan, "scan": scan, "clocks": clocks,
          "xstate": xstate, "reset-fanout": reset_fanout, "scan-tieoff": scan_tieoff, "flat-spef": flat_spef,
-         "figures": figures, "handoff-sdc": handoff_sdc}
+         "figures": figures, "handoff-sdc": handoff_sdc, "sources": sources,
+         "combined": combined}
 
 
 def main():

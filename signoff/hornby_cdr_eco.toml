@@ -1,5 +1,6 @@
-# the power feed points are written by make power-sources
-include = ["signoff/hornby_cdr.limits.toml", "signoff/hornby_cdr.sources.toml"]
+# the power feed points are written by make power-sources, and the cells that the ECO moves or removes by
+# make eco-frozen-except
+include = ["signoff/hornby_cdr.limits.toml", "signoff/hornby_cdr.sources.toml", "signoff/hornby_cdr_eco.frozen.toml"]
 design = "designs/hornby_cdr_eco.json"
 # the top's deck runs read four partitions' layouts as well
 patience = 3
@@ -90,3 +91,14 @@ corner = "slow_1p08V_125C"
 [[goal]]
 figure = "bench_slow_seed_error_pct"
 max = 1.0
+
+# the change's estimate: the copied cones of the changed registers (3,485 gates), 177 new registers, about 40
+# leaf buffers and diodes, and a tenth more for repair; the dead gates of the replaced cones (1,738) and one
+# register go
+[[goal]]
+figure = "cells_added"
+max = 4200
+
+[[goal]]
+figure = "cells_removed"
+max = 2000

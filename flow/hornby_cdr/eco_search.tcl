@@ -1,0 +1,1307 @@
+source $::env(FLOW)/lib/kit.tcl
+source $::env(FLOW)/lib/common.tcl
+source $::env(FLOW)/lib/trunks.tcl
+source $::env(FLOW)/$::env(LEVEL)/setup.tcl
+
+set step $::env(ROUTE_STEP)
+set_thread_count $::env(NUM_THREADS)
+if {$step == "import"} {
+    read_db $::env(BUILD_ROOT)/$design/final.odb
+} else {
+    read_db $::env(BUILD)/2_import.odb
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
+        read_liberty -corner $corner $file
+    }
+}
+unset -nocomplain ::max_slew
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [kit_dont_use]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst == "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+# a net whose pins change loses its wires, and is named in the report of rerouted nets
+proc touch {net} {
+    if {$net != "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+proc connect_pin {iterm net} {
+    set old [$iterm getNet]
+    if {$old == $net} {
+        return
+    }
+    if {$old != "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+proc new_inst {master name} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$inst == "NULL"} {
+        error "eco: cannot create $name of $master"
+    }
+    dict set ::added_cells $name 1
+    return $inst
+}
+
+# a tie cell of its own for each constant pin, placed by its load
+proc tie_net {value} {
+    set master [dict get {0 sg13g2_tielo 1 sg13g2_tiehi} $value]
+    set index [incr ::ties]
+    set tie [new_inst $master eco_tie_$index]
+    set net [odb::dbNet_create [ord::get_db_block] eco_tie_net_$index]
+    [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]] connect $net
+    return $net
+}
+
+# a reference of the patch: a net of the copied cones, a cell's output pin, a port or a constant
+proc resolve {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net == "NULL"} {
+                if {![string match eco_net_* $name]} {
+                    error "eco: no net $name in the layout"
+                }
+                set net [odb::dbNet_create $block $name]
+            }
+            return $net
+        }
+        cell {
+            set iterm [[find_inst $name] findITerm $pin]
+            set net [$iterm getNet]
+            if {$net == "NULL"} {
+                set net [odb::dbNet_create $block eco_q_[incr ::q_nets]]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+                error "eco: no net on port $name"
+            }
+            return [$bterm getNet]
+        }
+        const {
+            return [tie_net $name]
+        }
+    }
+    error "eco: unknown reference $reference"
+}
+
+# the chain from a scan input: each scan flop whose SCD the previous output reaches, through buffers only
+proc trace_chain {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set chain {}
+    set seen {}
+    while {1} {
+        set next {}
+        set nets [list $net]
+        for {set index 0} {$index < [llength $nets]} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin == "SCD"} {
+                    lappend next $inst
+                } elseif {[is_clock_cell_input $iterm] && [[$inst getMaster] getType] != "CORE_ANTENNACELL"} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "eco: [llength $next] scan flops follow [expr {[llength $chain] ? [[lindex $chain end] getName] : $port}]"
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $seen $inst]} {
+            error "eco: chain from $port loops at [$inst getName]"
+        }
+        dict set seen $inst 1
+        lappend chain $inst
+        set net [[$inst findITerm Q] getNet]
+    }
+    return $chain
+}
+
+proc flop_clock {inst} {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    if {[llength $clocks] != 1} {
+        error "eco: [$inst getName] has [llength $clocks] clocks"
+    }
+    return [get_full_name $clocks]
+}
+
+# a synchronizer's first stage takes D from a tie cell or from a flop of another clock
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net == "NULL" || [set driver [$net getFirstOutput]] == "NULL"} {
+        return 0
+    }
+    set source [$driver getInst]
+    if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+        return 1
+    }
+    if {[[$source getMaster] findMTerm SCD] != "NULL" && [flop_clock $source] != [flop_clock $inst]} {
+        return 1
+    }
+    return 0
+}
+
+# cells whose outputs drive no cell input and no port are taken out, until none is left; antenna diodes on
+# such a net go with it
+proc sweep_dead_cells {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] != "CORE"} {
+                continue
+            }
+            set outputs 0
+            set used 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                if {$net == "NULL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]]} {
+                    set used 1
+                }
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] != "CORE_ANTENNACELL"} {
+                        set used 1
+                    }
+                }
+            }
+            if {$outputs && !$used} {
+                lappend dead $inst
+            }
+        }
+        if {![llength $dead]} {
+            break
+        }
+        foreach inst $dead {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    touch $net
+                    if {[$iterm isOutputSignal]} {
+                        lappend nets $net
+                    }
+                }
+            }
+            dict set ::removed_cells [$inst getName] [[$inst getMaster] getName]
+            dict unset ::added_cells [$inst getName]
+            odb::dbInst_destroy $inst
+            incr removed
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set diode [$iterm getInst]
+                    if {[[$diode getMaster] getType] == "CORE_ANTENNACELL"} {
+                        dict set ::removed_cells [$diode getName] [[$diode getMaster] getName]
+                        odb::dbInst_destroy $diode
+                        incr removed
+                    }
+                }
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+    return $removed
+}
+
+proc added_insts {} {
+    return [lmap name [dict keys $::added_cells] {[ord::get_db_block] findInst $name}]
+}
+
+# each given cell goes to the free stretch of a row nearest to it that holds it with its padding, the held
+# cells' padding included; the rows are scanned directly, since the held layout has few gaps as wide as a
+# padded scan flop (about 100 of 18 um or more at the top) and the legalizer gave up on cells piled on a spot
+proc place_in_gaps {cells} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set moving {}
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+    }
+    set padded {}
+    foreach master $::padded_masters {
+        dict set padded $master 1
+    }
+    set occupied {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [dict exists $moving [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $::rule_padding_sites * $site : 0}]
+        dict lappend occupied [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    }
+    # placement blockages and Metal1 obstructions (the keep-out) take their rows too
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend keepouts [$blockage getBBox]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] == "Metal1"} {
+            lappend keepouts [$obstruction getBBox]
+        }
+    }
+    # the legalizer keeps cell pins off the grid's Via1 stacks and Metal2 stitches, so they are taken too
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via == "NULL"} {
+                        set via [$shape getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] == "Metal1"} {
+                        lappend keepouts $shape
+                    }
+                } elseif {[[$shape getTechLayer] getName] == "Metal2"} {
+                    lappend keepouts $shape
+                }
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach keepout $keepouts {
+            if {[$keepout yMin] < [$box yMax] && [$keepout yMax] > [$box yMin]} {
+                dict lappend occupied [$box yMin] [list [$keepout xMin] [$keepout xMax]]
+            }
+        }
+    }
+    set gaps {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set x [$box xMin]
+        set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+        foreach span $spans {
+            lassign $span left right
+            if {$right <= $x || $left >= [$box xMax]} {
+                continue
+            }
+            if {$left > $x} {
+                lappend gaps [list $y $x $left [$row getOrient] [$box xMin]]
+            }
+            set x [expr {max($x, $right)}]
+        }
+        if {$x < [$box xMax]} {
+            lappend gaps [list $y $x [$box xMax] [$row getOrient] [$box xMin]]
+        }
+    }
+    foreach inst $cells {
+        lassign [$inst getLocation] want_x want_y
+        set width [[$inst getMaster] getWidth]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $::rule_padding_sites * $site : 0}]
+        set best {}
+        set index 0
+        foreach gap $gaps {
+            lassign $gap y left right orient origin
+            if {$right - $left >= $width + 2 * $pad} {
+                set low [expr {$origin + (($left + $pad - $origin + $site - 1) / $site) * $site}]
+                set high [expr {$origin + (($right - $pad - $width - $origin) / $site) * $site}]
+                if {$high >= $low} {
+                    set x [expr {min(max($want_x, $low), $high)}]
+                    set x [expr {$origin + (($x - $origin) / $site) * $site}]
+                    set x [expr {max($x, $low)}]
+                    set cost [expr {abs($x - $want_x) + abs($y - $want_y)}]
+                    if {$best == {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $index $x $y $orient]
+                    }
+                }
+            }
+            incr index
+        }
+        if {$best == {}} {
+            error "eco: no row has room for [$inst getName]"
+        }
+        lassign $best cost index x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lassign [lindex $gaps $index] gap_y left right gap_orient origin
+        set gaps [lreplace $gaps $index $index \
+            [list $gap_y $left [expr {$x - $pad}] $gap_orient $origin] \
+            [list $gap_y [expr {$x + $width + $pad}] $right $gap_orient $origin]]
+    }
+}
+
+# hard spans of each row: the grid's Via1 stacks and Metal2 stitches, hard blockages, Metal1 obstructions and
+# every cell that is not a small movable one; the small unchanged cells are kept apart as soft spans
+proc row_spans {skip} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set padded {}
+    foreach master $::padded_masters {
+        dict set padded $master 1
+    }
+    set hard {}
+    set soft {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [dict exists $skip [$inst getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set pad [expr {[dict exists $padded [$master getName]] ? $::rule_padding_sites * $site : 0}]
+        set span [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] $inst]
+        if {[small_movable $inst]} {
+            dict lappend soft [$box yMin] $span
+        } else {
+            dict lappend hard [$box yMin] $span
+        }
+    }
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend keepouts [$blockage getBBox]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] == "Metal1"} {
+            lappend keepouts [$obstruction getBBox]
+        }
+    }
+    # the grid's Via1 cuts lie on the rails, which cells share, so only its Metal2 stitches take room
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] == "Metal2"} {
+                    lappend keepouts $shape
+                }
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach keepout $keepouts {
+            if {[$keepout yMin] < [$box yMax] && [$keepout yMax] > [$box yMin]} {
+                dict lappend hard [$box yMin] [list [$keepout xMin] [$keepout xMax] {}]
+            }
+        }
+    }
+    return [list $hard $soft]
+}
+
+# cells that may step aside for a new scan flop: plain logic of a few sites, no flop, tie, tap, diode or
+# clock cell
+proc small_movable {inst} {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [$master getWidth] > 6000} {
+        return 0
+    }
+    if {[$master findMTerm SCD] != "NULL" || [$master getType] != "CORE"} {
+        return 0
+    }
+    set name [$master getName]
+    if {[string match "*antenna*" $name] || [string match "*tie*" $name] || [string match "*fill*" $name]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# each given cell takes the row span near its place that is free of hard spans and overlaps the least width
+# of small unchanged cells; those cells are displaced, and the legalizer puts them into the small gaps near
+# by. The held layout has few gaps as wide as a padded scan flop, so room is made this way.
+proc make_room {cells} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set skip {}
+    foreach inst $cells {
+        dict set skip [$inst getName] 1
+    }
+    lassign [row_spans $skip] hard soft
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set displaced {}
+    set window 200000
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set pad [expr {$::rule_padding_sites * $site}]
+        lassign [$inst getLocation] want_x want_y
+        set best {}
+        dict for {y extent} $rows {
+            if {abs($y - $want_y) > 40 * $row_height} {
+                continue
+            }
+            lassign $extent row_left row_right orient
+            set spans [expr {[dict exists $hard $y] ? [dict get $hard $y] : {}}]
+            set candidates [list $want_x]
+            foreach span $spans {
+                lassign $span left right
+                if {$right < $want_x - $window || $left > $want_x + $window} {
+                    continue
+                }
+                lappend candidates [expr {$right + $pad}] [expr {$left - $pad - $width}]
+            }
+            foreach candidate $candidates {
+                set x [expr {$row_left + (($candidate - $row_left + $site - 1) / $site) * $site}]
+                if {$x - $pad < $row_left || $x + $width + $pad > $row_right || abs($x - $want_x) > $window} {
+                    continue
+                }
+                set low [expr {$x - $pad}]
+                set high [expr {$x + $width + $pad}]
+                set clear 1
+                foreach span $spans {
+                    if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set covered 0
+                if {[dict exists $soft $y]} {
+                    foreach span [dict get $soft $y] {
+                        lassign $span left right
+                        if {$left < $high && $right > $low} {
+                            incr covered [expr {$right - $left}]
+                        }
+                    }
+                }
+                set cost [expr {4 * $covered + abs($x - $want_x) + abs($y - $want_y)}]
+                if {$best == {} || $cost < [lindex $best 0]} {
+                    set best [list $cost $x $y $orient]
+                }
+            }
+        }
+        if {$best == {}} {
+            error "eco: no row near [$inst getName] has room for it"
+        }
+        lassign $best cost x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set low [expr {$x - $pad}]
+        set high [expr {$x + $width + $pad}]
+        set kept {}
+        if {[dict exists $soft $y]} {
+            foreach span [dict get $soft $y] {
+                lassign $span left right other
+                if {$left < $high && $right > $low} {
+                    dict set displaced $other [$other getLocation]
+                } else {
+                    lappend kept $span
+                }
+            }
+            dict set soft $y $kept
+        }
+        dict lappend hard $y [list $low $high $inst]
+    }
+    return $displaced
+}
+
+# new cells are placed with every unchanged cell held, but a new scan flop first takes a row span from which
+# small unchanged cells step aside; those and the other new cells are then legalized around the held layout
+proc legalize_new {cells} {
+    set block [ord::get_db_block]
+    set_rule_padding
+    set wide {}
+    foreach inst $cells {
+        if {[[$inst getMaster] getWidth] > 6000} {
+            lappend wide $inst
+        }
+    }
+    set displaced [make_room $wide]
+    set report $::env(BUILD)/reports/legalize.json
+    set moving {}
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+    }
+    foreach inst $wide {
+        dict unset moving [$inst getName]
+    }
+    dict for {inst location} $displaced {
+        dict set moving [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED} && ![dict exists $moving [$inst getName]]} {
+            if {[$inst getPlacementStatus] == "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+    }
+    # the column's small gaps near the engine fill up, so the last cells may go further
+    foreach reach {200 1000} {
+        file delete $report
+        set failed [catch {detailed_placement -max_displacement [list $reach $reach] -report_file_name $report} message]
+        if {!$failed} {
+            break
+        }
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error $message
+    }
+    set moved 0
+    dict for {inst location} $displaced {
+        if {[$inst getLocation] != $location} {
+            incr moved
+            dict set ::moved_cells [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    touch $net
+                }
+            }
+        }
+    }
+    puts "eco: [llength $cells] cells legalized, [llength $wide] wide ones given room, $moved unchanged cells stepped aside"
+}
+
+if {$step == "import"} {
+    set ::touched {}
+    set ::added_cells {}
+    set ::removed_cells {}
+    set ::moved_cells {}
+    set ::ties 0
+    set ::q_nets 0
+    set frozen_cells [llength [$block getInsts]]
+
+    # fill goes, the finish stage puts it back
+    remove_fillers
+
+    source $::env(BUILD)/eco_patch.tcl
+
+    # chains as the frozen layout stitched them
+    set chains {}
+    set chain_clock {}
+    set lengths_before {}
+    dict for {clock indices} $scan_chains {
+        foreach index $indices {
+            set chain [trace_chain "scan_in\[$index\]"]
+            dict set chains $index $chain
+            dict set chain_clock $index $clock
+            dict set lengths_before $index [llength $chain]
+        }
+    }
+    puts "eco: chains before: $lengths_before"
+
+    # new registers and copied cones
+    set new_registers {}
+    foreach entry $eco_added {
+        lassign $entry name master pins
+        lappend new_registers [new_inst $master $name]
+    }
+    foreach entry $eco_cells {
+        lassign $entry name master pins
+        new_inst $master $name
+    }
+    foreach entry $eco_cells {
+        lassign $entry name master pins
+        set inst [find_inst $name]
+        foreach {pin reference} $pins {
+            connect_pin [$inst findITerm $pin] [resolve $reference]
+        }
+    }
+    foreach entry $eco_connections {
+        lassign $entry kind name pin reference
+        set net [resolve $reference]
+        if {$kind == "port"} {
+            set bterm [$block findBTerm $name]
+            touch [$bterm getNet]
+            $bterm disconnect
+            $bterm connect $net
+            touch $net
+        } else {
+            connect_pin [[find_inst $name] findITerm $pin] $net
+        }
+    }
+
+    # removed registers leave their chains; the next flop takes the previous one's output
+    set kept_chains {}
+    dict for {index chain} $chains {
+        set kept {}
+        foreach inst $chain {
+            if {[lsearch -exact $eco_removed [$inst getName]] < 0} {
+                lappend kept $inst
+            }
+        }
+        dict set kept_chains $index $kept
+    }
+    foreach name $eco_removed {
+        set inst [find_inst $name]
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+        dict set ::removed_cells $name [[$inst getMaster] getName]
+        odb::dbInst_destroy $inst
+    }
+
+    # a new register starts on a kept bit of its own bus, else on a kept register of its module, and the new
+    # gates then settle at the mean of the pins that they connect to
+    set location {}
+    set anchored {}
+    set kept_registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [[$inst getMaster] findMTerm SCD] != "NULL"} {
+            set name [$inst getName]
+            dict lappend kept_registers [regsub {\\\[[0-9]+\\\]_reg$} $name {}] $inst
+            dict lappend kept_registers [string range $name 0 [string last . $name]] $inst
+        }
+    }
+    foreach inst [added_insts] {
+        dict set location $inst {}
+        set name [$inst getName]
+        if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
+            continue
+        }
+        set bit 0
+        regexp {\\\[([0-9]+)\\\]_reg$} $name -> bit
+        foreach key [list [regsub {\\\[[0-9]+\\\]_reg$} $name {}] [string range $name 0 [string last . $name]]] {
+            if {[dict exists $kept_registers $key]} {
+                set siblings [dict get $kept_registers $key]
+                dict set location $inst [centre [lindex $siblings [expr {$bit % [llength $siblings]}]]]
+                dict set anchored $inst 1
+                break
+            }
+        }
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set moved {}
+        foreach inst [added_insts] {
+            if {[dict exists $anchored $inst]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net == "NULL" || [$net getSigType] ni {SIGNAL}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour == $inst} {
+                        continue
+                    }
+                    if {[dict exists $location $neighbour]} {
+                        set point [dict get $location $neighbour]
+                    } elseif {[$neighbour isPlaced]} {
+                        set point [centre $neighbour]
+                    } else {
+                        set point {}
+                    }
+                    if {$point != {}} {
+                        lappend xs [lindex $point 0]
+                        lappend ys [lindex $point 1]
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+            }
+            if {[llength $xs]} {
+                dict set moved $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            }
+        }
+        dict for {inst point} $moved {
+            dict set location $inst $point
+        }
+    }
+    set core [$block getCoreArea]
+    foreach inst [added_insts] {
+        set point [dict get $location $inst]
+        if {$point == {}} {
+            set point [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+        }
+        $inst setLocation [expr {[lindex $point 0] - [[$inst getMaster] getWidth] / 2}] \
+            [expr {[lindex $point 1] - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    set swept [sweep_dead_cells]
+    puts "eco: [dict size $::added_cells] cells added, $swept dead cells swept"
+
+    legalize_new [added_insts]
+
+    # clock: each new register joins the nearest leaf net of its clock that has room under the kit's fanout
+    # limit of 8, which is also the tree's cluster size; the nets of removed registers are the first found
+    set fanout_limit 8
+    foreach net [clock_trunk_nets] {
+        dict set is_trunk $net 1
+    }
+    proc load_count {net} {
+        set count [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL"} {
+                incr count
+            }
+        }
+        return $count
+    }
+    set group_insts {}
+    foreach entry $eco_donors {
+        lassign $entry group names
+        set insts {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst != "NULL"} {
+                lappend insts $inst
+            }
+        }
+        dict set group_insts $group $insts
+    }
+    set clock_distances {}
+    set unclocked {}
+    # the tree's own sink cluster diameter
+    set cluster_reach [expr {60 * $dbu}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
+        set point [centre $inst]
+        set pins [lindex [lsearch -exact -inline -index 0 $eco_added [$inst getName]] 2]
+        foreach {pin group} $pins {
+            set best {}
+            set best_distance 0
+            set nearest {}
+            set nearest_distance 0
+            foreach donor [dict get $group_insts $group] {
+                set net [[$donor findITerm $pin] getNet]
+                if {$net == "NULL" || ($pin == "CLK" && [dict exists $is_trunk $net])} {
+                    continue
+                }
+                if {$pin == "CLK"} {
+                    set driver [$net getFirstOutput]
+                    set where [expr {$driver == "NULL" ? [centre $donor] : [centre [$driver getInst]]}]
+                } else {
+                    set where [centre $donor]
+                }
+                set span [distance $point $where]
+                if {$nearest == {} || $span < $nearest_distance} {
+                    set nearest $net
+                    set nearest_distance $span
+                }
+                if {[load_count $net] < $fanout_limit && ($best == {} || $span < $best_distance)} {
+                    set best $net
+                    set best_distance $span
+                }
+            }
+            if {$pin == "CLK" && ($best == {} || $best_distance > $cluster_reach)} {
+                lappend unclocked $inst
+                continue
+            }
+            if {$best == {}} {
+                # repair_design buffers the net once the limit is passed
+                set best $nearest
+                set best_distance $nearest_distance
+            }
+            connect_pin [$inst findITerm $pin] $best
+            if {$pin == "CLK"} {
+                lappend clock_distances [expr {double($best_distance) / $dbu}]
+            }
+        }
+    }
+    # registers with no leaf net in reach get leaf buffers of their own, in clusters of up to eight within the
+    # tree's cluster diameter; each buffer hangs on the trunk of the nearest leaf buffer whose trunk has room,
+    # and is kept out of the bands, since its trunk must reach Metal5 and TopMetal1
+    set leaf_buffers {}
+    set trunks_changed {}
+    set leaf_drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] != "CLOCK" || [dict exists $is_trunk $net]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver != "NULL" && [is_clock_cell_input [[$driver getInst] findITerm A]]} {
+            lappend leaf_drivers [$driver getInst]
+        }
+    }
+    set waiting [lsort -integer -index 1 [lmap inst $unclocked {list $inst [lindex [centre $inst] 0]}]]
+    set waiting [lmap entry $waiting {lindex $entry 0}]
+    while {[llength $waiting]} {
+        set seed [lindex $waiting 0]
+        set members [lsort -integer -index 1 [lmap inst $waiting {list $inst [distance [centre $seed] [centre $inst]]}]]
+        set cluster {}
+        foreach entry $members {
+            if {[llength $cluster] < $fanout_limit && [lindex $entry 1] <= $cluster_reach} {
+                lappend cluster [lindex $entry 0]
+            }
+        }
+        set waiting [lmap inst $waiting {expr {[lsearch -exact $cluster $inst] < 0 ? $inst : [continue]}}]
+        set xs [lmap inst $cluster {lindex [centre $inst] 0}]
+        set ys [lmap inst $cluster {lindex [centre $inst] 1}]
+        set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set nearest {}
+        foreach driver $leaf_drivers {
+            set trunk [[$driver findITerm A] getNet]
+            if {[load_count $trunk] >= $fanout_limit} {
+                continue
+            }
+            set span [distance $point [centre $driver]]
+            if {$nearest == {} || $span < $nearest_distance} {
+                set nearest $driver
+                set nearest_distance $span
+            }
+        }
+        if {$nearest == {}} {
+            error "eco: no clock trunk has room for another leaf buffer"
+        }
+        set trunk [[$nearest findITerm A] getNet]
+        set index [expr {[llength $leaf_buffers] + 1}]
+        set buffer [new_inst [[$nearest getMaster] getName] eco_clkbuf_$index]
+        set leaf [odb::dbNet_create $block eco_clknet_$index]
+        $leaf setSigType CLOCK
+        connect_pin [$buffer findITerm A] $trunk
+        connect_pin [$buffer findITerm X] $leaf
+        foreach inst $cluster {
+            connect_pin [$inst findITerm CLK] $leaf
+            lappend clock_distances [expr {double([distance $point [centre $inst]]) / $dbu}]
+        }
+        # out of a band by the shorter way, before legalizing
+        set y [expr {[lindex $point 1] - [[$buffer getMaster] getHeight] / 2}]
+        set height [[$buffer getMaster] getHeight]
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] != [lindex $trunk_layers 0] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            if {$y + $height - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[$box yMin] - $height}]
+            } else {
+                set y [$box yMax]
+            }
+        }
+        $buffer setLocation [expr {[lindex $point 0] - [[$buffer getMaster] getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        lappend leaf_buffers $buffer
+        dict set trunks_changed [$trunk getName] 1
+        puts [format "eco: leaf buffer %s on %s for %d registers, %.1f um from %s" [$buffer getName] [$trunk getName] \
+            [llength $cluster] [expr {double($nearest_distance) / $dbu}] [$nearest getName]]
+    }
+    if {[llength $leaf_buffers]} {
+        set blockages {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] == [lindex $trunk_layers 0]} {
+                lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        legalize_new $leaf_buffers
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
+        foreach buffer $leaf_buffers {
+            $buffer setPlacementStatus FIRM
+        }
+    }
+    set clock_distances [lsort -real $clock_distances]
+    puts [format "eco: %d new registers on leaf nets, farthest leaf driver %.1f um" [llength $clock_distances] \
+        [lindex $clock_distances end]]
+
+    # scan: removed registers leave their chains, and each new register goes after the nearest member of a
+    # chain of its clock that is still below its share, never after the tail
+    set lengths_after {}
+    dict for {clock indices} $scan_chains {
+        set joining {}
+        foreach inst $new_registers {
+            if {[flop_clock $inst] == $clock} {
+                lappend joining $inst
+            }
+        }
+        set total [llength $joining]
+        foreach index $indices {
+            incr total [llength [dict get $kept_chains $index]]
+        }
+        # the longer chains take the spare flops, so that no kept flop has to move
+        set order [lsort -integer -decreasing -index 1 [lmap index $indices {
+            list $index [llength [dict get $kept_chains $index]]}]]
+        set share {}
+        set count [llength $indices]
+        set position 0
+        foreach entry $order {
+            dict set share [lindex $entry 0] [expr {$total / $count + ($position < $total % $count ? 1 : 0)}]
+            incr position
+        }
+        foreach index $indices {
+            if {[llength [dict get $kept_chains $index]] > [dict get $share $index]} {
+                error "eco: chain $index keeps [llength [dict get $kept_chains $index]] flops, above its share of [dict get $share $index]"
+            }
+        }
+        foreach inst $joining {
+            set point [centre $inst]
+            set best {}
+            foreach index $indices {
+                set chain [dict get $kept_chains $index]
+                if {[llength $chain] >= [dict get $share $index]} {
+                    continue
+                }
+                set position 0
+                foreach member [lrange $chain 0 end-1] {
+                    set span [distance $point [centre $member]]
+                    if {$best == {} || $span < [lindex $best 2]} {
+                        set best [list $index $position $span]
+                    }
+                    incr position
+                }
+            }
+            lassign $best index position
+            dict set kept_chains $index [linsert [dict get $kept_chains $index] [expr {$position + 1}] $inst]
+        }
+    }
+
+    # links that the frozen chains did not have are stitched from the previous flop's output
+    set new_links 0
+    set report [open $::env(BUILD)/reports/scan_chains.txt w]
+    dict for {index chain} $kept_chains {
+        set old [dict get $chains $index]
+        set previous_links {}
+        foreach a [lrange $old 0 end-1] b [lrange $old 1 end] {
+            dict set previous_links $b $a
+        }
+        set previous {}
+        foreach inst $chain {
+            if {$previous == {}} {
+                set linked [expr {$inst == [lindex $old 0]}]
+                set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+            } else {
+                set linked [expr {[dict exists $previous_links $inst] && [dict get $previous_links $inst] == $previous}]
+                set source [[$previous findITerm Q] getNet]
+            }
+            if {!$linked} {
+                connect_pin [$inst findITerm SCD] $source
+                incr new_links
+            }
+            set previous $inst
+        }
+        if {$previous != [lindex $old end]} {
+            set bterm [$block findBTerm "scan_out\[$index\]"]
+            touch [$bterm getNet]
+            $bterm disconnect
+            $bterm connect [[$previous findITerm Q] getNet]
+            touch [[$previous findITerm Q] getNet]
+        }
+        if {[first_stage $previous]} {
+            error "eco: chain $index ends on a synchronizer"
+        }
+        dict set lengths_after $index [llength $chain]
+        puts $report "chain $index [dict get $chain_clock $index] [llength $chain] flops [[lindex $chain 0] getName] to [$previous getName]"
+    }
+    close $report
+    puts "eco: chains after: $lengths_after, $new_links links stitched"
+    set swept [expr {$swept + [sweep_dead_cells]}]
+
+    # every net with loads has a driver
+    set floating {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} {
+            continue
+        }
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads && $drivers != 1} {
+            lappend floating "[$net getName] ($drivers drivers)"
+        }
+    }
+    if {[llength $floating]} {
+        error "eco: [llength $floating] nets without one driver: [lrange $floating 0 9]"
+    }
+
+    # a diode beside each new input that a partition output or an input port drives, since the partition's
+    # abstract has no antenna values
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes {}
+    foreach inst [added_insts] {
+        if {[[$inst getMaster] getType] != "CORE"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+                continue
+            }
+            set across 0
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] == "INPUT"} {
+                    set across 1
+                }
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+                    set across 1
+                }
+            }
+            if {!$across} {
+                continue
+            }
+            set protection [odb::dbInst_create $block $diode eco_antenna_[expr {[llength $diodes] + 1}]]
+            $protection setLocation {*}[$inst getLocation]
+            $protection setPlacementStatus PLACED
+            [$protection findITerm A] connect $net
+            touch $net
+            lappend diodes $protection
+        }
+    }
+    global_connect
+    if {[llength $diodes]} {
+        legalize_new $diodes
+    }
+    check_placement -verbose
+
+    # the wires of every net whose pins changed go; the routing stage routes them again
+    set rerouted 0
+    dict for {name value} $::touched {
+        set net [$block findNet $name]
+        if {$net != "NULL" && [$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    write_stage 2_import.odb
+
+    set out [open $::env(BUILD)/reports/import.txt w]
+    puts $out "registers_added [llength $eco_added]"
+    puts $out "registers_removed [llength $eco_removed]"
+    puts $out "registers_changed [llength $eco_changed]"
+    puts $out "cells_copied [llength $eco_cells]"
+    puts $out "cells_added [expr {[dict size $::added_cells] + [llength $diodes]}]"
+    puts $out "cells_removed [dict size $::removed_cells]"
+    puts $out "dead_cells_swept $swept"
+    puts $out "nets_rerouted $rerouted"
+    puts $out "scan_links_stitched $new_links"
+    puts $out [format "farthest_leaf_driver_um %.1f" [lindex $clock_distances end]]
+    puts $out "leaf_buffers_added [llength $leaf_buffers]"
+    puts $out "clock_trunks_changed [dict size $trunks_changed] [dict keys $trunks_changed]"
+    dict for {index length} $lengths_before {
+        puts $out "chain_$index $length [dict get $lengths_after $index]"
+    }
+    close $out
+    puts [exec cat $::env(BUILD)/reports/import.txt]
+}
+
+# the kit's nominal rules, with the capacitance spread that sign-off gives them at the slow and fast corners
+proc read_extracted_parasitics {} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set nominal $::env(BUILD)/extracted.spef
+    write_spef $nominal
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $::env(BUILD)/extracted_$corner.spef
+        set out [open $scaled w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+
+proc report_eco_stage {stage} {
+    report_stage $stage
+    set out [open $::env(BUILD)/reports/$stage.txt a]
+    puts $out [format "hold_wns_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd min]}]]
+    puts $out [format "hold_tns_ns %.3f" [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
+    close $out
+    report_worst_slack -max
+    report_worst_slack -min
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD)/reports/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(BUILD)/reports/${stage}_paths.txt
+}
+
+proc count_route_markers {report} {
+    set count 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+proc route_in_detail {report} {
+    detailed_route -output_drc $::env(BUILD)/reports/$report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+}
+
+# the repair's own placement of its diodes ignores the padding of the cells beside them, so each new diode
+# starts on the gate nearest to the repair's spot and is legalized with every other cell held
+# the frozen layout's pin access points, which the router crashed writing its own over (signal 11 in
+# dbITerm::setAccessPoint), as in the trunk stage
+proc clear_access_points {} {
+    set block [ord::get_db_block]
+    set indices {}
+    foreach inst [$block getInsts] {
+        dict set indices [$inst getPinAccessIdx] 1
+        $inst setPinAccessIdx -1
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index [dict keys $indices] {
+                if {$index >= 0} {
+                    $master clearPinAccess $index
+                }
+            }
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+}
+
+if {$step == "route"} {
+    # the new and rewired nets are routed around the held layout as in the routing steps: the trunks that
+    # took a new leaf buffer first, alone with their pin access windows, then the rest with every trunk held.
+    # The repair rounds then run on this routing as the routing step's ECO runs them on the frozen top
+    set signal_range $min_layer-$max_layer
+    set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.15
+    set_global_routing_layer_adjustment Metal4-$max_layer 0.05
+    set trunks [clock_trunk_nets]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted $net
+        }
+    }
+    set new_trunks {}
+    foreach net $trunks {
+        if {[$net getWire] == "NULL"} {
+            lappend new_trunks $net
+        }
+    }
+    puts "eco: [llength $unrouted] nets to route, [llength $new_trunks] of them trunks"
+
+    # the incremental router takes the nets that change in this session, so each unrouted net is touched
+    global_route -start_incremental
+    foreach net $unrouted {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm != ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+
+    # the trunks that took a leaf buffer are routed with the rest, on the trunk layers that global routing
+    # gave them, while the other trunks are held. The trunk stage's obstructions below the trunk layers
+    # cannot be used here, since they would cover the held layout's own wires, so a trunk can leave its
+    # layers near a pin, which the clock-layer check judges
+    set bottom [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    set pin_access [expr {round(1.0 * $dbu)}]
+    set held {}
+    foreach net $trunks {
+        if {[$net getWire] != "NULL"} {
+            lappend held $net
+        }
+    }
+    clear_access_points
+    hold_nets $held
+    route_in_detail route_drc.rpt
+    release_nets $held
+    close [open $::env(BUILD)/reports/trunk_drc.rpt w]
+    set routed_trunks {}
+    foreach net $new_trunks {
+        if {[$net getWire] != "NULL"} {
+            lappend routed_trunks $net
+        }
+    }
+    if {[llength $routed_trunks] != [llength $new_trunks]} {
+        error "eco: [expr {[llength $new_trunks] - [llength $routed_trunks]}] trunks left without wires"
+    }
+    set detours [trunk_detours $routed_trunks $bottom $pin_access]
+    puts "eco: [llength $detours] trunks leave their layers outside the pin access: [lmap net $detours {$net getName}]"
+    check_placement -verbose
+    global_connect
+    write_stage 8_route.odb
+
+    read_extracted_parasitics
+    report_eco_stage route
+    set out [open $::env(BUILD)/reports/route.txt a]
+    puts $out "nets_routed [llength $unrouted]"
+    puts $out "trunks_routed [llength $new_trunks]"
+    puts $out "trunks_with_detours [llength $detours]"
+    puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/route_drc.rpt]"
+    puts $out "antenna_violations [check_antennas]"
+    close $out
+}
