@@ -224,7 +224,8 @@ and its state.
        that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
        the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
        by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
-     - Fixed by the search ECO of release 1.4 (finding U-1). At k = 7 a peak is a run of bins, and every rate
+     - Fix in progress as the search ECO of release 1.4 (finding U-1), whose routing is not finished. At k = 7
+       a peak is a run of bins, and every rate
        slower than 3,200 samples a bit seeds within 1% in the model under the testbench's jitter (worst
        seed 0.20%) and the lane vectors' (0.52%). Over the rated range the first-interval rule failed no
        seed at k = 0 (first centroid at most 1.5% long from 8.0 to 16.0 samples a bit, seeds within 0.2%).
@@ -608,7 +609,8 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
        samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
        to 1.20%.
-     - Fixed by ECO. At k = 7 a peak is a run of bins above the threshold that may hold three bins at or
+     - Fix in progress as an ECO, routed only up to placement so far. At k = 7 a peak is a run of bins above
+       the threshold that may hold three bins at or
        below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds
@@ -626,7 +628,7 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
      - Fixed. Both top configurations feed every strap at its west and east end only, with the points
        written from the database by script, and judge the drop at the slow corner, for which the
        specification states the share. The partition is judged at the same corner. Release 1.3's top then
-       drops 7.31 mV (0.677%) on ``VDD``, within its 16.2 mV, so the straps were not widened. The slow
+       drops 6.04 mV (0.559%), within its 16.2 mV (thirteenth pass), so the straps were not widened. The slow
        corner draws the most current.
      - sign-off ``ir`` of both top configurations; own checks power sources and combined drop;
        ``make ir-corners``

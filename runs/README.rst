@@ -493,6 +493,33 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 398,210 (sign-off, 3.9821e+05)
+   * - `Search ECO, trial on release 1.3 <search_eco.rst>`_
+     - hornby_cdr (ECO)
+     - cone import and placement; detailed routing stopped in its third iteration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,004 (unfinished)
+     - n/a
+   * - `Thirteenth pass, trial <thirteenth_pass.rst>`_
+     - cdr_quad
+     - GDS, whole sign-off run (SIGNOFF FAIL on record alone: power at the slow corner)
+     - +0.109
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 514,435
+   * - `Thirteenth pass, trial <thirteenth_pass.rst>`_
+     - hornby_cdr
+     - GDS, whole sign-off run (SIGNOFF FAIL on record and levels alone); ECO stage still routing
+     - +0.348
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 398,210 (sign-off, 3.9821e+05)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

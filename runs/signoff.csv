@@ -9,7 +9,7 @@ cdr_quad,exceptions,7
 cdr_quad,hold_slack_ns,0.096167
 cdr_quad,max_delays_ns,7.5
 cdr_quad,period_ns,7.5
-cdr_quad,power_mw,52.3947
+cdr_quad,power_mw,43.0458
 cdr_quad,setup_slack_ns,0.108643
 cdr_quad,synth_cells,31561
 cdr_quad,timed_endpoints,11974
@@ -24,7 +24,7 @@ hornby_cdr,exceptions,17
 hornby_cdr,hold_slack_ns,0.114773
 hornby_cdr,max_delays_ns,7.5
 hornby_cdr,period_ns,7.5
-hornby_cdr,power_mw,244.222
+hornby_cdr,power_mw,199.867
 hornby_cdr,setup_slack_ns,0.308794
 hornby_cdr,synth_cells,15699
 hornby_cdr,timed_endpoints,17731

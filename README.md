@@ -14,6 +14,24 @@ The picture is the routed partition of the twelfth pass (commit 530130d, runs/tw
 
 ## Status
 
+**Release 1.4 is in progress and not signed off.** It fixes weakness W-5, the search's misses slower than
+about 16,000 samples a bit, by an ECO on the routed top of release 1.3 (run record Search ECO on the frozen
+top). Done: the reference model and the specification (every k = 7 rate beyond 3,200 samples a bit now
+seeds within 1%, worst seed 0.20% with the testbench's jitter and 0.52% with the lane vectors', and the 8 to
+25 bin results are unchanged); the patch in `eco/` with five slow bench channels that fail on the RTL of
+release 1.3 and pass on the patched RTL (worst seed error 0.024%); bench, coverage and mutants of the
+patched copy through `signoff` (29 of 30, 19 of 20); the ECO stage through cone import, scan and clock
+hookup and placement; the top's IR drop judged with the feed at the ends of its TopMetal2 straps at the slow
+corner (release 1.3's top 6.04 mV, 0.559%, within its 16.2 mV, in the thirteenth pass). Open: the ECO's routing has not been run to
+the end, so the ECO'd top has no timing, equivalence, `[frozen]` or sign-off result, and
+`signoff/hornby_cdr_eco.frozen.toml` and the ECO's rows of `runs/signoff.csv` are still to be written from
+its first complete run. A clean build of commit 803c245 (the thirteenth pass) was running at the end of this
+work; its partition and frozen top came out as release 1.3's. Both sign-off runs failed `record` alone (and
+the top `levels`, which reads the partition's verdict), because their power is now taken at the slow corner:
+43.05 mW against 52.39 mW recorded for `cdr_quad`, 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures
+are recorded again in `runs/signoff.csv`, so this build is a trial and not the release build (run record
+Thirteenth pass).
+
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
 sign-off checks and `hornby_cdr` 30. Every own check passed: scan shift, four-state, floorplan, padding,
@@ -92,11 +110,18 @@ with `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-fl
 netlists are not checked this way.
 
 What is open:
-- W-5, an open functional fault. In the reference model, with the testbench's jitter held at 2.3% of the
-  period, the search missed the 1% seeding accuracy on one seed of four at 18,477 to 28,452 samples a bit
-  (by up to 1.72%), slower than about 16,000 samples a bit where k = 7 is the only choice. A unit interval of
-  fewer than 8 or more than 25 bins also misses at some rates, so the specification (section Rated baud
-  rate) now asks software for a k that gives 8 to 25 bins. The RTL is unchanged in this release.
+- W-5 in release 1.3. Its fix, release 1.4, is not signed off (see above). In release 1.3 the search missed
+  the 1% seeding accuracy on one seed of four at 18,477 to 28,452 samples a bit (by up to 1.72%, testbench
+  jitter in the reference model).
+- In release 1.4 at k = 7, a unit interval below 8 bins, outside the specification's rule for k, misses at
+  some rates up to 4.6 bins (testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 in
+  release 1.3, and a jitter of 8% of the period, beyond the stated tolerance, still misses at k = 7 from
+  10,390 samples a bit down.
+- The ECO moves 519 unchanged cells aside to make room for its new scan flops and leaf buffers, and routes
+  its 19 rewired clock trunks without the trunk stage's obstructions below the trunk layers. Its cone choice
+  rests on random simulation, which only sign-off's `equiv` check proves.
+- The mutation draw of the patched RTL has a second survivor (95), an SRAM read enabled in idle cycles that
+  no output shows (finding U-5); no proof was run for it.
 - The top's mutation survivor 32 (bit 11 of the lower-limit sum of lane 0's first candidate) stays a
   survivor. No input can tell it from the design: the lead limit check proves that the phase detector with
   the inversion equals the RTL, for every input and state. No bench assertion shows it, since the bench
@@ -129,7 +154,7 @@ Weaknesses:
   partitions' clock pins into the mean arrival. OpenROAD does not, and would pick other registers, with port
   delays up to 2.6 ps apart.
 - The top's survivor R-6 is caught only by a core reset while `clk_core` is stopped in test mode, which the
-  interface specification neither allows nor forbids.
+  interface specification now states (finding U-4).
 - A clean build repeats exactly only on one machine image, with the same tool versions, `PATH` and
   `PDK_ROOT`, since these stay in the flow's fixed environment. A clean build of commit 1aee443 on another
   machine gave other figures (partition setup +0.183 ns, top +0.404 ns), though it passed.
@@ -138,15 +163,13 @@ Weaknesses:
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
-- The top's IR figure leaves out the drop along its TopMetal2 straps, which depends on how the chip feeds them.
-  Fed at their west and east ends only, the integration notes estimate 12.6 mV at a strap's middle, which
-  with the twelfth pass's 4.03 mV exceeds the top's 1.5% share at 1.08 V (16.6 mV against 16.2 mV). The chip
-  must feed every strap at both ends with little resistance of its own.
+- Sign-off's drop at the top takes each partition as one node near its centre, and the feed points at the
+  strap ends as ideal sources.
+- The thirteenth pass's own checks, hand-off and release runs had not run when this was written.
 
-The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, as the generator
-printed them from that clean build. They were not printed again from the twelfth pass, whose partition is
-equal to the eleventh pass's and whose top was routed again. `runs/worst_paths.txt` also holds the eleventh
-pass's worst paths.
+The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
+top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). Their generator and
+`make worst-paths` now read the ECO'd top, and both are to be run on the release 1.4 build.
 
 ## Building
 
@@ -156,12 +179,16 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
+| `make ci` | the test command: the patched copy of the search ECO, its bench, coverage and mutants through `signoff`, the frozen top's bench, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level; the top is floorplanned once the partition's routed views exist |
 | `make abstract-cdr_quad` | the partition's LEF and timing views from its placement, for slow, typical and fast corners (CI's early run of the top) |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
-| `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
-| `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing`; it goes on past a failed run or check and fails at its end |
+| `make eco`, `make eco-checks` | the search ECO on the frozen top's routed database in `build/hornby_cdr_eco/`: the patch of `eco/` applied to a copy of the RTL and bench, resynthesis, cone import, scan and clock hookup, incremental routing, the routing step's repair rounds, fill, GDS and views; then the own checks on the ECO'd top, flat timing included |
+| `make eco-frozen-except` | rewrites `signoff/hornby_cdr_eco.frozen.toml`, the frozen top's cells that the ECO moves or removes, from the two final databases (`make eco-checks` compares it) |
+| `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand; the top's from the ECO'd top |
+| `make signoff` | both levels to GDS and views, the search ECO, a whole sign-off run of the partition, the frozen top and the ECO'd top, then `make checks`, `make flat-timing` and `make eco-checks`; it goes on past a failed run or check and fails at its end |
+| `make ir-corners` | the released top's power and drop at the typical and fast corners, beside the slow corner of its sign-off run |
+| `make worst-paths WORST_PATHS_RUN=NAME` | `runs/worst_paths.txt` from the sign-off runs of one build |
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 | `make integration-figures FIGURES_BUILD=DIR` | the measured figures of the integration notes, printed from the reports of one build folder; fails on a report or value that is missing or cannot be read |
 
@@ -175,6 +202,7 @@ Each OpenROAD stage runs through `scripts/fixed_env.sh`, which turns address-spa
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
+| `eco/` | the search ECO's change to the RTL and the bench, a patch that `make` applies to a copy |
 | `tb/`, `tests/cases/` | the top-level bench and the vectors that `model/gen_cases.py` generates |
 | `model/` | the reference model of the lane and the search engine, and the channel generator |
 | `constraints/` | SDC by level and mode |
