@@ -841,7 +841,9 @@ specification and the interface specification. It is run with Verilator in two-s
        multiples of 25 up to 200) is seeded with the exact model value, three channels at 6.4 samples a bit
        with jitter within 1%, two lanes whose spacings pass only the third candidate at a tolerance of
        0x7F8 with the exact model value, a spacing of 32 unit intervals, and a lane with an edge in every
-       word
+       word. Then five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a list of 47 intervals
+       with 2.3% jitter, seeded with the exact model value and within 1%, at a threshold of 0 and a
+       minimum count of 16. It prints ``FIGURE slow_seed_error_pct``
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
@@ -857,7 +859,10 @@ candidate's lower-limit sum in lane 0, of which only the sign is read. It change
 phase lies 31 to 32 samples past half the period, and there the lower limit is taken either way. The lead
 limit check proves that the phase detector with the inversion equals the RTL for every input and state, and
 fails with bit 16 inverted in its place. Coverage is 99.5% of lines and 98.3% of branches at the top, and 100%
-and 98.4% in the partition. The scan shift simulation and the four-state simulation after reset are among the
+and 98.4% in the partition. On the patched RTL of the search ECO, whose files lie in another folder and so
+draw other mutants, the top's mutation test catches 29 of 30 and 19 of 20 in control logic, with 99.3% of
+lines and 98.1% of branches covered. Its control survivor keeps the histogram SRAM's read enabled in idle
+cycles, whose data no write uses. The scan shift simulation and the four-state simulation after reset are among the
 project's own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0
 and proves that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1
 and then its first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on
