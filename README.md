@@ -75,8 +75,9 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
 
 `make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
-(beside the release runs). `make ci` now also runs the patched copy's bench, coverage and mutants (657 s for the
-signed-off command alone at 4 cores on a loaded machine); the whole of it was not run again in this work.
+(beside the release runs). `make ci` now also runs the patched copy's bench, coverage and mutants, and `.ci/run` passed
+on a fresh clone of commit 08aed31 with an empty HOME in 17 minutes, beside the thirteenth pass (mutants of
+the patched copy 395 s).
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
