@@ -513,7 +513,8 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 514,435
    * - `Thirteenth pass, trial <thirteenth_pass.rst>`_
      - hornby_cdr
-     - GDS, whole sign-off run (SIGNOFF FAIL on record and levels alone); ECO stage still routing
+     - GDS, whole sign-off run (SIGNOFF FAIL on record and levels alone); ECO routing stopped at 13,178
+       markers after four iterations
      - +0.348
      - 0
      - +0.112

@@ -101,6 +101,19 @@ What was not finished
 ---------------------
 
 The trial's detailed routing of the ECO reached its third iteration with 16,004 markers after about 50
-minutes on a loaded machine (43,232 after the first pass, against 13,206 in the frozen top's own routing),
-and was stopped to leave the machine to the clean build. No ECO'd database has been routed to the end, so
-there are no figures yet for its timing, equivalence, ``[frozen]`` check, own checks or sign-off.
+minutes on a loaded machine, and was stopped to leave the machine to the clean build. The thirteenth pass
+repeated it exactly (43,232, 18,097 and 16,004 markers after the first three iterations) and went on to
+13,178 after the fourth, where the frozen top's own routing had 248. The markers of the third iteration
+lie in the search engine's part of the column (x = 3,000 to 3,250 um, y = 1,400 to 1,600 um): 10,000 shorts
+and 4,686 spacing faults, 3,229 of them on TopMetal1, between the copied store nets of ``centroid_unit``
+(``bin_store``, ``total_store``) and with two leaf clock nets::
+
+    violation type: Short
+            srcs: net:u_search.u_centroid.bin_store\[60\] net:u_search.u_centroid.total_store\[75\]
+
+The cause is the size of the change where it lands: 3,662 new cells and 5,652 new or rewired nets in the
+densest part of the column, with the widened eight-entry stores fanning out to the divider. The next steps
+are to cut the change (at k = 7 a run can take two of the store's existing entries, which leaves the store's
+width as it was and keeps four runs), and to spread the new cells over the free rows around the engine
+before routing. No ECO'd database has been routed to the end, so there are no figures yet for its timing,
+equivalence, ``[frozen]`` check, own checks or sign-off.

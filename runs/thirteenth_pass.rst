@@ -33,5 +33,8 @@ Search ECO
 
 The ECO stage repeated the trial on release 1.3's databases exactly up to routing: the same synthesized
 netlist, 3,662 cells added, 1,738 dead cells swept, 336 and 183 unchanged cells moved aside, and 5,652 nets to
-route, 19 of them trunks. Its detailed routing began with 43,232 markers after the first pass. The stage had
-not ended when this record was written, so the ECO'd top has no sign-off result from this build.
+route, 19 of them trunks. Its detailed routing had 43,232, 18,097, 16,004 and 13,178 markers after its first
+four iterations (the frozen top's routing: 13,206, 6,765, 6,613 and 248), crowded in the search engine's part
+of the column (run record Search ECO on the frozen top). It was stopped at 20:00 UTC in its fifth iteration,
+so the ECO'd top has no sign-off result from this build, and ``make handoff``, the self-tests and the
+release runs were not run on it.

@@ -22,11 +22,13 @@ seeds within 1%, worst seed 0.20% with the testbench's jitter and 0.52% with the
 release 1.3 and pass on the patched RTL (worst seed error 0.024%); bench, coverage and mutants of the
 patched copy through `signoff` (29 of 30, 19 of 20); the ECO stage through cone import, scan and clock
 hookup and placement; the top's IR drop judged with the feed at the ends of its TopMetal2 straps at the slow
-corner (release 1.3's top 6.04 mV, 0.559%, within its 16.2 mV, in the thirteenth pass). Open: the ECO's routing has not been run to
-the end, so the ECO'd top has no timing, equivalence, `[frozen]` or sign-off result, and
-`signoff/hornby_cdr_eco.frozen.toml` and the ECO's rows of `runs/signoff.csv` are still to be written from
-its first complete run. A clean build of commit 803c245 (the thirteenth pass) was running at the end of this
-work; its partition and frozen top came out as release 1.3's. Both sign-off runs failed `record` alone (and
+corner (release 1.3's top 6.04 mV, 0.559%, within its 16.2 mV, in the thirteenth pass). Open: the ECO's detailed routing converges
+slowly, with 13,178 markers after four iterations where the frozen top had 248, crowded where the 3,662 new
+cells land in the search engine's part of the column, so it was stopped. The ECO'd top therefore has no
+timing, equivalence, `[frozen]` or sign-off result, and `signoff/hornby_cdr_eco.frozen.toml` and the ECO's
+rows of `runs/signoff.csv` are still to be written from its first complete run. The next step is a smaller
+change at the stores (run record Search ECO on the frozen top). A clean build of commit 803c245 (the
+thirteenth pass) ran up to that routing; its partition and frozen top came out as release 1.3's. Both sign-off runs failed `record` alone (and
 the top `levels`, which reads the partition's verdict), because their power is now taken at the slow corner:
 43.05 mW against 52.39 mW recorded for `cdr_quad`, 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures
 are recorded again in `runs/signoff.csv`, so this build is a trial and not the release build (run record
