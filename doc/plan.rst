@@ -268,8 +268,13 @@ samples a bit.
 
 The testbench's ``search`` run adds five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a
 list of 47 intervals drawn with 2.3% uniform jitter by ``model/slow_cases.py``. For each the release 1.3
-window missed 1% in the model, by 1.41% to 2.15%, and the run checks the seed bit-exactly against the model
-and within 1%, and prints the worst error as ``FIGURE slow_seed_error_pct``.
+window missed 1% in the model, by 1.41% to 2.15%. A sixth channel at 31,000 samples a bit, with every gap
+below bin 254, puts the end of its run's window at bin 256, past the histogram. The run checks each seed
+bit-exactly against the model and within 1%, and prints the worst error as ``FIGURE slow_seed_error_pct``.
+
+A run's window can end at bin 256 or 257. The search keeps the bin modulo 256: at k = 7 the centroid is a
+27-bit value of samples times 4,096, in which the bin's ninth bit would stand at bit 27, so the result is
+the same.
 
 The figures come from ``model/rate_sweep.py``, run from the repository as
 ``python3 model/rate_sweep.py --jobs 4`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01`` and
@@ -614,10 +619,12 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - rescan of 16 lanes with eight peaks at multiples up to 122
      - 5,491
 
-At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, and a centroid
-takes three more cycles, so a lane at k = 7 takes at most 2 + 8 x 3 = 26 cycles more. A rescan of all 16
-lanes therefore takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 26 = 5,907 in the worst
-case of eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 26%).
+At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, the run's test
+follows the window by one cycle, and a centroid takes three more cycles. The conversion of a centroid to
+samples takes one cycle more at every k, which adds one cycle to the end of each lane. A lane at k = 7
+therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than in release 1.3, and a rescan of all 16
+lanes takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 28 = 5,939 in the worst case of
+eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 26%).
 Fewer peaks or skipped lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
 Control interface
@@ -841,9 +848,9 @@ specification and the interface specification. It is run with Verilator in two-s
        multiples of 25 up to 200) is seeded with the exact model value, three channels at 6.4 samples a bit
        with jitter within 1%, two lanes whose spacings pass only the third candidate at a tolerance of
        0x7F8 with the exact model value, a spacing of 32 unit intervals, and a lane with an edge in every
-       word. Then five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a list of 47 intervals
-       with 2.3% jitter, seeded with the exact model value and within 1%, at a threshold of 0 and a
-       minimum count of 16. It prints ``FIGURE slow_seed_error_pct``
+       word. Then five slow channels at k = 7, 17,000 to 28,452 samples a bit, and one at 31,000 whose
+       run's window ends past bin 255, each a list of 47 intervals with 2.3% jitter, seeded with the exact
+       model value and within 1%, at a threshold of 0 and a minimum count of 16. It prints ``FIGURE slow_seed_error_pct``
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that

@@ -1,30 +1,25 @@
 diff --git a/rtl/centroid_unit.v b/rtl/centroid_unit.v
-index 52af0cf..cd13b1b 100644
+index 52af0cf..1eccd0a 100644
 --- a/rtl/centroid_unit.v
 +++ b/rtl/centroid_unit.v
-@@ -5,9 +5,9 @@ module centroid_unit (
+@@ -5,8 +5,8 @@ module centroid_unit (
      input  wire [2:0]  fill_shift,
      input  wire [19:0] min_count,
      input  wire        peak_valid,
 -    input  wire [18:0] peak_total,
 -    input  wire [19:0] peak_moment,
--    input  wire [7:0]  peak_bin,
 +    input  wire [21:0] peak_total,
 +    input  wire [26:0] peak_moment,
-+    input  wire [8:0]  peak_bin,
+     input  wire [7:0]  peak_bin,
      input  wire        stream_done,
      output reg         append_valid,
-     output reg  [26:0] append_centroid,
-@@ -15,28 +15,29 @@ module centroid_unit (
-     output reg         count_ok
- );
- 
--    reg  [151:0] total_store;
--    reg  [159:0] moment_store;
--    reg  [63:0]  bin_store;
-+    reg  [175:0] total_store;
-+    reg  [215:0] moment_store;
-+    reg  [71:0]  bin_store;
+@@ -18,25 +18,31 @@ module centroid_unit (
+     reg  [151:0] total_store;
+     reg  [159:0] moment_store;
+     reg  [63:0]  bin_store;
++    // the bits that runs add to a peak are kept beside the five-bin window's store, whose layout stays as it was
++    reg  [23:0]  total_high;
++    reg  [55:0]  moment_high;
      reg  [3:0]   found;
      reg  [3:0]   taken;
      reg  [2:0]   shift;
@@ -34,54 +29,50 @@ index 52af0cf..cd13b1b 100644
 -    reg  [18:0]  remainder;
 -    reg  [14:0]  bits;
 -    reg  [18:0]  divisor;
--    reg  [7:0]   bin;
 +    reg  [4:0]   steps;
 +    reg  [21:0]  remainder;
 +    reg  [17:0]  bits;
 +    reg  [21:0]  divisor;
-+    reg  [8:0]   bin;
+     reg  [7:0]   bin;
      wire         keep;
      wire         load;
 -    wire [18:0]  next_total;
 -    wire [19:0]  next_moment;
--    wire [7:0]   next_bin;
--    wire [19:0]  shifted;
--    wire [20:0]  trial;
 +    wire         run_mode;
 +    wire [21:0]  next_total;
 +    wire [26:0]  next_moment;
-+    wire [8:0]   next_bin;
+     wire [7:0]   next_bin;
+-    wire [19:0]  shifted;
+-    wire [20:0]  trial;
 +    wire [22:0]  shifted;
 +    wire [23:0]  trial;
      wire         fits;
--    wire [19:0]  half_offset;
-+    wire [20:0]  half_offset;
+     wire [19:0]  half_offset;
++    reg  [19:0]  offset_held;
++    reg          appending;
      wire [26:0]  scaled;
      wire [26:0]  centroid;
      integer      i;
-@@ -46,9 +47,9 @@ module centroid_unit (
- 
-     always @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
--            total_store <= 152'd0;
--            moment_store <= 160'd0;
--            bin_store <= 64'd0;
-+            total_store <= 176'd0;
-+            moment_store <= 216'd0;
-+            bin_store <= 72'd0;
+@@ -49,6 +55,8 @@ module centroid_unit (
+             total_store <= 152'd0;
+             moment_store <= 160'd0;
+             bin_store <= 64'd0;
++            total_high <= 24'd0;
++            moment_high <= 56'd0;
              found <= 4'd0;
              count_ok <= 1'b0;
              shift <= 3'd0;
-@@ -59,57 +60,65 @@ module centroid_unit (
+@@ -59,57 +67,67 @@ module centroid_unit (
          end else if (keep) begin
              for (i = 0; i < 8; i = i + 1) begin
                  if (found[2:0] == i[2:0]) begin
 -                    total_store[19 * i +: 19] <= peak_total;
 -                    moment_store[20 * i +: 20] <= peak_moment;
--                    bin_store[8 * i +: 8] <= peak_bin;
-+                    total_store[22 * i +: 22] <= peak_total;
-+                    moment_store[27 * i +: 27] <= peak_moment;
-+                    bin_store[9 * i +: 9] <= peak_bin;
++                    total_store[19 * i +: 19] <= peak_total[18:0];
++                    moment_store[20 * i +: 20] <= peak_moment[19:0];
+                     bin_store[8 * i +: 8] <= peak_bin;
++                    total_high[3 * i +: 3] <= peak_total[21:19];
++                    moment_high[7 * i +: 7] <= peak_moment[26:20];
                  end
              end
              found <= found + 4'd1;
@@ -99,11 +90,10 @@ index 52af0cf..cd13b1b 100644
      assign load = !dividing && taken != found;
 -    assign next_total = total_store[19 * taken[2:0] +: 19];
 -    assign next_moment = moment_store[20 * taken[2:0] +: 20];
--    assign next_bin = bin_store[8 * taken[2:0] +: 8];
++    assign next_total = {total_high[3 * taken[2:0] +: 3], total_store[19 * taken[2:0] +: 19]};
++    assign next_moment = {moment_high[7 * taken[2:0] +: 7], moment_store[20 * taken[2:0] +: 20]};
+     assign next_bin = bin_store[8 * taken[2:0] +: 8];
 -    assign shifted = {remainder, bits[14]};
-+    assign next_total = total_store[22 * taken[2:0] +: 22];
-+    assign next_moment = moment_store[27 * taken[2:0] +: 27];
-+    assign next_bin = bin_store[9 * taken[2:0] +: 9];
 +    assign shifted = {remainder, bits[17]};
      assign trial = {1'b0, shifted} - {2'b00, divisor};
 -    assign fits = !trial[20];
@@ -118,12 +108,11 @@ index 52af0cf..cd13b1b 100644
 -            remainder <= 19'd0;
 -            bits <= 15'd0;
 -            divisor <= 19'd0;
--            bin <= 8'd0;
 +            steps <= 5'd0;
 +            remainder <= 22'd0;
 +            bits <= 18'd0;
 +            divisor <= 22'd0;
-+            bin <= 9'd0;
+             bin <= 8'd0;
          end else if (fill_start) begin
              taken <= 4'd0;
              dividing <= 1'b0;
@@ -161,7 +150,7 @@ index 52af0cf..cd13b1b 100644
                      dividing <= 1'b0;
                      finishing <= 1'b1;
                  end
-@@ -117,10 +126,11 @@ module centroid_unit (
+@@ -117,24 +135,32 @@ module centroid_unit (
          end
      end
  
@@ -170,17 +159,40 @@ index 52af0cf..cd13b1b 100644
      // the quotient is still in bits while the next peak is loaded in the same cycle
 -    assign half_offset = {bin, 12'd0} + {5'd0, bits} - 20'd6144;
 -    assign scaled = {7'd0, half_offset} << shift;
-+    assign half_offset = run_mode ? {bin, 12'd0} - {3'd0, bits} + 21'd2048
-+                                  : {bin, 12'd0} + {6'd0, bits[14:0]} - 21'd6144;
-+    assign scaled = {6'd0, half_offset} << shift;
++    assign half_offset = run_mode ? {bin, 12'd0} - {2'd0, bits} + 20'd2048
++                                  : {bin, 12'd0} + {5'd0, bits[14:0]} - 20'd6144;
++    // the offset is held a cycle before the shift, so that neither sum follows the other in one cycle
++    assign scaled = {7'd0, offset_held} << shift;
      assign centroid = scaled - 27'd2048;
  
      always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
++            appending <= 1'b0;
++            offset_held <= 20'd0;
+             append_valid <= 1'b0;
+             append_centroid <= 27'd0;
+         end else begin
+-            append_valid <= finishing && !fill_start;
++            appending <= finishing && !fill_start;
+             if (finishing) begin
++                offset_held <= half_offset;
++            end
++            append_valid <= appending && !fill_start;
++            if (appending) begin
+                 append_centroid <= centroid;
+             end
+         end
+     end
+ 
+-    assign fill_done = stream_done && taken == found && !dividing && !finishing && !append_valid;
++    assign fill_done = stream_done && taken == found && !dividing && !finishing && !appending && !append_valid;
+ 
+ endmodule
 diff --git a/rtl/peak_finder.v b/rtl/peak_finder.v
-index 6990f12..fee7ba5 100644
+index 6990f12..b25204e 100644
 --- a/rtl/peak_finder.v
 +++ b/rtl/peak_finder.v
-@@ -3,13 +3,14 @@ module peak_finder (
+@@ -3,12 +3,13 @@ module peak_finder (
      input  wire        rst_n,
      input  wire        fill_start,
      input  wire [1:0]  fill_partition,
@@ -191,14 +203,12 @@ index 6990f12..fee7ba5 100644
      output reg         peak_valid,
 -    output reg  [18:0] peak_total,
 -    output reg  [19:0] peak_moment,
--    output reg  [7:0]  peak_bin,
 +    output reg  [21:0] peak_total,
 +    output reg  [26:0] peak_moment,
-+    output reg  [8:0]  peak_bin,
+     output reg  [7:0]  peak_bin,
      output reg         stream_done
  );
- 
-@@ -20,22 +21,34 @@ module peak_finder (
+@@ -20,22 +21,40 @@ module peak_finder (
      reg  [15:0] window3;
      reg  [15:0] window4;
      reg  [7:0]  centre;
@@ -209,6 +219,12 @@ index 6990f12..fee7ba5 100644
 +    reg  [1:0]  low;
 +    reg  [21:0] run_total;
 +    reg  [26:0] run_moment;
++    reg         staged;
++    reg         staged_high;
++    reg  [15:0] staged_count;
++    reg  [17:0] staged_total;
++    reg  [18:0] staged_moment;
++    reg  [7:0]  staged_newest;
      wire        data_valid;
      wire [15:0] data;
      wire        push;
@@ -236,7 +252,7 @@ index 6990f12..fee7ba5 100644
      assign push_count = (pushed[8] || pushed[7:0] == 8'd255) ? 16'd0 : data;
  
      always @(posedge clk or negedge rst_n) begin
-@@ -47,6 +60,7 @@ module peak_finder (
+@@ -47,6 +66,7 @@ module peak_finder (
              window3 <= 16'd0;
              window4 <= 16'd0;
              centre <= 8'd0;
@@ -244,7 +260,7 @@ index 6990f12..fee7ba5 100644
              evaluate <= 1'b0;
          end else if (fill_start) begin
              pushed <= 9'd0;
-@@ -56,6 +70,7 @@ module peak_finder (
+@@ -56,6 +76,7 @@ module peak_finder (
              window3 <= 16'd0;
              window4 <= 16'd0;
              centre <= 8'd0;
@@ -252,7 +268,7 @@ index 6990f12..fee7ba5 100644
              evaluate <= 1'b0;
          end else begin
              evaluate <= push;
-@@ -67,6 +82,7 @@ module peak_finder (
+@@ -67,6 +88,7 @@ module peak_finder (
                  window3 <= window4;
                  window4 <= push_count;
                  centre <= pushed[7:0] - 8'd2;
@@ -260,13 +276,37 @@ index 6990f12..fee7ba5 100644
              end
          end
      end
-@@ -77,24 +93,67 @@ module peak_finder (
+@@ -77,24 +99,93 @@ module peak_finder (
      assign moment = {4'd0, window1} + {3'd0, window2, 1'b0} + {3'd0, window3, 1'b0} + {4'd0, window3}
                    + {2'd0, window4, 2'b00};
  
 +    // at k = 7 a peak is a run of bins above the threshold that may hold up to three bins at or below it, with
 +    // three more bins at each end. The run's moment sums each count times its distance from the newest bin.
-+    assign high = window4 > threshold;
++    // The window's test against the threshold and the sums that start a run are registered first, so that the
++    // run's own sums, one cycle later, start from registers
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            staged <= 1'b0;
++            staged_high <= 1'b0;
++            staged_count <= 16'd0;
++            staged_total <= 18'd0;
++            staged_moment <= 19'd0;
++            staged_newest <= 8'd0;
++        end else if (fill_start) begin
++            staged <= 1'b0;
++        end else begin
++            staged <= evaluate && run_mode;
++            if (evaluate) begin
++                staged_high <= window4 > threshold;
++                staged_count <= window4;
++                staged_total <= {2'd0, window1} + {2'd0, window2} + {2'd0, window3} + {2'd0, window4};
++                staged_moment <= {3'd0, window1} + {2'd0, window1, 1'b0} + {2'd0, window2, 1'b0} + {3'd0, window3};
++                staged_newest <= newest[7:0];
++            end
++        end
++    end
++
++    assign high = staged_high;
 +    assign run_start = !active && high;
 +    assign run_end = active && !high && low == 2'd3;
 +    assign run_full = active && offset == 6'd62;
@@ -280,20 +320,19 @@ index 6990f12..fee7ba5 100644
 +            run_moment <= 27'd0;
 +        end else if (fill_start) begin
 +            active <= 1'b0;
-+        end else if (evaluate && run_mode) begin
++        end else if (staged) begin
 +            if (run_start) begin
 +                active <= 1'b1;
 +                offset <= 6'd3;
 +                low <= 2'd0;
-+                run_total <= {6'd0, window1} + {6'd0, window2} + {6'd0, window3} + {6'd0, window4};
-+                run_moment <= {11'd0, window1} + {10'd0, window1, 1'b0} + {10'd0, window2, 1'b0}
-+                            + {11'd0, window3};
++                run_total <= {4'd0, staged_total};
++                run_moment <= {8'd0, staged_moment};
 +            end else if (run_end || run_full) begin
 +                active <= 1'b0;
 +            end else if (active) begin
 +                offset <= offset + 6'd1;
 +                low <= high ? 2'd0 : low + 2'd1;
-+                run_total <= run_total + {6'd0, window4};
++                run_total <= run_total + {6'd0, staged_count};
 +                run_moment <= run_moment + {5'd0, run_total};
 +            end
 +        end
@@ -304,10 +343,9 @@ index 6990f12..fee7ba5 100644
              peak_valid <= 1'b0;
 -            peak_total <= 19'd0;
 -            peak_moment <= 20'd0;
--            peak_bin <= 8'd0;
 +            peak_total <= 22'd0;
 +            peak_moment <= 27'd0;
-+            peak_bin <= 9'd0;
+             peak_bin <= 8'd0;
              stream_done <= 1'b0;
          end else if (fill_start) begin
              peak_valid <= 1'b0;
@@ -317,43 +355,43 @@ index 6990f12..fee7ba5 100644
 -            if (evaluate) begin
 -                peak_total <= total;
 -                peak_moment <= moment;
--                peak_bin <= centre;
-+            peak_valid <= evaluate && (run_mode ? run_end || run_full : centre_peak);
++            // the bin is kept modulo 256: a run's window can end at bin 256 or 257, and the centroid, a 27-bit
++            // value of samples times 4096 at k = 7, drops the bin's ninth bit
++            peak_valid <= (evaluate && !run_mode && centre_peak) || (staged && (run_end || run_full));
 +            if (evaluate && !run_mode) begin
 +                peak_total <= {3'd0, total};
 +                peak_moment <= {7'd0, moment};
-+                peak_bin <= {1'b0, centre};
-+            end else if (evaluate && run_end) begin
+                 peak_bin <= centre;
++            end else if (staged && run_end) begin
 +                peak_total <= run_total;
 +                peak_moment <= run_moment;
-+                peak_bin <= newest - 9'd1;
-+            end else if (evaluate && run_full) begin
-+                peak_total <= run_total + {6'd0, window4};
++                peak_bin <= staged_newest - 8'd1;
++            end else if (staged && run_full) begin
++                peak_total <= run_total + {6'd0, staged_count};
 +                peak_moment <= run_moment + {5'd0, run_total};
-+                peak_bin <= newest;
++                peak_bin <= staged_newest;
              end
 -            stream_done <= pushed == 9'd257 && !evaluate;
-+            stream_done <= pushed == last_push + 9'd1 && !evaluate;
++            // the stream ends after the last bin's run test
++            stream_done <= pushed == last_push + 9'd1 && !evaluate && !staged;
          end
      end
  
 diff --git a/rtl/rate_search.v b/rtl/rate_search.v
-index 0b03cf1..d987cdc 100644
+index 0b03cf1..3b91b96 100644
 --- a/rtl/rate_search.v
 +++ b/rtl/rate_search.v
-@@ -37,9 +37,9 @@ module rate_search (
+@@ -37,8 +37,8 @@ module rate_search (
      wire [3:0]  release_lane;
      wire        release_seeded;
      wire        peak_valid;
 -    wire [18:0] peak_total;
 -    wire [19:0] peak_moment;
--    wire [7:0]  peak_bin;
 +    wire [21:0] peak_total;
 +    wire [26:0] peak_moment;
-+    wire [8:0]  peak_bin;
+     wire [7:0]  peak_bin;
      wire        stream_done;
      wire        append_valid;
-     wire [26:0] append_centroid;
 @@ -108,6 +108,7 @@ module rate_search (
          .rst_n          (rst_n),
          .fill_start     (fill_start),
@@ -363,7 +401,7 @@ index 0b03cf1..d987cdc 100644
          .hs_valid       (hs_valid),
          .hs_data        (hs_data),
 diff --git a/tb/hornby_cdr_tb.sv b/tb/hornby_cdr_tb.sv
-index 7f0d290..31db65d 100644
+index 7f0d290..38067ae 100644
 --- a/tb/hornby_cdr_tb.sv
 +++ b/tb/hornby_cdr_tb.sv
 @@ -155,7 +155,7 @@ module hornby_cdr_tb;
@@ -384,16 +422,17 @@ index 7f0d290..31db65d 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
-@@ -1871,6 +1871,95 @@ module hornby_cdr_tb;
+@@ -1871,6 +1871,104 @@ module hornby_cdr_tb;
                                  195.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 235.0, 235.0, 235.0,
                                  235.0, 235.0, 235.0, 235.0, 235.0, 236.0};
  
 +
 +  // slow channels at k = 7, one list of 47 intervals each from model/slow_cases.py, in which the five-bin
-+  // window of release 1.3 misses 1%
-+  real slow_period [5];
-+  logic [31:0] slow_expected [5];
-+  real slow_intervals [5][$];
++  // window of release 1.3 misses 1%, and a sixth at the top of the histogram, whose run's window ends beyond
++  // bin 255, so that the ninth bit of the stored bin counts
++  real slow_period [6];
++  logic [31:0] slow_expected [6];
++  real slow_intervals [6][$];
 +
 +  initial begin
 +    // 17000.0 samples a bit, draw 162: release 1.3 -1.75%, runs +0.002%, PERIOD 0x04268600
@@ -436,6 +475,14 @@ index 7f0d290..31db65d 100644
 +                          28828.0, 28976.0, 28047.0, 28847.0, 27634.0, 28764.0, 28630.0, 28881.0, 27228.0, 29408.0,
 +                          27424.0, 29278.0, 28053.0, 29097.0, 28497.0, 27448.0, 28780.0, 28557.0, 28440.0, 28718.0,
 +                          27912.0, 28933.0, 28454.0, 27918.0, 28427.0, 28776.0, 28671.0};
++    // 31000.0 samples a bit, draw 5010: the run's window ends at bin 256, runs -0.022%, PERIOD 0x07911380
++    slow_period[5] = 31000.0;
++    slow_expected[5] = 32'h0791_1380;
++    slow_intervals[5] = '{29652.0, 32399.0, 30512.0, 31320.0, 30571.0, 31300.0, 30816.0, 30698.0, 30472.0, 31679.0,
++                          30749.0, 31049.0, 31696.0, 29913.0, 31724.0, 31433.0, 30569.0, 30416.0, 31276.0, 31167.0,
++                          30451.0, 31225.0, 31627.0, 29931.0, 31557.0, 30856.0, 31264.0, 30506.0, 31039.0, 31663.0,
++                          30582.0, 31114.0, 31327.0, 31339.0, 31039.0, 29850.0, 32059.0, 31104.0, 29927.0, 31700.0,
++                          30322.0, 30769.0, 31349.0, 31479.0, 30423.0, 30822.0, 32265.0};
 +  end
 +
 +  task automatic run_search_slow();
@@ -445,7 +492,7 @@ index 7f0d290..31db65d 100644
 +    top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0000);
 +    top_write(TOP_SEARCH_MIN_COUNT, 32'h0000_0010);
 +    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0200);
-+    for (int lane = 0; lane < 5; lane++) begin
++    for (int lane = 0; lane < 6; lane++) begin
 +      gen_cycle(lane, slow_intervals[lane]);
 +      setup_lane(lane, 7, gain_for(slow_period[lane]), 0, 32'h0000_0c00, 64);
 +    end
@@ -454,16 +501,16 @@ index 7f0d290..31db65d 100644
 +    // each list runs once after the clear: its first boundary is the first edge, and the signal stops at its
 +    // low level on the boundary after the last interval, which the odd length of the list puts at entry 1
 +    wait_core(300);
-+    for (int lane = 0; lane < 5; lane++)
++    for (int lane = 0; lane < 6; lane++)
 +      gen_mode[lane] = GEN_RUN;
 +    wait_core(100);
-+    for (int lane = 0; lane < 5; lane++)
++    for (int lane = 0; lane < 6; lane++)
 +      stop_after(lane, 1);
 +    wait_core(20);
 +
-+    rescan_send(16'h001f);
-+    expect_rescan(16'h001f, 16'h0000);
-+    for (int lane = 0; lane < 5; lane++) begin
++    rescan_send(16'h003f);
++    expect_rescan(16'h003f, 16'h0000);
++    for (int lane = 0; lane < 6; lane++) begin
 +      expect_lane_register(lane, REG_PERIOD, slow_expected[lane]);
 +      expect_period_near(lane, slow_period[lane], 1.0);
 +      lane_read(lane, REG_PERIOD, 1);
@@ -480,7 +527,7 @@ index 7f0d290..31db65d 100644
    task automatic run_search();
      logic [31:0] period_before;
      for (int lane = 0; lane < 4; lane++) begin
-@@ -1984,6 +2073,8 @@ module hornby_cdr_tb;
+@@ -1984,6 +2082,8 @@ module hornby_cdr_tb;
      expect_rescan(16'h0080, 16'h0000);
      expect_lane_register(7, REG_PERIOD, 32'h0006_4666);
      expect_top_register(TOP_RESCAN_RESULT, 32'h0000_0080);

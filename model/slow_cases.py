@@ -14,6 +14,11 @@ ACCURACY = 0.01
 
 # slow channels of the rated range at k = 7, 125 kbaud first
 PERIODS = [17000.0, 18476.512, 21336.343, 24638.824, 28452.471]
+# and one at the top of the histogram, whose run's window ends beyond bin 255 with every gap below bin 255,
+# so that the ninth bit of the stored bin counts
+TOP_PERIOD = 31000.0
+TOP_LANE = len(PERIODS)
+TOP_SEEDS = range(5000, 5200)
 
 
 def draw(period, count, seed):
@@ -69,6 +74,26 @@ def main():
         print(f"slow_period[{lane}] = {period};")
         print(f"slow_expected[{lane}] = 32'h{after.period >> 16:04x}_{after.period & 0xFFFF:04x};")
         print(f"slow_intervals[{lane}] = '{{" + ", ".join(f"{x}.0" for x in intervals) + "};")
+
+    chosen = None
+    for seed in TOP_SEEDS:
+        intervals = draw(TOP_PERIOD, INTERVALS, seed)
+        if max(intervals) >> SHIFT >= BINS - 1:
+            continue
+        after = search_lane(histogram(intervals), SHIFT, THRESHOLD, MIN_COUNT)
+        seed_error = error_of(after, TOP_PERIOD)
+        if seed_error is not None and abs(seed_error) <= ACCURACY / 2 and after.peaks[0].bin >= BINS:
+            chosen = (seed, intervals, after, seed_error)
+            break
+    if chosen is None:
+        print(f"ERROR no draw at {TOP_PERIOD} samples a bit")
+        return 1
+    seed, intervals, after, seed_error = chosen
+    print(f"// {TOP_PERIOD} samples a bit, draw {seed}: the run's window ends at bin {after.peaks[0].bin}, runs "
+          f"{100 * seed_error:+.3f}%, PERIOD 0x{after.period:08x}")
+    print(f"slow_period[{TOP_LANE}] = {TOP_PERIOD};")
+    print(f"slow_expected[{TOP_LANE}] = 32'h{after.period >> 16:04x}_{after.period & 0xFFFF:04x};")
+    print(f"slow_intervals[{TOP_LANE}] = '{{" + ", ".join(f"{x}.0" for x in intervals) + "};")
     return status
 
 
