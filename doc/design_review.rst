@@ -224,7 +224,7 @@ and its state.
        that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
        the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
        by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
-     - Fix in progress as the search ECO of release 1.4 (finding U-1), whose routing does not yet converge. At k = 7
+     - Fix in progress as the search ECO of release 1.4 (finding U-1), which does not yet meet setup at placement. At k = 7
        a peak is a run of bins, and every rate
        slower than 3,200 samples a bit seeds within 1% in the model under the testbench's jitter (worst
        seed 0.20%) and the lane vectors' (0.52%). Over the rated range the first-interval rule failed no
@@ -609,17 +609,20 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
        samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
        to 1.20%.
-     - Fix in progress as an ECO, whose detailed routing does not yet converge. At k = 7 a peak is a run of
-       bins above the threshold that may hold three bins at or
-       below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
+     - Fix in progress as an ECO, which does not yet meet setup at placement (run record Search ECO on the
+       frozen top: -6.28 ns after repair, where the new cells at the placer's quadratic optimum met it with
+       0.11 ns to spare). At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+       or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds
        0.20% and 0.52%), and the 8 to 25 bin results are unchanged. The worst rescan grows from 5,491 to
-       at most 5,907 cycles. The RTL and bench change is a patch applied to a copy, and a scripted stage
-       brings the changed registers' cones into the routed top.
+       at most 5,939 cycles. The RTL and bench change is a patch applied to a copy, which keeps the peak
+       store of release 1.3 bit for bit, and a scripted stage brings the changed registers' cones into the
+       routed top.
      - bench run ``search``: five lists of 47 intervals at 17,000 to 28,452 samples a bit fail on the RTL
-       of release 1.3 (lane 0 reads ``PERIOD`` 0x0413F200 against 0x04268600) and pass on the patched RTL;
-       sign-off goal ``bench_slow_seed_error_pct``, hornby_cdr_eco
+       of release 1.3 (lane 0 reads ``PERIOD`` 0x0413F200 against 0x04268600) and pass on the patched RTL,
+       and a sixth at 31,000 puts a run's window past bin 255; sign-off goal ``bench_slow_seed_error_pct``,
+       hornby_cdr_eco
    * - U-2
      - moderate
      - The top's sign-off drop fed every TopMetal2 strap over its whole length, so its 0.34% left out the
@@ -649,7 +652,19 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
      - The mutation draw of the ECO's configuration, whose RTL is the patched copy, holds a control survivor
        that keeps the histogram's SRAM read enabled in cycles with no operation. The data of such a read
        reaches no write, because the write stage follows the read's valid flag.
-     - No change. No input tells the mutant from the design at the ports. No proof was run for it, so it
-       stands as a listed survivor (control mutants 19 of 20, above the bar of 14).
+     - No change. No input tells the mutant from the design at the ports. No proof was run for it. With
+       the patch as it now stands, the draw changed, and ``signoff`` sets the same mutant aside by its rule
+       for idle RAM pins and unused reads and draws another (control mutants 20 of 20). The earlier draw's
+       survivor stays listed here.
      - sign-off ``mutants``, hornby_cdr_eco
+   * - U-6
+     - minor
+     - In a draw of the patched copy in between, a mutant that held the store of a bin's ninth bit at 0
+       survived a bench channel that puts the bin at 256. At k = 7 the centroid is a 27-bit value of samples
+       times 4,096, where the ninth bit would stand at bit 27, so no input can show it. The same patch
+       widened the offset to 21 bits, which wrapped differently from release 1.3 at k = 0 to 6 for a peak
+       at bin 0 or 1.
+     - Fixed in the patch: the bin stays 8 bits and the offset 20 bits, as in release 1.3. The reasoning
+       was not proved by a tool. The bench channel stays.
+     - bench run ``search``, sixth slow channel; sign-off ``mutants``, hornby_cdr_eco
 

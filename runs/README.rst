@@ -521,6 +521,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 398,210 (sign-off, 3.9821e+05)
+   * - `Search ECO, second trial <search_eco.rst>`_
+     - hornby_cdr (ECO)
+     - cone import, repair and placement on copies of the thirteenth pass's databases; stopped at placement
+     - -6.281 (placement, after repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

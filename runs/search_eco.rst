@@ -37,7 +37,7 @@ bins (110 of 159 rate and k pairs below 8 bins missed with three bins allowed in
 Runs with one bin allowed inside them split the wide peaks of the lane vectors' Gaussian jitter at k = 7
 (worst 2.18%).
 
-The RTL and bench change is ``eco/search_runs.patch``: ``peak_finder`` gains the run path beside the window,
+In the first trial the RTL and bench change (``eco/search_runs.patch``) was: ``peak_finder`` gains the run path beside the window,
 ``centroid_unit`` stores 22-bit totals, 27-bit moments and 9-bit bins and divides to 18 quotient bits at
 k = 7, and ``rate_search`` passes the mode. The bench's ``search`` run adds five slow channels at k = 7 from
 ``model/slow_cases.py``. On the RTL of release 1.3 the run fails::
@@ -117,3 +117,130 @@ are to cut the change (at k = 7 a run can take two of the store's existing entri
 width as it was and keeps four runs), and to spread the new cells over the free rows around the engine
 before routing. No ECO'd database has been routed to the end, so there are no figures yet for its timing,
 equivalence, ``[frozen]`` check, own checks or sign-off.
+
+Second trial: a smaller change, and the new logic's timing at placement
+-----------------------------------------------------------------------
+
+This trial ran on the thirteenth pass's partition and frozen top (copies of its databases, which equal
+release 1.3's), with 8 threads for the stage and 4 to 6 for the experiments beside it. It did not reach a
+routed ECO.
+
+**The patch, cut where it lands.** The first patch widened every entry of ``centroid_unit``'s eight-entry
+store, which moved every stored bit to another register: 452 of the engine's registers changed. The patch now
+keeps the store of release 1.3 bit for bit, and keeps the bits that a run adds (3 of the total and 7 of the
+moment an entry) in registers of their own beside it. In the same step:
+
+* the bin stays 8 bits. A run's window can end at bin 256 or 257, but at k = 7 the centroid is a 27-bit
+  value of samples times 4,096, in which the bin's ninth bit would stand at bit 27. This was found from a
+  mutant of the draw in between, which held the ninth bit's store at 0 and survived the sixth bench channel
+  below, although that channel puts the bin at 256; the reasoning above was not proved by a tool. The 21-bit
+  offset of the first patch also wrapped differently from release 1.3 at k = 0 to 6 for a peak at bin 0 or
+  1, and the 20-bit offset of release 1.3 is back;
+* the run's test against the threshold and the sums that start a run are registered one cycle before the
+  run's own sums, and the centroid's offset is held one cycle before its shift, so that no sum follows
+  another in one cycle. This adds at most 2 cycles to a lane at k = 7 and 1 at other k; the worst rescan
+  becomes 5,939 cycles (specification, section Rescan time);
+* the bench's ``search`` run gains a sixth slow channel, 31,000 samples a bit (draw 5010 of
+  ``model/slow_cases.py``), whose run's window ends at bin 256 with every gap below bin 254.
+
+``signoff run signoff/hornby_cdr_eco.toml --only design,bench,coverage,mutants`` on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - bench
+     - 16 of 16 runs, seeds bit-exact; ``FIGURE slow_seed_error_pct 0.024``, ``rescan_cycles`` 4,482
+   * - coverage
+     - lines 99.27% (1,361 of 1,371), branches 98.16% (534 of 544)
+   * - mutants
+     - 29 of 30 (survivor 32, finding R-7); control 20 of 20, with number 95 set aside by the tool's rule
+       for idle RAM pins and redrawn
+
+The import then counted, against the first trial's 177 new, 1 removed and 452 changed registers and 3,485
+copied gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Count
+   * - registers new, removed, changed
+     - 249, 0, 106
+   * - gates copied, nets of the layout reused, dead gates swept
+     - 2,689, 407, 789
+   * - scan chains after
+     - 1,108, 1,108, 1,108, 337
+
+**Routing without repair.** The first form of this patch (the store kept, before the registered run test)
+was imported as in the first trial and routed: at 90% of its first pass the router counted 12,671 markers,
+against 27,760 at the same point in the thirteenth pass, and was stopped. A third of the markers of the
+pass's report (1,910 of 6,738) lay in one 50 um square at x = 3,150, y = 1,500 um, on nets such as
+``_05587_``, ``_05481_`` and ``_11436_``: nets of release 1.3 that the copied read multiplexers reuse and
+that now had 100 to 131 pins each, with no buffer, since the copied cones come from synthesis before any
+repair.
+
+**Timing at placement.** All figures are the slow corner with placement parasitics, on the ECO'd layout
+before routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Placement of the new cells
+     - Worst setup slack
+   * - at their pins' mean, legalized, no repair, as the first trial's stage (first form)
+     - -25.93 ns, on fanouts of 46 to 55
+   * - no wires at all, fanouts repaired, gate delays only (first form)
+     - +1.21 ns; the new endpoints +1.2 to +1.9 ns, release 1.3's engine endpoints +1.7 to +2.0 ns
+   * - the placer's quadratic optimum, overlapping, unchanged cells where release 1.3 has them; then
+       ``repair_design`` and ``repair_timing`` (final form)
+     - +0.11 ns, no violation
+   * - spread to 75% of each 20 um bin's row room, nearest bin first, then legalized; repaired
+     - -4.49 ns (first form), -6.28 ns (final form)
+   * - the final form's spread, with the unchanged cells that stepped aside put back in their places
+     - -4.30 ns
+   * - the final form after the repair's own cells were legalized (up to 1,000 um)
+     - -32.22 ns, and -32.70 ns in a repeat
+   * - the same with the repair's cells legalized at a reach of 20, 50, 200 and then 1,000 um (only the last
+       placed them all)
+     - -5.92 ns before, -31.77 ns after
+
+The new paths are as deep as release 1.3's own (gate delays leave 1.2 to 1.9 ns against 1.7 to 2.0), so they
+need a placement as tight as the one that the placement step gave release 1.3, and the quadratic optimum
+shows that one exists. What loses it is legalization into the frozen layout:
+
+* the column around the engine is filled to 70 to 90% of its row area, and its free room lies in gaps of a
+  few microns. About 30,000 um2 of new cells, more with the repair's buffers, spread over about half the
+  column, and the nearest-gap legalizer puts a carry chain's gates far apart;
+* a new scan flop needs a row span of 17.8 um, which the layout has only away from the engine, so small
+  unchanged cells step aside for it (728 and 251 in this trial). They moved a median of 47 um and up to
+  678 um, and slowed release 1.3's own paths through them. Legalized first, with the new narrow cells out of
+  the rows and a reach of 20 um and up, they moved as far (median 49 um, 90% within 312 um): near the engine
+  the layout has no nearer gaps that take them with their padding;
+* the copied cones reuse 407 nets of release 1.3, some inside the window's adders. The worst path after
+  repair runs from ``window2`` through about 40 unchanged gates of that adder, now loaded by new cells far
+  away, to a new multiplexer before ``peak_total[18]``;
+* the placer run with the frozen cells held diverged: an invalid step at a density of 0.75 (GPL-0305), and
+  at 0.8 and 0.85 a return to its best snapshot with a wirelength of up to 7.9e9 um and a slack of
+  -321 ns.
+
+The stage now puts the new cells at the quadratic optimum, grows them about their middle until the room
+around holds them (by 2.36 in this trial), repairs the new logic with every cell on frozen nets held, and
+stops with an error when the new logic misses setup by more than 0.5 ns at placement, instead of routing
+such a layout for hours as the thirteenth pass did. In this trial it stopped there::
+
+    eco: repair of the new logic changed 1348 cells, worst setup slack -32.701 ns
+    Error: eco_search.tcl, 1463 eco: the new logic misses setup by 32.701 ns at placement, beyond 0.5 ns (2_import_failed.odb)
+
+Two runs of the same stage at 8 threads gave -32.22 and -32.70 ns, so the repair and its legalization did not
+repeat exactly; the cause was not looked into.
+
+Next steps, in order of what the figures above point at: legalize the unchanged cells that step aside first,
+with a short reach, and only then the new cells; copy the cones instead of loading nets inside release 1.3's
+adders; repair again after legalization with a short reach for the repair's own cells. If the column's
+gaps still scatter the cones, the two changed units (``peak_finder`` and ``centroid_unit``) can be placed
+again as a whole, their unchanged cells listed in ``[frozen]`` with that reason.

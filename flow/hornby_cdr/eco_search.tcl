@@ -16,6 +16,8 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $file
     }
 }
+# the placement step's repair limit, which the import's repair of the new logic applies
+set eco_max_slew $::max_slew
 unset -nocomplain ::max_slew
 set ::clock_tree_built 1
 read_constraints
@@ -564,6 +566,307 @@ proc make_room {cells} {
     return $displaced
 }
 
+# the copied gates spread with every other cell held. At their pins' mean they piled up at 90 to 100% of the
+# row area around the engine, where the frozen layout already fills 70 to 90%, and the router left 43,232
+# markers after its first pass there. The new cells first grow about their middle, then each gate, nearest
+# the middle first, takes the 20 um bin nearest its grown place whose row area is filled below the density
+# target, and the legalizer places it in its bin. (The placer's own spreading, run with the frozen cells
+# held, diverged at this target.)
+set eco_density 0.75
+# the setup miss at placement beyond which the stage stops before routing
+set eco_placement_setup_limit 0.5
+proc spread_new {cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {20 * $dbu}]
+    set moving {}
+    foreach inst $::spread_cells {
+        dict set moving [$inst getName] 1
+    }
+    set room {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set by [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
+            set left [expr {max([$box xMin], $bx * $bin)}]
+            set right [expr {min([$box xMax], ($bx + 1) * $bin)}]
+            dict incr room "$bx $by" [expr {($right - $left) * $height}]
+        }
+    }
+    set used {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [dict exists $moving [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
+                for {set by [expr {[$box yMin] / $bin}]} {$by * $bin < [$box yMax]} {incr by} {
+                    dict set used "$bx $by" 1e30
+                }
+            }
+            continue
+        }
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+        dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [$box getDX] * [$box getDY]}]
+    }
+    set free {}
+    dict for {key area} $room {
+        dict set free $key [expr {$::eco_density * $area - ([dict exists $used $key] ? [dict get $used $key] : 0)}]
+    }
+    set xs [lmap inst $cells {lindex [centre $inst] 0}]
+    set ys [lmap inst $cells {lindex [centre $inst] 1}]
+    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    # the cones grow about their middle until the rows' room within the grown box holds them, across the
+    # column only while the box stays inside the core, so that each gate finds room near its place and
+    # neighbours stay neighbours
+    set area 0
+    foreach inst $::spread_cells {
+        set box [$inst getBBox]
+        incr area [expr {[$box getDX] * [$box getDY]}]
+    }
+    set xs [lsort -integer [lmap inst $::spread_cells {lindex [centre $inst] 0}]]
+    set ys [lsort -integer [lmap inst $::spread_cells {lindex [centre $inst] 1}]]
+    set count [llength $xs]
+    set half_x [expr {max($bin, ([lindex $xs [expr {$count * 9 / 10}]] - [lindex $xs [expr {$count / 10}]]) / 2)}]
+    set half_y [expr {max($bin, ([lindex $ys [expr {$count * 9 / 10}]] - [lindex $ys [expr {$count / 10}]]) / 2)}]
+    lassign $middle mx my
+    set core [$block getCoreArea]
+    set sx 1.0
+    set sy 1.0
+    for {set step 0} {$step < 40} {incr step} {
+        set spare 0.0
+        for {set bx [expr {int(($mx - $sx * $half_x) / $bin)}]} {$bx <= int(($mx + $sx * $half_x) / $bin)} {incr bx} {
+            for {set by [expr {int(($my - $sy * $half_y) / $bin)}]} {$by <= int(($my + $sy * $half_y) / $bin)} {incr by} {
+                if {[dict exists $free "$bx $by"]} {
+                    set spare [expr {$spare + max(0.0, [dict get $free "$bx $by"])}]
+                }
+            }
+        }
+        # the middle 80% of the cells against the room of the box that they span
+        if {$spare >= 0.8 * $area} {
+            break
+        }
+        if {$mx - $sx * $half_x * 1.1 > [$core xMin] && $mx + $sx * $half_x * 1.1 < [$core xMax]} {
+            set sx [expr {$sx * 1.1}]
+        }
+        set sy [expr {$sy * 1.1}]
+    }
+    foreach inst $::spread_cells {
+        lassign [centre $inst] x y
+        set box [$inst getBBox]
+        set x [expr {min(max(round($mx + $sx * ($x - $mx)), [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(round($my + $sy * ($y - $my)), [$core yMin]), [$core yMax])}]
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    }
+    puts [format "eco: the cones grow by %.2f across the column and %.2f along it" $sx $sy]
+    # the new registers and leaf buffers, which the row spans take later, count where they now are
+    set gate {}
+    foreach inst $cells {
+        dict set gate [$inst getName] 1
+    }
+    foreach inst $::spread_cells {
+        if {[dict exists $gate [$inst getName]]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        set key "[expr {$x / $bin}] [expr {$y / $bin}]"
+        if {[dict exists $free $key]} {
+            set box [$inst getBBox]
+            dict set free $key [expr {[dict get $free $key] - [$box getDX] * [$box getDY]}]
+        }
+    }
+    set order [lsort -integer -index 1 [lmap inst $cells {list $inst [distance [centre $inst] $middle]}]]
+    set far 0
+    foreach entry $order {
+        set inst [lindex $entry 0]
+        set box [$inst getBBox]
+        set area [expr {[$box getDX] * [$box getDY]}]
+        lassign [centre $inst] x y
+        set cx [expr {$x / $bin}]
+        set cy [expr {$y / $bin}]
+        set found {}
+        for {set radius 0} {$radius < 100 && $found == {}} {incr radius} {
+            set best {}
+            for {set dx -$radius} {$dx <= $radius} {incr dx} {
+                set rest [expr {$radius - abs($dx)}]
+                foreach dy [lsort -unique [list -$rest $rest]] {
+                    set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
+                    if {![dict exists $free $key] || [dict get $free $key] < $area} {
+                        continue
+                    }
+                    set tx [expr {min(max($x, ($cx + $dx) * $bin), ($cx + $dx + 1) * $bin - 1)}]
+                    set ty [expr {min(max($y, ($cy + $dy) * $bin), ($cy + $dy + 1) * $bin - 1)}]
+                    set cost [expr {abs($tx - $x) + abs($ty - $y)}]
+                    if {$best == {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $key $tx $ty]
+                    }
+                }
+            }
+            set found $best
+        }
+        if {$found == {}} {
+            error "eco: no bin within 2,000 um of [$inst getName] has room for it"
+        }
+        lassign $found cost key tx ty
+        dict set free $key [expr {[dict get $free $key] - $area}]
+        $inst setLocation [expr {$tx - [$box getDX] / 2}] [expr {$ty - [$box getDY] / 2}]
+        set far [expr {max($far, $cost)}]
+    }
+    puts [format "eco: %d gates spread to %.0f%% of the row area, farthest %.1f um from its grown place" \
+        [llength $cells] [expr {100 * $::eco_density}] [expr {double($far) / $dbu}]]
+}
+
+# the new cells at the placer's quadratic optimum, with every other cell held where the frozen layout has it;
+# with the cones there and overlapping, the repair below met setup with 0.11 ns to spare, so what follows
+# only spreads them into the layout's gaps and keeps their order
+proc place_quadratic {cells} {
+    set block [ord::get_db_block]
+    set moving {}
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED FIRM} && ![dict exists $moving [$inst getName]]} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+    }
+    global_placement -skip_nesterov_place
+    foreach entry $held {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+}
+
+# the legalizer at each reach in turn until it places every movable cell; the held cells, locked by the
+# caller, are placed again afterwards
+proc legalize_within {reaches held report} {
+    set report $::env(BUILD)/reports/$report
+    foreach reach $reaches {
+        file delete $report
+        set failed [catch {detailed_placement -max_displacement [list $reach $reach] -report_file_name $report} message]
+        if {!$failed} {
+            break
+        }
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+# slew, capacitance, fanout and setup of the new logic, as the placement step repairs them, with every
+# unchanged cell untouched: the copied cones come from synthesis unbuffered, and before this repair the
+# worst new path missed by 25.9 ns on fanouts of up to 55. Cells that the repair adds count as added, and
+# every net that they touch is routed again
+proc repair_new_logic {} {
+    set block [ord::get_db_block]
+    # nets without a new cell on them are held, so that no buffer goes into the frozen layout's own nets, and
+    # so are the unchanged cells on held nets only: the repair can size an unchanged cell that drives or
+    # loads a new net, since it cannot buffer a net with a held load
+    set held_nets {}
+    set free {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net isSpecial]} {
+            continue
+        }
+        set new 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $::added_cells [[$iterm getInst] getName]]} {
+                set new 1
+                break
+            }
+        }
+        if {$new} {
+            foreach iterm [$net getITerms] {
+                dict set free [[$iterm getInst] getName] 1
+            }
+        } else {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set_max_transition $::eco_max_slew [current_design]
+    # registers keep their size: a larger unchanged flop found no row room within 1,000 um (DPL-0036)
+    set flops [get_lib_cells */sg13g2_sdf*]
+    set_dont_use $flops
+    estimate_parasitics -placement
+    repair_design -max_wire_length $::max_wire_length
+    estimate_parasitics -placement
+    # setup repair may buffer a frozen net on a new path, which then goes with the rerouted ones; with the
+    # nets held it stopped on connecting to one (ODB-0373)
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    set held_nets {}
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+    estimate_parasitics -placement
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    unset_dont_use $flops
+    set_dont_use [kit_dont_use]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict set ::added_cells $name 1
+        }
+        if {![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName]} {
+            lappend changed $inst
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    touch $net
+                }
+            }
+        }
+    }
+    set ::repair_changed [llength $changed]
+    # only the repair's new and resized cells move, around the held layout
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    set_rule_padding
+    legalize_within {20 50 200 1000} $held legalize_repair.json
+    estimate_parasitics -placement
+    puts [format "eco: repair of the new logic changed %d cells, worst setup slack %.3f ns" [llength $changed] \
+        [expr {1e9 * [sta::worst_slack_cmd max]}]]
+    # routing is judged at placement: a placement that misses setup by more than the routing repair's reach
+    # stops here instead of in hours of detailed routing (the thirteenth pass routed such a placement)
+    set worst [expr {1e9 * [sta::worst_slack_cmd max]}]
+    if {$worst < -$::eco_placement_setup_limit} {
+        write_db $::env(BUILD)/2_import_failed.odb
+        error [format "eco: the new logic misses setup by %.3f ns at placement, beyond %.1f ns (2_import_failed.odb)" \
+            [expr {-$worst}] $::eco_placement_setup_limit]
+    }
+}
+
 # new cells are placed with every unchanged cell held, but a new scan flop first takes a row span from which
 # small unchanged cells step aside; those and the other new cells are then legalized around the held layout
 proc legalize_new {cells} {
@@ -576,7 +879,6 @@ proc legalize_new {cells} {
         }
     }
     set displaced [make_room $wide]
-    set report $::env(BUILD)/reports/legalize.json
     set moving {}
     foreach inst $cells {
         dict set moving [$inst getName] 1
@@ -597,19 +899,7 @@ proc legalize_new {cells} {
         }
     }
     # the column's small gaps near the engine fill up, so the last cells may go further
-    foreach reach {200 1000} {
-        file delete $report
-        set failed [catch {detailed_placement -max_displacement [list $reach $reach] -report_file_name $report} message]
-        if {!$failed} {
-            break
-        }
-    }
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    if {$failed} {
-        error $message
-    }
+    legalize_within {200 1000} $held legalize.json
     set moved 0
     dict for {inst location} $displaced {
         if {[$inst getLocation] != $location} {
@@ -792,6 +1082,15 @@ if {$step == "import"} {
     set swept [sweep_dead_cells]
     puts "eco: [dict size $::added_cells] cells added, $swept dead cells swept"
 
+    place_quadratic [added_insts]
+    set gates {}
+    foreach inst [added_insts] {
+        if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
+            lappend gates $inst
+        }
+    }
+    set ::spread_cells [added_insts]
+    spread_new $gates
     legalize_new [added_insts]
 
     # clock: each new register joins the nearest leaf net of its clock that has room under the kit's fanout
@@ -1120,6 +1419,9 @@ if {$step == "import"} {
     if {[llength $diodes]} {
         legalize_new $diodes
     }
+    # the placed cones before their repair, for the paths' diagnosis
+    write_db $::env(BUILD)/2_import_placed.odb
+    repair_new_logic
     check_placement -verbose
 
     # the wires of every net whose pins changed go; the routing stage routes them again
@@ -1142,6 +1444,8 @@ if {$step == "import"} {
     puts $out "cells_removed [dict size $::removed_cells]"
     puts $out "dead_cells_swept $swept"
     puts $out "nets_rerouted $rerouted"
+    puts $out "repair_cells_changed $::repair_changed"
+    puts $out [format "setup_wns_placement_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd max]}]]
     puts $out "scan_links_stitched $new_links"
     puts $out [format "farthest_leaf_driver_um %.1f" [lindex $clock_distances end]]
     puts $out "leaf_buffers_added [llength $leaf_buffers]"

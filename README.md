@@ -18,21 +18,22 @@ The picture is the routed partition of the twelfth pass (commit 530130d, runs/tw
 about 16,000 samples a bit, by an ECO on the routed top of release 1.3 (run record Search ECO on the frozen
 top). Done: the reference model and the specification (every k = 7 rate beyond 3,200 samples a bit now
 seeds within 1%, worst seed 0.20% with the testbench's jitter and 0.52% with the lane vectors', and the 8 to
-25 bin results are unchanged); the patch in `eco/` with five slow bench channels that fail on the RTL of
-release 1.3 and pass on the patched RTL (worst seed error 0.024%); bench, coverage and mutants of the
-patched copy through `signoff` (29 of 30, 19 of 20); the ECO stage through cone import, scan and clock
-hookup and placement; the top's IR drop judged with the feed at the ends of its TopMetal2 straps at the slow
-corner (release 1.3's top 6.04 mV, 0.559%, within its 16.2 mV, in the thirteenth pass). Open: the ECO's detailed routing converges
-slowly, with 13,178 markers after four iterations where the frozen top had 248, crowded where the 3,662 new
-cells land in the search engine's part of the column, so it was stopped. The ECO'd top therefore has no
-timing, equivalence, `[frozen]` or sign-off result, and `signoff/hornby_cdr_eco.frozen.toml` and the ECO's
-rows of `runs/signoff.csv` are still to be written from its first complete run. The next step is a smaller
-change at the stores (run record Search ECO on the frozen top). A clean build of commit 803c245 (the
-thirteenth pass) ran up to that routing; its partition and frozen top came out as release 1.3's. Both sign-off runs failed `record` alone (and
-the top `levels`, which reads the partition's verdict), because their power is now taken at the slow corner:
-43.05 mW against 52.39 mW recorded for `cdr_quad`, 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures
-are recorded again in `runs/signoff.csv`, so this build is a trial and not the release build (run record
-Thirteenth pass).
+25 bin results are unchanged); the patch in `eco/`, which keeps release 1.3's peak store bit for bit, with
+five slow bench channels that fail on the RTL of release 1.3 and pass on the patched RTL and a sixth whose
+run ends past bin 255 (worst seed error 0.024%); bench, coverage and mutants of the patched copy through
+`signoff` (lines 99.27%, branches 98.16%, mutants 29 of 30 and 20 of 20); the top's IR drop judged with the
+feed at the ends of its TopMetal2 straps at the slow corner (release 1.3's top 6.04 mV, 0.559%, within its
+16.2 mV, in the thirteenth pass). Open: the ECO does not meet setup at placement. Its new paths are as deep
+as release 1.3's own, and at the placer's quadratic optimum, overlapping, they met setup after repair with
+0.11 ns to spare; legalized into the gaps of the frozen column they missed by 6.28 ns after repair, and by
+about 32 ns once the repair's own buffers were legalized too, so the stage now stops there instead of
+routing. The ECO'd top therefore has no routing, equivalence, `[frozen]` or
+sign-off result, and `signoff/hornby_cdr_eco.frozen.toml` and the ECO's rows of `runs/signoff.csv` are still
+to be written from its first complete run. A clean build of commit 803c245 (the thirteenth pass) came out
+as release 1.3 at both levels. Both sign-off runs failed `record` alone (and the top `levels`, which reads
+the partition's verdict), because their power is now taken at the slow corner: 43.05 mW against 52.39 mW
+recorded for `cdr_quad`, 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures are recorded again in
+`runs/signoff.csv`, so that build is a trial and not the release build (run record Thirteenth pass).
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -121,11 +122,13 @@ What is open:
   some rates up to 4.6 bins (testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 in
   release 1.3, and a jitter of 8% of the period, beyond the stated tolerance, still misses at k = 7 from
   10,390 samples a bit down.
-- The ECO moves 519 unchanged cells aside to make room for its new scan flops and leaf buffers, and routes
-  its 19 rewired clock trunks without the trunk stage's obstructions below the trunk layers. Its cone choice
-  rests on random simulation, which only sign-off's `equiv` check proves.
-- The mutation draw of the patched RTL has a second survivor (95), an SRAM read enabled in idle cycles that
-  no output shows (finding U-5); no proof was run for it.
+- The ECO moves unchanged cells aside to make room for its new scan flops and leaf buffers (979 in the last
+  trial), and routes its rewired clock trunks without the trunk stage's obstructions below the trunk layers.
+  Its cone choice rests on random simulation, which only sign-off's `equiv` check proves.
+- An earlier mutation draw of the patched RTL had a second survivor (95), an SRAM read enabled in idle cycles
+  that no output shows (finding U-5); no proof was run for it. The present draw sets it aside by the tool's
+  rule. The ninth bit of a run's bin was taken out of the patch as unused at k = 7 by reasoning, not by a
+  proof (finding U-6).
 - The top's mutation survivor 32 (bit 11 of the lower-limit sum of lane 0's first candidate) stays a
   survivor. No input can tell it from the design: the lead limit check proves that the phase detector with
   the inversion equals the RTL, for every input and state. No bench assertion shows it, since the bench
