@@ -236,8 +236,8 @@ such a layout for hours as the thirteenth pass did. In this trial it stopped the
     eco: repair of the new logic changed 1348 cells, worst setup slack -32.701 ns
     Error: eco_search.tcl, 1463 eco: the new logic misses setup by 32.701 ns at placement, beyond 0.5 ns (2_import_failed.odb)
 
-Two runs of the same stage at 8 threads gave -32.22 and -32.70 ns, so the repair and its legalization did not
-repeat exactly; the cause was not looked into.
+Runs of the same stage at 8 threads gave -32.22 and -32.70 ns, and -31.09 ns through ``make eco-import`` at
+commit 407db62, so the repair and its legalization did not repeat exactly; the cause was not looked into.
 
 Next steps, in order of what the figures above point at: legalize the unchanged cells that step aside first,
 with a short reach, and only then the new cells; copy the cones instead of loading nets inside release 1.3's

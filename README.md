@@ -79,8 +79,7 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 
 `make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
 (beside the release runs). `make ci` now also runs the patched copy's bench, coverage and mutants, and `.ci/run` passed
-on a fresh clone of commit 08aed31 with an empty HOME in 17 minutes, beside the thirteenth pass (mutants of
-the patched copy 395 s).
+on a fresh clone of commit 407db62, with the patch as it now stands, with an empty HOME in 15 minutes.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
