@@ -226,7 +226,9 @@ shows that one exists. What loses it is legalization into the frozen layout:
   away, to a new multiplexer before ``peak_total[18]``;
 * the placer run with the frozen cells held diverged: an invalid step at a density of 0.75 (GPL-0305), and
   at 0.8 and 0.85 a return to its best snapshot with a wirelength of up to 7.9e9 um and a slack of
-  -321 ns.
+  -321 ns. Run on every small cell of the column above y = 900 um together with the new cells (8,885
+  movable, density 0.8), as a re-placement of the engine's region would be, it ended its 5,000 iterations at
+  an overflow of 0.56 without converging, and the legalizer then failed (DPL-0036).
 
 The stage now puts the new cells at the quadratic optimum, grows them about their middle until the room
 around holds them (by 2.36 in this trial), repairs the new logic with every cell on frozen nets held, and
@@ -243,4 +245,6 @@ Next steps, in order of what the figures above point at: legalize the unchanged 
 with a short reach, and only then the new cells; copy the cones instead of loading nets inside release 1.3's
 adders; repair again after legalization with a short reach for the repair's own cells. If the column's
 gaps still scatter the cones, the two changed units (``peak_finder`` and ``centroid_unit``) can be placed
-again as a whole, their unchanged cells listed in ``[frozen]`` with that reason.
+again as a whole, their unchanged cells listed in ``[frozen]`` with that reason; the placer's failure to
+converge on such a region above says that this needs another placement method than its global placement as
+run here.
