@@ -364,10 +364,21 @@ eco-check-flat-timing: | $(CHECKS_DIR)/.dirs
 .PHONY: eco-frozen-except
 eco-frozen-except:
 	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
-		signoff/hornby_cdr_eco.frozen.toml
+		--region $(ECO_DIR)/reports/region_cells.txt signoff/hornby_cdr_eco.frozen.toml
 
 eco-check-frozen-except: | $(CHECKS_DIR)/.dirs
 	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
-		$(CHECKS_DIR)/hornby_cdr_eco.frozen.toml --against signoff/hornby_cdr_eco.frozen.toml \
+		--region $(ECO_DIR)/reports/region_cells.txt $(CHECKS_DIR)/hornby_cdr_eco.frozen.toml \
+		--against signoff/hornby_cdr_eco.frozen.toml \
 		| tee $(CHECKS_DIR)/frozen-except-hornby_cdr_eco.txt
+
+# the frozen except list, compared with a copy of the committed fragment that leaves out its first cell
+SELFTESTS += frozen-except
+checks-selftest: selftest-frozen-except
+selftest-frozen-except: | $(SELFTEST_DIR)/.dirs
+	awk '/^    "/ && !dropped && !/FILLER/ {dropped = 1; next} {print}' signoff/hornby_cdr_eco.frozen.toml \
+		> $(SELFTEST_DIR)/frozen_short.toml
+	@$(call expect_fail,frozen-except,$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb \
+		$(ECO_DIR)/final.odb --region $(ECO_DIR)/reports/region_cells.txt $(SELFTEST_DIR)/frozen_except.toml \
+		--against $(SELFTEST_DIR)/frozen_short.toml,^FAIL frozen except: 1 cells not in)
 

@@ -264,483 +264,186 @@ proc added_insts {} {
     return [lmap name [dict keys $::added_cells] {[ord::get_db_block] findInst $name}]
 }
 
-# each given cell goes to the free stretch of a row nearest to it that holds it with its padding, the held
-# cells' padding included; the rows are scanned directly, since the held layout has few gaps as wide as a
-# padded scan flop (about 100 of 18 um or more at the top) and the legalizer gave up on cells piled on a spot
-proc place_in_gaps {cells} {
-    set block [ord::get_db_block]
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set moving {}
-    foreach inst $cells {
-        dict set moving [$inst getName] 1
-    }
-    set padded {}
-    foreach master $::padded_masters {
-        dict set padded $master 1
-    }
-    set occupied {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced] || [dict exists $moving [$inst getName]] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $::rule_padding_sites * $site : 0}]
-        dict lappend occupied [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
-    }
-    # placement blockages and Metal1 obstructions (the keep-out) take their rows too
-    set keepouts {}
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            lappend keepouts [$blockage getBBox]
-        }
-    }
-    foreach obstruction [$block getObstructions] {
-        if {[[[$obstruction getBBox] getTechLayer] getName] == "Metal1"} {
-            lappend keepouts [$obstruction getBBox]
-        }
-    }
-    # the legalizer keeps cell pins off the grid's Via1 stacks and Metal2 stitches, so they are taken too
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            continue
-        }
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via == "NULL"} {
-                        set via [$shape getBlockVia]
-                    }
-                    if {[[$via getBottomLayer] getName] == "Metal1"} {
-                        lappend keepouts $shape
-                    }
-                } elseif {[[$shape getTechLayer] getName] == "Metal2"} {
-                    lappend keepouts $shape
-                }
-            }
-        }
-    }
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        foreach keepout $keepouts {
-            if {[$keepout yMin] < [$box yMax] && [$keepout yMax] > [$box yMin]} {
-                dict lappend occupied [$box yMin] [list [$keepout xMin] [$keepout xMax]]
-            }
-        }
-    }
-    set gaps {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set y [$box yMin]
-        set x [$box xMin]
-        set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
-        foreach span $spans {
-            lassign $span left right
-            if {$right <= $x || $left >= [$box xMax]} {
-                continue
-            }
-            if {$left > $x} {
-                lappend gaps [list $y $x $left [$row getOrient] [$box xMin]]
-            }
-            set x [expr {max($x, $right)}]
-        }
-        if {$x < [$box xMax]} {
-            lappend gaps [list $y $x [$box xMax] [$row getOrient] [$box xMin]]
-        }
-    }
-    foreach inst $cells {
-        lassign [$inst getLocation] want_x want_y
-        set width [[$inst getMaster] getWidth]
-        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $::rule_padding_sites * $site : 0}]
-        set best {}
-        set index 0
-        foreach gap $gaps {
-            lassign $gap y left right orient origin
-            if {$right - $left >= $width + 2 * $pad} {
-                set low [expr {$origin + (($left + $pad - $origin + $site - 1) / $site) * $site}]
-                set high [expr {$origin + (($right - $pad - $width - $origin) / $site) * $site}]
-                if {$high >= $low} {
-                    set x [expr {min(max($want_x, $low), $high)}]
-                    set x [expr {$origin + (($x - $origin) / $site) * $site}]
-                    set x [expr {max($x, $low)}]
-                    set cost [expr {abs($x - $want_x) + abs($y - $want_y)}]
-                    if {$best == {} || $cost < [lindex $best 0]} {
-                        set best [list $cost $index $x $y $orient]
-                    }
-                }
-            }
-            incr index
-        }
-        if {$best == {}} {
-            error "eco: no row has room for [$inst getName]"
-        }
-        lassign $best cost index x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lassign [lindex $gaps $index] gap_y left right gap_orient origin
-        set gaps [lreplace $gaps $index $index \
-            [list $gap_y $left [expr {$x - $pad}] $gap_orient $origin] \
-            [list $gap_y [expr {$x + $width + $pad}] $right $gap_orient $origin]]
-    }
-}
-
-# hard spans of each row: the grid's Via1 stacks and Metal2 stitches, hard blockages, Metal1 obstructions and
-# every cell that is not a small movable one; the small unchanged cells are kept apart as soft spans
-proc row_spans {skip} {
-    set block [ord::get_db_block]
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set padded {}
-    foreach master $::padded_masters {
-        dict set padded $master 1
-    }
-    set hard {}
-    set soft {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced] || [dict exists $skip [$inst getName]] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set master [$inst getMaster]
-        set box [$inst getBBox]
-        set pad [expr {[dict exists $padded [$master getName]] ? $::rule_padding_sites * $site : 0}]
-        set span [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] $inst]
-        if {[small_movable $inst]} {
-            dict lappend soft [$box yMin] $span
-        } else {
-            dict lappend hard [$box yMin] $span
-        }
-    }
-    set keepouts {}
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            lappend keepouts [$blockage getBBox]
-        }
-    }
-    foreach obstruction [$block getObstructions] {
-        if {[[[$obstruction getBBox] getTechLayer] getName] == "Metal1"} {
-            lappend keepouts [$obstruction getBBox]
-        }
-    }
-    # the grid's Via1 cuts lie on the rails, which cells share, so only its Metal2 stitches take room
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            continue
-        }
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                if {![$shape isVia] && [[$shape getTechLayer] getName] == "Metal2"} {
-                    lappend keepouts $shape
-                }
-            }
-        }
-    }
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        foreach keepout $keepouts {
-            if {[$keepout yMin] < [$box yMax] && [$keepout yMax] > [$box yMin]} {
-                dict lappend hard [$box yMin] [list [$keepout xMin] [$keepout xMax] {}]
-            }
-        }
-    }
-    return [list $hard $soft]
-}
-
-# cells that may step aside for a new scan flop: plain logic of a few sites, no flop, tie, tap, diode or
-# clock cell
-proc small_movable {inst} {
-    set master [$inst getMaster]
-    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [$master getWidth] > 6000} {
-        return 0
-    }
-    if {[$master findMTerm SCD] != "NULL" || [$master getType] != "CORE"} {
-        return 0
-    }
-    set name [$master getName]
-    if {[string match "*antenna*" $name] || [string match "*tie*" $name] || [string match "*fill*" $name]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && [$net getSigType] == "CLOCK"} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# each given cell takes the row span near its place that is free of hard spans and overlaps the least width
-# of small unchanged cells; those cells are displaced, and the legalizer puts them into the small gaps near
-# by. The held layout has few gaps as wide as a padded scan flop, so room is made this way.
-proc make_room {cells} {
-    set block [ord::get_db_block]
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set skip {}
-    foreach inst $cells {
-        dict set skip [$inst getName] 1
-    }
-    lassign [row_spans $skip] hard soft
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
-    }
-    set row_height [[lindex [$block getRows] 0] getBBox]
-    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-    set displaced {}
-    set window 200000
-    foreach inst $cells {
-        set master [$inst getMaster]
-        set width [$master getWidth]
-        set pad [expr {$::rule_padding_sites * $site}]
-        lassign [$inst getLocation] want_x want_y
-        set best {}
-        dict for {y extent} $rows {
-            if {abs($y - $want_y) > 40 * $row_height} {
-                continue
-            }
-            lassign $extent row_left row_right orient
-            set spans [expr {[dict exists $hard $y] ? [dict get $hard $y] : {}}]
-            set candidates [list $want_x]
-            foreach span $spans {
-                lassign $span left right
-                if {$right < $want_x - $window || $left > $want_x + $window} {
-                    continue
-                }
-                lappend candidates [expr {$right + $pad}] [expr {$left - $pad - $width}]
-            }
-            foreach candidate $candidates {
-                set x [expr {$row_left + (($candidate - $row_left + $site - 1) / $site) * $site}]
-                if {$x - $pad < $row_left || $x + $width + $pad > $row_right || abs($x - $want_x) > $window} {
-                    continue
-                }
-                set low [expr {$x - $pad}]
-                set high [expr {$x + $width + $pad}]
-                set clear 1
-                foreach span $spans {
-                    if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
-                        set clear 0
-                        break
-                    }
-                }
-                if {!$clear} {
-                    continue
-                }
-                set covered 0
-                if {[dict exists $soft $y]} {
-                    foreach span [dict get $soft $y] {
-                        lassign $span left right
-                        if {$left < $high && $right > $low} {
-                            incr covered [expr {$right - $left}]
-                        }
-                    }
-                }
-                set cost [expr {4 * $covered + abs($x - $want_x) + abs($y - $want_y)}]
-                if {$best == {} || $cost < [lindex $best 0]} {
-                    set best [list $cost $x $y $orient]
-                }
-            }
-        }
-        if {$best == {}} {
-            error "eco: no row near [$inst getName] has room for it"
-        }
-        lassign $best cost x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set low [expr {$x - $pad}]
-        set high [expr {$x + $width + $pad}]
-        set kept {}
-        if {[dict exists $soft $y]} {
-            foreach span [dict get $soft $y] {
-                lassign $span left right other
-                if {$left < $high && $right > $low} {
-                    dict set displaced $other [$other getLocation]
-                } else {
-                    lappend kept $span
-                }
-            }
-            dict set soft $y $kept
-        }
-        dict lappend hard $y [list $low $high $inst]
-    }
-    return $displaced
-}
-
-# the copied gates spread with every other cell held. At their pins' mean they piled up at 90 to 100% of the
-# row area around the engine, where the frozen layout already fills 70 to 90%, and the router left 43,232
-# markers after its first pass there. The new cells first grow about their middle, then each gate, nearest
-# the middle first, takes the 20 um bin nearest its grown place whose row area is filled below the density
-# target, and the legalizer places it in its bin. (The placer's own spreading, run with the frozen cells
-# held, diverged at this target.)
-set eco_density 0.75
+# The new logic lands in the column's region where the changed units sit. Set into the gaps of the frozen
+# layout with every unchanged cell held (run record Search ECO, second trial), it missed setup by 4.5 to 6.3 ns and by
+# about 32 ns once the repair's buffers were legalized: the column is filled to 70 to 90% of its row area in
+# gaps of a few microns, so the cones scattered. The small unchanged cells of the region are therefore placed
+# again together with the new cells, by the placer's timing-driven global placement confined to the region,
+# with the region's registers, clock cells, ties, diodes and every cell on a port's or a partition pin's net
+# held. Each such cell is listed in [frozen]'s except entries of the ECO's configuration with this reason.
+# The region's bottom edge: the changed units lie above y = 1,000 um, and the engine's other units down to
+# y = 400 um. Once the new cells are in, the region's row area is filled to 85% from y = 1,000 um (more than
+# the placer could spread at its density limit), 80% from 700 um and 77% from 400 um; from 700 um the
+# legalized repair missed setup by 0.67 and 0.87 ns in two runs, from 400 um it met with 0.17 and 0.20 ns to spare
+set eco_region_bottom 400
+# the placer's density target in the region, above its filled share; the placer pads every cell by a site on
+# each side, which stands for the legalizer's padding of the kit's rule cells and its site grid
+set eco_density 0.86
 # the setup miss at placement beyond which the stage stops before routing
 set eco_placement_setup_limit 0.5
-proc spread_new {cells} {
+
+proc region_box {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set bin [expr {20 * $dbu}]
-    set moving {}
-    foreach inst $::spread_cells {
-        dict set moving [$inst getName] 1
-    }
-    set room {}
+    set core [$block getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set left [$core xMax]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set by [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
-        set height [expr {[$box yMax] - [$box yMin]}]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
-            set left [expr {max([$box xMin], $bx * $bin)}]
-            set right [expr {min([$box xMax], ($bx + 1) * $bin)}]
-            dict incr room "$bx $by" [expr {($right - $left) * $height}]
+        if {[$box xMin] > $middle} {
+            set left [expr {min($left, [$box xMin])}]
         }
     }
-    set used {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced] || [dict exists $moving [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[[$inst getMaster] isBlock]} {
-            for {set bx [expr {[$box xMin] / $bin}]} {$bx * $bin < [$box xMax]} {incr bx} {
-                for {set by [expr {[$box yMin] / $bin}]} {$by * $bin < [$box yMax]} {incr by} {
-                    dict set used "$bx $by" 1e30
-                }
-            }
-            continue
-        }
-        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
-        dict set used $key [expr {([dict exists $used $key] ? [dict get $used $key] : 0) + [$box getDX] * [$box getDY]}]
-    }
-    set free {}
-    dict for {key area} $room {
-        dict set free $key [expr {$::eco_density * $area - ([dict exists $used $key] ? [dict get $used $key] : 0)}]
-    }
-    set xs [lmap inst $cells {lindex [centre $inst] 0}]
-    set ys [lmap inst $cells {lindex [centre $inst] 1}]
-    set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    # the cones grow about their middle until the rows' room within the grown box holds them, across the
-    # column only while the box stays inside the core, so that each gate finds room near its place and
-    # neighbours stay neighbours
-    set area 0
-    foreach inst $::spread_cells {
-        set box [$inst getBBox]
-        incr area [expr {[$box getDX] * [$box getDY]}]
-    }
-    set xs [lsort -integer [lmap inst $::spread_cells {lindex [centre $inst] 0}]]
-    set ys [lsort -integer [lmap inst $::spread_cells {lindex [centre $inst] 1}]]
-    set count [llength $xs]
-    set half_x [expr {max($bin, ([lindex $xs [expr {$count * 9 / 10}]] - [lindex $xs [expr {$count / 10}]]) / 2)}]
-    set half_y [expr {max($bin, ([lindex $ys [expr {$count * 9 / 10}]] - [lindex $ys [expr {$count / 10}]]) / 2)}]
-    lassign $middle mx my
-    set core [$block getCoreArea]
-    set sx 1.0
-    set sy 1.0
-    for {set step 0} {$step < 40} {incr step} {
-        set spare 0.0
-        for {set bx [expr {int(($mx - $sx * $half_x) / $bin)}]} {$bx <= int(($mx + $sx * $half_x) / $bin)} {incr bx} {
-            for {set by [expr {int(($my - $sy * $half_y) / $bin)}]} {$by <= int(($my + $sy * $half_y) / $bin)} {incr by} {
-                if {[dict exists $free "$bx $by"]} {
-                    set spare [expr {$spare + max(0.0, [dict get $free "$bx $by"])}]
-                }
-            }
-        }
-        # the middle 80% of the cells against the room of the box that they span
-        if {$spare >= 0.8 * $area} {
-            break
-        }
-        if {$mx - $sx * $half_x * 1.1 > [$core xMin] && $mx + $sx * $half_x * 1.1 < [$core xMax]} {
-            set sx [expr {$sx * 1.1}]
-        }
-        set sy [expr {$sy * 1.1}]
-    }
-    foreach inst $::spread_cells {
-        lassign [centre $inst] x y
-        set box [$inst getBBox]
-        set x [expr {min(max(round($mx + $sx * ($x - $mx)), [$core xMin]), [$core xMax])}]
-        set y [expr {min(max(round($my + $sy * ($y - $my)), [$core yMin]), [$core yMax])}]
-        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    }
-    puts [format "eco: the cones grow by %.2f across the column and %.2f along it" $sx $sy]
-    # the new registers and leaf buffers, which the row spans take later, count where they now are
-    set gate {}
-    foreach inst $cells {
-        dict set gate [$inst getName] 1
-    }
-    foreach inst $::spread_cells {
-        if {[dict exists $gate [$inst getName]]} {
-            continue
-        }
-        lassign [centre $inst] x y
-        set key "[expr {$x / $bin}] [expr {$y / $bin}]"
-        if {[dict exists $free $key]} {
-            set box [$inst getBBox]
-            dict set free $key [expr {[dict get $free $key] - [$box getDX] * [$box getDY]}]
-        }
-    }
-    set order [lsort -integer -index 1 [lmap inst $cells {list $inst [distance [centre $inst] $middle]}]]
-    set far 0
-    foreach entry $order {
-        set inst [lindex $entry 0]
-        set box [$inst getBBox]
-        set area [expr {[$box getDX] * [$box getDY]}]
-        lassign [centre $inst] x y
-        set cx [expr {$x / $bin}]
-        set cy [expr {$y / $bin}]
-        set found {}
-        for {set radius 0} {$radius < 100 && $found == {}} {incr radius} {
-            set best {}
-            for {set dx -$radius} {$dx <= $radius} {incr dx} {
-                set rest [expr {$radius - abs($dx)}]
-                foreach dy [lsort -unique [list -$rest $rest]] {
-                    set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
-                    if {![dict exists $free $key] || [dict get $free $key] < $area} {
-                        continue
-                    }
-                    set tx [expr {min(max($x, ($cx + $dx) * $bin), ($cx + $dx + 1) * $bin - 1)}]
-                    set ty [expr {min(max($y, ($cy + $dy) * $bin), ($cy + $dy + 1) * $bin - 1)}]
-                    set cost [expr {abs($tx - $x) + abs($ty - $y)}]
-                    if {$best == {} || $cost < [lindex $best 0]} {
-                        set best [list $cost $key $tx $ty]
-                    }
-                }
-            }
-            set found $best
-        }
-        if {$found == {}} {
-            error "eco: no bin within 2,000 um of [$inst getName] has room for it"
-        }
-        lassign $found cost key tx ty
-        dict set free $key [expr {[dict get $free $key] - $area}]
-        $inst setLocation [expr {$tx - [$box getDX] / 2}] [expr {$ty - [$box getDY] / 2}]
-        set far [expr {max($far, $cost)}]
-    }
-    puts [format "eco: %d gates spread to %.0f%% of the row area, farthest %.1f um from its grown place" \
-        [llength $cells] [expr {100 * $::eco_density}] [expr {double($far) / $dbu}]]
+    set bottom [expr {round($::eco_region_bottom * [$block getDbUnitsPerMicron])}]
+    return [list $left $bottom [$core xMax] [$core yMax]]
 }
 
-# the new cells at the placer's quadratic optimum, with every other cell held where the frozen layout has it;
-# with the cones there and overlapping, the repair below met setup with 0.11 ns to spare, so what follows
-# only spreads them into the layout's gaps and keeps their order
-proc place_quadratic {cells} {
+# the unchanged cells that the region's placement moves: plain logic whose box lies in the region, with no
+# register, clock net, tie, diode, fill or dont_touch, and no pin on a net of a port or a partition pin
+proc region_cells {} {
     set block [ord::get_db_block]
-    set moving {}
-    foreach inst $cells {
-        dict set moving [$inst getName] 1
+    lassign [region_box] left bottom right top
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] != "CORE" || [$inst getPlacementStatus] != "PLACED"
+                || [$inst isDoNotTouch] || [dict exists $::added_cells [$inst getName]]} {
+            continue
+        }
+        if {[$master findMTerm CLK] != "NULL" || [string match "*tie*" [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $left || [$box yMin] < $bottom || [$box xMax] > $right || [$box yMax] > $top} {
+            continue
+        }
+        set plain 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net == "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getSigType] != "SIGNAL" || [llength [$net getBTerms]]} {
+                set plain 0
+                break
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isBlock]} {
+                    set plain 0
+                    break
+                }
+            }
+            if {!$plain} {
+                break
+            }
+        }
+        if {$plain} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# the cells that are new since a snapshot of names and masters, or have another master
+proc changed_since {snapshot} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] != [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# every placed cell that is neither new, nor one of the region's moved cells, nor one of the given cells is
+# locked for the legalizer
+proc lock_held {{free {}}} {
+    set given {}
+    foreach inst $free {
+        dict set given [$inst getName] 1
     }
     set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {PLACED FIRM} && ![dict exists $moving [$inst getName]]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] in {PLACED FIRM} && ![dict exists $::added_cells $name]
+                && ![dict exists $::region_moved $name] && ![dict exists $given $name]} {
             lappend held [list $inst [$inst getPlacementStatus]]
             $inst setPlacementStatus LOCKED
         }
     }
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-    }
-    global_placement -skip_nesterov_place
+    return $held
+}
+
+proc unlock_held {held} {
     foreach entry $held {
         [lindex $entry 0] setPlacementStatus [lindex $entry 1]
     }
+}
+
+# the new cells and the region's small unchanged cells, placed together in the region
+proc place_region {cells} {
+    set block [ord::get_db_block]
+    set moving [region_cells]
+    set ::region_moved {}
+    foreach inst $moving {
+        dict set ::region_moved [$inst getName] 1
+    }
+    set report [open $::env(BUILD)/reports/region_cells.txt w]
+    puts $report "# the frozen top's cells that the search ECO's region placement moves, written by the import stage"
+    foreach name [lsort [dict keys $::region_moved]] {
+        puts $report $name
+    }
+    close $report
+    lappend moving {*}$cells
+    lassign [region_box] left bottom right top
+    set held [lock_held]
+    # the region's held cells join its group, so that the placer counts their area in the region's bins
+    set region [odb::dbRegion_create $block eco_region]
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region eco_group]
+    foreach inst $moving {
+        $inst setPlacementStatus PLACED
+        $group addInst $inst
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] != "LOCKED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= $left && [$box yMin] >= $bottom && [$box xMax] <= $right && [$box yMax] <= $top} {
+            $group addInst $inst
+        }
+    }
+    puts [format "eco: %d new and %d unchanged cells placed again in the region x %.1f to %.1f um, y %.1f to %.1f um" \
+        [llength $cells] [dict size $::region_moved] {*}[lmap value [list $left $right $bottom $top] {
+            expr {double($value) / [$block getDbUnitsPerMicron]}}]]
+    # the placer's virtual repair is not kept, since the repair below works on the legal placement
+    global_placement -timing_driven -keep_resize_below_overflow 0 -density $::eco_density -pad_left 1 -pad_right 1
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    set_rule_padding
+    legalize_within {20 50 200} {} legalize_region.json
+    unlock_held $held
+    # the moved cells' nets are routed again
+    foreach name [dict keys $::region_moved] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+                touch $net
+            }
+        }
+    }
+}
+
+# given cells placed among the region's cells, which the legalizer may shift, with every other cell held
+proc legalize_region {cells report} {
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+    }
+    set held [lock_held $cells]
+    set_rule_padding
+    legalize_within {20 50 200 1000} {} $report
+    unlock_held $held
 }
 
 # the legalizer at each reach in turn until it places every movable cell; the held cells, locked by the
@@ -779,7 +482,8 @@ proc repair_new_logic {} {
         }
         set new 0
         foreach iterm [$net getITerms] {
-            if {[dict exists $::added_cells [[$iterm getInst] getName]]} {
+            set name [[$iterm getInst] getName]
+            if {[dict exists $::added_cells $name] || [dict exists $::region_moved $name]} {
                 set new 1
                 break
             }
@@ -817,7 +521,51 @@ proc repair_new_logic {} {
         $net setDoNotTouch 0
     }
     set held_nets {}
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    # the repair strings buffers on side paths: in this stage's trial, 23 to 42 of its buffers stood in chains
+    # of one buffer driving the next, at one spot; legalized, they spread out and the worst slack went from
+    # +0.04 to -4.66 ns. They are taken out, and the repair runs again without buffering
+    set new_buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            dict set new_buffers $inst 1
+        }
+    }
+    set chained {}
+    foreach inst [dict keys $new_buffers] {
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [dict exists $new_buffers [lindex $loads 0]]} {
+            dict set chained [$inst getName] 1
+            dict set chained [[lindex $loads 0] getName] 1
+        }
+    }
+    puts "eco: [dict size $new_buffers] buffers added by the repair, [dict size $chained] of them in chains"
+    # remove_buffers with no name strips every buffer, the clock tree's too
+    if {[dict size $chained]} {
+        remove_buffers {*}[lsort [dict keys $chained]]
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+            -skip_buffering -verbose
+    }
+    # the repair's new and resized cells are legalized among the region's cells, which may shift for them;
+    # then sizing alone runs on the legal placement, twice, and its resized cells are legalized again (in the
+    # trial this took the worst slack from -0.14 to +0.17 ns)
+    legalize_region [changed_since $before] legalize_repair.json
+    for {set round 1} {$round <= 2} {incr round} {
+        estimate_parasitics -placement
+        set sizes {}
+        foreach inst [$block getInsts] {
+            dict set sizes [$inst getName] [[$inst getMaster] getName]
+        }
+        repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+            -skip_buffering
+        legalize_region [changed_since $sizes] legalize_sizing_$round.json
+    }
     estimate_parasitics -placement
     foreach inst $held {
         $inst setDoNotTouch 0
@@ -827,34 +575,19 @@ proc repair_new_logic {} {
     }
     unset_dont_use $flops
     set_dont_use [kit_dont_use]
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            dict set ::added_cells $name 1
+    set changed [changed_since $before]
+    foreach inst $changed {
+        if {![dict exists $before [$inst getName]]} {
+            dict set ::added_cells [$inst getName] 1
         }
-        if {![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName]} {
-            lappend changed $inst
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    touch $net
-                }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                touch $net
             }
         }
     }
     set ::repair_changed [llength $changed]
-    # only the repair's new and resized cells move, around the held layout
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    set_rule_padding
-    legalize_within {20 50 200 1000} $held legalize_repair.json
-    estimate_parasitics -placement
     puts [format "eco: repair of the new logic changed %d cells, worst setup slack %.3f ns" [llength $changed] \
         [expr {1e9 * [sta::worst_slack_cmd max]}]]
     # routing is judged at placement: a placement that misses setup by more than the routing repair's reach
@@ -867,60 +600,10 @@ proc repair_new_logic {} {
     }
 }
 
-# new cells are placed with every unchanged cell held, but a new scan flop first takes a row span from which
-# small unchanged cells step aside; those and the other new cells are then legalized around the held layout
-proc legalize_new {cells} {
-    set block [ord::get_db_block]
-    set_rule_padding
-    set wide {}
-    foreach inst $cells {
-        if {[[$inst getMaster] getWidth] > 6000} {
-            lappend wide $inst
-        }
-    }
-    set displaced [make_room $wide]
-    set moving {}
-    foreach inst $cells {
-        dict set moving [$inst getName] 1
-    }
-    foreach inst $wide {
-        dict unset moving [$inst getName]
-    }
-    dict for {inst location} $displaced {
-        dict set moving [$inst getName] 1
-    }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {PLACED LOCKED} && ![dict exists $moving [$inst getName]]} {
-            if {[$inst getPlacementStatus] == "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        }
-    }
-    # the column's small gaps near the engine fill up, so the last cells may go further
-    legalize_within {200 1000} $held legalize.json
-    set moved 0
-    dict for {inst location} $displaced {
-        if {[$inst getLocation] != $location} {
-            incr moved
-            dict set ::moved_cells [$inst getName] 1
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                    touch $net
-                }
-            }
-        }
-    }
-    puts "eco: [llength $cells] cells legalized, [llength $wide] wide ones given room, $moved unchanged cells stepped aside"
-}
-
 if {$step == "import"} {
     set ::touched {}
     set ::added_cells {}
     set ::removed_cells {}
-    set ::moved_cells {}
     set ::ties 0
     set ::q_nets 0
     set frozen_cells [llength [$block getInsts]]
@@ -1082,16 +765,7 @@ if {$step == "import"} {
     set swept [sweep_dead_cells]
     puts "eco: [dict size $::added_cells] cells added, $swept dead cells swept"
 
-    place_quadratic [added_insts]
-    set gates {}
-    foreach inst [added_insts] {
-        if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
-            lappend gates $inst
-        }
-    }
-    set ::spread_cells [added_insts]
-    spread_new $gates
-    legalize_new [added_insts]
+    place_region [added_insts]
 
     # clock: each new register joins the nearest leaf net of its clock that has room under the kit's fanout
     # limit of 8, which is also the tree's cluster size; the nets of removed registers are the first found
@@ -1253,7 +927,27 @@ if {$step == "import"} {
                 lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        legalize_new $leaf_buffers
+        # the region's cells under a band stay there, only the leaf buffers are kept out
+        set pinned {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] != "PLACED" || [lsearch -exact $leaf_buffers $inst] >= 0} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach blockage $blockages {
+                set band [$blockage getBBox]
+                if {[$box xMin] < [$band xMax] && [$box xMax] > [$band xMin] && [$box yMin] < [$band yMax]
+                        && [$box yMax] > [$band yMin]} {
+                    $inst setPlacementStatus LOCKED
+                    lappend pinned $inst
+                    break
+                }
+            }
+        }
+        legalize_region $leaf_buffers legalize_leaf.json
+        foreach inst $pinned {
+            $inst setPlacementStatus PLACED
+        }
         foreach blockage $blockages {
             odb::dbBlockage_destroy $blockage
         }
@@ -1417,7 +1111,7 @@ if {$step == "import"} {
     }
     global_connect
     if {[llength $diodes]} {
-        legalize_new $diodes
+        legalize_region $diodes legalize_diodes.json
     }
     # the placed cones before their repair, for the paths' diagnosis
     write_db $::env(BUILD)/2_import_placed.odb
@@ -1445,6 +1139,7 @@ if {$step == "import"} {
     puts $out "dead_cells_swept $swept"
     puts $out "nets_rerouted $rerouted"
     puts $out "repair_cells_changed $::repair_changed"
+    puts $out "region_cells_moved [dict size $::region_moved]"
     puts $out [format "setup_wns_placement_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd max]}]]
     puts $out "scan_links_stitched $new_links"
     puts $out [format "farthest_leaf_driver_um %.1f" [lindex $clock_distances end]]
