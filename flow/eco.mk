@@ -55,11 +55,14 @@ $(E)/2_import.odb: $(E)/2_import.hash
 		$(E)/eco_patch.tcl $(E)/reports/cones.txt $(BUILD_DIR)/cdr_quad/cdr_quad.lef
 	ROUTE_STEP=import $(call eco_run,import)
 
-# routing of the new and rewired nets, then the routing step's own two repair rounds on the ECO folder
+# routing of the trunks that took a leaf buffer, then of the other new and rewired nets, then the routing step's
+# own two repair rounds on the ECO folder
 $(E)/9_eco.hash: $(E)/2_import.odb FORCE | $(E)/.dirs
 	@scripts/stamp.sh $@ NUM_THREADS=$(NUM_THREADS) scripts/fixed_env.sh $(ECO_LIB_TCL) $(ECO_INPUTS) flow/hornby_cdr/eco.tcl \
 		$(E)/2_import.odb
 $(E)/9_eco.odb: $(E)/9_eco.hash
+	ROUTE_STEP=trunks $(call eco_run,trunks)
+	ROUTE_STEP=trunks_again $(call eco_run,trunks_again)
 	ROUTE_STEP=route $(call eco_run,route)
 	ROUTE_STEP=eco $(eco_env) scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/route.tcl \
 		2>&1 | tee $(E)/logs/9_eco.log

@@ -5,11 +5,8 @@ source $::env(FLOW)/$::env(LEVEL)/setup.tcl
 
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
-if {$step == "import"} {
-    read_db $::env(BUILD_ROOT)/$design/final.odb
-} else {
-    read_db $::env(BUILD)/2_import.odb
-}
+read_db [dict get [list import $::env(BUILD_ROOT)/$design/final.odb trunks $::env(BUILD)/2_import.odb \
+    trunks_again $::env(BUILD)/2_trunks.odb route $::env(BUILD)/2_trunks_again.odb] $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -1226,16 +1223,37 @@ proc clear_access_points {} {
     }
 }
 
-if {$step == "route"} {
-    # the new and rewired nets are routed around the held layout as in the routing steps: the trunks that
-    # took a new leaf buffer first, alone with their pin access windows, then the rest with every trunk held.
-    # The repair rounds then run on this routing as the routing step's ECO runs them on the frozen top
+# the trunks that took a new leaf buffer, which the import left without wires
+proc new_trunks {} {
+    set nets {}
+    foreach net [clock_trunk_nets] {
+        if {[$net getWire] == "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+if {$step in {trunks trunks_again route}} {
     set signal_range $min_layer-$max_layer
     set_routing_layers -signal $signal_range -clock [join $trunk_layers -]
     set_global_routing_layer_adjustment Metal2 0.3
     set_global_routing_layer_adjustment Metal3 0.15
     set_global_routing_layer_adjustment Metal4-$max_layer 0.05
-    set trunks [clock_trunk_nets]
+    set bottom [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+    set pin_access [expr {round(1.0 * $dbu)}]
+    set low_layers {}
+    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} {$level < $bottom} {incr level} {
+        lappend low_layers [[$tech findRoutingLayer $level] getName]
+    }
+}
+
+if {$step == "trunks"} {
+    # global routing of every net without wires, whose guides the routing step reads from this stage's
+    # database; then the trunks that took a new leaf buffer alone, as the trunk stage routes them: the layers
+    # below the trunk layers closed outside their pins' access windows, every routed net held. Routed with the
+    # other nets instead, each of the 40 such trunks of this stage's first run left its layers outside the pin
+    # access, which the clock-layer rule forbids
     set unrouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
@@ -1243,14 +1261,8 @@ if {$step == "route"} {
             lappend unrouted $net
         }
     }
-    set new_trunks {}
-    foreach net $trunks {
-        if {[$net getWire] == "NULL"} {
-            lappend new_trunks $net
-        }
-    }
-    puts "eco: [llength $unrouted] nets to route, [llength $new_trunks] of them trunks"
-
+    set trunks [new_trunks]
+    puts "eco: [llength $unrouted] nets to route, [llength $trunks] of them trunks"
     # the incremental router takes the nets that change in this session, so each unrouted net is touched
     global_route -start_incremental
     foreach net $unrouted {
@@ -1262,43 +1274,95 @@ if {$step == "route"} {
     }
     global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
 
-    # the trunks that took a leaf buffer are routed with the rest, on the trunk layers that global routing
-    # gave them, while the other trunks are held. The trunk stage's obstructions below the trunk layers
-    # cannot be used here, since they would cover the held layout's own wires, so a trunk can leave its
-    # layers near a pin, which the clock-layer check judges
-    set bottom [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
-    set pin_access [expr {round(1.0 * $dbu)}]
-    set held {}
-    foreach net $trunks {
-        if {[$net getWire] != "NULL"} {
-            lappend held $net
+    set routed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] != "NULL"} {
+            lappend routed $net
         }
     }
     clear_access_points
-    hold_nets $held
-    route_in_detail route_drc.rpt
-    release_nets $held
-    close [open $::env(BUILD)/reports/trunk_drc.rpt w]
-    set routed_trunks {}
-    foreach net $new_trunks {
-        if {[$net getWire] != "NULL"} {
-            lappend routed_trunks $net
+    hold_nets $routed
+    route_clock_trunks $trunks $low_layers $pin_access trunk_drc.rpt
+    release_nets $routed
+    set detours [trunk_detours $trunks $bottom $pin_access]
+    puts "eco: [llength $detours] of [llength $trunks] trunks leave their layers outside the pin access: \
+        [lmap net $detours {$net getName}]"
+    write_stage 2_trunks.odb
+    set out [open $::env(BUILD)/reports/trunks.txt w]
+    puts $out "nets_to_route [llength $unrouted]"
+    puts $out "trunks_routed [llength $trunks]"
+    puts $out "trunks_with_detours [llength $detours]"
+    puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
+    close $out
+}
+
+if {$step == "trunks_again"} {
+    # a trunk that left its layers took another trunk's pin window in the first session (one of 40 in this
+    # stage's first run, 3.8 um of Metal4), so it is routed again alone, with only its own windows open and
+    # every other net held, as in the trunk stage's later rounds
+    set trunks [clock_trunk_nets]
+    set again [trunk_detours $trunks $bottom $pin_access]
+    puts "eco: [llength $again] trunks routed again: [lmap net $again {$net getName}]"
+    if {[llength $again]} {
+        foreach net $again {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set routed {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] != "NULL"} {
+                lappend routed $net
+            }
+        }
+        clear_access_points
+        hold_nets $routed
+        route_clock_trunks $again $low_layers $pin_access trunk_again_drc.rpt
+        release_nets $routed
+    }
+    set detours [trunk_detours $trunks $bottom $pin_access]
+    puts "eco: [llength $detours] trunks leave their layers outside the pin access: [lmap net $detours {$net getName}]"
+    write_stage 2_trunks_again.odb
+    set out [open $::env(BUILD)/reports/trunks_again.txt w]
+    puts $out "trunks_routed_again [llength $again]"
+    puts $out "trunks_with_detours [llength $detours]"
+    if {[llength $again]} {
+        puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_again_drc.rpt]"
+    }
+    close $out
+}
+
+if {$step == "route"} {
+    # the other nets, on the guides of the trunk stage, with every trunk held. The repair rounds then run on
+    # this routing as the routing step's ECO runs them on the frozen top
+    set trunks [clock_trunk_nets]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted $net
         }
     }
-    if {[llength $routed_trunks] != [llength $new_trunks]} {
-        error "eco: [expr {[llength $new_trunks] - [llength $routed_trunks]}] trunks left without wires"
+    set left [new_trunks]
+    if {[llength $left]} {
+        error "eco: [llength $left] trunks left without wires by the trunk stage"
     }
-    set detours [trunk_detours $routed_trunks $bottom $pin_access]
+    puts "eco: [llength $unrouted] nets to route"
+    clear_access_points
+    hold_nets $trunks
+    route_in_detail route_drc.rpt
+    release_nets $trunks
+    set detours [trunk_detours $trunks $bottom $pin_access]
     puts "eco: [llength $detours] trunks leave their layers outside the pin access: [lmap net $detours {$net getName}]"
     check_placement -verbose
     global_connect
+    # the routing step's ECO round that follows stopped twice at the same point with "out of memory" after its
+    # detailed routing, writing over the access points of this session; with them cleared it ran
+    clear_access_points
     write_stage 8_route.odb
 
     read_extracted_parasitics
     report_eco_stage route
     set out [open $::env(BUILD)/reports/route.txt a]
     puts $out "nets_routed [llength $unrouted]"
-    puts $out "trunks_routed [llength $new_trunks]"
     puts $out "trunks_with_detours [llength $detours]"
     puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/route_drc.rpt]"
     puts $out "antenna_violations [check_antennas]"
