@@ -376,7 +376,7 @@ eco-check-frozen-except: | $(CHECKS_DIR)/.dirs
 SELFTESTS += frozen-except
 checks-selftest: selftest-frozen-except
 selftest-frozen-except: | $(SELFTEST_DIR)/.dirs
-	awk '/^    "/ && !dropped && !/FILLER/ {dropped = 1; next} {print}' signoff/hornby_cdr_eco.frozen.toml \
+	awk '/^    "/ && !dropped {dropped = 1; next} {print}' signoff/hornby_cdr_eco.frozen.toml \
 		> $(SELFTEST_DIR)/frozen_short.toml
 	@$(call expect_fail,frozen-except,$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb \
 		$(ECO_DIR)/final.odb --region $(ECO_DIR)/reports/region_cells.txt $(SELFTEST_DIR)/frozen_except.toml \

@@ -9,7 +9,9 @@ import sys
 
 WORDS = 40
 WIDTH = 64 * WORDS
-MASK = (1 << WIDTH) - 1
+# random lanes, then corner lanes (see random_word)
+CORNER_LANES = 8 * WIDTH
+MASK = (1 << (WIDTH + CORNER_LANES)) - 1
 SCAN_PINS = {"SCD", "SCE"}
 
 
@@ -305,14 +307,43 @@ class Simulation:
         return self.values[net]
 
 
+# values that a bus takes in the corner lanes: the ends of its range and the neighbours of each power of two,
+# so that compares of a counter with a constant, such as a bin count of 257, come true in some lanes
+CORNERS = sorted({value for bit in range(1, 33) for value in ((1 << bit) - 2, (1 << bit) - 1, 1 << bit,
+                                                                 (1 << bit) + 1, (1 << bit) + 2)} | {0, 1})
+
+
+def bus_bit(key):
+    # the bus and bit of a leaf named like name[3]_reg or name[3], else None
+    text = key[1] if len(key) > 1 else ""
+    match = re.fullmatch(r"(.*?)\\?\[(\d+)\\?\](_reg)?", text)
+    if not match:
+        return None
+    return (key[0], match.group(1), key[2] if len(key) > 2 else ""), int(match.group(2))
+
+
 def random_word(key):
-    # uniform, mostly-zero and mostly-one bits, so that sums and wide compares reach their equal cases too
+    # uniform, mostly-zero and mostly-one bits, so that sums and wide compares reach their equal cases too;
+    # then the corner lanes, in which every bit of a bus takes its bit of one corner value of that lane. In
+    # release 1.4's first complete run the random lanes alone missed a push that the patch adds at bin counts
+    # 257 and 258 at k = 7, and sign-off's equivalence check found 101 registers wrong
     local = random.Random(hashlib.sha256(repr(key).encode()).digest())
     part = WIDTH // 4
     uniform = local.getrandbits(2 * part)
     sparse = local.getrandbits(part) & local.getrandbits(part) & local.getrandbits(part)
     dense = local.getrandbits(part) | local.getrandbits(part) | local.getrandbits(part)
-    return uniform | (sparse << (2 * part)) | (dense << (3 * part))
+    word = uniform | (sparse << (2 * part)) | (dense << (3 * part))
+    found = bus_bit(key)
+    if found is None:
+        corner = local.getrandbits(CORNER_LANES)
+    else:
+        bus, bit = found
+        lanes = random.Random(hashlib.sha256(repr(bus).encode()).digest())
+        corner = 0
+        for lane in range(CORNER_LANES):
+            if (CORNERS[lanes.randrange(len(CORNERS))] >> bit) & 1:
+                corner |= 1 << lane
+    return word | (corner << WIDTH)
 
 
 def touched_instances(patch, rtl_dir):

@@ -1263,16 +1263,18 @@ if {$step == "trunks"} {
     }
     set trunks [new_trunks]
     puts "eco: [llength $unrouted] nets to route, [llength $trunks] of them trunks"
-    # the incremental router takes the nets that change in this session, so each unrouted net is touched
-    global_route -start_incremental
+    # every net is routed globally: the incremental router, given each unrouted net touched, left 3,465 of
+    # them without guides in this stage's first two runs, and the detailed router then left them without wires
+    global_route -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+    set unguided {}
     foreach net $unrouted {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm != ""} {
-            $iterm disconnect
-            $iterm connect $net
+        if {![llength [$net getGuides]]} {
+            lappend unguided $net
         }
     }
-    global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+    if {[llength $unguided]} {
+        error "eco: [llength $unguided] unrouted nets without guides, such as [[lindex $unguided 0] getName]"
+    }
 
     set routed {}
     foreach net [$block getNets] {
@@ -1350,6 +1352,15 @@ if {$step == "route"} {
     hold_nets $trunks
     route_in_detail route_drc.rpt
     release_nets $trunks
+    set open {}
+    foreach net $unrouted {
+        if {[$net getWire] == "NULL"} {
+            lappend open $net
+        }
+    }
+    if {[llength $open]} {
+        error "eco: the detailed router left [llength $open] nets without wires, such as [[lindex $open 0] getName]"
+    }
     set detours [trunk_detours $trunks $bottom $pin_access]
     puts "eco: [llength $detours] trunks leave their layers outside the pin access: [lmap net $detours {$net getName}]"
     check_placement -verbose
