@@ -530,6 +530,16 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - n/a
      - n/a
+   * - `Search ECO, third trial <search_eco.rst>`_
+     - hornby_cdr (ECO)
+     - second complete run on copies of the thirteenth pass's databases: routed, both repair rounds, finish
+       and a whole sign-off run (SIGNOFF FAIL: 3,465 nets without wires, 101 registers not equivalent)
+     - +0.137 (flow's extraction, after the repair rounds)
+     - 0
+     - +0.096
+     - n/a
+     - 0 (router)
+     - 438,822 (flow's report)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

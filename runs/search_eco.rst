@@ -248,3 +248,121 @@ gaps still scatter the cones, the two changed units (``peak_finder`` and ``centr
 again as a whole, their unchanged cells listed in ``[frozen]`` with that reason; the placer's failure to
 converge on such a region above says that this needs another placement method than its global placement as
 run here.
+
+Third trial: the region placed again
+------------------------------------
+
+This trial ran on copies of the thirteenth pass's databases, which equal release 1.3's, with the stage at
+commits ec2ed90, 8a057ad and 90c1a25, at 8 threads (6 for the second run's first trunk session), and 4 for
+the experiments beside it. The experiments started from
+the second trial's placed cones (``2_import_placed.odb``) unless a row says otherwise.
+
+**Placing the region again.** The small unchanged cells of the column above a bottom edge, with no register,
+clock cell, tie, diode or cell on a port's or a partition pin's net, were made movable together with the new
+cells, and the placer ran in a region and group of that part of the column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Placement
+     - Result
+   * - group of the movable cells only (y from 1,000 um, density 0.90)
+     - converged, but the region counted 20,575 um2 of its 110,733 um2 of held cells; legalized with a mean
+       displacement of 16.1 um and up to 211 um, wirelength +45%
+   * - core area cut to the region instead of a group
+     - stopped: a partition is wider than the core (GPL-0120)
+   * - the region's held cells in the group too (y from 700 um, density 0.86)
+     - converged at iteration 338 to 349 in every run; legalized with a mean displacement of 2.4 um,
+       wirelength +4%
+   * - the same without the placer's padding of a site on each side
+     - legalized with a mean displacement of 6.6 to 8.1 um, wirelength +14 to 18%, or failed (DPL-0036)
+   * - timing-driven against wirelength-driven, y from 700 um, after repair and legalization
+     - -0.32 ns against -0.91 ns
+   * - stronger timing weights (up to 5, 20% of the nets)
+     - -1.32 ns, worse
+
+**The repair's buffer chains.** After repair the new logic met setup (+0.04 ns), and lost it once the
+repair's cells were legalized (-4.66 ns). The worst path then ran through 45 buffers in a row, each driving
+the next, that ``repair_timing`` had put on one spot of a side path; legalized, they spread over up to
+200 um. The stage takes such chains out (23 to 80 buffers in these runs) and repairs again without
+buffering. Sizing alone, with no buffering at all, reached -1.29 ns, -1.85 ns once legalized.
+
+**The region's size.** From y = 700 um the region is filled to 80% once the new cells are in, and the
+legalized repair missed setup by 0.67 and 0.87 ns in two runs with the same settings (only the
+environment's strings differed, which moves the placer's result). From y = 400 um it is filled to 77%: the
+repair then met setup with 0.17 ns to spare after two rounds of sizing on the legal placement, and with
+0.20 ns in the stage's own run below.
+
+**The stage's run.** ``make eco-import`` at commit ec2ed90, then the routing steps at 8a057ad:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - cells placed again: new, unchanged (region x 2,965.9 to 3,328.8 um, y 400.0 to 1,640.5 um)
+     - 2,938, 10,939
+   * - new registers on leaf nets; leaf buffers added; trunks changed; farthest leaf driver
+     - 249; 63; 40; 65.0 um
+   * - scan chains after, links stitched
+     - 1,108, 1,108, 1,108, 337; 354
+   * - repair: buffers added, of them in chains and taken out; cells changed
+     - 514, 54; 592
+   * - setup at placement (slow, placement parasitics)
+     - +0.201 ns
+   * - cells added, removed; nets routed again
+     - 3,461, 789; 12,308
+
+**First complete run.** The import above, routed by the stage of commit ec2ed90 (every new net and the 40
+changed trunks in one session after incremental global routing), ended its detailed routing with no marker
+after 18 iterations, but each of the 40 trunks left Metal5 and TopMetal1 outside its pins' access, which the
+clock-layer rule forbids. The routing step's ECO round that follows stopped twice at the same point, just
+after its detailed routing, with "out of memory".
+
+**Second complete run** (commit 8a057ad): the 40 trunks were routed alone first, with every routed net held
+and the layers below Metal5 closed outside their pin windows, as the trunk stage routes them; one trunk
+left Metal5 for 3.8 um of Metal4 through another trunk's window, and a second session with only its own
+windows open routed it clean. The other nets then took 15 iterations (56 minutes) to no marker. With the
+access points of the routing session cleared, the two ECO rounds ran: 14 and 3 new or resized cells, 13
+diodes, no antenna violation left, and setup -0.167 ns, then +0.137 ns, hold +0.096 ns on the flow's own
+extraction. ``signoff run signoff/hornby_cdr_eco.toml`` on it (a trial in a copy of the build, not a release
+build) passed 22 checks, bench (16 of 16), coverage, mutants (29 of 30 as before), drc, ir, slack, clocks and
+goals among them, and failed these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Cause
+   * - routing, lvs, parasitics
+     - 3,465 nets without wires. The incremental global router, given each unrouted net touched, left them
+       without guides, and the detailed router then skipped them without a marker; the first run had the
+       same 3,465. The ``slack`` pass therefore did not judge those nets' wires
+   * - equiv
+     - 101 registers' next states differ from the resynthesized patched netlist (``peak_finder``'s five
+       window registers, ``centre``, ``newest``, ``pushed``, ``evaluate``, two of ``search_sequencer``'s and
+       one new register). The import judges a register changed when its next state differs in random
+       simulation; the patch adds pushes at bin counts 257 and 258 at k = 7, which no random lane reached, so
+       these registers kept release 1.3's logic. The same fault is the likely cause of gatesim's three
+       time-outs and of rtl's 598 registers, which were not looked into further
+   * - frozen
+     - 101 except names matched no change: the fill pattern and 95 cells of the region that the placer left
+       where they were. Sign-off fails such a name, so the list now names only the cells that moved or went
+   * - levels, record
+     - the copied partition's verdict of the thirteenth pass (which failed ``record``), and no row in
+       ``runs/signoff.csv`` yet for the ECO's configuration
+
+The own checks on the same layout: scan shift through all four chains, padding, bands, clock layers (0 of
+111 trunks off their layers), keep-out and the clock skew passed; the clocks check failed on the 3,465 nets
+without parasitics, and the combined drop could not run before sign-off's IR figures existed.
+
+**Fixes** (commit 90c1a25): the trunk session routes every net globally, and the stage stops on an unrouted
+net without guides or on a net that detailed routing leaves without wires; the import's simulation adds
+corner lanes, 8 times as many as the random ones, in which every bus takes the same value in all its bits,
+drawn from the ends of its range and the neighbours of each power of two. With them the import names all
+101 registers as changed (199 changed in all), and ``signoff run ... --only equiv`` passed on the import both
+before and after the repair. The import then copied 2,908 gates, added 3,727 cells and removed 1,011, placed
+3,157 new and 10,718 unchanged cells in the region, and met setup at placement with 0.203 ns to spare.

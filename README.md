@@ -23,17 +23,23 @@ five slow bench channels that fail on the RTL of release 1.3 and pass on the pat
 run ends past bin 255 (worst seed error 0.024%); bench, coverage and mutants of the patched copy through
 `signoff` (lines 99.27%, branches 98.16%, mutants 29 of 30 and 20 of 20); the top's IR drop judged with the
 feed at the ends of its TopMetal2 straps at the slow corner (release 1.3's top 6.04 mV, 0.559%, within its
-16.2 mV, in the thirteenth pass). Open: the ECO does not meet setup at placement. Its new paths are as deep
-as release 1.3's own, and at the placer's quadratic optimum, overlapping, they met setup after repair with
-0.11 ns to spare; legalized into the gaps of the frozen column they missed by 6.28 ns after repair, and by
-about 32 ns once the repair's own buffers were legalized too, so the stage now stops there instead of
-routing. The ECO'd top therefore has no routing, equivalence, `[frozen]` or
-sign-off result, and `signoff/hornby_cdr_eco.frozen.toml` and the ECO's rows of `runs/signoff.csv` are still
-to be written from its first complete run. A clean build of commit 803c245 (the thirteenth pass) came out
-as release 1.3 at both levels. Both sign-off runs failed `record` alone (and the top `levels`, which reads
-the partition's verdict), because their power is now taken at the slow corner: 43.05 mW against 52.39 mW
-recorded for `cdr_quad`, 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures are recorded again in
-`runs/signoff.csv`, so that build is a trial and not the release build (run record Thirteenth pass).
+16.2 mV, in the thirteenth pass). The ECO stage now places the part of the column above y = 400 um again,
+the new cells together with the small unchanged cells there (10,718 of them, each listed in `[frozen]`'s
+except entries with the reason), since set into the gaps of the frozen layout the new logic missed setup by
+4.5 to 32 ns; it meets setup at placement with 0.20 ns to spare. It then routes the changed clock trunks
+alone on Metal5 and TopMetal1, routes the other nets and runs the routing step's two repair rounds. A first
+complete run in a copy of the build, not a release build (run record, section on the third trial), reached
+a whole sign-off run of the ECO's configuration: 22 checks passed, among them bench, mutants, coverage, drc
+and ir; it failed on 3,465 nets that the incremental global router had left without guides and so without
+wires, and on 101 registers that the cone import had kept with release 1.3's logic (sign-off's `equiv`).
+Both are fixed at commit 90c1a25, where `equiv` passes on the import. Open: a complete run with those fixes
+through sign-off, then the `[frozen]` except list (`signoff/hornby_cdr_eco.frozen.toml`, whose committed
+content does not yet come from such a run) and the ECO's row of `runs/signoff.csv` from it, and then the
+clean release build. A clean build of commit 803c245 (the thirteenth pass) came out as release 1.3 at both
+levels. Both sign-off runs failed `record` alone (and the top `levels`, which reads the partition's verdict),
+because their power is now taken at the slow corner: 43.05 mW against 52.39 mW recorded for `cdr_quad`,
+199.87 mW against 244.22 mW for `hornby_cdr`. Both figures are recorded again in `runs/signoff.csv`, so that
+build is a trial and not the release build (run record Thirteenth pass).
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -121,9 +127,13 @@ What is open:
   some rates up to 4.6 bins (testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 in
   release 1.3, and a jitter of 8% of the period, beyond the stated tolerance, still misses at k = 7 from
   10,390 samples a bit down.
-- The ECO moves unchanged cells aside to make room for its new scan flops and leaf buffers (979 in the last
-  trial), and routes its rewired clock trunks without the trunk stage's obstructions below the trunk layers.
-  Its cone choice rests on random simulation, which only sign-off's `equiv` check proves.
+- The ECO places 10,718 unchanged cells of the column again, not only its new ones, and the routing step's
+  repair rounds then move a few more (4 in the second complete run, two registers among them, by up to
+  160 um). Its cone choice rests on simulation, random and corner lanes, which only sign-off's `equiv` check
+  proves: random lanes alone missed 101 changed registers in the first complete run.
+- The ECO's results depend on the environment's strings, as every stage of the flow does: two runs of the
+  import that differed only in those gave -0.67 and -0.87 ns at placement. The `[frozen]` except list must
+  name exactly the cells that moved, so it holds only for a build that repeats the run it was written from.
 - An earlier mutation draw of the patched RTL had a second survivor (95), an SRAM read enabled in idle cycles
   that no output shows (finding U-5); no proof was run for it. The present draw sets it aside by the tool's
   rule. The ninth bit of a run's bin was taken out of the patch as unused at k = 7 by reasoning, not by a
