@@ -224,7 +224,7 @@ and its state.
        that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
        the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
        by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
-     - Fix in progress as the search ECO of release 1.4 (finding U-1), which does not yet meet setup at placement. At k = 7
+     - Fix in progress as the search ECO of release 1.4 (finding U-1), not yet signed off. At k = 7
        a peak is a run of bins, and every rate
        slower than 3,200 samples a bit seeds within 1% in the model under the testbench's jitter (worst
        seed 0.20%) and the lane vectors' (0.52%). Over the rated range the first-interval rule failed no
@@ -609,9 +609,10 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
        samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
        to 1.20%.
-     - Fix in progress as an ECO, which does not yet meet setup at placement (run record Search ECO on the
-       frozen top: -6.28 ns after repair, where the new cells at the placer's quadratic optimum met it with
-       0.11 ns to spare). At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+     - Fix in progress as an ECO, not yet signed off (run record Search ECO on the frozen top, third
+       trial): with the column above y = 400 um placed again it meets setup at placement (+0.20 ns), and
+       its first complete run failed sign-off on 3,465 unrouted nets and 101 registers that the cone import
+       kept unchanged, both since fixed in the stage. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
        or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds
