@@ -612,7 +612,8 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
      - Fix in progress as an ECO, not yet signed off (run record Search ECO on the frozen top, third
        trial): with the column above y = 400 um placed again it meets setup at placement (+0.20 ns), and
        its first complete run failed sign-off on 3,465 unrouted nets and 101 registers that the cone import
-       kept unchanged, both since fixed in the stage. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+       kept unchanged, both since fixed in the stage; with every net routed it misses setup after routing
+       by 3.63 ns. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
        or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds

@@ -540,6 +540,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 0 (router)
      - 438,822 (flow's report)
+   * - `Search ECO, third trial, third run <search_eco.rst>`_
+     - hornby_cdr (ECO)
+     - routed with every net; the routing step's first repair round stopped (DPL-0036), so no finish
+     - -3.625 (flow's extraction, after routing)
+     - -74.800
+     - +0.061
+     - n/a
+     - 0 (router)
+     - 438,929 (flow's report)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

@@ -366,3 +366,20 @@ drawn from the ends of its range and the neighbours of each power of two. With t
 101 registers as changed (199 changed in all), and ``signoff run ... --only equiv`` passed on the import both
 before and after the repair. The import then copied 2,908 gates, added 3,727 cells and removed 1,011, placed
 3,157 new and 10,718 unchanged cells in the region, and met setup at placement with 0.203 ns to spare.
+
+**Third complete run** (commit 90c1a25, through ``make eco-route`` in the copy of the build, at 8 threads):
+the 42 changed trunks were routed alone (one routed again, none left off its layers), and every one of the
+17,090 other nets got guides and was routed, with no marker after 22 iterations (54 minutes). With all
+wires present, setup after routing was -3.625 ns (total -74.8 ns) and hold +0.061 ns on the flow's
+extraction at the slow corner, and 11 nets broke the antenna rule. The worst path runs from
+``peak_finder``'s ``active`` register through a repaired fanout tree of ``sg13g2_buf_1`` stages of 0.4 to
+1.1 ns each to ``peak_bin[5]``: the placement estimate, +0.20 ns, missed the routed wires by about 3.8 ns
+there. The routing step's first ECO round then resized 186 cells and stopped (DPL-0036), since the
+legalizer found no room for three upsized window registers in the filled region. So the ECO with both
+fixes meets setup at placement but not after routing, and has no sign-off run; the second run's sign-off
+figures above were flattered by its 3,465 nets without wires.
+
+Next steps: judge the placement with the routed wires in view (global routing's parasitics rather than the
+placement estimate, which missed by 3.8 ns here), repair fanout with stronger buffers than the repair's
+``sg13g2_buf_1`` trees, and leave room in the region for the routing step's upsizing (its target density
+or the region's extent).

@@ -32,10 +32,14 @@ complete run in a copy of the build, not a release build (run record, section on
 a whole sign-off run of the ECO's configuration: 22 checks passed, among them bench, mutants, coverage, drc
 and ir; it failed on 3,465 nets that the incremental global router had left without guides and so without
 wires, and on 101 registers that the cone import had kept with release 1.3's logic (sign-off's `equiv`).
-Both are fixed at commit 90c1a25, where `equiv` passes on the import. Open: a complete run with those fixes
-through sign-off, then the `[frozen]` except list (`signoff/hornby_cdr_eco.frozen.toml`, whose committed
-content does not yet come from such a run) and the ECO's row of `runs/signoff.csv` from it, and then the
-clean release build. A clean build of commit 803c245 (the thirteenth pass) came out as release 1.3 at both
+Both are fixed at commit 90c1a25, where `equiv` passes on the import. The third complete run, with those
+fixes, routed every net without a marker, but with all wires present it misses setup after routing by
+3.625 ns (total -74.8 ns, slow corner, the flow's extraction): the placement estimate missed the routed
+fanout trees of the new logic by about 3.8 ns. The routing step's first repair round then found no room
+for three upsized registers and stopped, so that run has no finish and no sign-off run. Open: setup of the
+ECO after routing; then a complete run through sign-off, the `[frozen]` except list
+(`signoff/hornby_cdr_eco.frozen.toml`, whose committed content does not come from a complete run) and the
+ECO's row of `runs/signoff.csv` from it, and the clean release build. A clean build of commit 803c245 (the thirteenth pass) came out as release 1.3 at both
 levels. Both sign-off runs failed `record` alone (and the top `levels`, which reads the partition's verdict),
 because their power is now taken at the slow corner: 43.05 mW against 52.39 mW recorded for `cdr_quad`,
 199.87 mW against 244.22 mW for `hornby_cdr`. Both figures are recorded again in `runs/signoff.csv`, so that
