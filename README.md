@@ -89,7 +89,8 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 
 `make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
 (beside the release runs). `make ci` now also runs the patched copy's bench, coverage and mutants, and `.ci/run` passed
-on a fresh clone of commit 407db62, with the patch as it now stands, with an empty HOME in 15 minutes.
+on a fresh clone of commit 5708124, with the patch and the ECO stage as they now stand, with an empty HOME in
+15 minutes.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
@@ -138,6 +139,8 @@ What is open:
 - The ECO's results depend on the environment's strings, as every stage of the flow does: two runs of the
   import that differed only in those gave -0.67 and -0.87 ns at placement. The `[frozen]` except list must
   name exactly the cells that moved, so it holds only for a build that repeats the run it was written from.
+- The except list's self-test (`selftest-frozen-except`, part of `make checks-selftest`) was written this
+  session and has not run: it needs the ECO's final database and a fragment written from the same run.
 - An earlier mutation draw of the patched RTL had a second survivor (95), an SRAM read enabled in idle cycles
   that no output shows (finding U-5); no proof was run for it. The present draw sets it aside by the tool's
   rule. The ninth bit of a run's bin was taken out of the patch as unused at k = 7 by reasoning, not by a
