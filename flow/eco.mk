@@ -37,12 +37,13 @@ $(E)/src/patched.done: $(E)/src.hash
 	patch -p1 --batch --no-backup-if-mismatch -d $(E)/src < $(ECO_PATCH) | tee $(E)/logs/patch.log
 	touch $@
 
-# the unchanged synthesis script on the patched copy
+# the frozen synthesis script on the patched copy, without synth's technology-free ABC pass (eco_synth.tcl)
 $(E)/1_synth.hash: $(E)/src/patched.done FORCE | $(E)/.dirs
-	@scripts/stamp.sh $@ NUM_THREADS=$(NUM_THREADS) $(SETUP_hornby_cdr) flow/synth.tcl flow/lib/kit.tcl $(ECO_RTL_FILES) \
-		CLOCK_PERIOD=$(CLOCK_PERIOD)
+	@scripts/stamp.sh $@ NUM_THREADS=$(NUM_THREADS) $(SETUP_hornby_cdr) flow/synth.tcl flow/hornby_cdr/eco_synth.tcl \
+		flow/lib/kit.tcl $(ECO_RTL_FILES) CLOCK_PERIOD=$(CLOCK_PERIOD)
 $(E)/1_synth.v: $(E)/1_synth.hash
-	$(eco_env) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(E)/logs/1_synth.log > /dev/null
+	$(eco_env) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/hornby_cdr/eco_synth.tcl 2>&1 | tee $(E)/logs/1_synth.log \
+		> /dev/null
 	grep -A3 "Chip area\|cells$$" $(E)/reports/synth_stat.txt | head -20
 
 # cone import, scan and clock on the frozen routed database
@@ -54,6 +55,7 @@ $(E)/2_import.odb: $(E)/2_import.hash
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_PATCH) $(E)/src/rtl \
 		$(E)/eco_patch.tcl $(E)/reports/cones.txt $(BUILD_DIR)/cdr_quad/cdr_quad.lef
 	ROUTE_STEP=import $(call eco_run,import)
+	ROUTE_STEP=repair $(call eco_run,repair)
 
 # routing of the trunks that took a leaf buffer, then of the other new and rewired nets, then the routing step's
 # own two repair rounds on the ECO folder

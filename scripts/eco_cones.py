@@ -406,8 +406,10 @@ def main():
         return key_of
 
     matched = {key for key in new_keys if key in old_keys and not key.startswith("unnamed:")}
-    unnamed_new = [key for key in new_keys if key.startswith("unnamed:")]
-    unnamed_old = [key for key in old_keys if key.startswith("unnamed:")]
+    # the registers left unmatched by name pair by function, named or not: a register that one synthesis
+    # names from its output wire can come out of the other unnamed
+    unnamed_new = [key for key in new_keys if key not in matched]
+    unnamed_old = [key for key in old_keys if key not in matched]
     pairs = {}
     for _ in range(4):
         # registers still unpaired share one value, so that a register that feeds itself can still pair
@@ -451,10 +453,10 @@ def main():
         old_names.setdefault(old_keys[key], "old:" + key)
     for key in new_keys:
         if not key.startswith("unnamed:") and key not in old_keys:
-            new_names[new_keys[key]] = "new:" + key
+            new_names.setdefault(new_keys[key], "new:" + key)
     for key in old_keys:
         if not key.startswith("unnamed:") and key not in new_keys:
-            old_names[old_keys[key]] = "old:" + key
+            old_names.setdefault(old_keys[key], "old:" + key)
     new_sim = Simulation(new, leaf(new, key_function(new, new_names)))
     old_sim = Simulation(old, leaf(old, key_function(old, old_names)))
     old_by_key = {key: name for name, key in old_names.items()}

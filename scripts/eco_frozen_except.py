@@ -8,8 +8,9 @@ REASON = ("The search ECO sweeps the dead gates of the replaced cones. Its new l
           "microns; set into those gaps with every unchanged cell held, the new logic missed setup by 4.5 to "
           "32 ns at placement. So the region's small unchanged logic cells (no register, clock cell, tie, "
           "diode, or cell on a port's or a partition pin's net) are placed again with the new cells. The repair "
-          "rounds after routing size a few unchanged cells on failing paths, registers too, and legalize them, "
-          "which moves them. Every other cell of the frozen top keeps its place.")
+          "at global routing sizes unchanged cells on the new logic's failing paths, and the repair rounds after "
+          "routing size a few more, registers too; both legalize them, which moves them. Every other cell of the "
+          "frozen top keeps its place.")
 
 
 def cells(path):

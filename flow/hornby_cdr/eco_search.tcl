@@ -5,8 +5,8 @@ source $::env(FLOW)/$::env(LEVEL)/setup.tcl
 
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
-read_db [dict get [list import $::env(BUILD_ROOT)/$design/final.odb trunks $::env(BUILD)/2_import.odb \
-    trunks_again $::env(BUILD)/2_trunks.odb route $::env(BUILD)/2_trunks_again.odb] $step]
+read_db [dict get [list import $::env(BUILD_ROOT)/$design/final.odb repair $::env(BUILD)/2_import_placed.odb \
+    trunks $::env(BUILD)/2_import.odb trunks_again $::env(BUILD)/2_trunks.odb route $::env(BUILD)/2_trunks_again.odb] $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -462,6 +462,17 @@ proc legalize_within {reaches held report} {
     }
 }
 
+# a net with a new cell or one of the region's moved cells on it
+proc on_new_logic {net} {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $::added_cells $name] || [dict exists $::region_moved $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # slew, capacitance, fanout and setup of the new logic, as the placement step repairs them, with every
 # unchanged cell untouched: the copied cones come from synthesis unbuffered, and before this repair the
 # worst new path missed by 25.9 ns on fanouts of up to 55. Cells that the repair adds count as added, and
@@ -477,15 +488,7 @@ proc repair_new_logic {} {
         if {[$net isDoNotTouch] || [$net isSpecial]} {
             continue
         }
-        set new 0
-        foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {[dict exists $::added_cells $name] || [dict exists $::region_moved $name]} {
-                set new 1
-                break
-            }
-        }
-        if {$new} {
+        if {[on_new_logic $net]} {
             foreach iterm [$net getITerms] {
                 dict set free [[$iterm getInst] getName] 1
             }
@@ -595,6 +598,41 @@ proc repair_new_logic {} {
         error [format "eco: the new logic misses setup by %.3f ns at placement, beyond %.1f ns (2_import_failed.odb)" \
             [expr {-$worst}] $::eco_placement_setup_limit]
     }
+}
+
+# lists of names that one step of the stage hands to the next, a name a line after a comment line
+proc write_names {file comment names} {
+    set out [open $::env(BUILD)/reports/$file w]
+    puts $out "# $comment, written by the search ECO stage"
+    foreach name [lsort $names] {
+        puts $out $name
+    }
+    close $out
+}
+
+proc read_names {file} {
+    set names {}
+    set in [open $::env(BUILD)/reports/$file]
+    foreach line [split [read $in] \n] {
+        if {$line != "" && ![string match "#*" $line]} {
+            dict set names $line 1
+        }
+    }
+    close $in
+    return $names
+}
+
+# a report's figures, a name and a value a line
+proc read_figures {file} {
+    set figures {}
+    set in [open $::env(BUILD)/reports/$file]
+    foreach line [split [read $in] \n] {
+        if {[llength $line] >= 2} {
+            dict set figures [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $in
+    return $figures
 }
 
 if {$step == "import"} {
@@ -1110,8 +1148,38 @@ if {$step == "import"} {
     if {[llength $diodes]} {
         legalize_region $diodes legalize_diodes.json
     }
-    # the placed cones before their repair, for the paths' diagnosis
+    # the placed cones before their repair, which runs in a session of its own on this database: timed in
+    # this session, after the netlist edits above, the repaired import of the third trial showed +0.20 ns of
+    # setup at placement, and the same database read again in a new session -2.67 ns; repaired in a new
+    # session, the placement estimate agrees with the database read again
     write_db $::env(BUILD)/2_import_placed.odb
+    write_names added_cells.txt "the cells that the search ECO's import added, diodes left out" \
+        [dict keys $::added_cells]
+    write_names touched_nets.txt "the nets whose pins the search ECO's import changed" [dict keys $::touched]
+
+    set out [open $::env(BUILD)/reports/import.txt w]
+    puts $out "registers_added [llength $eco_added]"
+    puts $out "registers_removed [llength $eco_removed]"
+    puts $out "registers_changed [llength $eco_changed]"
+    puts $out "cells_copied [llength $eco_cells]"
+    puts $out "diodes_added [llength $diodes]"
+    puts $out "cells_removed [dict size $::removed_cells]"
+    puts $out "dead_cells_swept $swept"
+    puts $out "region_cells_moved [dict size $::region_moved]"
+    puts $out "scan_links_stitched $new_links"
+    puts $out [format "farthest_leaf_driver_um %.1f" [lindex $clock_distances end]]
+    puts $out "leaf_buffers_added [llength $leaf_buffers]"
+    puts $out "clock_trunks_changed [dict size $trunks_changed] [dict keys $trunks_changed]"
+    dict for {index length} $lengths_before {
+        puts $out "chain_$index $length [dict get $lengths_after $index]"
+    }
+    close $out
+}
+
+if {$step == "repair"} {
+    set ::added_cells [read_names added_cells.txt]
+    set ::region_moved [read_names region_cells.txt]
+    set ::touched [read_names touched_nets.txt]
     repair_new_logic
     check_placement -verbose
 
@@ -1126,25 +1194,12 @@ if {$step == "import"} {
     }
     write_stage 2_import.odb
 
-    set out [open $::env(BUILD)/reports/import.txt w]
-    puts $out "registers_added [llength $eco_added]"
-    puts $out "registers_removed [llength $eco_removed]"
-    puts $out "registers_changed [llength $eco_changed]"
-    puts $out "cells_copied [llength $eco_cells]"
-    puts $out "cells_added [expr {[dict size $::added_cells] + [llength $diodes]}]"
-    puts $out "cells_removed [dict size $::removed_cells]"
-    puts $out "dead_cells_swept $swept"
+    set figures [read_figures import.txt]
+    set out [open $::env(BUILD)/reports/import.txt a]
+    puts $out "cells_added [expr {[dict size $::added_cells] + [dict get $figures diodes_added]}]"
     puts $out "nets_rerouted $rerouted"
     puts $out "repair_cells_changed $::repair_changed"
-    puts $out "region_cells_moved [dict size $::region_moved]"
     puts $out [format "setup_wns_placement_ns %.3f" [expr {1e9 * [sta::worst_slack_cmd max]}]]
-    puts $out "scan_links_stitched $new_links"
-    puts $out [format "farthest_leaf_driver_um %.1f" [lindex $clock_distances end]]
-    puts $out "leaf_buffers_added [llength $leaf_buffers]"
-    puts $out "clock_trunks_changed [dict size $trunks_changed] [dict keys $trunks_changed]"
-    dict for {index length} $lengths_before {
-        puts $out "chain_$index $length [dict get $lengths_after $index]"
-    }
     close $out
     puts [exec cat $::env(BUILD)/reports/import.txt]
 }
@@ -1223,6 +1278,89 @@ proc clear_access_points {} {
     }
 }
 
+# the setup miss at global routing beyond which the stage stops before the trunks and the detailed routing:
+# the routing step's first repair round took the third trial's routed design from -3.63 to -0.52 ns, by
+# sizing alone, and no further
+set eco_global_route_setup_limit 0.3
+
+# nets without wires and without guides among the given ones
+proc unguided {nets} {
+    set left {}
+    foreach net $nets {
+        if {[$net getWire] == "NULL" && ![llength [$net getGuides]]} {
+            lappend left $net
+        }
+    }
+    return $left
+}
+
+# sizing and pin swaps of the new logic on global routing's parasitics, in rounds, with the repair's cells
+# legalized among the region's cells and their nets routed again globally. In the third trial the placement
+# estimate passed the import with +0.20 ns while global routing gave -3.39 ns and the routed design -3.63 ns,
+# so the placement is judged here. Buffering is left out: legalized, its buffers stood in chains of up to 28
+# and cost 0.58 ns in a trial. Registers keep their size, as in the import's repair
+proc repair_at_global_route {rounds} {
+    set block [ord::get_db_block]
+    set changed_all {}
+    estimate_parasitics -global_routing
+    set before_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
+    puts [format "eco: worst setup slack at global routing %.3f ns before its repair" $before_wns]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set free {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            if {[on_new_logic $net]} {
+                foreach iterm [$net getITerms] {
+                    dict set free [[$iterm getInst] getName] 1
+                }
+            }
+        }
+        set held {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
+        set flops [get_lib_cells */sg13g2_sdf*]
+        set_dont_use $flops
+        set_max_transition $::eco_max_slew [current_design]
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
+        set changed [changed_since $before]
+        # a resized cell's routed nets go with it, since its pins moved
+        foreach inst $changed {
+            dict set changed_all [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        legalize_region $changed legalize_global_route_$round.json
+        global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco_repair_$round.rpt
+        unset_dont_use $flops
+        set_dont_use [kit_dont_use]
+        estimate_parasitics -global_routing
+        puts [format "eco: global routing repair round %d sized %d cells, worst setup slack %.3f ns" $round \
+            [llength $changed] [expr {1e9 * [sta::worst_slack_cmd max]}]]
+        if {![llength $changed]} {
+            break
+        }
+    }
+    return [list $before_wns [dict size $changed_all] [expr {1e9 * [sta::worst_slack_cmd max]}]]
+}
+
 # the trunks that took a new leaf buffer, which the import left without wires
 proc new_trunks {} {
     set nets {}
@@ -1266,15 +1404,31 @@ if {$step == "trunks"} {
     # every net is routed globally: the incremental router, given each unrouted net touched, left 3,465 of
     # them without guides in this stage's first two runs, and the detailed router then left them without wires
     global_route -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
-    set unguided {}
-    foreach net $unrouted {
-        if {![llength [$net getGuides]]} {
-            lappend unguided $net
+    set left [unguided $unrouted]
+    if {[llength $left]} {
+        error "eco: [llength $left] unrouted nets without guides, such as [[lindex $left 0] getName]"
+    }
+    set ::added_cells [read_names added_cells.txt]
+    set ::region_moved [read_names region_cells.txt]
+    lassign [repair_at_global_route 3] wns_before repaired wns_after
+    # the incremental router is given the nets of the resized cells; every net without wires must have guides
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] == "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted $net
         }
     }
-    if {[llength $unguided]} {
-        error "eco: [llength $unguided] unrouted nets without guides, such as [[lindex $unguided 0] getName]"
+    set left [unguided $unrouted]
+    if {[llength $left]} {
+        error "eco: [llength $left] unrouted nets without guides after the repair, such as [[lindex $left 0] getName]"
     }
+    if {$wns_after < -$::eco_global_route_setup_limit} {
+        write_db $::env(BUILD)/2_trunks_failed.odb
+        error [format "eco: the new logic misses setup by %.3f ns at global routing, beyond %.1f ns (2_trunks_failed.odb)" \
+            [expr {-$wns_after}] $::eco_global_route_setup_limit]
+    }
+    set trunks [new_trunks]
 
     set routed {}
     foreach net [$block getNets] {
@@ -1292,6 +1446,9 @@ if {$step == "trunks"} {
     write_stage 2_trunks.odb
     set out [open $::env(BUILD)/reports/trunks.txt w]
     puts $out "nets_to_route [llength $unrouted]"
+    puts $out [format "setup_wns_global_route_ns %.3f" $wns_before]
+    puts $out "global_route_repair_cells $repaired"
+    puts $out [format "setup_wns_global_route_repaired_ns %.3f" $wns_after]
     puts $out "trunks_routed [llength $trunks]"
     puts $out "trunks_with_detours [llength $detours]"
     puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/trunk_drc.rpt]"
