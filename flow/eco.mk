@@ -58,7 +58,7 @@ $(E)/2_import.odb: $(E)/2_import.hash
 	ROUTE_STEP=repair $(call eco_run,repair)
 
 # routing of the trunks that took a leaf buffer, then of the other new and rewired nets, then the routing step's
-# own two repair rounds on the ECO folder
+# own two repair rounds on the ECO folder, with the registers held at their size until the release step
 $(E)/9_eco.hash: $(E)/2_import.odb FORCE | $(E)/.dirs
 	@scripts/stamp.sh $@ NUM_THREADS=$(NUM_THREADS) scripts/fixed_env.sh $(ECO_LIB_TCL) $(ECO_INPUTS) flow/hornby_cdr/eco.tcl \
 		$(E)/2_import.odb
@@ -70,6 +70,7 @@ $(E)/9_eco.odb: $(E)/9_eco.hash
 		2>&1 | tee $(E)/logs/9_eco.log
 	ROUTE_STEP=eco_again $(eco_env) scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit \
 		flow/route.tcl 2>&1 | tee $(E)/logs/9_eco_again.log
+	ROUTE_STEP=release $(call eco_run,release)
 
 # the flow's own finish on the ECO folder: fill, GDS, netlist, then the timing views a corner at a time
 eco_finish = $(eco_env) PYTHON_EXE=$(PYTHON_EXE) $(2) scripts/fixed_env.sh $(OPENROAD) -no_init -no_splash \

@@ -6,7 +6,7 @@ source $::env(FLOW)/$::env(LEVEL)/setup.tcl
 set step $::env(ROUTE_STEP)
 set_thread_count $::env(NUM_THREADS)
 read_db [dict get [list import $::env(BUILD_ROOT)/$design/final.odb repair $::env(BUILD)/2_import_placed.odb \
-    trunks $::env(BUILD)/2_import.odb trunks_again $::env(BUILD)/2_trunks.odb route $::env(BUILD)/2_trunks_again.odb] $step]
+    trunks $::env(BUILD)/2_import.odb trunks_again $::env(BUILD)/2_trunks.odb route $::env(BUILD)/2_trunks_again.odb release $::env(BUILD)/9_eco.odb] $step]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach file [concat [kit_liberty $corner $macros] [lsearch -all -inline [abstract_views $corner] *.lib]] {
@@ -1298,7 +1298,10 @@ proc unguided {nets} {
 # legalized among the region's cells and their nets routed again globally. In the third trial the placement
 # estimate passed the import with +0.20 ns while global routing gave -3.39 ns and the routed design -3.63 ns,
 # so the placement is judged here. Buffering is left out: legalized, its buffers stood in chains of up to 28
-# and cost 0.58 ns in a trial. Registers keep their size, as in the import's repair
+# and cost 0.58 ns in a trial, and with buffering the repair ended at -0.56 ns against -0.28 ns without.
+# Registers may be sized here, where the region's cells shift for them in the legalization; the routing step's
+# rounds hold them. In trials on one import a margin of 0.2 ns and three rounds ended at -0.28 ns, a margin of
+# 0.5 ns and up to five rounds at -0.21 ns, and the same with registers sized at -0.15 ns
 proc repair_at_global_route {rounds} {
     set block [ord::get_db_block]
     set changed_all {}
@@ -1324,15 +1327,13 @@ proc repair_at_global_route {rounds} {
                 lappend held $inst
             }
         }
-        set flops [get_lib_cells */sg13g2_sdf*]
-        set_dont_use $flops
         set_max_transition $::eco_max_slew [current_design]
         set before {}
         foreach inst [$block getInsts] {
             dict set before [$inst getName] [[$inst getMaster] getName]
         }
         global_route -start_incremental
-        repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
+        repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
         foreach inst $held {
             $inst setDoNotTouch 0
         }
@@ -1349,8 +1350,6 @@ proc repair_at_global_route {rounds} {
         }
         legalize_region $changed legalize_global_route_$round.json
         global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco_repair_$round.rpt
-        unset_dont_use $flops
-        set_dont_use [kit_dont_use]
         estimate_parasitics -global_routing
         puts [format "eco: global routing repair round %d sized %d cells, worst setup slack %.3f ns" $round \
             [llength $changed] [expr {1e9 * [sta::worst_slack_cmd max]}]]
@@ -1410,7 +1409,7 @@ if {$step == "trunks"} {
     }
     set ::added_cells [read_names added_cells.txt]
     set ::region_moved [read_names region_cells.txt]
-    lassign [repair_at_global_route 3] wns_before repaired wns_after
+    lassign [repair_at_global_route 5] wns_before repaired wns_after
     # the incremental router is given the nets of the resized cells; every net without wires must have guides
     set unrouted {}
     foreach net [$block getNets] {
@@ -1525,6 +1524,18 @@ if {$step == "route"} {
     # the routing step's ECO round that follows stopped twice at the same point with "out of memory" after its
     # detailed routing, writing over the access points of this session; with them cleared it ran
     clear_access_points
+    # registers keep their size through the routing step's repair rounds, as through the import's repair: in
+    # two complete runs the first round sized three window registers up and then found no row room for them
+    # within 500 sites (DPL-0036), which stopped the stage. The release step takes the hold off again
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend registers [$inst getName]
+        }
+    }
+    write_names registers_held.txt "the registers held at their size through the routing step's repair rounds" \
+        $registers
     write_stage 8_route.odb
 
     read_extracted_parasitics
@@ -1535,4 +1546,18 @@ if {$step == "route"} {
     puts $out "drc_markers [count_route_markers $::env(BUILD)/reports/route_drc.rpt]"
     puts $out "antenna_violations [check_antennas]"
     close $out
+}
+
+if {$step == "release"} {
+    # the registers that the routing step held at their size are free again in the ECO's routed database
+    set names [read_names registers_held.txt]
+    foreach name [dict keys $names] {
+        set inst [$block findInst $name]
+        if {$inst == "NULL"} {
+            error "eco: held register $name is not in the routed database"
+        }
+        $inst setDoNotTouch 0
+    }
+    puts "eco: [dict size $names] registers released"
+    write_stage 9_eco.odb
 }
