@@ -609,11 +609,13 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
        samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
        to 1.20%.
-     - Fix in progress as an ECO, not yet signed off (run record Search ECO on the frozen top, third
-       trial): with the column above y = 400 um placed again it meets setup at placement (+0.20 ns), and
-       its first complete run failed sign-off on 3,465 unrouted nets and 101 registers that the cone import
-       kept unchanged, both since fixed in the stage; with every net routed it misses setup after routing
-       by 3.63 ns. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+     - Fix in progress as an ECO, not yet signed off (run records Search ECO on the frozen top, third and
+       fourth trials, and Fourteenth pass): the column above y = 400 um is placed again; the first complete
+       run failed sign-off on 3,465 unrouted nets and 101 registers that the cone import kept unchanged,
+       both since fixed in the stage. With the repair in a session of its own, sizing on global routing's
+       parasitics and a synthesis without synth's technology-free ABC pass, the fourteenth pass's first ECO
+       run missed setup after routing by 0.341 ns, and the routing step's repair round stopped on three
+       upsized registers without room; the registers are now held at their size there. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
        or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds

@@ -549,6 +549,34 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 0 (router)
      - 438,929 (flow's report)
+   * - `Search ECO, fourth trial <search_eco.rst>`_
+     - hornby_cdr (ECO)
+     - import, repair in its own session, and the repair at global routing, in a copy of the build (trial);
+       routing stopped by hand
+     - -0.133 (global routing, after its repair)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - `Fourteenth pass <fourteenth_pass.rst>`_
+     - cdr_quad, hornby_cdr (frozen)
+     - clean checkout: both frozen levels rebuilt and signed off (SIGNOFF PASS)
+     - +0.109, +0.348 (sign-off)
+     - 0
+     - +0.096, +0.112
+     - n/a
+     - 0
+     - 514,440; 398,210 (sign-off)
+   * - `Fourteenth pass, ECO first run <fourteenth_pass.rst>`_
+     - hornby_cdr (ECO)
+     - routed; the routing step's first repair round stopped (DPL-0036), so no finish
+     - -0.341 (flow's extraction, after routing)
+     - -3.071
+     - +0.034
+     - n/a
+     - 0 (router)
+     - 442,688 (flow's report)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

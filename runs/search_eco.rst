@@ -383,3 +383,97 @@ Next steps: judge the placement with the routed wires in view (global routing's 
 placement estimate, which missed by 3.8 ns here), repair fanout with stronger buffers than the repair's
 ``sg13g2_buf_1`` trees, and leave room in the region for the routing step's upsizing (its target density
 or the region's extent).
+
+Fourth trial: the repair judged in a new session and at global routing
+----------------------------------------------------------------------
+
+This trial ran at commit b2d718e in a copy of the repository with the thirteenth pass's databases, the
+stage's steps started one by one with the environment that make gives them, at 8 threads; the experiments
+beside it ran at 4 threads on the third run's databases and on the release build's first import. The
+trial's copy and the release build placed the region differently from the same commit and inputs (another
+folder), and so did the release build at two commits that differed only in later steps of the stage's
+script: the import's placement depends on the environment and the script's text, not only on its inputs.
+
+**The import's own timing.** The third run's import closed with +0.203 ns at placement, but the same
+database read again in a new session gave -2.67 ns on the placement estimate and -3.39 ns on global
+routing's parasitics, against -3.625 ns after routing. The repair of the placed cones, run again in a new
+session from ``2_import_placed.odb``, gave +0.04 ns, and that database read again gave +0.04 ns too. So the
+import's session, after its netlist edits, timed the new logic wrongly; the cause was not found. The
+repair now runs in a step of its own (``repair``) on the placed cones, with the import's lists of added
+cells, region cells and touched nets.
+
+**The 27-bit sum.** With the repair judged right, the worst path ran from ``run_total`` through the sum
+``run_moment + run_total`` into ``peak_moment``: 35 gates, 4.65 ns before wires at the slow corner with no
+wire load (plain OpenSTA on the synthesized netlist). Sized on global routing's parasitics it still missed
+by 0.47 ns. The synthesis maps adders to Kogge-Stone carry trees, but synth's own technology-free ABC pass,
+which has no delay target, rebuilt them as rippling chains. Tried on the ECO's synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Synthesis
+     - Path, gates and ns before wires
+   * - the frozen script
+     - 35, 4.65
+   * - the kit mapping with ``map -D`` at 1,000 to 5,000 ps instead of ``map -B 0.9``
+     - 32 to 34, 4.65 to 4.68
+   * - the kit mapping with ``balance`` first, or the ``&nf`` mapper
+     - 34, 4.51; 32, 5.45
+   * - the sum written as a carry select at bit 14 in the RTL
+     - 35, 5.12
+   * - synth's own ABC pass left out (``-noabc``)
+     - 21, 2.99
+
+The ECO's synthesis (``flow/hornby_cdr/eco_synth.tcl``) is now the frozen script run from its text with
+``-noabc`` on its second ``synth`` call; the frozen top's synthesis is not changed. The two syntheses name
+15 registers of the command parser differently (one names them from their output wires), and the cone
+import at first counted them added and removed, and 333 registers outside the patch's modules changed. The
+import now pairs by function every register left unmatched by name, named or not; then no register outside
+the patch's modules changes, and on the frozen synthesis the import's output is the same as before, byte
+for byte.
+
+**Judged at global routing.** The trunk step now sizes the new logic, and the unchanged cells on its nets,
+on global routing's parasitics after it routes every net globally, and stops if setup still misses by more
+than 0.3 ns. On the trial's import (commit b2d718e, setup +0.202 ns at placement in the repair's session):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Repair at global routing, on one import
+     - Worst setup slack
+   * - none
+     - -0.682 ns (trial), -1.004 ns (release build's import)
+   * - sizing and pin swaps, margin 0.2 ns, three rounds
+     - -0.133 ns (trial), -0.283 ns (release build)
+   * - the same with buffering in the first round
+     - -0.555 ns
+   * - margin 0.8 ns in the repair at placement, then as above
+     - -0.351 ns
+   * - margin 0.5 ns, up to five rounds
+     - -0.213 ns
+   * - the same with registers sized
+     - -0.155 ns
+
+The paths that limit it run through single gates of the kit's only size (``sg13g2_nand3_1``,
+``sg13g2_xnor2_1``) into 0.10 to 0.13 pF of global route, some of them through unchanged logic of the region.
+
+**The trial's routing.** The trial routed its trunks alone (one routed again), then the other nets: from
+the 21st to the 35th iteration 19 to 20 markers stayed, Metal2 shorts and spacing at three spots between
+abutting new gates around y = 1,100 um. It was stopped there by hand, since the release build's run from the
+same commit had placed the region differently and was the one to follow.
+
+**In the release build** (run record Fourteenth pass, commit b2d718e) the ECO routed every net with no
+marker after 16 iterations and missed setup after routing by 0.341 ns (global routing's estimate after
+its repair: -0.283 ns). The routing step's first repair round sized 46 cells, which left -0.235 ns before
+its reroute, put 14 buffers beside slow drivers (among them the ``sg13g2_nand3_1`` into a long net above),
+and stopped on DPL-0036 for three upsized window registers, as in the third trial. Commit 653a38a holds
+every register at its size (``dont_touch``) through the routing step's two rounds, takes the hold off in a
+release step after them, and lets the repair at global routing size registers, where the region's cells
+can shift for them. Its run reached -0.191 ns at global routing and was in detailed routing when the
+session ended.
+
+Next steps: finish that run (or a repeat of it) through the routing step's rounds and sign-off; if setup
+still misses after the rounds, the limiting nets are single-size gates into long global routes, which the
+routing step's buffers beside slow drivers reach only after routing.

@@ -22,28 +22,24 @@ seeds within 1%, worst seed 0.20% with the testbench's jitter and 0.52% with the
 five slow bench channels that fail on the RTL of release 1.3 and pass on the patched RTL and a sixth whose
 run ends past bin 255 (worst seed error 0.024%); bench, coverage and mutants of the patched copy through
 `signoff` (lines 99.27%, branches 98.16%, mutants 29 of 30 and 20 of 20); the top's IR drop judged with the
-feed at the ends of its TopMetal2 straps at the slow corner (release 1.3's top 6.04 mV, 0.559%, within its
-16.2 mV, in the thirteenth pass). The ECO stage now places the part of the column above y = 400 um again,
-the new cells together with the small unchanged cells there (10,718 of them, each listed in `[frozen]`'s
-except entries with the reason), since set into the gaps of the frozen layout the new logic missed setup by
-4.5 to 32 ns; it meets setup at placement with 0.20 ns to spare. It then routes the changed clock trunks
-alone on Metal5 and TopMetal1, routes the other nets and runs the routing step's two repair rounds. A first
-complete run in a copy of the build, not a release build (run record, section on the third trial), reached
-a whole sign-off run of the ECO's configuration: 22 checks passed, among them bench, mutants, coverage, drc
-and ir; it failed on 3,465 nets that the incremental global router had left without guides and so without
-wires, and on 101 registers that the cone import had kept with release 1.3's logic (sign-off's `equiv`).
-Both are fixed at commit 90c1a25, where `equiv` passes on the import. The third complete run, with those
-fixes, routed every net without a marker, but with all wires present it misses setup after routing by
-3.625 ns (total -74.8 ns, slow corner, the flow's extraction): the placement estimate missed the routed
-fanout trees of the new logic by about 3.8 ns. The routing step's first repair round then found no room
-for three upsized registers and stopped, so that run has no finish and no sign-off run. Open: setup of the
-ECO after routing; then a complete run through sign-off, the `[frozen]` except list
-(`signoff/hornby_cdr_eco.frozen.toml`, whose committed content does not come from a complete run) and the
-ECO's row of `runs/signoff.csv` from it, and the clean release build. A clean build of commit 803c245 (the thirteenth pass) came out as release 1.3 at both
-levels. Both sign-off runs failed `record` alone (and the top `levels`, which reads the partition's verdict),
-because their power is now taken at the slow corner: 43.05 mW against 52.39 mW recorded for `cdr_quad`,
-199.87 mW against 244.22 mW for `hornby_cdr`. Both figures are recorded again in `runs/signoff.csv`, so that
-build is a trial and not the release build (run record Thirteenth pass).
+feed at the ends of its TopMetal2 straps at the slow corner (6.04 mV, 0.559%, within its 16.2 mV).
+
+The fourteenth pass (run record Fourteenth pass) is the release build, not finished. In a clean checkout it
+rebuilt both frozen levels equal to release 1.3 and signed them off at commit 653a38a: SIGNOFF PASS for
+`cdr_quad` (29 checks) and for the frozen top `hornby_cdr` (30 checks, `ir` at the stated feed included).
+Its ECO has not reached sign-off. The first run (commit b2d718e) routed every net with no marker and missed
+setup after routing by 0.341 ns; the routing step's first repair round then found no room for three upsized
+window registers (DPL-0036) and stopped, as in the third trial. Commit 653a38a holds the registers at their
+size through those rounds and sizes them at global routing instead; its run was in detailed routing when
+this session ended. Since the third trial, the ECO's repair runs in a session of its own (the import's own
+session had timed +0.20 ns where a new one read -2.67 ns), the new logic is sized on global routing's
+parasitics before detailed routing (-1.004 to -0.191 ns in the fourteenth pass), and the ECO's synthesis
+leaves out synth's technology-free ABC pass, which had rebuilt the 27-bit sum as a 35-gate ripple chain
+(21 gates without it). Open: setup of the ECO after routing and the routing step's repair rounds; then the
+ECO's sign-off run, its `[frozen]` except list (`signoff/hornby_cdr_eco.frozen.toml`, whose committed
+content comes from no complete run) and its rows of `runs/signoff.csv`, written from that same run, since
+the import's placement changes with the environment and with the text of the stage's script; then the
+release steps.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -132,15 +128,23 @@ What is open:
   some rates up to 4.6 bins (testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 in
   release 1.3, and a jitter of 8% of the period, beyond the stated tolerance, still misses at k = 7 from
   10,390 samples a bit down.
-- The ECO places 10,718 unchanged cells of the column again, not only its new ones, and the routing step's
-  repair rounds then move a few more (4 in the second complete run, two registers among them, by up to
-  160 um). Its cone choice rests on simulation, random and corner lanes, which only sign-off's `equiv` check
+- The ECO places about 10,700 unchanged cells of the column again (10,661 in the fourteenth pass), not only
+  its new ones, and its repair at global routing and the routing step's repair rounds size and move more
+  (4 in the third trial's second complete run, two registers among them, by up to 160 um). The re-placed
+  unchanged logic of the region is now among the paths that limit setup. Its cone choice rests on simulation, random and corner lanes, which only sign-off's `equiv` check
   proves: random lanes alone missed 101 changed registers in the first complete run.
 - The ECO's results depend on the environment's strings, as every stage of the flow does: two runs of the
-  import that differed only in those gave -0.67 and -0.87 ns at placement. The `[frozen]` except list must
-  name exactly the cells that moved, so it holds only for a build that repeats the run it was written from.
-- The except list's self-test (`selftest-frozen-except`, part of `make checks-selftest`) was written this
-  session and has not run: it needs the ECO's final database and a fragment written from the same run.
+  import that differed only in those gave -0.67 and -0.87 ns at placement. They depend on the folder and on
+  the stage script's text too: at one commit a copy of the tree and the fourteenth pass placed the region
+  differently (-0.682 and -1.004 ns at global routing), and so did the fourteenth pass at two commits that
+  changed only later steps of the script. The frozen levels repeated exactly across two clean checkouts
+  (thirteenth and fourteenth passes). The `[frozen]` except list must name exactly the cells that moved, so
+  it holds only for a build that repeats the run it was written from.
+- The ECO's import times the new logic wrongly in its own session (+0.20 ns where the same database read in
+  a new session gave -2.67 ns); the cause was not found, and the repair now runs in a session of its own.
+  The import's timing-driven placement still runs in that session.
+- The except list's self-test (`selftest-frozen-except`, part of `make checks-selftest`) has not run: it
+  needs the ECO's final database and a fragment written from the same run.
 - An earlier mutation draw of the patched RTL had a second survivor (95), an SRAM read enabled in idle cycles
   that no output shows (finding U-5); no proof was run for it. The present draw sets it aside by the tool's
   rule. The ninth bit of a run's bin was taken out of the patch as unused at k = 7 by reasoning, not by a
