@@ -8,7 +8,7 @@ for ``make -j2 -k signoff`` at 08:51. At each move make redid only the stages wh
 changed: the ECO's stages and the sign-off runs. The frozen levels' inputs are the same at all three
 commits. So the frozen levels come from a clean checkout, and the ECO from a checkout that was clean before
 the two moves; no stage's input came from outside the checkout. This build is not release 1.4: its ECO did
-not reach sign-off in this session (below).
+not reach sign-off before the build was stopped (below).
 
 Frozen levels
 -------------
@@ -42,7 +42,7 @@ window registers, as in the search ECO's third trial.
 and sized instead at global routing, where the region's cells shift for them. The import placed the
 region differently from the first run, since the stage's script had changed (run record Search ECO, fourth
 trial): placement +0.129 ns, global routing -0.923 ns, after its sizing rounds -0.191 ns (445 cells
-sized). Detailed routing was still running when the session ended (13 markers at its 21st iteration), so
+sized). Detailed routing was still running when the build was stopped (13 markers at its 21st iteration), so
 this run has no repair rounds, finish or sign-off.
 
 Not done in this build: the ECO's sign-off run, ``make eco-frozen-except`` and the ECO's rows of

@@ -472,7 +472,7 @@ and stopped on DPL-0036 for three upsized window registers, as in the third tria
 every register at its size (``dont_touch``) through the routing step's two rounds, takes the hold off in a
 release step after them, and lets the repair at global routing size registers, where the region's cells
 can shift for them. Its run reached -0.191 ns at global routing and was in detailed routing when the
-session ended.
+build was stopped.
 
 Next steps: finish that run (or a repeat of it) through the routing step's rounds and sign-off; if setup
 still misses after the rounds, the limiting nets are single-size gates into long global routes, which the

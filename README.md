@@ -31,7 +31,7 @@ Its ECO has not reached sign-off. The first run (commit b2d718e) routed every ne
 setup after routing by 0.341 ns; the routing step's first repair round then found no room for three upsized
 window registers (DPL-0036) and stopped, as in the third trial. Commit 653a38a holds the registers at their
 size through those rounds and sizes them at global routing instead; its run was in detailed routing when
-this session ended. Since the third trial, the ECO's repair runs in a session of its own (the import's own
+the build was stopped. Since the third trial, the ECO's repair runs in a session of its own (the import's own
 session had timed +0.20 ns where a new one read -2.67 ns), the new logic is sized on global routing's
 parasitics before detailed routing (-1.004 to -0.191 ns in the fourteenth pass), and the ECO's synthesis
 leaves out synth's technology-free ABC pass, which had rebuilt the 27-bit sum as a 35-gate ripple chain
