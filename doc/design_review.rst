@@ -615,7 +615,8 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        both since fixed in the stage. With the repair in a session of its own, sizing on global routing's
        parasitics and a synthesis without synth's technology-free ABC pass, the fourteenth pass's first ECO
        run missed setup after routing by 0.341 ns, and the routing step's repair round stopped on three
-       upsized registers without room; the registers are now held at their size there. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+       upsized registers without room; with the registers held at their size there, the second run missed
+       by 0.352 ns after routing (total -0.666 ns) and its first repair round legalized without failure. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
        or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds

@@ -577,6 +577,15 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - n/a
      - 0 (router)
      - 442,688 (flow's report)
+   * - `Fourteenth pass, ECO second run <fourteenth_pass.rst>`_
+     - hornby_cdr (ECO)
+     - routed; stopped with the build during the routing step's first repair round
+     - -0.352 (flow's extraction, after routing)
+     - -0.666
+     - +0.059
+     - n/a
+     - 0 (router)
+     - 443,452 (flow's report)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and

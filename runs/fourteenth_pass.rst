@@ -42,8 +42,12 @@ window registers, as in the search ECO's third trial.
 and sized instead at global routing, where the region's cells shift for them. The import placed the
 region differently from the first run, since the stage's script had changed (run record Search ECO, fourth
 trial): placement +0.129 ns, global routing -0.923 ns, after its sizing rounds -0.191 ns (445 cells
-sized). Detailed routing was still running when the build was stopped (13 markers at its 21st iteration), so
-this run has no repair rounds, finish or sign-off.
+sized). Detailed routing ended with no marker after 38 iterations (from 13 markers at the 21st). After
+routing: setup -0.352 ns with a total of only -0.666 ns, hold +0.059 ns, 14 nets over the antenna ratio, on
+the flow's extraction at the slow corner; 3,662 registers held. The routing step's first repair round sized
+5 cells (-0.177 ns before its reroute, worst endpoint ``peak_total[17]``), put 10 buffers beside slow
+drivers, and legalized its 16 new or resized cells with no failure. Its reroute was running when the build
+was stopped, so this run has no second round, finish or sign-off.
 
 Not done in this build: the ECO's sign-off run, ``make eco-frozen-except`` and the ECO's rows of
 ``runs/signoff.csv``, ``make handoff``, ``make checks-selftest``, ``signoff run --release``, ``signoff lock``,

@@ -471,8 +471,10 @@ its reroute, put 14 buffers beside slow drivers (among them the ``sg13g2_nand3_1
 and stopped on DPL-0036 for three upsized window registers, as in the third trial. Commit 653a38a holds
 every register at its size (``dont_touch``) through the routing step's two rounds, takes the hold off in a
 release step after them, and lets the repair at global routing size registers, where the region's cells
-can shift for them. Its run reached -0.191 ns at global routing and was in detailed routing when the
-build was stopped.
+can shift for them. Its run reached -0.191 ns at global routing, routed with no marker after 38 iterations,
+and missed setup after routing by 0.352 ns (total -0.666 ns); the first repair round legalized its 16 new
+or resized cells with no failure and left -0.177 ns before its reroute, which was running when the build
+was stopped.
 
 Next steps: finish that run (or a repeat of it) through the routing step's rounds and sign-off; if setup
 still misses after the rounds, the limiting nets are single-size gates into long global routes, which the

@@ -30,8 +30,10 @@ rebuilt both frozen levels equal to release 1.3 and signed them off at commit 65
 Its ECO has not reached sign-off. The first run (commit b2d718e) routed every net with no marker and missed
 setup after routing by 0.341 ns; the routing step's first repair round then found no room for three upsized
 window registers (DPL-0036) and stopped, as in the third trial. Commit 653a38a holds the registers at their
-size through those rounds and sizes them at global routing instead; its run was in detailed routing when
-the build was stopped. Since the third trial, the ECO's repair runs in a session of its own (the import's own
+size through those rounds and sizes them at global routing instead. Its run routed with no marker and
+missed setup after routing by 0.352 ns (total -0.666 ns); the first repair round then legalized its 16
+cells with no failure (-0.177 ns before its reroute), and its reroute was running when the build was
+stopped. Since the third trial, the ECO's repair runs in a session of its own (the import's own
 session had timed +0.20 ns where a new one read -2.67 ns), the new logic is sized on global routing's
 parasitics before detailed routing (-1.004 to -0.191 ns in the fourteenth pass), and the ECO's synthesis
 leaves out synth's technology-free ABC pass, which had rebuilt the 27-bit sum as a 35-gate ripple chain
