@@ -37,8 +37,8 @@ module rate_search (
     wire [3:0]  release_lane;
     wire        release_seeded;
     wire        peak_valid;
-    wire [18:0] peak_total;
-    wire [19:0] peak_moment;
+    wire [21:0] peak_total;
+    wire [26:0] peak_moment;
     wire [7:0]  peak_bin;
     wire        stream_done;
     wire        append_valid;
@@ -108,6 +108,7 @@ module rate_search (
         .rst_n          (rst_n),
         .fill_start     (fill_start),
         .fill_partition (fill_lane[3:2]),
+        .run_mode       (fill_shift == 3'd7),
         .threshold      (threshold_held),
         .hs_valid       (hs_valid),
         .hs_data        (hs_data),

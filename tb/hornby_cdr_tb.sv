@@ -155,7 +155,7 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_interval [16][32];
+  real gen_interval [16][47];
   int gen_intervals [16];
   int gen_step [16];
 
@@ -820,7 +820,7 @@ module hornby_cdr_tb;
       "freeze": watchdog_cycles = 26000;
       "lock": watchdog_cycles = 8000;
       "test_mode": watchdog_cycles = 6000;
-      "search": watchdog_cycles = 30000;
+      "search": watchdog_cycles = 130000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
@@ -1871,6 +1871,104 @@ module hornby_cdr_tb;
                                 195.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 235.0, 235.0, 235.0,
                                 235.0, 235.0, 235.0, 235.0, 235.0, 236.0};
 
+
+  // slow channels at k = 7, one list of 47 intervals each from model/slow_cases.py, in which the five-bin
+  // window of release 1.3 misses 1%, and a sixth at the top of the histogram, whose run's window ends beyond
+  // bin 255, so that the ninth bit of the stored bin counts
+  real slow_period [6];
+  logic [31:0] slow_expected [6];
+  real slow_intervals [6][$];
+
+  initial begin
+    // 17000.0 samples a bit, draw 162: release 1.3 -1.75%, runs +0.002%, PERIOD 0x04268600
+    slow_period[0] = 17000.0;
+    slow_expected[0] = 32'h0426_8600;
+    slow_intervals[0] = '{17664.0, 16454.0, 16998.0, 17232.0, 17087.0, 17298.0, 16455.0, 17129.0, 16784.0, 17186.0,
+                          16919.0, 17462.0, 16338.0, 17401.0, 17058.0, 17094.0, 16613.0, 16900.0, 17246.0, 17416.0,
+                          16905.0, 17034.0, 17032.0, 16828.0, 16819.0, 17352.0, 16742.0, 16863.0, 16848.0, 17240.0,
+                          17295.0, 16581.0, 17267.0, 16612.0, 17014.0, 16940.0, 17491.0, 16902.0, 16734.0, 17394.0,
+                          16860.0, 16956.0, 16535.0, 17597.0, 17131.0, 16275.0, 17018.0};
+    // 18476.512 samples a bit, draw 1095: release 1.3 -1.57%, runs -0.000%, PERIOD 0x0482c700
+    slow_period[1] = 18476.512;
+    slow_expected[1] = 32'h0482_c700;
+    slow_intervals[1] = '{18477.0, 18398.0, 18892.0, 18443.0, 18427.0, 18379.0, 18647.0, 18731.0, 18087.0, 18501.0,
+                          18345.0, 18387.0, 18938.0, 18367.0, 18718.0, 18407.0, 18622.0, 17821.0, 19126.0, 18005.0,
+                          18637.0, 18765.0, 18068.0, 18884.0, 17954.0, 18445.0, 18725.0, 18448.0, 18456.0, 18349.0,
+                          18664.0, 18074.0, 19054.0, 18611.0, 17874.0, 18828.0, 17895.0, 18916.0, 18184.0, 18783.0,
+                          18348.0, 18263.0, 18765.0, 18079.0, 18643.0, 19043.0, 17918.0};
+    // 21336.343 samples a bit, draw 2164: release 1.3 -2.15%, runs +0.024%, PERIOD 0x0535d780
+    slow_period[2] = 21336.343;
+    slow_expected[2] = 32'h0535_d780;
+    slow_intervals[2] = '{21725.0, 21512.0, 21092.0, 20929.0, 21152.0, 21525.0, 21639.0, 21324.0, 21581.0, 20751.0,
+                          22076.0, 21257.0, 20813.0, 21396.0, 21145.0, 21470.0, 21550.0, 21804.0, 21120.0, 20972.0,
+                          21282.0, 21229.0, 21505.0, 21842.0, 20472.0, 21562.0, 21287.0, 21308.0, 21380.0, 21275.0,
+                          21392.0, 22011.0, 21188.0, 21087.0, 21752.0, 21085.0, 21174.0, 21318.0, 21555.0, 21417.0,
+                          21465.0, 20953.0, 21003.0, 21329.0, 21163.0, 21454.0, 21487.0};
+    // 24638.824 samples a bit, draw 3128: release 1.3 +1.68%, runs +0.014%, PERIOD 0x06042400
+    slow_period[3] = 24638.824;
+    slow_expected[3] = 32'h0604_2400;
+    slow_intervals[3] = '{25175.0, 24607.0, 24813.0, 24231.0, 24588.0, 24397.0, 25737.0, 24607.0, 24600.0, 24319.0,
+                          24174.0, 24911.0, 24656.0, 25196.0, 24000.0, 24425.0, 24673.0, 24725.0, 24391.0, 24682.0,
+                          24613.0, 24579.0, 24664.0, 25516.0, 24269.0, 24217.0, 25510.0, 24138.0, 24567.0, 25154.0,
+                          24193.0, 24739.0, 24653.0, 24570.0, 24428.0, 24357.0, 25144.0, 24716.0, 24812.0, 24215.0,
+                          24219.0, 25098.0, 24477.0, 24411.0, 25114.0, 24451.0, 24295.0};
+    // 28452.471 samples a bit, draw 4199: release 1.3 -1.41%, runs +0.018%, PERIOD 0x06f29b80
+    slow_period[4] = 28452.471;
+    slow_expected[4] = 32'h06f2_9b80;
+    slow_intervals[4] = '{27961.0, 28855.0, 28865.0, 28095.0, 28951.0, 28506.0, 27638.0, 28164.0, 29353.0, 28479.0,
+                          27486.0, 28497.0, 28975.0, 28558.0, 27707.0, 28481.0, 29219.0, 27875.0, 29076.0, 27898.0,
+                          28828.0, 28976.0, 28047.0, 28847.0, 27634.0, 28764.0, 28630.0, 28881.0, 27228.0, 29408.0,
+                          27424.0, 29278.0, 28053.0, 29097.0, 28497.0, 27448.0, 28780.0, 28557.0, 28440.0, 28718.0,
+                          27912.0, 28933.0, 28454.0, 27918.0, 28427.0, 28776.0, 28671.0};
+    // 31000.0 samples a bit, draw 5010: the run's window ends at bin 256, runs -0.022%, PERIOD 0x07911380
+    slow_period[5] = 31000.0;
+    slow_expected[5] = 32'h0791_1380;
+    slow_intervals[5] = '{29652.0, 32399.0, 30512.0, 31320.0, 30571.0, 31300.0, 30816.0, 30698.0, 30472.0, 31679.0,
+                          30749.0, 31049.0, 31696.0, 29913.0, 31724.0, 31433.0, 30569.0, 30416.0, 31276.0, 31167.0,
+                          30451.0, 31225.0, 31627.0, 29931.0, 31557.0, 30856.0, 31264.0, 30506.0, 31039.0, 31663.0,
+                          30582.0, 31114.0, 31327.0, 31339.0, 31039.0, 29850.0, 32059.0, 31104.0, 29927.0, 31700.0,
+                          30322.0, 30769.0, 31349.0, 31479.0, 30423.0, 30822.0, 32265.0};
+  end
+
+  task automatic run_search_slow();
+    real seen;
+    real error;
+    real worst = 0.0;
+    top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0000);
+    top_write(TOP_SEARCH_MIN_COUNT, 32'h0000_0010);
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0200);
+    for (int lane = 0; lane < 6; lane++) begin
+      gen_cycle(lane, slow_intervals[lane]);
+      setup_lane(lane, 7, gain_for(slow_period[lane]), 0, 32'h0000_0c00, 64);
+    end
+    wait_sent();
+
+    // each list runs once after the clear: its first boundary is the first edge, and the signal stops at its
+    // low level on the boundary after the last interval, which the odd length of the list puts at entry 1
+    wait_core(300);
+    for (int lane = 0; lane < 6; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_core(100);
+    for (int lane = 0; lane < 6; lane++)
+      stop_after(lane, 1);
+    wait_core(20);
+
+    rescan_send(16'h003f);
+    expect_rescan(16'h003f, 16'h0000);
+    for (int lane = 0; lane < 6; lane++) begin
+      expect_lane_register(lane, REG_PERIOD, slow_expected[lane]);
+      expect_period_near(lane, slow_period[lane], 1.0);
+      lane_read(lane, REG_PERIOD, 1);
+      seen = real'(read_data[0]) / 4096.0;
+      error = 100.0 * (seen / slow_period[lane] - 1.0);
+      if (error < 0.0)
+        error = -error;
+      if (error > worst)
+        worst = error;
+    end
+    note($sformatf("FIGURE slow_seed_error_pct %0.3f", worst));
+  endtask
+
   task automatic run_search();
     logic [31:0] period_before;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1984,6 +2082,8 @@ module hornby_cdr_tb;
     expect_rescan(16'h0080, 16'h0000);
     expect_lane_register(7, REG_PERIOD, 32'h0006_4666);
     expect_top_register(TOP_RESCAN_RESULT, 32'h0000_0080);
+
+    run_search_slow();
   endtask
 
 endmodule
