@@ -114,11 +114,8 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-bench ci-early docs
 ci: ci-bench ci-place ci-early docs
 
-# mutants and coverage run on the released top, the patched RTL of the search ECO; the frozen top keeps its bench
-ci-bench: eco-src
-	$(SIGNOFF) run signoff/hornby_cdr_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-		--out $(CI_DIR)/hornby_cdr_eco.bench
-	$(SIGNOFF) run signoff/hornby_cdr.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.bench
+ci-bench:
+	$(SIGNOFF) run signoff/hornby_cdr.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/hornby_cdr.bench
 	$(SIGNOFF) run signoff/cdr_quad.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI_DIR)/cdr_quad.design
 
 # the top is not placed in ci: its early run reads its synthesized netlist and the partition's placed views
@@ -140,23 +137,20 @@ integration-figures:
 
 # sign-off: each level to GDS and its views, a whole sign-off run of each, then the project's own checks
 # and flat timing; a level's run ends OPEN with exit 0 while its misses stand in signoff/pending
-# the released top is the search ECO on the frozen top, which is signed off as built too
-SIGNOFF_CONFIGS := $(LEVELS) hornby_cdr_eco
+SIGNOFF_CONFIGS := $(LEVELS)
 .PHONY: signoff $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 signoff: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
-	status=0; $(MAKE) -k checks flat-timing eco-checks || status=1; \
+	status=0; $(MAKE) -k checks flat-timing || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "$$config: $$(tail -n 1 $(BUILD_DIR)/signoff/$$config.log)"; \
 		[ "$$(cat $(BUILD_DIR)/signoff/$$config.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
-# the top's runs read the partition's own verdict
+# the top's run reads the partition's own verdict
 signoff-hornby_cdr: signoff-cdr_quad
-signoff-hornby_cdr_eco: signoff-cdr_quad eco-final eco-views
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: final-% views-%
-signoff-hornby_cdr_eco $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	mkdir -p $(BUILD_DIR)/signoff
 	# a failed run is kept in its status file, so that the next level and the checks still run, and the
 	# signoff target fails at its end
@@ -170,4 +164,3 @@ FORCE:
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/handoff.mk
--include flow/eco.mk

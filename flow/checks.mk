@@ -86,8 +86,7 @@ IR_DIR := $(BUILD_DIR)/ir
 .PHONY: ir-corners $(addprefix ir-corner-,$(IR_CORNERS))
 ir-corners: $(addprefix ir-corner-,$(IR_CORNERS))
 
-# the released top by default
-IR_CONFIG ?= hornby_cdr_eco
+IR_CONFIG ?= hornby_cdr
 $(addprefix ir-corner-,$(IR_CORNERS)): ir-corner-%:
 	mkdir -p $(IR_DIR)/configs
 	sed 's/^corner = ".*"$$/corner = "$*"/' signoff/$(IR_CONFIG).toml > $(IR_DIR)/configs/$(IR_CONFIG)-$*.toml
@@ -284,9 +283,6 @@ selftest-combined-drop: | $(SELFTEST_DIR)/.dirs
 	@$(call expect_fail,combined-drop,$(PYTHON_EXE) scripts/combined_drop.py $(SELFTEST_DIR)/combined \
 		$(BUILD_DIR)/signoff/cdr_quad/report.json $(PARTITIONS),^FAIL u_quad0 VDD: )
 
-# the figure printer reads the ECO'd top unless told otherwise, and its planted fault is in the frozen top's facts
-selftest-figures: export FIGURES_TOP := hornby_cdr
-
 # each level's worst setup and hold path of its whole sign-off run, for runs/worst_paths.txt; WORST_PATHS_RUN
 # names the run for the file's heading
 WORST_PATHS_BUILD ?= $(BUILD_DIR)
@@ -305,80 +301,3 @@ selftest-worst-paths: | $(SELFTEST_DIR)/.dirs
 	rm $(SELFTEST_DIR)/worst_paths/signoff/cdr_quad/timing/func/slow_*/setup.rpt
 	@$(call expect_fail,worst-paths,$(PYTHON_EXE) scripts/worst_paths.py $(SELFTEST_DIR)/worst_paths selftest \
 		$(SELFTEST_DIR)/worst_paths.txt --levels cdr_quad,^FAIL worst paths: .*setup.rpt: missing)
-
-# the own checks again on the ECO'd top, with the top's rules; reports are named after the ECO's folder
-ECO_DIR := $(BUILD_DIR)/hornby_cdr_eco
-ECO_CHECKS := scan padding bands clock-layers clocks current-density keepout power-sources combined-drop flat-timing \
-	frozen-except
-.PHONY: eco-checks $(addprefix eco-check-,$(ECO_CHECKS))
-eco-checks: $(addprefix eco-check-,$(ECO_CHECKS))
-
-eco-check-scan: | $(CHECKS_DIR)/.dirs
-	$(PYTHON_EXE) scripts/check_scan_shift.py $(ECO_DIR)/final.v hornby_cdr $(ECO_DIR)/reports/scan_chains.txt \
-		$(CHECKS_DIR)/scan_hornby_cdr_eco $(BLACK_BOXES_hornby_cdr) | tee $(CHECKS_DIR)/scan-hornby_cdr_eco.txt
-
-eco-check-padding: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/check_padding.py $(ECO_DIR)/final.odb hornby_cdr | tee $(CHECKS_DIR)/padding-hornby_cdr_eco.txt
-
-eco-check-bands: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/check_bands.py $(ECO_DIR)/final.odb hornby_cdr $(PARTITION_hornby_cdr) \
-		--gds $(ECO_DIR)/final.gds | tee $(CHECKS_DIR)/bands-hornby_cdr_eco.txt
-
-eco-check-clock-layers: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/check_clock_layers.py $(ECO_DIR)/final.odb hornby_cdr | tee $(CHECKS_DIR)/clock-layers-hornby_cdr_eco.txt
-
-eco-check-clocks: | $(CHECKS_DIR)/.dirs
-	mkdir -p $(CHECKS_DIR)/eco
-	$(openroad_python) scripts/check_clocks.py $(ECO_DIR)/final.odb hornby_cdr --sdc constraints/hornby_cdr.func.sdc \
-		$(addprefix --netlist ,$(BLOCK_NETLISTS_hornby_cdr) $(ECO_DIR)/final.v) --spef $(ECO_DIR)/extracted_slow.spef \
-		$(BLOCK_SPEFS_hornby_cdr) --work $(CHECKS_DIR)/eco | tee $(CHECKS_DIR)/clocks-hornby_cdr_eco.txt
-
-eco-check-current-density: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/check_current_density.py $(ECO_DIR)/final.odb hornby_cdr \
-		$(foreach net,VDD VSS,$(BUILD_DIR)/signoff/hornby_cdr_eco/ir/$(net).current.csv) \
-		| tee $(CHECKS_DIR)/current-density-hornby_cdr_eco.txt
-
-eco-check-keepout: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/check_keepout.py $(ECO_DIR)/final.odb hornby_cdr --gds $(ECO_DIR)/final.gds \
-		| tee $(CHECKS_DIR)/keepout-hornby_cdr_eco.txt
-
-# the ECO keeps the straps, so the committed feed points hold for it too
-eco-check-power-sources: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/power_sources.py $(ECO_DIR)/final.odb $(CHECKS_DIR)/hornby_cdr_eco.sources.toml \
-		--against signoff/hornby_cdr.sources.toml | tee $(CHECKS_DIR)/power-sources-hornby_cdr_eco.txt
-
-eco-check-combined-drop: | $(CHECKS_DIR)/.dirs
-	$(PYTHON_EXE) scripts/combined_drop.py $(BUILD_DIR)/signoff/hornby_cdr_eco $(BUILD_DIR)/signoff/cdr_quad/report.json \
-		$(PARTITIONS) | tee $(CHECKS_DIR)/combined-drop-hornby_cdr_eco.txt
-
-# flat timing with the ECO'd top's netlist and parasitics, in a folder of its own
-eco-check-flat-timing: | $(CHECKS_DIR)/.dirs
-	mkdir -p $(CHECKS_DIR)/eco_flat
-	status=0; $(MAKE) --no-print-directory flat-timing FLAT_TOP_DIR=$(ECO_DIR) CHECKS_DIR=$(CHECKS_DIR)/eco_flat \
-		|| status=$$?; \
-	cp $(CHECKS_DIR)/eco_flat/flat-timing.txt $(CHECKS_DIR)/flat-timing-hornby_cdr_eco.txt; \
-	exit $$status
-
-# the frozen top's cells that the ECO moves or removes, as sign-off's frozen check lists them; the committed
-# fragment is regenerated and compared
-.PHONY: eco-frozen-except
-eco-frozen-except:
-	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
-		--region $(ECO_DIR)/reports/region_cells.txt signoff/hornby_cdr_eco.frozen.toml
-
-eco-check-frozen-except: | $(CHECKS_DIR)/.dirs
-	$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb $(ECO_DIR)/final.odb \
-		--region $(ECO_DIR)/reports/region_cells.txt $(CHECKS_DIR)/hornby_cdr_eco.frozen.toml \
-		--against signoff/hornby_cdr_eco.frozen.toml \
-		| tee $(CHECKS_DIR)/frozen-except-hornby_cdr_eco.txt
-
-# the frozen except list, compared with a copy of the committed fragment that leaves out its first cell
-SELFTESTS += frozen-except
-checks-selftest: selftest-frozen-except
-selftest-frozen-except: | $(SELFTEST_DIR)/.dirs
-	awk '/^    "/ && !dropped {dropped = 1; next} {print}' signoff/hornby_cdr_eco.frozen.toml \
-		> $(SELFTEST_DIR)/frozen_short.toml
-	@$(call expect_fail,frozen-except,$(openroad_python) scripts/eco_frozen_except.py $(BUILD_DIR)/hornby_cdr/final.odb \
-		$(ECO_DIR)/final.odb --region $(ECO_DIR)/reports/region_cells.txt $(SELFTEST_DIR)/frozen_except.toml \
-		--against $(SELFTEST_DIR)/frozen_short.toml,^FAIL frozen except: 1 cells not in)
-

@@ -1,11 +1,10 @@
 # hand-off views of each level, made from its final results as they stand
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_RUN ?= $(notdir $(abspath $(BUILD_DIR)))
-# the released top is the search ECO's
 HANDOFF_FROM_cdr_quad := cdr_quad
-HANDOFF_FROM_hornby_cdr := hornby_cdr_eco
+HANDOFF_FROM_hornby_cdr := hornby_cdr
 HANDOFF_TARGETS_cdr_quad := final-cdr_quad views-cdr_quad
-HANDOFF_TARGETS_hornby_cdr := eco-final eco-views
+HANDOFF_TARGETS_hornby_cdr := final-hornby_cdr views-hornby_cdr
 handoff_results = $(addprefix $(BUILD_DIR)/$(HANDOFF_FROM_$(1))/,1_synth.v final.odb final.gds final.v views.done \
 	$(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 

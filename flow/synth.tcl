@@ -28,7 +28,13 @@ hierarchy -check -top $design
 # parallel-prefix carry chains for adders and comparators
 set adders +/choices/kogge-stone.v
 synth -top $design -flatten -extra-map $adders -run :fine
-synth -top $design -extra-map $adders -run fine:check
+# a level may leave out synth's technology-free abc pass, which has no delay target and rebuilds the
+# parallel-prefix sums as ripple chains
+set fine_args {}
+if {[info exists fine_without_abc] && $fine_without_abc} {
+    lappend fine_args -noabc
+}
+synth -top $design -extra-map $adders -run fine:check {*}$fine_args
 chformal -remove
 delete t:\$print
 

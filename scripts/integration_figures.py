@@ -18,7 +18,7 @@ TOP = "hornby_cdr"
 LEVELS = (PARTITION, TOP)
 # the delivered top of release 1.4 is the search ECO's, built in its own folder and signed off under its own name
 ECO_TOP = "hornby_cdr_eco"
-RUNS = {PARTITION: PARTITION, TOP: ECO_TOP}
+RUNS = {PARTITION: PARTITION, TOP: TOP}
 RESETS = {PARTITION: ["rst_n"], TOP: ["rst_core_n", "rst_ctrl_n"]}
 PORT_GROUPS = [
     ("smp_data, in", ["smp_data"], "in"),
@@ -990,9 +990,8 @@ SECTIONS = [run_identity, partition_instances, signal_pins, port_budgets, clock_
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="a build folder with cdr_quad/, hornby_cdr/, signoff/, checks/ and handoff/")
-    # make passes FIGURES_TOP=hornby_cdr through the environment for a build of release 1.3
-    parser.add_argument("--top", default=os.environ.get("FIGURES_TOP", ECO_TOP), choices=(ECO_TOP, TOP),
-                        help="the folder of the delivered top, the search ECO's unless given")
+    parser.add_argument("--top", default=os.environ.get("FIGURES_TOP", TOP), choices=(ECO_TOP, TOP),
+                        help="the folder of the delivered top; the search ECO's folder holds the ECO'd top")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     if not os.path.isdir(build):

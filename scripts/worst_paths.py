@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-LEVELS = ("cdr_quad", "hornby_cdr_eco")
+LEVELS = ("cdr_quad", "hornby_cdr")
 MODE = "func"
 CHECKS = (("setup", "slow", "max"), ("hold", "fast", "min"))
 # lines of a path's two halves that end its clock network and carry no clock themselves

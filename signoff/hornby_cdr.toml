@@ -80,3 +80,8 @@ reason = "synthesis maps every register to a scan flop with its scan data tied l
 workload = "test=workload"
 # the top's share of the drop is 16.2 mV at the slow corner's 1.08 V
 corner = "slow_1p08V_125C"
+
+# worst seed error of the testbench's slow channels at k = 7, from its search run
+[[goal]]
+figure = "bench_slow_seed_error_pct"
+max = 1.0

@@ -3,6 +3,10 @@ set macros {}
 set hardened {cdr_quad}
 set blackboxes {cdr_quad}
 
+# synthesis: the search's 27-bit run sum took 35 gates and 4.65 ns before wires with the technology-free abc
+# pass, and 21 gates and 2.99 ns without it
+set fine_without_abc 1
+
 # scan chains per clock port, after the partitions' 32
 set scan_chains {clk_core {32 33 34} clk_ctrl {35}}
 
