@@ -64,10 +64,19 @@ module hornby_cdr (
     wire         word_ready;
     wire         done_pending;
     wire         done_taken;
+    wire         done_owed;
+    wire [31:0]  owed_result;
+    wire         done_sent;
     wire [31:0]  rescan_result;
     wire         status_valid;
     wire [31:0]  status_data;
+    wire         status_last;
     wire         status_ready;
+    wire         done_word_at_port;
+    wire         sent_rst_n;
+    reg          sent_toggle;
+    wire         sent_toggle_seen;
+    reg          sent_toggle_held;
 
     wire [15:0]  threshold;
     wire [19:0]  min_count;
@@ -219,9 +228,12 @@ module hornby_cdr (
         .seeded        (seeded),
         .no_estimate   (no_estimate),
         .done_taken    (done_taken),
+        .done_sent     (done_sent),
         .lane_lock     (rec_lock),
         .rescan_busy   (rescan_busy),
         .done_pending  (done_pending),
+        .done_owed     (done_owed),
+        .owed_result   (owed_result),
         .rescan_result (rescan_result),
         .status_word   (status_word),
         .threshold     (threshold),
@@ -236,6 +248,8 @@ module hornby_cdr (
         .clear          (~core_run),
         .done_pending   (done_pending),
         .done_word      (rescan_result),
+        .done_owed      (done_owed),
+        .owed_word      (owed_result),
         .done_taken     (done_taken),
         .packet_request (packet_request),
         .packet_type    (packet_type),
@@ -248,23 +262,63 @@ module hornby_cdr (
         .word_ready     (word_ready),
         .fifo_valid     (status_valid),
         .fifo_data      (status_data),
+        .fifo_last      (status_last),
         .fifo_ready     (status_ready)
     );
 
-    async_fifo u_sts_fifo (
+    // the extra bit marks the data word of a RESCAN_DONE
+    async_fifo #(
+        .WIDTH (33)
+    ) u_sts_fifo (
         .wr_clk   (clk_core),
         .wr_rst_n (core_rst_n),
         .wr_clear (~core_run),
         .wr_valid (status_valid),
         .wr_ready (status_ready),
-        .wr_data  (status_data),
+        .wr_data  ({status_last, status_data}),
         .rd_clk   (clk_ctrl),
         .rd_rst_n (ctrl_rst_n),
         .rd_clear (~ctrl_live),
         .rd_valid (sts_valid),
         .rd_ready (sts_ready),
-        .rd_data  (sts_data)
+        .rd_data  ({done_word_at_port, sts_data})
     );
+
+    // RESCAN_DONE departures
+    // The toggle flips when a RESCAN_DONE data word leaves sts_data and is reset by the core reset
+    // alone. A departure just before a control reset therefore still reaches the core side, and
+    // the word is not sent again.
+    reset_sync u_sent_reset (
+        .clk       (clk_ctrl),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (sent_rst_n)
+    );
+
+    always @(posedge clk_ctrl or negedge sent_rst_n) begin
+        if (!sent_rst_n) begin
+            sent_toggle <= 1'b0;
+        end else if (sts_valid & sts_ready & done_word_at_port) begin
+            sent_toggle <= ~sent_toggle;
+        end
+    end
+
+    sync_2ff u_sent_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (sent_toggle),
+        .q     (sent_toggle_seen)
+    );
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sent_toggle_held <= 1'b0;
+        end else begin
+            sent_toggle_held <= sent_toggle_seen;
+        end
+    end
+
+    assign done_sent = sent_toggle_seen ^ sent_toggle_held;
 
     // lane configuration bus
     cfg_arbiter u_arbiter (

@@ -4,6 +4,8 @@ module sts_packer (
     input  wire        clear,
     input  wire        done_pending,
     input  wire [31:0] done_word,
+    input  wire        done_owed,
+    input  wire [31:0] owed_word,
     output wire        done_taken,
     input  wire        packet_request,
     input  wire [3:0]  packet_type,
@@ -16,6 +18,7 @@ module sts_packer (
     output wire        word_ready,
     output reg         fifo_valid,
     output reg  [31:0] fifo_data,
+    output wire        fifo_last,
     input  wire        fifo_ready
 );
 
@@ -30,6 +33,7 @@ module sts_packer (
     reg        reset_pending;
     reg  [7:0] sequence_number;
     reg  [3:0] remaining;
+    reg        owed_queued;
 
     wire       accept;
     wire       send_reset;
@@ -37,14 +41,17 @@ module sts_packer (
     wire       send_exec;
 
     // source order: reset, then a finished rescan, then the executor
+    // An owed RESCAN_DONE that the last clear took out of the FIFO is sent again. A newer one
+    // waits until the owed one has left, so that only one is owed at a time.
     assign send_reset = reset_pending;
-    assign send_done  = ~reset_pending & done_pending;
-    assign send_exec  = ~reset_pending & ~done_pending & packet_request;
+    assign send_done  = ~reset_pending & (done_owed ? ~owed_queued : done_pending);
+    assign send_exec  = ~reset_pending & ~send_done & ~done_pending & packet_request;
     assign accept     = fifo_valid & fifo_ready & ~clear;
 
     assign packet_grant = (state == IDLE) & send_exec & accept;
-    assign done_taken   = (state == DONE_DATA) & accept;
+    assign done_taken   = (state == DONE_DATA) & accept & ~done_owed;
     assign word_ready   = (state == EXEC_DATA) & fifo_ready & ~clear;
+    assign fifo_last    = state == DONE_DATA;
 
     always @(*) begin
         case (state)
@@ -60,7 +67,7 @@ module sts_packer (
             end
             DONE_DATA: begin
                 fifo_valid = 1'b1;
-                fifo_data  = done_word;
+                fifo_data  = done_owed ? owed_word : done_word;
             end
             default: begin
                 fifo_valid = word_valid;
@@ -76,10 +83,12 @@ module sts_packer (
             reset_pending   <= 1'b1;
             sequence_number <= 8'd0;
             remaining       <= 4'd0;
+            owed_queued     <= 1'b0;
         end else if (clear) begin
             state           <= IDLE;
             reset_pending   <= 1'b1;
             sequence_number <= 8'd0;
+            owed_queued     <= 1'b0;
         end else if (accept) begin
             case (state)
                 IDLE: begin
@@ -94,7 +103,8 @@ module sts_packer (
                     end
                 end
                 DONE_DATA: begin
-                    state <= IDLE;
+                    state       <= IDLE;
+                    owed_queued <= 1'b1;
                 end
                 default: begin
                     remaining <= remaining - 4'd1;

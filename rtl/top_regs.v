@@ -12,9 +12,12 @@ module top_regs (
     input  wire [15:0] seeded,
     input  wire [15:0] no_estimate,
     input  wire        done_taken,
+    input  wire        done_sent,
     input  wire [15:0] lane_lock,
     output wire        rescan_busy,
     output reg         done_pending,
+    output reg         done_owed,
+    output reg  [31:0] owed_result,
     output wire [31:0] rescan_result,
     output wire [31:0] status_word,
     output reg  [15:0] threshold,
@@ -82,11 +85,15 @@ module top_regs (
 
     // rescan tracking
     // This state follows the engine, which only the core reset resets, so a control reset
-    // alone keeps it and a RESCAN_DONE still owed is sent after the RESET packet.
+    // alone keeps it and a RESCAN_DONE still owed is sent after the RESET packet. A queued
+    // RESCAN_DONE stays owed, with its own copy of the result, until its data word has left
+    // sts_data, because the control reset also empties the status FIFO.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rescan_active      <= 1'b0;
             done_pending       <= 1'b0;
+            done_owed          <= 1'b0;
+            owed_result        <= 32'd0;
             result_seeded      <= 16'd0;
             result_no_estimate <= 16'd0;
             lock_held          <= 16'd0;
@@ -103,6 +110,12 @@ module top_regs (
                 result_no_estimate <= no_estimate;
             end else if (done_taken) begin
                 done_pending <= 1'b0;
+            end
+            if (done_taken) begin
+                done_owed   <= 1'b1;
+                owed_result <= rescan_result;
+            end else if (done_sent) begin
+                done_owed <= 1'b0;
             end
         end
     end

@@ -60,6 +60,11 @@ modes = ["func"]
 reason = "the control side masks the core reset pin while its ports may be open, and lowers the mask at the edge that closes them, so that the pin then asserts the core reset synchronizer asynchronously. The synchronizer releases on clk_core"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["sent_toggle*"]
+reason = "RESCAN_DONE departure toggle, changed on clk_ctrl when a RESCAN_DONE data word leaves sts_data and then held, because the core side queues the next one only after it has seen the change. It crosses through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cmd_fifo.memory", "u_sts_fifo.memory"]
 reason = "FIFO words, written before the write pointer that announces them and read only while the synchronized write pointer shows them present"
