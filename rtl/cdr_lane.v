@@ -73,6 +73,7 @@ module cdr_lane #(
     wire [18:0]              dper;
     wire                     corr_limited;
     wire                     lock;
+    wire                     status_lock;
 
     reg                      freeze;
     wire                     clearing;
@@ -109,7 +110,7 @@ module cdr_lane #(
         .period_value      (period_value),
         .period            (period),
         .phase             (phase),
-        .lock              (lock),
+        .lock              (status_lock),
         .saturated         (saturated),
         .clearing          (clearing),
         .align             (align),
@@ -273,6 +274,11 @@ module cdr_lane #(
         .timeout    (lock_timeout),
         .lock       (lock)
     );
+
+    // The lock register sits where the lane output register does, a cycle behind the lock state, so it takes the
+    // alignment clear a cycle late. STATUS reads lock as cleared from the cycle after the alignment, and
+    // word_aligned holds that while the gate is closed.
+    assign status_lock = lock && !word_aligned;
 
     // corrections dropped while aligning never reach the limit flag
     assign limit_event = {3{enable}} & {phase_limited, period_limited, corr_limited};
