@@ -7,4 +7,4 @@ unset_case_analysis [get_ports scan_en]
 # test enable, are left out of setup repair; they held the worst-endpoint repair on paths that no mode times
 set_false_path -setup -from [get_ports scan_en]
 
-# test_mode keeps the case analysis at 0 from the functional constraints. It is static in every mode (0 in func, 1 in shift), so it is never timed as data, and the reset bypass that it selects in shift mode is bounded there by the reset's own maximum delay
+# test_mode keeps the case analysis at 0 from the functional constraints. It is static in every mode (0 in func, 1 in shift), so it is never timed as data, and the reset bypass that it selects in shift mode carries no timed path, because the shift constraints hold rst_n at 1 by case analysis
