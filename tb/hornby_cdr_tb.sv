@@ -155,7 +155,7 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_interval [16][47];
+  real gen_interval [16][1024];
   int gen_intervals [16];
   int gen_step [16];
 
@@ -531,8 +531,13 @@ module hornby_cdr_tb;
     end
   end
 
-  always @(posedge clk_ctrl)
-    sts_ready <= random_below(100) < sts_ready_percent;
+  int sts_ready_cycles = 0;
+
+  always @(posedge clk_ctrl) begin
+    sts_ready <= random_below(100) < sts_ready_percent || sts_ready_cycles > 0;
+    if (sts_ready_cycles > 0)
+      sts_ready_cycles--;
+  end
 
   // packet helpers
   function automatic logic [31:0] header(int opcode, int lane, int address, int count);
@@ -812,13 +817,13 @@ module hornby_cdr_tb;
       "workload": watchdog_cycles = 40000;
       "lanes": watchdog_cycles = 16000;
       "reset_core": watchdog_cycles = 12000;
-      "reset_ctrl": watchdog_cycles = 30000;
+      "reset_ctrl": watchdog_cycles = 45000;
       "backpressure": watchdog_cycles = 70000;
       "saturate": watchdog_cycles = 110000;
       "disable": watchdog_cycles = 16000;
       "idle": watchdog_cycles = 50000;
       "freeze": watchdog_cycles = 26000;
-      "lock": watchdog_cycles = 8000;
+      "lock": watchdog_cycles = 40000;
       "test_mode": watchdog_cycles = 6000;
       "search": watchdog_cycles = 130000;
       default: fail($sformatf("unknown test %s", test_name));
@@ -1242,7 +1247,94 @@ module hornby_cdr_tb;
       fail($sformatf("lane 3 LOOP_GAIN %h after the second control reset", read_data[0]));
     for (int lane = 0; lane < 4; lane++)
       must_lock[lane] = 1'b0;
+
+    // lanes 4 to 7 have no signal, so each rescan reports them without estimate
+    owed_rescan_done(16'h0030, 16'h0000, 0, 0, 300, 3.0);
+    owed_rescan_done(16'h0030, 16'h0000, 2, 0, 300, 8.0);
+    owed_rescan_done(16'h0030, 16'h0000, 0, 1, 300, 13.0);
+    owed_rescan_done(16'h0030, 16'h00c0, 0, 0, 300, 18.0);
+    owed_rescan_done(16'h0030, 16'h00c0, 0, 0, 900, 23.0);
+    sent_rescan_done(16'h0030, 5.0);
     run_reopen_cut();
+  endtask
+
+  // called just after a clk_ctrl edge, the pulse spans the next one, so that the status monitor sees it
+  task automatic ctrl_reset_pulse(real width);
+    #(width < ctrl_period ? ctrl_period - width / 2.0 : 1.0);
+    rst_ctrl_n = 1'b0;
+    #(width);
+    rst_ctrl_n = 1'b1;
+  endtask
+
+  // nothing but the RESET packet and the owed RESCAN_DONE packets may follow a control reset
+  task automatic expect_nothing_more(string what);
+    wait_ctrl(300);
+    if (in_packet || received.size() != 0)
+      fail($sformatf("%s packet after the RESET packet and %s", in_packet ? packet_name(current.kind)
+                     : packet_name(received[0].kind), what));
+  endtask
+
+  // A RESCAN_DONE still owed when rst_ctrl_n falls follows the RESET packet in full. The rescan of two lanes
+  // ends about 540 clk_core cycles after its command and is held at the status port by sts_ready at 0, behind
+  // the responses of some STATUS commands, or with the first few of its words taken. A second rescan held
+  // behind the first still runs at the reset (settle 300) or has ended too (settle 900).
+  task automatic owed_rescan_done(logic [15:0] first, logic [15:0] second, int statuses, int words, int settle,
+                                  real width);
+    packet p;
+    int waited = 0;
+    sts_ready_percent = 0;
+    wait_ctrl(2);
+    rescan_send(first);
+    if (second != 0)
+      rescan_send(second);
+    for (int i = 0; i < statuses; i++)
+      push(header(OP_STATUS, 0, 0, 1));
+    wait_sent();
+
+    if (statuses == 0) begin
+      while (!sts_valid) begin
+        @(posedge clk_core);
+        if (++waited > 2000)
+          fail($sformatf("no RESCAN_DONE offered within 2,000 clk_core cycles of a rescan of %h", first));
+      end
+      if (sts_data[31:20] != 12'h5a2)
+        fail($sformatf("status header %h offered after a rescan, expected RESCAN_DONE", sts_data));
+      wait_core(settle);
+    end else begin
+      wait_core(540 + settle);
+    end
+    if (words > 0) begin
+      sts_ready_cycles = words;
+      wait_ctrl(words + 2);
+      if (!in_packet || current.kind != PKT_RESCAN_DONE || current.data.size() != words - 1)
+        fail($sformatf("%0d words of the RESCAN_DONE not taken before the control reset", words));
+    end
+
+    @(posedge clk_ctrl);
+    ctrl_reset_pulse(width);
+    sts_ready_percent = 100;
+    wait_reset_packet();
+    get_packet(PKT_RESCAN_DONE, 200, p);
+    if (p.number != 1 || p.data[0] != {first, 16'h0000})
+      fail($sformatf("RESCAN_DONE sequence %0d data %h after a control reset, expected sequence 1 data %h",
+                     p.number, p.data[0], {first, 16'h0000}));
+    if (second != 0) begin
+      get_packet(PKT_RESCAN_DONE, 2000, p);
+      if (p.number != 2 || p.data[0] != {second, 16'h0000})
+        fail($sformatf("second RESCAN_DONE sequence %0d data %h after a control reset, expected sequence 2 data %h",
+                       p.number, p.data[0], {second, 16'h0000}));
+    end
+    expect_nothing_more("the owed RESCAN_DONE");
+  endtask
+
+  // a RESCAN_DONE taken in full just before a control reset is not sent again
+  task automatic sent_rescan_done(logic [15:0] mask, real width);
+    packet p;
+    rescan_send(mask);
+    get_packet(PKT_RESCAN_DONE, 2000, p);
+    ctrl_reset_pulse(width);
+    wait_reset_packet();
+    expect_nothing_more("a RESCAN_DONE sent before the reset");
   endtask
 
   // The lanes show when the core reset acts: lane 0 at 8 samples a bit gives bits in every word until its
@@ -1758,6 +1850,106 @@ module hornby_cdr_tb;
     must_unlock[0] = 1'b0;
     gen_mode[0] = GEN_RUN;
     wait_lock(16'h0001, 6000);
+
+    must_unlock[1] = 1'b0;
+    setup_lane(1, 0, 32'h0000_0904, period_code(8.0), 32'h0000_3000, 32'h0000_ffff);
+    wait_sent();
+    wait_core(300);
+    align_reads();
+    align_disable();
+  endtask
+
+  // Lane 1 locks on an 8-sample channel, which then pauses at its low level. The lane keeps its lock through
+  // the pause, since no edge reaches the lock window and the timeout is 65,535 bits. A lane left with align
+  // set aligns on the first edges and loses its lock, so the wait for lock starts after them.
+  task automatic lock_and_pause();
+    gen_set(1, 8.0, 0.3, 1'b0, 0.5);
+    gen_mode[1] = GEN_RUN;
+    wait_core(40);
+    wait_lock(16'h0002, 3000);
+    wait_core(40);
+    stop_low(1);
+    wait_core(20);
+  endtask
+
+  // one rising edge at sample 5 of the word sent after the given cycle, then no edge for 30,000 samples. At
+  // P = 8.0 the alignment loads C = 4.5 + 4.0 + 8.0 - 16.0 = 0.5, which holds while no edge follows.
+  task automatic edge_after(longint cycle);
+    while (core_cycle < cycle)
+      @(negedge clk_core);
+    gen_set(1, 30000.0, 0.0, 1'b1, 4.5);
+    gen_mode[1] = GEN_RUN;
+  endtask
+
+  // A PERIOD write sets align, and the alignment clears align and lock in one cycle, so STATUS never reads
+  // 0x11 around it. Six STATUS reads follow the write, and the edge that aligns the lane moves by one cycle
+  // in each trial over 24 cycles, so that the alignment falls in each cycle between the first reads. An edge
+  // that comes before the write aligns nothing. The command crossing moves the write by a cycle from trial to
+  // trial, so the sweep runs twice.
+  task automatic align_reads();
+    logic [31:0] value;
+    int written;
+    bit unaligned;
+    bit aligned;
+    int spanned = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      lock_and_pause();
+      lane_write(1, REG_PERIOD, period_code(8.0));
+      written = cmd_pushed;
+      for (int i = 0; i < 6; i++)
+        push(header(OP_READ, 1, REG_STATUS, 1));
+      while (cmd_taken < written)
+        @(posedge clk_ctrl);
+      edge_after(core_cycle + trial % 24);
+      unaligned = 1'b0;
+      aligned = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        collect_read(1, REG_STATUS, 1, 1'b0, 2000);
+        value = read_data[0];
+        if (value == 32'h19 && !aligned)
+          unaligned = 1'b1;
+        else if (value == 32'h10)
+          aligned = 1'b1;
+        else
+          fail($sformatf("lane 1 STATUS %h in read %0d after a PERIOD write (trial %0d), expected 19 before the alignment and 10 after it",
+                         value, i, trial));
+      end
+      if (unaligned && aligned)
+        spanned++;
+    end
+    if (spanned < 8)
+      fail($sformatf("the alignment fell between two STATUS reads in %0d of 48 trials", spanned));
+  endtask
+
+  // A PERIOD write followed by a disable, with the edge swept three times over 16 cycles. Where the lane
+  // aligns before its clock gate closes, lock is cleared with align (STATUS 0x00, PHASE 0.5), also when the
+  // gate closes in the next cycle. Where the gate closes first, the lane keeps align and lock (0x09).
+  task automatic align_disable();
+    int written;
+    int cleared = 0;
+    int kept = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      lock_and_pause();
+      lane_write(1, REG_PERIOD, period_code(8.0));
+      written = cmd_pushed;
+      lane_write(1, REG_CTRL, 0);
+      while (cmd_taken < written)
+        @(posedge clk_ctrl);
+      edge_after(core_cycle + trial % 16);
+      wait_core(60);
+      lane_read(1, REG_PHASE, 4);
+      if (read_data[3] == 32'h00 && read_data[0] == 32'h800)
+        cleared++;
+      else if (read_data[3] == 32'h09)
+        kept++;
+      else
+        fail($sformatf("lane 1 STATUS %h PHASE %h after a PERIOD write and a disable (trial %0d), expected 00 with PHASE 800, or 09",
+                       read_data[3], read_data[0], trial));
+      lane_write(1, REG_CTRL, 1);
+    end
+    if (cleared == 0 || kept == 0)
+      fail($sformatf("the disable came after the alignment in %0d of 48 trials, expected some but not all", cleared));
+    note($sformatf("lane 1 aligned before the disable in %0d of 48 trials", cleared));
   endtask
 
   // raw resets in test mode, scan_en low
@@ -1930,6 +2122,43 @@ module hornby_cdr_tb;
                           30322.0, 30769.0, 31349.0, 31479.0, 30423.0, 30822.0, 32265.0};
   end
 
+  // A channel at 26,000 samples a bit with Gaussian jitter of 2.5% of the period, counted at k = 7. Its
+  // histogram of about 1,000 intervals holds 17 in bin 191, 7 to 13 in bins 192 to 195 and its body from bin
+  // 196 to 223, so that bin 191 forms a run of its own below the body at the threshold of 16. The list keeps
+  // that shape at a twentieth of the count and a threshold of 0: one interval in bin 191, none in bins 192 to
+  // 195, 40 in bins 196 to 210, and four gaps of two unit intervals, which fall in bin 255.
+  real flank_intervals [$] = '{25520.0, 26576.0, 25808.0, 26032.0, 25904.0, 25744.0, 51968.0, 26384.0, 26096.0,
+                               25648.0, 25776.0, 26896.0, 25104.0, 26320.0, 25872.0, 26768.0, 26000.0, 26128.0,
+                               24500.0, 52190.0, 26416.0, 26288.0, 26192.0, 25968.0, 26448.0, 25616.0, 26256.0,
+                               26672.0, 25840.0, 25360.0, 51850.0, 25232.0, 26512.0, 25936.0, 26352.0, 26640.0,
+                               26160.0, 25552.0, 26544.0, 25488.0, 52075.0, 25392.0, 26224.0, 25680.0, 26064.0};
+
+  // A channel at 139.2 samples a bit with uniform jitter within 1% of the period, 999 intervals counted at
+  // k = 4. The one-interval gaps fill bin 8 alone, and the fifth and seventh multiples stay at or below the
+  // threshold of 16. Each interval is the nearest multiple of the period that lies in its bin.
+  int narrow_bins [11] = '{8, 17, 25, 26, 34, 43, 52, 60, 61, 69, 78};
+  int narrow_counts [11] = '{523, 233, 10, 114, 67, 15, 22, 8, 1, 2, 4};
+  real narrow_intervals [$];
+
+  task automatic make_narrow_intervals();
+    real sorted [$];
+    real value;
+    for (int i = 0; i < 11; i++) begin
+      value = 139.2 * real'(int'((16.0 * real'(narrow_bins[i]) + 8.0) / 139.2));
+      if (value < 16.0 * real'(narrow_bins[i]))
+        value = 16.0 * real'(narrow_bins[i]);
+      if (value > 16.0 * real'(narrow_bins[i]) + 15.0)
+        value = 16.0 * real'(narrow_bins[i]) + 15.0;
+      for (int j = 0; j < narrow_counts[i]; j++)
+        sorted.push_back(real'(int'(value)));
+    end
+
+    // 373 and the list's 999 entries have no common factor, so the stride visits each entry once
+    narrow_intervals.delete();
+    for (int i = 0; i < sorted.size(); i++)
+      narrow_intervals.push_back(sorted[(i * 373) % sorted.size()]);
+  endtask
+
   task automatic run_search_slow();
     real seen;
     real error;
@@ -1941,20 +2170,29 @@ module hornby_cdr_tb;
       gen_cycle(lane, slow_intervals[lane]);
       setup_lane(lane, 7, gain_for(slow_period[lane]), 0, 32'h0000_0c00, 64);
     end
+    gen_cycle(6, flank_intervals);
+    setup_lane(6, 7, gain_for(26000.0), 0, 32'h0000_0c00, 64);
+    make_narrow_intervals();
+    gen_cycle(7, narrow_intervals);
+    setup_lane(7, 4, gain_for(139.2), 0, 32'h0000_0c00, 64);
     wait_sent();
 
     // each list runs once after the clear: its first boundary is the first edge, and the signal stops at its
     // low level on the boundary after the last interval, which the odd length of the list puts at entry 1
     wait_core(300);
-    for (int lane = 0; lane < 6; lane++)
+    for (int lane = 0; lane < 8; lane++)
       gen_mode[lane] = GEN_RUN;
     wait_core(100);
-    for (int lane = 0; lane < 6; lane++)
-      stop_after(lane, 1);
+    fork
+      for (int lane = 0; lane < 6; lane++)
+        stop_after(lane, 1);
+      stop_after(6, 1);
+      stop_after(7, 1);
+    join
     wait_core(20);
 
-    rescan_send(16'h003f);
-    expect_rescan(16'h003f, 16'h0000);
+    rescan_send(16'h007f);
+    expect_rescan(16'h007f, 16'h0000);
     for (int lane = 0; lane < 6; lane++) begin
       expect_lane_register(lane, REG_PERIOD, slow_expected[lane]);
       expect_period_near(lane, slow_period[lane], 1.0);
@@ -1967,6 +2205,14 @@ module hornby_cdr_tb;
         worst = error;
     end
     note($sformatf("FIGURE slow_seed_error_pct %0.3f", worst));
+    expect_period_near(6, 26000.0, 1.0);
+
+    // lane 7 at the reset settings
+    top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0010);
+    top_write(TOP_SEARCH_MIN_COUNT, 32'h0000_0040);
+    rescan_send(16'h0080);
+    expect_rescan(16'h0080, 16'h0000);
+    expect_period_near(7, 139.2, 1.0);
   endtask
 
   task automatic run_search();
