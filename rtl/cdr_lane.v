@@ -275,7 +275,7 @@ module cdr_lane #(
         .lock       (lock)
     );
 
-    // The lock register sits where the lane output register does, a cycle behind the lock state, so it takes the
+    // the lock register sits where the lane output register does, a cycle behind the lock state, so it takes the
     // alignment clear a cycle late. STATUS reads lock as cleared from the cycle after the alignment, and
     // word_aligned holds that while the gate is closed.
     assign status_lock = lock && !word_aligned;

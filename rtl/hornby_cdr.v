@@ -285,7 +285,7 @@ module hornby_cdr (
     );
 
     // RESCAN_DONE departures
-    // The toggle flips when a RESCAN_DONE data word leaves sts_data and is reset by the core reset
+    // the toggle flips when a RESCAN_DONE data word leaves sts_data and is reset by the core reset
     // alone. A departure just before a control reset therefore still reaches the core side, and
     // the word is not sent again.
     reset_sync u_sent_reset (

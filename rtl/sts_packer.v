@@ -41,7 +41,7 @@ module sts_packer (
     wire       send_exec;
 
     // source order: reset, then a finished rescan, then the executor
-    // An owed RESCAN_DONE that the last clear took out of the FIFO is sent again. A newer one
+    // an owed RESCAN_DONE that the last clear took out of the FIFO is sent again. A newer one
     // waits until the owed one has left, so that only one is owed at a time.
     assign send_reset = reset_pending;
     assign send_done  = ~reset_pending & (done_owed ? ~owed_queued : done_pending);
