@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
+import os
 import multiprocessing
 import sys
 
@@ -74,34 +76,40 @@ def words_for(period, intervals=INTERVALS):
     return max(MIN_WORDS, math.ceil(intervals * period / 8.0))
 
 
-def run_point(task):
+def histogram_of(period, shift, seed, profile, intervals):
+    distribution, width, argument, bound = jitter_of(profile, period)
+    channel = Channel(period, seed=seed, jitter=argument, distribution=distribution)
+    lane = Lane(edge_slots=2)
+    lane.write(BIN_SHIFT, shift)
+    lane.write(CTRL, 1)
+    for _ in range(CLEAR_WORDS):
+        lane.step(0)
+    if lane.clearing:
+        raise RuntimeError("histogram still clearing")
+    words = words_for(period, intervals)
+    for _ in range(words):
+        lane.step(channel.word())
+
+    # frozen before the last updates land, so that no idle word adds an interval
+    lane.freeze(True)
+    for _ in range(DRAIN_WORDS):
+        lane.step(channel.word())
+    if lane.hist_sat:
+        raise RuntimeError("a bin saturated")
+    return [lane.read_clear(b) for b in range(BINS)]
+
+
+def run_point(task, bins=None):
     period, shift, seed, profile, intervals, window = task
     try:
-        distribution, width, argument, bound = jitter_of(profile, period)
-        channel = Channel(period, seed=seed, jitter=argument, distribution=distribution)
-        lane = Lane(edge_slots=2)
-        lane.write(BIN_SHIFT, shift)
-        lane.write(CTRL, 1)
-        for _ in range(CLEAR_WORDS):
-            lane.step(0)
-        if lane.clearing:
-            raise RuntimeError("histogram still clearing")
+        if bins is None:
+            bins = histogram_of(period, shift, seed, profile, intervals)
         words = words_for(period, intervals)
-        for _ in range(words):
-            lane.step(channel.word())
-
-        # frozen before the last updates land, so that no idle word adds an interval
-        lane.freeze(True)
-        for _ in range(DRAIN_WORDS):
-            lane.step(channel.word())
-        if lane.hist_sat:
-            raise RuntimeError("a bin saturated")
-        bins = [lane.read_clear(b) for b in range(BINS)]
         result = search_lane(bins, shift, window=window)
         first = result.peaks[0].centroid / ONE / period - 1.0 if result.peaks else None
         error = result.period / ONE / period - 1.0 if result.seeded else None
         return dict(task=task, words=words, seeded=result.seeded, error=error, reason=result.reason, first=first,
-                    fault=None)
+                    fault=None, bins=bins)
     except Exception as fault:
         return dict(task=task, fault=f"{type(fault).__name__}: {fault}")
 
@@ -153,6 +161,9 @@ def main():
                         help="the search's peaks: runs of bins (release 1.4) or the five-bin window (release 1.3)")
     parser.add_argument("--window", type=float, nargs=2, default=[8.0, 25.0],
                         help="unit interval in bins for which k is summarized")
+    parser.add_argument("--inside", action="store_true", help="run only the k that place the unit interval in the window")
+    parser.add_argument("--bins", help="folder that keeps each run's histogram, so that a later sweep of the same "
+                        "channels runs only the search")
     args = parser.parse_args()
     if args.jitter not in ("bench", "model"):
         try:
@@ -178,16 +189,40 @@ def main():
         shifts = allowed_shifts(period, bound)
         if args.shifts is not None:
             shifts = [k for k in args.shifts if k in shifts]
+        if args.inside:
+            shifts = [k for k in shifts if args.window[0] <= period / (1 << k) <= args.window[1]]
         if not shifts:
             unrun.append(period)
         for shift in shifts:
             rows.append((period, shift))
             tasks += [(period, shift, seed, args.jitter, args.intervals, window) for seed in range(args.seeds)]
 
+    # histograms are kept by channel, and the search runs afresh on each
+    stored = {}
+    store = None
+    if args.bins:
+        os.makedirs(args.bins, exist_ok=True)
+        store = os.path.join(args.bins, f"{args.jitter}_{args.intervals}.json")
+        if os.path.exists(store):
+            with open(store) as handle:
+                stored = json.load(handle)
+
+    def key(task):
+        return f"{float(task[0])!r} {task[1]} {task[2]}"
+
+    results = {task: run_point(task, stored[key(task)]) for task in tasks if key(task) in stored}
+
     # longest runs first, so that the pool ends together
-    ordered = sorted(tasks, key=lambda task: -words_for(task[0], args.intervals))
+    ordered = sorted((task for task in tasks if key(task) not in stored), key=lambda task: -words_for(task[0], args.intervals))
     with multiprocessing.Pool(max(1, min(args.jobs, 4))) as pool:
-        results = {result["task"]: result for result in pool.imap_unordered(run_point, ordered)}
+        for result in pool.imap_unordered(run_point, ordered):
+            results[result["task"]] = result
+            if "bins" in result:
+                stored[key(result["task"])] = result["bins"]
+    if store:
+        with open(store + ".new", "w") as handle:
+            json.dump(stored, handle)
+        os.replace(store + ".new", store)
 
     header = f"{'samples':>9} {'Mbaud':>8} {'jitter':>7} {'k':>2} {'words':>8} {'centroid':>8}  " + \
              " ".join(f"{'seed ' + str(seed):>7}" for seed in range(args.seeds)) + "  result"

@@ -32,6 +32,7 @@ class Peak:
     ratio: int = 0
     spacing: int = 0
     multiple: int = 0
+    fitted: bool = False
 
 
 @dataclass
@@ -58,6 +59,27 @@ def divide(dividend, divisor, quotient_bits):
 def multiple_distance(ratio, divisor):
     fraction = (divisor * ratio) & (ONE - 1)
     return min(fraction, ONE - fraction)
+
+
+def spacing_tolerance(spacing, divisor, tolerance):
+    # a spacing of n unit intervals carries n times the error of the reference, so from n = 2 on (d * spacing
+    # at 1.5 or more) the tolerance is doubled. It grows no further, so that a half multiple never passes.
+    return tolerance << 1 if divisor * spacing >= 3 * HALF else tolerance
+
+
+def fitted_peaks(peaks):
+    # of consecutive peaks with the same multiple, only the one with the largest total enters the fit, the
+    # first on a tie. The others are the sparse flanks of its peak.
+    kept = []
+    for peak in peaks:
+        if kept and kept[-1].multiple == peak.multiple:
+            if peak.total > kept[-1].total:
+                kept[-1] = peak
+        else:
+            kept.append(peak)
+    for peak in kept:
+        peak.fitted = True
+    return kept
 
 
 def find_window_peaks(bins, threshold):
@@ -173,7 +195,8 @@ def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESE
 
     chosen = 0
     for divisor in range(1, 5):
-        if all(multiple_distance(peak.spacing, divisor) <= tolerance for peak in peaks):
+        if all(multiple_distance(peak.spacing, divisor) <= spacing_tolerance(peak.spacing, divisor, tolerance)
+               for peak in peaks):
             chosen = divisor
             break
     result.divisor = chosen
@@ -186,6 +209,7 @@ def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESE
         assert peak.spacing >= 0
         multiple += (chosen * peak.spacing + HALF) >> 12
         peak.multiple = multiple
+    for peak in fitted_peaks(peaks):
         result.sum_products += peak.multiple * peak.centroid
         result.sum_squares += peak.multiple * peak.multiple
     result.interval = divide(result.sum_products, result.sum_squares, PERIOD_BITS)
@@ -212,7 +236,7 @@ def main(arguments):
     for peak in result.peaks:
         print(f"peak bin {peak.bin} total {peak.total} moment {peak.moment} "
               f"centroid {peak.centroid / ONE:.6f} ratio {peak.ratio / ONE:.6f} spacing {peak.spacing / ONE:.6f} "
-              f"multiple {peak.multiple}")
+              f"multiple {peak.multiple}{'' if peak.fitted else ' not fitted'}")
     if result.seeded:
         print(f"seeded period {result.period} ({result.period / ONE:.6f} samples)")
     else:
