@@ -11,6 +11,7 @@ module centroid_unit (
     input  wire        stream_done,
     output reg         append_valid,
     output reg  [26:0] append_centroid,
+    output reg  [21:0] append_total,
     output wire        fill_done,
     output reg         count_ok
 );
@@ -149,10 +150,12 @@ module centroid_unit (
             offset_held <= 20'd0;
             append_valid <= 1'b0;
             append_centroid <= 27'd0;
+            append_total <= 22'd0;
         end else begin
             appending <= finishing && !fill_start;
             if (finishing) begin
                 offset_held <= half_offset;
+                append_total <= divisor;
             end
             append_valid <= appending && !fill_start;
             if (appending) begin

@@ -9,6 +9,7 @@ module estimate_unit (
     input  wire        head_valid,
     input  wire [26:0] head_centroid,
     input  wire [21:0] head_spacing,
+    input  wire [21:0] head_total,
     output reg         rotate,
     output reg         spacing_write,
     output wire [21:0] spacing_value,
@@ -21,7 +22,8 @@ module estimate_unit (
     input  wire [26:0] quotient,
     output reg         multiply_clear,
     output reg         multiply_start,
-    output wire [12:0] multiple,
+    output reg  [12:0] multiple,
+    output reg  [26:0] fit_centroid,
     input  wire        multiply_busy,
     input  wire [42:0] sum_products,
     input  wire [26:0] sum_squares,
@@ -47,7 +49,8 @@ module estimate_unit (
     localparam RANGE = 4'd10;
     localparam SEED = 4'd11;
     localparam REFUSE = 4'd12;
-    localparam MULTIPLY_START = 4'd13;
+    localparam GROUP = 4'd13;
+    localparam FLUSH = 4'd14;
 
     // shortest centroid taken as a reference (2.0), lowest unit interval seeded (3.92), lowest period (4.0)
     localparam [26:0] CENTROID_MIN = 27'd8192;
@@ -67,6 +70,8 @@ module estimate_unit (
     reg  [21:0] previous;
     reg  [12:0] step;
     reg  [12:0] multiple_sum;
+    reg         held;
+    reg  [21:0] held_total;
     reg  [26:0] interval;
     wire        last;
     wire [21:0] ratio;
@@ -74,9 +79,14 @@ module estimate_unit (
     wire [11:0] fraction2;
     wire [11:0] fraction3;
     wire [11:0] fraction4;
+    wire [3:0]  wide;
+    wire [12:0] tolerance_wide;
     wire [3:0]  test_pass;
     wire [23:0] scaled_spacing;
     wire [24:0] rounded;
+    wire [12:0] next_multiple;
+    wire        same_multiple;
+    wire        group_wait;
 
     function [11:0] distance;
         input [11:0] fraction;
@@ -98,17 +108,29 @@ module estimate_unit (
     assign fraction2 = {spacing_value[10:0], 1'b0};
     assign fraction3 = spacing_value[11:0] + {spacing_value[10:0], 1'b0};
     assign fraction4 = {spacing_value[9:0], 2'b00};
-    assign test_pass[0] = distance(fraction1) <= tolerance;
-    assign test_pass[1] = distance(fraction2) <= tolerance;
-    assign test_pass[2] = distance(fraction3) <= tolerance;
-    assign test_pass[3] = distance(fraction4) <= tolerance;
+
+    // the tolerance is doubled where divisor * spacing is 1.5 or more, two unit intervals or more
+    assign wide[0] = spacing_value >= 22'd6144;
+    assign wide[1] = spacing_value >= 22'd3072;
+    assign wide[2] = spacing_value >= 22'd2048;
+    assign wide[3] = spacing_value >= 22'd1536;
+    assign tolerance_wide = {tolerance, 1'b0};
+    assign test_pass[0] = {1'b0, distance(fraction1)} <= (wide[0] ? tolerance_wide : {1'b0, tolerance});
+    assign test_pass[1] = {1'b0, distance(fraction2)} <= (wide[1] ? tolerance_wide : {1'b0, tolerance});
+    assign test_pass[2] = {1'b0, distance(fraction3)} <= (wide[2] ? tolerance_wide : {1'b0, tolerance});
+    assign test_pass[3] = {1'b0, distance(fraction4)} <= (wide[3] ? tolerance_wide : {1'b0, tolerance});
 
     // multiple, the running sum of round(divisor * spacing), added in the cycle after the rounding
     assign scaled_spacing = (divisor[0] ? {2'b00, head_spacing} : 24'd0)
                           + (divisor[1] ? {1'b0, head_spacing, 1'b0} : 24'd0)
                           + (divisor[2] ? {head_spacing, 2'b00} : 24'd0);
     assign rounded = {1'b0, scaled_spacing} + 25'd2048;
-    assign multiple = multiple_sum + step;
+    assign next_multiple = multiple_sum + step;
+
+    // a peak with the multiple of the held one replaces it when its total is larger, and the held peak
+    // enters the sums when a new multiple starts, after the product before it is done
+    assign same_multiple = held && step == 13'd0;
+    assign group_wait = held && !same_multiple && multiply_busy;
 
     // requests to the buffer, divider and multiplier
     always @(*) begin
@@ -145,11 +167,12 @@ module estimate_unit (
             MULTIPLY: begin
                 rotate = !head_valid;
             end
-            MULTIPLY_START: begin
-                multiply_start = 1'b1;
+            GROUP: begin
+                rotate = !group_wait;
+                multiply_start = held && !same_multiple && !multiply_busy;
             end
-            MULTIPLY_WAIT: begin
-                rotate = !multiply_busy;
+            FLUSH: begin
+                multiply_start = !multiply_busy;
             end
             DIVIDE: begin
                 divide_start = 1'b1;
@@ -177,6 +200,10 @@ module estimate_unit (
             previous <= 22'd0;
             step <= 13'd0;
             multiple_sum <= 13'd0;
+            held <= 1'b0;
+            held_total <= 22'd0;
+            multiple <= 13'd0;
+            fit_centroid <= 27'd0;
             interval <= 27'd0;
             seed_valid <= 1'b0;
             seed_lane <= 4'd0;
@@ -257,31 +284,48 @@ module estimate_unit (
                         divisor <= 3'd4;
                     end
                     multiple_sum <= 13'd0;
+                    held <= 1'b0;
                     state <= (pass == 4'd0) ? REFUSE : MULTIPLY;
                 end
 
-                // least-squares sums over the multiples
+                // least-squares sums over the multiples, one peak of each
                 MULTIPLY: begin
                     if (!head_valid) begin
                         position <= position + 3'd1;
                         if (last) begin
-                            state <= DIVIDE;
+                            state <= FLUSH;
                         end
                     end else begin
                         step <= rounded[24:12];
-                        state <= MULTIPLY_START;
+                        state <= GROUP;
                     end
                 end
 
-                MULTIPLY_START: begin
-                    multiple_sum <= multiple;
-                    state <= MULTIPLY_WAIT;
+                GROUP: begin
+                    if (!group_wait) begin
+                        if (!same_multiple || head_total > held_total) begin
+                            held_total <= head_total;
+                            fit_centroid <= head_centroid;
+                        end
+                        if (!same_multiple) begin
+                            held <= 1'b1;
+                            multiple <= next_multiple;
+                            multiple_sum <= next_multiple;
+                        end
+                        position <= position + 3'd1;
+                        state <= last ? FLUSH : MULTIPLY;
+                    end
+                end
+
+                FLUSH: begin
+                    if (!multiply_busy) begin
+                        state <= MULTIPLY_WAIT;
+                    end
                 end
 
                 MULTIPLY_WAIT: begin
                     if (!multiply_busy) begin
-                        position <= position + 3'd1;
-                        state <= last ? DIVIDE : MULTIPLY;
+                        state <= DIVIDE;
                     end
                 end
 

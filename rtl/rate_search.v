@@ -43,6 +43,7 @@ module rate_search (
     wire        stream_done;
     wire        append_valid;
     wire [26:0] append_centroid;
+    wire [21:0] append_total;
     wire        count_ok;
     wire        rotate;
     wire        spacing_write;
@@ -50,6 +51,7 @@ module rate_search (
     wire        head_valid;
     wire [26:0] head_centroid;
     wire [21:0] head_spacing;
+    wire [21:0] head_total;
     wire        divide_start;
     wire [26:0] divide_remainder;
     wire [26:0] divide_bits;
@@ -60,6 +62,7 @@ module rate_search (
     wire        multiply_clear;
     wire        multiply_start;
     wire [12:0] multiple;
+    wire [26:0] fit_centroid;
     wire        multiply_busy;
     wire [42:0] sum_products;
     wire [26:0] sum_squares;
@@ -132,6 +135,7 @@ module rate_search (
         .stream_done     (stream_done),
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
+        .append_total    (append_total),
         .fill_done       (fill_done),
         .count_ok        (count_ok)
     );
@@ -143,12 +147,14 @@ module rate_search (
         .fill_start      (fill_start),
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
+        .append_total    (append_total),
         .rotate          (rotate),
         .spacing_write   (spacing_write),
         .spacing_value   (spacing_value),
         .head_valid      (head_valid),
         .head_centroid   (head_centroid),
-        .head_spacing    (head_spacing)
+        .head_spacing    (head_spacing),
+        .head_total      (head_total)
     );
 
     estimate_unit u_estimate (
@@ -162,6 +168,7 @@ module rate_search (
         .head_valid       (head_valid),
         .head_centroid    (head_centroid),
         .head_spacing     (head_spacing),
+        .head_total       (head_total),
         .rotate           (rotate),
         .spacing_write    (spacing_write),
         .spacing_value    (spacing_value),
@@ -175,6 +182,7 @@ module rate_search (
         .multiply_clear   (multiply_clear),
         .multiply_start   (multiply_start),
         .multiple         (multiple),
+        .fit_centroid     (fit_centroid),
         .multiply_busy    (multiply_busy),
         .sum_products     (sum_products),
         .sum_squares      (sum_squares),
@@ -205,7 +213,7 @@ module rate_search (
         .clear        (multiply_clear),
         .start        (multiply_start),
         .multiple     (multiple),
-        .centroid     (head_centroid),
+        .centroid     (fit_centroid),
         .busy         (multiply_busy),
         .sum_products (sum_products),
         .sum_squares  (sum_squares)
