@@ -11,9 +11,10 @@ module centroid_unit (
     input  wire        stream_done,
     output reg         append_valid,
     output reg  [26:0] append_centroid,
-    output reg  [21:0] append_total,
     output wire        fill_done,
-    output reg         count_ok
+    output reg         count_ok,
+    output wire [3:0]  peak_count,
+    output reg  [27:0] larger
 );
 
     reg  [151:0] total_store;
@@ -46,10 +47,21 @@ module centroid_unit (
     reg          appending;
     wire [26:0]  scaled;
     wire [26:0]  centroid;
+    wire [6:0]   above;
     integer      i;
+    integer      j;
+    genvar       g;
 
     // first eight peaks of the lane
     assign keep = peak_valid && !found[3];
+    assign peak_count = found;
+
+    // a new peak's total against those of the peaks before it
+    generate
+        for (g = 0; g < 7; g = g + 1) begin : g_above
+            assign above[g] = peak_total > {total_high[3 * g +: 3], total_store[19 * g +: 19]};
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -61,6 +73,7 @@ module centroid_unit (
             found <= 4'd0;
             count_ok <= 1'b0;
             shift <= 3'd0;
+            larger <= 28'd0;
         end else if (fill_start) begin
             found <= 4'd0;
             count_ok <= 1'b0;
@@ -73,6 +86,15 @@ module centroid_unit (
                     bin_store[8 * i +: 8] <= peak_bin;
                     total_high[3 * i +: 3] <= peak_total[21:19];
                     moment_high[7 * i +: 7] <= peak_moment[26:20];
+                end
+            end
+
+            // pair (i, j) of peaks i < j is bit j (j - 1) / 2 + i, set when peak j has the larger total
+            for (j = 1; j < 8; j = j + 1) begin
+                for (i = 0; i < j; i = i + 1) begin
+                    if (found[2:0] == j[2:0]) begin
+                        larger[j * (j - 1) / 2 + i] <= above[i];
+                    end
                 end
             end
             found <= found + 4'd1;
@@ -150,12 +172,10 @@ module centroid_unit (
             offset_held <= 20'd0;
             append_valid <= 1'b0;
             append_centroid <= 27'd0;
-            append_total <= 22'd0;
         end else begin
             appending <= finishing && !fill_start;
             if (finishing) begin
                 offset_held <= half_offset;
-                append_total <= divisor;
             end
             append_valid <= appending && !fill_start;
             if (appending) begin

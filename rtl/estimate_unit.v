@@ -4,12 +4,13 @@ module estimate_unit (
     input  wire        start,
     input  wire [3:0]  start_lane,
     input  wire        start_count_ok,
+    input  wire [3:0]  start_peaks,
+    input  wire [27:0] start_larger,
     input  wire [11:0] tolerance,
     output wire        idle,
     input  wire        head_valid,
     input  wire [26:0] head_centroid,
     input  wire [21:0] head_spacing,
-    input  wire [21:0] head_total,
     output reg         rotate,
     output reg         spacing_write,
     output wire [21:0] spacing_value,
@@ -70,8 +71,10 @@ module estimate_unit (
     reg  [21:0] previous;
     reg  [12:0] step;
     reg  [12:0] multiple_sum;
+    reg  [2:0]  peaks;
+    reg  [27:0] larger;
     reg         held;
-    reg  [21:0] held_total;
+    reg  [2:0]  held_index;
     reg  [26:0] interval;
     wire        last;
     wire [21:0] ratio;
@@ -85,8 +88,26 @@ module estimate_unit (
     wire [23:0] scaled_spacing;
     wire [24:0] rounded;
     wire [12:0] next_multiple;
+    wire [2:0]  head_index;
+    wire [4:0]  pair;
+    wire        head_larger;
     wire        same_multiple;
     wire        group_wait;
+
+    function [4:0] triangle;
+        input [2:0] index;
+        begin
+            case (index)
+                3'd2: triangle = 5'd1;
+                3'd3: triangle = 5'd3;
+                3'd4: triangle = 5'd6;
+                3'd5: triangle = 5'd10;
+                3'd6: triangle = 5'd15;
+                3'd7: triangle = 5'd21;
+                default: triangle = 5'd0;
+            endcase
+        end
+    endfunction
 
     function [11:0] distance;
         input [11:0] fraction;
@@ -126,6 +147,11 @@ module estimate_unit (
                           + (divisor[2] ? {head_spacing, 2'b00} : 24'd0);
     assign rounded = {1'b0, scaled_spacing} + 25'd2048;
     assign next_multiple = multiple_sum + step;
+
+    // peak order of the head, whose first valid position is 8 less the number of peaks
+    assign head_index = position + peaks;
+    assign pair = triangle(head_index) + {2'b00, held_index};
+    assign head_larger = larger[pair];
 
     // a peak with the multiple of the held one replaces it when its total is larger, and the held peak
     // enters the sums when a new multiple starts, after the product before it is done
@@ -200,8 +226,10 @@ module estimate_unit (
             previous <= 22'd0;
             step <= 13'd0;
             multiple_sum <= 13'd0;
+            peaks <= 3'd0;
+            larger <= 28'd0;
             held <= 1'b0;
-            held_total <= 22'd0;
+            held_index <= 3'd0;
             multiple <= 13'd0;
             fit_centroid <= 27'd0;
             interval <= 27'd0;
@@ -218,6 +246,8 @@ module estimate_unit (
                     if (start) begin
                         lane <= start_lane;
                         count_ok <= start_count_ok;
+                        peaks <= start_peaks[2:0];
+                        larger <= start_larger;
                         position <= 3'd0;
                         found <= 1'b0;
                         state <= SCAN;
@@ -303,8 +333,8 @@ module estimate_unit (
 
                 GROUP: begin
                     if (!group_wait) begin
-                        if (!same_multiple || head_total > held_total) begin
-                            held_total <= head_total;
+                        if (!same_multiple || head_larger) begin
+                            held_index <= head_index;
                             fit_centroid <= head_centroid;
                         end
                         if (!same_multiple) begin

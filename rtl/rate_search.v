@@ -43,7 +43,8 @@ module rate_search (
     wire        stream_done;
     wire        append_valid;
     wire [26:0] append_centroid;
-    wire [21:0] append_total;
+    wire [3:0]  peak_count;
+    wire [27:0] peak_larger;
     wire        count_ok;
     wire        rotate;
     wire        spacing_write;
@@ -51,7 +52,6 @@ module rate_search (
     wire        head_valid;
     wire [26:0] head_centroid;
     wire [21:0] head_spacing;
-    wire [21:0] head_total;
     wire        divide_start;
     wire [26:0] divide_remainder;
     wire [26:0] divide_bits;
@@ -135,9 +135,10 @@ module rate_search (
         .stream_done     (stream_done),
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
-        .append_total    (append_total),
         .fill_done       (fill_done),
-        .count_ok        (count_ok)
+        .count_ok        (count_ok),
+        .peak_count      (peak_count),
+        .larger          (peak_larger)
     );
 
     peak_buffer u_buffer (
@@ -147,14 +148,12 @@ module rate_search (
         .fill_start      (fill_start),
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
-        .append_total    (append_total),
         .rotate          (rotate),
         .spacing_write   (spacing_write),
         .spacing_value   (spacing_value),
         .head_valid      (head_valid),
         .head_centroid   (head_centroid),
-        .head_spacing    (head_spacing),
-        .head_total      (head_total)
+        .head_spacing    (head_spacing)
     );
 
     estimate_unit u_estimate (
@@ -163,12 +162,13 @@ module rate_search (
         .start            (handoff),
         .start_lane       (fill_lane),
         .start_count_ok   (count_ok),
+        .start_peaks      (peak_count),
+        .start_larger     (peak_larger),
         .tolerance        (tolerance_held),
         .idle             (estimate_idle),
         .head_valid       (head_valid),
         .head_centroid    (head_centroid),
         .head_spacing     (head_spacing),
-        .head_total       (head_total),
         .rotate           (rotate),
         .spacing_write    (spacing_write),
         .spacing_value    (spacing_value),
