@@ -70,6 +70,7 @@ module estimate_unit (
     reg  [2:0]  divisor;
     reg  [21:0] previous;
     reg  [12:0] step;
+    reg         step_zero;
     reg  [12:0] multiple_sum;
     reg  [2:0]  peaks;
     reg  [27:0] larger;
@@ -92,7 +93,6 @@ module estimate_unit (
     wire [4:0]  pair;
     wire        head_larger;
     wire        same_multiple;
-    wire        group_wait;
 
     function [4:0] triangle;
         input [2:0] index;
@@ -154,9 +154,8 @@ module estimate_unit (
     assign head_larger = larger[pair];
 
     // a peak with the multiple of the held one replaces it when its total is larger, and the held peak
-    // enters the sums when a new multiple starts, after the product before it is done
-    assign same_multiple = held && step == 13'd0;
-    assign group_wait = held && !same_multiple && multiply_busy;
+    // enters the sums when a new multiple starts
+    assign same_multiple = held && step_zero;
 
     // requests to the buffer, divider and multiplier
     always @(*) begin
@@ -194,11 +193,14 @@ module estimate_unit (
                 rotate = !head_valid;
             end
             GROUP: begin
-                rotate = !group_wait;
-                multiply_start = held && !same_multiple && !multiply_busy;
+                rotate = !held || same_multiple;
+                multiply_start = held && !same_multiple;
+            end
+            MULTIPLY_WAIT: begin
+                rotate = !multiply_busy;
             end
             FLUSH: begin
-                multiply_start = !multiply_busy;
+                multiply_start = held;
             end
             DIVIDE: begin
                 divide_start = 1'b1;
@@ -225,6 +227,7 @@ module estimate_unit (
             divisor <= 3'd0;
             previous <= 22'd0;
             step <= 13'd0;
+            step_zero <= 1'b0;
             multiple_sum <= 13'd0;
             peaks <= 3'd0;
             larger <= 28'd0;
@@ -327,34 +330,41 @@ module estimate_unit (
                         end
                     end else begin
                         step <= rounded[24:12];
+                        step_zero <= rounded[24:12] == 13'd0;
                         state <= GROUP;
                     end
                 end
 
+                // the multiplier is idle here, since every product is waited for
                 GROUP: begin
-                    if (!group_wait) begin
-                        if (!same_multiple || head_larger) begin
-                            held_index <= head_index;
-                            fit_centroid <= head_centroid;
-                        end
-                        if (!same_multiple) begin
-                            held <= 1'b1;
-                            multiple <= next_multiple;
-                            multiple_sum <= next_multiple;
-                        end
+                    if (!same_multiple || head_larger) begin
+                        held_index <= head_index;
+                        fit_centroid <= head_centroid;
+                    end
+                    if (!same_multiple) begin
+                        held <= 1'b1;
+                        multiple <= next_multiple;
+                        multiple_sum <= next_multiple;
+                    end
+                    if (held && !same_multiple) begin
+                        state <= MULTIPLY_WAIT;
+                    end else begin
                         position <= position + 3'd1;
                         state <= last ? FLUSH : MULTIPLY;
                     end
                 end
 
-                FLUSH: begin
+                MULTIPLY_WAIT: begin
                     if (!multiply_busy) begin
-                        state <= MULTIPLY_WAIT;
+                        position <= position + 3'd1;
+                        state <= last ? FLUSH : MULTIPLY;
                     end
                 end
 
-                MULTIPLY_WAIT: begin
-                    if (!multiply_busy) begin
+                // the last held peak, then its product
+                FLUSH: begin
+                    held <= 1'b0;
+                    if (!held && !multiply_busy) begin
                         state <= DIVIDE;
                     end
                 end
