@@ -268,8 +268,12 @@ def main():
     for shift in sorted({shift for period, shift in rows}):
         measured = [period for period, k in rows if k == shift]
         failing = [period for period in measured if (period, shift) in failed]
+        errors = [(abs(result["error"]), result["error"], result["task"]) for result in results.values()
+                  if result["task"][1] == shift and not result["fault"] and result["seeded"]]
+        worst = max(errors) if errors else None
         print(f"k {shift}: {len(measured)} rates from {measured[0]:g} to {measured[-1]:g}, {len(failing)} failing"
-              + "".join(f", {period:g} ({period / (1 << shift):.1f})" for period in failing))
+              + "".join(f", {period:g} ({period / (1 << shift):.1f})" for period in failing)
+              + (f", worst seed {100 * worst[1]:+.2f}% at {worst[2][0]:g} seed {worst[2][2]}" if worst else ""))
     dead = [f"{first:g}" if first == last else f"{first:g} to {last:g}"
             for first, last, passing, allowed in groups if not passing]
     print(f"rates with no passing k: {', '.join(dead) or 'none'}")
