@@ -43,6 +43,8 @@ module rate_search (
     wire        stream_done;
     wire        append_valid;
     wire [26:0] append_centroid;
+    wire [3:0]  peak_count;
+    wire [27:0] peak_larger;
     wire        count_ok;
     wire        rotate;
     wire        spacing_write;
@@ -60,6 +62,7 @@ module rate_search (
     wire        multiply_clear;
     wire        multiply_start;
     wire [12:0] multiple;
+    wire [26:0] fit_centroid;
     wire        multiply_busy;
     wire [42:0] sum_products;
     wire [26:0] sum_squares;
@@ -133,7 +136,9 @@ module rate_search (
         .append_valid    (append_valid),
         .append_centroid (append_centroid),
         .fill_done       (fill_done),
-        .count_ok        (count_ok)
+        .count_ok        (count_ok),
+        .peak_count      (peak_count),
+        .larger          (peak_larger)
     );
 
     peak_buffer u_buffer (
@@ -157,6 +162,8 @@ module rate_search (
         .start            (handoff),
         .start_lane       (fill_lane),
         .start_count_ok   (count_ok),
+        .start_peaks      (peak_count),
+        .start_larger     (peak_larger),
         .tolerance        (tolerance_held),
         .idle             (estimate_idle),
         .head_valid       (head_valid),
@@ -175,6 +182,7 @@ module rate_search (
         .multiply_clear   (multiply_clear),
         .multiply_start   (multiply_start),
         .multiple         (multiple),
+        .fit_centroid     (fit_centroid),
         .multiply_busy    (multiply_busy),
         .sum_products     (sum_products),
         .sum_squares      (sum_squares),
@@ -205,7 +213,7 @@ module rate_search (
         .clear        (multiply_clear),
         .start        (multiply_start),
         .multiple     (multiple),
-        .centroid     (head_centroid),
+        .centroid     (fit_centroid),
         .busy         (multiply_busy),
         .sum_products (sum_products),
         .sum_squares  (sum_squares)
