@@ -20,6 +20,7 @@ PERIOD_MAX = (1 << PERIOD_BITS) - 1
 THRESHOLD_RESET = 16
 MIN_COUNT_RESET = 64
 TOLERANCE_RESET = 0x200
+WIDE_TOLERANCE_MAX = ONE >> 2
 
 
 @dataclass
@@ -63,8 +64,11 @@ def multiple_distance(ratio, divisor):
 
 def spacing_tolerance(spacing, divisor, tolerance):
     # a spacing of n unit intervals carries n times the error of the reference, so from n = 2 on (d * spacing
-    # at 1.5 or more) the tolerance is doubled. It grows no further, so that a half multiple never passes.
-    return tolerance << 1 if divisor * spacing >= 3 * HALF else tolerance
+    # at 1.5 or more) the tolerance is doubled, up to a quarter of a unit interval. A larger setting is kept
+    # as it is, so that a tolerance set to tell the candidates apart still does.
+    if divisor * spacing < 3 * HALF:
+        return tolerance
+    return max(tolerance, min(tolerance << 1, WIDE_TOLERANCE_MAX))
 
 
 def fitted_peaks(peaks):

@@ -130,12 +130,15 @@ module estimate_unit (
     assign fraction3 = spacing_value[11:0] + {spacing_value[10:0], 1'b0};
     assign fraction4 = {spacing_value[9:0], 2'b00};
 
-    // the tolerance is doubled where divisor * spacing is 1.5 or more, two unit intervals or more
+    // the tolerance is doubled where divisor * spacing is 1.5 or more, two unit intervals or more, up to a
+    // quarter of a unit interval, and a larger setting is kept as it is
     assign wide[0] = spacing_value >= 22'd6144;
     assign wide[1] = spacing_value >= 22'd3072;
     assign wide[2] = spacing_value >= 22'd2048;
     assign wide[3] = spacing_value >= 22'd1536;
-    assign tolerance_wide = {tolerance, 1'b0};
+    assign tolerance_wide = tolerance >= 12'h400 ? {1'b0, tolerance}
+                          : tolerance >= 12'h200 ? 13'h0400
+                          : {tolerance, 1'b0};
     assign test_pass[0] = {1'b0, distance(fraction1)} <= (wide[0] ? tolerance_wide : {1'b0, tolerance});
     assign test_pass[1] = {1'b0, distance(fraction2)} <= (wide[1] ? tolerance_wide : {1'b0, tolerance});
     assign test_pass[2] = {1'b0, distance(fraction3)} <= (wide[2] ? tolerance_wide : {1'b0, tolerance});
