@@ -322,34 +322,46 @@ proc placement_density {floor} {
 }
 
 # repair_timing can string dozens of rebuffer cells on a side path and then fail on it, so runs of at least
-# the given length are taken out again before the next pass; shorter runs are kept, as they repeat long wires
+# the given length are taken out again before the next pass; shorter runs are kept, as they repeat long wires.
+# A run goes on through a rebuffer whose output drives exactly one other rebuffer, whatever else it drives:
+# in the fifteenth pass a run of 41 on the partition's phase error path fed a side load from each cell and
+# cost 4.5 ns
+proc next_rebuffer {name} {
+    set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+    set next {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set cell [get_full_name [get_cells -of_objects $load]]
+        if {[string match rebuffer* $cell]} {
+            lappend next $cell
+        }
+    }
+    if {[llength $next] == 1} {
+        return [lindex $next 0]
+    }
+    return ""
+}
+
 proc remove_buffer_chains {length} {
     set block [ord::get_db_block]
     set names {}
     foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} {
+        set name [$inst getName]
+        if {![string match rebuffer* $name]} {
             continue
         }
-        # start at the head of a run: its input is not driven by another rebuffer
-        set input [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] 0]
+        # start at the head of a run: no rebuffer continues its run into it
+        set input [lindex [get_pins -of_objects [get_cells $name] -filter "direction == input"] 0]
         set driver [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
-        if {$driver != "" && [string match rebuffer* [get_full_name [get_cells -of_objects $driver]]]} {
-            continue
+        if {$driver != ""} {
+            set driver_cell [get_full_name [get_cells -of_objects $driver]]
+            if {[string match rebuffer* $driver_cell] && [next_rebuffer $driver_cell] == $name} {
+                continue
+            }
         }
-        set run [list [$inst getName]]
-        set current $inst
-        while {1} {
-            set output [lindex [get_pins -of_objects [get_cells [$current getName]] -filter "direction == output"] 0]
-            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-            if {[llength $loads] != 1} {
-                break
-            }
-            set next [get_full_name [get_cells -of_objects [lindex $loads 0]]]
-            if {![string match rebuffer* $next]} {
-                break
-            }
+        set run [list $name]
+        for {set next [next_rebuffer $name]} {$next != "" && [lsearch -exact $run $next] < 0} \
+                {set next [next_rebuffer $next]} {
             lappend run $next
-            set current [$block findInst $next]
         }
         if {[llength $run] >= $length} {
             lappend names {*}$run
