@@ -224,10 +224,10 @@ and its state.
        that the rate allows, found misses of another kind. At k = 7 with the testbench's jitter (2.3% of
        the period at these rates) the seed missed 1% on one seed of four at 18,477 to 28,452 samples a bit,
        by up to 1.72%, and a unit interval of fewer than 8 or more than 25 bins missed at some rates.
-     - Fix in progress as the search ECO of release 1.4 (finding U-1), not yet signed off. At k = 7
-       a peak is a run of bins, and every rate
-       slower than 3,200 samples a bit seeds within 1% in the model under the testbench's jitter (worst
-       seed 0.20%) and the lane vectors' (0.52%). Over the rated range the first-interval rule failed no
+     - Fixed in the RTL by the search change of finding U-1, laid out with both levels. At k = 7 a peak is
+       a run of bins, and every rate slower than 3,200 samples a bit seeds within 1% in the model under the
+       testbench's jitter and the lane vectors' (figures in the specification, section Rated baud rate, and
+       finding V-2). Over the rated range the first-interval rule failed no
        seed at k = 0 (first centroid at most 1.5% long from 8.0 to 16.0 samples a bit, seeds within 0.2%).
        The specification gives the slowest rated rate (32,639 samples a bit less twice the jitter), the
        choice of k that places the unit interval at 8 to 25 bins, and the jitter that the search must
@@ -235,7 +235,7 @@ and its state.
        estimate at the default tolerance, and the model seeds both within 1% at a ``SEARCH_TOLERANCE`` of
        0x280.
      - reference model sweep ``model/rate_sweep.py``, four runs (specification, section Rated baud rate);
-       bench run ``search`` of the ECO'd top, five channels at k = 7. The testbench checks seeds up to 100
+       bench run ``search``, five channels at k = 7. The testbench checks seeds up to 100
        samples a bit, at 4,300 samples a bit in its ``idle`` run, and at 17,000 to 28,452 in ``search``
    * - W-6
      - serious
@@ -609,25 +609,17 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        flank starts a peak, and the seed misses 1%: in the model one seed of four at 18,477 to 28,452
        samples a bit with the testbench's jitter, by up to 1.72%, and with the lane vectors' jitter by up
        to 1.20%.
-     - Fix in progress as an ECO, not yet signed off (run records Search ECO on the frozen top, third and
-       fourth trials, and Fourteenth pass): the column above y = 400 um is placed again; the first complete
-       run failed sign-off on 3,465 unrouted nets and 101 registers that the cone import kept unchanged,
-       both since fixed in the stage. With the repair in a session of its own, sizing on global routing's
-       parasitics and a synthesis without synth's technology-free ABC pass, the fourteenth pass's first ECO
-       run missed setup after routing by 0.341 ns, and the routing step's repair round stopped on three
-       upsized registers without room; with the registers held at their size there, the second run missed
-       by 0.352 ns after routing (total -0.666 ns) and its first repair round legalized without failure. At k = 7 a peak is a run of bins above the threshold that may hold three bins at
+     - Fixed in the RTL, and both levels are laid out again from it. An ECO on the routed top of release 1.3
+       did not close setup after routing (run records Search ECO on the frozen top and Fourteenth pass). At
+       k = 7 a peak is a run of bins above the threshold that may hold three bins at
        or below it, widened by three bins at each end, and its centroid is the mean of that window (18-bit
        divider). At k = 0 to 6 the five-bin window stays, since runs of neighbouring multiples merge below
        8 bins. The model then seeds every k = 7 rate beyond 3,200 samples a bit within 1% (worst seeds
        0.20% and 0.52%), and the 8 to 25 bin results are unchanged. The worst rescan grows from 5,491 to
-       at most 5,939 cycles. The RTL and bench change is a patch applied to a copy, which keeps the peak
-       store of release 1.3 bit for bit, and a scripted stage brings the changed registers' cones into the
-       routed top.
+       at most 5,939 cycles, and to 5,955 with the fit of finding V-2.
      - bench run ``search``: five lists of 47 intervals at 17,000 to 28,452 samples a bit fail on the RTL
        of release 1.3 (lane 0 reads ``PERIOD`` 0x0413F200 against 0x04268600) and pass on the patched RTL,
-       and a sixth at 31,000 puts a run's window past bin 255; sign-off goal ``bench_slow_seed_error_pct``,
-       hornby_cdr_eco
+       and a sixth at 31,000 puts a run's window past bin 255; sign-off goal ``bench_slow_seed_error_pct``
    * - U-2
      - moderate
      - The top's sign-off drop fed every TopMetal2 strap over its whole length, so its 0.34% left out the
@@ -673,3 +665,73 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        was not proved by a tool. The bench channel stays.
      - bench run ``search``, sixth slow channel; sign-off ``mutants``, hornby_cdr_eco
 
+
+Faults found by verification from the specification
+----------------------------------------------------
+
+The RTL with the search change of finding U-1 was driven at the ports of ``hornby_cdr`` and ``cdr_quad``
+with expected values taken from the specification and the interface specification. Each fault below was
+fixed in the RTL or the constraints, and both levels were laid out again.
+
+.. list-table:: Faults found against the specification
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - V-1
+     - serious
+     - A ``RESCAN_DONE`` that had entered the status FIFO but not left ``sts_data`` in full was lost when
+       ``rst_ctrl_n`` fell: the status stream carried ``RESET`` and then nothing, also when the
+       ``RESCAN_DONE`` waited behind two ``STATUS`` responses or had been cut after its header. With a
+       second ``RESCAN`` held behind the first, only the second's ``RESCAN_DONE`` arrived. The rescan's
+       state was cleared when the data word entered the FIFO, and the control reset empties both halves of
+       the FIFO and the packer.
+     - Fixed. The status FIFO carries a flag on the ``RESCAN_DONE`` data word. The top registers keep the
+       ``RESCAN_DONE`` owed, with its result, until a toggle on ``clk_ctrl``, flipped when that word leaves
+       ``sts_data`` and reset by ``rst_core_n`` alone, reaches ``clk_core`` through a two-flop synchronizer.
+       After a control reset the packer sends an owed ``RESCAN_DONE`` again behind the ``RESET`` packet, and
+       a newer one waits until the owed one has left. One that had left in full is not sent again.
+     - bench run ``reset_ctrl``: the fault's case, behind two ``STATUS`` responses, cut after its header,
+       two rescans reset during the second and after both, and one taken in full before the reset
+   * - V-2
+     - serious
+     - At k = 7 a lone bin above the threshold on the sparse flank of a wide one-interval peak formed a run
+       of its own, and both runs entered the least-squares fit as multiple 1. In the model a channel at
+       26,000 samples a bit with 2.5% Gaussian jitter was seeded 2.72% short, and 3 of 400 seeds at 22,000
+       and 26,000 samples a bit missed, by up to 2.89%. At k = 4 with 1% uniform jitter, a one-interval peak
+       that fills one bin lies up to half a bin off, and a spacing of two unit intervals across a multiple at
+       or below the threshold carries twice that error against the same tolerance. A channel at 139.2
+       samples a bit (8.7 bins) got no estimate.
+     - Fixed in the model and the RTL, bit for bit. Of consecutive peaks with one multiple only the one with
+       the largest total enters the fit, and the tolerance of a spacing of two unit intervals or more is
+       doubled, up to a quarter of a unit interval. With 40 seeds a rate at k = 7 from 16,000 samples a bit
+       and the lane vectors' jitter, 200 of 200 seeds lie within 1% (198 before). In 1,000 seeds each at
+       128.8, 139.2 and 143.2 samples a bit at k = 4, 2,999 of 3,000 do (2,998 before). The remaining seed,
+       1.01% long at 128.8 samples a bit, has every gap at the low end of its bin, and stays open. The
+       worst rescan grows to 5,955 cycles.
+     - bench run ``search``: the k = 7 channel at a twentieth of the count and the k = 4 histogram exactly,
+       which the RTL before the fix seeded 2.77% short and left without estimate; ``model/rate_sweep.py``
+       runs in ``runs/rate_sweep.txt``
+   * - V-3
+     - minor
+     - The lock detector was cleared a cycle after the alignment, so ``STATUS`` read 0x11 (lock 1, align 0)
+       in the cycle after it, and a lane disabled in that cycle (``PERIOD`` written in cycle t, ``CTRL`` = 0
+       in cycle t+1) kept lock 1 for as long as it stayed disabled. The lock register, which also drives
+       ``rec_lock``, took the clear from ``word_aligned``, a cycle after ``align`` had cleared, and the clock
+       gate could close before that edge.
+     - Fixed. ``STATUS`` reads lock as 0 while ``word_aligned`` is set, which is from the cycle after the
+       alignment and holds while the gate is closed. A rising enable clears the lock state. ``rec_lock`` is
+       unchanged.
+     - bench run ``lock``: 48 trials each of a ``PERIOD`` write followed by six ``STATUS`` reads, and of a
+       ``PERIOD`` write followed by a disable
+   * - V-4
+     - minor
+     - The written reason on the ``test_mode`` case analysis in both levels' flow constraints said that the
+       reset bypass in shift mode was bounded by the reset's maximum delay, while the shift constraints hold
+       the resets at 1, so no reset path is timed there.
+     - Fixed. The reason states that the bypass carries no timed path in shift mode.
+     - reading of both flow SDC files

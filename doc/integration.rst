@@ -305,12 +305,9 @@ interface specification, section Resets.
    * - While ``rst_ctrl_n`` is high, ``clk_ctrl`` must run during a core reset, and ``rst_core_n`` must stay
        low for at least five ``clk_ctrl`` cycles.
      - The core domain is reset only after ``clk_ctrl`` has closed the stream ports.
-   * - ``rst_core_n`` may be asserted only while ``rst_ctrl_n`` is low, or at least 16 ``clk_ctrl`` cycles
-       after the last release of either reset.
-     - A core reset that falls just as the ports reopen can let them accept transfers for about two cycles.
    * - After a release, the first command is sent in a cycle in which ``cmd_ready`` is 1.
-     - ``cmd_ready`` returns 8 to 12 ``clk_ctrl`` cycles after the last release (testbench runs
-       ``reset_core`` and ``reset_ctrl``), and a ``RESET`` status packet is offered.
+     - ``cmd_ready`` returns within the time that the interface specification gives in its section Resets,
+       and a ``RESET`` status packet is offered.
    * - ``test_mode`` is static, and both reset pins are held inactive while the chains shift.
      - The shift constraints hold the reset pins at 1 and time no reset path in ``shift``.
 

@@ -250,6 +250,29 @@ time for a read issued in the next cycle to return the new value. A read issued 
 ``cfg_rvalid`` = 1 with ``cfg_rdata`` for exactly one cycle, in port cycle t+3 (``CFG_LATENCY``). Writes get
 no response. Requests take effect in the order they are issued.
 
+A write issued in port cycle t reaches the lane's register in cycle t+2, and the field holds its new value
+from cycle t+3. The datapath uses it as follows.
+
+.. list-table:: Cycle from which a write issued in port cycle t acts
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Action
+   * - ``CTRL`` enable = 1
+     - the clock gate opens for cycle t+3, and the first word is the one at the sample port in cycle t+3
+   * - ``CTRL`` enable = 0
+     - the last gated edge ends cycle t+2. Words whose stage-2 cycle is t+3 or later are not counted, and the
+       output register holds 0 from cycle t+4.
+   * - ``CTRL.clear``, ``BIN_SHIFT``
+     - the clear runs from cycle t+3 (specification, section Clear), and words whose stage-2 cycle is t+3 or
+       later use the new k
+   * - ``PERIOD``
+     - words whose stage-2 cycle is t+3 or later use the new P, and ``align`` is 1 from cycle t+3, so a
+       correction computed in cycle t+2 is dropped
+   * - ``LOOP_GAIN``, ``LOCK_THRESHOLD``, ``LOCK_TIMEOUT``
+     - every update of the loop filter or the lock detector in cycle t+3 or later uses the new value
+
 Histogram bus
 ~~~~~~~~~~~~~
 
@@ -283,7 +306,10 @@ Command packets
 ---------------
 
 A command packet starts with a header word, followed by its data words. Commands execute in order of
-arrival.
+arrival. With nothing ahead of it, a command's ``cfg_`` request is at the partition port from the seventh
+``clk_core`` edge after the ``clk_ctrl`` edge that accepts its last word (the eighth for a ``READ``), and its
+response header is offered on ``sts_data`` from the eighth or ninth ``clk_ctrl`` edge after that acceptance.
+A synchronizer that resolves a change late adds one edge to either.
 
 .. list-table:: Command header
    :header-rows: 1
@@ -326,7 +352,8 @@ arrival.
    * - 0x2
      - ``READ``
      - 0
-     - count + 1 registers of the lane from reg are read and returned in a ``READ_DATA`` packet
+     - registers (reg + i) mod 16 of the lane, for i = 0 to count, are read and returned in a ``READ_DATA``
+       packet
    * - 0x3
      - ``RESCAN``
      - 1
@@ -367,7 +394,7 @@ Status packets
      - see below
    * - [19:16]
      - lane
-     - lane of a ``READ_DATA`` packet, else 0
+     - lane of a ``READ_DATA`` packet of a ``READ``, else 0
    * - [15:12]
      - reg
      - first register of a ``READ_DATA`` packet, else 0
@@ -389,7 +416,7 @@ Status packets
    * - 0x1
      - ``READ_DATA``
      - count + 1
-     - the registers read, in increasing register order
+     - the registers read, in the order in which they were read
    * - 0x2
      - ``RESCAN_DONE``
      - 1
@@ -408,7 +435,9 @@ packer is free, and when more than one is waiting, ``RESET`` goes first, then ``
 executor's response. A ``RESCAN_DONE`` can therefore pass a ``READ_DATA`` or ``STATUS`` packet whose
 command was executed earlier but whose header had not yet been queued. Responses to commands always leave
 in command order. A ``STATUS`` packet reports the lock flags one cycle old and the rescan as busy from the
-start of the rescan to its end.
+start of the rescan to its end. A ``GREAD`` reads each top register in the cycle after the previous word of its
+``READ_DATA`` packet, the header first, is queued, so ``RESCAN_RESULT`` can already hold a rescan whose
+``RESCAN_DONE`` follows that packet.
 
 Top registers
 -------------
@@ -580,18 +609,25 @@ next enabled, exactly as after a reset with ``clk_core`` running. The histogram 
 release starts at the first ``clk_core`` edge. The testbench's ``test_mode`` run checks this with a lane
 that corrects in every word when the clock stops.
 
-.. list-table:: Reset timing measured by the testbench (runs ``reset_core`` and ``reset_ctrl``)
+The command and status streams are not used in ``test_mode``. A core reset in ``test_mode`` bypasses the
+handshake that empties both sides of the FIFOs, so ``rst_ctrl_n`` must be applied after it, before the next
+command.
+
+.. list-table:: Reset timing, counted in clock edges from the event to the edge after which the port shows
+   the new value
    :header-rows: 1
    :widths: 60 40
 
    * - Event
      - Time
    * - ``cmd_ready`` and ``sts_valid`` low after ``rst_core_n`` falls
-     - from the fourth ``clk_ctrl`` edge
+     - the third ``clk_ctrl`` edge, or the fourth where the synchronizer resolves a change late
    * - ``rec_bits``, ``rec_count`` and ``rec_lock`` 0 after ``rst_core_n`` falls
      - from the sixth ``clk_core`` edge
    * - ``cmd_ready`` back after the last release
-     - 9 to 11 ``clk_ctrl`` cycles (the testbench allows 16)
+     - 9 to 12 ``clk_ctrl`` edges: 9 or 10 after a release of ``rst_core_n`` alone, 11 or 12 where
+       ``rst_ctrl_n`` is released last, since its own reset synchronizer adds two edges. A synchronizer that
+       resolves a change late adds one more.
 
 .. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
@@ -605,7 +641,7 @@ that corrects in every word when the clock stops.
        words taken in those cycles are discarded with their packets. Every lane is reset and disabled, so
        its ``rec_*`` outputs are 0, and a rescan in progress is abandoned without a ``RESCAN_DONE``. The
        histograms are cleared in the 256 cycles after the release. Packets being received or sent are
-       discarded.
+       discarded, and so is a ``RESCAN_DONE`` that has not been sent in full.
      - ``cmd_ready`` rises once the handshake between the domains has completed, four synchronizer
        crossings and two ``clk_ctrl`` cycles after the release (see the timing above). A command word is accepted in the first cycle in
        which ``cmd_ready`` is 1, and a ``RESET`` packet is offered on the status stream.
@@ -613,14 +649,14 @@ that corrects in every word when the clock stops.
      - ``cmd_ready`` and ``sts_valid`` are 0. The lanes, their registers and histograms, and a running rescan
        with its seed writes are unaffected, so the ``rec_*`` outputs continue. Packets being received or
        sent are discarded, and a multi-word write stops at a register boundary.
-     - as for ``rst_core_n``. A ``RESCAN_DONE`` that was still to be sent, or whose rescan ends during the
-       reset, follows the ``RESET`` packet.
+     - as for ``rst_core_n``. A ``RESCAN_DONE`` that had not left ``sts_data`` in full, or whose rescan ends
+       during the reset, follows the ``RESET`` packet. One that had left in full is not sent again.
    * - partition ``rst_n``
      - The ``cfg_`` and ``hs_`` inputs are ignored and no response is given. The ``rec_*`` outputs are 0.
      - Requests are accepted from the third cycle after ``rst_n`` rises, when the local reset pipeline has
        released. The top issues none earlier.
 
-A status packet cut by a reset is not resent, apart from ``RESCAN_DONE``. The controller recognizes the
+A status packet cut by a reset is not resent, apart from a ``RESCAN_DONE`` cut by ``rst_ctrl_n``. The controller recognizes the
 ``RESET`` packet by its marker and type and discards any packet that was cut.
 
 The core reset acts, and the ``rec_*`` outputs of every lane become 0, only once ``cmd_ready`` and

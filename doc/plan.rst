@@ -184,7 +184,8 @@ Limit counter
 ~~~~~~~~~~~~~
 
 A word counts once in ``LIMITS`` (u16, saturating) when its ``corr`` was clamped, when its Cn was clamped at
-0, or when its Pn was clamped. C is never negative and P never below 4.0, so no word holds more than four
+0, or when its Pn was clamped. It counts also when a ``PERIOD`` write in the same cycle replaces its clamped
+Pn, and it does not count when its clamped ``corr`` is dropped because ``align`` is set. C is never negative and P never below 4.0, so no word holds more than four
 bit centres, and the clamp of ``corr`` to half a period keeps a single correction from skipping a bit or
 sampling one twice.
 
@@ -213,20 +214,24 @@ side starts the peak, and the first centroid lies short.
 The search must tolerate the following jitter of the bit boundaries over the whole rated range, with the
 lane and the search at their reset settings. A seed is good when it lies within 1% of the channel's period,
 the accuracy that the testbench's ``workload`` and ``search`` runs check, and every seed must be good at
-every rate and at each k that the rule above allows.
+every rate and at each k that the rule above allows. This holds for a rescan requested at least 10,000
+words and 1,000 counted intervals after the lane's histogram clear has ended.
 
 * Uniform jitter within +-J samples, with J as in the testbench's channels: 0.4 samples at 8.3 samples a
   bit, 8 samples at 100 and 100 samples at 4,300, interpolated, and 2.3% of the period beyond 4,300 samples
   a bit, where the testbench has no channel.
-* Gaussian jitter with the standard deviations of the lane vectors, interpolated, and 2.5% of the period
-  beyond 100 samples a bit.
+* Gaussian jitter with the standard deviations of the lane vectors: 0.35 samples at 8 samples a bit, 0.5 at
+  12, 0.6 at 13, 0.4 at 16, 0.9 at 20, 1.5 at 25, 1.0 at 33, 1.5 at 40, 2.0 at 64 and 2.5 at 100, linearly
+  interpolated, and 2.5% of the period beyond 100 samples a bit. J is taken as four standard deviations, so
+  the slowest rate under this jitter is 27,199 samples a bit (78.2 kbaud).
 * Uniform jitter within 1% of the period.
 
 The seeding was measured in the reference model. Rates lie every 0.1 samples from 8.0 to 16.0 samples a bit
 and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with four
 seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or more,
-for 10,000 words or, at slower rates, for about 1,000 intervals. The table gives the search of release 1.4,
-with the five-bin window of release 1.3 in parentheses where it differs.
+for 10,000 words or, at slower rates, for about 1,000 intervals. Three runs add seeds where misses are rare:
+40 seeds a rate at k = 7 from 16,000 samples a bit to the slowest rate, 200 seeds a rate at 8 to 10 bins
+for every k, and 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3 to 8 bins.
 
 .. list-table:: Seeds within 1% of the period, by the unit interval in bins
    :header-rows: 1
@@ -237,34 +242,34 @@ with the five-bin window of release 1.3 in parentheses where it differs.
      - Lane vectors' jitter
      - Uniform, 1% of the period
    * - 3 to 7.9 bins
-     - misses at some rates up to 4.6 bins (4.5)
-     - misses at some rates up to 5.3 bins (4.0)
+     - GRID_BENCH
+     - GRID_MODEL
      - misses at some rates up to 7.0 bins
    * - 8 to 25 bins
      - 140 of 140 rates and k, worst seed 0.56%
-     - 140 of 140, worst seed 0.29%
-     - 140 of 140, worst seed 0.55%
+     - 140 of 140, worst seed 0.57%
+     - 140 of 140, worst seed 0.55%. At 8 to 10 bins with 200 seeds a rate, 51 of 51 rates and k, 10,200
+       of 10,200 seeds
    * - k = 7 beyond 3,200 samples a bit
-     - 17 of 17 rates, worst seed 0.20% (one seed of four misses at 18,477 to 28,452 samples a bit, by up
-       to 1.72%)
-     - 16 of 16, worst seed 0.52% (one seed of four misses at 18,477 and 21,336 samples a bit, by up to
-       1.20%)
-     - 17 of 17, worst seed 0.07% (0.32%)
+     - 17 of 17 rates, worst seed 0.20%. With 40 seeds a rate from 16,000 samples a bit, 240 of 240 seeds,
+       worst 0.23%
+     - 16 of 16, worst seed 0.52%. With 40 seeds a rate from 16,000 samples a bit, 200 of 200 seeds, worst
+       0.86%
+     - 17 of 17, worst seed 0.07%
    * - more than 25 bins at a smaller k
      - misses at some rates from 39 bins
-     - misses at some rates from 87 bins
+     - misses at some rates from 133 bins
      - no miss
 
 At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
-in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%.
-The runs of bins at k = 7 closed the misses slower than about 16,000 samples a bit (weakness W-5 in the
-design review), where the one-interval peak is wider than the five-bin window. Only the rows at k = 7
-changed. There a unit interval below 8 bins, outside the rule, now misses at some rates up to 4.6 bins
-(testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 before, because the runs of
-neighbouring multiples merge. With the jitter at 8% of the period at every rate, beyond the tolerance
-above, k = 7 misses at some rates from 10,390 samples a bit down, by up to 3.7% (from 3,794 samples a bit
-down with the five-bin window), while a unit interval of 8 to 25 bins still seeds every rate up to 3,200
-samples a bit.
+in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%. At
+k = 7 a unit interval below 8 bins, outside the rule, misses because the runs of neighbouring multiples
+merge. EIGHT_PERCENT
+
+One miss inside the rule is known. In 1,000 seeds each at 128.8, 139.2 and 143.2 samples a bit with 1%
+uniform jitter at k = 4, one seed at 128.8 samples a bit (8.05 bins) lies 1.01% long. All five of its
+multiples are found, but every gap lies at the low end of its bin, so every centroid lies long by the same
+fraction and the fit cannot correct it.
 
 The testbench's ``search`` run adds five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a
 list of 47 intervals drawn with 2.3% uniform jitter by ``model/slow_cases.py``. For each the release 1.3
@@ -278,9 +283,9 @@ the same.
 
 The figures come from ``model/rate_sweep.py``, run from the repository as
 ``python3 model/rate_sweep.py --jobs 4`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01`` and
-``--jitter 0.08``, about 11 minutes each on four processes, and with ``--search window`` for the search of
-release 1.3. Each run prints the seed error of every rate, k and seed, the passing k by rate, and a summary
-line.
+``--jitter 0.08``, about 11 minutes each on four processes, and with ``--rates``, ``--shifts``, ``--seeds``
+and ``--window`` for the runs with more seeds. Each run prints the seed error of every rate, k and seed, the
+passing k by rate, and a summary line. ``runs/rate_sweep.txt`` keeps the commands and their summaries.
 
 Alignment
 ~~~~~~~~~
@@ -297,7 +302,8 @@ In the cycle in which a ``PERIOD`` write takes effect, P is loaded with the writ
 normally. ``align`` is 1 from the next cycle, so corrections still in flight are dropped.
 
 The command stream crosses clock domains, so the word in which an enable or a ``PERIOD`` write takes
-effect is known only to within a few cycles. From the alignment edge on, the output is a function of the
+effect is known only to within two cycles (interface specification, sections Command packets and
+Configuration bus). From the alignment edge on, the output is a function of the
 samples alone. A testbench that compares bits exactly therefore issues such a write while the channel is
 idle and starts the transitions afterwards.
 
@@ -330,7 +336,8 @@ a two-state simulation that starts from random flop values and applies the reset
 resets them. Without it a lane that was never enabled kept random ``PHASE`` and lock state.
 
 While a lane is disabled, its partition output register holds ``rec_bits``, ``rec_count`` and ``rec_lock``
-at 0, and its C and P keep their values. A rising enable clears the lock state, ``gap_valid`` and ``prev``
+at 0, and its C and P keep their values. A ``PERIOD`` write to a disabled lane loads P and leaves C
+unchanged. A rising enable clears the lock state, ``gap_valid`` and ``prev``
 and sets ``align``. Words that were in the pipeline when the lane was disabled are discarded, so after the
 enable rises ``rec_count`` and ``rec_lock`` stay 0 until the first word that entered stage 2 after it
 reaches the output.
@@ -379,7 +386,10 @@ Freeze and read
 ~~~~~~~~~~~~~~~
 
 A rising ``hs_freeze`` stops new updates at once. Updates already issued complete, and the forwarding state
-is flushed, so no update issued after the freeze ends uses a value from before it. The search engine then
+is flushed, so no update issued after the freeze ends uses a value from before it. A word counts in its
+stage-2 cycle. With ``hs_freeze[n]`` rising in port cycle t, a word counts if its stage-2 cycle is t+1 or
+earlier. With ``hs_freeze[n]`` falling in port cycle t, counting resumes with the word whose stage-2 cycle is
+t+2, or t+3 if ``hist_sat`` was set. The search engine then
 reads each bin once through the partition's ``hs_`` port. The lane writes 0 to the bin on port A two cycles
 after its read on port B, never in the cycle of the read. The waiting times around a freeze are specified
 with the ``hs_`` protocol in the interface specification.
@@ -388,14 +398,19 @@ Clear
 ~~~~~
 
 After reset, on a write of 1 to ``CTRL.clear`` and on every write of ``BIN_SHIFT``, the lane writes 0 to
-bins 0 to 255 on port A, one per cycle (256 cycles, ``clearing`` = 1), clears ``gap_valid`` and then counts.
+bins 0 to 255 on port A, one per cycle (256 cycles, ``clearing`` = 1), and then counts. For a write in port
+cycle t of the ``cfg_`` bus, ``clearing`` is 1 from cycle t+3 to t+258 and bin b is written to 0 in cycle
+t+6+b. Words whose stage-2 cycle is t+2 or earlier are counted before their bins are cleared, so none of
+them remains. Every word in stage 2 while ``clearing`` is 1 clears ``gap_valid``, so the first interval
+counted after the clear starts at an edge of a word whose stage-2 cycle is t+259 or later.
 A clear requested during a clear restarts it. A clear also flushes the forwarding state and clears
 ``hist_sat``. An ``hs_`` read of a lane that is clearing returns 0, reads nothing and leaves the clear
 running, so the clear is never delayed and a scan never sees the SRAM's contents from before the first
 clear after power-up.
 
 A histogram holds whatever the channel carried since its last clear or scan. After a change of signal, the
-histogram is cleared, enough time is given for the new counts, and only then is a rescan requested.
+histogram is cleared, and a rescan is requested only once at least 10,000 words and 1,000 counted intervals
+have passed since the clear ended. The seeding accuracy of section Rated baud rate holds from there on.
 
 Rate search engine
 ------------------
@@ -521,15 +536,22 @@ eighth multiple 0.16 of a unit interval off.
 
 The candidates are ``shortest / d`` for d = 1 to 4, tried in that order, and the first that passes is taken,
 which is the largest unit interval. Candidate d passes when every kept peak has ``f = (d * spacing) mod 4096``
-with ``min(f, 4096 - f) <= SEARCH_TOLERANCE``. The multiple of each peak is the running sum, in peak order,
-of ``floor((d * spacing + 2048) / 4096)``, so an exact half rounds up, and every m is at least 1. The
-least-squares unit interval is
+with ``min(f, 4096 - f)`` at most the peak's tolerance. The tolerance is ``SEARCH_TOLERANCE`` where
+``d * spacing`` is below 1.5 (6,144). From there on the spacing spans two unit intervals or more and carries
+twice the reference's error, so the tolerance is doubled, up to a quarter of a unit interval (1,024). A
+``SEARCH_TOLERANCE`` above that is kept as set, so that a tolerance chosen to tell the candidates apart still
+does. The multiple of each peak is the running sum, in peak order, of ``floor((d * spacing + 2048) / 4096)``,
+so an exact half rounds up, and every m is at least 1.
+
+Consecutive peaks with the same multiple are parts of one peak, such as a lone bin above the threshold on the
+sparse flank of a wide peak at k = 7, which forms a run of its own. Of such peaks only the one with the
+largest total enters the sums, the first of equal totals. The least-squares unit interval is
 
 .. code-block:: text
 
    UI = floor(sum(m * centroid) / sum(m * m))
 
-in u15.12, with sums of 43 and 27 bits over the kept peaks. UI cannot exceed the largest centroid divided
+in u15.12, with sums of 43 and 27 bits over the peaks that enter them. UI cannot exceed the largest centroid divided
 by its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
 
 Seeding
@@ -576,11 +598,13 @@ Structure
        moment
    * - ``centroid_unit``
      - queue of up to eight peaks, centroid divider (15 quotient bits, or 18 at k = 7, one a cycle),
-       conversion to samples
+       conversion to samples, and a bit for each pair of peaks that tells which total is larger, made while
+       the lane is read
    * - ``peak_buffer``
      - two banks of eight centroids and spacings, one filled while the other is used
    * - ``estimate_unit``
-     - shortest centroid, ratios, spacings and multiple test, least-squares sums, range and seed
+     - shortest centroid, ratios, spacings and multiple test, the peak of each multiple that enters the
+       fit, least-squares sums, range and seed
    * - ``serial_divider``
      - shared restoring divider, one quotient bit a cycle (22 bits for a ratio, 27 for the unit interval)
    * - ``serial_multiplier``
@@ -622,9 +646,11 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
 At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, the run's test
 follows the window by one cycle, and a centroid takes three more cycles. The conversion of a centroid to
 samples takes one cycle more at every k, which adds one cycle to the end of each lane. A lane at k = 7
-therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than in release 1.3, and a rescan of all 16
-lanes takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 28 = 5,939 in the worst case of
-eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 26%).
+therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than in release 1.3. The fit holds each peak
+until the next multiple starts, which adds one cycle to a lane whose last peak has a multiple of its own. A
+rescan of all 16 lanes takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 29 = 5,955 in the
+worst case of eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of
+25%).
 Fewer peaks or skipped lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
 Control interface
@@ -817,7 +843,10 @@ specification and the interface specification. It is run with Verilator in two-s
      - two control resets, one in the middle of a held status packet, while locked lanes keep running and
        keep their registers. Then four control resets at one phase of both clocks, each cut by
        ``rst_core_n`` 5 to 35 ns before its ports reopen, with a check that neither port is open once the
-       core reset has cleared the lanes' outputs
+       core reset has cleared the lanes' outputs. Then a ``RESCAN_DONE`` held by ``sts_ready`` at 0 across a
+       control reset: alone, behind two ``STATUS`` responses, cut after its header, and two rescans reset
+       during the second and after both. Each must follow the ``RESET`` packet in full and in order, and one
+       taken in full before the reset must not come again
    * - ``backpressure``
      - 300 random reads with ``sts_ready`` mostly low, field masks, read-only registers, address wrap and
        dropped header words
@@ -835,7 +864,10 @@ specification and the interface specification. It is run with Verilator in two-s
        scan
    * - ``lock``
      - lock drops after ``LOCK_TIMEOUT`` bits without an edge, never rises without a signal or at a
-       constant level, and returns with the signal
+       constant level, and returns with the signal. Then a locked lane is aligned by a single edge after a
+       ``PERIOD`` write, with the edge moved by a cycle in each of 48 trials: ``STATUS`` reads 0x19 before the
+       alignment and 0x10 after it, never 0x11, and with ``CTRL`` = 0 written right after ``PERIOD`` it reads
+       0x00 once the lane has aligned, or 0x09, never 0x01
    * - ``test_mode``
      - both resets with ``test_mode`` at 1, which act on the raw pins, while ``scan_in`` changes in every
        cycle with ``scan_en`` at 0. ``scan_out`` is not checked, since its value outside shift is not
@@ -850,7 +882,11 @@ specification and the interface specification. It is run with Verilator in two-s
        0x7F8 with the exact model value, a spacing of 32 unit intervals, and a lane with an edge in every
        word. Then five slow channels at k = 7, 17,000 to 28,452 samples a bit, and one at 31,000 whose
        run's window ends past bin 255, each a list of 47 intervals with 2.3% jitter, seeded with the exact
-       model value and within 1%, at a threshold of 0 and a minimum count of 16. It prints ``FIGURE slow_seed_error_pct``
+       model value and within 1%, at a threshold of 0 and a minimum count of 16. A seventh at 26,000 samples
+       a bit repeats at a twentieth of the count a histogram whose lone bin above the threshold, four bins
+       before the one-interval peak, forms a run of its own, and a lane at k = 4 holds exactly a histogram of
+       139.2 samples a bit whose fifth multiple stays at the threshold. Both are seeded within 1%. It prints
+       ``FIGURE slow_seed_error_pct``
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
@@ -1290,7 +1326,8 @@ setup through the scan multiplexer, and 0.25 ns for ``sg13g2_buf_4`` into 50 fF.
      - the top's 2.8 ns in and 3.4 ns out plus the 1.1 ns crossing give 3.9 ns and 4.5 ns, within 5.0 ns
    * - ``rst_n``
      - 7.5 ns
-     - a maximum delay from the pin, without hold check, in both modes
+     - a maximum delay from the pin, without hold check, in ``func``. In ``shift`` the resets are held
+       inactive.
 
 Every minimum input and output delay is 0, the top's own minimum, since a wire can only add to it. The
 partition keeps 7.5 - 3.1 - 0.2 - 0.35 = 3.85 ns from its west pins to a lane's input register, which
