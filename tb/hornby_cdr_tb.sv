@@ -2215,6 +2215,54 @@ module hornby_cdr_tb;
     expect_period_near(7, 139.2, 1.0);
   endtask
 
+  // peaks at 40 (twice a list), 44 and 80 (four times) samples, so the peak at 44 shares the first multiple
+  // and is smaller than the one at 40, and the peak at 80 is larger than both
+  real shared_intervals [$] = '{40.0, 40.0, 44.0, 80.0, 80.0, 80.0, 80.0};
+
+  // nine peaks, of which only the ninth reaches a minimum count of 64
+  real ninth_intervals [$] = '{20.0, 40.0, 60.0, 80.0, 100.0, 120.0, 140.0, 160.0, 180.0, 180.0, 180.0, 180.0,
+                               180.0, 180.0};
+
+  // The third candidate with four peaks, centroids 34, 76.5, 195 7/15 and 235 1/9. Three times the last
+  // spacing lies 2040/4096 above a multiple, 8/4096 short of rounding up. Its buffer entry stands still for
+  // a cycle, halfway along the bank, while the first peak is rounded. Lanes 10 and 11 put it in both banks.
+  real third_four_intervals [$] = '{34.0, 76.0, 77.0, 195.0, 195.0, 195.0, 195.0, 195.0, 195.0, 195.0, 195.0,
+                                    196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 196.0, 235.0, 235.0, 235.0, 235.0,
+                                    235.0, 235.0, 235.0, 235.0, 236.0};
+
+  task automatic run_search_peaks();
+    logic [31:0] period_before;
+    gen_cycle(8, shared_intervals);
+    gen_cycle(9, ninth_intervals);
+    gen_cycle(10, third_four_intervals);
+    gen_cycle(11, third_four_intervals);
+    for (int lane = 8; lane < 12; lane++)
+      setup_lane(lane, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+    wait_sent();
+    wait_core(300);
+    for (int lane = 8; lane < 12; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_core(4000);
+    stop_low(8);
+    stop_low(9);
+    stop_after(10, 1);
+    stop_after(11, 1);
+    wait_core(20);
+
+    // lane 8: UI = (40 + 2 x 80) / 5, from the peak at 40 alone. Lanes 10 and 11: UI from the reference model.
+    lane_read(9, REG_PERIOD, 1);
+    period_before = read_data[0];
+    top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0000);
+    top_write(TOP_SEARCH_MIN_COUNT, 32'h0000_0040);
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_07f8);
+    rescan_send(16'h0f00);
+    expect_rescan(16'h0d00, 16'h0200);
+    expect_lane_register(8, REG_PERIOD, 32'h0002_8000);
+    expect_lane_register(9, REG_PERIOD, period_before);
+    expect_lane_register(10, REG_PERIOD, 32'h0000_b98b);
+    expect_lane_register(11, REG_PERIOD, 32'h0000_b98b);
+  endtask
+
   task automatic run_search();
     logic [31:0] period_before;
     for (int lane = 0; lane < 4; lane++) begin
@@ -2330,6 +2378,7 @@ module hornby_cdr_tb;
     expect_top_register(TOP_RESCAN_RESULT, 32'h0000_0080);
 
     run_search_slow();
+    run_search_peaks();
   endtask
 
 endmodule
