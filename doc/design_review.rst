@@ -646,24 +646,23 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
      - bench run ``test_mode``
    * - U-5
      - minor
-     - The mutation draw of the ECO's configuration, whose RTL is the patched copy, holds a control survivor
-       that keeps the histogram's SRAM read enabled in cycles with no operation. The data of such a read
+     - A mutation draw of the search change's RTL held a control survivor that keeps the histogram's SRAM
+       read enabled in cycles with no operation. The data of such a read
        reaches no write, because the write stage follows the read's valid flag.
-     - No change. No input tells the mutant from the design at the ports. No proof was run for it. With
-       the patch as it now stands, the draw changed, and ``signoff`` sets the same mutant aside by its rule
-       for idle RAM pins and unused reads and draws another (control mutants 20 of 20). The earlier draw's
-       survivor stays listed here.
-     - sign-off ``mutants``, hornby_cdr_eco
+     - No change. No input tells the mutant from the design at the ports. No proof was run for it. The
+       present draw sets the same mutant aside by the rule of ``signoff`` for idle RAM pins and unused reads
+       and draws another (control mutants 20 of 20). The earlier draw's survivor stays listed here.
+     - sign-off ``mutants``
    * - U-6
      - minor
-     - In a draw of the patched copy in between, a mutant that held the store of a bin's ninth bit at 0
+     - In an earlier draw of the search change's RTL, a mutant that held the store of a bin's ninth bit at 0
        survived a bench channel that puts the bin at 256. At k = 7 the centroid is a 27-bit value of samples
-       times 4,096, where the ninth bit would stand at bit 27, so no input can show it. The same patch
+       times 4,096, where the ninth bit would stand at bit 27, so no input can show it. The same change
        widened the offset to 21 bits, which wrapped differently from release 1.3 at k = 0 to 6 for a peak
        at bin 0 or 1.
-     - Fixed in the patch: the bin stays 8 bits and the offset 20 bits, as in release 1.3. The reasoning
+     - Fixed: the bin stays 8 bits and the offset 20 bits, as in release 1.3. The reasoning
        was not proved by a tool. The bench channel stays.
-     - bench run ``search``, sixth slow channel; sign-off ``mutants``, hornby_cdr_eco
+     - bench run ``search``, sixth slow channel; sign-off ``mutants``
 
 
 Faults found by verification from the specification

@@ -242,8 +242,8 @@ for every k, and 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3 to 8 bin
      - Lane vectors' jitter
      - Uniform, 1% of the period
    * - 3 to 7.9 bins
-     - GRID_BENCH
-     - GRID_MODEL
+     - misses at some rates up to 5.95 bins at k = 7 on the 0.05-bin grid
+     - misses at some rates up to 5.65 bins at k = 7 on the 0.05-bin grid
      - misses at some rates up to 7.0 bins
    * - 8 to 25 bins
      - 140 of 140 rates and k, worst seed 0.56%
@@ -264,7 +264,9 @@ for every k, and 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3 to 8 bin
 At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
 in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%. At
 k = 7 a unit interval below 8 bins, outside the rule, misses because the runs of neighbouring multiples
-merge. EIGHT_PERCENT
+merge. With the jitter at 8% of the period at every rate, beyond the tolerance above, k = 7 misses at
+some rates from 10,390 samples a bit to the slowest, by up to 4.0%, while a unit interval of 8 to 25 bins
+still seeds every rate up to 3,200 samples a bit.
 
 One miss inside the rule is known. In 1,000 seeds each at 128.8, 139.2 and 143.2 samples a bit with 1%
 uniform jitter at k = 4, one seed at 128.8 samples a bit (8.05 bins) lies 1.01% long. All five of its
@@ -885,8 +887,11 @@ specification and the interface specification. It is run with Verilator in two-s
        model value and within 1%, at a threshold of 0 and a minimum count of 16. A seventh at 26,000 samples
        a bit repeats at a twentieth of the count a histogram whose lone bin above the threshold, four bins
        before the one-interval peak, forms a run of its own, and a lane at k = 4 holds exactly a histogram of
-       139.2 samples a bit whose fifth multiple stays at the threshold. Both are seeded within 1%. It prints
-       ``FIGURE slow_seed_error_pct``
+       139.2 samples a bit whose fifth multiple stays at the threshold. Both are seeded within 1%. A last
+       rescan seeds a lane whose first two peaks share a multiple with the larger one kept, leaves without
+       estimate a lane whose ninth peak alone reaches the minimum count, and seeds the third candidate with
+       a last spacing 8/4096 short of rounding up, in each bank of the peak buffer, with the exact model
+       values. It prints ``FIGURE slow_seed_error_pct``
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that
@@ -894,18 +899,17 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
 correction limit in both directions, and whether it reaches the phase and period limits of a single lane has
-not been measured. On the RTL with the spacing test of the search, the core reset mask and the phase
-detector's select fix, and with the fourth segment of ``lanes`` and the stopped-clock reset of ``test_mode``,
-the sign-off mutation test of the top catches 29 of 30 mutants (bar 26) and 20 of 20 in control logic (bar
-14), and that of the partition catches 30 of 30 and 20 of 20. The top's survivor inverts bit 11 of the first
-candidate's lower-limit sum in lane 0, of which only the sign is read. It changes that sign only where the
-phase lies 31 to 32 samples past half the period, and there the lower limit is taken either way. The lead
-limit check proves that the phase detector with the inversion equals the RTL for every input and state, and
-fails with bit 16 inverted in its place. Coverage is 99.5% of lines and 98.3% of branches at the top, and 100%
-and 98.4% in the partition. On the patched RTL of the search ECO, whose files lie in another folder and so
-draw other mutants, the top's mutation test catches 29 of 30 and 19 of 20 in control logic, with 99.3% of
-lines and 98.1% of branches covered. Its control survivor keeps the histogram SRAM's read enabled in idle
-cycles, whose data no write uses. The scan shift simulation and the four-state simulation after reset are among the
+not been measured. The sign-off mutation test of the top catches 28 of 30 mutants (bar 26) and 20 of 20 in
+control logic (bar 14), and that of the partition catches 30 of 30 and 20 of 20. The top's survivor 32 inverts bit 11
+of the first candidate's lower-limit sum in lane 0, of which only the sign is read. It changes that sign only
+where the phase lies 31 to 32 samples past half the period, and there the lower limit is taken either way.
+The lead limit check proves that the phase detector with the inversion equals the RTL for every input and
+state, and fails with bit 16 inverted in its place. The top's survivor 25 swaps the bypass of the reset
+synchronizer of the ``RESCAN_DONE`` departure toggle, so the toggle leaves reset two ``clk_ctrl`` edges early
+in the functional mode. The status port is closed for at least three edges after a release of a
+``rst_core_n`` pulse of the specified length, so no data word can leave in those two edges, and only a
+shorter pulse tells the mutant apart. Coverage is 99.3% of lines and 98.3% of branches at the top, and
+100% and 98.4% in the partition. The scan shift simulation and the four-state simulation after reset are among the
 project's own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0
 and proves that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1
 and then its first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on
