@@ -34,3 +34,23 @@ set long_run_antenna_ratio 200
 set max_slew 0.75
 # 1,000 um: at 400 um repair added 4,367 buffers and placement lost 0.5 ns
 set max_wire_length 1000
+
+# legalization after the tree and the repairs: the column is the top's only room for cells, and in the
+# fifteenth pass a resized search register found no free site among the held cells after the tree
+# (DPL-0036), so where that happens every cell is legalized
+if {[info procs legalize_changed] != "" && [info procs legalize_held_cells] == ""} {
+    rename legalize_changed legalize_held_cells
+    proc legalize_changed {masters} {
+        if {![catch {legalize_held_cells $masters} message]} {
+            return
+        }
+        puts "legalization with held cells failed ($message), legalizing every cell"
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        detailed_placement
+        puts "legalized with no cells held"
+    }
+}

@@ -208,15 +208,13 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the patched copy of the search ECO, its bench, coverage and mutants through `signoff`, the frozen top's bench, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
+| `make ci` | the test command: the top's bench, coverage and mutants through `signoff`, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level; the top is floorplanned once the partition's routed views exist |
 | `make abstract-cdr_quad` | the partition's LEF and timing views from its placement, for slow, typical and fast corners (CI's early run of the top) |
 | `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
-| `make eco`, `make eco-checks` | the search ECO on the frozen top's routed database in `build/hornby_cdr_eco/`: the patch of `eco/` applied to a copy of the RTL and bench, resynthesis, cone import, scan and clock hookup, incremental routing, the routing step's repair rounds, fill, GDS and views; then the own checks on the ECO'd top, flat timing included |
-| `make eco-frozen-except` | rewrites `signoff/hornby_cdr_eco.frozen.toml`, the frozen top's cells that the ECO moves or removes, from the two final databases (`make eco-checks` compares it) |
-| `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand; the top's from the ECO'd top |
-| `make signoff` | both levels to GDS and views, the search ECO, a whole sign-off run of the partition, the frozen top and the ECO'd top, then `make checks`, `make flat-timing` and `make eco-checks`; it goes on past a failed run or check and fails at its end |
-| `make ir-corners` | the released top's power and drop at the typical and fast corners, beside the slow corner of its sign-off run |
+| `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
+| `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing`; it goes on past a failed run or check and fails at its end |
+| `make ir-corners` | the top's power and drop at the typical and fast corners, beside the slow corner of its sign-off run |
 | `make worst-paths WORST_PATHS_RUN=NAME` | `runs/worst_paths.txt` from the sign-off runs of one build |
 | `make checks`, `make checks-selftest`, `make flat-timing` | the project's own checks, each on its planted fault, and flat timing across the hierarchy |
 | `make integration-figures FIGURES_BUILD=DIR` | the measured figures of the integration notes, printed from the reports of one build folder; fails on a report or value that is missing or cannot be read |
@@ -226,12 +224,19 @@ Each OpenROAD stage runs through `scripts/fixed_env.sh`, which turns address-spa
 `NUM_THREADS` (8 for every recorded build). `.ci/run` installs what CI needs and runs `make ci`. Results go to
 `build/`, which is never committed.
 
+The search ECO on the routed top of release 1.3 (`flow/eco.mk`, `flow/hornby_cdr/eco_search.tcl`,
+`flow/hornby_cdr/eco_synth.tcl`, `scripts/eco_cones.py`, `scripts/eco_frozen_except.py`,
+`eco/search_runs.patch`, `signoff/hornby_cdr_eco.toml`, `signoff/hornby_cdr_eco.frozen.toml` and
+`designs/hornby_cdr_eco.json`) stays in the tree, outside the build and CI, since both levels are now laid
+out from `rtl/`, which holds its change. `make` does not include `flow/eco.mk`. The scripts run at commit
+39083f7 (run records Search ECO on the frozen top and Fourteenth pass).
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `eco/` | the search ECO's change to the RTL and the bench, a patch that `make` applies to a copy |
+| `eco/` | the search ECO's patch against release 1.3, kept with the ECO's scripts and not used by the build |
 | `tb/`, `tests/cases/` | the top-level bench and the vectors that `model/gen_cases.py` generates |
 | `model/` | the reference model of the lane and the search engine, and the channel generator |
 | `constraints/` | SDC by level and mode |
