@@ -34,7 +34,9 @@ set core_height [expr {ceil(([llength $quads] * $strip_pitch - $channel) / $row_
 set die_height [expr {$core_height + 2 * $die_margin}]
 set die_width [expr {round(2 * $die_height / 9.12) * 9.12}]
 set core_inset_x 9.12
-set strip_left [expr {$core_inset_x + $buffer_column + $column_gap}]
+# the strips' origin stays on a multiple of 9.12 um (19 sites, 4 TopMetal1 pitches), so that every level's
+# tracks are in phase
+set strip_left [expr {ceil(($core_inset_x + $buffer_column + $column_gap) / 9.12 - 1e-6) * 9.12}]
 set column_width [expr {$die_width - $core_inset_x - $strip_left - $strip_width - $column_gap}]
 set keepout_in_core [expr {($keepout - $core_inset_x) * ($keepout - $die_margin)}]
 puts [format "top column utilization %.1f%% against %.0f%%" \

@@ -18,7 +18,8 @@ set die_margin 26.46
 # 10 um between the strips and both columns: with 20 um the top's column held 68.9% of its area in
 # synthesized cells, and the clock step's legalization outside the bands moved cells by up to 287 um
 set column_gap 10.0
-# rows for the sample port buffers along the core's west edge, the same gap from the strips as the column
+# rows for the sample port buffers along the core's west edge, at least the same gap from the strips as the
+# column
 set buffer_column 25.6
 set utilization 0.56
 set keepout 160.0
