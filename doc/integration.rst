@@ -28,13 +28,11 @@ constraints.
 Release 1.4
 -----------
 
-Release 1.4 changes the rate search engine of release 1.3 by an ECO on the routed database of the top. At k = 7
-the search takes a peak as a run of bins instead of a five-bin window, so that the wide peaks of slow channels are
-measured whole (specification, sections Peaks and Rated baud rate). The change lies in ``peak_finder``,
-``centroid_unit`` and ``rate_search``. The partitions are unchanged, and the ECO keeps the top's outline, ports,
-pins and the placement of its existing cells. The top's hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC)
-are written from the ECO's database, and ``scripts/integration_figures.py`` reads the top's figures from that
-database and from the ECO's sign-off run.
+Release 1.4 lays out both levels again from RTL that changes the rate search engine and fixes three faults of
+release 1.3 (design review, sections Review of release 1.3 and Faults found by verification from the
+specification). At k = 7 the search takes a peak as a run of bins instead of a five-bin window, fits one peak of
+each multiple, and doubles its tolerance across spacings of two unit intervals or more (specification, sections
+Peaks, Unit interval and Rated baud rate).
 
 .. list-table:: Changes at the ports and in the register map in release 1.4
    :header-rows: 1
@@ -47,12 +45,18 @@ database and from the ECO's sign-off run.
    * - ``SEARCH_MIN_COUNT``
      - at k = 7 compared with the total of a run, at k = 0 to 6 with the five-bin total as before (interface
        specification, section Top registers)
+   * - ``SEARCH_TOLERANCE``
+     - doubled, up to 0x400, for spacings of two unit intervals or more; a setting above 0x400 is used as set
+   * - ``RESCAN_DONE``
+     - one that had not left ``sts_data`` in full when ``rst_ctrl_n`` fell follows the ``RESET`` packet
+   * - ``STATUS`` of a lane
+     - lock reads 0 from the cycle after an alignment, also while the lane is disabled
    * - other registers and packets
      - none
-   * - peaks of a lane at k = 7
-     - runs of bins, the first eight in bin order, each with a window of at most 64 bins
-   * - timing views and LEF of the top
-     - written from the ECO's database
+   * - partition origins
+     - x = 45.60 um instead of 54.72 um; the strips keep their pitch and height
+   * - partition and top views
+     - written from the new layouts of both levels
 
 Placement of the partitions
 ---------------------------
@@ -61,7 +65,7 @@ The four partitions are instances of one abstract, stacked from the south with `
 orientation R0, 20 um apart. At both levels the Metal1 to Metal5 tracks start at the level's origin with a pitch
 of 0.48 um across and 0.42 um up, and the TopMetal1 tracks start at 1.64 um with a pitch of 2.28 um. The rows of
 the top are 3.78 um high from its core edge at y = 26.46 um. The partition pitch is 408.24 um, which is 27 times
-15.12 um, or 108 rows and 972 Metal5 tracks. The x origin of 54.72 um is 114 sites and 24 TopMetal1 pitches. Every
+15.12 um, or 108 rows and 972 Metal5 tracks. The x origin of 45.60 um is 95 sites and 20 TopMetal1 pitches. Every
 instance therefore sees the top's rows, tracks and reserved band at the same phase, and one abstract serves all
 four. The derivation of the pitch and the outline is in the specification, section Floorplan.
 
@@ -75,27 +79,27 @@ four. The derivation of the pitch and the outline is in the specification, secti
      - Orientation
    * - ``u_quad0``
      - 0 to 3
-     - (54.72, 26.46)
+     - (45.60, 26.46)
      - R0
    * - ``u_quad1``
      - 4 to 7
-     - (54.72, 434.70)
+     - (45.60, 434.70)
      - R0
    * - ``u_quad2``
      - 8 to 11
-     - (54.72, 842.94)
+     - (45.60, 842.94)
      - R0
    * - ``u_quad3``
      - 12 to 15
-     - (54.72, 1,251.18)
+     - (45.60, 1,251.18)
      - R0
 
 The partition is 2,891.04 x 388.24 um. Its signal pins are on Metal3, the samples on its west edge and every
 other signal on its east edge, and its supply pins are vertical TopMetal1 straps. Its abstract obstructs Metal1
 to TopMetal1 across its whole width from 1.535 to 382.345 um above its origin, its reserved band included. The top
 therefore routes signals in the channels and the column, and crosses a partition on TopMetal2 alone, which
-carries supply straps. The channels and the 20 um gaps to the buffer
-column and the top's column hold no cells.
+carries supply straps. The channels and the gaps to the buffer column (10.88 um) and to the top's column
+(10 um) hold no cells.
 
 The block's own tracks start at its origin in the same way. An origin at a multiple of 9.12 um in x (19 sites,
 four pitches of the vertical TopMetal1) and of 3.78 um in y (one row, nine Metal5 tracks) keeps the block in

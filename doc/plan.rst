@@ -921,7 +921,7 @@ Floorplan
 
 Data flows west to east in every lane, so each partition is a strip whose west edge faces the die's west
 edge. A narrow column of rows along the core's west edge holds the buffers of the sample ports, and the
-strips lie 20 um east of it. Samples pass their buffer and enter a partition next to their ports, and never
+strips lie 10.88 um east of it. Samples pass their buffer and enter a partition next to their ports, and never
 cross a channel. The four strips are stacked with ``u_quad0`` at the south. The top's own logic fills a
 column east of the strips over the full height, and the stream, clock, reset and scan ports are on the south
 edge under it. The process monitor's keep-out
@@ -1042,7 +1042,11 @@ The top's core holds the four strips at a pitch of 408.24 um, rounded up to whol
 1,614.06 um), with a margin of seven rows (26.46 um) at the south and north. The die is 3,337.92 x
 1,666.98 um, the width rounded to a multiple of 9.12 um so that the Metal2 and TopMetal1 tracks stay in
 phase. The margins were widened from four rows so that the die stays twice as wide as tall and the column
-keeps its width with the buffer column added. Partition q has its origin at (54.72, 26.46 + 408.24 q) um.
+keeps its width with the buffer column added. Partition q has its origin at (45.60, 26.46 + 408.24 q) um, on
+a multiple of 9.12 um so that the tracks of both levels stay in phase. The gaps between the strips and the
+columns were narrowed from 20 um to 10 um, and the west one rounded up to that grid, when the search engine
+grew: with 20 um gaps the synthesized cells filled 68.9% of the column, and the clock step's legalization
+outside the bands moved cells by up to 287 um.
 
 The buffer column is 25.6 um wide (53 sites) and holds the 256 sample input buffers and the antenna diodes
 beside them. Each partition's 64 sample pins lie within 53 um of its height (165.38 to 218.30 um above its
@@ -1065,12 +1069,12 @@ reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
      - 427 rows
    * - buffer column
      - x 9.12 to 34.72 um
-     - 20 um from the strips, rows outside the bands
-   * - gaps between the strips and both columns
-     - 20.00 um
+     - 10.88 um from the strips, rows outside the bands
+   * - gaps between the strips and the columns
+     - 10.88 um west, 10.00 um east
      - kept free of cells
    * - column
-     - x 2,965.76 to 3,328.80 um, 363.04 um wide
+     - x 2,946.64 to 3,328.80 um, 382.16 um wide
      - core width less the buffer column, the strips and two channels
    * - keep-out
      - x 3,177.92 to 3,337.92 um, y 1,506.98 to 1,666.98 um
@@ -1079,18 +1083,19 @@ reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
      - 20,149 um2
      - 150.88 x 133.54 um
    * - column area for cells
-     - 565,820 um2
-     - 363.04 x 1,614.06 um less the keep-out
+     - 596,680 um2
+     - 382.16 x 1,614.06 um less the keep-out
    * - utilization after synthesis
-     - 56.9%
-     - 321,790 / 565,820 (estimate, before ties and buffers)
+     - 65.3%
+     - synthesized cell area over the column area (estimate, before ties and buffers)
    * - utilization at global placement
-     - 58.0%
-     - measured
+     - 63.0%
+     - measured over the rows of both columns
 
 The channels hold no cells. They lie within the partitions' halos and carry supply straps and the top's
-routing. The outline is fixed at RTL freeze. If the cell area grows, the pitch and the die grow together to
-keep the die twice as wide as tall.
+routing. The outline is fixed at RTL freeze. The top's outline limit leaves room for one more row of pitch,
+so a larger cell area is met by narrower gaps to the columns, as above, before the pitch and the die grow
+together.
 
 Pins
 ~~~~
@@ -1098,7 +1103,7 @@ Pins
 Pins on the west and east edges are on Metal3, which the bands do not restrict, and pins on the south edge
 are on Metal2. The samples of partition q enter at the die's west edge at the same height as the
 partition's own sample pins, so each sample runs straight across the buffer column, through its buffer, and
-over the 20 um gap to the partition's pin.
+over the 10.88 um gap to the partition's pin.
 
 .. list-table:: Pin placement
    :header-rows: 1
@@ -1128,7 +1133,7 @@ over the 20 um gap to the partition's pin.
        5 um below the keep-out
    * - top south (streams, clocks, resets, test)
      - 146
-     - under the column, x = 2,965.76 to 3,332.92 um
+     - under the column, x = 2,946.64 to 3,332.92 um
 
 Power grid and IR drop
 ----------------------
