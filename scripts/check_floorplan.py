@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import subprocess
@@ -28,6 +29,7 @@ UTILIZATION_BAND = 0.03
 KEEP_OUT_UM = 160.0
 KEEP_OUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 MAX_CHANNEL_UM = 30.0
+ORIGIN_GRID_UM = 9.12
 PITCH_GRID_UM = 15.12
 ROW_UM = 3.78
 SITE_UM = 0.48
@@ -414,8 +416,12 @@ def check_partitions(block, count, settings):
     report(names == [f"u_quad{q}" for q in range(len(quads))], "partition order", f"south to north {names}")
     orients = sorted({i.getOrient() for i in quads})
     report(orients == ["R0"], "partition orientation", ", ".join(orients))
-    # the strips stand east of the sample buffer column, all at one x
+    # the strips stand east of the sample buffer column, all at one x, with their origin rounded up to a
+    # multiple of 9.12 um so that both levels' tracks share their phase
     offset = float(settings.get("west_offset", 0))
+    if offset:
+        core_x = core[0] / dbu
+        offset = math.ceil((core_x + offset) / ORIGIN_GRID_UM - 1e-6) * ORIGIN_GRID_UM - core_x
     west = [abs((box(i.getBBox())[0] - core[0]) / dbu - offset) for i in quads]
     report(max(west) <= SITE_UM, "partition west edge",
            f"up to {max(west):.3f} um from {offset:.2f} um east of the core's west edge")
