@@ -587,13 +587,40 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0 (router)
      - 443,452 (flow's report)
 
+   * - `Fifteenth pass, partition stopped <fifteenth_pass.rst>`_
+     - cdr_quad
+     - routing step's second repair round; stopped (a rebuffer run of 4.5 ns on a phase error path)
+     - -0.423 (flow, after the first round)
+     - n/a
+     - +0.05
+     - 0
+     - 0
+     - n/a
+   * - `Fifteenth pass, top trials <fifteenth_pass.rst>`_
+     - hornby_cdr
+     - clock tree, five trials of the column's utilization and legalization
+     - -5.11 to +0.056 (flow, after the tree)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Fifteenth pass <fifteenth_pass.rst>`_
+     - cdr_quad, hornby_cdr
+     - both levels routed and signed off; top with 10 um gaps to the columns
+     - +0.056, +0.130 (sign-off)
+     - 0
+     - +0.098, +0.111
+     - 0
+     - 0
+     - 515,510; 469,480 (sign-off)
+
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the twelfth pass; ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the twelfth pass, the top with its partitions as abstracts,
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the fifteenth pass; ``cdr_quad_route.png`` and
+``hornby_cdr_route.png`` show the routed levels of the fifteenth pass, the top with its partitions as abstracts,
 and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the eleventh pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 
 ``signoff.csv`` holds the main figures that sign-off's ``record`` check compares each run with. They were
-written by ``signoff run --record`` from the eleventh pass's build (commit 60ba04f), whose twin gave the same
-figures, so a clean build of the same flow is compared with its own repeatable result.
+written from the figures lines of the fifteenth pass's whole sign-off runs of both levels.

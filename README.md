@@ -10,38 +10,51 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the twelfth pass (commit 530130d, runs/twelfth_pass.rst).
+The picture is the routed partition of the fifteenth pass (runs/fifteenth_pass.rst), whose stage inputs are those
+of commit 62b304c.
 
 ## Status
 
-**Release 1.4 is in progress and not signed off.** It fixes weakness W-5, the search's misses slower than
-about 16,000 samples a bit, by an ECO on the routed top of release 1.3 (run record Search ECO on the frozen
-top). Done: the reference model and the specification (every k = 7 rate beyond 3,200 samples a bit now
-seeds within 1%, worst seed 0.20% with the testbench's jitter and 0.52% with the lane vectors', and the 8 to
-25 bin results are unchanged); the patch in `eco/`, which keeps release 1.3's peak store bit for bit, with
-five slow bench channels that fail on the RTL of release 1.3 and pass on the patched RTL and a sixth whose
-run ends past bin 255 (worst seed error 0.024%); bench, coverage and mutants of the patched copy through
-`signoff` (lines 99.27%, branches 98.16%, mutants 29 of 30 and 20 of 20); the top's IR drop judged with the
-feed at the ends of its TopMetal2 straps at the slow corner (6.04 mV, 0.559%, within its 16.2 mV).
+**Release 1.4 is not released: both levels pass `signoff`, and two of the project's own checks fail.** Both levels are laid out again from `rtl/`, which now holds the search change
+that release 1.3 left open as weakness W-5 and the fixes of faults V-1 to V-4 (design review, section Faults
+found by verification from the specification). An ECO of the search change on the routed top of release 1.3
+did not close setup after routing (run records Search ECO on the frozen top and Fourteenth pass), and the
+new RTL changes the partition too, so the ECO was dropped. Its scripts stay in the tree outside the build
+(see Building). Release 1.4 adds, against release 1.3:
+- the search's runs of bins at k = 7 and its fit of one peak a multiple with the tolerance doubled across
+  two unit intervals or more (W-5, V-2): every k = 7 rate beyond 3,200 samples a bit seeds within 1% in the
+  reference model, with 40 seeds a rate from 16,000 samples a bit (worst 0.23% with the testbench's jitter,
+  0.86% with the lane vectors'), and 8 to 25 bins keep 140 of 140 rates and k. The worst rescan is 5,955
+  cycles (limit 8,000);
+- a `RESCAN_DONE` that a control reset cuts or finds waiting is sent after the `RESET` packet (V-1);
+- `STATUS` shows the lock detector cleared in the cycle that the specification gives for an alignment (V-3);
+- documents that close the gaps and false statements found by verifying from them: the cycle from which each
+  lane register field acts, the command latency, the reset timing as one counted range, the histogram's
+  boundaries, the lane vectors' jitter and the slowest rate under it, and others.
 
-The fourteenth pass (run record Fourteenth pass) is the release build, not finished. In a clean checkout it
-rebuilt both frozen levels equal to release 1.3 and signed them off at commit 653a38a: SIGNOFF PASS for
-`cdr_quad` (29 checks) and for the frozen top `hornby_cdr` (30 checks, `ir` at the stated feed included).
-Its ECO has not reached sign-off. The first run (commit b2d718e) routed every net with no marker and missed
-setup after routing by 0.341 ns; the routing step's first repair round then found no room for three upsized
-window registers (DPL-0036) and stopped, as in the third trial. Commit 653a38a holds the registers at their
-size through those rounds and sizes them at global routing instead. Its run routed with no marker and
-missed setup after routing by 0.352 ns (total -0.666 ns); the first repair round then legalized its 16
-cells with no failure (-0.177 ns before its reroute), and its reroute was running when the build was
-stopped. Since the third trial, the ECO's repair runs in a session of its own (the import's own
-session had timed +0.20 ns where a new one read -2.67 ns), the new logic is sized on global routing's
-parasitics before detailed routing (-1.004 to -0.191 ns in the fourteenth pass), and the ECO's synthesis
-leaves out synth's technology-free ABC pass, which had rebuilt the 27-bit sum as a 35-gate ripple chain
-(21 gates without it). Open: setup of the ECO after routing and the routing step's repair rounds; then the
-ECO's sign-off run, its `[frozen]` except list (`signoff/hornby_cdr_eco.frozen.toml`, whose committed
-content comes from no complete run) and its rows of `runs/signoff.csv`, written from that same run, since
-the import's placement changes with the environment and with the text of the stage's script; then the
-release steps.
+The fifteenth pass (run record Fifteenth pass) built both levels in one clone at 8 threads, moved forward
+through the commits that fixed the flow and the top's floorplan; make redid only the stages whose inputs had
+changed. Its layouts and whole sign-off runs come from the checkout at commit 62b304c. Whole sign-off runs: `cdr_quad` SIGNOFF PASS (29 checks), and
+`hornby_cdr` passed 29 checks and failed only `record`, whose figures were release 1.3's. The figures were
+recorded from those runs (`runs/signoff.csv`), and `signoff run --release` of both levels, from the working
+repository at commit 53aa33b on the same build, gave SIGNOFF PASS for `cdr_quad` (30 checks) and `hornby_cdr` (31 checks), with
+the locked limits compared. `signoff lock` gave LOCK PASS. `make -k checks flat-timing` on the same build
+passed every own check but two. Flat timing at the slow corner in the functional mode misses setup inside the
+partitions by 0.161 ns (lane 1's NCO loop in three instances, 44 endpoints) and at the top by 0.008 ns (one
+endpoint); shift mode and the fast corner pass. The floorplan check's utilization item reads 61.8% at the
+top's global placement, against the specification's 56% with 3 points of tolerance. So release 1.4 is not
+released, and release 1.3 stays current.
+
+Two flow faults and the top's floorplan were fixed on the way. The removal of rebuffer runs skipped every run
+behind a forking rebuffer, which left 39 rebuffer cells (4.5 ns) on a partition path. The top's column held
+68.9% of its area in synthesized cells, against the 56% it was sized for, and the clock step's legalization
+outside the Metal5 bands then moved cells by up to 287 um (setup -1.94 ns after the tree). The gaps between the
+strips and the columns are now 10 um, which makes the column 382.16 um wide (65.3%). The top's legalization
+falls back to a free legalization where a changed cell finds no room among the held ones.
+
+Not run on this build: `make handoff`, `make checks-selftest`, `make ir-corners`, `make worst-paths` and
+`make integration-figures`. The integration notes' measured figures, the hand-off views and
+`runs/worst_paths.txt` are therefore still those of earlier passes, and the hand-off of release 1.4 is open.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -50,7 +63,7 @@ bands, clock layers, keep-out, flat timing, current density, the clocks' utiliza
 delay, the reset fanout, the scan tie-offs and the lead limit. In the same build `make handoff` wrote and
 checked the hand-off views, `make checks-selftest` saw each of its 17 self-tests fail on its planted fault,
 and `signoff run --release` gave SIGNOFF PASS at both levels with the locked limits compared. `signoff lock`
-gave LOCK PASS. `signoff/pending` is empty. The figures below come from the twelfth pass.
+gave LOCK PASS. `signoff/pending` is empty. The targets table below gives the fifteenth pass's figures.
 
 Release 1.3 adds, against release 1.2:
 - antenna data in every abstract, so that the top's `antenna` check covers the partitions' inputs (it ran
@@ -86,75 +99,71 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
 
 `make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
-(beside the release runs). `make ci` now also runs the patched copy's bench, coverage and mutants, and `.ci/run` passed
-on a fresh clone of commit 5708124, with the patch and the ECO stage as they now stand, with an empty HOME in
-15 minutes.
+(beside the release runs). CI of the present commits runs the top's bench, coverage and mutants on `rtl/`;
+its result for the landing is in the project's CI record, not here.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
-stage (the timing report), the search's spacing test (W-1) and the core reset mask (W-2). The fourth to
-twelfth passes changed no RTL.
+stage (the timing report), the search's spacing test (W-1), the core reset mask (W-2), and for release 1.4
+the search's runs at k = 7 (W-5, U-1), its fit and tolerance (V-2), the owed `RESCAN_DONE` (V-1) and the lock
+mask of `STATUS` (V-3).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | pass, +0.109 ns (func, slow) | sign-off `slack`, cdr_quad |
-| Hold, partition alone | no negative slack | pass, +0.096 ns (fast) | sign-off `slack`, cdr_quad |
-| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.107 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 46.2 ps in the partition, 32.7 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.348 ns, hold +0.112 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | pass in both modes at both corners, with the kit's Liberty under `$PDK_ROOT`: setup at func slow partition +0.021 ns, boundary +1.088 ns, top +0.175 ns; hold at func fast partition +0.046 ns, boundary +0.148 ns, top +0.107 ns | `make flat-timing` |
+| Setup, partition alone | no negative slack, every mode and corner | pass, +0.056 ns (func, slow) | sign-off `slack`, cdr_quad |
+| Hold, partition alone | no negative slack | pass, +0.098 ns (fast) | sign-off `slack`, cdr_quad |
+| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.158 ns at slow | sign-off `clocks`, cdr_quad |
+| Clock pin slew | 150 ps at typical | pass, 42.9 ps in the partition, 38.1 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass, setup +0.130 ns, hold +0.111 ns, both modes | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | fail at func slow: setup in the partitions -0.161 ns (44 endpoints), boundary +1.120 ns, top -0.008 ns (1 endpoint); hold there +0.242, +0.387, +0.374 ns. Pass in shift mode and at the fast corner (hold in the partitions +0.046 ns, boundary +0.122 ns, top +0.111 ns) | `make flat-timing` |
 | DRC, LVS, antenna, routing | clean | pass at both levels; the top's antenna check covers the partitions' inputs | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.40%; top 0.34% | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.37%; top 0.56%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 29 of 30, 20 of 20; the top's survivor is proved to change nothing in its unit (R-7) | sign-off `mutants` |
-| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.3% | sign-off `coverage`, in CI |
-| Partition size | about 31,400 cells (locked limit 32,000) | 31,561 synthesized, 39,139 placed and routed | sign-off `size` |
+| Seed error of the slow channels | at most 1% | 0.024% | bench run `search`, sign-off `goals`, hornby_cdr |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` |
+| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.3%, 98.3% | sign-off `coverage`, in CI |
+| Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 39,094 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
-What is closed: RTL and bench, with W-1, W-2, W-6, W-7 and W-8 fixed; both levels' whole sign-off runs and
-every own check, flat timing included, in one clean build (the twelfth pass); the shift-mode timing of both
-levels; the clock-layer rule at both levels; review findings T-1 to T-14 and R-1 to R-7. The false path on the
-hold check into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and
-the reset fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that
-with `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The
-netlists are not checked this way.
+What is closed: RTL and bench, with W-1, W-2 and W-5 to W-8 and V-1 to V-4 fixed; both levels' whole sign-off
+runs of the fifteenth pass and their `--release` runs; the shift-mode timing of both levels; the clock-layer
+rule at both levels; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
+into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
+fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
+`test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists
+are not checked this way.
 
 What is open:
-- W-5 in release 1.3. Its fix, release 1.4, is not signed off (see above). In release 1.3 the search missed
-  the 1% seeding accuracy on one seed of four at 18,477 to 28,452 samples a bit (by up to 1.72%, testbench
-  jitter in the reference model).
-- In release 1.4 at k = 7, a unit interval below 8 bins, outside the specification's rule for k, misses at
-  some rates up to 4.6 bins (testbench jitter) and 5.3 bins (lane vectors' jitter), against 4.5 and 4.0 in
-  release 1.3, and a jitter of 8% of the period, beyond the stated tolerance, still misses at k = 7 from
-  10,390 samples a bit down.
-- The ECO places about 10,700 unchanged cells of the column again (10,661 in the fourteenth pass), not only
-  its new ones, and its repair at global routing and the routing step's repair rounds size and move more
-  (4 in the third trial's second complete run, two registers among them, by up to 160 um). The re-placed
-  unchanged logic of the region is now among the paths that limit setup. Its cone choice rests on simulation, random and corner lanes, which only sign-off's `equiv` check
-  proves: random lanes alone missed 101 changed registers in the first complete run.
-- The ECO's results depend on the environment's strings, as every stage of the flow does: two runs of the
-  import that differed only in those gave -0.67 and -0.87 ns at placement. They depend on the folder and on
-  the stage script's text too: at one commit a copy of the tree and the fourteenth pass placed the region
-  differently (-0.682 and -1.004 ns at global routing), and so did the fourteenth pass at two commits that
-  changed only later steps of the script. The frozen levels repeated exactly across two clean checkouts
-  (thirteenth and fourteenth passes). The `[frozen]` except list must name exactly the cells that moved, so
-  it holds only for a build that repeats the run it was written from.
-- The ECO's import times the new logic wrongly in its own session (+0.20 ns where the same database read in
-  a new session gave -2.67 ns); the cause was not found, and the repair now runs in a session of its own.
-  The import's timing-driven placement still runs in that session.
-- The except list's self-test (`selftest-frozen-except`, part of `make checks-selftest`) has not run: it
-  needs the ECO's final database and a fragment written from the same run.
-- An earlier mutation draw of the patched RTL had a second survivor (95), an SRAM read enabled in idle cycles
-  that no output shows (finding U-5); no proof was run for it. The present draw sets it aside by the tool's
-  rule. The ninth bit of a run's bin was taken out of the patch as unused at k = 7 by reasoning, not by a
-  proof (finding U-6).
+- One seed in 3,000 at 128.8 samples a bit (k = 4, 8.05 bins, 1% uniform jitter) lies 1.01% long in the
+  reference model, inside the rule for k (specification, section Rated baud rate). Every gap of that channel
+  falls at the low end of its bin, so every centroid lies long by the same fraction.
+- At k = 7 a unit interval below 8 bins, outside the rule, misses at some rates up to 5.95 bins (testbench
+  jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a jitter of 8% of
+  the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by up to 4.0%.
+- Flat timing misses setup at the slow corner in the functional mode: -0.161 ns inside the partitions (lane
+  1's NCO loop) and -0.008 ns at the top. The top's column exceeds the specification's utilization by 5.8
+  points at global placement, which the floorplan check reports.
+- The hand-off views, the integration notes' measured figures, `runs/worst_paths.txt`, the IR figures at
+  the other corners and the own checks' self-tests have not been produced from the fifteenth pass (see
+  above).
+- The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
+  toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
+  that the interface specification requires, for which nothing is specified, so no bench case exists. No
+  proof was run.
 - The top's mutation survivor 32 (bit 11 of the lower-limit sum of lane 0's first candidate) stays a
   survivor. No input can tell it from the design: the lead limit check proves that the phase detector with
   the inversion equals the RTL, for every input and state. No bench assertion shows it, since the bench
   sees the ports only.
+- Survivor 21 of an earlier draw (bit 68 of the peak buffer's first bank) is caught by a bench case whose
+  last spacing sits in its buffer slot for exactly one cycle; a change in the estimate unit's schedule can
+  make the case miss it again. An earlier survivor that keeps the histogram SRAM's read enabled in idle
+  cycles (finding U-5) is set aside by the tool's rule, without proof.
+- `STATUS` masks the lock register with `word_aligned` rather than clearing it in the alignment cycle, so
+  while a lane stays disabled after an alignment its lock register and window hold their old values, which
+  only a rising enable clears. No output shows them (`rec_lock` is held at 0 while the lane is disabled).
 
 Weaknesses:
 - The trunk stage's router lays short TopMetal1 runs off the layer's tracks beside the top's column of clock
@@ -187,18 +196,27 @@ Weaknesses:
 - A clean build repeats exactly only on one machine image, with the same tool versions, `PATH` and
   `PDK_ROOT`, since these stay in the flow's fixed environment. A clean build of commit 1aee443 on another
   machine gave other figures (partition setup +0.183 ns, top +0.404 ns), though it passed.
-- The partition's flat setup slack is +0.021 ns (twelfth pass), where sign-off's own run of the partition
-  reads +0.109 ns. The margin in the flat view is thin.
+- Flat timing reads the partition's internal setup 0.2 ns worse than sign-off's own run of the partition
+  (-0.161 against +0.056 ns in the fifteenth pass, +0.021 against +0.109 ns in the twelfth). The cause was not
+  found.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 - Sign-off's drop at the top takes each partition as one node near its centre, and the feed points at the
   strap ends as ideal sources.
-- The thirteenth pass's own checks, hand-off and release runs had not run when this was written.
+- The partition's setup margin is thin: sign-off reads +0.056 ns on lane 1's NCO loop (period to phase, a
+  carry chain of about 35 gates), flat timing across the hierarchy reads -0.161 ns on the same path, and the
+  flow's own timing, with the flow constraints' margins, ended its repair rounds at -0.191 ns. The flow's result on this path moves by several tenths of a nanosecond with
+  small changes elsewhere (run record Fifteenth pass).
+- The top's column holds 65.3% of its area in synthesized cells, above the 56% that the floorplan was sized
+  for, and the clock step's legalization outside the Metal5 bands still moves cells (HPWL +6%). A larger top
+  needs the floorplan again, since the outline limit leaves room for one more row of pitch.
+- Where legalization with the unchanged cells held finds no room, the top legalizes every cell; it did so
+  after the clock tree of the fifteenth pass (max displacement 21.5 um).
 
 The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
 top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). Their generator and
-`make worst-paths` now read the ECO'd top, and both are to be run on the release 1.4 build.
+`make worst-paths` read the top's own folder and have not been run on the fifteenth pass.
 
 ## Building
 
@@ -211,7 +229,7 @@ which is the project's sign-off. Only SIGNOFF PASS from it is sign-off.
 | `make ci` | the test command: the top's bench, coverage and mutants through `signoff`, the partition through global placement with its checks, both levels' early sign-off runs, and the documents |
 | `make place-cdr_quad`, `make place-hornby_cdr` | synthesis, floorplan, power grid, scan stitching and placement of a level; the top is floorplanned once the partition's routed views exist |
 | `make abstract-cdr_quad` | the partition's LEF and timing views from its placement, for slow, typical and fast corners (CI's early run of the top) |
-| `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, ECO, fill and GDS of a level, and its routed views, one corner a session |
+| `make final-LEVEL`, `make views-LEVEL` | clock tree, routing, repair rounds, fill and GDS of a level, and its routed views, one corner a session |
 | `make handoff` | each level's GDS, LEF with antenna data, Liberty and SPEF at three corners, netlists, plain SDC by mode and corner (each timed against the constraints), scan chains, rule reports and a manifest, in `build/handoff/LEVEL/`, from the final results as they stand |
 | `make signoff` | both levels to GDS and views, a whole sign-off run of each, then `make checks` and `make flat-timing`; it goes on past a failed run or check and fails at its end |
 | `make ir-corners` | the top's power and drop at the typical and fast corners, beside the slow corner of its sign-off run |
