@@ -169,5 +169,7 @@ regenerated from the new top equal ``signoff/hornby_cdr.sources.toml`` (108 poin
 What was not run
 ----------------
 
-``make checks-selftest``, ``make ir-corners``, ``make worst-paths`` and ``make integration-figures`` were not run on
-this build. HANDOFF_LINE Release 1.4 is not released, since flat timing and the floorplan check fail.
+``make handoff`` ran on this build at 62b304c: both levels' views, and 12 of 12 plain SDC files timed as the
+constraints do (``PASS ... times as constraints/LEVEL.MODE.sdc does, within 10 fs``). ``make checks-selftest``
+ran there too: 20 of 20 self-tests failed their check on its planted fault. ``make ir-corners``,
+``make worst-paths`` and ``make integration-figures`` were not run on this build. Release 1.4 is not released, since flat timing and the floorplan check fail.

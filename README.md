@@ -52,9 +52,10 @@ outside the Metal5 bands then moved cells by up to 287 um (setup -1.94 ns after 
 strips and the columns are now 10 um, which makes the column 382.16 um wide (65.3%). The top's legalization
 falls back to a free legalization where a changed cell finds no room among the held ones.
 
-Not run on this build: `make handoff`, `make checks-selftest`, `make ir-corners`, `make worst-paths` and
-`make integration-figures`. The integration notes' measured figures, the hand-off views and
-`runs/worst_paths.txt` are therefore still those of earlier passes, and the hand-off of release 1.4 is open.
+On the same build `make handoff` wrote both levels' views, and its 12 plain SDC files each timed as the
+constraints do; `make checks-selftest` saw each of its 20 self-tests fail on its planted fault. Not run on
+this build: `make ir-corners`, `make worst-paths` and `make integration-figures`, so the integration notes'
+measured figures and `runs/worst_paths.txt` are still those of earlier passes.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -146,9 +147,8 @@ What is open:
 - Flat timing misses setup at the slow corner in the functional mode: -0.161 ns inside the partitions (lane
   1's NCO loop) and -0.008 ns at the top. The top's column exceeds the specification's utilization by 5.8
   points at global placement, which the floorplan check reports.
-- The hand-off views, the integration notes' measured figures, `runs/worst_paths.txt`, the IR figures at
-  the other corners and the own checks' self-tests have not been produced from the fifteenth pass (see
-  above).
+- The integration notes' measured figures, `runs/worst_paths.txt` and the IR figures at the other corners
+  have not been produced from the fifteenth pass (see above).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
