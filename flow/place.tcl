@@ -67,12 +67,17 @@ if {$step == "global"} {
     estimate_parasitics -placement
     report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt
 
-    # setup repair on placement parasitics, legalized after each of two rounds
+    # setup repair on placement parasitics, legalized after each of two rounds, with a level's margin for the
+    # clock tree's skew where it sets one
+    set margin {}
+    if {[info exists place_setup_margin]} {
+        set margin [list -setup_margin $place_setup_margin]
+    }
     set_rule_padding
     for {set round 0} {$round < 2} {incr round} {
-        repair_timing -setup -repair_tns 100 -max_buffer_percent 8
+        repair_timing -setup {*}$margin -repair_tns 100 -max_buffer_percent 8
         remove_buffer_chains 16
-        repair_timing -setup -repair_tns 100 -skip_buffering
+        repair_timing -setup {*}$margin -repair_tns 100 -skip_buffering
         detailed_placement
         estimate_parasitics -placement
     }

@@ -24,6 +24,10 @@ set sram_halo {10.0 15.0}
 
 # placement and routing
 set place_density 0.62
+# placement repairs setup to 0.3 ns above zero: after the tree the ungated lane registers, held back to the
+# SRAMs' internal clock latency, are clocked about 0.3 ns after the gated lane registers, and in the fifteenth
+# pass lane 1's NCO loop (period to phase) went from -0.02 ns at placement to -0.51 ns after the tree
+set place_setup_margin 0.3
 set min_layer Metal2
 set max_layer Metal5
 # clock trunks above the last buffer level
