@@ -270,8 +270,13 @@ from cycle t+3. The datapath uses it as follows.
    * - ``PERIOD``
      - words whose stage-2 cycle is t+3 or later use the new P, and ``align`` is 1 from cycle t+3, so a
        correction computed in cycle t+2 is dropped
-   * - ``LOOP_GAIN``, ``LOCK_THRESHOLD``, ``LOCK_TIMEOUT``
-     - every update of the loop filter or the lock detector in cycle t+3 or later uses the new value
+   * - ``LOOP_GAIN``
+     - the loop filter's stage-3 update in cycle t+3 or later uses the new value, from the word at the sample
+       port in cycle t on
+   * - ``LOCK_THRESHOLD``, ``LOCK_TIMEOUT``
+     - the lock detector's stage-3 update in cycle t+2 or later uses the new value, from the word at the sample
+       port in cycle t-1 on, because the detector compares the window mean and ``quiet`` with the field one
+       cycle after the update's registers load
 
 Histogram bus
 ~~~~~~~~~~~~~
