@@ -114,6 +114,11 @@ def run_point(task, bins=None):
         return dict(task=task, fault=f"{type(fault).__name__}: {fault}")
 
 
+def in_rule(period, shift, args):
+    low = args.k0_low if shift == 0 else args.window[0]
+    return low <= period / (1 << shift) <= args.window[1]
+
+
 def rate_grid(low, fine_high, fine_step, per_decade, high):
     rates = []
     steps = round((fine_high - low) / fine_step)
@@ -159,8 +164,10 @@ def main():
     parser.add_argument("--shifts", type=int, nargs="*", help="these k instead of every k that a rate allows")
     parser.add_argument("--search", choices=["run", "window"], default="run",
                         help="the search's peaks: runs of bins (release 1.4) or the five-bin window (release 1.3)")
-    parser.add_argument("--window", type=float, nargs=2, default=[8.0, 25.0],
+    parser.add_argument("--window", type=float, nargs=2, default=[9.0, 25.0],
                         help="unit interval in bins for which k is summarized")
+    parser.add_argument("--k0-low", type=float, default=8.0,
+                        help="lower end of the window at k = 0, where a bin is one sample")
     parser.add_argument("--inside", action="store_true", help="run only the k that place the unit interval in the window")
     parser.add_argument("--bins", help="folder that keeps each run's histogram, so that a later sweep of the same "
                         "channels runs only the search")
@@ -190,7 +197,7 @@ def main():
         if args.shifts is not None:
             shifts = [k for k in args.shifts if k in shifts]
         if args.inside:
-            shifts = [k for k in shifts if args.window[0] <= period / (1 << k) <= args.window[1]]
+            shifts = [k for k in shifts if in_rule(period, k, args)]
         if not shifts:
             unrun.append(period)
         for shift in shifts:
@@ -280,10 +287,11 @@ def main():
 
     # the choice of k that the specification gives, held to these runs
     low_bins, high_bins = args.window
-    inside = [(period, shift) for period, shift in rows if low_bins <= period / (1 << shift) <= high_bins]
+    inside = [(period, shift) for period, shift in rows if in_rule(period, shift, args)]
     missed = [pair for pair in inside if pair in failed]
     uncovered = [period for period in rates if all(pair[0] != period for pair in inside)]
-    print(f"k with the unit interval at {low_bins:g} to {high_bins:g} bins: {len(inside) - len(missed)} of "
+    print(f"k with the unit interval at {low_bins:g} to {high_bins:g} bins ({args.k0_low:g} to {high_bins:g} at k = 0): "
+          f"{len(inside) - len(missed)} of "
           f"{len(inside)} rate and k pairs pass" + "".join(f", {period:g} at k {shift} fails" for period, shift in missed)
           + (f", no such k at {len(uncovered)} rates from {uncovered[0]:g} to {uncovered[-1]:g}" if uncovered else ""))
     points = len(tasks)

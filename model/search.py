@@ -13,6 +13,8 @@ RUN_BINS = 64
 RUN_CENTROID_BITS = 18
 RATIO_BITS = 22
 PERIOD_BITS = 27
+SQUARES_BITS = 27
+WEIGHT_SHIFT = 2
 CENTROID_MIN = 2 * ONE
 PERIOD_MIN = 4 * ONE
 PERIOD_LOW = 16057
@@ -213,9 +215,17 @@ def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESE
         assert peak.spacing >= 0
         multiple += (chosen * peak.spacing + HALF) >> 12
         peak.multiple = multiple
-    for peak in fitted_peaks(peaks):
-        result.sum_products += peak.multiple * peak.centroid
-        result.sum_squares += peak.multiple * peak.multiple
+    # each peak in the fit weighs four times the one below it. A centroid can be off by up to half a bin,
+    # common to every peak where the gaps of each multiple sit at the same end of their bins, and divided by
+    # its multiple that error is smallest for the highest multiples.
+    for index, peak in enumerate(fitted_peaks(peaks)):
+        result.sum_products += (peak.multiple * peak.centroid) << (WEIGHT_SHIFT * index)
+        result.sum_squares += (peak.multiple * peak.multiple) << (WEIGHT_SHIFT * index)
+
+    # both sums are halved together until the squares fit the divider
+    while result.sum_squares >> SQUARES_BITS:
+        result.sum_products >>= 1
+        result.sum_squares >>= 1
     result.interval = divide(result.sum_products, result.sum_squares, PERIOD_BITS)
 
     if result.interval < PERIOD_LOW:

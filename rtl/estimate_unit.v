@@ -23,11 +23,12 @@ module estimate_unit (
     input  wire [26:0] quotient,
     output reg         multiply_clear,
     output reg         multiply_start,
+    output reg         multiply_halve,
     output reg  [12:0] multiple,
     output reg  [26:0] fit_centroid,
     input  wire        multiply_busy,
-    input  wire [42:0] sum_products,
-    input  wire [26:0] sum_squares,
+    input  wire [56:0] sum_products,
+    input  wire [42:0] sum_squares,
     output reg         seed_valid,
     output reg  [3:0]  seed_lane,
     output reg  [26:0] seed_period,
@@ -52,6 +53,7 @@ module estimate_unit (
     localparam REFUSE = 4'd12;
     localparam GROUP = 4'd13;
     localparam FLUSH = 4'd14;
+    localparam NORMALIZE = 4'd15;
 
     // shortest centroid taken as a reference (2.0), lowest unit interval seeded (3.92), lowest period (4.0)
     localparam [26:0] CENTROID_MIN = 27'd8192;
@@ -171,6 +173,7 @@ module estimate_unit (
         divide_divisor = shortest;
         multiply_clear = 1'b0;
         multiply_start = 1'b0;
+        multiply_halve = 1'b0;
         case (state)
             SCAN: begin
                 rotate = 1'b1;
@@ -205,12 +208,15 @@ module estimate_unit (
             FLUSH: begin
                 multiply_start = held;
             end
+            NORMALIZE: begin
+                multiply_halve = sum_squares[42:27] != 16'd0;
+            end
             DIVIDE: begin
                 divide_start = 1'b1;
-                divide_remainder = {11'd0, sum_products[42:27]};
+                divide_remainder = sum_products[53:27];
                 divide_bits = sum_products[26:0];
                 divide_steps = 5'd27;
-                divide_divisor = sum_squares;
+                divide_divisor = sum_squares[26:0];
             end
             default: begin
             end
@@ -368,6 +374,13 @@ module estimate_unit (
                 FLUSH: begin
                     held <= 1'b0;
                     if (!held && !multiply_busy) begin
+                        state <= NORMALIZE;
+                    end
+                end
+
+                // both sums halved together until the squares fit the divider
+                NORMALIZE: begin
+                    if (sum_squares[42:27] == 16'd0) begin
                         state <= DIVIDE;
                     end
                 end

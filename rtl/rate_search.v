@@ -61,11 +61,12 @@ module rate_search (
     wire [26:0] quotient;
     wire        multiply_clear;
     wire        multiply_start;
+    wire        multiply_halve;
     wire [12:0] multiple;
     wire [26:0] fit_centroid;
     wire        multiply_busy;
-    wire [42:0] sum_products;
-    wire [26:0] sum_squares;
+    wire [56:0] sum_products;
+    wire [42:0] sum_squares;
 
     // settings are held for the whole rescan
     always @(posedge clk or negedge rst_n) begin
@@ -181,6 +182,7 @@ module rate_search (
         .quotient         (quotient),
         .multiply_clear   (multiply_clear),
         .multiply_start   (multiply_start),
+        .multiply_halve   (multiply_halve),
         .multiple         (multiple),
         .fit_centroid     (fit_centroid),
         .multiply_busy    (multiply_busy),
@@ -212,6 +214,7 @@ module rate_search (
         .rst_n        (rst_n),
         .clear        (multiply_clear),
         .start        (multiply_start),
+        .halve        (multiply_halve),
         .multiple     (multiple),
         .centroid     (fit_centroid),
         .busy         (multiply_busy),

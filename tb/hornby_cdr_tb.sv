@@ -155,7 +155,7 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_interval [16][1024];
+  real gen_interval [16][2048];
   int gen_intervals [16];
   int gen_step [16];
 
@@ -825,7 +825,7 @@ module hornby_cdr_tb;
       "freeze": watchdog_cycles = 26000;
       "lock": watchdog_cycles = 40000;
       "test_mode": watchdog_cycles = 6000;
-      "search": watchdog_cycles = 130000;
+      "search": watchdog_cycles = 135000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
@@ -2159,6 +2159,48 @@ module hornby_cdr_tb;
       narrow_intervals.push_back(sorted[(i * 373) % sorted.size()]);
   endtask
 
+  // channels at k = 4 with 1% uniform jitter, given by their bin counts. The intervals of a bin are spread
+  // evenly over its 16 samples.
+  int fit_bins [3][$];
+  int fit_counts [3][$];
+  real fit_period [3] = '{128.8, 128.8, 143.2};
+  logic [31:0] fit_expected [3];
+  real fit_intervals [3][$];
+
+  initial begin
+    // seed 559 of model/rate_sweep.py at 128.8 samples a bit, 1,034 intervals, PERIOD 0x00081c46
+    fit_bins[0] = '{7, 8, 15, 16, 24, 32, 40, 42, 48, 56, 64, 80};
+    fit_counts[0] = '{70, 455, 3, 269, 110, 76, 27, 1, 10, 10, 2, 1};
+    fit_expected[0] = 32'h0008_1c46;
+    // another draw at 128.8 samples a bit, 1,000 intervals, PERIOD 0x00081fa4
+    fit_bins[1] = '{7, 8, 15, 16, 24, 32, 40, 48, 56, 64, 72};
+    fit_counts[1] = '{59, 446, 4, 258, 108, 83, 16, 16, 6, 3, 1};
+    fit_expected[1] = 32'h0008_1fa4;
+    // a draw at 143.2 samples a bit, 1,000 intervals, PERIOD 0x0008de28
+    fit_bins[2] = '{8, 9, 17, 18, 26, 27, 35, 36, 44, 53, 62, 71, 80, 89, 98};
+    fit_counts[2] = '{310, 195, 198, 54, 123, 10, 64, 1, 16, 15, 8, 2, 2, 1, 1};
+    fit_expected[2] = 32'h0008_de28;
+  end
+
+  // The list is built in a local queue and assigned whole, because in Verilator 5.046 a push_back to an element
+  // of an array of queues, after a loop that filled it, leaves that element with the new entry alone.
+  task automatic make_fit_intervals(int channel);
+    real sorted [$];
+    real shuffled [$];
+    for (int i = 0; i < fit_bins[channel].size(); i++)
+      for (int j = 0; j < fit_counts[channel][i]; j++)
+        sorted.push_back(real'(16 * fit_bins[channel][i] + (2 * j + 1) * 8 / fit_counts[channel][i]));
+
+    // 373 divides neither 1,034 nor 1,000, so the stride visits each entry once
+    for (int i = 0; i < sorted.size(); i++)
+      shuffled.push_back(sorted[(i * 373) % sorted.size()]);
+
+    // an even count ends high, so a gap beyond bin 254 brings it low, and bin 255 keeps that interval
+    if (shuffled.size() % 2 == 0)
+      shuffled.push_back(4200.0);
+    fit_intervals[channel] = shuffled;
+  endtask
+
   task automatic run_search_slow();
     real seen;
     real error;
@@ -2175,6 +2217,15 @@ module hornby_cdr_tb;
     make_narrow_intervals();
     gen_cycle(7, narrow_intervals);
     setup_lane(7, 4, gain_for(139.2), 0, 32'h0000_0c00, 64);
+
+    // lanes 12 to 14 enabled with a clear
+    for (int lane = 12; lane < 15; lane++) begin
+      make_fit_intervals(lane - 12);
+      gen_cycle(lane, fit_intervals[lane - 12]);
+      lane_write(lane, REG_CTRL, 0);
+      lane_write(lane, REG_BIN_SHIFT, 4);
+      lane_write(lane, REG_CTRL, 3);
+    end
     wait_sent();
 
     // each list runs once after the clear: its first boundary is the first edge, and the signal stops at its
@@ -2182,12 +2233,21 @@ module hornby_cdr_tb;
     wait_core(300);
     for (int lane = 0; lane < 8; lane++)
       gen_mode[lane] = GEN_RUN;
+
+    // lanes 12 to 14 start once their clear has ended
+    for (int lane = 12; lane < 15; lane++)
+      expect_lane_register(lane, REG_CTRL, 1);
+    for (int lane = 12; lane < 15; lane++)
+      gen_mode[lane] = GEN_RUN;
     wait_core(100);
     fork
       for (int lane = 0; lane < 6; lane++)
         stop_after(lane, 1);
       stop_after(6, 1);
       stop_after(7, 1);
+      stop_after(12, 1);
+      stop_after(13, 1);
+      stop_after(14, 1);
     join
     wait_core(20);
 
@@ -2213,6 +2273,14 @@ module hornby_cdr_tb;
     rescan_send(16'h0080);
     expect_rescan(16'h0080, 16'h0000);
     expect_period_near(7, 139.2, 1.0);
+
+    // lanes 12 to 14 at the reset settings
+    rescan_send(16'h7000);
+    expect_rescan(16'h7000, 16'h0000);
+    for (int lane = 12; lane < 15; lane++) begin
+      expect_lane_register(lane, REG_PERIOD, fit_expected[lane - 12]);
+      expect_period_near(lane, fit_period[lane - 12], 1.0);
+    end
   endtask
 
   // peaks at 40 (twice a list), 44 and 80 (four times) samples, so the peak at 44 shares the first multiple
@@ -2249,7 +2317,8 @@ module hornby_cdr_tb;
     stop_after(11, 1);
     wait_core(20);
 
-    // lane 8: UI = (40 + 2 x 80) / 5, from the peak at 40 alone. Lanes 10 and 11: UI from the reference model.
+    // lane 8: UI = (40 + 4 x 2 x 80) / (1 + 4 x 4) = 40.0, from the peak at 40 alone. Lanes 10 and 11:
+    // weighted UI from the reference model.
     lane_read(9, REG_PERIOD, 1);
     period_before = read_data[0];
     top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0000);
@@ -2259,8 +2328,8 @@ module hornby_cdr_tb;
     expect_rescan(16'h0d00, 16'h0200);
     expect_lane_register(8, REG_PERIOD, 32'h0002_8000);
     expect_lane_register(9, REG_PERIOD, period_before);
-    expect_lane_register(10, REG_PERIOD, 32'h0000_b98b);
-    expect_lane_register(11, REG_PERIOD, 32'h0000_b98b);
+    expect_lane_register(10, REG_PERIOD, 32'h0000_bb60);
+    expect_lane_register(11, REG_PERIOD, 32'h0000_bb60);
   endtask
 
   task automatic run_search();
@@ -2335,8 +2404,9 @@ module hornby_cdr_tb;
       gen_mode[lane] = GEN_IDLE;
     wait_core(20);
 
-    // divisor 2 for lane 6: UI = (2 x 40 + 3 x 60 + 4 x 80) / 29 = 20.0 exactly, and divisor 3 for lane 8:
-    // UI = (3 x 60 + 4 x 80) / 25 = 20.0
+    // each fitted peak weighs four times the one before. Divisor 2 for lane 6:
+    // UI = (2 x 40 + 4 x 3 x 60 + 16 x 4 x 80) / (4 + 4 x 9 + 16 x 16) = 20.0 exactly, and divisor 3 for
+    // lane 8: UI = (3 x 60 + 4 x 4 x 80) / (9 + 4 x 16) = 20.0
     rescan_send(16'h016f);
     expect_rescan(16'h016f, 16'h0000);
     for (int lane = 0; lane < 4; lane++)
@@ -2345,21 +2415,22 @@ module hornby_cdr_tb;
     expect_lane_register(6, REG_PERIOD, 32'h0001_4000);
     expect_lane_register(8, REG_PERIOD, 32'h0001_4000);
 
-    // lane 9: UI = (21.5 + 33 x 709.5) / 1090 = 21.5. Lane 10 holds as many intervals of 25 as of 26
-    // samples: UI = floor((25.5 + 25 x 203) x 4096 / 204).
+    // lane 9: UI = (21.5 + 4 x 33 x 709.5) / (1 + 4 x 1089) = 21.5. Lane 10 holds as many intervals of 25 as
+    // of 26 samples: UI = floor((25.5 + 25 x (S - 1)) x 4096 / S), with S = sum of m^2 x 4^(m-1) for m = 1 to 8
+    // = 1293729, which truncates to 25.0.
     rescan_send(16'h3e00);
     expect_rescan(16'h3e00, 16'h0000);
     expect_lane_register(9, REG_PERIOD, 32'h0001_5800);
-    expect_lane_register(10, REG_PERIOD, 32'h0001_900a);
+    expect_lane_register(10, REG_PERIOD, 32'h0001_9000);
     for (int lane = 11; lane < 14; lane++)
       expect_period_near(lane, 6.4, 1.0);
 
-    // multiples 3, 7, 10, 17 and 20 of the third candidate, UI from the reference model
+    // multiples 3, 7, 10, 17 and 20 of the third candidate, weighted UI from the reference model
     top_write(TOP_SEARCH_TOLERANCE, 32'h0000_07f8);
     rescan_send(16'hc000);
     expect_rescan(16'hc000, 16'h0000);
-    expect_lane_register(14, REG_PERIOD, 32'h0000_b883);
-    expect_lane_register(15, REG_PERIOD, 32'h0000_b883);
+    expect_lane_register(14, REG_PERIOD, 32'h0000_bb4c);
+    expect_lane_register(15, REG_PERIOD, 32'h0000_bb4c);
 
     // lane 4 misses every multiple by 21/4096 or more, beyond a tolerance of 16/4096
     lane_read(4, REG_PERIOD, 1);
@@ -2370,11 +2441,11 @@ module hornby_cdr_tb;
     expect_lane_register(4, REG_PERIOD, period_before);
     expect_top_register(TOP_RESCAN_RESULT, 32'h0010_0000);
 
-    // lane 7 misses by 40/4096, within 48/4096: UI = floor((100 + 2 x 201) / 5) = 0x64666
+    // lane 7 misses by 40/4096, within 48/4096: UI = floor((100 + 4 x 2 x 201) / (1 + 4 x 4)) = 0x64787
     top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0030);
     rescan_send(16'h0080);
     expect_rescan(16'h0080, 16'h0000);
-    expect_lane_register(7, REG_PERIOD, 32'h0006_4666);
+    expect_lane_register(7, REG_PERIOD, 32'h0006_4787);
     expect_top_register(TOP_RESCAN_RESULT, 32'h0000_0080);
 
     run_search_slow();
