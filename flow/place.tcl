@@ -73,6 +73,19 @@ if {$step == "global"} {
     if {[info exists place_setup_margin]} {
         set margin [list -setup_margin $place_setup_margin]
     }
+
+    # a level that expects the tree to clock its ungated registers later than its gated ones times them with
+    # that latency here, so that repair works on the paths that the tree will make critical
+    if {[info exists place_ungated_latency]} {
+        set pins {}
+        foreach pin [all_registers -clock_pins] {
+            if {[get_full_name [get_nets -of_objects $pin]] == "clk_core"} {
+                lappend pins $pin
+            }
+        }
+        set_clock_latency $place_ungated_latency $pins
+        puts "placement: [llength $pins] clock pins on the ungated tree timed $place_ungated_latency ns late"
+    }
     set_rule_padding
     for {set round 0} {$round < 2} {incr round} {
         repair_timing -setup {*}$margin -repair_tns 100 -max_buffer_percent 8
