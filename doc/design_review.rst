@@ -734,3 +734,42 @@ fixed in the RTL or the constraints, and both levels were laid out again.
        the resets at 1, so no reset path is timed there.
      - Fixed. The reason states that the bypass carries no timed path in shift mode.
      - reading of both flow SDC files
+
+Review of release 1.4
+---------------------
+
+Release 1.4 was checked again against the seeding rule of the specification, its own documents and its
+sign-off state. The findings below came from that check.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Test or run
+   * - X-1
+     - minor
+     - With 1% uniform jitter at 8.05 to 8.95 bins, where every gap of a multiple lies at the same end of its
+       bin, every centroid lies off the same way, and the least-squares fit kept that error: seeds 1.01% and
+       1.26% long at 128.8 samples a bit and 1.01% short at 143.2 samples a bit (k = 4), two seeds in 600
+       channels, and one in 3,000 in the model.
+     - Fixed in the model and the RTL, bit for bit. Each peak of the fit weighs four times the one below
+       it, so the highest multiples, whose centroids carry the smallest share of the bin's error, decide the
+       unit interval. The three histograms seed 0.75% and 0.91% long and 0.92% short. At 8 to 9 bins the
+       weighted fit still left one seed in 20,000 at 1.02%, so the rule for k is now 9 to 25 bins, and 8 to
+       25 bins at k = 0, where a bin is one sample. The worst rescan grows to 6,899 cycles.
+     - bench run ``search``: the three histograms at k = 4, which the RTL before the fix seeded 1.01%,
+       1.26% and 1.01% off; ``model/rate_sweep.py`` runs in ``runs/rate_sweep.txt``; RTL against the model on
+       2,560 lanes in a scratch harness
+   * - X-2
+     - moderate
+     - The specification's seeding table gave the first miss of the lane vectors' jitter above 25 bins as 133
+       bins, from four seeds a rate. With 40 seeds a rate the first miss is at 97 bins (k = 3, 779.1 samples
+       a bit). The interface specification gave cycle t+3 for ``LOCK_THRESHOLD`` and ``LOCK_TIMEOUT``, which
+       act on the lock detector's update of the word at the sample port in cycle t-1, in cycle t+2.
+     - Both statements corrected.
+     - ``model/rate_sweep.py`` with 40 seeds a rate above 25 bins; partition-level simulation of the three
+       fields in a scratch bench

@@ -31,8 +31,8 @@ Release 1.4
 Release 1.4 lays out both levels again from RTL that changes the rate search engine and fixes three faults of
 release 1.3 (design review, sections Review of release 1.3 and Faults found by verification from the
 specification). At k = 7 the search takes a peak as a run of bins instead of a five-bin window, fits one peak of
-each multiple, and doubles its tolerance across spacings of two unit intervals or more (specification, sections
-Peaks, Unit interval and Rated baud rate).
+each multiple with each weighted four times the one below it, and doubles its tolerance across spacings of two
+unit intervals or more (specification, sections Peaks, Unit interval and Rated baud rate).
 
 .. list-table:: Changes at the ports and in the register map in release 1.4
    :header-rows: 1
@@ -47,6 +47,11 @@ Peaks, Unit interval and Rated baud rate).
        specification, section Top registers)
    * - ``SEARCH_TOLERANCE``
      - doubled, up to 0x400, for spacings of two unit intervals or more; a setting above 0x400 is used as set
+   * - ``BIN_SHIFT``
+     - software should place the unit interval at 9 to 25 bins, or at 8 to 25 bins at k = 0, instead of 8 to 25
+       bins at every k
+   * - ``RESCAN``
+     - a rescan of 16 lanes takes at most 6,899 cycles instead of 5,491
    * - ``RESCAN_DONE``
      - one that had not left ``sts_data`` in full when ``rst_ctrl_n`` fell follows the ``RESET`` packet
    * - ``STATUS`` of a lane

@@ -204,12 +204,15 @@ channel is measured only while its one-interval gaps are at most 254 x 128 + 127
 65 kbaud. A channel whose edges move by up to J samples has gaps of up to T + 2J, so its period T must be
 at most 32,639 - 2J samples.
 
-k is set by software for each lane, and should place the unit interval at 8 to 25 bins (T / 2^k from 8 to
-25). Such a k exists for every period from 8.0 to 3,200 samples, and slower channels use k = 7. With fewer
-bins, a channel with little jitter puts its gaps at one end of a bin, while the centroid places the bin's
-counts at its mean interval, (b + 0.5) 2^k - 0.5, so the first centroid can be off by half a bin. With more
-bins, jitter spreads the one-interval peak beyond the five-bin window, the first local maximum on its rising
-side starts the peak, and the first centroid lies short.
+k is set by software for each lane, and should place the unit interval at 9 to 25 bins (T / 2^k from 9 to
+25), or at 8 to 25 bins at k = 0. Such a k exists for every period from 8.0 to 3,200 samples, and slower
+channels use k = 7. With fewer bins, a channel with little jitter puts its gaps at one end of a bin, while
+the centroid places the bin's counts at its mean interval, (b + 0.5) 2^k - 0.5, so a centroid can be off by
+half a bin. Where the gaps of every multiple lie at the same end of their bins, every centroid is off the
+same way, and below 9 bins the fit (section Unit interval) can then leave the seed more than 1% off. At
+k = 0 a bin is one sample and holds its intervals exactly. With more bins, jitter spreads the one-interval
+peak beyond the five-bin window, the first local maximum on its rising side starts the peak, and the first
+centroid lies short.
 
 The search must tolerate the following jitter of the bit boundaries over the whole rated range, with the
 lane and the search at their reset settings. A seed is good when it lies within 1% of the channel's period,
@@ -229,9 +232,12 @@ words and 1,000 counted intervals after the lane's histogram clear has ended.
 The seeding was measured in the reference model. Rates lie every 0.1 samples from 8.0 to 16.0 samples a bit
 and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with four
 seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or more,
-for 10,000 words or, at slower rates, for about 1,000 intervals. Three runs add seeds where misses are rare:
-40 seeds a rate at k = 7 from 16,000 samples a bit to the slowest rate, 200 seeds a rate at 8 to 10 bins
-for every k, and 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3 to 8 bins.
+for 10,000 words or, at slower rates, for about 1,000 intervals. Further runs add seeds where misses are
+rare: 40 seeds a rate at k = 7 from 16,000 samples a bit to the slowest rate, 200 seeds a rate at 8 to 10
+bins for every k, 1,000 seeds a rate at 9.05, 9.2, 9.7 and 9.95 bins for k = 1 to 7 and at 8.05, 8.2, 8.7
+and 8.95 bins for k = 0 to 5 (uniform jitter of 1%), 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3
+to 9 bins (testbench and lane vectors' jitter), and 40 seeds a rate on the table's grid above 25 bins, up to
+140 bins at k = 0 to 3 and up to 100 bins at k = 4 and 5 (lane vectors' jitter).
 
 .. list-table:: Seeds within 1% of the period, by the unit interval in bins
    :header-rows: 1
@@ -241,37 +247,34 @@ for every k, and 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3 to 8 bin
      - Testbench jitter
      - Lane vectors' jitter
      - Uniform, 1% of the period
-   * - 3 to 7.9 bins
-     - misses at some rates up to 5.95 bins at k = 7 on the 0.05-bin grid
+   * - 3 to 8.9 bins, or 3 to 7.9 at k = 0
+     - misses at some rates up to 5.8 bins at k = 7 on the 0.05-bin grid
      - misses at some rates up to 5.65 bins at k = 7 on the 0.05-bin grid
-     - misses at some rates up to 7.0 bins
-   * - 8 to 25 bins
-     - 140 of 140 rates and k, worst seed 0.56%
-     - 140 of 140, worst seed 0.57%
-     - 140 of 140, worst seed 0.55%. At 8 to 10 bins with 200 seeds a rate, 51 of 51 rates and k, 10,200
-       of 10,200 seeds
+     - misses at some rates up to 7.0 bins. At 8.05 to 8.95 bins for k = 1 to 5 with 1,000 seeds a rate,
+       19,999 of 20,000 seeds, the miss 1.02% short at 8.2 bins
+   * - 9 to 25 bins, or 8 to 25 at k = 0
+     - 134 of 134 rates and k, worst seed 0.83%
+     - 134 of 134, worst seed 0.45%
+     - 134 of 134, worst seed 0.65%. At 9 to 10 bins (8 to 10 at k = 0) with 200 seeds a rate, 7,000 of
+       7,000 seeds. At 9.05 to 9.95 bins (8.05 to 8.95 at k = 0) with 1,000 seeds a rate, 32,000 of 32,000
+       seeds, worst 0.85%
    * - k = 7 beyond 3,200 samples a bit
      - 17 of 17 rates, worst seed 0.20%. With 40 seeds a rate from 16,000 samples a bit, 240 of 240 seeds,
        worst 0.23%
      - 16 of 16, worst seed 0.52%. With 40 seeds a rate from 16,000 samples a bit, 200 of 200 seeds, worst
        0.86%
-     - 17 of 17, worst seed 0.07%
+     - 17 of 17, worst seed 0.12%
    * - more than 25 bins at a smaller k
      - misses at some rates from 39 bins
-     - misses at some rates from 133 bins
+     - misses at some rates from 97 bins, with 40 seeds a rate on the table's grid at k = 0 to 5
      - no miss
 
 At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
-in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.2%. At
+in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.5%. At
 k = 7 a unit interval below 8 bins, outside the rule, misses because the runs of neighbouring multiples
 merge. With the jitter at 8% of the period at every rate, beyond the tolerance above, k = 7 misses at
-some rates from 10,390 samples a bit to the slowest, by up to 4.0%, while a unit interval of 8 to 25 bins
-still seeds every rate up to 3,200 samples a bit.
-
-One miss inside the rule is known. In 1,000 seeds each at 128.8, 139.2 and 143.2 samples a bit with 1%
-uniform jitter at k = 4, one seed at 128.8 samples a bit (8.05 bins) lies 1.01% long. All five of its
-multiples are found, but every gap lies at the low end of its bin, so every centroid lies long by the same
-fraction and the fit cannot correct it.
+some rates from 10,390 samples a bit to the slowest, by up to 4.0%, while a unit interval of 9 to 25 bins
+(8 to 25 at k = 0) still seeds every rate up to 3,200 samples a bit.
 
 The testbench's ``search`` run adds five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a
 list of 47 intervals drawn with 2.3% uniform jitter by ``model/slow_cases.py``. For each the release 1.3
@@ -516,7 +519,7 @@ first eight runs are kept. For a run whose window has n bins and ends at bin e, 
 The moment is kept from the window's last bin, so the run adds the running total to it at each bin and
 needs no multiplier. The centroid is the mean of the window's counts, and lies at or below bin 254, so it
 fits the period's format as above. ``SEARCH_MIN_COUNT`` is compared with the run's total. At k = 0 to 6 the
-five-bin window stays as above, because the unit interval then lies at 8 to 25 bins, the peaks are a few
+five-bin window stays as above, because the unit interval then lies at 25 bins or fewer, the peaks are a few
 bins wide, and the runs of neighbouring multiples of a unit interval below 8 bins would merge.
 
 Unit interval
@@ -547,14 +550,23 @@ so an exact half rounds up, and every m is at least 1.
 
 Consecutive peaks with the same multiple are parts of one peak, such as a lone bin above the threshold on the
 sparse flank of a wide peak at k = 7, which forms a run of its own. Of such peaks only the one with the
-largest total enters the sums, the first of equal totals. The least-squares unit interval is
+largest total enters the sums, the first of equal totals. The unit interval is a weighted least-squares fit
+through the origin. The peaks that enter it are numbered i = 0, 1, ... in increasing multiple, and peak i
+has the weight 4^i:
 
 .. code-block:: text
 
-   UI = floor(sum(m * centroid) / sum(m * m))
+   P = sum(4^i * m * centroid)
+   S = sum(4^i * m * m)
+   UI = floor(P / S)
 
-in u15.12, with sums of 43 and 27 bits over the peaks that enter them. UI cannot exceed the largest centroid divided
-by its multiple, so it is always below 2^27 and the upper end of the period's range never refuses a lane.
+in u15.12, with sums of 57 and 43 bits. While S is 2^27 or more, P and S are both shifted right by one bit,
+truncating, so that S fits the divider. That needs a multiple above 78, and changes UI by less than two
+units in the last place. A centroid can lie off by up to half a bin (section Peaks), and with little
+jitter the gaps of every multiple can sit at the same end of their bins, so that every centroid lies off the
+same way. Divided by its multiple, that error is smallest at the highest multiples, which the weights favour.
+UI cannot exceed the largest centroid divided by its multiple, so it is always below 2^27 and the upper end
+of the period's range never refuses a lane.
 
 Seeding
 ~~~~~~~
@@ -610,7 +622,8 @@ Structure
    * - ``serial_divider``
      - shared restoring divider, one quotient bit a cycle (22 bits for a ratio, 27 for the unit interval)
    * - ``serial_multiplier``
-     - shift and add over the bits of m, accumulating ``m * centroid`` and ``m * m``
+     - shift and add over the bits of m, accumulating ``m * centroid`` and ``m * m`` with two more shifts for
+       each peak before, and halving both sums
 
 The centroid divisions run while the lane is still being read, so the shared divider carries only the
 seven ratios and the final division of each lane.
@@ -634,8 +647,10 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
      - 16, or 19 at k = 7
    * - ratio of one peak
      - 24
-   * - least-squares sums of one peak
-     - 3 plus the bit length of m
+   * - weighted sums of peak i of the fit
+     - 3 plus 2i plus the bit length of m
+   * - halving of the sums before the final division
+     - 1, and 1 for each halving
    * - final division
      - 29
    * - arithmetic of a lane with eight peaks and multiples up to 8
@@ -648,11 +663,13 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
 At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, the run's test
 follows the window by one cycle, and a centroid takes three more cycles. The conversion of a centroid to
 samples takes one cycle more at every k, which adds one cycle to the end of each lane. A lane at k = 7
-therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than in release 1.3. The fit holds each peak
-until the next multiple starts, which adds one cycle to a lane whose last peak has a multiple of its own. A
-rescan of all 16 lanes takes about 4,500 cycles for the workload, and at most 5,491 + 16 x 29 = 5,955 in the
-worst case of eight peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of
-25%).
+therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than the table gives. The fit holds each peak
+until the next multiple starts, which adds one cycle to a lane whose last peak has a multiple of its own. The
+table's totals leave out the weights of the fit, which add 2 x (0 + 1 + ... + 7) = 56 cycles to a lane with
+eight peaks in the fit, and the halving, which adds one cycle, and two more for eight peaks at multiples up
+to 122. A rescan of all 16 lanes takes
+about 4,900 cycles for the workload, and at most 5,491 + 16 x (29 + 59) = 6,899 in the worst case of eight
+peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 14%).
 Fewer peaks or skipped lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
 Control interface
