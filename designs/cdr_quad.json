@@ -8,7 +8,6 @@
     "rtl/edge_detect.v",
     "rtl/edge_slots.v",
     "rtl/nco.v",
-    "rtl/fast_add.v",
     "rtl/interval_count.v",
     "rtl/phase_detect.v",
     "rtl/bit_sample.v",

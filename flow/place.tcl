@@ -67,30 +67,12 @@ if {$step == "global"} {
     estimate_parasitics -placement
     report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/place_electrical.txt
 
-    # setup repair on placement parasitics, legalized after each of two rounds, with a level's margin for the
-    # clock tree's skew where it sets one
-    set margin {}
-    if {[info exists place_setup_margin]} {
-        set margin [list -setup_margin $place_setup_margin]
-    }
-
-    # a level that expects the tree to clock its ungated registers later than its gated ones times them with
-    # that latency here, so that repair works on the paths that the tree will make critical
-    if {[info exists place_ungated_latency]} {
-        set pins {}
-        foreach pin [all_registers -clock_pins] {
-            if {[get_full_name [get_nets -of_objects $pin]] == "clk_core"} {
-                lappend pins $pin
-            }
-        }
-        set_clock_latency $place_ungated_latency $pins
-        puts "placement: [llength $pins] clock pins on the ungated tree timed $place_ungated_latency ns late"
-    }
+    # setup repair on placement parasitics, legalized after each of two rounds
     set_rule_padding
     for {set round 0} {$round < 2} {incr round} {
-        repair_timing -setup {*}$margin -repair_tns 100 -max_buffer_percent 8
+        repair_timing -setup -repair_tns 100 -max_buffer_percent 8
         remove_buffer_chains 16
-        repair_timing -setup {*}$margin -repair_tns 100 -skip_buffering
+        repair_timing -setup -repair_tns 100 -skip_buffering
         detailed_placement
         estimate_parasitics -placement
     }

@@ -27,37 +27,14 @@ hierarchy -check -top $design
 
 # parallel-prefix carry chains for adders and comparators
 set adders +/choices/kogge-stone.v
-
-# a level may keep the modules that it names in prefix_modules out of synth's technology-free abc pass, which
-# has no delay target and rebuilds their parallel-prefix sums as ripple chains, or leave the pass out
-if {[info exists prefix_modules]} {
-    hierarchy -top $design
-    foreach module $prefix_modules {
-        yosys setattr -mod -set keep_hierarchy 1 *$module*
-    }
-}
 synth -top $design -flatten -extra-map $adders -run :fine
+# a level may leave out synth's technology-free abc pass, which has no delay target and rebuilds the
+# parallel-prefix sums as ripple chains
 set fine_args {}
 if {[info exists fine_without_abc] && $fine_without_abc} {
     lappend fine_args -noabc
 }
-if {[info exists prefix_modules]} {
-    synth -top $design -extra-map $adders -run fine:check -noabc
-    set kept {}
-    foreach module $prefix_modules {
-        lappend kept *$module* %d
-    }
-    yosys select -set rest * {*}$kept
-    yosys abc @rest
-    opt -fast
-    foreach module $prefix_modules {
-        yosys setattr -mod -unset keep_hierarchy *$module*
-    }
-    flatten
-    opt_clean
-} else {
-    synth -top $design -extra-map $adders -run fine:check {*}$fine_args
-}
+synth -top $design -extra-map $adders -run fine:check {*}$fine_args
 chformal -remove
 delete t:\$print
 

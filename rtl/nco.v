@@ -33,19 +33,8 @@ module nco (
     wire [16:0] sum_one;
     wire [16:0] sum_two;
     wire [16:0] sum_three;
-    wire [21:0] zero_low;
-    wire        zero_borrow;
-    wire        zero_carry;
-    wire [8:0]  zero_high;
-    wire [29:0] one_save;
-    wire [29:0] one_carry_vector;
-    wire [21:0] one_low;
-    wire        one_borrow;
-    wire        one_carry;
-    wire [7:0]  one_high;
-    wire        zero_negative;
-    wire        zero_over;
-    wire        one_negative;
+    wire [29:0] next_zero;
+    wire [28:0] next_one;
     wire [19:0] next_two;
     wire [19:0] next_three;
     wire [19:0] next_four;
@@ -89,29 +78,11 @@ module nco (
         end
     endfunction
 
-    function [29:0] csa_sum;
-        input [29:0] a;
-        input [29:0] b;
-        input [29:0] c;
-        begin
-            csa_sum = a ^ b ^ c;
-        end
-    endfunction
-
-    function [29:0] csa_carry;
-        input [29:0] a;
-        input [29:0] b;
-        input [29:0] c;
-        begin
-            csa_carry = {(a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]), 1'b0};
-        end
-    endfunction
-
     // candidates of this word; below the end of the word only their low 16 bits matter
     assign phase_low = phase[15:0];
-    fast_add #(17) u_sum_one (.a({1'b0, phase_low}), .b({1'b0, period[15:0]}), .sum(sum_one));
-    fast_add #(17) u_sum_two (.a({1'b0, phase_low}), .b({1'b0, period[14:0], 1'b0}), .sum(sum_two));
-    fast_add #(17) u_sum_three (.a({1'b0, phase_low}), .b({1'b0, period_triple[15:0]}), .sum(sum_three));
+    assign sum_one = {1'b0, phase_low} + {1'b0, period[15:0]};
+    assign sum_two = {1'b0, phase_low} + {1'b0, period[14:0], 1'b0};
+    assign sum_three = {1'b0, phase_low} + {1'b0, period_triple[15:0]};
 
     assign past_end[0] = phase[27:16] != 12'd0;
     assign past_end[1] = sum_one[16] || period[26:16] != 11'd0;
@@ -135,35 +106,16 @@ module nco (
     end
 
     // next phase for every boundary in parallel, selected last
-    // a boundary at two or more periods means a period below 16 samples, so those sums stay narrow. The
-    // sums of the phase and of one period are split at bit 20 like the period's, so that the carry chain is
-    // 22 bits long and the high bits are the registered ones, one more or one less. The carry chains are
-    // fast_add instances, which synthesis keeps as parallel-prefix sums.
-    fast_add #(22) u_zero (.a({2'd0, phase[19:0]}), .b({{3{corr_offset[18]}}, corr_offset}), .sum(zero_low));
-    assign zero_borrow = zero_low[21];
-    assign zero_carry = !zero_low[21] && zero_low[20];
-    assign zero_high = zero_borrow ? {1'b0, phase[27:20]} - 9'd1
-                     : zero_carry ? {1'b0, phase[27:20]} + 9'd1
-                     : {1'b0, phase[27:20]};
-    assign zero_negative = phase[27:20] == 8'd0 && zero_borrow;
-    assign zero_over = phase[27:20] == 8'hff && zero_carry;
-
-    assign one_save = csa_sum({10'd0, period[19:0]}, {14'd0, phase_low}, {{11{corr_offset[18]}}, corr_offset});
-    assign one_carry_vector = csa_carry({10'd0, period[19:0]}, {14'd0, phase_low}, {{11{corr_offset[18]}}, corr_offset});
-    fast_add #(22) u_one (.a(one_save[21:0]), .b(one_carry_vector[21:0]), .sum(one_low));
-    assign one_borrow = one_low[21];
-    assign one_carry = !one_low[21] && one_low[20];
-    assign one_high = one_borrow ? {1'b0, period[26:20]} - 8'd1
-                    : one_carry ? {1'b0, period[26:20]} + 8'd1
-                    : {1'b0, period[26:20]};
-    assign one_negative = period[26:20] == 7'd0 && one_borrow;
+    // a boundary at two or more periods means a period below 16 samples, so those sums stay narrow
+    assign next_zero = {2'd0, phase} + {{11{corr_offset[18]}}, corr_offset};
+    assign next_one = carry_save_sum({3'd0, period}, {14'd0, phase_low}, {{11{corr_offset[18]}}, corr_offset});
     assign next_two = carry_save_sum({10'd0, phase_low}, {9'd0, period[15:0], 1'b0}, {10'd0, corr_offset[18], corr_offset});
     assign next_three = carry_save_sum({10'd0, phase_low}, {8'd0, period_triple}, {10'd0, corr_offset[18], corr_offset});
     assign next_four = carry_save_sum({10'd0, phase_low}, {8'd0, period[15:0], 2'b00}, {10'd0, corr_offset[18], corr_offset});
 
     // each sum is clamped at zero before the select, so the select is the last step
-    assign kept_zero = zero_negative ? 28'd0 : (zero_over ? 28'hfffffff : {zero_high[7:0], zero_low[19:0]});
-    assign kept_one = one_negative ? 28'd0 : {one_high, one_low[19:0]};
+    assign kept_zero = next_zero[29] ? 28'd0 : (next_zero[28] ? 28'hfffffff : next_zero[27:0]);
+    assign kept_one = next_one[28] ? 28'd0 : next_one[27:0];
     assign kept_two = next_two[19] ? 19'd0 : next_two[18:0];
     assign kept_three = next_three[19] ? 19'd0 : next_three[18:0];
     assign kept_four = next_four[19] ? 19'd0 : next_four[18:0];
@@ -171,11 +123,11 @@ module nco (
     always @(*) begin
         case (boundary)
             3'd0: begin
-                tracked_negative = zero_negative;
+                tracked_negative = next_zero[29];
                 tracked_next = kept_zero;
             end
             3'd1: begin
-                tracked_negative = one_negative;
+                tracked_negative = next_one[28];
                 tracked_next = kept_one;
             end
             3'd2: begin

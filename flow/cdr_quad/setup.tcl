@@ -5,10 +5,6 @@ set blackboxes {}
 # scan chains per clock port
 set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
 
-# synthesis: the NCO's sums keep their parallel-prefix carry chains, which synthesis's technology-free abc
-# pass rebuilt as ripple chains on lane 1's period-to-phase path, the partition's worst after routing
-set prefix_modules {fast_add}
-
 # outline: the pitch is a multiple of 15.12 um, chosen so that four strips and the top's column
 # make a die twice as wide as tall
 set row_height 3.78
@@ -28,12 +24,6 @@ set sram_halo {10.0 15.0}
 
 # placement and routing
 set place_density 0.62
-# after the tree the ungated registers, held back to the SRAMs' internal clock latency, are clocked about
-# 0.35 ns after the gated lane registers, which took lane 1's NCO loop (period to phase) from -0.02 ns at
-# placement to -0.51 ns after the tree in the fifteenth pass, so placement times them that late and repairs
-# setup to 0.1 ns above zero
-set place_ungated_latency 0.35
-set place_setup_margin 0.1
 set min_layer Metal2
 set max_layer Metal5
 # clock trunks above the last buffer level
