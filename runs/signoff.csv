@@ -1,23 +1,23 @@
 name,figure,value
 cdr_quad,bench_output_latency_cycles,6
-cdr_quad,bench_rescan_cycles,4482
-cdr_quad,cell_area_um2,5.1551e+05
+cdr_quad,bench_rescan_cycles,4934
+cdr_quad,cell_area_um2,515511
 cdr_quad,core_area_um2,1.0674e+06
-cdr_quad,die_area_um2,1.1224e+06
+cdr_quad,die_area_um2,1.12242e+06
 cdr_quad,excepted_endpoints,8
 cdr_quad,exceptions,7
 cdr_quad,hold_slack_ns,0.09828
 cdr_quad,max_delays_ns,7.5
 cdr_quad,period_ns,7.5
-cdr_quad,power_mw,43.107
+cdr_quad,power_mw,42.5237
 cdr_quad,setup_slack_ns,0.056462
 cdr_quad,synth_cells,31507
 cdr_quad,timed_endpoints,11974
-cdr_quad,wire_length_um,2.3479e+06
+cdr_quad,wire_length_um,2.34791e+06
 hornby_cdr,bench_output_latency_cycles,6
 hornby_cdr,bench_rescan_cycles,4482
 hornby_cdr,bench_slow_seed_error_pct,0.024
-hornby_cdr,cell_area_um2,4.6948e+05
+hornby_cdr,cell_area_um2,469480
 hornby_cdr,core_area_um2,5.3582e+06
 hornby_cdr,die_area_um2,5.5642e+06
 hornby_cdr,excepted_endpoints,370
