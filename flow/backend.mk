@@ -53,7 +53,17 @@ $$(B_$(1))/9_eco.odb: $$(B_$(1))/9_eco.hash
 	ROUTE_STEP=eco $$(call openroad_run,$(1),flow/route.tcl,9_eco)
 	# a second round on the first round's extraction: in the sixth pass the first round's estimate missed
 	# the extraction by up to 0.1 ns, and the partition's one miss of -0.009 ns met on a second round
+	cp $$(B_$(1))/9_eco.odb $$(B_$(1))/9_eco_first.odb
+	for name in extracted extracted_slow extracted_fast; do cp $$(B_$(1))/$$$$name.spef $$(B_$(1))/first_$$$$name.spef; done
 	ROUTE_STEP=eco_again $$(call openroad_run,$(1),flow/route.tcl,9_eco_again)
+	# the second round is kept only where it ends with setup no worse than it began; in the sixteenth pass
+	# it took the top from -0.410 to -1.022 ns
+	verdict=$$$$($(PYTHON_EXE) scripts/eco_round_worse.py $$(B_$(1))/reports/eco_again_before.txt \
+		$$(B_$(1))/reports/eco_again.txt); echo "eco second round $$$$verdict"; \
+	if [ "$$$${verdict%%:*}" = worse ]; then \
+		cp $$(B_$(1))/9_eco_first.odb $$(B_$(1))/9_eco.odb; \
+		for name in extracted extracted_slow extracted_fast; do cp $$(B_$(1))/first_$$$$name.spef $$(B_$(1))/$$$$name.spef; done; \
+	fi
 
 $$(B_$(1))/final.hash: $$(B_$(1))/9_eco.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/finish.tcl $$(B_$(1))/9_eco.odb $$(HARDENED_FILES_$(1)))

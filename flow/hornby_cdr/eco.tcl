@@ -9,8 +9,12 @@ remove_diode_fanout_buffers $masters
 shorten_hold_delays 0.15 0.05
 
 # buffer removal and cloning build a net's tree from the global routes, which stopped the repair with
-# RSZ-0074 where a net's guides missed a pin
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+# RSZ-0074 where a net's guides missed a pin. Buffering stays on: sizing alone in the sixteenth pass upsized
+# the loads of a single-size nand3 on the command FIFO's write enable and left cmd_valid at -1.02 ns.
+if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose} message]} {
+    puts "eco: repair with buffering stopped ($message), sizing alone follows"
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+}
 shorten_hold_delays 0.1 0.05
 buffer_slow_drivers 0.15 0.4 sg13g2_buf_8
 repair_timing -hold -hold_margin 0.05 -verbose
