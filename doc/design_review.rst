@@ -773,3 +773,13 @@ sign-off state. The findings below came from that check.
      - Both statements corrected.
      - ``model/rate_sweep.py`` with 40 seeds a rate above 25 bins; partition-level simulation of the three
        fields in a scratch bench
+   * - X-3
+     - serious
+     - Release 1.4 was not signed off: the fifteenth pass was an incremental build, flat timing failed inside
+       the partitions (-0.161 ns) and at the top (-0.008 ns), the top's floorplan utilization read 61.8%
+       against 56% within 3 points, and ``signoff/pending`` was empty.
+     - Open. The sixteenth pass is a clean build: the partition passes sign-off (+0.056 ns), the top fails
+       it (setup -0.276 ns on ``cmd_valid`` into the command FIFO, one antenna net), flat timing fails
+       (-0.162 and -0.410 ns) and the top reads 63.6%. Three changes of the partition moved its worst path
+       rather than closing it, and were taken back. Each miss stands in ``signoff/pending``.
+     - ``make signoff`` of the sixteenth pass (run record Sixteenth pass)

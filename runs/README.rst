@@ -614,9 +614,19 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 515,510; 469,480 (sign-off)
+   * - `Sixteenth pass <sixteenth_pass.rst>`_
+     - cdr_quad, hornby_cdr
+     - clean build with the weighted fit; partition trials taken back; top ECO's worse second round discarded
+     - +0.056, -0.276 (sign-off)
+     - 0, -0.847
+     - +0.098, +0.130
+     - 0
+     - 0
+     - 515,510; 481,780 (sign-off)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the fifteenth pass; ``cdr_quad_route.png`` and
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the sixteenth pass (the partition's
+equals the fifteenth pass's); ``cdr_quad_route.png`` and
 ``hornby_cdr_route.png`` show the routed levels of the fifteenth pass, the top with its partitions as abstracts,
 and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the eleventh pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and

@@ -11,51 +11,44 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
 The picture is the routed partition of the fifteenth pass (runs/fifteenth_pass.rst), whose stage inputs are those
-of commit 62b304c.
+of commit 62b304c; the sixteenth pass's partition has the same stage inputs and came out equal to it.
 
 ## Status
 
-**Release 1.4 is not released: both levels pass `signoff`, and two of the project's own checks fail.** Both levels are laid out again from `rtl/`, which now holds the search change
-that release 1.3 left open as weakness W-5 and the fixes of faults V-1 to V-4 (design review, section Faults
-found by verification from the specification). An ECO of the search change on the routed top of release 1.3
-did not close setup after routing (run records Search ECO on the frozen top and Fourteenth pass), and the
-new RTL changes the partition too, so the ECO was dropped. Its scripts stay in the tree outside the build
-(see Building). Release 1.4 adds, against release 1.3:
-- the search's runs of bins at k = 7 and its fit of one peak a multiple with the tolerance doubled across
-  two unit intervals or more (W-5, V-2): every k = 7 rate beyond 3,200 samples a bit seeds within 1% in the
-  reference model, with 40 seeds a rate from 16,000 samples a bit (worst 0.23% with the testbench's jitter,
-  0.86% with the lane vectors'), and 8 to 25 bins keep 140 of 140 rates and k. The worst rescan is 5,955
-  cycles (limit 8,000);
+**Release 1.4 is not released. In the sixteenth pass the partition passes `signoff` and the top fails it:
+setup -0.276 ns on `cmd_valid` into the command FIFO, and one antenna net. Flat timing and the top's
+floorplan utilization, two of the project's own checks, fail too.** Both levels are laid out again from `rtl/`,
+which holds the search change that release 1.3 left open as weakness W-5, the fixes of faults V-1 to V-4 and
+the weighted fit of finding X-1 (design review, sections Faults found by verification from the specification
+and Review of release 1.4). Release 1.4 adds, against release 1.3:
+- the search's runs of bins at k = 7, its fit of one peak a multiple with each peak weighted four times the
+  one below it, and its tolerance doubled across two unit intervals or more (W-5, V-2, X-1). Software should
+  place the unit interval at 9 to 25 bins, or at 8 to 25 bins at k = 0. In the reference model every seed
+  lies within 1% at 9 to 25 bins (134 of 134 rates and k for each of the three stated jitters), 32,000 of
+  32,000 seeds do at the rule's lower end with 1,000 seeds a rate (worst 0.85%), and every k = 7 rate beyond
+  3,200 samples a bit does with 40 seeds a rate from 16,000 (worst 0.23% and 0.86%). The worst rescan is
+  6,899 cycles (limit 8,000);
 - a `RESCAN_DONE` that a control reset cuts or finds waiting is sent after the `RESET` packet (V-1);
 - `STATUS` shows the lock detector cleared in the cycle that the specification gives for an alignment (V-3);
-- documents that close the gaps and false statements found by verifying from them: the cycle from which each
-  lane register field acts, the command latency, the reset timing as one counted range, the histogram's
-  boundaries, the lane vectors' jitter and the slowest rate under it, and others.
+- documents that close the gaps and false statements found by verifying from them (X-2 among them).
 
-The fifteenth pass (run record Fifteenth pass) built both levels in one clone at 8 threads, moved forward
-through the commits that fixed the flow and the top's floorplan; make redid only the stages whose inputs had
-changed. Its layouts and whole sign-off runs come from the checkout at commit 62b304c. Whole sign-off runs: `cdr_quad` SIGNOFF PASS (29 checks), and
-`hornby_cdr` passed 29 checks and failed only `record`, whose figures were release 1.3's. The figures were
-recorded from those runs (`runs/signoff.csv`), and `signoff run --release` of both levels, from the working
-repository at commit 53aa33b on the same build, gave SIGNOFF PASS for `cdr_quad` (30 checks) and `hornby_cdr` (31 checks), with
-the locked limits compared. `signoff lock` gave LOCK PASS. `make -k checks flat-timing` on the same build
-passed every own check but two. Flat timing at the slow corner in the functional mode misses setup inside the
-partitions by 0.161 ns (lane 1's NCO loop in three instances, 44 endpoints) and at the top by 0.008 ns (one
-endpoint); shift mode and the fast corner pass. The floorplan check's utilization item reads 61.8% at the
-top's global placement, against the specification's 56% with 3 points of tolerance. So release 1.4 is not
-released, and release 1.3 stays current.
+The sixteenth pass (run record Sixteenth pass) built both levels at 8 threads in one clone, started empty,
+with the stage inputs of commit c293a62. Its partition has the stage inputs of the fifteenth pass and came out
+equal to it. Three changes of the partition, tried first to close flat timing, ended worse and were taken back
+(commit fa065be). The top's second ECO round took its setup from -0.410 to -1.022 ns, so the flow now keeps
+the first round's result where the second ends worse (commit c293a62), and make redid the top from its ECO
+step. `make signoff` then gave SIGNOFF PASS for `cdr_quad` (29 checks) and SIGNOFF FAIL for `hornby_cdr`
+(27 passed; `slack`, `antenna` and `record` failed). The partition's figures were recorded from a run with
+`--record` on the same build, and `signoff run --release` of the partition gave SIGNOFF PASS (30 checks).
+`signoff lock` gave LOCK PASS. `make -k checks flat-timing` passed every own check but flat timing
+(partitions -0.162 ns, top -0.410 ns at func slow) and the top's floorplan utilization (63.6% at global
+placement against 56% within 3 points). Each miss stands in `signoff/pending` with its figure and cause.
 
-Two flow faults and the top's floorplan were fixed on the way. The removal of rebuffer runs skipped every run
-behind a forking rebuffer, which left 39 rebuffer cells (4.5 ns) on a partition path. The top's column held
-68.9% of its area in synthesized cells, against the 56% it was sized for, and the clock step's legalization
-outside the Metal5 bands then moved cells by up to 287 um (setup -1.94 ns after the tree). The gaps between the
-strips and the columns are now 10 um, which makes the column 382.16 um wide (65.3%). The top's legalization
-falls back to a free legalization where a changed cell finds no room among the held ones.
-
-On the same build `make handoff` wrote both levels' views, and its 12 plain SDC files each timed as the
-constraints do; `make checks-selftest` saw each of its 20 self-tests fail on its planted fault. Not run on
-this build: `make ir-corners`, `make worst-paths` and `make integration-figures`, so the integration notes'
-measured figures and `runs/worst_paths.txt` are still those of earlier passes.
+The top's column holds 67.2% of its area in synthesized cells (65.3% in the fifteenth pass, which passed
+sign-off at +0.130 ns), since the weighted fit added about 11,000 um2 of logic, and the outline is held by
+the locked limit. Not run on this build: `make handoff`, `make checks-selftest`, `make ir-corners`,
+`make worst-paths` and `make integration-figures`, so the hand-off views, the integration notes' measured
+figures and `runs/worst_paths.txt` describe earlier passes.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -64,7 +57,8 @@ bands, clock layers, keep-out, flat timing, current density, the clocks' utiliza
 delay, the reset fanout, the scan tie-offs and the lead limit. In the same build `make handoff` wrote and
 checked the hand-off views, `make checks-selftest` saw each of its 17 self-tests fail on its planted fault,
 and `signoff run --release` gave SIGNOFF PASS at both levels with the locked limits compared. `signoff lock`
-gave LOCK PASS. `signoff/pending` is empty. The targets table below gives the fifteenth pass's figures.
+gave LOCK PASS. At release 1.3 `signoff/pending` was empty. The targets table below gives the sixteenth pass's
+figures.
 
 Release 1.3 adds, against release 1.2:
 - antenna data in every abstract, so that the top's `antenna` check covers the partitions' inputs (it ran
@@ -114,14 +108,14 @@ mask of `STATUS` (V-3).
 | Setup, partition alone | no negative slack, every mode and corner | pass, +0.056 ns (func, slow) | sign-off `slack`, cdr_quad |
 | Hold, partition alone | no negative slack | pass, +0.098 ns (fast) | sign-off `slack`, cdr_quad |
 | Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.158 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 42.9 ps in the partition, 38.1 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass, setup +0.130 ns, hold +0.111 ns, both modes | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | fail at func slow: setup in the partitions -0.161 ns (44 endpoints), boundary +1.120 ns, top -0.008 ns (1 endpoint); hold there +0.242, +0.387, +0.374 ns. Pass in shift mode and at the fast corner (hold in the partitions +0.046 ns, boundary +0.122 ns, top +0.111 ns) | `make flat-timing` |
-| DRC, LVS, antenna, routing | clean | pass at both levels; the top's antenna check covers the partitions' inputs | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Clock pin slew | 150 ps at typical | pass, 42.9 ps in the partition, 77.6 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | fail: setup -0.276 ns at func slow (`cmd_valid` into the command FIFO, 4 endpoints); hold +0.130 ns | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | fail at func slow: setup in the partitions -0.162 ns (44 endpoints), boundary +1.113 ns, top -0.410 ns (13 endpoints); hold there +0.241, +0.414, +0.380 ns. Pass in shift mode and at the fast corner (hold in the partitions +0.045 ns, boundary +0.132 ns, top +0.113 ns) | `make flat-timing` |
+| DRC, LVS, antenna, routing | clean | pass at both levels but the top's antenna check: one net, `cmd_data[30]` on Metal4 at its input buffer, 353.58 against 200 | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.37%; top 0.56%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.37%; top 0.55%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
-| Full rescan of 16 lanes | at most 8,000 cycles | 4,482 cycles | bench run `workload` |
+| Full rescan of 16 lanes | at most 8,000 cycles | 4,934 cycles (worst case 6,899 by the specification's count) | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Seed error of the slow channels | at most 1% | 0.024% | bench run `search`, sign-off `goals`, hornby_cdr |
 | Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` |
@@ -129,8 +123,8 @@ mask of `STATUS` (V-3).
 | Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 39,094 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 
-What is closed: RTL and bench, with W-1, W-2 and W-5 to W-8 and V-1 to V-4 fixed; both levels' whole sign-off
-runs of the fifteenth pass and their `--release` runs; the shift-mode timing of both levels; the clock-layer
+What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4 and X-1 fixed; the partition's whole
+sign-off run of the sixteenth pass and its `--release` run; the shift-mode timing of both levels; the clock-layer
 rule at both levels; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
@@ -138,17 +132,20 @@ fanout check (`make check-reset-fanout`, part of `make checks`) proves on the pa
 are not checked this way.
 
 What is open:
-- One seed in 3,000 at 128.8 samples a bit (k = 4, 8.05 bins, 1% uniform jitter) lies 1.01% long in the
-  reference model, inside the rule for k (specification, section Rated baud rate). Every gap of that channel
-  falls at the low end of its bin, so every centroid lies long by the same fraction.
-- At k = 7 a unit interval below 8 bins, outside the rule, misses at some rates up to 5.95 bins (testbench
-  jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a jitter of 8% of
-  the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by up to 4.0%.
-- Flat timing misses setup at the slow corner in the functional mode: -0.161 ns inside the partitions (lane
-  1's NCO loop) and -0.008 ns at the top. The top's column exceeds the specification's utilization by 5.8
-  points at global placement, which the floorplan check reports.
-- The integration notes' measured figures, `runs/worst_paths.txt` and the IR figures at the other corners
-  have not been produced from the fifteenth pass (see above).
+- The top fails sign-off's setup: `cmd_valid`, an input with 4.5 ns of its 10 ns `clk_ctrl` period outside,
+  into the command FIFO's memory misses by 0.276 ns (4 endpoints), through a write-enable decode and a fanout
+  tree of single- and double-strength buffers that no longer fit with the top's column at 67.2%. One net,
+  `cmd_data[30]`, breaks the antenna ratio on Metal4 at its input buffer (353.58 against 200).
+- Flat timing misses setup at the slow corner in the functional mode: -0.162 ns inside the partitions (lane
+  1's NCO loop) and -0.410 ns at the top (the `cmd_valid` path). The top exceeds the specification's
+  utilization at global placement (63.6% against 56% within 3 points), which the floorplan check reports.
+- At 8 to 9 bins, below the rule for k at k = 1 to 7, one seed in 20,000 at 8.2 bins (k = 4) lies 1.02%
+  short in the reference model. At k = 7 a unit interval below 8 bins misses at some rates up to 5.8 bins
+  (testbench jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a
+  jitter of 8% of the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by
+  up to 4.0%.
+- The hand-off views, the integration notes' measured figures, `runs/worst_paths.txt` and the IR figures at
+  the other corners have not been produced from the sixteenth pass (see above).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
@@ -197,8 +194,10 @@ Weaknesses:
   `PDK_ROOT`, since these stay in the flow's fixed environment. A clean build of commit 1aee443 on another
   machine gave other figures (partition setup +0.183 ns, top +0.404 ns), though it passed.
 - Flat timing reads the partition's internal setup 0.2 ns worse than sign-off's own run of the partition
-  (-0.161 against +0.056 ns in the fifteenth pass, +0.021 against +0.109 ns in the twelfth). The cause was not
-  found.
+  (-0.162 against +0.056 ns in the sixteenth pass, +0.021 against +0.109 ns in the twelfth). Sign-off's timer
+  reads the flow platform's copy of the cell Liberty (revision 0.1.3), while the flow and the flat check read
+  the kit's in `$PDK_ROOT` (revision 0.1.4); the same path's data delay is 6.61 ns in sign-off and 6.81 ns in
+  the flow (run record Sixteenth pass). How much of the difference each file makes was not measured.
 - The ECO step's driver buffers are placed by rule, not judged by the repair. Only the extraction after the
   reroute judges them.
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
@@ -206,17 +205,21 @@ Weaknesses:
   strap ends as ideal sources.
 - The partition's setup margin is thin: sign-off reads +0.056 ns on lane 1's NCO loop (period to phase, a
   carry chain of about 35 gates), flat timing across the hierarchy reads -0.161 ns on the same path, and the
-  flow's own timing, with the flow constraints' margins, ended its repair rounds at -0.191 ns. The flow's result on this path moves by several tenths of a nanosecond with
-  small changes elsewhere (run record Fifteenth pass).
-- The top's column holds 65.3% of its area in synthesized cells, above the 56% that the floorplan was sized
-  for, and the clock step's legalization outside the Metal5 bands still moves cells (HPWL +6%). A larger top
-  needs the floorplan again, since the outline limit leaves room for one more row of pitch.
+  flow's own timing, with the flow constraints' margins, ended its repair rounds at -0.191 ns. The flow's result moves by several tenths of a nanosecond with
+  small changes elsewhere, and three changes of the partition moved the worst path rather than closing it
+  (run records Fifteenth pass and Sixteenth pass).
+- The top's column holds 67.2% of its area in synthesized cells, above the 56% that the floorplan was sized
+  for. A larger column needs the floorplan again, since the outline limit leaves room for 9.12 um more at
+  most.
+- The top's second ECO round can end worse than it began (sixteenth pass: -0.410 to -1.022 ns, by upsizing
+  the loads of a single-size cell); the flow then keeps the first round's result, and the second round's reports
+  then describe the discarded database.
 - Where legalization with the unchanged cells held finds no room, the top legalizes every cell; it did so
   after the clock tree of the fifteenth pass (max displacement 21.5 um).
 
 The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
 top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). Their generator and
-`make worst-paths` read the top's own folder and have not been run on the fifteenth pass.
+`make worst-paths` read the top's own folder and have not been run on the fifteenth or sixteenth pass.
 
 ## Building
 
