@@ -100,8 +100,8 @@ its result for the landing is in the project's CI record, not here.
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
 stage (the timing report), the search's spacing test (W-1), the core reset mask (W-2), and for release 1.4
-the search's runs at k = 7 (W-5, U-1), its fit and tolerance (V-2), the owed `RESCAN_DONE` (V-1) and the lock
-mask of `STATUS` (V-3).
+the search's runs at k = 7 (W-5, U-1), its fit and tolerance (V-2), the owed `RESCAN_DONE` (V-1), the lock
+mask of `STATUS` (V-3) and the fit's weights (X-1).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
