@@ -628,7 +628,7 @@ Cell area is standard-cell area without the SRAMs, taken after the stage. The pi
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the sixteenth pass (the partition's
 equals the fifteenth pass's); ``cdr_quad_route.png`` and
 ``hornby_cdr_route.png`` show the routed levels of the fifteenth pass, the top with its partitions as abstracts,
-and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the eleventh pass's sign-off runs.
+and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the sixteenth pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 

@@ -164,7 +164,8 @@ Own checks
 What was not run
 ----------------
 
-``make handoff``, ``make checks-selftest``, ``make ir-corners``, ``make worst-paths`` and
-``make integration-figures`` were not run on this build, and the integration notes' measured figures are
-still those of earlier passes. The top's ECO was not repaired further, its antenna net was not fixed, and the
+``make checks-selftest`` ran on this build: 20 of 20 self-tests failed their check on its planted fault.
+``make worst-paths`` wrote ``runs/worst_paths.txt`` from the two whole sign-off runs. ``make handoff``,
+``make ir-corners`` and ``make integration-figures`` were not run on this build, and the integration notes'
+measured figures are still those of earlier passes. The top's ECO was not repaired further, its antenna net was not fixed, and the
 command FIFO's input path is open (``signoff/pending``).

@@ -46,9 +46,10 @@ placement against 56% within 3 points). Each miss stands in `signoff/pending` wi
 
 The top's column holds 67.2% of its area in synthesized cells (65.3% in the fifteenth pass, which passed
 sign-off at +0.130 ns), since the weighted fit added about 11,000 um2 of logic, and the outline is held by
-the locked limit. Not run on this build: `make handoff`, `make checks-selftest`, `make ir-corners`,
-`make worst-paths` and `make integration-figures`, so the hand-off views, the integration notes' measured
-figures and `runs/worst_paths.txt` describe earlier passes.
+the locked limit. On this build `make checks-selftest` saw each of its 20 self-tests fail on its planted
+fault, and `make worst-paths` wrote `runs/worst_paths.txt`. Not run: `make handoff`, `make ir-corners` and
+`make integration-figures`, so the hand-off views and the integration notes' measured figures describe
+earlier passes.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -144,8 +145,8 @@ What is open:
   (testbench jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a
   jitter of 8% of the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by
   up to 4.0%.
-- The hand-off views, the integration notes' measured figures, `runs/worst_paths.txt` and the IR figures at
-  the other corners have not been produced from the sixteenth pass (see above).
+- The hand-off views, the integration notes' measured figures and the IR figures at the other corners have
+  not been produced from the sixteenth pass (see above).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
