@@ -677,7 +677,9 @@ Control interface
 
 The command and status streams are 32-bit valid/ready interfaces on ``clk_ctrl``. Each crosses to
 ``clk_core`` through an asynchronous FIFO of eight words with Gray-coded pointers (``async_fifo``, with
-``sync_2ff`` synchronizers). Packets are parsed and executed in the core domain, in order of arrival. The
+``sync_2ff`` synchronizers). The write side stores its input word in the free slot at the write pointer on
+every cycle with room, and a push only moves the pointer on, so that the valid input drives no write enable
+and selects between two full tests formed from registers. Packets are parsed and executed in the core domain, in order of arrival. The
 packet parser (``cmd_parser``) drops every word that is not a valid header where a header is expected and
 counts it in ``DROPPED``. The executor (``cmd_exec``) issues lane register accesses on the partitions'
 ``cfg_`` buses, top register accesses and rescans. The status packer (``sts_packer``) builds the status

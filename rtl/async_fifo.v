@@ -22,9 +22,11 @@ module async_fifo #(
     reg  [3:0] rd_gray_seen;
     wire [3:0] rd_gray_sync;
     wire       push;
-    wire [3:0] wr_binary_next;
-    wire [3:0] wr_gray_next;
-    wire       full_next;
+    wire [3:0] wr_binary_plus;
+    wire [3:0] wr_gray_plus;
+    wire [3:0] rd_gray_full;
+    wire       full_stay;
+    wire       full_moved;
 
     reg  [3:0] rd_binary;
     reg  [3:0] rd_gray;
@@ -55,11 +57,13 @@ module async_fifo #(
         end
     endgenerate
 
-    // write side
+    // write side, where both outcomes of the full test come from registers and the valid input only picks one
     assign push           = wr_valid & wr_ready & ~wr_clear;
-    assign wr_binary_next = wr_binary + {3'b000, push};
-    assign wr_gray_next   = wr_binary_next ^ {1'b0, wr_binary_next[3:1]};
-    assign full_next      = wr_gray_next == {~rd_gray_seen[3:2], rd_gray_seen[1:0]};
+    assign wr_binary_plus = wr_binary + 4'd1;
+    assign wr_gray_plus   = wr_binary_plus ^ {1'b0, wr_binary_plus[3:1]};
+    assign rd_gray_full   = {~rd_gray_seen[3:2], rd_gray_seen[1:0]};
+    assign full_stay      = wr_gray == rd_gray_full;
+    assign full_moved     = wr_gray_plus == rd_gray_full;
 
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
@@ -74,15 +78,19 @@ module async_fifo #(
                 wr_gray   <= 4'd0;
                 wr_ready  <= 1'b0;
             end else begin
-                wr_binary <= wr_binary_next;
-                wr_gray   <= wr_gray_next;
-                wr_ready  <= ~full_next;
+                if (push) begin
+                    wr_binary <= wr_binary_plus;
+                    wr_gray   <= wr_gray_plus;
+                end
+                wr_ready <= push ? ~full_moved : ~full_stay;
             end
         end
     end
 
+    // the free slot at the write pointer takes the input word on every cycle with room, and a push only
+    // moves the pointer on, so that the valid input drives no write enable
     always @(posedge wr_clk) begin
-        if (push) begin
+        if (wr_ready) begin
             memory[wr_binary[2:0]] <= wr_data;
         end
     end

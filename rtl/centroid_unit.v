@@ -42,10 +42,11 @@ module centroid_unit (
     wire [22:0]  shifted;
     wire [23:0]  trial;
     wire         fits;
-    wire [19:0]  half_offset;
+    wire [19:0]  low_step;
+    wire [19:0]  offset_less;
     reg  [19:0]  offset_held;
     reg          appending;
-    wire [26:0]  scaled;
+    wire         offset_negative;
     wire [26:0]  centroid;
     wire [6:0]   above;
     integer      i;
@@ -160,11 +161,14 @@ module centroid_unit (
 
     // centroid in samples, ((bin - 2 + offset + 0.5) << k) - 0.5, or ((bin - distance + 0.5) << k) - 0.5
     // the quotient is still in bits while the next peak is loaded in the same cycle
-    assign half_offset = run_mode ? {bin, 12'd0} - {2'd0, bits} + 20'd2048
-                                  : {bin, 12'd0} + {5'd0, bits[14:0]} - 20'd6144;
-    // the offset is held a cycle before the shift, so that neither sum follows the other in one cycle
-    assign scaled = {7'd0, offset_held} << shift;
-    assign centroid = scaled - 27'd2048;
+    // The final 0.5 sample (2048 after the shift) is taken off as 2^(11 - k) before it, in the same sum, and
+    // the held offset is then negative exactly where its bits from 11 - k up are all ones. The shift that
+    // follows needs no carry chain, which after the shift ran through 16 bits.
+    assign low_step = 20'd2048 >> shift;
+    assign offset_less = run_mode ? {bin, 12'd0} - {2'd0, bits} + 20'd2048 - low_step
+                                  : {bin, 12'd0} + {5'd0, bits[14:0]} - 20'd6144 - low_step;
+    assign offset_negative = &(offset_held | ~(20'hfffff << (5'd11 - {2'd0, shift})));
+    assign centroid = {{7{offset_negative}}, offset_held} << shift;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -175,7 +179,7 @@ module centroid_unit (
         end else begin
             appending <= finishing && !fill_start;
             if (finishing) begin
-                offset_held <= half_offset;
+                offset_held <= offset_less;
             end
             append_valid <= appending && !fill_start;
             if (appending) begin
