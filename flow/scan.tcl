@@ -103,10 +103,10 @@ dict for {clock chains} $scan_chains {
         set last [expr {($i + 1) * $total / $count - 1}]
         set chain [order_chain [lrange $members $first $last]]
 
-        # move a first stage away from the end of the chain
-        set tail [lindex $chain end]
-        if {[first_stage $tail $clock_of]} {
-            set chain [linsert [lrange $chain 0 end-1] 0 $tail]
+        # first stages move from the end of the chain to its start, where the synchronizers of a FIFO can
+        # stand side by side
+        for {set moved 0} {$moved < [llength $chain] && [first_stage [lindex $chain end] $clock_of]} {incr moved} {
+            set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
         }
         if {[first_stage [lindex $chain end] $clock_of]} {
             error "scan: chain [lindex $chains $i] ends on a synchronizer"

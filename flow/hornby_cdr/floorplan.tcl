@@ -127,6 +127,13 @@ foreach row [$block getRows] {
 }
 puts "buffer column: $buffer_rows rows"
 
+# the buffer column holds the sample port buffers alone: a soft blockage keeps the global placer out of it,
+# while legalization still places the port buffers there. Without it the placer once moved 149 of the
+# partitions' configuration and handshake cells there, 2.9 mm from their pins
+set column_blockage [odb::dbBlockage_create $block [expr {round($core_inset_x * $dbu)}] [expr {round($die_margin * $dbu)}] \
+    $buffer_right [expr {round(($die_margin + $core_height) * $dbu)}]]
+$column_blockage setSoft
+
 # samples enter each strip straight from the west ports at its own pins' heights
 set q 0
 foreach name $quads {

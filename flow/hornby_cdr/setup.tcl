@@ -57,3 +57,52 @@ if {[info procs legalize_changed] != "" && [info procs legalize_held_cells] == "
         puts "legalized with no cells held"
     }
 }
+
+# room for the port diodes: the buffers of the column's input ports keep three free sites (a diode's width) on
+# their east side until the global routing stage places a diode beside each. In the sixteenth pass the column
+# held about 80% of each 50 um square near the command pins, the diodes were legalized up to 270 um from their
+# gates, and their own wires took cmd_data[30] to an antenna ratio of 354 on Metal4
+set port_diode_sites 3
+if {[info procs set_rule_padding] != "" && [info procs set_master_padding] == ""} {
+    rename set_rule_padding set_master_padding
+    proc set_rule_padding {} {
+        set_master_padding
+        set block [ord::get_db_block]
+        set gates {}
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"
+                    || [string match smp_data* [$bterm getName]]} {
+                continue
+            }
+            # a port's own buffer only, so nothing is padded ahead of buffer_ports
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] == 1} {
+                dict set gates [[lindex $loads 0] getName] [[[lindex $loads 0] getMaster] getName]
+            }
+        }
+        set sites [expr {[$block findInst antenna_1] == "NULL" ? $::port_diode_sites : 0}]
+        set rule {}
+        set plain {}
+        dict for {name master} $gates {
+            if {$master in $::padded_masters} {
+                lappend rule [sta::find_instance $name]
+            } else {
+                lappend plain [sta::find_instance $name]
+            }
+        }
+        if {$plain != {}} {
+            set_placement_padding -instances $plain -left 0 -right $sites
+        }
+        if {$rule != {}} {
+            set_placement_padding -instances $rule -left $::rule_padding_sites \
+                -right [expr {max($sites, $::rule_padding_sites)}]
+        }
+        puts "padding: [dict size $gates] input port gates, $sites sites east"
+    }
+}
