@@ -29,12 +29,15 @@ module async_fifo #(
     wire       full_moved;
 
     reg  [3:0] rd_binary;
+    reg  [7:0] rd_slot;
     reg  [3:0] rd_gray;
     reg  [3:0] wr_gray_seen;
     wire [3:0] wr_gray_sync;
     wire       empty;
     wire       load;
     wire [3:0] rd_binary_next;
+    reg  [WIDTH-1:0] slot_word;
+    integer    k;
 
     // pointer synchronizers
     // A third stage follows each pair. A pointer cleared by a reset of the other side then
@@ -100,9 +103,19 @@ module async_fifo #(
     assign load           = ~empty & (~rd_valid | rd_ready) & ~rd_clear;
     assign rd_binary_next = rd_binary + {3'b000, load};
 
+    // the slot to read is kept one-hot beside the binary pointer, so that each select bit drives one word's
+    // gates rather than a bit of every mux level
+    always @(*) begin
+        slot_word = {WIDTH{1'b0}};
+        for (k = 0; k < 8; k = k + 1) begin
+            slot_word = slot_word | (memory[k] & {WIDTH{rd_slot[k]}});
+        end
+    end
+
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_binary    <= 4'd0;
+            rd_slot      <= 8'd1;
             rd_gray      <= 4'd0;
             rd_valid     <= 1'b0;
             rd_data      <= {WIDTH{1'b0}};
@@ -111,14 +124,18 @@ module async_fifo #(
             wr_gray_seen <= wr_gray_sync;
             if (rd_clear) begin
                 rd_binary <= 4'd0;
+                rd_slot   <= 8'd1;
                 rd_gray   <= 4'd0;
                 rd_valid  <= 1'b0;
             end else begin
                 rd_binary <= rd_binary_next;
+                if (load) begin
+                    rd_slot <= {rd_slot[6:0], rd_slot[7]};
+                end
                 rd_gray   <= rd_binary_next ^ {1'b0, rd_binary_next[3:1]};
                 if (load) begin
                     rd_valid <= 1'b1;
-                    rd_data  <= memory[rd_binary[2:0]];
+                    rd_data  <= slot_word;
                 end else if (rd_ready) begin
                     rd_valid <= 1'b0;
                 end
