@@ -133,7 +133,13 @@ foreach inst [$block getInsts] {
     }
 }
 set_rule_padding
-detailed_placement
+# where the column is too full for the tree's buffers beside some registers (DPL-0036 on 19 registers of the
+# command FIFO in a trial, within the default search of 500 sites and 100 rows), the legalization runs again
+# with a wider search, so that those cells move further rather than stop the flow
+if {[catch {detailed_placement} message]} {
+    puts "clock: legalization failed ($message), again with up to 600 um of displacement"
+    detailed_placement -max_displacement {600 600}
+}
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
