@@ -13,10 +13,10 @@ set pitch_units {20 30}
 set channel 20.0
 set die_aspect 2.0
 
-# the top's die margin, and its width east of the strips: core insets, the 20 um gap and a column that holds
-# the top's 328,000 um2 of placed logic and the keep-out at 56% (363 um)
+# the top's die margin, and its width beside the strips: core insets, the gaps, the sample buffer column and a
+# column that holds the top's 407,000 um2 of cells at global placement and the keep-out at 56% (437 um)
 set top_margin 15.12
-set column_estimate 401.0
+set column_estimate 456.0
 set utilization 0.52
 set core_inset_x 4.80
 set core_inset_y 7.56
