@@ -82,9 +82,3 @@ $$(B_$(1))/views.done: $$(B_$(1))/views.hash $$(B_$(1))/$(1).lef $$(B_$(1))/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
-
-# scripted ECO on the routed top, run by hand once the clock-layer check has failed: the trunks that it names
-# are routed again on the trunk layers in 9_eco.odb, and make then redoes the finish and the views
-.PHONY: trunk-eco-hornby_cdr
-trunk-eco-hornby_cdr:
-	$(call openroad_run,hornby_cdr,flow/hornby_cdr/trunk_eco.tcl,9_trunk_eco)
