@@ -650,8 +650,10 @@ top, so the change was made as an ECO on the routed top of release 1.3, with the
        read enabled in cycles with no operation. The data of such a read
        reaches no write, because the write stage follows the read's valid flag.
      - No change. No input tells the mutant from the design at the ports. No proof was run for it. The
-       present draw sets the same mutant aside by the rule of ``signoff`` for idle RAM pins and unused reads
-       and draws another (control mutants 20 of 20). The earlier draw's survivor stays listed here.
+       present draw holds the same kind of mutant (number 95, ``u_quad3`` lane 1), which ``signoff`` set aside
+       by its rule for idle RAM pins and unused reads in the seventeenth pass's runs and replaced (control
+       mutants 20 of 20), though an earlier run of the same draw left it undecided as a survivor. Both stay
+       listed here.
      - sign-off ``mutants``
    * - U-6
      - minor
@@ -778,8 +780,10 @@ sign-off state. The findings below came from that check.
      - Release 1.4 was not signed off: the fifteenth pass was an incremental build, flat timing failed inside
        the partitions (-0.161 ns) and at the top (-0.008 ns), the top's floorplan utilization read 61.8%
        against 56% within 3 points, and ``signoff/pending`` was empty.
-     - Open. The sixteenth pass is a clean build: the partition passes sign-off (+0.056 ns), the top fails
-       it (setup -0.276 ns on ``cmd_valid`` into the command FIFO, one antenna net), flat timing fails
-       (-0.162 and -0.410 ns) and the top reads 63.6%. Three changes of the partition moved its worst path
-       rather than closing it, and were taken back. Each miss stands in ``signoff/pending``.
-     - ``make signoff`` of the sixteenth pass (run record Sixteenth pass)
+     - Open in one item. The seventeenth pass is a clean build with the partition shortened to 2,836.32 um,
+       so that the top's column holds its logic at 55.9% (target 56%), and with the FIFOs' write enables,
+       the centroid's borrow chain and the port diodes fixed at their causes. Both levels pass sign-off once
+       their figures are recorded (+0.214 and +0.282 ns), the partition also with ``--release``, and flat
+       timing passes (+0.140, +0.554 and +0.155 ns). One clock trunk of the top lies 66.4 um below Metal5,
+       which the clock-layer check reports and ``signoff/pending`` lists.
+     - ``make signoff`` of the seventeenth pass (run record Seventeenth pass)

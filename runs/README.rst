@@ -623,14 +623,33 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 515,510; 481,780 (sign-off)
+   * - `Seventeenth pass, top trials <seventeenth_pass.rst>`_
+     - hornby_cdr
+     - four trials of the FIFO, centroid and placement fixes on the old outline; stopped at routing, the ECO,
+       the tree and global routing
+     - -0.691 to +0.048 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - `Seventeenth pass <seventeenth_pass.rst>`_
+     - cdr_quad, hornby_cdr
+     - clean build with the partition 2,836.32 um long and the top's column 436.88 um wide
+     - +0.214, +0.282 (sign-off)
+     - 0, 0
+     - +0.098, +0.128
+     - 0
+     - 0
+     - 508,630; 480,850 (sign-off)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the sixteenth pass (the partition's
-equals the fifteenth pass's); ``cdr_quad_route.png`` and
-``hornby_cdr_route.png`` show the routed levels of the fifteenth pass, the top with its partitions as abstracts,
-and ``worst_paths.txt`` holds both levels' worst setup and hold paths from the sixteenth pass's sign-off runs.
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the seventeenth pass, and
+``cdr_quad_route.png`` and ``hornby_cdr_route.png`` its routed levels, the top with its partitions as
+abstracts. ``worst_paths.txt`` holds both levels' worst setup and hold paths from the seventeenth pass's
+sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 
 ``signoff.csv`` holds the main figures that sign-off's ``record`` check compares each run with. They were
-written from the figures lines of the fifteenth pass's whole sign-off runs of both levels.
+written by the seventeenth pass's sign-off runs with ``--record`` of both levels.

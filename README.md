@@ -10,17 +10,18 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the fifteenth pass (runs/fifteenth_pass.rst), whose stage inputs are those
-of commit 62b304c; the sixteenth pass's partition has the same stage inputs and came out equal to it.
+The picture is the routed partition of the seventeenth pass (runs/seventeenth_pass.rst), whose stage inputs are
+those of commit 7ff49f6.
 
 ## Status
 
-**Release 1.4 is not released. In the sixteenth pass the partition passes `signoff` and the top fails it:
-setup -0.276 ns on `cmd_valid` into the command FIFO, and one antenna net. Flat timing and the top's
-floorplan utilization, two of the project's own checks, fail too.** Both levels are laid out again from `rtl/`,
-which holds the search change that release 1.3 left open as weakness W-5, the fixes of faults V-1 to V-4 and
-the weighted fit of finding X-1 (design review, sections Faults found by verification from the specification
-and Review of release 1.4). Release 1.4 adds, against release 1.3:
+**Release 1.4 is not released. In the seventeenth pass, a clean build of both levels, both levels pass
+`signoff` once their figures are recorded, and every own check passes, flat timing and the top's utilization
+included, but one: the top's clock-layer check finds one of 115 clock trunks below Metal5, which the
+requirements forbid.** Both levels are laid out again from `rtl/`, which holds the search change that release 1.3 left open
+as weakness W-5, the fixes of faults V-1 to V-4 and the weighted fit of finding X-1 (design review, sections
+Faults found by verification from the specification and Review of release 1.4). Release 1.4 adds, against
+release 1.3:
 - the search's runs of bins at k = 7, its fit of one peak a multiple with each peak weighted four times the
   one below it, and its tolerance doubled across two unit intervals or more (W-5, V-2, X-1). Software should
   place the unit interval at 9 to 25 bins, or at 8 to 25 bins at k = 0. In the reference model every seed
@@ -30,26 +31,23 @@ and Review of release 1.4). Release 1.4 adds, against release 1.3:
   6,899 cycles (limit 8,000);
 - a `RESCAN_DONE` that a control reset cuts or finds waiting is sent after the `RESET` packet (V-1);
 - `STATUS` shows the lock detector cleared in the cycle that the specification gives for an alignment (V-3);
-- documents that close the gaps and false statements found by verifying from them (X-2 among them).
+- documents that close the gaps and false statements found by verifying from them (X-2 among them);
+- a partition 2,836.32 um long instead of 2,891.04 um, so that the top's column holds its logic at the
+  specified starting utilization (55.9% at global placement against 56%), with the die unchanged.
 
-The sixteenth pass (run record Sixteenth pass) built both levels at 8 threads in one clone, started empty,
-with the stage inputs of commit c293a62. Its partition has the stage inputs of the fifteenth pass and came out
-equal to it. Three changes of the partition, tried first to close flat timing, ended worse and were taken back
-(commit fa065be). The top's second ECO round took its setup from -0.410 to -1.022 ns, so the flow now keeps
-the first round's result where the second ends worse (commit c293a62), and make redid the top from its ECO
-step. `make signoff` then gave SIGNOFF PASS for `cdr_quad` (29 checks) and SIGNOFF FAIL for `hornby_cdr`
-(27 passed; `slack`, `antenna` and `record` failed). The partition's figures were recorded from a run with
-`--record` on the same build, and `signoff run --release` of the partition gave SIGNOFF PASS (30 checks).
-`signoff lock` gave LOCK PASS. `make -k checks flat-timing` passed every own check but flat timing
-(partitions -0.162 ns, top -0.410 ns at func slow) and the top's floorplan utilization (63.6% at global
-placement against 56% within 3 points). Each miss stands in `signoff/pending` with its figure and cause.
-
-The top's column holds 67.2% of its area in synthesized cells (65.3% in the fifteenth pass, which passed
-sign-off at +0.130 ns), since the weighted fit added about 11,000 um2 of logic, and the outline is held by
-the locked limit. On this build `make checks-selftest` saw each of its 20 self-tests fail on its planted
-fault, and `make worst-paths` wrote `runs/worst_paths.txt`. Not run: `make handoff`, `make ir-corners` and
-`make integration-figures`, so the hand-off views and the integration notes' measured figures describe
-earlier passes.
+The seventeenth pass (run record Seventeenth pass) built both levels at 8 threads in one clone, started
+empty, with `make -j2 signoff` at commit 7ff49f6. That run gave SIGNOFF FAIL at both levels only on items that
+the build itself had moved: the partition's `record` (setup +0.214 ns against +0.056 ns recorded, and the wire
+length), and at the top two `signoff/pending` rows whose misses the build had closed, with its `record` open.
+Every other item passed. The figures were then recorded from runs with `--record` on the same build (SIGNOFF
+PASS, 28 checks at the partition and 30 at the top; commits 3c462d8 and 07e91dc) and the three rows went.
+`signoff run --release` then gave SIGNOFF PASS for `cdr_quad` (30 checks) on the same build. The top's release
+run is in the run record. Of the own checks in `make signoff`, only the top's clock-layer check failed: the ECO
+step had routed one trunk (`clknet_3_3_1_clk_core_regs`) again without the trunk stage's obstructions, and it
+runs 66.4 um on Metal2 and Metal4. A scripted reroute of that trunk on the routed database was tried in a copy
+of the build and taken back, since it lost the wires of 27,567 other nets. The miss stands in
+`signoff/pending`. `make ir-corners` and `make worst-paths` ran on this build; `make handoff` and
+`make integration-figures` are in the run record.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -58,7 +56,7 @@ bands, clock layers, keep-out, flat timing, current density, the clocks' utiliza
 delay, the reset fanout, the scan tie-offs and the lead limit. In the same build `make handoff` wrote and
 checked the hand-off views, `make checks-selftest` saw each of its 17 self-tests fail on its planted fault,
 and `signoff run --release` gave SIGNOFF PASS at both levels with the locked limits compared. `signoff lock`
-gave LOCK PASS. At release 1.3 `signoff/pending` was empty. The targets table below gives the sixteenth pass's
+gave LOCK PASS. At release 1.3 `signoff/pending` was empty. The targets table below gives the seventeenth pass's
 figures.
 
 Release 1.3 adds, against release 1.2:
@@ -106,47 +104,46 @@ mask of `STATUS` (V-3) and the fit's weights (X-1).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition alone | no negative slack, every mode and corner | pass, +0.056 ns (func, slow) | sign-off `slack`, cdr_quad |
+| Setup, partition alone | no negative slack, every mode and corner | pass, +0.214 ns (func, slow) | sign-off `slack`, cdr_quad |
 | Hold, partition alone | no negative slack | pass, +0.098 ns (fast) | sign-off `slack`, cdr_quad |
-| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.158 ns at slow | sign-off `clocks`, cdr_quad |
-| Clock pin slew | 150 ps at typical | pass, 42.9 ps in the partition, 77.6 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | fail: setup -0.276 ns at func slow (`cmd_valid` into the command FIFO, 4 endpoints); hold +0.130 ns | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | fail at func slow: setup in the partitions -0.162 ns (44 endpoints), boundary +1.113 ns, top -0.410 ns (13 endpoints); hold there +0.241, +0.414, +0.380 ns. Pass in shift mode and at the fast corner (hold in the partitions +0.045 ns, boundary +0.132 ns, top +0.113 ns) | `make flat-timing` |
-| DRC, LVS, antenna, routing | clean | pass at both levels but the top's antenna check: one net, `cmd_data[30]` on Metal4 at its input buffer, 353.58 against 200 | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.191 ns at typical | sign-off `clocks`, cdr_quad |
+| Clock pin slew | 150 ps at typical | pass, 41.8 ps in the partition, 32.9 ps at the top | sign-off `clocks` |
+| Setup and hold, top against the partition views | no negative slack | pass: setup +0.282 ns at func slow, hold +0.128 ns | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | pass: setup at func slow in the partitions +0.140 ns, boundary +0.554 ns, top +0.155 ns; hold at func fast +0.052, +0.157, +0.109 ns; shift mode passes | `make flat-timing` |
+| DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
-| IR drop, grid | 1.5% a level | partition 0.37%; top 0.55%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
+| IR drop, grid | 1.5% a level | partition 0.33%; top 0.56%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,934 cycles (worst case 6,899 by the specification's count) | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Seed error of the slow channels | at most 1% | 0.024% | bench run `search`, sign-off `goals`, hornby_cdr |
 | Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` |
-| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.3%, 98.3% | sign-off `coverage`, in CI |
-| Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 39,094 placed and routed | sign-off `size` |
-| Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,891.04 x 388.24 um, 1,122,417 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
+| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.2%, 98.3% | sign-off `coverage`, in CI |
+| Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 38,720 placed and routed | sign-off `size` |
+| Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,836.32 x 388.24 um, 1,101,172 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
+| Starting utilization | 52% in partitions, 56% at the top, within 3 points | 52.7% and 55.9% at global placement | own floorplan check |
 
 What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4 and X-1 fixed; the partition's whole
-sign-off run of the sixteenth pass and its `--release` run; the shift-mode timing of both levels; the clock-layer
-rule at both levels; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
+sign-off run of the seventeenth pass and its `--release` run; the top's sign-off run with `--record` on that
+build; flat timing across the hierarchy and the starting utilization of both levels; the shift-mode timing of
+both levels; the clock-layer rule in the partition; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
 `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists
 are not checked this way.
 
 What is open:
-- The top fails sign-off's setup: `cmd_valid`, an input with 4.5 ns of its 10 ns `clk_ctrl` period outside,
-  into the command FIFO's memory misses by 0.276 ns (4 endpoints), through a write-enable decode and a fanout
-  tree of single- and double-strength buffers that no longer fit with the top's column at 67.2%. One net,
-  `cmd_data[30]`, breaks the antenna ratio on Metal4 at its input buffer (353.58 against 200).
-- Flat timing misses setup at the slow corner in the functional mode: -0.162 ns inside the partitions (lane
-  1's NCO loop) and -0.410 ns at the top (the `cmd_valid` path). The top exceeds the specification's
-  utilization at global placement (63.6% against 56% within 3 points), which the floorplan check reports.
+- One of the top's 115 clock trunks, `clknet_3_3_1_clk_core_regs`, runs 30.7 um on Metal2 and 35.7 um on
+  Metal4 with 6 vias below Metal5, outside its pin access, against the requirement that no clock trunk wire lie
+  below the stated layers (own clock-layer check). The trunk stage had left it with a marker, and the ECO step
+  routes such trunks again without the trunk stage's obstructions below the trunk layers. Sign-off does not
+  judge trunk layers.
 - At 8 to 9 bins, below the rule for k at k = 1 to 7, one seed in 20,000 at 8.2 bins (k = 4) lies 1.02%
   short in the reference model. At k = 7 a unit interval below 8 bins misses at some rates up to 5.8 bins
   (testbench jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a
   jitter of 8% of the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by
   up to 4.0%.
-- The hand-off views, the integration notes' measured figures and the IR figures at the other corners have
-  not been produced from the sixteenth pass (see above).
+- The integration notes' measured figures are not yet those of the seventeenth pass (see below).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
@@ -157,8 +154,8 @@ What is open:
   sees the ports only.
 - Survivor 21 of an earlier draw (bit 68 of the peak buffer's first bank) is caught by a bench case whose
   last spacing sits in its buffer slot for exactly one cycle; a change in the estimate unit's schedule can
-  make the case miss it again. An earlier survivor that keeps the histogram SRAM's read enabled in idle
-  cycles (finding U-5) is set aside by the tool's rule, without proof.
+  make the case miss it again. A survivor that keeps the histogram SRAM's read enabled in idle cycles (finding
+  U-5, mutant 95 of the present draw in `u_quad3` lane 1) is set aside by the tool's rule, without proof.
 - `STATUS` masks the lock register with `word_aligned` rather than clearing it in the alignment cycle, so
   while a lane stays disabled after an alignment its lock register and window hold their old values, which
   only a rising enable clears. No output shows them (`rec_lock` is held at 0 while the lane is disabled).
@@ -194,8 +191,8 @@ Weaknesses:
 - A clean build repeats exactly only on one machine image, with the same tool versions, `PATH` and
   `PDK_ROOT`, since these stay in the flow's fixed environment. A clean build of commit 1aee443 on another
   machine gave other figures (partition setup +0.183 ns, top +0.404 ns), though it passed.
-- Flat timing reads the partition's internal setup 0.2 ns worse than sign-off's own run of the partition
-  (-0.162 against +0.056 ns in the sixteenth pass, +0.021 against +0.109 ns in the twelfth). Sign-off's timer
+- Flat timing reads the partition's internal setup worse than sign-off's own run of the partition (+0.140
+  against +0.214 ns in the seventeenth pass, -0.162 against +0.056 ns in the sixteenth). Sign-off's timer
   reads the flow platform's copy of the cell Liberty (revision 0.1.3), while the flow and the flat check read
   the kit's in `$PDK_ROOT` (revision 0.1.4); the same path's data delay is 6.61 ns in sign-off and 6.81 ns in
   the flow (run record Sixteenth pass). How much of the difference each file makes was not measured.
@@ -204,14 +201,14 @@ Weaknesses:
 - The trunk stage relies on router behaviour that is not documented (run record Clock trunk layers).
 - Sign-off's drop at the top takes each partition as one node near its centre, and the feed points at the
   strap ends as ideal sources.
-- The partition's setup margin is thin: sign-off reads +0.056 ns on lane 1's NCO loop (period to phase, a
-  carry chain of about 35 gates), flat timing across the hierarchy reads -0.161 ns on the same path, and the
-  flow's own timing, with the flow constraints' margins, ended its repair rounds at -0.191 ns. The flow's result moves by several tenths of a nanosecond with
-  small changes elsewhere, and three changes of the partition moved the worst path rather than closing it
-  (run records Fifteenth pass and Sixteenth pass).
-- The top's column holds 67.2% of its area in synthesized cells, above the 56% that the floorplan was sized
-  for. A larger column needs the floorplan again, since the outline limit leaves room for 9.12 um more at
-  most.
+- The flow's timing moves by several tenths of a nanosecond with small changes elsewhere. In the seventeenth
+  pass's top trials the worst path moved by up to 1.2 ns between runs whose logic barely differed, and three
+  changes of the partition moved its worst path rather than closing it (run records Fifteenth pass to
+  Seventeenth pass). Synthesis maps each level in one abc run whose area recovery relaxes every path to the
+  slowest one (7.26 ns in abc's own model at the top).
+- The top's clock step, where legalization finds no site within the default search, legalizes again with up to
+  600 um of displacement, and its ECO keeps registers at their size. The retry did not act in the
+  seventeenth pass's clean build, which had the wider column; in a trial it moved one cell 502.5 um.
 - The top's second ECO round can end worse than it began (sixteenth pass: -0.410 to -1.022 ns, by upsizing
   the loads of a single-size cell); the flow then keeps the first round's result, and the second round's reports
   then describe the discarded database.
@@ -219,8 +216,9 @@ Weaknesses:
   after the clock tree of the fifteenth pass (max displacement 21.5 um).
 
 The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
-top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). Their generator and
-`make worst-paths` read the top's own folder and have not been run on the fifteenth or sixteenth pass.
+top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). The seventeenth
+pass's IR corners are in its run record; its hand-off views and integration figures are listed there as made
+or not made.
 
 ## Building
 
