@@ -147,8 +147,8 @@ left after repair (one before it).
      - +0.214
      - +0.098
      - 30 of 30, 20 of 20
-   * - ``hornby_cdr``, ``--record``
-     - SIGNOFF PASS, 30 checks
+   * - ``hornby_cdr``, ``--record``, then ``--release``
+     - SIGNOFF PASS, 30 checks; SIGNOFF PASS, 31 checks with the lock compared
      - +0.282
      - +0.128
      - 28 of 30, 20 of 20
@@ -183,9 +183,13 @@ trunk stage's routine marks every other net special, which loses the wires of a 
 was taken back (commit a4ffc96), and the delivered layout is the clean build's. The miss stands in
 ``signoff/pending``.
 
-What was not run
-----------------
+Hand-off and the rest
+---------------------
 
 ``make ir-corners`` ran on this build: the top's worst drop is 0.46% at the typical corner (206.8 mW) and
 0.40% at the fast corner (215.9 mW), against 0.56% at the slow corner of its sign-off run. ``make worst-paths``
-wrote ``runs/worst_paths.txt`` from the two sign-off runs of ``make signoff``.
+wrote ``runs/worst_paths.txt`` from the two sign-off runs of ``make signoff``. ``make handoff`` wrote both
+levels' views, and its plain SDC timed as the constraints in all 12 level, mode and corner runs (168 PASS
+lines, no FAIL). ``make integration-figures`` printed every figure with no FAIL line, and
+``make checks-selftest`` saw each of its 20 self-tests fail on its planted fault. The integration notes take
+their figures from that print.

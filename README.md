@@ -41,13 +41,15 @@ the build itself had moved: the partition's `record` (setup +0.214 ns against +0
 length), and at the top two `signoff/pending` rows whose misses the build had closed, with its `record` open.
 Every other item passed. The figures were then recorded from runs with `--record` on the same build (SIGNOFF
 PASS, 28 checks at the partition and 30 at the top; commits 3c462d8 and 07e91dc) and the three rows went.
-`signoff run --release` then gave SIGNOFF PASS for `cdr_quad` (30 checks) on the same build. The top's release
-run is in the run record. Of the own checks in `make signoff`, only the top's clock-layer check failed: the ECO
+`signoff run --release` then gave SIGNOFF PASS for `cdr_quad` (30 checks) and for `hornby_cdr` (31 checks)
+on the same build, with the locked limits compared, and `signoff lock` gave LOCK PASS. Of the own checks in `make signoff`, only the top's clock-layer check failed: the ECO
 step had routed one trunk (`clknet_3_3_1_clk_core_regs`) again without the trunk stage's obstructions, and it
 runs 66.4 um on Metal2 and Metal4. A scripted reroute of that trunk on the routed database was tried in a copy
 of the build and taken back, since it lost the wires of 27,567 other nets. The miss stands in
-`signoff/pending`. `make ir-corners` and `make worst-paths` ran on this build; `make handoff` and
-`make integration-figures` are in the run record.
+`signoff/pending`. On the same build `make handoff` wrote the hand-off views (its plain SDC timed as the
+constraints for every level, mode and corner), `make ir-corners`, `make worst-paths` and
+`make integration-figures` ran, and `make checks-selftest` saw each of its 20 self-tests fail on its planted
+fault.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -123,9 +125,8 @@ mask of `STATUS` (V-3) and the fit's weights (X-1).
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,836.32 x 388.24 um, 1,101,172 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 | Starting utilization | 52% in partitions, 56% at the top, within 3 points | 52.7% and 55.9% at global placement | own floorplan check |
 
-What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4 and X-1 fixed; the partition's whole
-sign-off run of the seventeenth pass and its `--release` run; the top's sign-off run with `--record` on that
-build; flat timing across the hierarchy and the starting utilization of both levels; the shift-mode timing of
+What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4 and X-1 fixed; both levels' sign-off
+runs of the seventeenth pass with `--record` and `--release`; flat timing across the hierarchy and the starting utilization of both levels; the shift-mode timing of
 both levels; the clock-layer rule in the partition; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
@@ -217,8 +218,7 @@ Weaknesses:
 
 The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
 top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). The seventeenth
-pass's IR corners are in its run record; its hand-off views and integration figures are listed there as made
-or not made.
+pass's IR corners are in its run record.
 
 ## Building
 
