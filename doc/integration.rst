@@ -1,10 +1,9 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: eleventh pass (a clean build of commit 60ba04f, run record Eleventh pass: make signoff from a
-   clean checkout)
-.. |ir run| replace:: power and IR runs of the twelfth pass's top (release 1.3) with the feed at its strap ends,
-   at each corner
+.. |run| replace:: seventeenth pass (a clean build of commit 7ff49f6, run record Seventeenth pass: the top's
+   column, and the release build)
+.. |ir run| replace:: power and IR runs of the seventeenth pass's top (make ir-corners)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
 contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
@@ -13,10 +12,16 @@ west edge and recovered bits leave on the east edge. The streams, clocks, resets
 edge under the column. The function, floorplan and physical rules are specified in the Hornby-CDR specification,
 and every port, packet and register in the Hornby-CDR interface specification.
 
-In the |run| both the partition and the top passed sign-off, the partition on 29 checks and the top on 30. The
-project's own checks all passed too, flat timing across the hierarchy included. The items left unchecked are
-listed under What was not checked. Every measured figure names its run in its table title or sentence.
-Figures that rest on the SRAM's typical-only power model or on its abstract are marked as estimates.
+The |run| built both levels with ``make -j2 signoff``. In that run the partition failed only sign-off's record
+check, because its figures had moved, and the top failed only two stale pending rows and its record check. After
+the figures were recorded with ``--record``, both levels passed sign-off, the partition on 28 checks and the top
+on 30, and both levels' release runs (``signoff run --release``, 30 and 31 checks against the locked limits)
+passed too. The project's own checks all passed, flat timing in both modes at both corners included, except the top's
+clock-layer check. One of its 115 clock trunks (``clknet_3_3_1_clk_core_regs``) runs 66.4 um on Metal2 and Metal4
+below Metal5. Release 1.4 is not released. The hand-off views, the power and IR runs at the other corners and the
+figures below come from the same build. The items left unchecked are listed under What was not checked. Every
+measured figure names its run in its table title or sentence. Figures that rest on the SRAM's typical-only power
+model or on its abstract are marked as estimates.
 
 The measured figures of the |run| are generated. ``scripts/integration_figures.py`` prints each of them, in the
 form used here, from the run's build folder (``make integration-figures FIGURES_BUILD=<folder>``). It reads the
@@ -99,7 +104,7 @@ four. The derivation of the pitch and the outline is in the specification, secti
      - (45.60, 1,251.18)
      - R0
 
-The partition is 2,891.04 x 388.24 um. Its signal pins are on Metal3, the samples on its west edge and every
+The partition is 2,836.32 x 388.24 um. Its signal pins are on Metal3, the samples on its west edge and every
 other signal on its east edge, and its supply pins are vertical TopMetal1 straps. Its abstract obstructs Metal1
 to TopMetal1 across its whole width from 1.535 to 382.345 um above its origin, its reserved band included. The top
 therefore routes signals in the channels and the column, and crosses a partition on TopMetal2 alone, which
@@ -133,7 +138,7 @@ phase with a chip grid that starts at the chip's origin with the same offsets.
    * - south
      - Metal2
      - 146
-     - x = 2,966.40 to 3,105.60
+     - x = 2,892.48 to 3,031.68
      - ``cmd_*``, ``sts_*``, ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
 
@@ -159,43 +164,43 @@ whole sign-off run of each level.
    * - ``smp_data``, in
      - 2.8 ns
      - 3.1 ns
-     - +2.321 ns
-     - +2.334 ns
+     - +2.309 ns
+     - +2.494 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
-     - +1.563 ns
+     - +1.688 ns
      - +1.865 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
-     - +0.423 ns in (``cfg_wdata``), +0.719 ns out (``cfg_rdata``)
+     - +0.462 ns in (``hs_addr``), +0.695 ns out (``cfg_rdata``)
      - n/a
    * - ``scan_in``, ``scan_en``, ``test_mode``, in
      - 2.8 ns
      - 5.0 ns
-     - +0.395 ns
-     - +2.099 ns
+     - +0.537 ns
+     - +2.175 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
-     - +1.026 ns
-     - +1.135 ns
+     - +0.467 ns
+     - +0.506 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +1.184 ns in, +4.321 ns out
+     - +1.681 ns in, +4.204 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
-     - +7.088 ns (recovery)
-     - +3.536 ns (recovery)
+     - +7.022 ns (recovery)
+     - +3.282 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
 ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
-corner, with at least +0.132 ns at the partition (``smp_data[35]``) and +0.115 ns at the top (``scan_in[34]``).
+corner, with at least +0.125 ns at the partition (``smp_data[31]``) and +0.160 ns at the top (``scan_in[35]``).
 
 Clocks
 ------
@@ -236,29 +241,29 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 2.748 ns (0.016 ns)
-     - 1.746 ns (0.010 ns)
-     - 1.204 ns (0.007 ns)
+     - 2.650 ns (0.020 ns)
+     - 1.686 ns (0.021 ns)
+     - 1.162 ns (0.021 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.537 ns (0.013 ns)
-     - 0.343 ns (0.009 ns)
-     - 0.234 ns (0.007 ns)
+     - 0.618 ns (0.014 ns)
+     - 0.394 ns (0.010 ns)
+     - 0.270 ns (0.007 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.798 to 0.833 ns
-     - 0.485 to 0.518 ns
-     - 0.308 to 0.338 ns
+     - 0.770 to 0.804 ns
+     - 0.469 to 0.500 ns
+     - 0.299 to 0.326 ns
    * - skew between the four partition pins, late
-     - 0.036 ns
      - 0.033 ns
-     - 0.030 ns
+     - 0.031 ns
+     - 0.027 ns
    * - transition at the partition pins
-     - 0.313 to 0.347 ns
-     - 0.199 to 0.241 ns
-     - 0.137 to 0.181 ns
+     - 0.292 to 0.321 ns
+     - 0.189 to 0.223 ns
+     - 0.130 to 0.167 ns
    * - partition's port registers from its own pin, mean (worst offset)
-     - 2.461 ns (0.107 ns)
-     - 1.575 ns (0.064 ns)
-     - 1.081 ns (0.049 ns)
+     - 2.364 ns (0.191 ns)
+     - 1.516 ns (0.129 ns)
+     - 1.042 ns (0.098 ns)
 
 The hand-off SDC (``LEVEL.MODE.CORNER.sdc``, written by ``make handoff``) is plain SDC and needs no other
 tool. The constraints count each port delay from the arrival of the clock at a register near the mean of the
@@ -268,13 +273,13 @@ the clock's edge at its port, with the clocks propagated. Each file is timed in 
 constraints on the final netlist and parasitics of its corner, and its report (``sdc_check.txt``) gives the
 worst slacks of both.
 
-In the |run| the project's clock check measured late arrivals at the slow corner of 2.485 to 2.817 ns from
-the partition's pin to its 2,314 registers (skew 0.332 ns), 2.897 to 3.296 ns from the block's pin to all 12,331
-``clk_core`` registers of the top and the partitions (skew 0.399 ns), and 0.561 to 0.584 ns to the 337 ``clk_ctrl``
-registers (skew 0.023 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
-1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.107 ns in the partition and
-0.016 ns at the top (on ``clk_core``), both at the slow corner. The worst clock pin transition at the typical
-corner is 32.5 ps at the top and 46.2 ps in the partition, within the limit of 150 ps.
+In the |run| the project's clock check measured late arrivals at the slow corner of 2.319 to 2.762 ns from
+the partition's pin to its 2,314 registers (skew 0.444 ns), 2.757 to 3.233 ns from the block's pin to all 12,802
+``clk_core`` registers of the top and the partitions (skew 0.476 ns), and 0.643 to 0.669 ns to the 349 ``clk_ctrl``
+registers (skew 0.026 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
+1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.191 ns in the partition at the
+slow corner and 0.021 ns at the top (on ``clk_core``) at the typical corner. The worst clock pin transition at the
+typical corner is 32.9 ps at the top and 41.8 ps in the partition, within the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -345,15 +350,15 @@ stitched after placement and exist only in the final netlists. In the RTL and th
    * - bits 32 to 34
      - top
      - ``clk_core``
-     - 1,025, 1,025, 1,025
+     - 1,182, 1,182, 1,182
    * - bit 35
      - top
      - ``clk_ctrl``
-     - 337
+     - 349
 
-The longest chain takes 1,025 shift cycles, 41.0 us at 25 MHz. In the |run| the project's scan shift simulation
+The longest chain takes 1,182 shift cycles, 47.3 us at 25 MHz. In the |run| the project's scan shift simulation
 passed on every chain, the top's four on its final netlist and the partition's eight on its own, with every scan
-flop on a chain (2,314 in a partition, 3,412 at the top).
+flop on a chain (2,314 in a partition, 3,895 at the top).
 
 Power hookup and IR drop
 ------------------------
@@ -374,7 +379,7 @@ within 5 um of each end of every TopMetal2 strap, so its figure includes the dro
 ``make ir-corners`` repeats the top's power and drop at the typical and fast corners. The figures are estimates,
 because the SRAM's current comes from its typical Liberty and enters at the pins of its abstract.
 
-.. list-table:: Static IR drop and current density, |ir run|
+.. list-table:: Static IR drop and current density, |run|
    :header-rows: 1
    :widths: 30 10 10 16 16 18
 
@@ -385,21 +390,21 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
      - ``VSS``
      - Worst current density
    * - ``cdr_quad``, from its TopMetal1 pins
-     - typical
+     - slow
      - 1.5%
-     - 3.23 mV, 0.269% (estimate)
-     - 4.83 mV, 0.402% (estimate)
-     - 26.0% of the DC limit (Metal1)
+     - 3.23 mV, 0.299% (estimate)
+     - 3.60 mV, 0.333% (estimate)
+     - 25.3% of the DC limit (Metal1)
    * - ``hornby_cdr``, from the ends of its TopMetal2 straps
      - slow
      - 1.5%
-     - 7.31 mV, 0.677% (estimate)
-     - 6.98 mV, 0.646% (estimate)
-     - 32.2% of the DC limit (Metal1)
+     - 6.05 mV, 0.560% (estimate)
+     - 5.45 mV, 0.505% (estimate)
+     - 26.0% of the DC limit (Metal1)
 
 The combined drop adds the top's drop at a partition to the partition's own worst drop, and is held to the whole
-3%. Its worst is 11.80 mV, or 1.093% of 1.08 V, on ``VSS`` at the slow corner (6.98 mV in the top and 4.83 mV in
-the partition). The slow corner draws the most current, 219.7 mA a rail, and gives the largest drop at the top.
+3%. Its worst is 9.28 mV, or 0.859% of 1.08 V, on ``VDD`` at the slow corner (6.05 mV in the top and 3.23 mV in
+the partition). The slow corner draws the most current, 184.1 mA a rail, and gives the largest drop at the top.
 
 .. list-table:: The top's drop and current by corner, |ir run|
    :header-rows: 1
@@ -411,29 +416,29 @@ the partition). The slow corner draws the most current, 219.7 mA a rail, and giv
      - ``VSS``
      - Combined worst
    * - slow, 1.08 V, 125 C
-     - 219.7 mA
-     - 7.31 mV, 0.677%
-     - 6.98 mV, 0.646%
-     - 1.093%
+     - 184.1 mA
+     - 6.05 mV, 0.560%
+     - 5.45 mV, 0.505%
+     - 0.859%
    * - typical, 1.20 V, 25 C
-     - 203.5 mA
-     - 6.62 mV, 0.552%
-     - 6.32 mV, 0.527%
-     - 0.929%
+     - 172.3 mA
+     - 5.50 mV, 0.459%
+     - 4.98 mV, 0.415%
+     - 0.728%
    * - fast, 1.32 V, -40 C
-     - 191.0 mA
-     - 6.12 mV, 0.464%
-     - 5.79 mV, 0.439%
-     - 0.805%
+     - 163.5 mA
+     - 5.29 mV, 0.400%
+     - 5.12 mV, 0.388%
+     - 0.629%
 
 The model leaves out the following:
 
 * The top's run takes each partition as one node near its centre that draws the partition's whole current,
   instead of spreading that current over the partition's TopMetal1 pins.
-* Each partition is counted at every corner of the top with the power of its own run (52.39 mW at the typical
+* Each partition is counted at every corner of the top with the power of its own run (41.82 mW at the slow
   corner), so the current of a corner is mostly that power over the corner's supply. This is why the slow corner
   draws the most.
-* The partition's own drop in the combined figure comes from its run at one corner (the typical corner), and
+* The partition's own drop in the combined figure comes from its run at one corner (the slow corner), and
   is added to the top's drop at every corner.
 * The feed points are ideal sources, so any resistance of the chip's grid up to the strap ends adds to these
   figures.
@@ -462,7 +467,7 @@ follows.
      - open, with Via1 to Via3 between them
    * - Metal5
      - open across the whole width, with Via4 and TopVia1 made outside the block's outline
-     - obstructed outside the two bands that cross it, although the block has no Metal5 shape there
+     - obstructed outside the two bands that cross it
    * - TopMetal1, TopMetal2
      - obstructed, since the supply straps cross the bands
      - obstructed, since two straps of each supply on TopMetal1 and five on TopMetal2 cross it
@@ -510,24 +515,25 @@ TopVia1 connections outside the block's outline.
      - 1,001 (25.2%), as the project's band check counts them
 
 The keep-out for the chip's process monitor is the block's north-east corner, x = 3,177.92 to 3,337.92 um and
-y = 1,506.98 to 1,666.98 um. It holds no cell, no row and no Metal1 to Metal4 shape of the block, and no signal
-wire on any layer. The block's supply straps cross it, two of each supply on TopMetal1 and five on TopMetal2
-(three of ``VDD``, two of ``VSS``), joined by TopVia2. The band over ``u_quad3`` and the north band lie over
-part of it. In the |run| the project's band check passed on the database and the GDS of both levels, and its
-keep-out check, which applies to the top, on the top's placed and final databases and its GDS.
+y = 1,506.98 to 1,666.98 um. It holds no cell, no row and no Metal1 to Metal4 shape of the block. One signal net
+of the top has three wire shapes in it, on Metal5 and TopMetal1. The block's supply straps cross it, two of each
+supply on TopMetal1 and five on TopMetal2 (three of ``VDD``, two of ``VSS``), joined by TopVia2. The band over
+``u_quad3`` and the north band lie over part of it. In the |run| the project's band check passed on the database
+and the GDS of both levels, and its keep-out check, which applies to the top and looks at Metal1 to Metal4, on the
+top's placed and final databases and its GDS.
 
 Power of the sustained workload
 -------------------------------
 
 The figures of the |run| come from the sign-off power check on the testbench run ``workload`` (16 channels
-counted, rescanned and locked, with register traffic). It covers 139,188 ns of simulated time on the final
-netlists with extracted parasitics, in ``func`` at the typical corner (1.20 V, 25 C), with ``clk_core`` at 7.518 ns
+counted, rescanned and locked, with register traffic). It covers 142,608 ns of simulated time on the final
+netlists with extracted parasitics, in ``func`` at the slow corner (1.08 V, 125 C), with ``clk_core`` at 7.518 ns
 and ``clk_ctrl`` at 10 ns. The partition's activity is that of ``u_quad0`` in this run, and the top counts each of
 its four partitions at that figure. Where the top's sign-off run computes its power at another corner than the
 partition's, the top's figures below come from its power run at the partition's corner (``make ir-corners``).
 Glitches are not counted. All figures are estimates, because the SRAM's power comes from its typical Liberty only.
 
-.. list-table:: Workload power at the typical corner, |run|
+.. list-table:: Workload power at the slow corner, |run|
    :header-rows: 1
    :widths: 40 30 30
 
@@ -535,28 +541,28 @@ Glitches are not counted. All figures are estimates, because the SRAM's power co
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 52.39 mW (estimate)
-     - 244.22 mW (estimate)
+     - 41.82 mW (estimate)
+     - 198.86 mW (estimate)
    * - four partitions
      - n/a
-     - 209.58 mW
+     - 167.26 mW
    * - SRAMs
-     - 8.20 mW
+     - 6.53 mW
      - in the partitions
    * - clock network
-     - 16.72 mW
-     - 16.00 mW, the top's own
+     - 12.98 mW
+     - 14.27 mW, the top's own
    * - sequential cells
-     - 15.83 mW
-     - 18.10 mW
+     - 13.15 mW
+     - 16.75 mW
    * - combinational cells
-     - 11.64 mW
-     - 0.54 mW
-   * - mean supply current at 1.20 V
-     - 43.7 mA
-     - 203.5 mA
+     - 9.15 mW
+     - 0.57 mW
+   * - mean supply current at 1.08 V
+     - 38.7 mA
+     - 184.1 mA
 
-The block draws nearly twice the 110 mA of the specification's grid estimate.
+The block draws about 1.7 times the 110 mA of the specification's grid estimate.
 
 What was not checked
 --------------------
@@ -565,8 +571,11 @@ The |run| left these items open or unchecked:
 
 * Flat timing across the hierarchy was run only with the kit's Liberty under ``$PDK_ROOT``, a later revision
   than the sign-off command's own copy. It passes in both modes at both corners. In ``func`` setup is met at the
-  slow corner by +0.021 ns in the partition, +1.195 ns at the boundary and +0.161 ns at the top, and hold at the
-  fast corner by +0.046 ns in the partition and +0.112 ns at the top.
+  slow corner by +0.140 ns in the partition, +0.554 ns at the boundary and +0.155 ns at the top, and hold at the
+  fast corner by +0.052 ns in the partition and +0.109 ns at the top.
+* The top's clock-layer check fails. One of its 115 clock trunks (``clknet_3_3_1_clk_core_regs``) runs 66.4 um
+  below Metal5 (30.7 um on Metal2 and 35.7 um on Metal4) with six vias outside the pin access. The partition's
+  178 trunks pass.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
