@@ -144,7 +144,6 @@ What is open:
   (testbench jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a
   jitter of 8% of the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by
   up to 4.0%.
-- The integration notes' measured figures are not yet those of the seventeenth pass (see below).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
@@ -215,10 +214,11 @@ Weaknesses:
   then describe the discarded database.
 - Where legalization with the unchanged cells held finds no room, the top legalizes every cell; it did so
   after the clock tree of the fifteenth pass (max displacement 21.5 um).
+- The ECO step's reroute of trunks with markers has no scripted repair on a routed database: the trunk stage's
+  routine, applied there, lost the wires of 27,567 nets (run record Seventeenth pass).
 
-The integration notes (`doc/integration.rst`) still give the eleventh pass's figures, and the release 1.3
-top's drop with the feed at the strap ends (power and IR runs on the twelfth pass's build). The seventeenth
-pass's IR corners are in its run record.
+The integration notes (`doc/integration.rst`) give the seventeenth pass's figures, printed by
+`make integration-figures` from its build, and its top's drop at each corner (`make ir-corners`).
 
 ## Building
 
