@@ -19,6 +19,8 @@ ACCURACY = 0.01
 INTERVALS = 1000
 MIN_WORDS = 10000
 WINDOW_BINS = 3
+WORD_SAMPLES = 16
+GAP_LIMIT = 65535
 LAST_BIN = BINS - 2
 SHIFT_MAX = 7
 
@@ -99,11 +101,69 @@ def histogram_of(period, shift, seed, profile, intervals):
     return [lane.read_clear(b) for b in range(BINS)]
 
 
+def histogram_direct(period, shift, seed, profile, intervals):
+    # the same histogram as histogram_of, computed from the channel's bit boundaries instead of word by word:
+    # a sample takes the bit of the last boundary at or before it, an edge is a sample whose bit differs
+    # from the sample before (the lane's idle level 0 before the first word), and the lane counts, for each
+    # word with edges, the interval from the last edge of the word with edges before it to the word's first
+    # edge, up to 65,535 samples, into bin min(interval >> k, 255). The first word with edges after the
+    # clear has no interval. The search is frozen three words before the last, so the last three words add
+    # nothing. --check-direct holds it to histogram_of.
+    distribution, width, argument, bound = jitter_of(profile, period)
+    channel = Channel(period, seed=seed, jitter=argument, distribution=distribution)
+    words = words_for(period, intervals)
+    counted_end = (words - DRAIN_WORDS) * WORD_SAMPLES
+    bins = [0] * BINS
+    level = 0
+    last_edge = None
+    word_first = None
+    word_last = None
+    word = None
+
+    def close_word():
+        nonlocal last_edge
+        if word is None:
+            return
+        if last_edge is not None and word * WORD_SAMPLES < counted_end:
+            interval = min(word_first - last_edge, GAP_LIMIT)
+            bins[min(interval >> shift, BINS - 1)] += 1
+        last_edge = word_last
+
+    def first_sample(index):
+        boundary = channel._boundary(index)
+        return 0 if boundary == -math.inf else max(0, math.ceil(boundary))
+
+    # boundary 0 starts bit 0 before the first sample
+    index = 0
+    while True:
+        sample = first_sample(index)
+        # the sample sees the last of the boundaries that fall at or before it
+        while first_sample(index + 1) <= sample:
+            index += 1
+        if sample >= words * WORD_SAMPLES:
+            break
+        bit = channel.bits[index]
+        if bit != level:
+            level = bit
+            if word != sample // WORD_SAMPLES:
+                close_word()
+                word = sample // WORD_SAMPLES
+                word_first = sample
+            word_last = sample
+        index += 1
+    close_word()
+    return bins
+
+
 def run_point(task, bins=None):
-    period, shift, seed, profile, intervals, window = task
+    period, shift, seed, profile, intervals, window, source = task
     try:
-        if bins is None:
+        if bins is None and source == "direct":
+            bins = histogram_direct(period, shift, seed, profile, intervals)
+        elif bins is None:
             bins = histogram_of(period, shift, seed, profile, intervals)
+            if source == "check" and histogram_direct(period, shift, seed, profile, intervals) != bins:
+                raise AssertionError("the direct histogram differs from the lane's")
         words = words_for(period, intervals)
         result = search_lane(bins, shift, window=window)
         first = result.peaks[0].centroid / ONE / period - 1.0 if result.peaks else None
@@ -169,6 +229,10 @@ def main():
     parser.add_argument("--k0-low", type=float, default=8.0,
                         help="lower end of the window at k = 0, where a bin is one sample")
     parser.add_argument("--inside", action="store_true", help="run only the k that place the unit interval in the window")
+    parser.add_argument("--direct", action="store_true", help="histograms from the channel's boundaries, which "
+                        "--check-direct holds equal to the lane's, instead of the lane model word by word")
+    parser.add_argument("--check-direct", action="store_true", help="run the lane model and the direct histogram "
+                        "on every channel, and count a channel where they differ as a run that could not run")
     parser.add_argument("--bins", help="folder that keeps each run's histogram, so that a later sweep of the same "
                         "channels runs only the search")
     args = parser.parse_args()
@@ -188,6 +252,8 @@ def main():
           "sc short centroid, nm no multiple, br below range")
 
     window = args.search == "window"
+    source = "check" if args.check_direct else "direct" if args.direct else "lane"
+    print(f"histograms: {dict(lane='the lane model', direct='direct from the boundaries', check='the lane model, each held equal to the direct one')[source]}")
     tasks = []
     rows = []
     unrun = []
@@ -202,7 +268,7 @@ def main():
             unrun.append(period)
         for shift in shifts:
             rows.append((period, shift))
-            tasks += [(period, shift, seed, args.jitter, args.intervals, window) for seed in range(args.seeds)]
+            tasks += [(period, shift, seed, args.jitter, args.intervals, window, source) for seed in range(args.seeds)]
 
     # histograms are kept by channel, and the search runs afresh on each
     stored = {}
@@ -237,7 +303,7 @@ def main():
     failed_rows = []
     faults = []
     for period, shift in rows:
-        outcome = [results[(period, shift, seed, args.jitter, args.intervals, window)] for seed in range(args.seeds)]
+        outcome = [results[(period, shift, seed, args.jitter, args.intervals, window, source)] for seed in range(args.seeds)]
         faults += [result for result in outcome if result["fault"]]
         good = sum(1 for result in outcome if not result["fault"] and result["seeded"]
                    and abs(result["error"]) <= ACCURACY)

@@ -7,7 +7,7 @@ BINS = 256
 PEAKS_KEPT = 8
 WINDOW = 5
 CENTROID_BITS = 15
-RUN_SHIFT = 7
+LOW_SHIFT = 2
 GAP_BINS = 3
 RUN_BINS = 64
 RUN_CENTROID_BITS = 18
@@ -108,33 +108,49 @@ def find_window_peaks(bins, threshold):
 
 
 def find_run_peaks(bins, threshold):
-    # a peak is a run of bins above the threshold that may hold up to three bins at or below it, with three
-    # more bins at each end. Bins are pushed in order, bin 255 and the three after it as empty. A peak is sent
-    # when the fourth bin in a row at or below the threshold arrives, without that bin, or when its window
-    # reaches 64 bins. Its moment sums each count times its distance from the window's last bin, its bin.
+    # a peak is a run of bins above a quarter of the threshold, with at least one bin above the threshold. It
+    # may hold up to three bins at or below the quarter, and has three more bins at each end. The quarter
+    # starts and ends the run on both flanks alike, so that the sparse flanks of a wide peak, on either side,
+    # stay in its centroid. Bins are pushed in order, bin 255 and the three after it as empty. A run ends when
+    # the fourth bin in a row at or below the quarter arrives, without that bin, or when its window reaches 64
+    # bins. Its moment sums each count times its distance from the window's last bin, its bin.
+    # A run that ends on the empty bins after bin 254 may hold only the lower part of a multiple whose gaps
+    # reach bin 255, so it is sent only where no run was sent before it.
     counts = [bins[b] & 0xFFFF for b in range(BINS - 1)] + [0] * (GAP_BINS + 1)
+    low_level = threshold >> LOW_SHIFT
     peaks = []
     active = False
     before = [0] * GAP_BINS
+    sent = 0
+
+    def send(peak, qualified, cut):
+        nonlocal sent
+        if qualified and not (cut and sent):
+            peaks.append(peak)
+        sent += 1 if qualified else 0
+
     for b, count in enumerate(counts):
-        high = count > threshold
+        above = count > low_level
         if not active:
-            if high:
+            if above:
                 active = True
                 offset = GAP_BINS
                 low = 0
+                qualified = count > threshold
                 window = before + [count]
                 total = sum(window)
                 reverse = sum((GAP_BINS - i) * value for i, value in enumerate(window))
-        elif not high and low == GAP_BINS:
-            peaks.append(Peak(bin=b - 1, total=total, moment=reverse))
+        elif not above and low == GAP_BINS:
+            send(Peak(bin=b - 1, total=total, moment=reverse), qualified, b - 1 >= BINS - 1)
             active = False
         elif offset == RUN_BINS - 2:
-            peaks.append(Peak(bin=b, total=total + count, moment=reverse + total))
+            send(Peak(bin=b, total=total + count, moment=reverse + total), qualified or count > threshold,
+                 b >= BINS - 1)
             active = False
         else:
             offset += 1
-            low = 0 if high else low + 1
+            low = 0 if above else low + 1
+            qualified = qualified or count > threshold
             reverse += total
             total += count
         before = before[1:] + [count]
@@ -142,15 +158,14 @@ def find_run_peaks(bins, threshold):
 
 
 def find_peaks(bins, threshold, shift, window=False):
-    # at k = 7 a unit interval spans up to 255 bins, and a peak with a few percent of jitter is wider than the
-    # five-bin window
-    if shift == RUN_SHIFT and not window:
-        return find_run_peaks(bins, threshold)
-    return find_window_peaks(bins, threshold)
+    # the five-bin window of release 1.3 is kept for comparison only
+    if window:
+        return find_window_peaks(bins, threshold)
+    return find_run_peaks(bins, threshold)
 
 
 def centroid_samples(peak, shift, window=False):
-    if shift != RUN_SHIFT or window:
+    if window:
         peak.quotient = divide(peak.moment << 12, peak.total, CENTROID_BITS)
         bins_fixed = (peak.bin << 12) + peak.quotient - 2 * ONE
     else:
