@@ -28,14 +28,16 @@ $$(B_$(1))/7_groute.odb: $$(B_$(1))/7_groute.hash
 
 # the clock trunks are routed alone, in a session of their own, since the detailed router reads the nets
 # only once a session and must see them held when it routes the rest; trunks routed again go in rounds, a
-# session each, until none waits or takes another trunk's pin access
+# session each, until none waits, takes another trunk's pin access or has a marker of the last round. A
+# trunk with a marker of the last round is routed again by the ECO step, without the trunk obstructions
 $$(B_$(1))/7_trunks.hash: $$(B_$(1))/7_groute.odb FORCE | $$(B_$(1))/.dirs
 	@$$(call stamp,$$@,$$(SETUP_$(1)) flow/route.tcl $$(B_$(1))/7_groute.odb $$(SDC_FILES_$(1)) $$(HARDENED_FILES_$(1)))
 $$(B_$(1))/7_trunks.odb: $$(B_$(1))/7_trunks.hash
 	ROUTE_STEP=trunks $$(call openroad_run,$(1),flow/route.tcl,7_trunks)
-	for round in 1 2 3 4 5 6; do \
+	for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		TRUNK_ROUND=$$$$round ROUTE_STEP=trunks_again $$(call openroad_run,$(1),flow/route.tcl,7_trunks_again_$$$$round); \
-		if grep -q '^trunks_left 0$$$$' $$(B_$(1))/reports/trunks_again.txt; then break; fi; \
+		if grep -q '^trunks_left 0$$$$' $$(B_$(1))/reports/trunks_again.txt && \
+			! grep -q '^drc_markers [1-9]' $$(B_$(1))/reports/trunks_again.txt; then break; fi; \
 	done
 
 $$(B_$(1))/8_route.hash: $$(B_$(1))/7_trunks.odb FORCE | $$(B_$(1))/.dirs
