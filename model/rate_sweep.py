@@ -21,6 +21,7 @@ MIN_WORDS = 10000
 WINDOW_BINS = 3
 WORD_SAMPLES = 16
 GAP_LIMIT = 65535
+COUNT_LIMIT = 65535
 LAST_BIN = BINS - 2
 SHIFT_MAX = 7
 
@@ -127,6 +128,8 @@ def histogram_direct(period, shift, seed, profile, intervals):
         if last_edge is not None and word * WORD_SAMPLES < counted_end:
             interval = min(word_first - last_edge, GAP_LIMIT)
             bins[min(interval >> shift, BINS - 1)] += 1
+            if bins[min(interval >> shift, BINS - 1)] == COUNT_LIMIT:
+                raise RuntimeError("a bin saturated")
         last_edge = word_last
 
     def first_sample(index):

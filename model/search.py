@@ -8,6 +8,7 @@ PEAKS_KEPT = 8
 WINDOW = 5
 CENTROID_BITS = 15
 LOW_SHIFT = 2
+LEVEL_SHIFT = 4
 GAP_BINS = 3
 RUN_BINS = 64
 RUN_CENTROID_BITS = 18
@@ -108,12 +109,13 @@ def find_window_peaks(bins, threshold):
 
 
 def find_run_peaks(bins, threshold):
-    # a peak is a run of bins above a quarter of the threshold, with at least one bin above the threshold. It
-    # may hold up to three bins at or below the quarter, and has three more bins at each end. The quarter
-    # starts and ends the run on both flanks alike, so that the sparse flanks of a wide peak, on either side,
-    # stay in its centroid. Bins are pushed in order, bin 255 and the three after it as empty. A run ends when
-    # the fourth bin in a row at or below the quarter arrives, without that bin, or when its window reaches 64
-    # bins. Its moment sums each count times its distance from the window's last bin, its bin.
+    # a peak is a run of bins with at least one bin above the threshold. A run starts at a bin above the low
+    # level, a quarter of the threshold, and ends at the fourth bin in a row at or below its level, without
+    # that bin, or when its window reaches 64 bins. Its level is the low level or a sixteenth of its largest
+    # bin so far, whichever is larger, so that the sparse flanks of a wide peak stay in it on both sides while
+    # the tails of a tall peak do not join it to the next multiple. Three more bins at each end make the window.
+    # Bins are pushed in order, bin 255 and the three after it as empty. The moment sums each count times its
+    # distance from the window's last bin, its bin.
     # A run that ends on the empty bins after bin 254 may hold only the lower part of a multiple whose gaps
     # reach bin 255, so it is sent only where no run was sent before it.
     counts = [bins[b] & 0xFFFF for b in range(BINS - 1)] + [0] * (GAP_BINS + 1)
@@ -131,11 +133,14 @@ def find_run_peaks(bins, threshold):
 
     for b, count in enumerate(counts):
         above = count > low_level
+        if active:
+            above = count > max(low_level, largest >> LEVEL_SHIFT)
         if not active:
             if above:
                 active = True
                 offset = GAP_BINS
                 low = 0
+                largest = count
                 qualified = count > threshold
                 window = before + [count]
                 total = sum(window)
@@ -150,6 +155,7 @@ def find_run_peaks(bins, threshold):
         else:
             offset += 1
             low = 0 if above else low + 1
+            largest = max(largest, count)
             qualified = qualified or count > threshold
             reverse += total
             total += count
