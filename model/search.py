@@ -9,6 +9,7 @@ WINDOW = 5
 CENTROID_BITS = 15
 LOW_SHIFT = 2
 LEVEL_SHIFT = 4
+RUN_BIN_MIN = 8
 GAP_BINS = 3
 RUN_BINS = 64
 RUN_CENTROID_BITS = 18
@@ -50,6 +51,7 @@ class Estimate:
     sum_products: int = 0
     sum_squares: int = 0
     interval: int = 0
+    runs: bool = False
 
 
 def divide(dividend, divisor, quotient_bits):
@@ -163,15 +165,18 @@ def find_run_peaks(bins, threshold):
     return peaks[:PEAKS_KEPT]
 
 
-def find_peaks(bins, threshold, shift, window=False):
-    # the five-bin window of release 1.3 is kept for comparison only
-    if window:
-        return find_window_peaks(bins, threshold)
-    return find_run_peaks(bins, threshold)
+def find_peaks(bins, threshold, window=False):
+    # runs of neighbouring multiples merge below about 6 bins, and a five-bin window cannot hold a wide peak,
+    # so a lane whose first window peak lies at bin 8 or above takes runs, and one below takes windows.
+    # Returns the peaks and whether they are runs. window=True keeps the windows of release 1.3 at every bin
+    window_peaks = find_window_peaks(bins, threshold)
+    if window or not window_peaks or window_peaks[0].bin < RUN_BIN_MIN:
+        return window_peaks, False
+    return find_run_peaks(bins, threshold), True
 
 
-def centroid_samples(peak, shift, window=False):
-    if window:
+def centroid_samples(peak, shift, runs):
+    if not runs:
         peak.quotient = divide(peak.moment << 12, peak.total, CENTROID_BITS)
         bins_fixed = (peak.bin << 12) + peak.quotient - 2 * ONE
     else:
@@ -186,10 +191,11 @@ def centroid_samples(peak, shift, window=False):
 def search_lane(bins, shift, threshold=THRESHOLD_RESET, min_count=MIN_COUNT_RESET,
                 tolerance=TOLERANCE_RESET, window=False):
     result = Estimate()
-    peaks = find_peaks(bins, threshold, shift, window)
+    peaks, runs = find_peaks(bins, threshold, window)
     result.peaks = peaks
+    result.runs = runs
     for peak in peaks:
-        centroid_samples(peak, shift, window)
+        centroid_samples(peak, shift, runs)
 
     if not peaks:
         result.reason = "no peak"
