@@ -4,6 +4,7 @@ module centroid_unit (
     input  wire        fill_start,
     input  wire [2:0]  fill_shift,
     input  wire [19:0] min_count,
+    input  wire        run_mode,
     input  wire        peak_valid,
     input  wire [21:0] peak_total,
     input  wire [26:0] peak_moment,
@@ -35,7 +36,6 @@ module centroid_unit (
     reg  [7:0]   bin;
     wire         keep;
     wire         load;
-    wire         run_mode;
     wire [21:0]  next_total;
     wire [26:0]  next_moment;
     wire [7:0]   next_bin;
@@ -105,9 +105,8 @@ module centroid_unit (
         end
     end
 
-    // moment * 4096 / total: the centroid's offset in a five-bin window, 15 quotient bits, or at k = 7 its
-    // distance before the last bin of a run, 18 quotient bits
-    assign run_mode = shift == 3'd7;
+    // moment * 4096 / total: the centroid's offset in a five-bin window, 15 quotient bits, or its distance
+    // before the last bin of a run, 18 quotient bits
     assign load = !dividing && taken != found;
     assign next_total = {total_high[3 * taken[2:0] +: 3], total_store[19 * taken[2:0] +: 19]};
     assign next_moment = {moment_high[7 * taken[2:0] +: 7], moment_store[20 * taken[2:0] +: 20]};

@@ -36,6 +36,7 @@ module rate_search (
     wire        release_valid;
     wire [3:0]  release_lane;
     wire        release_seeded;
+    wire        run_mode;
     wire        peak_valid;
     wire [21:0] peak_total;
     wire [26:0] peak_moment;
@@ -112,10 +113,10 @@ module rate_search (
         .rst_n          (rst_n),
         .fill_start     (fill_start),
         .fill_partition (fill_lane[3:2]),
-        .run_mode       (fill_shift == 3'd7),
         .threshold      (threshold_held),
         .hs_valid       (hs_valid),
         .hs_data        (hs_data),
+        .run_mode       (run_mode),
         .peak_valid     (peak_valid),
         .peak_total     (peak_total),
         .peak_moment    (peak_moment),
@@ -129,6 +130,7 @@ module rate_search (
         .fill_start      (fill_start),
         .fill_shift      (fill_shift),
         .min_count       (min_count_held),
+        .run_mode        (run_mode),
         .peak_valid      (peak_valid),
         .peak_total      (peak_total),
         .peak_moment     (peak_moment),
