@@ -194,6 +194,18 @@ def rate_grid(low, fine_high, fine_step, per_decade, high):
     return rates
 
 
+def span_rates(low, high, step):
+    low, high = float(low), float(high)
+    if step.endswith("%"):
+        ratio = 1.0 + float(step[:-1]) / 100.0
+        count = math.floor(math.log(high / low) / math.log(ratio) + 1e-9)
+        rates = [round(low * ratio ** i, 2) for i in range(count + 1)]
+    else:
+        count = round((high - low) / float(step))
+        rates = [round(low + i * float(step), 4) for i in range(count + 1)]
+    return rates if rates[-1] >= high else rates + [high]
+
+
 def slowest_rate(profile):
     # the longest unit interval whose one-interval gaps all stay below bin 255 at k = 7
     limit = ((LAST_BIN + 1) << SHIFT_MAX) - 1
@@ -224,6 +236,9 @@ def main():
     parser.add_argument("--fine-high", type=float, default=16.0)
     parser.add_argument("--per-decade", type=int, default=16)
     parser.add_argument("--rates", type=float, nargs="*", help="these periods in samples instead of the grid")
+    parser.add_argument("--span", nargs=3, metavar=("LOW", "HIGH", "STEP"),
+                        help="periods from LOW to HIGH samples instead of the grid, STEP samples apart, or STEP%% "
+                        "apart as in 1%%, with HIGH added where the steps miss it")
     parser.add_argument("--shifts", type=int, nargs="*", help="these k instead of every k that a rate allows")
     parser.add_argument("--search", choices=["run", "window"], default="run",
                         help="the search's peaks: runs of bins (release 1.4) or the five-bin window (release 1.3)")
@@ -246,7 +261,8 @@ def main():
             parser.error(f"jitter {args.jitter} is neither bench, model nor a number")
 
     slowest, limit = slowest_rate(args.jitter)
-    rates = args.rates or rate_grid(8.0, args.fine_high, args.fine_step, args.per_decade, slowest)
+    rates = args.rates or (span_rates(*args.span) if args.span else
+                           rate_grid(8.0, args.fine_high, args.fine_step, args.per_decade, slowest))
     print(f"search {args.search}, jitter {args.jitter}, {args.seeds} seeds, words max({MIN_WORDS}, {args.intervals} x period / 8), "
           f"seeded within {100 * ACCURACY:.0f}% at the reset search settings")
     print(f"slowest rate: gaps below bin 255 at k = 7 up to {limit} samples, {slowest:.0f} samples a bit "
