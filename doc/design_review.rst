@@ -787,3 +787,33 @@ sign-off state. The findings below came from that check.
        timing passes (+0.140, +0.554 and +0.155 ns). One clock trunk of the top lies 66.4 um below Metal5,
        which the clock-layer check reports and ``signoff/pending`` lists.
      - ``make signoff`` of the seventeenth pass (run record Seventeenth pass)
+   * - X-4
+     - serious
+     - At k = 7 a run could hold only part of a multiple's gaps and be taken as the whole. Where the gaps of
+       two or three unit intervals straddle bin 255, their lower tail formed a run ending at bin 254, whose
+       centroid lay short of its multiple, and the fit gave it most of its weight: 16,550 samples a bit
+       seeded 1.64% short, and with the lane vectors' jitter 1 to 38 seeds in 40 missed from 16,300 to 16,650
+       samples a bit, by up to 2.4%. A run also ended at the threshold on the sparse flank of a wide peak and
+       left out the rest of the flank (27,160 samples a bit, 1.07% short).
+     - Fixed in the model and the RTL, bit for bit. A run starts above a quarter of the threshold, ends at
+       the larger of that and a sixteenth of its largest bin, and counts as a peak only with a bin above the
+       threshold. A run still open at the end of the histogram is left out where a peak came before it.
+       With 100 seeds a rate every 1% from 10,000 samples a bit to the slowest rate, 33,600 of 33,600 seeds
+       lie within 1% under the three jitters (worst 0.39%).
+     - bench run ``search``: four histograms at k = 7 (16,550, 16,650, 11,000 and 27,160 samples a bit),
+       which the RTL before the fix seeded 1.07% to 2.36% short; ``model/rate_sweep.py`` runs in
+       ``runs/rate_sweep.txt``
+   * - X-5
+     - minor
+     - At the upper end of the rule for k, the gaps of one multiple spread over eight to ten bins, wider
+       than the five-bin window. A bump on a flank formed a peak of its own (24.63 samples a bit at k = 0, no
+       estimate), and the window of the highest multiple sat on whichever bin of a flat top was highest, which
+       the fit's weights passed on to the seed (92.5 samples a bit at k = 2, 1.03% short, and 49.42 at k = 1,
+       1.03% long). About 1 to 4 seeds in 100 missed from 16 to 25 bins at k = 1 and 2 with the testbench's
+       jitter and from 23 to 25 bins at k = 0 with the lane vectors'.
+     - Fixed in the model and the RTL, bit for bit. A lane whose first window peak lies at bin 8 or above
+       takes runs of bins as its peaks at every k, and one below keeps the five-bin windows, where runs of
+       neighbouring multiples would merge. Every 1% from 9 to 25 bins (8 to 25 at k = 0) at every k, 100
+       seeds a rate, 253,200 of 253,200 seeds lie within 1% under the three jitters (worst 0.84%).
+     - bench run ``search``: three histograms at k = 0, 1 and 2, which the RTL before the fix left without
+       estimate or seeded 1.03% off; ``model/rate_sweep.py`` runs in ``runs/rate_sweep.txt``

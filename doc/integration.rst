@@ -35,9 +35,10 @@ Release 1.4
 
 Release 1.4 lays out both levels again from RTL that changes the rate search engine and fixes three faults of
 release 1.3 (design review, sections Review of release 1.3 and Faults found by verification from the
-specification). At k = 7 the search takes a peak as a run of bins instead of a five-bin window, fits one peak of
-each multiple with each weighted four times the one below it, and doubles its tolerance across spacings of two
-unit intervals or more (specification, sections Peaks, Unit interval and Rated baud rate).
+specification). At every k the search takes a peak as a run of bins instead of a five-bin window, leaves out a
+run cut by bin 255 where a peak came before it, fits one peak of each multiple with each weighted four times
+the one below it, and doubles its tolerance across spacings of two unit intervals or more (specification,
+sections Peaks, Unit interval and Rated baud rate).
 
 .. list-table:: Changes at the ports and in the register map in release 1.4
    :header-rows: 1
@@ -47,8 +48,11 @@ unit intervals or more (specification, sections Peaks, Unit interval and Rated b
      - Change
    * - ports of ``hornby_cdr`` and ``cdr_quad``
      - none
+   * - ``SEARCH_THRESHOLD``
+     - a peak is a run of bins that starts above a quarter of the setting and holds a bin above it, at every
+       k, instead of a five-bin window around a bin above the setting at k = 0 to 6
    * - ``SEARCH_MIN_COUNT``
-     - at k = 7 compared with the total of a run, at k = 0 to 6 with the five-bin total as before (interface
+     - compared with the total of a run at every k, instead of the five-bin total at k = 0 to 6 (interface
        specification, section Top registers)
    * - ``SEARCH_TOLERANCE``
      - doubled, up to 0x400, for spacings of two unit intervals or more; a setting above 0x400 is used as set

@@ -460,12 +460,11 @@ Top registers are reached with ``GWRITE`` and ``GREAD``. Registers not listed re
    * - 0
      - ``SEARCH_THRESHOLD``
      - rw
-     - [15:0] count that a bin must exceed to start a peak (16)
+     - [15:0] count that a bin of a peak must exceed; a quarter of it starts a run (16)
    * - 1
      - ``SEARCH_MIN_COUNT``
      - rw
-     - [19:0] total that at least one peak must reach for a valid estimate: the five-bin total, or at
-       k = 7 the run's total (64)
+     - [19:0] total of a peak's window that at least one peak must reach for a valid estimate (64)
    * - 2
      - ``SEARCH_TOLERANCE``
      - rw

@@ -210,9 +210,7 @@ channels use k = 7. With fewer bins, a channel with little jitter puts its gaps 
 the centroid places the bin's counts at its mean interval, (b + 0.5) 2^k - 0.5, so a centroid can be off by
 half a bin. Where the gaps of every multiple lie at the same end of their bins, every centroid is off the
 same way, and below 9 bins the fit (section Unit interval) can then leave the seed more than 1% off. At
-k = 0 a bin is one sample and holds its intervals exactly. With more bins, jitter spreads the one-interval
-peak beyond the five-bin window, the first local maximum on its rising side starts the peak, and the first
-centroid lies short.
+k = 0 a bin is one sample and holds its intervals exactly.
 
 The search must tolerate the following jitter of the bit boundaries over the whole rated range, with the
 lane and the search at their reset settings. A seed is good when it lies within 1% of the channel's period,
@@ -229,15 +227,16 @@ words and 1,000 counted intervals after the lane's histogram clear has ended.
   the slowest rate under this jitter is 27,199 samples a bit (78.2 kbaud).
 * Uniform jitter within 1% of the period.
 
-The seeding was measured in the reference model. Rates lie every 0.1 samples from 8.0 to 16.0 samples a bit
-and at 16 points a decade beyond, up to the slowest period that the jitter allows. Each rate ran with four
-seeds at every k that keeps its one-interval gaps below bin 255 with the unit interval at 3 bins or more,
-for 10,000 words or, at slower rates, for about 1,000 intervals. Further runs add seeds where misses are
-rare: 40 seeds a rate at k = 7 from 16,000 samples a bit to the slowest rate, 200 seeds a rate at 8 to 10
-bins for every k, 1,000 seeds a rate at 9.05, 9.2, 9.7 and 9.95 bins for k = 1 to 7 and at 8.05, 8.2, 8.7
-and 8.95 bins for k = 0 to 5 (uniform jitter of 1%), 40 seeds a rate at k = 7 on a grid of 0.05 bins from 3
-to 9 bins (testbench and lane vectors' jitter), and 40 seeds a rate on the table's grid above 25 bins, up to
-140 bins at k = 0 to 3 and up to 100 bins at k = 4 and 5 (lane vectors' jitter).
+The seeding was measured in the reference model. The default grid puts rates every 0.1 samples from 8.0
+to 16.0 samples a bit and at 16 points a decade beyond, up to the slowest period that the jitter allows,
+with four seeds at every k that keeps the one-interval gaps below bin 255 with the unit interval at 3 bins
+or more, for 10,000 words or, at slower rates, for about 1,000 intervals. A fine grid puts rates every 1%
+of the period across the rule for k at every k, and at k = 7 from 10,000 samples a bit to the slowest
+rate, with 100 seeds a rate. Further runs take 1,000 seeds a rate at 9.05, 9.2, 9.7 and 9.95 bins (8.05,
+8.2, 8.7 and 8.95 at k = 0) under uniform jitter of 1%, 200 seeds a rate every 0.1 bin from 8 to 10 bins,
+40 seeds a rate every 0.05 bin from 3 to 9 bins and on the default grid above 25 bins at k = 0 to 5, and
+20 seeds a rate every 2% across the rule with 30,000 intervals, whose tall peaks end in long tails. Every k
+of every run is included.
 
 .. list-table:: Seeds within 1% of the period, by the unit interval in bins
    :header-rows: 1
@@ -248,33 +247,33 @@ to 9 bins (testbench and lane vectors' jitter), and 40 seeds a rate on the table
      - Lane vectors' jitter
      - Uniform, 1% of the period
    * - 3 to 8.9 bins, or 3 to 7.9 at k = 0
-     - misses at some rates up to 5.8 bins at k = 7 on the 0.05-bin grid
-     - misses at some rates up to 5.65 bins at k = 7 on the 0.05-bin grid
-     - misses at some rates up to 7.0 bins. At 8.05 to 8.95 bins for k = 1 to 5 with 1,000 seeds a rate,
-       19,999 of 20,000 seeds, the miss 1.02% short at 8.2 bins
+     - misses at some rates up to 5.8 bins (k = 7), and up to 4.95 bins at k = 0 to 6
+     - misses at some rates up to 5.4 bins
+     - misses at some rates up to 7.2 bins. From 8 to 9 bins at k = 1 to 7, 200 seeds a rate, one seed
+       1.02% short at 8.2 bins (k = 4)
    * - 9 to 25 bins, or 8 to 25 at k = 0
-     - 134 of 134 rates and k, worst seed 0.83%
-     - 134 of 134, worst seed 0.45%
-     - 134 of 134, worst seed 0.65%. At 9 to 10 bins (8 to 10 at k = 0) with 200 seeds a rate, 7,000 of
-       7,000 seeds. At 9.05 to 9.95 bins (8.05 to 8.95 at k = 0) with 1,000 seeds a rate, 32,000 of 32,000
-       seeds, worst 0.85%
+     - 134 of 134 rates and k on the default grid, worst seed 0.65%. On the fine grid 84,400 of 84,400
+       seeds, worst 0.82%
+     - 134 of 134, worst seed 0.45%. On the fine grid 84,400 of 84,400 seeds, worst 0.64%
+     - 134 of 134, worst seed 0.65%. On the fine grid 84,400 of 84,400 seeds, worst 0.84%. At the rule's
+       lower end with 1,000 seeds a rate, 32,000 of 32,000 seeds, worst 0.85%
    * - k = 7 beyond 3,200 samples a bit
-     - 17 of 17 rates, worst seed 0.20%. With 40 seeds a rate from 16,000 samples a bit, 240 of 240 seeds,
-       worst 0.23%
-     - 16 of 16, worst seed 0.52%. With 40 seeds a rate from 16,000 samples a bit, 200 of 200 seeds, worst
-       0.86%
-     - 17 of 17, worst seed 0.12%
+     - 17 of 17 rates, worst seed 0.19%. On the fine grid from 10,000 samples a bit, 11,600 of 11,600
+       seeds, worst 0.17%
+     - 16 of 16, worst seed 0.20%. On the fine grid, 10,200 of 10,200 seeds, worst 0.39%
+     - 17 of 17, worst seed 0.12%. On the fine grid, 11,800 of 11,800 seeds, worst 0.08%
    * - more than 25 bins at a smaller k
-     - misses at some rates from 39 bins
-     - misses at some rates from 97 bins, with 40 seeds a rate on the table's grid at k = 0 to 5
-     - no miss
+     - no miss, with 40 seeds a rate
+     - no miss, with 40 seeds a rate
+     - no miss, with 40 seeds a rate
 
-At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the first interval that ends
-in it, puts the first centroid at most 1.5% long (mean of four seeds), and every seed lies within 0.5%. At
-k = 7 a unit interval below 8 bins, outside the rule, misses because the runs of neighbouring multiples
-merge. With the jitter at 8% of the period at every rate, beyond the tolerance above, k = 7 misses at
-some rates from 10,390 samples a bit to the slowest, by up to 4.0%, while a unit interval of 9 to 25 bins
-(8 to 25 at k = 0) still seeds every rate up to 3,200 samples a bit.
+From 8 to 10 bins at every k with 200 seeds a rate, 100,799 of 100,800 seeds lie within 1% over the three
+jitters, the one miss being the seed at 8.2 bins above. With 30,000 intervals, 25,800 of 25,800 seeds lie
+within 1% (worst 0.54%). At k = 0 from 8.0 to 16.0 samples a bit, the lane's single update a word, from the
+first interval that ends in it, puts the first centroid at most 1.5% long (mean of four seeds), and every
+seed lies within 0.5%. With the jitter at 8% of the period at every rate,
+beyond the tolerance above, every rate and k inside the rule and at k = 7 beyond 3,200 samples a bit seeds
+within 1% (134 of 134 and 16 of 16 on the default grid), and misses start below 3.4 bins.
 
 The testbench's ``search`` run adds five slow channels at k = 7, 17,000 to 28,452 samples a bit, each a
 list of 47 intervals drawn with 2.3% uniform jitter by ``model/slow_cases.py``. For each the release 1.3
@@ -282,15 +281,17 @@ window missed 1% in the model, by 1.41% to 2.15%. A sixth channel at 31,000 samp
 below bin 254, puts the end of its run's window at bin 256, past the histogram. The run checks each seed
 bit-exactly against the model and within 1%, and prints the worst error as ``FIGURE slow_seed_error_pct``.
 
-A run's window can end at bin 256 or 257. The search keeps the bin modulo 256: at k = 7 the centroid is a
-27-bit value of samples times 4,096, in which the bin's ninth bit would stand at bit 27, so the result is
-the same.
+A run's window can end at bin 256 or 257. The search keeps the bin modulo 256: the bins from 255 on are
+empty, so the centroid in bins lies below 255, and its 20-bit arithmetic modulo 2^20 gives it exactly.
 
 The figures come from ``model/rate_sweep.py``, run from the repository as
-``python3 model/rate_sweep.py --jobs 4`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01`` and
-``--jitter 0.08``, about 11 minutes each on four processes, and with ``--rates``, ``--shifts``, ``--seeds``
-and ``--window`` for the runs with more seeds. Each run prints the seed error of every rate, k and seed, the
-passing k by rate, and a summary line. ``runs/rate_sweep.txt`` keeps the commands and their summaries.
+``python3 model/rate_sweep.py --jobs 4 --direct`` with ``--jitter bench``, ``--jitter model``, ``--jitter 0.01``
+and ``--jitter 0.08``, and with ``--span``, ``--rates``, ``--shifts``, ``--seeds`` and ``--intervals`` for the
+other runs. ``--direct`` computes each histogram from the channel's bit boundaries instead of running the
+lane model word by word, 100 to 1,000 times faster, and ``--check-direct`` runs both and fails a channel
+where they differ (480 channels at k = 0 to 7 under the three jitters agree). Each run prints the seed error
+of every rate, k and seed, the passing k by rate, and a summary line. ``runs/rate_sweep.txt`` keeps the
+commands and their summaries.
 
 Alignment
 ~~~~~~~~~
@@ -453,12 +454,22 @@ estimate) holds until the next start.
 Peaks
 ~~~~~
 
-Bin 255 and bins outside 0 to 255 are taken as 0. With h(b) the count of bin b, a bin b in 0 to 254 starts
-a peak when ``h(b) > SEARCH_THRESHOLD``, ``h(b) > h(b-1)`` and ``h(b) >= h(b+1)``. A flat top of equal bins
-therefore starts its peak at its first bin. Peaks are taken in increasing bin order, and only the first
-eight are kept. For a kept peak at bin b, with the window ``w(j) = h(b-2+j)`` for j = 0 to 4:
+A peak is either a five-bin window around a local maximum or a run of bins. The engine finds both kinds side
+by side as the bins stream in, and the first window peak of a lane decides which kind it keeps: at bin 8 or
+above the lane's peaks are its runs, below bin 8 its windows. A run holds every count of one multiple
+however wide jitter spreads it, while the runs of neighbouring multiples merge where the unit interval lies
+below about 6 bins. The window stays apart down to 3 bins but holds only part of a wide peak. The first
+window peak lies at the one-interval gaps, and a run that becomes a peak always holds a window peak that is
+found before the run ends, so the choice is made before any peak is kept.
 
-.. list-table:: Peak arithmetic
+Bins are taken in increasing order, with h(b) the count of bin b. Bin 255 holds the gaps beyond the histogram
+and is taken as 0, and so are bins outside 0 to 255.
+
+A bin b in 0 to 254 starts a window peak when ``h(b) > SEARCH_THRESHOLD``, ``h(b) > h(b-1)`` and
+``h(b) >= h(b+1)``. A flat top of equal bins therefore starts its peak at its first bin. For a window peak at
+bin b, with ``w(j) = h(b-2+j)`` for j = 0 to 4:
+
+.. list-table:: Window peak arithmetic
    :header-rows: 1
    :widths: 22 58 20
 
@@ -481,19 +492,24 @@ eight are kept. For a kept peak at bin b, with the window ``w(j) = h(b-2+j)`` fo
      - ``((centroid in bins + 2048) << k) - 2048``
      - u15.12
 
-The centroid in samples applies the mean interval of a bin, ``(b + 0.5) * 2^k - 0.5``, to the fractional
-bin. Its largest value is 32,575.5 samples, so it fits the period's format.
+A run starts at a bin above the low level ``SEARCH_THRESHOLD >> 2``. Its level is then the larger of the low
+level and ``L >> 4``, with L the largest bin of the run before the bin being tested, and the run holds every
+later bin up to the last bin above its level before four bins in a row at or below it. Its window adds three
+bins at each end, so it ends three bins after that last bin. Three empty bins follow bin 255 in the stream,
+so that a run still open at bin 254 is closed. A window that reaches 64 bins is closed there, and a bin
+above the low level after it starts a new run. A run becomes a peak only if one of its bins lies above
+``SEARCH_THRESHOLD``. The low level keeps the sparse flanks of a wide peak in its centroid on both sides, and
+a bump on a flank inside its peak. The sixteenth of the largest bin ends the run of a tall, narrow peak
+before the tails of the next multiple, which at a unit interval of 8 bins lie three empty bins away and can
+hold more counts than the low level.
 
-At k = 7 a peak is a run of bins instead. Channels slower than 3,200 samples a bit use k = 7, and their
-unit interval spans 25 to 255 bins, so the one-interval peak of a channel with a few percent of jitter is
-wider than five bins, with counts near the threshold on its flanks. A run starts at a bin with
-``h(b) > SEARCH_THRESHOLD``, holds every later bin up to the last such bin before four bins in a row at or
-below the threshold, and is widened by three bins at each end. Its window therefore ends three bins after
-its last bin above the threshold, and ends no later than bin 257. A window that reaches 64 bins is closed
-there, and a bin above the threshold after it starts a new run. Bins are read in increasing order and the
-first eight runs are kept. For a run whose window has n bins and ends at bin e, with ``w(j) = h(e-j)``:
+A run whose window ends at bin 255 or later was still open at the end of the histogram. Its bins can be the
+lower tail of a multiple whose gaps reach bin 255, and its centroid then lies short of that multiple. Such
+a run becomes a peak only when no run became a peak before it in the lane, as for a lone channel whose
+one-interval gaps end just below bin 255. For a run whose window has n bins and ends at bin e, with
+``w(j) = h(e-j)``:
 
-.. list-table:: Run arithmetic at k = 7
+.. list-table:: Run arithmetic
    :header-rows: 1
    :widths: 22 58 20
 
@@ -516,11 +532,11 @@ first eight runs are kept. For a run whose window has n bins and ends at bin e, 
      - ``((centroid in bins + 2048) << k) - 2048``
      - u15.12
 
-The moment is kept from the window's last bin, so the run adds the running total to it at each bin and
-needs no multiplier. The centroid is the mean of the window's counts, and lies at or below bin 254, so it
-fits the period's format as above. ``SEARCH_MIN_COUNT`` is compared with the run's total. At k = 0 to 6 the
-five-bin window stays as above, because the unit interval then lies at 25 bins or fewer, the peaks are a few
-bins wide, and the runs of neighbouring multiples of a unit interval below 8 bins would merge.
+The centroid in samples applies the mean interval of a bin, ``(b + 0.5) * 2^k - 0.5``, to the fractional
+bin. The moment of a run is kept from the window's last bin, so the run adds the running total to it at each
+bin and needs no multiplier. A centroid is the mean of its window's counts and lies at or below bin 254, so
+it fits the period's format, whose largest value is 32,575.5 samples. Peaks are kept in increasing bin order,
+and only the first eight. ``SEARCH_MIN_COUNT`` is compared with a peak's total.
 
 Unit interval
 ~~~~~~~~~~~~~
@@ -548,8 +564,8 @@ twice the reference's error, so the tolerance is doubled, up to a quarter of a u
 does. The multiple of each peak is the running sum, in peak order, of ``floor((d * spacing + 2048) / 4096)``,
 so an exact half rounds up, and every m is at least 1.
 
-Consecutive peaks with the same multiple are parts of one peak, such as a lone bin above the threshold on the
-sparse flank of a wide peak at k = 7, which forms a run of its own. Of such peaks only the one with the
+Consecutive peaks with the same multiple are parts of one peak, such as a sparse bin above the threshold four
+bins or more beyond the flank of a wide peak, which forms a run of its own. Of such peaks only the one with the
 largest total enters the sums, the first of equal totals. The unit interval is a weighted least-squares fit
 through the origin. The peaks that enter it are numbered i = 0, 1, ... in increasing multiple, and peak i
 has the weight 4^i:
@@ -608,10 +624,10 @@ Structure
    * - ``search_sequencer``
      - lane order, freeze, drain count, read addresses, release of each lane, result flags
    * - ``peak_finder``
-     - five-bin window on the read data, peak test, total and moment, and at k = 7 the run, its total and
-       moment
+     - five-bin window on the read data, peak test, total and moment, the run beside it, its total and
+       moment, and the lane's choice between them
    * - ``centroid_unit``
-     - queue of up to eight peaks, centroid divider (15 quotient bits, or 18 at k = 7, one a cycle),
+     - queue of up to eight peaks, centroid divider (15 quotient bits, or 18 for a run, one a cycle),
        conversion to samples, and a bit for each pair of peaks that tells which total is larger, made while
        the lane is read
    * - ``peak_buffer``
@@ -642,9 +658,9 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - first ``hs_read`` after ``hs_freeze`` rises
      - 6
    * - read of one lane
-     - 256, and two empty bins at k = 7
+     - 256, and two empty bins
    * - centroid of one peak
-     - 16, or 19 at k = 7
+     - 16 for a window, 19 for a run
    * - ratio of one peak
      - 24
    * - weighted sums of peak i of the fit
@@ -656,20 +672,22 @@ The read sets the pace as long as the arithmetic of a lane is shorter than the r
    * - arithmetic of a lane with eight peaks and multiples up to 8
      - about 260
    * - rescan of 16 lanes with eight peaks each
-     - 4,552
+     - 4,555
    * - rescan of 16 lanes with eight peaks at multiples up to 122
      - 5,491
 
-At k = 7 the read of a lane pushes two more empty bins to close a run that ends at bin 254, the run's test
-follows the window by one cycle, and a centroid takes three more cycles. The conversion of a centroid to
-samples takes one cycle more at every k, which adds one cycle to the end of each lane. A lane at k = 7
-therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than the table gives. The fit holds each peak
+The read of a lane pushes two more empty bins to close a run that ends at bin 254, and the run's test
+follows the window by one cycle. A run's centroid takes three cycles more than a window's. The conversion of
+a centroid to samples takes one cycle more, which adds one cycle to the end of each lane. A lane whose peaks
+are runs therefore takes at most 2 + 1 + 8 x 3 + 1 = 28 cycles more than the table gives, and a lane whose
+peaks are windows 4 cycles more. The fit holds each peak
 until the next multiple starts, which adds one cycle to a lane whose last peak has a multiple of its own. The
 table's totals leave out the weights of the fit, which add 2 x (0 + 1 + ... + 7) = 56 cycles to a lane with
 eight peaks in the fit, and the halving, which adds one cycle, and two more for eight peaks at multiples up
 to 122. A rescan of all 16 lanes takes
 about 4,900 cycles for the workload, and at most 5,491 + 16 x (29 + 59) = 6,899 in the worst case of eight
-peaks with large multiples on lanes at k = 7, against the limit of 8,000 (a margin of 14%).
+peaks with large multiples on lanes whose peaks are runs, at any k, against the limit of 8,000 (a margin of
+14%).
 Fewer peaks or skipped lanes make it shorter. The testbench's workload run measures it and prints ``FIGURE rescan_cycles``.
 
 Control interface
