@@ -155,7 +155,7 @@ module hornby_cdr_tb;
   int gen_mode [16];
   bit gen_alternate [16];
   logic [31:0] gen_random [16];
-  real gen_interval [16][2048];
+  real gen_interval [16][4096];
   int gen_intervals [16];
   int gen_step [16];
 
@@ -825,7 +825,7 @@ module hornby_cdr_tb;
       "freeze": watchdog_cycles = 26000;
       "lock": watchdog_cycles = 40000;
       "test_mode": watchdog_cycles = 6000;
-      "search": watchdog_cycles = 135000;
+      "search": watchdog_cycles = 1100000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, clk_core %0.3f ns, clk_ctrl %0.3f ns", test_name, core_period, ctrl_period));
@@ -2056,6 +2056,20 @@ module hornby_cdr_tb;
     gen_mode[lane] = GEN_IDLE;
   endtask
 
+  // the same for every lane of a mask, each on its own
+  task automatic stop_all_after(logic [15:0] lanes, int next);
+    logic [15:0] running;
+    running = lanes;
+    while (running != 0) begin
+      @(negedge clk_core);
+      for (int lane = 0; lane < 16; lane++)
+        if (running[lane] && !gen_level[lane] && gen_step[lane] == next) begin
+          gen_mode[lane] = GEN_IDLE;
+          running[lane] = 1'b0;
+        end
+    end
+  endtask
+
   // centroids 34, 76.5, 110.5, 195 7/15 and 235 1/9 samples. At a tolerance of 0x7F8 the first spacing fails
   // the second candidate (1.25 of 34) and the third fails the first (2.499), so the third candidate is taken.
   // The last spacing lies 0.498 of 11.33 above a multiple, just short of rounding up.
@@ -2065,8 +2079,8 @@ module hornby_cdr_tb;
 
 
   // slow channels at k = 7, one list of 47 intervals each from model/slow_cases.py, in which the five-bin
-  // window of release 1.3 misses 1%, and a sixth at the top of the histogram, whose run's window ends beyond
-  // bin 255, so that the ninth bit of the stored bin counts
+  // window of release 1.3 misses 1%, and a sixth at the top of the histogram, a lone run whose window ends at
+  // bin 256
   real slow_period [6];
   logic [31:0] slow_expected [6];
   real slow_intervals [6][$];
@@ -2124,9 +2138,10 @@ module hornby_cdr_tb;
 
   // A channel at 26,000 samples a bit with Gaussian jitter of 2.5% of the period, counted at k = 7. Its
   // histogram of about 1,000 intervals holds 17 in bin 191, 7 to 13 in bins 192 to 195 and its body from bin
-  // 196 to 223, so that bin 191 forms a run of its own below the body at the threshold of 16. The list keeps
-  // that shape at a twentieth of the count and a threshold of 0: one interval in bin 191, none in bins 192 to
-  // 195, 40 in bins 196 to 210, and four gaps of two unit intervals, which fall in bin 255.
+  // 196 to 223, all in one run at the threshold of 16. The list holds a twentieth of that count: one interval
+  // in bin 191, none in bins 192 to 195, 40 in bins 196 to 210, and four gaps of two unit intervals, which fall
+  // in bin 255. At its threshold of 0 the four empty bins end a run, so bin 191 forms a run of its own on the
+  // body's multiple, and the fit takes the body alone.
   real flank_intervals [$] = '{25520.0, 26576.0, 25808.0, 26032.0, 25904.0, 25744.0, 51968.0, 26384.0, 26096.0,
                                25648.0, 25776.0, 26896.0, 25104.0, 26320.0, 25872.0, 26768.0, 26000.0, 26128.0,
                                24500.0, 52190.0, 26416.0, 26288.0, 26192.0, 25968.0, 26448.0, 25616.0, 26256.0,
@@ -2168,18 +2183,18 @@ module hornby_cdr_tb;
   real fit_intervals [3][$];
 
   initial begin
-    // seed 559 of model/rate_sweep.py at 128.8 samples a bit, 1,034 intervals, PERIOD 0x00081c46
+    // seed 559 of model/rate_sweep.py at 128.8 samples a bit, 1,034 intervals, PERIOD 0x00081c49
     fit_bins[0] = '{7, 8, 15, 16, 24, 32, 40, 42, 48, 56, 64, 80};
     fit_counts[0] = '{70, 455, 3, 269, 110, 76, 27, 1, 10, 10, 2, 1};
-    fit_expected[0] = 32'h0008_1c46;
-    // another draw at 128.8 samples a bit, 1,000 intervals, PERIOD 0x00081fa4
+    fit_expected[0] = 32'h0008_1c49;
+    // another draw at 128.8 samples a bit, 1,000 intervals, PERIOD 0x00081fa5
     fit_bins[1] = '{7, 8, 15, 16, 24, 32, 40, 48, 56, 64, 72};
     fit_counts[1] = '{59, 446, 4, 258, 108, 83, 16, 16, 6, 3, 1};
-    fit_expected[1] = 32'h0008_1fa4;
-    // a draw at 143.2 samples a bit, 1,000 intervals, PERIOD 0x0008de28
+    fit_expected[1] = 32'h0008_1fa5;
+    // a draw at 143.2 samples a bit, 1,000 intervals, PERIOD 0x0008de2c
     fit_bins[2] = '{8, 9, 17, 18, 26, 27, 35, 36, 44, 53, 62, 71, 80, 89, 98};
     fit_counts[2] = '{310, 195, 198, 54, 123, 10, 64, 1, 16, 15, 8, 2, 2, 1, 1};
-    fit_expected[2] = 32'h0008_de28;
+    fit_expected[2] = 32'h0008_de2c;
   end
 
   // The list is built in a local queue and assigned whole, because in Verilator 5.046 a push_back to an element
@@ -2199,6 +2214,192 @@ module hornby_cdr_tb;
     if (shuffled.size() % 2 == 0)
       shuffled.push_back(4200.0);
     fit_intervals[channel] = shuffled;
+  endtask
+
+  // Channels given by their bin counts and scanned together at the reset settings, each PERIOD from
+  // search_lane of model/search.py on the same bins. Lanes 0 to 6 hold peaks wider than five bins: at k = 7 a
+  // one-interval peak with sparse flanks, and the lower part of the next multiple below bin 255, and at k = 0
+  // to 2 peaks with bumps on their flanks or flat tops. Lanes 7 to 15 hold cases at the limits of the peak
+  // rules, lane 11 as a list of interval pairs. A channel outside the rule for k has a period of 0 and is
+  // checked against the model alone.
+  int wide_shift [16] = '{7, 7, 7, 7, 0, 2, 1, 7, 2, 0, 3, 0, 2, 0, 7, 0};
+  real wide_period [16] = '{16550.0, 16650.0, 11000.0, 27160.0, 24.63, 92.5, 49.42, 0.0, 0.0, 0.0, 0.0, 8.0, 60.0,
+                            0.0, 10816.0, 0.0};
+  logic [31:0] wide_expected [16];
+  int wide_bins [16][$];
+  int wide_counts [16][$];
+  real wide_intervals [16][$];
+
+  initial begin
+    // 16,550 samples a bit at k = 7, 565 intervals, PERIOD 0x040a5f80 (16549.97 samples)
+    wide_bins[0] = '{123, 124, 125, 126, 127, 128, 129, 130, 131, 132, 133, 134, 252, 253, 254};
+    wide_counts[0] = '{8, 12, 34, 54, 56, 75, 85, 69, 63, 42, 25, 13, 2, 8, 19};
+    wide_expected[0] = 32'h040a_5f80;
+    // 16,650 samples a bit at k = 7, 556 intervals, PERIOD 0x0412b500 (16683.31 samples)
+    wide_bins[1] = '{113, 115, 116, 117, 118, 119, 120, 121, 122, 123, 124, 125, 126, 127, 128, 129, 130, 131, 132,
+                     133, 134, 135, 136, 137, 138, 139, 140, 141, 142, 146, 246, 248, 249, 250, 251, 252, 253, 254};
+    wide_counts[1] = '{1, 2, 1, 1, 3, 1, 4, 8, 15, 18, 20, 35, 21, 35, 39, 46, 37, 41, 31, 31, 32, 29, 24, 12, 7, 8,
+                       4, 4, 2, 1, 1, 1, 3, 1, 4, 6, 9, 18};
+    wide_expected[1] = 32'h0412_b500;
+    // 11,000 samples a bit at k = 7, 794 intervals, PERIOD 0x02afd80f (11005.50 samples)
+    wide_bins[2] = '{78, 79, 80, 81, 82, 83, 84, 85, 86, 87, 88, 89, 90, 91, 92, 93, 94, 164, 165, 166, 167, 168, 169,
+                     170, 171, 172, 173, 174, 175, 176, 177, 178, 179, 251, 252, 253, 254};
+    wide_counts[2] = '{3, 9, 11, 17, 36, 47, 59, 67, 78, 60, 31, 40, 28, 9, 6, 4, 1, 2, 4, 5, 13, 20, 24, 31, 26, 27,
+                       41, 24, 16, 12, 5, 4, 1, 1, 7, 7, 18};
+    wide_expected[2] = 32'h02af_d80f;
+    // 27,160 samples a bit at k = 7, 499 intervals, PERIOD 0x069f2300 (27122.19 samples)
+    wide_bins[3] = '{193, 194, 195, 196, 197, 198, 199, 200, 201, 202, 203, 204, 205, 206, 207, 208, 209, 210, 211,
+                     212, 213, 214, 215, 216, 217, 218, 219, 220, 221, 222, 223, 224, 225, 226, 227, 228, 229, 232};
+    wide_counts[3] = '{1, 1, 2, 2, 3, 5, 5, 8, 10, 21, 15, 13, 22, 20, 32, 16, 24, 27, 28, 32, 31, 23, 30, 16, 16, 7,
+                       15, 14, 12, 10, 9, 9, 3, 6, 1, 5, 3, 2};
+    wide_expected[3] = 32'h069f_2300;
+    // 24.63 samples a bit at k = 0, 3,234 intervals, PERIOD 0x00018ab9 (24.67 samples)
+    wide_bins[4] = '{18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 42, 43, 44, 45, 46, 47, 48, 49, 50,
+                     51, 52, 53, 54, 55, 56, 67, 68, 69, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79, 80, 82, 93, 94, 95,
+                     96, 97, 98, 99, 100, 101, 102, 103, 104, 119, 120, 121, 122, 123, 124, 125, 126, 127, 128, 129,
+                     142, 144, 145, 146, 147, 148, 149, 150, 151, 154, 169, 170, 171, 172, 173, 174, 175, 176, 192,
+                     194, 196, 197, 198, 199, 201, 217, 219, 220, 221, 222, 223, 247};
+    wide_counts[4] = '{4, 8, 29, 58, 132, 232, 289, 307, 243, 156, 98, 31, 11, 4, 1, 1, 2, 7, 27, 46, 100, 113, 167,
+                       134, 120, 69, 38, 16, 6, 3, 1, 6, 7, 16, 35, 51, 60, 68, 66, 36, 18, 21, 1, 2, 1, 1, 4, 13, 14,
+                       32, 37, 37, 23, 15, 8, 4, 3, 2, 6, 7, 14, 26, 20, 7, 9, 3, 2, 2, 1, 2, 8, 2, 7, 4, 4, 6, 6, 1,
+                       2, 3, 9, 7, 4, 3, 1, 2, 2, 1, 4, 2, 2, 4, 1, 1, 1, 3, 3, 3, 3, 2};
+    wide_expected[4] = 32'h0001_8ab9;
+    // 92.5 samples a bit at k = 2, 998 intervals, PERIOD 0x0005c478 (92.28 samples)
+    wide_bins[5] = '{19, 20, 21, 22, 23, 24, 25, 26, 42, 43, 44, 45, 46, 47, 48, 49, 66, 67, 68, 69, 70, 71, 72, 89,
+                     90, 91, 92, 93, 94, 95, 112, 113, 114, 115, 116, 117, 118, 136, 138, 139, 140, 141, 142, 160,
+                     161, 162, 163, 164, 183, 207, 209};
+    wide_counts[5] = '{1, 32, 72, 99, 113, 101, 52, 17, 1, 17, 36, 61, 49, 50, 35, 8, 8, 17, 31, 27, 17, 19, 4, 7, 11,
+                       14, 15, 13, 8, 5, 2, 2, 4, 6, 7, 7, 2, 2, 1, 8, 2, 1, 1, 1, 4, 3, 1, 1, 1, 1, 1};
+    wide_expected[5] = 32'h0005_c478;
+    // 49.42 samples a bit at k = 1, 1,618 intervals, PERIOD 0x0003198c (49.60 samples)
+    wide_bins[6] = '{21, 22, 23, 24, 25, 26, 27, 28, 45, 46, 47, 48, 49, 50, 51, 52, 71, 72, 73, 74, 75, 76, 77, 96,
+                     97, 98, 99, 100, 101, 102, 120, 121, 122, 123, 124, 125, 126, 127, 145, 146, 147, 148, 149, 150,
+                     172, 174, 196, 197, 198, 199, 200, 222, 225, 247, 249};
+    wide_counts[6] = '{23, 66, 134, 200, 187, 135, 63, 13, 1, 12, 48, 78, 115, 69, 53, 26, 9, 34, 40, 41, 38, 27, 7,
+                       9, 13, 11, 17, 24, 11, 6, 2, 5, 8, 16, 13, 8, 6, 2, 2, 2, 7, 6, 5, 2, 8, 4, 2, 1, 1, 1, 2, 2,
+                       1, 1, 1};
+    wide_expected[6] = 32'h0003_198c;
+  end
+
+  initial begin
+    // first window peak at bin 7, so the lane takes windows. Runs would join bins 5 to 16 (0x001428cb).
+    wide_bins[7] = '{5, 6, 7, 8, 9, 10, 13, 14, 15, 16, 21, 22, 23, 24};
+    wide_counts[7] = '{10, 60, 150, 90, 20, 6, 30, 80, 60, 15, 20, 40, 25, 5};
+    wide_expected[7] = 32'h003c_52de;
+    // first window peak at bin 8, so the lane takes runs, whose first holds the flank at bins 11 and 12
+    // (windows give 0x00022381)
+    wide_bins[8] = '{6, 7, 8, 9, 10, 11, 12, 15, 16, 17, 18, 19, 20, 24, 25, 26, 27};
+    wide_counts[8] = '{20, 80, 200, 120, 40, 14, 3, 8, 40, 90, 50, 15, 4, 20, 40, 25, 8};
+    wide_expected[8] = 32'h0002_23bb;
+    // a lone run at bins 248 to 254, whose window ends at bin 257
+    wide_bins[9] = '{248, 249, 250, 251, 252, 253, 254};
+    wide_counts[9] = '{5, 20, 60, 100, 90, 50, 20};
+    wide_expected[9] = 32'h000f_b643;
+    // a run at bins 120 to 124 with no bin above 16, then a lone run whose window ends at bin 256
+    wide_bins[10] = '{120, 121, 122, 123, 124, 247, 248, 249, 250, 251, 252, 253, 254};
+    wide_counts[10] = '{6, 10, 14, 10, 6, 10, 40, 80, 120, 100, 60, 30, 5};
+    wide_expected[10] = 32'h007d_6048;
+    // 8.0 samples a bit, the pair list below
+    wide_expected[11] = 32'h0000_7f82;
+    // 60 samples a bit, with a run at bins 21 to 24 that has no bin above 16, four empty bins beyond the
+    // first multiple
+    wide_bins[12] = '{13, 14, 15, 16, 17, 21, 22, 23, 24, 29, 30, 31, 32, 44, 45, 46, 59, 60, 61};
+    wide_counts[12] = '{20, 90, 160, 70, 10, 6, 12, 15, 8, 50, 80, 40, 8, 30, 50, 25, 15, 25, 10};
+    wide_expected[12] = 32'h0003_c4d7;
+    // a run from bin 40 whose only bin above 16 is bin 100, where its window reaches 64 bins. The run that
+    // follows at bins 101 and 102 has no bin above 16.
+    wide_bins[13] = '{40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56, 57, 58, 59, 60, 61, 62, 63,
+                      64, 65, 66, 67, 68, 69, 70, 71, 72, 73, 74, 75, 76, 77, 78, 79, 80, 81, 82, 83, 84, 85, 86, 87,
+                      88, 89, 90, 91, 92, 93, 94, 95, 96, 97, 98, 99, 100, 101, 102, 199, 200, 201};
+    wide_counts[13] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6,
+                        6, 6, 6, 6, 6, 6, 6, 6, 6, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 1500,
+                        12, 6, 20, 400, 20};
+    wide_expected[13] = 32'h0006_3ad9;
+    // 10,816 samples a bit: a sparse flank at bins 173 and 177 in the second multiple's run, and the lower
+    // part of the third at bins 249 to 252, whose window ends at bin 255 after a run
+    wide_bins[14] = '{81, 82, 83, 84, 85, 86, 87, 164, 165, 166, 167, 168, 169, 170, 171, 173, 177, 249, 250, 251,
+                      252, 253, 254};
+    wide_counts[14] = '{10, 30, 70, 100, 70, 30, 10, 5, 12, 20, 30, 35, 30, 20, 12, 5, 5, 5, 10, 20, 30, 1, 1};
+    wide_expected[14] = 32'h02a3_2f0f;
+    // a run from bin 40 that reaches 64 bins at bin 100, before the first window peak, at bin 101, is found.
+    // It holds more than the run that follows, so the fit takes it.
+    wide_bins[15] = '{40, 44, 48, 52, 56, 60, 64, 68, 72, 76, 80, 84, 88, 90, 91, 92, 93, 94, 95, 96, 97, 98, 99, 100,
+                      101, 102, 199, 200, 201};
+    wide_counts[15] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 150, 160, 5,
+                        20, 100, 20};
+    wide_expected[15] = 32'h0006_37eb;
+  end
+
+  // 8.0 samples a bit at k = 0: a tall narrow peak at bin 8 whose tail at bin 10 lies three empty bins below
+  // the second multiple's tail at bin 14. Both tails lie above a quarter of the threshold and at or below a
+  // sixteenth of the peak, so the first run ends before bin 14.
+  int pair_first [10] = '{8, 8, 7, 9, 10, 14, 15, 16, 16, 22};
+  int pair_second [10] = '{24, 40, 25, 23, 38, 18, 17, 16, 32, 26};
+  int pair_count [10] = '{600, 400, 60, 70, 40, 20, 60, 150, 150, 20};
+
+  // The lane counts only the first interval that ends in a word. From the first edge at sample 1, a lead of 267
+  // samples (bin 255) puts the next edge at sample 12 of its word, and pairs of 32 or 48 samples keep every
+  // edge there, so each interval ends in a word of its own.
+  task automatic make_pair_intervals(int channel);
+    real intervals [$];
+    intervals.push_back(267.0);
+    for (int i = 0; i < 10; i++)
+      for (int j = 0; j < pair_count[i]; j++) begin
+        intervals.push_back(real'(pair_first[i]));
+        intervals.push_back(real'(pair_second[i]));
+      end
+    wide_intervals[channel] = intervals;
+  endtask
+
+  // the intervals of a bin are spread evenly over its 2^k samples
+  task automatic make_wide_intervals(int channel);
+    real sorted [$];
+    real shuffled [$];
+    int shift;
+    int count;
+    shift = wide_shift[channel];
+    for (int i = 0; i < wide_bins[channel].size(); i++) begin
+      count = wide_counts[channel][i];
+      for (int j = 0; j < count; j++)
+        sorted.push_back(real'((wide_bins[channel][i] << shift) + ((2 * j + 1) << shift) / (2 * count)));
+    end
+
+    // 373 is prime and divides none of the lengths, so the stride visits each entry once
+    for (int i = 0; i < sorted.size(); i++)
+      shuffled.push_back(sorted[(i * 373) % sorted.size()]);
+
+    // an even count ends high, and a gap in bin 255 brings it low
+    if (shuffled.size() % 2 == 0)
+      shuffled.push_back(real'(256 << shift));
+    wide_intervals[channel] = shuffled;
+  endtask
+
+  // each list runs once after its lane's clear, and the lanes stop on their own entry 1
+  task automatic run_search_wide();
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane == 11)
+        make_pair_intervals(lane);
+      else
+        make_wide_intervals(lane);
+      gen_cycle(lane, wide_intervals[lane]);
+      lane_write(lane, REG_CTRL, 0);
+      lane_write(lane, REG_BIN_SHIFT, wide_shift[lane]);
+      lane_write(lane, REG_CTRL, 3);
+    end
+    wait_sent();
+    wait_core(300);
+    for (int lane = 0; lane < 16; lane++)
+      gen_mode[lane] = GEN_RUN;
+    stop_all_after(16'hffff, 1);
+    wait_core(20);
+
+    rescan_send(16'hffff);
+    expect_rescan(16'hffff, 16'h0000);
+    for (int lane = 0; lane < 16; lane++) begin
+      expect_lane_register(lane, REG_PERIOD, wide_expected[lane]);
+      if (wide_period[lane] > 0.0)
+        expect_period_near(lane, wide_period[lane], 1.0);
+    end
   endtask
 
   task automatic run_search_slow();
@@ -2283,9 +2484,10 @@ module hornby_cdr_tb;
     end
   endtask
 
-  // peaks at 40 (twice a list), 44 and 80 (four times) samples, so the peak at 44 shares the first multiple
-  // and is smaller than the one at 40, and the peak at 80 is larger than both
-  real shared_intervals [$] = '{40.0, 40.0, 44.0, 80.0, 80.0, 80.0, 80.0};
+  // peaks at 40 (twice a list), 45 and 80 (four times) samples, so the peak at 45 shares the first multiple
+  // and is smaller than the one at 40, and the peak at 80 is larger than both. Four empty bins keep 40 and 45
+  // in runs of their own.
+  real shared_intervals [$] = '{40.0, 40.0, 45.0, 80.0, 80.0, 80.0, 80.0};
 
   // nine peaks, of which only the ninth reaches a minimum count of 64
   real ninth_intervals [$] = '{20.0, 40.0, 60.0, 80.0, 100.0, 120.0, 140.0, 160.0, 180.0, 180.0, 180.0, 180.0,
@@ -2334,6 +2536,8 @@ module hornby_cdr_tb;
 
   task automatic run_search();
     logic [31:0] period_before;
+    run_search_wide();
+
     for (int lane = 0; lane < 4; lane++) begin
       gen_set(lane, search_period[lane], search_jitter[lane], 1'b0, 0.5);
       setup_lane(lane, search_shift[lane], gain_for(search_period[lane]), 0,
