@@ -459,8 +459,9 @@ by side as the bins stream in, and the first window peak of a lane decides which
 above the lane's peaks are its runs, below bin 8 its windows. A run holds every count of one multiple
 however wide jitter spreads it, while the runs of neighbouring multiples merge where the unit interval lies
 below about 6 bins. The window stays apart down to 3 bins but holds only part of a wide peak. The first
-window peak lies at the one-interval gaps, and a run that becomes a peak always holds a window peak that is
-found before the run ends, so the choice is made before any peak is kept.
+window peak lies at the one-interval gaps. A run that becomes a peak holds a window peak, found before the
+run ends, so the choice is made before any peak is kept. The one exception is a run closed at 64 bins on a
+rising slope, whose first window peak lies beyond bin 58, so that such a run selects runs itself.
 
 Bins are taken in increasing order, with h(b) the count of bin b. Bin 255 holds the gaps beyond the histogram
 and is taken as 0, and so are bins outside 0 to 255.
