@@ -915,7 +915,14 @@ specification and the interface specification. It is run with Verilator in two-s
        core reset comes while ``clk_core`` is stopped. Lanes 0 to 7, enabled after it with no signal, must
        read ``PERIOD`` 1.0 in 16.16, ``PHASE`` 0, ``STATUS`` 0x18 and ``LIMITS`` 0
    * - ``search``
-     - unit intervals of a half and a third of the shortest peak, bins of 2 to 8 samples, and a
+     - a first rescan of 16 lanes given by their bin counts at the reset settings, each seeded with the
+       exact model value: seven histograms of channels inside the rule for k (16,550, 16,650, 11,000 and
+       27,160 samples a bit at k = 7, 24.63 at k = 0, 92.5 at k = 2 and 49.42 at k = 1), also within 1%, and
+       nine at the limits of the peak rules (first window peaks at bins 7 and 8, lone runs whose windows end
+       at bins 256 and 257, a tall peak at 8 samples a bit whose tails bridge three empty bins, runs with no
+       bin above the threshold, a run qualified only by the bin that fills its 64-bin window, a window ending
+       at bin 255 after a run, and a run closed at 64 bins before the first window peak). Then unit
+       intervals of a half and a third of the shortest peak, bins of 2 to 8 samples, and a
        ``SEARCH_TOLERANCE`` on both sides of a miss. A lane whose first centroid is 2% long (25.5 against
        multiples of 25 up to 200) is seeded with the exact model value, three channels at 6.4 samples a bit
        with jitter within 1%, two lanes whose spacings pass only the third candidate at a tolerance of
@@ -923,8 +930,8 @@ specification and the interface specification. It is run with Verilator in two-s
        word. Then five slow channels at k = 7, 17,000 to 28,452 samples a bit, and one at 31,000 whose
        run's window ends past bin 255, each a list of 47 intervals with 2.3% jitter, seeded with the exact
        model value and within 1%, at a threshold of 0 and a minimum count of 16. A seventh at 26,000 samples
-       a bit repeats at a twentieth of the count a histogram whose lone bin above the threshold, four bins
-       before the one-interval peak, forms a run of its own, and a lane at k = 4 holds exactly a histogram of
+       a bit holds at a twentieth of the count a histogram whose lone bin, four empty bins before the
+       one-interval peak, forms a run of its own at a threshold of 0, and a lane at k = 4 holds exactly a histogram of
        139.2 samples a bit whose fifth multiple stays at the threshold. Both are seeded within 1%. A last
        rescan seeds a lane whose first two peaks share a multiple with the larger one kept, leaves without
        estimate a lane whose ninth peak alone reaches the minimum count, and seeds the third candidate with
@@ -1112,7 +1119,7 @@ reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
      - 10.88 um west, 10.00 um east
      - kept free of cells
    * - column
-     - x 2,946.64 to 3,328.80 um, 382.16 um wide
+     - x 2,891.92 to 3,328.80 um, 436.88 um wide
      - core width less the buffer column, the strips and two channels
    * - keep-out
      - x 3,177.92 to 3,337.92 um, y 1,506.98 to 1,666.98 um
@@ -1121,14 +1128,14 @@ reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
      - 20,149 um2
      - 150.88 x 133.54 um
    * - column area for cells
-     - 596,680 um2
-     - 382.16 x 1,614.06 um less the keep-out
+     - 685,001 um2
+     - 436.88 x 1,614.06 um less the keep-out
    * - utilization after synthesis
-     - 65.3%
-     - synthesized cell area over the column area (estimate, before ties and buffers)
+     - 59.2%
+     - synthesized cell area over the column area (eighteenth pass, before ties and buffers)
    * - utilization at global placement
-     - 63.0%
-     - measured over the rows of both columns
+     - 57.4%
+     - measured over the rows of both columns (eighteenth pass)
 
 The channels hold no cells. They lie within the partitions' halos and carry supply straps and the top's
 routing. The outline is fixed at RTL freeze. The top's outline limit leaves room for one more row of pitch,
@@ -1171,7 +1178,7 @@ over the 10.88 um gap to the partition's pin.
        5 um below the keep-out
    * - top south (streams, clocks, resets, test)
      - 146
-     - under the column, x = 2,946.64 to 3,332.92 um
+     - under the column, x = 2,891.92 to 3,332.92 um
 
 Power grid and IR drop
 ----------------------
