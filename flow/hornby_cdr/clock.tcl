@@ -9,6 +9,46 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# tree buffers over the fanout limit
+# the builder puts buffers only where a branch has run 250 um since the last one, so where the leaf clusters
+# need a seventh level of the tree the short segments of levels 4 to 7 get none, and each level-3 buffer
+# drives 16 leaf buffers against the kit's limit of 8. The loads of such a buffer are split along their wider
+# spread into groups of 8, each behind a new buffer of the same kind at the group's middle, which adds one
+# level to all of them alike
+set split 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set points {}
+    foreach pin $loads {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend points [list $pin $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set groups [expr {([llength $points] + 7) / 8}]
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [lmap point $group {lindex $point 0}] \
+            -buffer_name clkbuf_split_$split -net_name clknet_split_$split -location [list $x $y]
+        [$block findNet clknet_split_$split] setSigType CLOCK
+        incr split
+    }
+}
+puts "clock: $split buffers added below tree buffers over the fanout limit"
+
 # column registers against the partitions' port registers
 # the builder balances the column's registers against the partitions' latest registers (the views' maximum
 # clock tree path), while the port registers, whose mean arrival the partition's budgets count from, lie at
