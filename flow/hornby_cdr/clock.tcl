@@ -43,7 +43,7 @@ foreach net [$block getNets] {
         set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]) / $dbu}]
         insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [lmap point $group {lindex $point 0}] \
             -buffer_name clkbuf_split_$split -net_name clknet_split_$split -location [list $x $y]
-        [$block findNet clknet_split_$split] setSigType CLOCK
+        [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
         incr split
     }
 }
