@@ -780,13 +780,13 @@ sign-off state. The findings below came from that check.
      - Release 1.4 was not signed off: the fifteenth pass was an incremental build, flat timing failed inside
        the partitions (-0.161 ns) and at the top (-0.008 ns), the top's floorplan utilization read 61.8%
        against 56% within 3 points, and ``signoff/pending`` was empty.
-     - Open in one item. The seventeenth pass is a clean build with the partition shortened to 2,836.32 um,
-       so that the top's column holds its logic at 55.9% (target 56%), and with the FIFOs' write enables,
-       the centroid's borrow chain and the port diodes fixed at their causes. Both levels pass sign-off once
-       their figures are recorded (+0.214 and +0.282 ns), the partition also with ``--release``, and flat
-       timing passes (+0.140, +0.554 and +0.155 ns). One clock trunk of the top lies 66.4 um below Metal5,
-       which the clock-layer check reports and ``signoff/pending`` lists.
-     - ``make signoff`` of the seventeenth pass (run record Seventeenth pass)
+     - Closed by the eighteenth pass, a clean build of both levels with the partition shortened to 2,836.32
+       um, so that the top's column holds its logic at 56.4% at global placement (target 56%, within 3
+       points), and with the FIFOs' write enables, the centroid's borrow chain and the port diodes fixed at
+       their causes. The trunk stage's rounds go on while a marker is left, so no trunk is routed again by
+       the ECO step, and the top's clock step splits tree buffers over the fanout limit. Both levels pass
+       sign-off and ``--release``, and every own check passes, flat timing and the clock layers included.
+     - ``make signoff`` of the eighteenth pass (run record Eighteenth pass)
    * - X-4
      - serious
      - At k = 7 a run could hold only part of a multiple's gaps and be taken as the whole. Where the gaps of

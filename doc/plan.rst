@@ -1134,8 +1134,8 @@ reach TopMetal1, and it has one pair of TopMetal1 straps of its own.
      - 59.2%
      - synthesized cell area over the column area (eighteenth pass, before ties and buffers)
    * - utilization at global placement
-     - 57.4%
-     - measured over the rows of both columns (eighteenth pass)
+     - 56.4%
+     - the floorplan check at global placement (eighteenth pass)
 
 The channels hold no cells. They lie within the partitions' halos and carry supply straps and the top's
 routing. The outline is fixed at RTL freeze. The top's outline limit leaves room for one more row of pitch,

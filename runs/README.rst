@@ -642,14 +642,35 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 508,630; 480,850 (sign-off)
+   * - `Eighteenth pass <eighteenth_pass.rst>`_
+     - hornby_cdr
+     - first top of the search's runs at every k; sign-off ``electrical`` failed on 8 tree buffers driving 16
+     - +0.144 (flow, after repair)
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 488,687 (flow)
+   * - `Eighteenth pass <eighteenth_pass.rst>`_
+     - cdr_quad, hornby_cdr
+     - clean build of release 1.4: the partition of the seventeenth pass, the top again from its clock step
+       with the tree buffers split
+     - +0.214, +0.368 (sign-off)
+     - 0, 0
+     - +0.098, +0.090
+     - 0
+     - 0
+     - 508,630; 489,480 (sign-off)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
-``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the seventeenth pass, and
-``cdr_quad_route.png`` and ``hornby_cdr_route.png`` its routed levels, the top with its partitions as
-abstracts. ``worst_paths.txt`` holds both levels' worst setup and hold paths from the seventeenth pass's
-sign-off runs.
+``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the eighteenth pass (the
+partition's equals the seventeenth pass's), ``cdr_quad_route.png`` the routed partition of the seventeenth
+pass, equal to the eighteenth's, and ``hornby_cdr_route.png`` the eighteenth pass's routed top with its
+partitions as abstracts. ``worst_paths.txt`` holds both levels' worst setup and hold paths from the
+eighteenth pass's sign-off runs.
 The hand-off views made from the second pass are described in `Hand-off views <handoff.rst>`_, and
 ``rules.txt`` holds excerpts of their rule reports.
 
 ``signoff.csv`` holds the main figures that sign-off's ``record`` check compares each run with. They were
-written by the seventeenth pass's sign-off runs with ``--record`` of both levels.
+written by the seventeenth pass's sign-off run with ``--record`` of the partition and the eighteenth pass's
+of the top.

@@ -10,46 +10,47 @@ four lanes and four SRAMs each, under the top `hornby_cdr`.
 
 ![Routed partition cdr_quad: four SRAMs on the north edge under the reserved band](runs/cdr_quad_route.png)
 
-The picture is the routed partition of the seventeenth pass (runs/seventeenth_pass.rst), whose stage inputs are
-those of commit 7ff49f6.
+The picture is the routed partition of the eighteenth pass (runs/eighteenth_pass.rst), which reproduced the
+seventeenth pass's partition from the same stage inputs.
 
 ## Status
 
-**Release 1.4 is not released. In the seventeenth pass, a clean build of both levels, both levels pass
-`signoff` once their figures are recorded, and every own check passes, flat timing and the top's utilization
-included, but one: the top's clock-layer check finds one of 115 clock trunks below Metal5, which the
-requirements forbid.** Both levels are laid out again from `rtl/`, which holds the search change that release 1.3 left open
-as weakness W-5, the fixes of faults V-1 to V-4 and the weighted fit of finding X-1 (design review, sections
-Faults found by verification from the specification and Review of release 1.4). Release 1.4 adds, against
-release 1.3:
-- the search's runs of bins at k = 7, its fit of one peak a multiple with each peak weighted four times the
-  one below it, and its tolerance doubled across two unit intervals or more (W-5, V-2, X-1). Software should
-  place the unit interval at 9 to 25 bins, or at 8 to 25 bins at k = 0. In the reference model every seed
-  lies within 1% at 9 to 25 bins (134 of 134 rates and k for each of the three stated jitters), 32,000 of
-  32,000 seeds do at the rule's lower end with 1,000 seeds a rate (worst 0.85%), and every k = 7 rate beyond
-  3,200 samples a bit does with 40 seeds a rate from 16,000 (worst 0.23% and 0.86%). The worst rescan is
-  6,899 cycles (limit 8,000);
+**Release 1.4 is signed off in the eighteenth pass, one clean build of both levels (stage inputs of commit 04f3e70, records of commit 52a6427).** Its
+`make -j2 signoff` gave SIGNOFF PASS for `cdr_quad` (29 checks) and `hornby_cdr` (30 checks), and every
+own check passed, flat timing, the clock layers and the starting utilization included (56.4% at the top's
+global placement against 56%, within the specification's 3 points). `signoff run --release` gave SIGNOFF PASS
+at both levels with the locked limits compared. Both levels are laid out from `rtl/`, which holds the search
+change that release 1.3 left open as weakness W-5, the fixes of faults V-1 to V-4, the weighted fit of
+finding X-1 and the peak rules of findings X-4 and X-5 (design review, sections Faults found by verification
+from the specification and Review of release 1.4). Release 1.4 adds, against release 1.3:
+- the search's peaks as runs of bins wherever a lane's first window peak lies at bin 8 or above, at every k,
+  with five-bin windows below; a run starts above a quarter of `SEARCH_THRESHOLD`, ends at the larger of that
+  and a sixteenth of its largest bin, counts only with a bin above the threshold, and is left out when cut by
+  bin 255 after another peak (W-5, X-4, X-5). Its fit takes one peak a multiple with each weighted four times
+  the one below it, and its tolerance is doubled across two unit intervals or more (V-2, X-1). Software
+  should place the unit interval at 9 to 25 bins, or at 8 to 25 bins at k = 0. In the reference model, every
+  1% of the period across that rule at every k with 100 seeds a rate, 253,200 of 253,200 seeds lie within 1%
+  under the three stated jitters (worst 0.84%), and at k = 7 from 10,000 samples a bit to the slowest rate
+  33,600 of 33,600 do (worst 0.39%); 32,000 of 32,000 do at the rule's lower end with 1,000 seeds a rate
+  (worst 0.85%). The worst rescan is 6,899 cycles (limit 8,000);
 - a `RESCAN_DONE` that a control reset cuts or finds waiting is sent after the `RESET` packet (V-1);
 - `STATUS` shows the lock detector cleared in the cycle that the specification gives for an alignment (V-3);
 - documents that close the gaps and false statements found by verifying from them (X-2 among them);
-- a partition 2,836.32 um long instead of 2,891.04 um, so that the top's column holds its logic at the
-  specified starting utilization (55.9% at global placement against 56%), with the die unchanged.
+- a partition 2,836.32 um long instead of 2,891.04 um, so that the top's column holds its logic near the
+  specified starting utilization, with the die unchanged.
 
-The seventeenth pass (run record Seventeenth pass) built both levels at 8 threads in one clone, started
-empty, with `make -j2 signoff` at commit 7ff49f6. That run gave SIGNOFF FAIL at both levels only on items that
-the build itself had moved: the partition's `record` (setup +0.214 ns against +0.056 ns recorded, and the wire
-length), and at the top two `signoff/pending` rows whose misses the build had closed, with its `record` open.
-Every other item passed. The figures were then recorded from runs with `--record` on the same build (SIGNOFF
-PASS, 28 checks at the partition and 30 at the top; commits 3c462d8 and 07e91dc) and the three rows went.
-`signoff run --release` then gave SIGNOFF PASS for `cdr_quad` (30 checks) and for `hornby_cdr` (31 checks)
-on the same build, with the locked limits compared, and `signoff lock` gave LOCK PASS. Of the own checks in `make signoff`, only the top's clock-layer check failed: the ECO
-step had routed one trunk (`clknet_3_3_1_clk_core_regs`) again without the trunk stage's obstructions, and it
-runs 66.4 um on Metal2 and Metal4. A scripted reroute of that trunk on the routed database was tried in a copy
-of the build and taken back, since it lost the wires of 27,567 other nets. The miss stands in
-`signoff/pending`. On the same build `make handoff` wrote the hand-off views (its plain SDC timed as the
-constraints for every level, mode and corner), `make ir-corners`, `make worst-paths` and
-`make integration-figures` ran, and `make checks-selftest` saw each of its 20 self-tests fail on its planted
-fault.
+The eighteenth pass (run record Eighteenth pass) built both levels at 8 threads in one clone that started
+empty at commit 52bcc5f. The partition was built and signed off there first; the clone was then brought
+forward with `git pull`, and `make` ran again only the top's stages, whose inputs had changed, while the
+partition's stage hashes stayed equal. The top was laid out at commit 66d483e, failed sign-off `electrical`
+(eight clock tree buffers driving 16 leaf buffers against 8), and was laid out again from its clock step at
+commit 04f3e70 with the fix. The top's figures were recorded from a `--record` run on that build
+(commit 52a6427), and `make -j2 signoff` at 04f3e70, with those records pulled into the clone before the
+top's run began, then passed as above. On the same build `make handoff`,
+`make ir-corners`, `make worst-paths`, `make integration-figures` and `make checks-selftest` ran
+(hand-off SDC timed as the constraints in all 12 level, mode and corner runs, the top's drop 0.46% at
+the typical corner and 0.39% at the fast one, 203 integration figures with no FAIL line, and each of the 20
+self-tests failing on its planted fault). `signoff lock` gave LOCK PASS. `signoff/pending` is empty.
 
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
@@ -58,7 +59,7 @@ bands, clock layers, keep-out, flat timing, current density, the clocks' utiliza
 delay, the reset fanout, the scan tie-offs and the lead limit. In the same build `make handoff` wrote and
 checked the hand-off views, `make checks-selftest` saw each of its 17 self-tests fail on its planted fault,
 and `signoff run --release` gave SIGNOFF PASS at both levels with the locked limits compared. `signoff lock`
-gave LOCK PASS. At release 1.3 `signoff/pending` was empty. The targets table below gives the seventeenth pass's
+gave LOCK PASS. At release 1.3 `signoff/pending` was empty. The targets table below gives the eighteenth pass's
 figures.
 
 Release 1.3 adds, against release 1.2:
@@ -74,7 +75,8 @@ Release 1.3 adds, against release 1.2:
 
 | Release | Commit | Signed off by | State |
 |---|---|---|---|
-| 1.3 | cf45920, which adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | current |
+| 1.4 | 52a6427, which adds the eighteenth pass's records; its RTL, bench, constraints and flow are those of 04f3e70 | eighteenth pass: SIGNOFF PASS at both levels in `make signoff`, with `--release` | current |
+| 1.3 | cf45920, which adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | replaced by 1.4 |
 | 1.2 | b55e17c; RTL, constraints and flow of 60ba04f | eleventh pass, clean checkout of 60ba04f: SIGNOFF PASS at both levels, with `--release` | replaced by 1.3 |
 | 1.1 | f40a283 | ninth pass, clean checkout of f40a283: SIGNOFF PASS at both levels, with `--release` | replaced by 1.2 |
 | 1.0 | b945f21 | none: the third pass, a clean checkout of b945f21, ended OPEN at the partition and FAIL at the top | not signed off |
@@ -102,7 +104,7 @@ its result for the landing is in the project's CI record, not here.
 finding or a failing test) in their commit: the phase detector's select (W-6), the bit sampler in the packer
 stage (the timing report), the search's spacing test (W-1), the core reset mask (W-2), and for release 1.4
 the search's runs at k = 7 (W-5, U-1), its fit and tolerance (V-2), the owed `RESCAN_DONE` (V-1), the lock
-mask of `STATUS` (V-3) and the fit's weights (X-1).
+mask of `STATUS` (V-3), the fit's weights (X-1) and the search's peak rules at every k (X-4, X-5).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -110,40 +112,34 @@ mask of `STATUS` (V-3) and the fit's weights (X-1).
 | Hold, partition alone | no negative slack | pass, +0.098 ns (fast) | sign-off `slack`, cdr_quad |
 | Port skew, partition | 0.5 ns from the mean at the port registers | pass, 0.191 ns at typical | sign-off `clocks`, cdr_quad |
 | Clock pin slew | 150 ps at typical | pass, 41.8 ps in the partition, 32.9 ps at the top | sign-off `clocks` |
-| Setup and hold, top against the partition views | no negative slack | pass: setup +0.282 ns at func slow, hold +0.128 ns | sign-off `slack`, hornby_cdr |
-| Flat timing across the hierarchy | no negative slack | pass: setup at func slow in the partitions +0.140 ns, boundary +0.554 ns, top +0.155 ns; hold at func fast +0.052, +0.157, +0.109 ns; shift mode passes | `make flat-timing` |
+| Setup and hold, top against the partition views | no negative slack | pass: setup +0.368 ns at func slow, hold +0.090 ns | sign-off `slack`, hornby_cdr |
+| Flat timing across the hierarchy | no negative slack | pass: setup at func slow in the partitions +0.140 ns, boundary +0.587 ns, top +0.209 ns; hold at func fast +0.052, +0.155, +0.082 ns; shift mode passes | `make flat-timing` |
 | DRC, LVS, antenna, routing | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Electrical (slew, load, fanout, port buffers) | within limits | pass at both levels | sign-off `electrical` |
 | IR drop, grid | 1.5% a level | partition 0.33%; top 0.56%, fed at the west and east ends of its TopMetal2 straps | sign-off `ir`, `grid` |
 | Gate simulation, equivalence, crossings | pass | pass at both levels | sign-off `gatesim`, `equiv`, `crossings` |
-| Full rescan of 16 lanes | at most 8,000 cycles | 4,934 cycles (worst case 6,899 by the specification's count) | bench run `workload` |
+| Full rescan of 16 lanes | at most 8,000 cycles | 4,949 cycles (worst case 6,899 by the specification's count) | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Seed error of the slow channels | at most 1% | 0.024% | bench run `search`, sign-off `goals`, hornby_cdr |
 | Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` |
-| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.2%, 98.3% | sign-off `coverage`, in CI |
+| Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.5% | sign-off `coverage`, in CI |
 | Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 38,720 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,836.32 x 388.24 um, 1,101,172 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
-| Starting utilization | 52% in partitions, 56% at the top, within 3 points | 52.7% and 55.9% at global placement | own floorplan check |
+| Starting utilization | 52% in partitions, 56% at the top, within 3 points | 52.7% and 56.4% at global placement | own floorplan check |
 
-What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4 and X-1 fixed; both levels' sign-off
-runs of the seventeenth pass with `--record` and `--release`; flat timing across the hierarchy and the starting utilization of both levels; the shift-mode timing of
-both levels; the clock-layer rule in the partition; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
+What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4, X-1, X-4 and X-5 fixed; release 1.4,
+signed off by `make signoff` and `--release` of both levels in the eighteenth pass; flat timing across the
+hierarchy and the starting utilization of both levels; the shift-mode timing of both levels; the clock-layer
+rule at both levels; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
 into the partitions' `rst_n` pins (`constraints/hornby_cdr.func.sdc`) lies inside one clock, and the reset
 fanout check (`make check-reset-fanout`, part of `make checks`) proves on the partition's RTL that with
 `test_mode` at 0 `rst_n` reaches only the asynchronous resets of the two-flop reset pipeline. The netlists
 are not checked this way.
 
 What is open:
-- One of the top's 115 clock trunks, `clknet_3_3_1_clk_core_regs`, runs 30.7 um on Metal2 and 35.7 um on
-  Metal4 with 6 vias below Metal5, outside its pin access, against the requirement that no clock trunk wire lie
-  below the stated layers (own clock-layer check). The trunk stage had left it with a marker, and the ECO step
-  routes such trunks again without the trunk stage's obstructions below the trunk layers. Sign-off does not
-  judge trunk layers.
-- At 8 to 9 bins, below the rule for k at k = 1 to 7, one seed in 20,000 at 8.2 bins (k = 4) lies 1.02%
-  short in the reference model. At k = 7 a unit interval below 8 bins misses at some rates up to 5.8 bins
-  (testbench jitter) and 5.65 bins (lane vectors' jitter) on a 0.05-bin grid with 40 seeds a rate, and a
-  jitter of 8% of the period, beyond the stated tolerance, misses at k = 7 from 10,390 samples a bit on, by
-  up to 4.0%.
+- Below the rule for k the seeding misses at some rates: at 8 to 9 bins for k = 1 to 7, one seed in 33,600
+  at 8.2 bins (k = 4) lies 1.02% short in the reference model, and on a 0.05-bin grid with 40 seeds a rate
+  misses reach 5.8 bins (testbench jitter, k = 7), 5.4 bins (lane vectors' jitter) and 7.2 bins (uniform 1%).
 - The top's mutation survivor 25 swaps the bypass of the reset synchronizer of the `RESCAN_DONE` departure
   toggle. It differs from the design only after a `rst_core_n` pulse shorter than the five `clk_ctrl` cycles
   that the interface specification requires, for which nothing is specified, so no bench case exists. No
@@ -167,9 +163,12 @@ Weaknesses:
   come back, trunks routed again in one session are not held against each other, and only sign-off judges
   their spacing (T-11). The twelfth pass kept one such run, and sign-off's `routing` and `drc` passed with
   it.
-- The ECO step routes again the trunks that the trunk stage's last session left with markers, without the
-  trunk stage's obstructions below the trunk layers, so they can leave those layers (the clock-layer check
-  catches that). Sign-off is the only check of their spacing after it.
+- The trunk stage routes marked trunks again in up to 12 rounds; a trunk still marked after the last round is
+  routed again by the ECO step without the trunk stage's obstructions below the trunk layers, so it can leave
+  those layers (the clock-layer check catches that). Sign-off is the only check of their spacing after it.
+- The top's clock step splits a tree buffer with more than 8 loads into groups behind new buffers placed at
+  each group's middle, since the tree builder places no buffer on branches shorter than 250 um. The split
+  buffers' places and the skew they add are judged only by the repair after the tree and by sign-off.
 - The routing stage goes on when nets remain over the antenna ratio after three repair rounds, and only
   counts them (sign-off catches them).
 - The top's long-run diodes do not reach nets at the full port-buffer rows, whose diodes are legalized rows
@@ -217,7 +216,7 @@ Weaknesses:
 - The ECO step's reroute of trunks with markers has no scripted repair on a routed database: the trunk stage's
   routine, applied there, lost the wires of 27,567 nets (run record Seventeenth pass).
 
-The integration notes (`doc/integration.rst`) give the seventeenth pass's figures, printed by
+The integration notes (`doc/integration.rst`) give the eighteenth pass's figures, printed by
 `make integration-figures` from its build, and its top's drop at each corner (`make ir-corners`).
 
 ## Building
