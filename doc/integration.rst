@@ -1,9 +1,9 @@
 Hornby-CDR integration notes
 ============================
 
-.. |run| replace:: seventeenth pass (a clean build of commit 7ff49f6, run record Seventeenth pass: the top's
-   column, and the release build)
-.. |ir run| replace:: power and IR runs of the seventeenth pass's top (make ir-corners)
+.. |run| replace:: eighteenth pass (a clean build, stage inputs of commit 04f3e70 and records of commit
+   52a6427, run record Eighteenth pass: the search's runs at every k, and the release build)
+.. |ir run| replace:: power and IR runs of the eighteenth pass's top (make ir-corners)
 
 Hornby-CDR is delivered to the chip as one hard block, ``hornby_cdr``, 3,337.92 x 1,666.98 um on IHP SG13G2. It
 contains four instances of the lane partition ``cdr_quad`` in strips along its west side, and a column on its east
@@ -12,16 +12,14 @@ west edge and recovered bits leave on the east edge. The streams, clocks, resets
 edge under the column. The function, floorplan and physical rules are specified in the Hornby-CDR specification,
 and every port, packet and register in the Hornby-CDR interface specification.
 
-The |run| built both levels with ``make -j2 signoff``. In that run the partition failed only sign-off's record
-check, because its figures had moved, and the top failed only two stale pending rows and its record check. After
-the figures were recorded with ``--record``, both levels passed sign-off, the partition on 28 checks and the top
-on 30, and both levels' release runs (``signoff run --release``, 30 and 31 checks against the locked limits)
-passed too. The project's own checks all passed, flat timing in both modes at both corners included, except the top's
-clock-layer check. One of its 115 clock trunks (``clknet_3_3_1_clk_core_regs``) runs 66.4 um on Metal2 and Metal4
-below Metal5. Release 1.4 is not released. The hand-off views, the power and IR runs at the other corners and the
-figures below come from the same build. The items left unchecked are listed under What was not checked. Every
-measured figure names its run in its table title or sentence. Figures that rest on the SRAM's typical-only power
-model or on its abstract are marked as estimates.
+The |run| built both levels with ``make -j2 signoff``, after the top's figures had been recorded with ``--record``.
+Both levels passed sign-off, the partition on 29 checks and the top on 30, and both levels' release runs (``signoff
+run --release``, 30 and 31 checks against the locked limits) passed too. Every one of the project's own checks
+passed, flat timing in both modes at both corners included. The clock-layer check found none of the top's 194 clock
+trunks below Metal5 and none of the partition's 178 below Metal4. This build is release 1.4. The hand-off views,
+the power and IR runs at the other corners and the figures below come from the same build. The items left unchecked
+are listed under What was not checked. Every measured figure names its run in its table title or sentence. Figures
+that rest on the SRAM's typical-only power model or on its abstract are marked as estimates.
 
 The measured figures of the |run| are generated. ``scripts/integration_figures.py`` prints each of them, in the
 form used here, from the run's build folder (``make integration-figures FIGURES_BUILD=<folder>``). It reads the
@@ -35,10 +33,10 @@ Release 1.4
 
 Release 1.4 lays out both levels again from RTL that changes the rate search engine and fixes three faults of
 release 1.3 (design review, sections Review of release 1.3 and Faults found by verification from the
-specification). At every k the search takes a peak as a run of bins instead of a five-bin window, leaves out a
-run cut by bin 255 where a peak came before it, fits one peak of each multiple with each weighted four times
-the one below it, and doubles its tolerance across spacings of two unit intervals or more (specification,
-sections Peaks, Unit interval and Rated baud rate).
+specification). At every k the search takes a lane's peaks as runs of bins instead of five-bin windows when the
+lane's first window peak lies at bin 8 or above, leaves out a run cut by bin 255 where a peak came before it, fits
+one peak of each multiple with each weighted four times the one below it, and doubles its tolerance across
+spacings of two unit intervals or more (specification, sections Peaks, Unit interval and Rated baud rate).
 
 .. list-table:: Changes at the ports and in the register map in release 1.4
    :header-rows: 1
@@ -50,10 +48,11 @@ sections Peaks, Unit interval and Rated baud rate).
      - none
    * - ``SEARCH_THRESHOLD``
      - a peak is a run of bins that starts above a quarter of the setting and holds a bin above it, at every
-       k, instead of a five-bin window around a bin above the setting at k = 0 to 6
+       k where the lane's first window peak lies at bin 8 or above, instead of a five-bin window around a bin
+       above the setting at k = 0 to 6
    * - ``SEARCH_MIN_COUNT``
-     - compared with the total of a run at every k, instead of the five-bin total at k = 0 to 6 (interface
-       specification, section Top registers)
+     - compared with the total of a run wherever runs are the peaks, instead of the five-bin total at k = 0
+       to 6 (interface specification, section Top registers)
    * - ``SEARCH_TOLERANCE``
      - doubled, up to 0x400, for spacings of two unit intervals or more; a setting above 0x400 is used as set
    * - ``BIN_SHIFT``
@@ -169,12 +168,12 @@ whole sign-off run of each level.
      - 2.8 ns
      - 3.1 ns
      - +2.309 ns
-     - +2.494 ns
+     - +2.517 ns
    * - ``rec_bits``, ``rec_count``, ``rec_lock``, out
      - 3.4 ns
      - 4.5 ns
      - +1.688 ns
-     - +1.865 ns
+     - +1.873 ns
    * - ``cfg_*``, ``hs_*``, in and out
      - inside the block
      - 5.0 ns each way
@@ -184,27 +183,27 @@ whole sign-off run of each level.
      - 2.8 ns
      - 5.0 ns
      - +0.537 ns
-     - +2.175 ns
+     - +2.221 ns
    * - ``scan_out``, out
      - 3.4 ns
      - 5.0 ns
      - +0.467 ns
-     - +0.506 ns
+     - +0.519 ns
    * - ``cmd_*``, ``sts_*``, in and out, on ``clk_ctrl``
      - 4.5 ns each way
      - none
      - n/a
-     - +1.681 ns in, +4.204 ns out
+     - +1.481 ns in, +4.213 ns out
    * - resets
      - 7.5 ns from the pin, no hold check
      - 7.5 ns from ``rst_n``, no hold check
      - +7.022 ns (recovery)
-     - +3.282 ns (recovery)
+     - +3.264 ns (recovery)
 
 Scan bit 35 is timed on ``clk_ctrl`` and every other scan bit on ``clk_core``. Both reset pins also carry an input
 delay of 2.8 ns on ``clk_ctrl``, because ``rst_core_n`` is sampled there by the synchronizer that closes the stream
 ports. Every port group meets setup at both levels. In the same runs hold is met on every port path at the fast
-corner, with at least +0.125 ns at the partition (``smp_data[31]``) and +0.160 ns at the top (``scan_in[35]``).
+corner, with at least +0.125 ns at the partition (``smp_data[31]``) and +0.090 ns at the top (``scan_in[33]``).
 
 Clocks
 ------
@@ -245,25 +244,25 @@ rows marked late are late arrivals with the 5% derate. Every row uses extracted 
      - Typical
      - Fast
    * - top's ``clk_core`` port registers, mean (worst offset)
-     - 2.650 ns (0.020 ns)
-     - 1.686 ns (0.021 ns)
-     - 1.162 ns (0.021 ns)
+     - 2.625 ns (0.018 ns)
+     - 1.668 ns (0.011 ns)
+     - 1.149 ns (0.006 ns)
    * - top's ``clk_ctrl`` port registers, mean (worst offset)
-     - 0.618 ns (0.014 ns)
-     - 0.394 ns (0.010 ns)
-     - 0.270 ns (0.007 ns)
+     - 0.609 ns (0.009 ns)
+     - 0.389 ns (0.007 ns)
+     - 0.267 ns (0.005 ns)
    * - the four partition pins ``u_quad*/clk_core``, late
-     - 0.770 to 0.804 ns
-     - 0.469 to 0.500 ns
-     - 0.299 to 0.326 ns
+     - 0.771 to 0.803 ns
+     - 0.469 to 0.499 ns
+     - 0.300 to 0.325 ns
    * - skew between the four partition pins, late
-     - 0.033 ns
-     - 0.031 ns
-     - 0.027 ns
+     - 0.032 ns
+     - 0.029 ns
+     - 0.025 ns
    * - transition at the partition pins
-     - 0.292 to 0.321 ns
-     - 0.189 to 0.223 ns
-     - 0.130 to 0.167 ns
+     - 0.293 to 0.322 ns
+     - 0.190 to 0.224 ns
+     - 0.132 to 0.167 ns
    * - partition's port registers from its own pin, mean (worst offset)
      - 2.364 ns (0.191 ns)
      - 1.516 ns (0.129 ns)
@@ -278,12 +277,12 @@ constraints on the final netlist and parasitics of its corner, and its report (`
 worst slacks of both.
 
 In the |run| the project's clock check measured late arrivals at the slow corner of 2.319 to 2.762 ns from
-the partition's pin to its 2,314 registers (skew 0.444 ns), 2.757 to 3.233 ns from the block's pin to all 12,802
-``clk_core`` registers of the top and the partitions (skew 0.476 ns), and 0.643 to 0.669 ns to the 349 ``clk_ctrl``
-registers (skew 0.026 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
-1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.191 ns in the partition at the
-slow corner and 0.021 ns at the top (on ``clk_core``) at the typical corner. The worst clock pin transition at the
-typical corner is 32.9 ps at the top and 41.8 ps in the partition, within the limit of 150 ps.
+the partition's pin to its 2,314 registers (skew 0.444 ns), 2.758 to 3.232 ns from the block's pin to all 12,821
+``clk_core`` registers of the top and the partitions (skew 0.474 ns), and 0.639 to 0.658 ns to the 349 ``clk_ctrl``
+registers (skew 0.019 ns). The sign-off limit on a port register's offset from the mean is 0.5 ns in ``func`` and
+1.2 ns in ``shift``. Both levels meet it in both modes, with a worst offset of 0.191 ns in the partition and
+0.018 ns at the top (on ``clk_core``), both at the slow corner. The worst clock pin transition at the typical
+corner is 43.4 ps at the top and 41.8 ps in the partition, within the limit of 150 ps.
 
 Resets and test mode
 --------------------
@@ -354,15 +353,15 @@ stitched after placement and exist only in the final netlists. In the RTL and th
    * - bits 32 to 34
      - top
      - ``clk_core``
-     - 1,182, 1,182, 1,182
+     - 1,188, 1,188, 1,189
    * - bit 35
      - top
      - ``clk_ctrl``
      - 349
 
-The longest chain takes 1,182 shift cycles, 47.3 us at 25 MHz. In the |run| the project's scan shift simulation
+The longest chain takes 1,189 shift cycles, 47.6 us at 25 MHz. In the |run| the project's scan shift simulation
 passed on every chain, the top's four on its final netlist and the partition's eight on its own, with every scan
-flop on a chain (2,314 in a partition, 3,895 at the top).
+flop on a chain (2,314 in a partition, 3,914 at the top).
 
 Power hookup and IR drop
 ------------------------
@@ -402,13 +401,13 @@ because the SRAM's current comes from its typical Liberty and enters at the pins
    * - ``hornby_cdr``, from the ends of its TopMetal2 straps
      - slow
      - 1.5%
-     - 6.05 mV, 0.560% (estimate)
-     - 5.45 mV, 0.505% (estimate)
-     - 26.0% of the DC limit (Metal1)
+     - 6.06 mV, 0.561% (estimate)
+     - 5.47 mV, 0.506% (estimate)
+     - 27.5% of the DC limit (Metal1)
 
 The combined drop adds the top's drop at a partition to the partition's own worst drop, and is held to the whole
-3%. Its worst is 9.28 mV, or 0.859% of 1.08 V, on ``VDD`` at the slow corner (6.05 mV in the top and 3.23 mV in
-the partition). The slow corner draws the most current, 184.1 mA a rail, and gives the largest drop at the top.
+3%. Its worst is 9.29 mV, or 0.860% of 1.08 V, on ``VDD`` at the slow corner (6.06 mV in the top and 3.23 mV in
+the partition). The slow corner draws the most current, 185.7 mA a rail, and gives the largest drop at the top.
 
 .. list-table:: The top's drop and current by corner, |ir run|
    :header-rows: 1
@@ -420,26 +419,26 @@ the partition). The slow corner draws the most current, 184.1 mA a rail, and giv
      - ``VSS``
      - Combined worst
    * - slow, 1.08 V, 125 C
-     - 184.1 mA
-     - 6.05 mV, 0.560%
-     - 5.45 mV, 0.505%
-     - 0.859%
+     - 185.7 mA
+     - 6.06 mV, 0.561%
+     - 5.47 mV, 0.506%
+     - 0.860%
    * - typical, 1.20 V, 25 C
-     - 172.3 mA
-     - 5.50 mV, 0.459%
-     - 4.98 mV, 0.415%
-     - 0.728%
+     - 174.1 mA
+     - 5.52 mV, 0.460%
+     - 4.99 mV, 0.416%
+     - 0.729%
    * - fast, 1.32 V, -40 C
-     - 163.5 mA
-     - 5.29 mV, 0.400%
-     - 5.12 mV, 0.388%
-     - 0.629%
+     - 165.4 mA
+     - 5.08 mV, 0.385%
+     - 4.62 mV, 0.350%
+     - 0.630%
 
 The model leaves out the following:
 
 * The top's run takes each partition as one node near its centre that draws the partition's whole current,
   instead of spreading that current over the partition's TopMetal1 pins.
-* Each partition is counted at every corner of the top with the power of its own run (41.82 mW at the slow
+* Each partition is counted at every corner of the top with the power of its own run (41.80 mW at the slow
   corner), so the current of a corner is mostly that power over the corner's supply. This is why the slow corner
   draws the most.
 * The partition's own drop in the combined figure comes from its run at one corner (the slow corner), and
@@ -519,18 +518,17 @@ TopVia1 connections outside the block's outline.
      - 1,001 (25.2%), as the project's band check counts them
 
 The keep-out for the chip's process monitor is the block's north-east corner, x = 3,177.92 to 3,337.92 um and
-y = 1,506.98 to 1,666.98 um. It holds no cell, no row and no Metal1 to Metal4 shape of the block. One signal net
-of the top has three wire shapes in it, on Metal5 and TopMetal1. The block's supply straps cross it, two of each
-supply on TopMetal1 and five on TopMetal2 (three of ``VDD``, two of ``VSS``), joined by TopVia2. The band over
-``u_quad3`` and the north band lie over part of it. In the |run| the project's band check passed on the database
-and the GDS of both levels, and its keep-out check, which applies to the top and looks at Metal1 to Metal4, on the
-top's placed and final databases and its GDS.
+y = 1,506.98 to 1,666.98 um. It holds no cell, no row, no Metal1 to Metal4 shape of the block and no signal
+wire of the top. The block's supply straps cross it, two of each supply on TopMetal1 and five on TopMetal2 (three of
+``VDD``, two of ``VSS``), joined by TopVia2. The band over ``u_quad3`` and the north band lie over part of it.
+In the |run| the project's band check passed on the database and the GDS of both levels, and its keep-out check,
+which applies to the top and looks at Metal1 to Metal4, on the top's placed and final databases and its GDS.
 
 Power of the sustained workload
 -------------------------------
 
 The figures of the |run| come from the sign-off power check on the testbench run ``workload`` (16 channels
-counted, rescanned and locked, with register traffic). It covers 142,608 ns of simulated time on the final
+counted, rescanned and locked, with register traffic). It covers 142,728 ns of simulated time on the final
 netlists with extracted parasitics, in ``func`` at the slow corner (1.08 V, 125 C), with ``clk_core`` at 7.518 ns
 and ``clk_ctrl`` at 10 ns. The partition's activity is that of ``u_quad0`` in this run, and the top counts each of
 its four partitions at that figure. Where the top's sign-off run computes its power at another corner than the
@@ -545,26 +543,26 @@ Glitches are not counted. All figures are estimates, because the SRAM's power co
      - ``cdr_quad``, one instance
      - ``hornby_cdr``, whole block
    * - total
-     - 41.82 mW (estimate)
-     - 198.86 mW (estimate)
+     - 41.80 mW (estimate)
+     - 200.52 mW (estimate)
    * - four partitions
      - n/a
-     - 167.26 mW
+     - 167.19 mW
    * - SRAMs
-     - 6.53 mW
+     - 6.52 mW
      - in the partitions
    * - clock network
      - 12.98 mW
-     - 14.27 mW, the top's own
+     - 15.93 mW, the top's own
    * - sequential cells
      - 13.15 mW
-     - 16.75 mW
+     - 16.82 mW
    * - combinational cells
      - 9.15 mW
-     - 0.57 mW
+     - 0.58 mW
    * - mean supply current at 1.08 V
      - 38.7 mA
-     - 184.1 mA
+     - 185.7 mA
 
 The block draws about 1.7 times the 110 mA of the specification's grid estimate.
 
@@ -575,11 +573,8 @@ The |run| left these items open or unchecked:
 
 * Flat timing across the hierarchy was run only with the kit's Liberty under ``$PDK_ROOT``, a later revision
   than the sign-off command's own copy. It passes in both modes at both corners. In ``func`` setup is met at the
-  slow corner by +0.140 ns in the partition, +0.554 ns at the boundary and +0.155 ns at the top, and hold at the
-  fast corner by +0.052 ns in the partition and +0.109 ns at the top.
-* The top's clock-layer check fails. One of its 115 clock trunks (``clknet_3_3_1_clk_core_regs``) runs 66.4 um
-  below Metal5 (30.7 um on Metal2 and 35.7 um on Metal4) with six vias outside the pin access. The partition's
-  178 trunks pass.
+  slow corner by +0.140 ns in the partition, +0.587 ns at the boundary and +0.209 ns at the top, and hold at the
+  fast corner by +0.052 ns in the partition and +0.082 ns at the top.
 * Capture (``scan_en`` at 0, ``test_mode`` at 1) is not a constrained mode, and no ATPG patterns or fault
   coverage exist.
 * The kit gives the SRAM's fast Liberty at -55 C only, and the fast corner times the SRAM at -55 C against cells at
