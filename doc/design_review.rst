@@ -741,7 +741,8 @@ Review of release 1.4
 ---------------------
 
 Release 1.4 was checked again against the seeding rule of the specification, its own documents and its
-sign-off state. The findings below came from that check.
+sign-off state. The findings below came from that check, and X-6 and X-7 from one-line faults planted in
+its RTL, which passed every run of the testbench. The RTL was not changed for X-6 and X-7.
 
 .. list-table:: Findings on release 1.4
    :header-rows: 1
@@ -817,3 +818,27 @@ sign-off state. The findings below came from that check.
        seeds a rate, 253,200 of 253,200 seeds lie within 1% under the three jitters (worst 0.84%).
      - bench run ``search``: three histograms at k = 0, 1 and 2, which the RTL before the fix left without
        estimate or seeded 1.03% off; ``model/rate_sweep.py`` runs in ``runs/rate_sweep.txt``
+   * - X-6
+     - moderate
+     - A write of ``SEARCH_THRESHOLD`` that kept bits [14:0] and dropped bit 15 passed the testbench: no run
+       wrote bit 15 of the register, or read it back, and no rescan ran at a threshold of 0x8000 or more.
+       The lanes' ``PERIOD``, ``LOCK_THRESHOLD`` and ``LOCK_TIMEOUT`` had the same gap in their upper bits,
+       which the backpressure run's values never set.
+     - Test added. The ``backpressure`` run writes every read-write field of the top's search settings and
+       of each lane, ``CTRL`` and ``LIMITS`` aside, as all ones and reads back the field masks. The
+       ``search`` run rescans a lane at a threshold of 0x8000, which leaves it without estimate.
+     - bench runs ``backpressure`` and ``search``: each fails on the fault in a scratch copy of the RTL
+       (``SEARCH_THRESHOLD`` reads 0x7FFF after all ones, and 0 after 0x8000); ``search`` also fails on a
+       copy whose engine drops bit 15 of the threshold it holds (the fourth lane seeded at 0x8000)
+   * - X-7
+     - moderate
+     - The engine's copy of the search settings loaded in every cycle but the one that starts a rescan
+       passed the testbench, so a ``GWRITE`` of a setting while a rescan runs would act at once, against
+       the interface specification (Shared resources). Every run wrote the settings only while the engine
+       was idle.
+     - Test added. The ``search`` run writes each setting right behind a ``RESCAN`` of three lanes, to a
+       value at which no lane would be seeded, and checks with a ``STATUS`` behind the write that the rescan
+       was still busy. The three lanes must be seeded with the model's value, and a fourth lane rescanned
+       next must find no estimate at the new value.
+     - bench run ``search``: it fails on the fault in a scratch copy of the RTL (none of the first three
+       lanes seeded), and on copies in which only one of the three settings follows the register

@@ -888,8 +888,11 @@ specification and the interface specification. It is run with Verilator in two-s
        during the second and after both. Each must follow the ``RESET`` packet in full and in order, and one
        taken in full before the reset must not come again
    * - ``backpressure``
-     - 300 random reads with ``sts_ready`` mostly low, field masks, read-only registers, address wrap and
-       dropped header words
+     - every bit of the fields of ``SEARCH_THRESHOLD``, ``SEARCH_MIN_COUNT``, ``SEARCH_TOLERANCE`` and of each
+       lane's ``BIN_SHIFT``, ``LOOP_GAIN``, ``PERIOD``, ``LOCK_THRESHOLD`` and ``LOCK_TIMEOUT`` written as 1
+       and read back as 1, with the bits outside the fields read as 0; ones written outside the fields of
+       other values, read-only registers, address wrap, dropped header words, and 300 random reads of those
+       values with ``sts_ready`` mostly low
    * - ``saturate``
      - a saturated bin stops counting, the rescan still seeds the right period, the scan clears
        ``hist_sat``, and ``CTRL.clear`` and ``BIN_SHIFT`` writes clear the histogram
@@ -936,7 +939,13 @@ specification and the interface specification. It is run with Verilator in two-s
        rescan seeds a lane whose first two peaks share a multiple with the larger one kept, leaves without
        estimate a lane whose ninth peak alone reaches the minimum count, and seeds the third candidate with
        a last spacing 8/4096 short of rounding up, in each bank of the peak buffer, with the exact model
-       values. It prints ``FIGURE slow_seed_error_pct``
+       values. Last, twelve lanes at 100 and 201 samples a bit (k = 0) check that a ``GWRITE`` of a search
+       setting while a rescan runs leaves that rescan at the settings it captured: each setting is written
+       right behind a ``RESCAN`` of three lanes, a ``STATUS`` behind the write must show the rescan busy, and
+       the three lanes must be seeded with the exact model value. The register then reads the new value,
+       and in the next rescan a fourth lane is left without estimate by it: a threshold of 0x8000 (bit 15
+       alone), a minimum count of 0xFFFFF and a tolerance of 16/4096. It prints
+       ``FIGURE slow_seed_error_pct``
 
 Every run also checks at every cycle that ``rec_count`` is at most 4 with no bits beyond it, that no
 status word is withdrawn while ``sts_ready`` is 0, that the ports are closed during either reset, and that

@@ -1478,6 +1478,26 @@ module hornby_cdr_tb;
       must_zero[lane] = 1'b1;
     end
 
+    // every bit of every read-write field is written as 1 and must read 1, with the bits outside the fields
+    // read as 0. CTRL and LIMITS are left out: a 1 in CTRL enables the lane, and any write of LIMITS clears it.
+    push(header(OP_GWRITE, 0, TOP_SEARCH_THRESHOLD, 3));
+    for (address = 0; address < 3; address++)
+      push(32'hffff_ffff);
+    top_read(TOP_SEARCH_THRESHOLD, 3);
+    if (read_data[0] != 32'h0000_ffff || read_data[1] != 32'h000f_ffff || read_data[2] != 32'h0000_0fff)
+      fail($sformatf("top settings %h %h %h after writes of all ones, expected 0000ffff 000fffff 00000fff",
+                     read_data[0], read_data[1], read_data[2]));
+    for (lane = 0; lane < 16; lane++) begin
+      lane_write_pair(lane, REG_BIN_SHIFT, 32'hffff_ffff, 32'hffff_ffff);
+      lane_write(lane, REG_PERIOD, 32'hffff_ffff);
+      lane_write_pair(lane, REG_LOCK_THRESHOLD, 32'hffff_ffff, 32'hffff_ffff);
+      lane_read(lane, REG_BIN_SHIFT, 6);
+      if (read_data[0] != 32'h0000_0007 || read_data[1] != 32'h0000_0f0f || read_data[2] != 32'h07ff_ffff
+          || read_data[4] != 32'h0000_ffff || read_data[5] != 32'h0000_ffff)
+        fail($sformatf("lane %0d BIN_SHIFT %h LOOP_GAIN %h PERIOD %h LOCK_THRESHOLD %h LOCK_TIMEOUT %h after writes of all ones",
+                       lane, read_data[0], read_data[1], read_data[2], read_data[4], read_data[5]));
+    end
+
     // bits outside the fields are written as ones and must read 0
     for (lane = 0; lane < 16; lane++) begin
       lane_write_pair(lane, REG_BIN_SHIFT, 32'hffff_fff8 | backpressure_lane_value(lane, REG_BIN_SHIFT),
@@ -2654,6 +2674,54 @@ module hornby_cdr_tb;
 
     run_search_slow();
     run_search_peaks();
+    run_search_held();
+  endtask
+
+  // A GWRITE of a search setting while a rescan runs leaves that rescan at the settings it captured at its
+  // start, and the new value applies from the next rescan (interface specification, Shared resources). Every
+  // lane here holds intervals of 100 and 201 samples at k = 0, which a threshold of 16, a minimum count of 64
+  // and a tolerance of 48/4096 seed at UI = 0x64787, as lane 7 above. Each setting is written, to a value at
+  // which no lane would be seeded, right behind a RESCAN of three lanes, and a STATUS command behind the write
+  // must show the rescan busy. The three lanes must be seeded, the register must read the new value, and a
+  // rescan of a fourth lane must then find no estimate.
+  task automatic held_setting(int address, logic [31:0] value, logic [31:0] restore, int first);
+    rescan_send(16'h0007 << first);
+    top_write(address, value);
+    status();
+    if (!status_word[16])
+      fail($sformatf("top reg %0d written after the rescan of lanes %0d to %0d ended", address, first, first + 2));
+    expect_rescan(16'h0007 << first, 16'h0000);
+    for (int lane = first; lane < first + 3; lane++)
+      expect_lane_register(lane, REG_PERIOD, 32'h0006_4787);
+    expect_top_register(address, value);
+    rescan_send(16'h0008 << first);
+    expect_rescan(16'h0000, 16'h0008 << first);
+    top_write(address, restore);
+  endtask
+
+  task automatic run_search_held();
+    top_write(TOP_SEARCH_THRESHOLD, 32'h0000_0010);
+    top_write(TOP_SEARCH_MIN_COUNT, 32'h0000_0040);
+    top_write(TOP_SEARCH_TOLERANCE, 32'h0000_0030);
+    for (int lane = 0; lane < 12; lane++) begin
+      gen_cycle(lane, {100.0, 201.0});
+      setup_lane(lane, 0, 32'h0000_0803, 0, 32'h0000_0c00, 64);
+    end
+    wait_sent();
+    wait_core(300);
+    for (int lane = 0; lane < 12; lane++)
+      gen_mode[lane] = GEN_RUN;
+    wait_core(2500);
+    for (int lane = 0; lane < 12; lane++)
+      stop_low(lane);
+    wait_core(20);
+
+    // a threshold of 0x8000: no bin exceeds a quarter of it, so bit 15 alone leaves the lane without estimate
+    held_setting(TOP_SEARCH_THRESHOLD, 32'h0000_8000, 32'h0000_0010, 0);
+    // a minimum count of 0xFFFFF, more than the intervals counted
+    held_setting(TOP_SEARCH_MIN_COUNT, 32'h000f_ffff, 32'h0000_0040, 4);
+    // a tolerance of 16/4096, which lane 7 above misses by 40/4096
+    held_setting(TOP_SEARCH_TOLERANCE, 32'h0000_0010, 32'h0000_0030, 8);
   endtask
 
 endmodule
