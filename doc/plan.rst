@@ -954,7 +954,8 @@ status word is withdrawn while ``sts_ready`` is 0, that the ports are closed dur
 The testbench does not reach the scaling by k in the search engine or an idle lane 4. It reaches the
 correction limit in both directions, and whether it reaches the phase and period limits of a single lane has
 not been measured. The sign-off mutation test of the top catches 28 of 30 mutants (bar 26) and 20 of 20 in
-control logic (bar 14), and that of the partition catches 30 of 30 and 20 of 20. The top's survivor 32 inverts bit 11
+control logic (bar 14) with the bench of commit a058d90, and that of the partition catches 30 of 30 and 20
+of 20 (eighteenth pass). The top's survivor 32 inverts bit 11
 of the first candidate's lower-limit sum in lane 0, of which only the sign is read. It changes that sign only
 where the phase lies 31 to 32 samples past half the period, and there the lower limit is taken either way.
 The lead limit check proves that the phase detector with the inversion equals the RTL for every input and
@@ -962,8 +963,8 @@ state, and fails with bit 16 inverted in its place. The top's survivor 25 swaps 
 synchronizer of the ``RESCAN_DONE`` departure toggle, so the toggle leaves reset two ``clk_ctrl`` edges early
 in the functional mode. The status port is closed for at least three edges after a release of a
 ``rst_core_n`` pulse of the specified length, so no data word can leave in those two edges, and only a
-shorter pulse tells the mutant apart. Coverage is 99.3% of lines and 98.3% of branches at the top, and
-100% and 98.4% in the partition. The scan shift simulation and the four-state simulation after reset are among the
+shorter pulse tells the mutant apart. Coverage is 99.5% of lines and 98.5% of branches at the top with
+that bench, and 100% and 98.4% in the partition. The scan shift simulation and the four-state simulation after reset are among the
 project's own checks. So is the reset fanout check, which reads the partition's RTL with ``test_mode`` at 0
 and proves that ``rst_n`` reaches only the asynchronous resets of the two-flop reset pipeline, which loads 1
 and then its first stage on ``clk_core``. The hold false path into the partitions' ``rst_n`` pins rests on

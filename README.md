@@ -121,13 +121,13 @@ mask of `STATUS` (V-3), the fit's weights (X-1) and the search's peak rules at e
 | Full rescan of 16 lanes | at most 8,000 cycles | 4,949 cycles (worst case 6,899 by the specification's count) | bench run `workload` |
 | Output latency | at most 8 cycles | 6 cycles | bench runs `workload`, `lanes` |
 | Seed error of the slow channels | at most 1% | 0.024% | bench run `search`, sign-off `goals`, hornby_cdr |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20; survivor 32 is proved to change nothing in its unit (R-7), and survivor 25 differs only for a `rst_core_n` pulse shorter than specified | sign-off `mutants` (top: bench of commit a058d90; partition: eighteenth pass) |
 | Coverage | 90% lines and branches | partition 100%, 98.4%; top 99.5%, 98.5% | sign-off `coverage`, in CI |
 | Partition size | about 31,400 cells (locked limit 32,000) | 31,507 synthesized, 38,720 placed and routed | sign-off `size` |
 | Outline | at most 1,123,000 um2 (partition), 5,600,000 um2 (top) | 2,836.32 x 388.24 um, 1,101,172 um2; 3,337.92 x 1,666.98 um, 5,564,246 um2 | sign-off `goals` |
 | Starting utilization | 52% in partitions, 56% at the top, within 3 points | 52.7% and 56.4% at global placement | own floorplan check |
 
-What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4, X-1, X-4 and X-5 fixed; release 1.4,
+What is closed: RTL and bench, with W-1, W-2, W-5 to W-8, V-1 to V-4, X-1, X-4 and X-5 fixed, and the bench's gaps X-6 and X-7 (a `SEARCH_THRESHOLD` write that drops bit 15, and search settings that follow their registers during a rescan) closed by tests that fail on each fault; release 1.4,
 signed off by `make signoff` and `--release` of both levels in the eighteenth pass; flat timing across the
 hierarchy and the starting utilization of both levels; the shift-mode timing of both levels; the clock-layer
 rule at both levels; review findings T-1 to T-14, R-1 to R-7 and U-1 to U-4. The false path on the hold check
