@@ -661,6 +661,16 @@ Overflow and DRC counts appear once a run reaches global and detailed routing.
      - 0
      - 0
      - 508,630; 489,480 (sign-off)
+   * - `Nineteenth pass <nineteenth_pass.rst>`_
+     - cdr_quad, hornby_cdr
+     - clean build of release 1.4's stage inputs, signed off with the bench of a058d90 (findings X-6, X-7);
+       equal to the eighteenth pass in every recorded figure
+     - +0.214, +0.368 (sign-off)
+     - 0, 0
+     - +0.098, +0.090
+     - 0
+     - 0
+     - 508,630; 489,480 (sign-off)
 
 Cell area is standard-cell area without the SRAMs, taken after the stage. The pictures
 ``cdr_quad_place.png`` and ``hornby_cdr_place.png`` show the placements of the eighteenth pass (the

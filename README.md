@@ -52,6 +52,14 @@ top's run began, then passed as above. On the same build `make handoff`,
 the typical corner and 0.39% at the fast one, 203 integration figures with no FAIL line, and each of the 20
 self-tests failing on its planted fault). `signoff lock` gave LOCK PASS. `signoff/pending` is empty.
 
+The nineteenth pass (run record Nineteenth pass) built both levels again in a clone that started empty at
+commit c044cd4, with release 1.4's stage inputs, and ran `make -j2 signoff` at commit 82b7ac3, whose bench
+adds the checks of design review findings X-6 and X-7: a write of every read-write field as all ones, read
+back, and search settings written while a rescan runs. Both levels gave SIGNOFF PASS (29 and 30 checks, the
+top's gate simulations of all 12 runs on both netlists included), every own check passed, and every recorded
+figure equals the eighteenth pass's. `signoff run --release` passed at both levels (30 and 31 checks) and
+`signoff lock` gave LOCK PASS. The RTL is unchanged.
+
 **Closed: release 1.3, signed off at both levels from a clean build.** In the twelfth pass, a clean-checkout
 `make -j2 signoff` of commit 530130d (runs/twelfth_pass.rst) ended with status 0. `cdr_quad` passed 29
 sign-off checks and `hornby_cdr` 30. Every own check passed: scan shift, four-state, floorplan, padding,
@@ -75,7 +83,7 @@ Release 1.3 adds, against release 1.2:
 
 | Release | Commit | Signed off by | State |
 |---|---|---|---|
-| 1.4 | 52a6427, which adds the eighteenth pass's records; its RTL, bench, constraints and flow are those of 04f3e70 | eighteenth pass: SIGNOFF PASS at both levels in `make signoff`, with `--release` | current |
+| 1.4 | 52a6427, which adds the eighteenth pass's records; its RTL, bench, constraints and flow are those of 04f3e70 | eighteenth pass: SIGNOFF PASS at both levels in `make signoff`, with `--release`; nineteenth pass: the same at 82b7ac3, with the bench of a058d90 | current |
 | 1.3 | cf45920, which adds the twelfth pass's records; its RTL, bench, constraints and flow are those of 530130d | twelfth pass, clean checkout of 530130d: SIGNOFF PASS at both levels, with `--release` | replaced by 1.4 |
 | 1.2 | b55e17c; RTL, constraints and flow of 60ba04f | eleventh pass, clean checkout of 60ba04f: SIGNOFF PASS at both levels, with `--release` | replaced by 1.3 |
 | 1.1 | f40a283 | ninth pass, clean checkout of f40a283: SIGNOFF PASS at both levels, with `--release` | replaced by 1.2 |
