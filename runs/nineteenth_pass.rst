@@ -83,4 +83,8 @@ placement 52.7% and 56.4%.
 
 What was not run on this build: ``make handoff``, ``make ir-corners``, ``make integration-figures`` and
 ``make checks-selftest``, since no view, check or figure they read changed; the eighteenth pass's results
-stand for them. ``make ci`` on a fresh clone (CI of the landing runs it).
+stand for them.
+
+``.ci/run`` passed on a fresh clone of commit 355053a with an empty ``HOME`` (exit 0, about 35 minutes):
+bench, coverage and mutants of the top as above, the partition through global placement with its checks,
+both levels' early runs and the documents.

@@ -104,8 +104,8 @@ Earlier clean builds missed as follows, and each miss was fixed at its cause:
 | eighth pass | sign-off `record`, cdr_quad; `levels`, hornby_cdr | partition setup +0.229 ns against +0.054 ns recorded (T-12). Recorded again; later passes passed. |
 | tenth pass | own check, clock layers, hornby_cdr | 3 of 111 trunk nets, 8.4 um of Metal4 and 6 vias below Metal5 outside the pin access, each inside another trunk's window from the same routing session (T-13). Fixed by routing the trunks again in rounds; the eleventh pass passed. |
 
-`make ci` (`.ci/run`) passed on a fresh clone of commit cf45920 (release 1.3) with an empty HOME, in 16 minutes
-(beside the release runs). CI of the present commits runs the top's bench, coverage and mutants on `rtl/`;
+`make ci` (`.ci/run`) passed on a fresh clone of commit 355053a with an empty HOME, in about 35 minutes
+(nineteenth pass), and earlier on one of cf45920 (release 1.3). CI of the present commits runs the top's bench, coverage and mutants on `rtl/`;
 its result for the landing is in the project's CI record, not here.
 
 **RTL freeze: declared at commit 8702a9b.** Later RTL changes each name their reason (a report, a review
